@@ -9,12 +9,13 @@ include tools/flow.mk
 -include tools/views.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route gds picture equivalence early check-floorplan check-floorplan-fault checks ci signoff clean FORCE
+.PHONY: synth floorplan place cts route eco gds picture equivalence early check-floorplan check-floorplan-fault checks ci signoff clean FORCE
 
 # KIT
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SLOW_LIB := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_LIB := $(KIT_CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB := $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -39,6 +40,7 @@ VIEWS := $(BUILD)/views
 SRAM_LEFS := $(SRAMS:%=$(VIEWS)/%.lef)
 SRAM_LIBS := $(SRAMS:%=$(VIEWS)/%_TT_1p8V_25C.lib)
 SRAM_FAST_LIBS := $(SRAMS:%=$(VIEWS)/%_TT_1p8V_25C_fast.lib)
+SRAM_TYPICAL_LIBS := $(SRAMS:%=$(VIEWS)/%_TT_1p8V_25C_typical.lib)
 
 $(VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef
 	@mkdir -p $(@D)
@@ -49,9 +51,12 @@ $(VIEWS)/%.lib: $(SRAM_KIT)/lib/%.lib
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
 # The fast corner reads the same typical view under a library name of its own, since a
-# second library of one name is not read.
+# second library of one name is not read; so does the typical corner of the ECO stage.
 $(VIEWS)/%_fast.lib: $(VIEWS)/%.lib
 	sed '1s/_lib *)/_fast_lib)/' $< > $@
+
+$(VIEWS)/%_typical.lib: $(VIEWS)/%.lib
+	sed '1s/_lib *)/_typical_lib)/' $< > $@
 
 # SYNTHESIS
 SYNTH_STAMP := $(STAMPS)/$(notdir $(SYNTH)).sha
@@ -135,11 +140,32 @@ $(STAMPS)/route.sha: $(BUILD)/cts.def FORCE
 	$(call stamp,$(COMMON) $(BUILD)/cts.def flow/route.mk flow/global_route.tcl flow/global_route_post.tcl \
 	  flow/clock_balance.tcl flow/antennas.tcl)
 
+# The router's own result is 5_3_fillcell.odb; the ECO stage writes 5_route.odb from it.
 $(BUILD)/route.def: $(STAMPS)/route.sha
 	$(ORFS) do-route
-	$(call write_def,5_route.odb,$@)
+	$(call write_def,5_3_fillcell.odb,$@)
 
-$(BUILD)/final.def: $(BUILD)/route.def
+# ECO ON THE ROUTED DATABASE
+# Clock-pin slew at the typical corner and data slew at the slow corner, mended on the
+# routed database (flow/eco.tcl); the report lists every pin over a target before and after.
+ECO_CLOCK_SLEW := 0.14
+ECO_DATA_SLEW := 0.72
+ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+$(STAMPS)/eco.sha: $(BUILD)/route.def $(SRAM_TYPICAL_LIBS) FORCE
+	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/eco.tcl $(foreach rules,max nom min,$(call ECO_RULES,$(rules))),$(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW))
+
+$(BUILD)/eco.def: $(STAMPS)/eco.sha
+	ECO_DB_IN=$(RESULTS)/5_3_fillcell.odb ECO_DB_OUT=$(RESULTS)/5_route.odb ECO_SDC=$(SDC) \
+	  ECO_PLATFORM=$(FLOW_HOME)/platforms/sky130hd ECO_RULES_MAX=$(call ECO_RULES,max) \
+	  ECO_RULES_NOM=$(call ECO_RULES,nom) ECO_RULES_MIN=$(call ECO_RULES,min) ECO_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+	  ECO_TYPICAL_LIBS="$(TYPICAL_LIB) $(SRAM_TYPICAL_LIBS)" ECO_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_REPORT=$(BUILD)/eco.txt \
+	  ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
+	$(call write_def,5_route.odb,$@)
+	@cat $(BUILD)/eco.txt
+
+$(BUILD)/final.def: $(BUILD)/eco.def
 	$(ORFS) do-finish do-gds
 	$(call write_def,6_final.odb,$@)
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
@@ -150,6 +176,7 @@ floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/place.def $(BUILD)/place_check.txt
 cts: $(BUILD)/cts.def
 route: $(BUILD)/route.def
+eco: $(BUILD)/eco.def
 gds: $(BUILD)/final.def
 
 # FLOORPLAN CHECK

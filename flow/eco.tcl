@@ -1,0 +1,290 @@
+# ECO ON THE ROUTED DATABASE
+# The routed database is timed on extracted wires, and two limits are mended in place, with
+# every other cell and wire left as routed:
+#  - the clock-pin slew at the typical corner: the driver of each clock pin over
+#    ECO_CLOCK_SLEW gets the next larger cell of its kind;
+#  - the data slew at the slow corner: nets over ECO_DATA_SLEW are repaired with buffers and
+#    larger drivers.
+# Each check extracts the wires with the kit's calibre-derived rules of its corner (maximum
+# at the slow corner, nominal at the typical one, minimum at the fast one), as the hand-off
+# views do. On one build these read 0.779 ns where sign-off read 0.763 on a data pin at the
+# slow corner, and 169 ps where sign-off read 174 on a clock pin at the typical corner; the
+# targets lie under the specification's limits (0.75 ns and 150 ps) by more than that.
+# Setup and hold are repaired only if the changes break them.
+#
+# Inputs from the environment: ECO_DB_IN, ECO_DB_OUT, ECO_SDC, ECO_PLATFORM (the platform
+# folder, for its wire values), ECO_RULES_MAX, ECO_RULES_NOM, ECO_RULES_MIN, ECO_SLOW_LIBS,
+# ECO_TYPICAL_LIBS, ECO_FAST_LIBS, ECO_CLOCK_SLEW, ECO_DATA_SLEW, ECO_FILL_CELLS and
+# ECO_REPORT.
+
+proc env_list {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "eco: $name is not set"
+  }
+  return $::env($name)
+}
+
+define_corners slow typical fast
+foreach corner {slow typical fast} name {ECO_SLOW_LIBS ECO_TYPICAL_LIBS ECO_FAST_LIBS} {
+  foreach lib [env_list $name] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db [env_list ECO_DB_IN]
+set ::clock_tree_built 1
+read_sdc [env_list ECO_SDC]
+source [env_list ECO_PLATFORM]/setRC.tcl
+set clock_target [env_list ECO_CLOCK_SLEW]
+set data_target [env_list ECO_DATA_SLEW]
+set block [ord::get_db_block]
+
+set report [open [env_list ECO_REPORT] w]
+proc note {text} {
+  puts $::report $text
+  flush $::report
+  utl::info FLW 920 $text
+}
+
+# Extraction with one corner's rules; the timer takes the result at once.
+proc extract {rules} {
+  define_process_corner -ext_model_index 0 $rules
+  extract_parasitics -ext_model_file [env_list ECO_RULES_[string toupper $rules]] -for_timing
+}
+
+# PINS OVER A SLEW LIMIT
+# Every row of the violators' report is read; a row that names a pin and is not in the
+# expected form stops the stage.
+proc slew_violators {corner} {
+  set file [file rootname [env_list ECO_REPORT]]_slew.rpt
+  report_check_types -max_slew -corner $corner -violators -digits 4 -no_line_splits > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set rows {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line - name - slew]} {
+      lappend rows [list $name $slew]
+    } elseif {[regexp {VIOLATED} $line]} {
+      error "eco: unread row of the slew report: $line"
+    }
+  }
+  return $rows
+}
+
+# REGISTER CLOCK PINS OVER A SLEW
+# The clock paths get a limit of their own for the query, which is taken off again after it.
+# Only clock pins of registers, clock gates and SRAMs count, as at sign-off; the inner nets of
+# the tree are judged against the design limit alone.
+proc clock_pins_over {limit corner} {
+  set_max_transition $limit -clock_path [all_clocks]
+  set rows [slew_violators $corner]
+  set_max_transition 0.75 -clock_path [all_clocks]
+  set pins {}
+  foreach row $rows {
+    lassign $row name slew
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin is_clock] == 0} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__s?e?df|__dlclkp|__sdlclkp|sky130_sram_} $master]} {
+      lappend pins $row
+    }
+  }
+  return $pins
+}
+
+# The report must list the check, or the query proves nothing.
+proc check_report_works {} {
+  if {[llength [clock_pins_over 0.001 typical]] == 0} {
+    error "eco: the slew report lists no clock pin even at a limit of 1 ps"
+  }
+}
+
+proc worst {} {
+  set figures {}
+  foreach corner {slow typical fast} rules {max nom min} {
+    extract $rules
+    lappend figures [format "%s setup %.3f hold %.3f" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  return $figures
+}
+
+proc worst_setup_hold {} {
+  extract max
+  set setup [worst_slack -max -corner slow]
+  set hold [worst_slack -min -corner slow]
+  extract min
+  list [expr {min($setup, [worst_slack -max -corner fast])}] [expr {min($hold, [worst_slack -min -corner fast])}]
+}
+
+proc driver_of {pin_name} {
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+    return [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
+  }
+  error "eco: no driver for $pin_name"
+}
+
+# Next larger cell of the same kind: clkbuf 1, 2, 4, 8, 16; a clock gate 1, 2, 4; a delay
+# cell becomes the clock buffer of the same delay rank, which drives harder.
+proc larger_cell {master} {
+  set steps {
+    sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+    sky130_fd_sc_hd__dlclkp_1 sky130_fd_sc_hd__dlclkp_2
+    sky130_fd_sc_hd__dlclkp_2 sky130_fd_sc_hd__dlclkp_4
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s50_2
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s25_2
+  }
+  if {[dict exists $steps $master]} {
+    return [dict get $steps $master]
+  }
+  return ""
+}
+
+# LEGALIZATION OF CHANGED CELLS
+# New and resized cells are placed legally with every other cell held in place.
+proc place_changed_cells {before} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+extract nom
+check_report_works
+note "before: [join [worst] {; }]"
+
+# FILLERS
+# Taken out, so that resized and new cells find room; laid again at the end.
+remove_fillers
+
+# CLOCK PINS
+# Up to three rounds: each resizes the drivers of the pins still over the target, places the
+# resized cells legally with every other cell held, and routes the touched nets.
+for {set round 0} {$round < 3} {incr round} {
+  extract nom
+  set over [clock_pins_over $clock_target typical]
+  note "clock round $round: [llength $over] clock pins over $clock_target ns at the typical corner"
+  if {[llength $over] == 0} {
+    break
+  }
+  set drivers [dict create]
+  foreach entry $over {
+    lassign $entry name slew
+    note "  $name $slew"
+    set driver [driver_of $name]
+    dict set drivers [$driver getName] $driver
+  }
+  set before [cell_masters]
+  global_route -start_incremental
+  set resized {}
+  dict for {name driver} $drivers {
+    set from [[$driver getMaster] getName]
+    set to [larger_cell $from]
+    if {$to eq ""} {
+      note "  $name ($from) has no larger cell of its kind"
+      continue
+    }
+    set touch [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    replace_cell $driver $to
+    $driver setDoNotTouch $touch
+    lappend resized $driver
+    note "  $name $from -> $to"
+  }
+  if {[llength $resized] == 0} {
+    global_route -end_incremental
+    break
+  }
+  # Only the resized cells may move.
+  place_changed_cells $before
+  global_route -end_incremental
+  detailed_route -verbose 0
+}
+
+# DATA NETS
+# The design limit is held to the target for this session only. The nets over it are
+# repaired with buffers and larger drivers on their extracted wires.
+set_max_transition $data_target [current_design]
+set_max_transition 0.75 -clock_path [all_clocks]
+for {set round 0} {$round < 2} {incr round} {
+  extract max
+  set over [slew_violators slow]
+  note "data round $round: [llength $over] pins over $data_target ns at the slow corner"
+  foreach entry $over {
+    note "  [join $entry { }]"
+  }
+  if {[llength $over] == 0} {
+    break
+  }
+  set before [cell_masters]
+  global_route -start_incremental
+  repair_design
+  place_changed_cells $before
+  global_route -end_incremental
+  detailed_route -verbose 0
+}
+set_max_transition 0.75 [current_design]
+
+# SETUP AND HOLD
+# Repaired only if the changes above broke them.
+lassign [worst_setup_hold] setup hold
+note [format "after the changes: worst setup %.3f, hold %.3f ns" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  set before [cell_masters]
+  global_route -start_incremental
+  repair_timing -setup_margin 0 -hold_margin 0
+  place_changed_cells $before
+  global_route -end_incremental
+  detailed_route -verbose 0
+}
+
+# FILLERS AND SUPPLIES
+filler_placement [env_list ECO_FILL_CELLS]
+global_connect
+check_placement
+
+# RESULT
+extract nom
+set left [clock_pins_over $clock_target typical]
+note "after: [llength $left] clock pins over $clock_target ns at the typical corner"
+foreach entry $left {
+  note "  [join $entry { }]"
+}
+extract max
+set_max_transition $data_target [current_design]
+set_max_transition 0.75 -clock_path [all_clocks]
+set left [slew_violators slow]
+set_max_transition 0.75 [current_design]
+note "after: [llength $left] pins over $data_target ns at the slow corner"
+foreach entry $left {
+  note "  [join $entry { }]"
+}
+note "after: [join [worst] {; }]"
+close $report
+
+write_db [env_list ECO_DB_OUT]
