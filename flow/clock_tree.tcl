@@ -170,13 +170,14 @@ foreach group [clusters $registers $leaf_limit $span] {
 }
 
 # TRUNK
-# From the pin in the T5-T6 channel north to the middle band, where two trunk buffers feed
-# the spine drivers west and east of the pin.
+# From the pin in the T5-T6 channel north to the middle band. Trunk buffers at the mouth of
+# the channel feed the spine drivers west and east of the pin: on each side one for the
+# drivers within CLOCK_TRUNK_REACH um of the pin and one for those beyond, since a single
+# clkbuf_16 on the whole east run (0.46 pF, 2.1 mm of double-width wire) gave its drivers a
+# slew at the slow corner at the design limit of 0.75 ns. A buffer is made when its first
+# driver needs it.
 set pin_x [um [[[lindex [$clock_port getBPins] 0] getBBox] xMin]]
 set trunk_nets {}
-foreach side {west east} {
-  dict set trunk_nets $side [add_buffer $trunk_cell clk_trunk_$side $pin_x [expr {$south_top + 10}] $clock_net]
-}
 
 # SPINE
 # The leaves and gates form compact groups of like load, each on a spine buffer at its
@@ -203,7 +204,15 @@ foreach group [clusters $spine_loads $::env(CLOCK_SPINE_LOADS) $::env(CLOCK_SPIN
 set driver_nets {}
 foreach group [clusters [lmap tap $taps {lreplace $tap 2 2 $spine_y}] $::env(CLOCK_SPINE_RUN) 1e9] {
   lassign [centre $group] x -
-  set trunk_net [dict get $trunk_nets [expr {$x < $pin_x ? "west" : "east"}]]
+  set trunk_name clk_trunk_[expr {$x < $pin_x ? "west" : "east"}]
+  if {abs($x - $pin_x) > $::env(CLOCK_TRUNK_REACH)} {
+    append trunk_name _far
+  }
+  if {![dict exists $trunk_nets $trunk_name]} {
+    dict set trunk_nets $trunk_name \
+      [add_buffer $trunk_cell $trunk_name $pin_x [expr {$south_top + 10}] $clock_net]
+  }
+  set trunk_net [dict get $trunk_nets $trunk_name]
   set driver_cell [sized_cell [llength $group] $::env(CLOCK_DRIVER_SIZES)]
   set driver_net [add_buffer $driver_cell clk_spine_driver_[llength $driver_nets] $x $spine_y $trunk_net]
   lappend driver_nets $driver_net

@@ -8,6 +8,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 # (width plus height), spine buffers at most 16 leaves and gates within 500 um, and each
 # spine driver at most 8 spine buffers.
 export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
+# Spine drivers farther than this from the clock pin, west or east, hang on a trunk buffer of
+# their own.
+export CLOCK_TRUNK_REACH = 900
 export CLOCK_SRAM_CELL = sky130_fd_sc_hd__clkbuf_8
 
 # Pairs of least load count and cell: a buffer takes the first cell whose count it reaches.
