@@ -138,7 +138,7 @@ $(BUILD)/cts.def: $(STAMPS)/cts.sha
 
 $(STAMPS)/route.sha: $(BUILD)/cts.def FORCE
 	$(call stamp,$(COMMON) $(BUILD)/cts.def flow/route.mk flow/global_route.tcl flow/global_route_post.tcl \
-	  flow/clock_balance.tcl flow/antennas.tcl)
+	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl)
 
 # The router's own result is 5_3_fillcell.odb; the ECO stage writes 5_route.odb from it.
 $(BUILD)/route.def: $(STAMPS)/route.sha
@@ -146,20 +146,22 @@ $(BUILD)/route.def: $(STAMPS)/route.sha
 	$(call write_def,5_3_fillcell.odb,$@)
 
 # ECO ON THE ROUTED DATABASE
-# Clock-pin slew at the typical corner and data slew at the slow corner, mended on the
-# routed database (flow/eco.tcl); the report lists every pin over a target before and after.
+# Clock-pin slew at the typical corner, clk skew and data slew at the slow corner, mended on
+# the routed database (flow/eco.tcl); the report lists every pin over a target before and
+# after. The skew window leaves 0.1 ns of the 0.6 ns limit.
 ECO_CLOCK_SLEW := 0.14
 ECO_DATA_SLEW := 0.72
+ECO_SKEW_WINDOW := 0.5
 ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
 $(STAMPS)/eco.sha: $(BUILD)/route.def $(SRAM_TYPICAL_LIBS) FORCE
-	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/eco.tcl $(foreach rules,max nom min,$(call ECO_RULES,$(rules))),$(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW))
+	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/eco.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call ECO_RULES,$(rules))),$(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW) $(ECO_SKEW_WINDOW))
 
 $(BUILD)/eco.def: $(STAMPS)/eco.sha
 	ECO_DB_IN=$(RESULTS)/5_3_fillcell.odb ECO_DB_OUT=$(RESULTS)/5_route.odb ECO_SDC=$(SDC) \
 	  ECO_PLATFORM=$(FLOW_HOME)/platforms/sky130hd ECO_RULES_MAX=$(call ECO_RULES,max) \
 	  ECO_RULES_NOM=$(call ECO_RULES,nom) ECO_RULES_MIN=$(call ECO_RULES,min) ECO_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
 	  ECO_TYPICAL_LIBS="$(TYPICAL_LIB) $(SRAM_TYPICAL_LIBS)" ECO_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_REPORT=$(BUILD)/eco.txt \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_SKEW_WINDOW=$(ECO_SKEW_WINDOW) ECO_FLOW_DIR=flow ECO_REPORT=$(BUILD)/eco.txt \
 	  ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
 	$(call write_def,5_route.odb,$@)

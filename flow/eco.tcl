@@ -3,6 +3,9 @@
 # every other cell and wire left as routed:
 #  - the clock-pin slew at the typical corner: the driver of each clock pin over
 #    ECO_CLOCK_SLEW gets the next larger cell of its kind;
+#  - the clk skew at the slow corner: each leaf driver of clk whose sinks start more than
+#    ECO_SKEW_WINDOW before the latest sink gets delay cells in front of it, within what
+#    keeps its own sinks no later than the latest;
 #  - the data slew at the slow corner: nets over ECO_DATA_SLEW are repaired with buffers and
 #    larger drivers.
 # Each check extracts the wires with the kit's calibre-derived rules of its corner (maximum
@@ -14,8 +17,8 @@
 #
 # Inputs from the environment: ECO_DB_IN, ECO_DB_OUT, ECO_SDC, ECO_PLATFORM (the platform
 # folder, for its wire values), ECO_RULES_MAX, ECO_RULES_NOM, ECO_RULES_MIN, ECO_SLOW_LIBS,
-# ECO_TYPICAL_LIBS, ECO_FAST_LIBS, ECO_CLOCK_SLEW, ECO_DATA_SLEW, ECO_FILL_CELLS and
-# ECO_REPORT.
+# ECO_TYPICAL_LIBS, ECO_FAST_LIBS, ECO_CLOCK_SLEW, ECO_DATA_SLEW, ECO_SKEW_WINDOW,
+# ECO_FLOW_DIR (for the shared delay cells), ECO_FILL_CELLS and ECO_REPORT.
 
 proc env_list {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
@@ -34,7 +37,9 @@ read_db [env_list ECO_DB_IN]
 set ::clock_tree_built 1
 read_sdc [env_list ECO_SDC]
 source [env_list ECO_PLATFORM]/setRC.tcl
+source [file join [env_list ECO_FLOW_DIR] clock_delay.tcl]
 set clock_target [env_list ECO_CLOCK_SLEW]
+set skew_window [env_list ECO_SKEW_WINDOW]
 set data_target [env_list ECO_DATA_SLEW]
 set block [ord::get_db_block]
 
@@ -226,11 +231,90 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_route -verbose 0
 }
 
+# CLK SKEW
+# The tree was balanced at global route on estimated wires. Here the late arrivals at the slow
+# corner are read on the extracted wires, and each leaf driver whose sinks start before the
+# window under the latest sink gets the chain of delay cells that brings them closest to the
+# middle of the room it has: from the window's bottom up to the latest sink, less its own
+# spread. Up to two rounds; a driver without room is listed and left.
+proc clk_skew {} {
+  set latest 0
+  set earliest 1e9
+  foreach inst [leaf_drivers] {
+    lassign [sink_range $inst] early late
+    set latest [expr {max($latest, $late)}]
+    set earliest [expr {min($earliest, $early)}]
+  }
+  list $earliest $latest
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  extract max
+  lassign [clk_skew] earliest latest
+  set bottom [expr {$latest - $skew_window}]
+  note [format "skew round %d: clk sinks from %.3f to %.3f ns at the slow corner, window from %.3f" \
+    $round $earliest $latest $bottom]
+  set edits {}
+  foreach inst [leaf_drivers] {
+    lassign [sink_range $inst] early late
+    if {$early >= $bottom} {
+      continue
+    }
+    set need [expr {$bottom - $early}]
+    set room [expr {$latest - $late}]
+    set best ""
+    set best_miss 1e9
+    foreach chain $::balance_chains {
+      lassign $chain cells delay
+      if {[llength $cells] == 0 || $delay < $need || $delay > $room} {
+        continue
+      }
+      set miss [expr {abs($delay - ($need + $room) / 2.0) + 0.01 * [llength $cells]}]
+      if {$miss < $best_miss} {
+        set best $cells
+        set best_miss $miss
+      }
+    }
+    if {$best eq ""} {
+      note [format "  %s: sinks %.3f to %.3f ns, no chain between %.3f and %.3f ns" \
+        [$inst getName] $early $late $need $room]
+      continue
+    }
+    lappend edits [list $inst $best $early $late]
+  }
+  if {[llength $edits] == 0} {
+    break
+  }
+  set before [cell_masters]
+  global_route -start_incremental
+  foreach edit $edits {
+    lassign $edit inst cells early late
+    set input [expr {[regexp {dlclkp} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    lassign [$inst getLocation] x y
+    set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] \
+      [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach cell [lreverse $cells] {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins "[$inst getName]/$input"] \
+        -location $location -buffer_name clk_eco_delay -net_name clk_eco_delay_net]
+      [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    }
+    $inst setDoNotTouch $touch
+    note [format "  %s: sinks %.3f to %.3f ns, %s" [$inst getName] $early $late [join $cells " + "]]
+  }
+  place_changed_cells $before
+  global_route -end_incremental
+  detailed_route -verbose 0
+}
+
 # DATA NETS
-# The design limit is held to the target for this session only. The nets over it are
-# repaired with buffers and larger drivers on their extracted wires.
+# The design limit is held to the target for this session only, on the clock paths too,
+# which sign-off holds to the same 0.75 ns. The data nets over it are repaired with buffers
+# and larger drivers on their extracted wires; the repair leaves clock nets alone, so a pin of
+# the tree over the target stays in the report below.
 set_max_transition $data_target [current_design]
-set_max_transition 0.75 -clock_path [all_clocks]
+set_max_transition $data_target -clock_path [all_clocks]
 for {set round 0} {$round < 2} {incr round} {
   extract max
   set over [slew_violators slow]
@@ -277,13 +361,17 @@ foreach entry $left {
 }
 extract max
 set_max_transition $data_target [current_design]
-set_max_transition 0.75 -clock_path [all_clocks]
+set_max_transition $data_target -clock_path [all_clocks]
 set left [slew_violators slow]
 set_max_transition 0.75 [current_design]
 note "after: [llength $left] pins over $data_target ns at the slow corner"
 foreach entry $left {
   note "  [join $entry { }]"
 }
+extract max
+lassign [clk_skew] earliest latest
+note [format "after: clk sinks from %.3f to %.3f ns at the slow corner, %.3f ns apart" \
+  $earliest $latest [expr {$latest - $earliest}]]
 note "after: [join [worst] {; }]"
 close $report
 
