@@ -21,7 +21,7 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 # The reference leaves out the scan outputs, which only the stitched netlist drives, and the
 # candidate is a copy without them. Both lie one folder below the working folder, which is
 # the real path, because the checker refuses a path through a symbolic link.
-define run_eqcheck
+define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
 $(SYNTH_EXE) ref --top $(DESIGN) -G TAPS=$(TAPS) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
   --remove-port scan_out --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
@@ -45,6 +45,8 @@ printf '%s\n' \
   "log_file: eqcheck.log" > $(1)/job.yaml
 cd "$$(realpath $(1))" && $(EQCHECK_EXE) --config job.yaml
 endef
+# Former name, kept until the Makefile calls the new one.
+run_eqcheck = $(call run_equivalence,$(1),$(2))
 space := $(subst ,, )
 comma := ,
 
