@@ -221,7 +221,7 @@ picture: $(BUILD)/place.def
 
 # EQUIVALENCE OF THE PLACED NETLIST
 equivalence: $(BUILD)/place.def
-	$(call run_eqcheck,$(BUILD)/equivalence,$(RESULTS)/3_place.odb)
+	$(call run_equivalence,$(BUILD)/equivalence,$(RESULTS)/3_place.odb)
 
 # EARLY SIGN-OFF
 early: $(BUILD)/place.def
