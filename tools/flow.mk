@@ -45,8 +45,6 @@ printf '%s\n' \
   "log_file: eqcheck.log" > $(1)/job.yaml
 cd "$$(realpath $(1))" && $(EQCHECK_EXE) --config job.yaml
 endef
-# Former name, kept until the Makefile calls the new one.
-run_eqcheck = $(call run_equivalence,$(1),$(2))
 space := $(subst ,, )
 comma := ,
 
