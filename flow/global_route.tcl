@@ -3,7 +3,9 @@ source $::env(TSC_FLOW_DIR)/padding.tcl
 # ROUTING CAPACITY
 # Set here and not at the floorplan, because the placer reads the same adjustments and would
 # inflate the cells by them. The lower layers carry the cell pins and rails, met4 the straps.
-set_global_routing_layer_adjustment met1 0.3
+# met1 keeps 75% of its tracks: with 70% the one gcell edge over capacity at the end of the
+# stage was on met1, one track over, with real tracks free and met1 at 21% use overall.
+set_global_routing_layer_adjustment met1 0.25
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
