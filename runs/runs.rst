@@ -84,6 +84,42 @@ standard-cell area without fill.
      - 46
      - 0
      - 395,484
+   * - 26
+     - padding of 4 sites and the placer's congestion target of 0.8; ECO stage
+     - GDS
+     - +1.167
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - not recorded
+   * - 27
+     - second trunk buffer for spine drivers beyond 600 um
+     - GDS
+     - +1.085
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - not recorded
+   * - 28
+     - trunk split at 900 um; skew rounds in the ECO stage
+     - GDS
+     - +1.070
+     - 0
+     - +0.045
+     - 1
+     - 0
+     - not recorded
+   * - 29
+     - met1 keeps 75% of its tracks in global routing (build of commit 5161148)
+     - GDS, whole sign-off
+     - +1.263
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 401,630
 
 Runs 1 to 3 and 5 use the flow's final report or sign-off timing runs on their
 own builds. Run 4 is the build read by the first whole sign-off run (record *First
@@ -91,4 +127,9 @@ whole sign-off run*), and run 25 the final build (record *Sign-off of the
 final build*). Runs 6 to 16 were clock-tree experiments whose figures are in
 the record *Clock tree of clk*. The records *Clock tree of clk*, *Global-route
 congestion* and *First synthesis and the choice of TAPS* give the causes and
-fixes.
+fixes. Runs 26 to 28 give the slack that the ECO stage's report
+(``build/tsc/eco.txt``) reads after its changes on extracted wires, and the
+overflow at the end of the global-route stage; run 29 is the build read by
+the record *Sign-off after the ECO stage*, whose figures come from that
+sign-off run. The own clock check read 0.686 ns of skew at ss on run 27, over
+the limit, and 0.543 ns on run 29.
