@@ -155,3 +155,26 @@ checks failed as it must.
 The commit message of 6ad30cd gives spine-driver slews of 0.49 and 0.54 ns
 from a build that also held the placement settings committed later in
 e1fe20f; commit 6ad30cd alone was not built.
+
+Clean checkout
+==============
+
+``make signoff`` on a clean clone of commit e745566 (which adds only
+``runs/signoff.csv`` and the layout picture to 5161148), with an empty build
+folder, rebuilt the block from the RTL to GDS and the views, ran the whole
+sign-off and the own checks, and exited 0 after 38 minutes. The databases of
+the 16 flow steps had the same hashes as those of the build above, and the ECO
+report and the final DEF were byte for byte the same; the two GDS files differ
+in 3,294 bytes, which was not looked into further. The figures were the same::
+
+    PASS  lvs          11 of 11 items passed, 1036 s
+    PASS  drc          3 of 3 items passed, 1784 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: ... setup_slack_ns=1.2626 hold_slack_ns=0.081174 ... power_mw=109.82 ...
+    SIGNOFF PASS tsc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    ss_100C_1v60   clk      all      2.775    3.317    0.543
+    tt_025C_1v80   clk      all      1.543    1.828    0.285
+    ff_n40C_1v95   clk      all      1.011    1.199    0.187
+    scan shift 16 passed, 0 failed; four-state reset 21 passed, 0 failed
+    FLOORPLAN PASS; the floorplan check fails on every fault case

@@ -15,69 +15,95 @@ clock. The block is built on sky130hd as one flat hard block with nine SRAMs.
 
 ## Targets and results
 
-Figures from the whole sign-off run on the routed build of the flow at commit
-0462811 (run 25 in the table of runs; verdict `SIGNOFF OPEN`, 27 checks passed,
-clocks and electrical open), and from the own checks on the same build. SRAM
+Figures from the whole sign-off run on the routed build of commit 5161148 (run
+29 in the table of runs, record *Sign-off after the ECO stage*; verdict
+`SIGNOFF PASS`, 29 checks passed), and from the own checks on the same build.
+`make signoff` from a clean checkout of commit e745566 rebuilt the block to
+GDS in 38 minutes and gave the same figures: `SIGNOFF PASS`, 30 checks passed
+(the record check too, against `runs/signoff.csv`), and every own check and
+fault case as listed below. SRAM
 timing and power rest on the kit's typical-only views and are estimates.
 
 | Target | Limit | Measured | |
 |---|---|---|---|
-| Main clock at ss 1.60 V 100 C, func | 13.33 ns | setup slack +1.208 ns | met |
-| Scan shift at 25 MHz, ss | 40 ns | setup slack +3.111 ns | met |
-| Hold at ff, both modes | 0 ns slack, 50 ps uncertainty | +0.067 ns | met |
+| Main clock at ss 1.60 V 100 C, func | 13.33 ns | setup slack +1.263 ns | met |
+| Scan shift at 25 MHz, ss | 40 ns | setup slack +3.137 ns | met |
+| Hold at ff, both modes | 0 ns slack, 50 ps uncertainty | +0.081 ns | met |
 | Configuration clock, asynchronous | 20 ns, crossings bounded at 10 ns | constrained and crossings pass | met |
 | Port budgets (5.3, 6.0, 8.0 ns, scan 5.3 and 10 ns) | SDC no easier than the limits | sdc check passes | met |
-| Clock insertion delay, every clk sink, every corner | at most 3.5 ns | 3.178 ns at ss, 1.744 tt, 1.141 ff | met |
-| Clock skew, registers, gates and SRAM pins | at most 0.6 ns | 0.593 ns at ss, 0.316 tt, 0.204 ff | met |
-| Port-register skew (sign-off) | 0.5 ns at ss | 0.318 ns | met |
-| Clock-pin slew at tt (sign-off) | 150 ps | 173.9 ps on 3 of 5,002 pins | open |
-| Data slew (SDC design limit) | 0.75 ns | 0.763 ns on 2 pins at ss | open |
+| Clock insertion delay, every clk sink, every corner | at most 3.5 ns (aim 3.3 at ss) | 3.317 ns at ss, 1.828 tt, 1.199 ff | met; 17 ps over the aim at ss |
+| Clock skew, registers, gates and SRAM pins | at most 0.6 ns | 0.543 ns at ss, 0.285 tt, 0.187 ff | met |
+| Port-register skew (sign-off) | 0.5 ns at ss | 0.255 ns | met |
+| Clock-pin slew at tt (sign-off) | 150 ps | 129.9 ps | met |
+| Data slew (SDC design limit) | 0.75 ns | 0 pins over at any corner | met |
+| Global-route overflow before detailed routing | none | 0 (1 edge one track over after the first route, cleared by the stage's later routes) | met |
 | Outline | rectangle 1.6:1, long side west-east | 2736.94 by 1710.59 um, 1.600:1 | met |
 | Starting utilization | 45% | 45.73% at the floorplan | met |
 | Pin edges per interface | as specified | floorplan check passes | met |
 | Signal layers, grid layer | met1 to met4, met5 | routing and floorplan checks pass | met |
-| Static IR drop per rail, 3 mW per SRAM | 3% | 0.197% (3.55 mV) | met |
+| Static IR drop per rail, 3 mW per SRAM | 3% | 0.199% (3.58 mV) on VDD, 0.184% on VSS | met |
 | Latency, sample in to corrected out | at most 6 cycles | 6 | met |
 | Block end to new taps | at most 8 cycles | 5 | met |
 | Throughput | 1 frame per cycle | 1.0 | met |
 | Macro area (nine SRAMs) | 1,810,000 to 1,810,500 um2 | 1,810,239 um2 | met |
-| Cells | about 40,000 (estimate) | 24,690 synthesized, 37,035 placed with taps, tree and repair | TAPS = 3, the largest allowed |
+| Cells | about 40,000 (estimate) | 24,690 synthesized (24,681 by sign-off's count); 401,630 um2 of placed cells with taps, tree, delay cells and repair | TAPS = 3, the largest allowed |
 | DRC, LVS, antennas, router | no violation | 0, pass, 0, 0 | met |
 | Coverage | 90% lines and branches | 100% and 99.5% | met |
 | Mutants | 85% of all, 70% in control | 93.3% and 100% | met |
+| Power, workload at tt | reported | 109.8 mW | |
 | ECO revision (6.9 ns and north-edge 6.7 ns outputs) | both revisions meet every target | not started | open |
 
 ## Status
 
-The block is **not signed off**. Closed: the specification and review, the
-reference model and testbench (all ten runs pass on the RTL and on both
-netlists from every start that sign-off tries), coverage and mutants, the RTL at
-full size, equivalence and RTL matching of the routed netlist, crossings and
-structure, slack in both modes at every corner, constraints, placement, the
-grid, routing, antennas, power, IR drop, DRC and LVS, the goals, and the own
-checks (floorplan and scan targets, clock insertion and skew, scan shift
-through all 16 chains, four-state reset).
+The block `tsc` is **signed off**: `signoff run signoff/tsc.toml` on the build
+of commit 5161148 gave `SIGNOFF PASS` with nothing pending, in the func and
+shift modes at the slow, typical and fast corners, and the own checks (clock
+insertion and skew at every corner, scan shift through all 16 chains,
+four-state reset, floorplan and scan targets) pass on the same build, each
+with a fault case that fails as it must. Closed: the specification and review,
+the reference model and testbench, coverage and mutants, the RTL at full size,
+equivalence and RTL matching of the routed netlist, crossings and structure,
+slack in both modes at every corner, constraints, placement, the grid, global
+routing without overflow, detailed routing, antennas, power, IR drop, DRC and
+LVS, clock-pin and data slew after the ECO stage, the goals, and the own checks.
 
-Open, each in `signoff/pending` with its figure:
+Open:
 
-- clock-pin slew at the typical corner, 173.9 ps against 150 ps on three
-  correlator registers;
-- data slew at the slow corner, 0.763 ns against 0.75 ns on one correlator
-  net.
+- the ECO revision `tsc_eco` is not started;
+- `signoff/pending` keeps one row that is no sign-off item: the locked
+  planned size of 80,000 cells is twice the requirements' estimate of about
+  40,000 (the design has 24,663 cells by sign-off's count, so the size check
+  passes).
 
-Both are meant for an ECO stage on the routed database that resizes the two
-drivers. The figures come from `signoff run` on the build in place; `make
-signoff` from a clean checkout has not been run yet. The ECO revision `tsc_eco` is not started. Global-route overflow of
-the final build is 46 (one track over on met1 and met3 beside the history
-SRAM); detailed routing cleared it with 0 violations.
+Known weaknesses, from the sign-off run's notes: SRAM paths and power are
+estimates on typical-only views; nets with a non-default rule (the clock trunk
+and spine drivers) were checked against the LEF's spacing, not the rule's; in
+the RTL match 64 of 15,756 compare points rest on 20,000 random cycles and are
+not proved; two mutants survive (`rtl/tsc_correction.sv` line 68,
+`rtl/tsc_lms.sv` line 161). Ten tap-fetch clock-gate copies stay up to 31 ps
+under the ECO stage's skew window.
+
+Coverage leaves one branch uncovered, written down here in place of a test:
+the implicit else of `CLEAR: if (!clk_reset_pending)` in `rtl/tsc_cfg_link.sv`
+line 92, where the flush handshake waits in CLEAR because the clk-side reset
+is still pending after the flush was acknowledged. The bench never holds the
+clk-side reset that long; no test for it was written, and whether that wait
+occurs in every bench start was not analysed.
+
+The flow ends in an ECO stage on the routed database (`make eco`,
+`flow/eco.tcl`): it upsizes the drivers of clock pins over 0.14 ns at tt,
+puts delay cells in front of clk leaf drivers whose sinks start more than
+0.5 ns under the latest one at ss on extracted wires, and repairs data nets
+over 0.72 ns at ss, then routes the changes incrementally; its report is
+`build/tsc/eco.txt`.
 
 **RTL freeze** is at commit dc32167, the last change to `rtl/`. The
 synthesized standard cells take 256,709 um2 (24,690 cells), which with the
 1,810,239 um2 of macros at 45% and 1.6:1 gives a die of 2736.94 by 1710.59 um
 (4.682 mm2) and a core of 2716.76 by 1689.12 um (4.589 mm2). From here on an
 RTL change needs a reason from a report, a review or a failing test, recorded
-in `runs/`. The design is one flat level, so flat timing across a hierarchy
-does not apply.
+in `runs/`. No RTL change was made after the freeze. The design is one flat
+level, so flat timing across a hierarchy does not apply.
 
 ## Layout of the repository
 
@@ -107,7 +133,8 @@ Verilator, KLayout, Magic and Netgen, and the sky130A PDK with its SRAM macros.
   supply connections), the equivalence check of the placed netlist against the
   RTL, the early sign-off run on the placed DEF, and the floorplan and scan
   target check. `.ci/run` installs what it needs and calls it.
-- `make gds` runs the whole flow to the routed database and GDS, and
+- `make gds` runs the whole flow to the routed database and GDS, through
+  the ECO stage on the routed database (`make eco` stops after it), and
   `make views` writes the hand-off views (LEF, Liberty and SPEF per corner,
   netlist, SDC, GDS) to `build/tsc/views_out`.
 - `make checks` runs the own checks on the routed design: clock insertion
