@@ -21,8 +21,8 @@ Figures from the whole sign-off run on the routed build of commit 5161148 (run
 `make signoff` from a clean checkout of commit e745566 rebuilt the block to
 GDS in 38 minutes and gave the same figures: `SIGNOFF PASS`, 30 checks passed
 (the record check too, against `runs/signoff.csv`), and every own check and
-fault case as listed below. SRAM
-timing and power rest on the kit's typical-only views and are estimates.
+fault case as listed below. SRAM timing and power rest on the kit's
+typical-only views and are estimates.
 
 | Target | Limit | Measured | |
 |---|---|---|---|
@@ -87,8 +87,8 @@ Coverage leaves one branch uncovered, written down here in place of a test:
 the implicit else of `CLEAR: if (!clk_reset_pending)` in `rtl/tsc_cfg_link.sv`
 line 92, where the flush handshake waits in CLEAR because the clk-side reset
 is still pending after the flush was acknowledged. The bench never holds the
-clk-side reset that long; no test for it was written, and whether that wait
-occurs in every bench start was not analysed.
+clk-side reset that long; no test for it was written, and whether any input
+sequence at the ports reaches it was not analysed.
 
 The flow ends in an ECO stage on the routed database (`make eco`,
 `flow/eco.tcl`): it upsizes the drivers of clock pins over 0.14 ns at tt,
