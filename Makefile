@@ -184,7 +184,7 @@ gds: $(BUILD)/final.def
 # FLOORPLAN CHECK
 # A fault case may bring its own start database and flow settings beside its DEF.
 floorplan_check = FLOORPLAN_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" FLOORPLAN_CONFIG=$(2) \
-  FLOORPLAN_PENDING=signoff/pending FLOORPLAN_START_DEF=$(1) openroad -exit -no_init scripts/check_floorplan.tcl
+  FLOORPLAN_PENDING=$(wildcard signoff/pending) FLOORPLAN_START_DEF=$(1) openroad -exit -no_init scripts/check_floorplan.tcl
 FLOORPLAN_FAULTS := rotated_macro:macros/orientation pin_on_east:pins/sides pin_on_met5:pins/layers \
   top_layer_met5:settings/MAX_ROUTING_LAYER low_utilization:utilization
 FAULTS := $(BUILD)/floorplan_fault

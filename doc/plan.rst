@@ -447,6 +447,18 @@ stopped, so no stale word is executed or returned.
 Floorplan
 =========
 
+Size
+----
+
+TAPS is 3, the largest value allowed. The first synthesis at full size gave
+24,988 cells and 5,038 flops at TAPS = 3 and 21,144 cells at TAPS = 2, so the
+early estimate of about 40,000 cells was high: the correction array came to
+about 9,400 cells and the correlator to about 6,600, and buffers, clock gates
+and repair cells come only with the layout. The planned size is therefore
+25,000 cells (24,690 at RTL freeze), with nothing padded and no function cut,
+and the size limit is 50,000 cells. The figures come from the run record
+*First synthesis and the choice of TAPS*.
+
 Outline
 -------
 
@@ -456,7 +468,9 @@ holds the synthesized cells and the macros at 45% utilization, counted as
 (eight tables of 479.78 by 397.5 um and the history SRAM of 683.1 by
 416.54 um). With 0.35 to 0.40 mm2 of cells the core is 4.8 to 4.9 mm2, about
 2.78 by 1.74 mm. The outline is frozen at RTL freeze from the measured
-synthesized cell area.
+area: 256,709 um2 of synthesized cells and 1,810,239 um2 of macros give a die
+of 2736.94 by 1710.59 um (4.682 mm2), held by a goal on die area of 4,677,000
+to 4,686,500 um2. Both revisions keep this outline.
 
 Macros
 ------

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 80000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
@@ -96,3 +96,10 @@ max = 8
 figure = "macro_area_um2"
 min = 1810000
 max = 1810500
+
+# Outline at RTL freeze: 45% starting utilization of the synthesized cells and
+# the nine SRAMs, 1.6:1, giving a die of 2736.94 by 1710.59 um.
+[[goal]]
+figure = "die_area_um2"
+min = 4677000
+max = 4686500
