@@ -9,7 +9,7 @@ include tools/flow.mk
 -include tools/views.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route eco gds picture equivalence early check-floorplan check-floorplan-fault checks ci signoff clean FORCE
+.PHONY: synth floorplan place cts route repair gds picture equivalence early check-floorplan check-floorplan-fault checks ci signoff clean FORCE
 
 # KIT
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -51,7 +51,8 @@ $(VIEWS)/%.lib: $(SRAM_KIT)/lib/%.lib
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
 # The fast corner reads the same typical view under a library name of its own, since a
-# second library of one name is not read; so does the typical corner of the ECO stage.
+# second library of one name is not read; so does the typical corner of the post-route
+# repair stage.
 $(VIEWS)/%_fast.lib: $(VIEWS)/%.lib
 	sed '1s/_lib *)/_fast_lib)/' $< > $@
 
@@ -140,34 +141,35 @@ $(STAMPS)/route.sha: $(BUILD)/cts.def FORCE
 	$(call stamp,$(COMMON) $(BUILD)/cts.def flow/route.mk flow/global_route.tcl flow/global_route_post.tcl \
 	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl)
 
-# The router's own result is 5_3_fillcell.odb; the ECO stage writes 5_route.odb from it.
+# The router's own result is 5_3_fillcell.odb; the post-route repair stage writes 5_route.odb
+# from it.
 $(BUILD)/route.def: $(STAMPS)/route.sha
 	$(ORFS) do-route
 	$(call write_def,5_3_fillcell.odb,$@)
 
-# ECO ON THE ROUTED DATABASE
+# POST-ROUTE REPAIR
 # Clock-pin slew at the typical corner, clk skew and data slew at the slow corner, mended on
-# the routed database (flow/eco.tcl); the report lists every pin over a target before and
-# after. The skew window leaves 0.1 ns of the 0.6 ns limit.
-ECO_CLOCK_SLEW := 0.14
-ECO_DATA_SLEW := 0.72
-ECO_SKEW_WINDOW := 0.5
-ECO_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
-$(STAMPS)/eco.sha: $(BUILD)/route.def $(SRAM_TYPICAL_LIBS) FORCE
-	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/eco.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call ECO_RULES,$(rules))),$(ECO_CLOCK_SLEW) $(ECO_DATA_SLEW) $(ECO_SKEW_WINDOW))
+# the routed database (flow/post_route_repair.tcl); the report lists every pin over a target
+# before and after. The skew window leaves 0.1 ns of the 0.6 ns limit.
+REPAIR_CLOCK_SLEW := 0.14
+REPAIR_DATA_SLEW := 0.72
+REPAIR_SKEW_WINDOW := 0.5
+REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+$(STAMPS)/repair.sha: $(BUILD)/route.def $(SRAM_TYPICAL_LIBS) FORCE
+	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/post_route_repair.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call REPAIR_RULES,$(rules))),$(REPAIR_CLOCK_SLEW) $(REPAIR_DATA_SLEW) $(REPAIR_SKEW_WINDOW))
 
-$(BUILD)/eco.def: $(STAMPS)/eco.sha
-	ECO_DB_IN=$(RESULTS)/5_3_fillcell.odb ECO_DB_OUT=$(RESULTS)/5_route.odb ECO_SDC=$(SDC) \
-	  ECO_PLATFORM=$(FLOW_HOME)/platforms/sky130hd ECO_RULES_MAX=$(call ECO_RULES,max) \
-	  ECO_RULES_NOM=$(call ECO_RULES,nom) ECO_RULES_MIN=$(call ECO_RULES,min) ECO_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
-	  ECO_TYPICAL_LIBS="$(TYPICAL_LIB) $(SRAM_TYPICAL_LIBS)" ECO_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) ECO_DATA_SLEW=$(ECO_DATA_SLEW) ECO_SKEW_WINDOW=$(ECO_SKEW_WINDOW) ECO_FLOW_DIR=flow ECO_REPORT=$(BUILD)/eco.txt \
-	  ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  $(PNR_RUN) -log $(BUILD)/eco.log flow/eco.tcl > /dev/null || { tail -20 $(BUILD)/eco.log; exit 1; }
+$(BUILD)/repair.def: $(STAMPS)/repair.sha
+	REPAIR_DB_IN=$(RESULTS)/5_3_fillcell.odb REPAIR_DB_OUT=$(RESULTS)/5_route.odb REPAIR_SDC=$(SDC) \
+	  REPAIR_PLATFORM=$(FLOW_HOME)/platforms/sky130hd REPAIR_RULES_MAX=$(call REPAIR_RULES,max) \
+	  REPAIR_RULES_NOM=$(call REPAIR_RULES,nom) REPAIR_RULES_MIN=$(call REPAIR_RULES,min) REPAIR_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
+	  REPAIR_TYPICAL_LIBS="$(TYPICAL_LIB) $(SRAM_TYPICAL_LIBS)" REPAIR_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
+	  REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_DATA_SLEW=$(REPAIR_DATA_SLEW) REPAIR_SKEW_WINDOW=$(REPAIR_SKEW_WINDOW) REPAIR_FLOW_DIR=flow REPAIR_REPORT=$(BUILD)/repair.txt \
+	  REPAIR_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  $(PNR_RUN) -log $(BUILD)/repair.log flow/post_route_repair.tcl > /dev/null || { tail -20 $(BUILD)/repair.log; exit 1; }
 	$(call write_def,5_route.odb,$@)
-	@cat $(BUILD)/eco.txt
+	@cat $(BUILD)/repair.txt
 
-$(BUILD)/final.def: $(BUILD)/eco.def
+$(BUILD)/final.def: $(BUILD)/repair.def
 	$(ORFS) do-finish do-gds
 	$(call write_def,6_final.odb,$@)
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
@@ -178,7 +180,7 @@ floorplan: $(BUILD)/floorplan.def
 place: $(BUILD)/place.def $(BUILD)/place_check.txt
 cts: $(BUILD)/cts.def
 route: $(BUILD)/route.def
-eco: $(BUILD)/eco.def
+repair: $(BUILD)/repair.def
 gds: $(BUILD)/final.def
 
 # FLOORPLAN CHECK

@@ -1,5 +1,5 @@
 # CLOCK DELAY CELLS AND SINK ARRIVALS
-# Shared by the balance at global route (clock_balance.tcl) and the ECO stage (eco.tcl).
+# Shared by the balance at global route (clock_balance.tcl) and the post-route repair stage (post_route_repair.tcl).
 
 # DELAY CELLS
 # Delay that each cell adds in front of a leaf buffer or a clock gate at the slow corner,

@@ -1,66 +1,49 @@
-# ECO ON THE ROUTED DATABASE
-# The routed database is timed on extracted wires, and two limits are mended in place, with
-# every other cell and wire left as routed:
-#  - the clock-pin slew at the typical corner: the driver of each clock pin over
-#    ECO_CLOCK_SLEW gets the next larger cell of its kind;
-#  - the clk skew at the slow corner: each leaf driver of clk whose sinks start more than
-#    ECO_SKEW_WINDOW before the latest sink gets delay cells in front of it, within what
-#    keeps its own sinks no later than the latest;
-#  - the data slew at the slow corner: nets over ECO_DATA_SLEW are repaired with buffers and
-#    larger drivers.
-# Each check extracts the wires with the kit's calibre-derived rules of its corner (maximum
-# at the slow corner, nominal at the typical one, minimum at the fast one), as the hand-off
-# views do. On one build these read 0.779 ns where sign-off read 0.763 on a data pin at the
-# slow corner, and 169 ps where sign-off read 174 on a clock pin at the typical corner; the
-# targets lie under the specification's limits (0.75 ns and 150 ps) by more than that.
-# Setup and hold are repaired only if the changes break them.
-#
-# Inputs from the environment: ECO_DB_IN, ECO_DB_OUT, ECO_SDC, ECO_PLATFORM (the platform
-# folder, for its wire values), ECO_RULES_MAX, ECO_RULES_NOM, ECO_RULES_MIN, ECO_SLOW_LIBS,
-# ECO_TYPICAL_LIBS, ECO_FAST_LIBS, ECO_CLOCK_SLEW, ECO_DATA_SLEW, ECO_SKEW_WINDOW,
-# ECO_FLOW_DIR (for the shared delay cells), ECO_FILL_CELLS and ECO_REPORT.
-
 proc env_list {name} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "eco: $name is not set"
+    error "repair: $name is not set"
   }
   return $::env($name)
 }
 
 define_corners slow typical fast
-foreach corner {slow typical fast} name {ECO_SLOW_LIBS ECO_TYPICAL_LIBS ECO_FAST_LIBS} {
+foreach corner {slow typical fast} name {REPAIR_SLOW_LIBS REPAIR_TYPICAL_LIBS REPAIR_FAST_LIBS} {
   foreach lib [env_list $name] {
     read_liberty -corner $corner $lib
   }
 }
-read_db [env_list ECO_DB_IN]
+read_db [env_list REPAIR_DB_IN]
 set ::clock_tree_built 1
-read_sdc [env_list ECO_SDC]
-source [env_list ECO_PLATFORM]/setRC.tcl
-source [file join [env_list ECO_FLOW_DIR] clock_delay.tcl]
-set clock_target [env_list ECO_CLOCK_SLEW]
-set skew_window [env_list ECO_SKEW_WINDOW]
-set data_target [env_list ECO_DATA_SLEW]
+read_sdc [env_list REPAIR_SDC]
+source [env_list REPAIR_PLATFORM]/setRC.tcl
+source [file join [env_list REPAIR_FLOW_DIR] clock_delay.tcl]
+set clock_target [env_list REPAIR_CLOCK_SLEW]
+set skew_window [env_list REPAIR_SKEW_WINDOW]
+set data_target [env_list REPAIR_DATA_SLEW]
 set block [ord::get_db_block]
 
-set report [open [env_list ECO_REPORT] w]
+set report [open [env_list REPAIR_REPORT] w]
 proc note {text} {
   puts $::report $text
   flush $::report
   utl::info FLW 920 $text
 }
 
-# Extraction with one corner's rules; the timer takes the result at once.
+# EXTRACTION
+# Each check extracts the wires with the kit's calibre-derived rules of its corner (maximum
+# at the slow corner, nominal at the typical one, minimum at the fast one), as the hand-off
+# views do. On one build these read 0.779 ns where sign-off read 0.763 on a data pin at the
+# slow corner, and 169 ps where sign-off read 174 on a clock pin at the typical corner, so
+# the slew targets lie under the specification's limits (0.75 ns and 150 ps) by more than that.
 proc extract {rules} {
   define_process_corner -ext_model_index 0 $rules
-  extract_parasitics -ext_model_file [env_list ECO_RULES_[string toupper $rules]] -for_timing
+  extract_parasitics -ext_model_file [env_list REPAIR_RULES_[string toupper $rules]] -for_timing
 }
 
 # PINS OVER A SLEW LIMIT
 # Every row of the violators' report is read; a row that names a pin and is not in the
 # expected form stops the stage.
 proc slew_violators {corner} {
-  set file [file rootname [env_list ECO_REPORT]]_slew.rpt
+  set file [file rootname [env_list REPAIR_REPORT]]_slew.rpt
   report_check_types -max_slew -corner $corner -violators -digits 4 -no_line_splits > $file
   set stream [open $file]
   set text [read $stream]
@@ -70,7 +53,7 @@ proc slew_violators {corner} {
     if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)$} $line - name - slew]} {
       lappend rows [list $name $slew]
     } elseif {[regexp {VIOLATED} $line]} {
-      error "eco: unread row of the slew report: $line"
+      error "repair: unread row of the slew report: $line"
     }
   }
   return $rows
@@ -103,7 +86,7 @@ proc clock_pins_over {limit corner} {
 # The report must list the check, or the query proves nothing.
 proc check_report_works {} {
   if {[llength [clock_pins_over 0.001 typical]] == 0} {
-    error "eco: the slew report lists no clock pin even at a limit of 1 ps"
+    error "repair: the slew report lists no clock pin even at a limit of 1 ps"
   }
 }
 
@@ -130,7 +113,7 @@ proc driver_of {pin_name} {
   foreach pin [get_pins -of_objects $net -filter "direction == output"] {
     return [[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]]
   }
-  error "eco: no driver for $pin_name"
+  error "repair: no driver for $pin_name"
 }
 
 # Next larger cell of the same kind: clkbuf 1, 2, 4, 8, 16; a clock gate 1, 2, 4; a delay
@@ -188,7 +171,8 @@ note "before: [join [worst] {; }]"
 remove_fillers
 
 # CLOCK PINS
-# Up to three rounds: each resizes the drivers of the pins still over the target, places the
+# The driver of each clock pin over the target at the typical corner gets the next larger
+# cell of its kind. Up to three rounds: each resizes the drivers of the pins still over the target, places the
 # resized cells legally with every other cell held, and routes the touched nets.
 for {set round 0} {$round < 3} {incr round} {
   extract nom
@@ -297,7 +281,7 @@ for {set round 0} {$round < 2} {incr round} {
     $inst setDoNotTouch 0
     foreach cell [lreverse $cells] {
       set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins "[$inst getName]/$input"] \
-        -location $location -buffer_name clk_eco_delay -net_name clk_eco_delay_net]
+        -location $location -buffer_name clk_repair_delay -net_name clk_repair_delay_net]
       [$block findInst [get_full_name $buffer]] setDoNotTouch 1
     }
     $inst setDoNotTouch $touch
@@ -348,7 +332,7 @@ if {$setup < 0 || $hold < 0} {
 }
 
 # FILLERS AND SUPPLIES
-filler_placement [env_list ECO_FILL_CELLS]
+filler_placement [env_list REPAIR_FILL_CELLS]
 global_connect
 check_placement
 
@@ -375,4 +359,4 @@ note [format "after: clk sinks from %.3f to %.3f ns at the slow corner, %.3f ns 
 note "after: [join [worst] {; }]"
 close $report
 
-write_db [env_list ECO_DB_OUT]
+write_db [env_list REPAIR_DB_OUT]

@@ -65,7 +65,7 @@ the reference model and testbench, coverage and mutants, the RTL at full size,
 equivalence and RTL matching of the routed netlist, crossings and structure,
 slack in both modes at every corner, constraints, placement, the grid, global
 routing without overflow, detailed routing, antennas, power, IR drop, DRC and
-LVS, clock-pin and data slew after the ECO stage, the goals, and the own checks.
+LVS, clock-pin and data slew after the post-route repair stage, the goals, and the own checks.
 
 Open:
 
@@ -77,7 +77,7 @@ and spine drivers) were checked against the LEF's spacing, not the rule's; in
 the RTL match 64 of 15,756 compare points rest on 20,000 random cycles and are
 not proved; two mutants survive (`rtl/tsc_correction.sv` line 68,
 `rtl/tsc_lms.sv` line 161). Ten tap-fetch clock-gate copies stay up to 31 ps
-under the ECO stage's skew window.
+under the post-route repair stage's skew window.
 
 Coverage leaves one branch uncovered, written down here in place of a test:
 the implicit else of `CLEAR: if (!clk_reset_pending)` in `rtl/tsc_cfg_link.sv`
@@ -86,12 +86,12 @@ is still pending after the flush was acknowledged. The bench never holds the
 clk-side reset that long; no test for it was written, and whether any input
 sequence at the ports reaches it was not analysed.
 
-The flow ends in an ECO stage on the routed database (`make eco`,
-`flow/eco.tcl`): it upsizes the drivers of clock pins over 0.14 ns at tt,
+The flow ends in a post-route repair stage on the routed database (`make repair`,
+`flow/post_route_repair.tcl`): it upsizes the drivers of clock pins over 0.14 ns at tt,
 puts delay cells in front of clk leaf drivers whose sinks start more than
 0.5 ns under the latest one at ss on extracted wires, and repairs data nets
 over 0.72 ns at ss, then routes the changes incrementally; its report is
-`build/tsc/eco.txt`.
+`build/tsc/repair.txt`.
 
 **RTL freeze** is at commit dc32167, the last change to `rtl/`. The
 synthesized standard cells take 256,709 um2 (24,690 cells), which with the
@@ -130,7 +130,7 @@ Verilator, KLayout, Magic and Netgen, and the sky130A PDK with its SRAM macros.
   RTL, the early sign-off run on the placed DEF, and the floorplan and scan
   target check. `.ci/run` installs what it needs and calls it.
 - `make gds` runs the whole flow to the routed database and GDS, through
-  the ECO stage on the routed database (`make eco` stops after it), and
+  the post-route repair stage on the routed database (`make repair` stops after it), and
   `make views` writes the hand-off views (LEF, Liberty and SPEF per corner,
   netlist, SDC, GDS) to `build/tsc/views_out`.
 - `make checks` runs the own checks on the routed design: clock insertion
