@@ -29,7 +29,7 @@ Detailed routing ended with 0 violations, and so did the ECO stage's.
 ECO stage
 =========
 
-From ``build/tsc/eco.txt`` of the build (laypnr timing on extracted wires)::
+From ``build/tsc/eco.txt`` of the build (timing in the layout tool on extracted wires)::
 
     before: slow setup 1.052 hold 0.277; typical setup 3.750 hold 0.120; fast setup 4.612 hold 0.044
     clock round 0: 13 clock pins over 0.14 ns at the typical corner
