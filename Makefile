@@ -7,6 +7,7 @@ SYNTH ?= $(BUILD)/synth
 include tools/flow.mk
 -include tools/checks.mk
 -include tools/views.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := place
 .PHONY: synth floorplan place cts route repair gds picture equivalence early check-floorplan check-floorplan-fault checks ci signoff clean FORCE
