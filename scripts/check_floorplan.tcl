@@ -311,7 +311,14 @@ result channels [expr {![llength $intruders]}] "logic cells in [expr {[llength $
 # PINS
 # Each interface on its edge: west and east within the middle band between the table rows,
 # the pass-through output on the east edge of the north-east region above the band, south
-# within the channel between T5 and T6.
+# within the channel between T5 and T6. The late change takes the pass-through output to the
+# north edge above the north-east region, east of T3.
+set pass_through_edge [expr {[info exists ::env(FLOORPLAN_PASS_THROUGH_EDGE)] ? $::env(FLOORPLAN_PASS_THROUGH_EDGE) : "east"}]
+if {$pass_through_edge ni {east north}} {
+  puts "FAIL inputs: pass-through edge '$pass_through_edge' is neither east nor north"
+  exit 1
+}
+set north_east_west [um [[[dict get $tables 3] getBBox] xMax]]
 set channel_west [um [[[dict get $tables 5] getBBox] xMax]]
 set channel_east [um [[[dict get $tables 6] getBBox] xMin]]
 set sides {
@@ -363,10 +370,12 @@ foreach bterm [$block getBTerms] {
       lappend layers "$name on $layer"
     }
     if {$wanted eq "north-east"} {
-      if {$side ne "east"} {
+      if {$side ne $pass_through_edge} {
         lappend placed "$name on the $side edge"
-      } elseif {$y < $north_bottom} {
+      } elseif {$side eq "east" && $y < $north_bottom} {
         lappend placed "$name below the north-east region"
+      } elseif {$side eq "north" && $x < $north_east_west} {
+        lappend placed "$name west of the north-east region"
       }
     } elseif {$side ne $wanted} {
       lappend placed "$name on the $side edge"
@@ -379,6 +388,26 @@ foreach bterm [$block getBTerms] {
 }
 result pins/sides [expr {$seen > 0 && ![llength $placed]}] "$seen signal pins, misplaced: [some $placed]"
 result pins/layers [expr {$seen > 0 && ![llength $layers]}] "pins above met4 or below met1: [some $layers]"
+
+# On the north edge the pass-through bus must run in bit order from west to east. The base
+# revision's east-edge pins follow the pin placer's order, for which the specification gives
+# no rule.
+if {$pass_through_edge eq "north"} {
+  set order {}
+  for {set bit 0} {$bit < 128} {incr bit} {
+    set bterm [$block findBTerm "pt_out_data\[$bit\]"]
+    if {$bterm eq "NULL" || ![llength [pin_side $bterm]]} {
+      lappend order "pt_out_data\[$bit\] missing"
+      continue
+    }
+    set x [lindex [pin_side $bterm] 0 1]
+    if {$bit > 0 && $x <= $previous} {
+      lappend order "pt_out_data\[$bit\] out of order"
+    }
+    set previous $x
+  }
+  result pins/pass_through_order [expr {![llength $order]}] "pass-through bits out of west-to-east order: [some $order]"
+}
 
 # SCAN CHAINS
 # Each chain runs from scan_in[N] to scan_out[N] through SCD pins, across buffers that
