@@ -1,0 +1,26 @@
+include = ["signoff/tsc_eco.limits.toml", "signoff/tsc.common.toml"]
+design = "design.json"
+
+[files]
+synth = "build/tsc/synth/tsc.v"
+def = "build/tsc_eco/final.def"
+gds = "build/tsc_eco/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tsc_eco_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsc_shift.sdc"]
+
+
+# LATE CHANGE
+# The revision is made on the routed database of tsc. Only sizes and buffers may change in the
+# logic, and the clock tree, the outline and the pins stay as they are.
+[frozen]
+start = "build/tsc/final.def"
+keep = ["clock_tree", "outline", "pins", "logic"]
+except = ["pt_out_data*"]
+reason = "the top level's next floorplan takes the pass-through outputs on the north edge above the north-east region"
