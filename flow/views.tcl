@@ -5,8 +5,8 @@ foreach lef $::env(VIEWS_LEFS) {
 read_def $::env(VIEWS_DEF)
 
 # ABSTRACT AND NETLIST
-# Neither depends on the corner, so the session without a corner writes them and stops.
-if {$::env(VIEWS_CORNER) eq ""} {
+# Neither depends on the corner, so this session reads no library.
+if {$::env(VIEWS_STEP) eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEWS_ABSTRACT)
 
     # Fill, tap and decap cells have no signal pin and stay out of the netlist. Antenna diodes
@@ -36,6 +36,17 @@ foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
 }
 
+# SHIFT-MODE CONSTRAINTS
+# The shift SDC takes its port references from the mean clock arrival of the built tree, so it
+# is read on the extracted wires of the corner given and written back with the pins resolved.
+if {$::env(VIEWS_STEP) eq "shift"} {
+    read_spef $::env(VIEWS_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
+    write_sdc $::env(VIEWS_SDC_OUT)
+    exit
+}
+
 # CONSTRAINTS
 # The routed design's SDC, with its set_driving_cell lines taken out.
 read_sdc $::env(VIEWS_SDC)
@@ -48,4 +59,6 @@ write_spef $::env(VIEWS_SPEF)
 read_spef $::env(VIEWS_SPEF)
 
 # TIMING MODEL
+# The model's setup and hold arcs carry the SDC's derates, but its clock-to-output arcs and
+# clock tree paths do not. The top level derates the instance's cell delays and not its checks.
 write_timing_model -library_name $::env(VIEWS_LIBRARY_NAME) -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIBERTY)
