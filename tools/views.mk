@@ -1,14 +1,15 @@
-.PHONY: views
+.PHONY: views views-base views-eco
 
 # HAND-OFF VIEWS
+# Both revisions get their views by the rules of views_rules, each from its own routed result.
 # Every corner is written in a session of its own, from the routed DEF, with the kit's
 # calibre-derived extraction rules of that corner.
-VIEWS_SOURCE ?= $(BUILD)
-VIEWS_OUT := $(BUILD)/views_out
 VIEWS_THREADS := 4
 VIEWS_RUN = $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+VIEWS_SHIFT_SDC := constraints/tsc_shift.sdc
+VIEWS_SHIFT_CORNER := ss_100C_1v60
 
 TYPICAL_LIB ?= $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 VIEWS_LIB.ss_100C_1v60 = $(SLOW_LIB)
@@ -19,43 +20,77 @@ VIEWS_RC.tt_025C_1v80 = nom
 VIEWS_RC.ff_n40C_1v95 = min
 VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(VIEWS_RC.$(1)).calibre
 
-VIEWS_FILES := $(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN).v $(VIEWS_OUT)/$(DESIGN).sdc $(VIEWS_OUT)/$(DESIGN).gds \
-  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/$(DESIGN)_$(corner).lib $(VIEWS_OUT)/$(DESIGN)_$(corner).spef)
+# REVISIONS
+# Each revision names the folder of its routed result, the folder of its views and the prefix
+# of their file names. The LEF macro, the netlist's module and the Liberty cell keep the
+# design's name in both.
+VIEWS_SOURCE.base := $(BUILD)
+VIEWS_OUT.base := $(BUILD)/views_out
+VIEWS_NAME.base := $(DESIGN)
+VIEWS_SOURCE.eco := build/$(DESIGN)_eco
+VIEWS_OUT.eco := $(VIEWS_SOURCE.eco)/views_out
+VIEWS_NAME.eco := $(DESIGN)_eco
 
-views: $(VIEWS_FILES)
+views_suffixes := .lef .v .gds _func.sdc _shift.sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)
+views_files = $(addprefix $(VIEWS_OUT.$(1))/$(VIEWS_NAME.$(1)),$(views_suffixes))
 
+views: views-base views-eco
+views-base: $(call views_files,base)
+views-eco: $(call views_files,eco)
+
+# The routed SDC drives every input with the slow library's buf_4, which write_sdc names with
+# its library only where the session read several. The timing model would count that cell into
+# each arc from an input, the clock port's included, and no other corner has it.
+define views_drop_drivers
+sed '/^set_driving_cell \(-library sky130_fd_sc_hd__ss_100C_1v60 \)\?-lib_cell sky130_fd_sc_hd__buf_4 /d' $(1) > $(2).new
+@! grep -q '^set_driving_cell' $(2).new || { echo "FAIL $(2): set_driving_cell left"; rm $(2).new; exit 1; }
+mv $(2).new $(2)
+endef
+
+# RULES OF ONE REVISION
+# $(1) routed result, $(2) views folder, $(3) prefix of the file names. Everything that the
+# Makefile sets after this file is read is escaped, so that the recipe expands it.
+define views_rules
 # The flow writes these together with the DEF.
-$(VIEWS_SOURCE)/final.sdc $(VIEWS_SOURCE)/final.gds: $(VIEWS_SOURCE)/final.def ;
+$(1)/final.sdc $(1)/final.gds: $(1)/final.def ;
 
 # CONSTRAINTS
-# The routed SDC drives every input with the slow library's buf_4. The timing model would count
-# that cell into each arc from an input, the clock port's included, and no other corner has it.
-$(VIEWS_OUT)/$(DESIGN).sdc: $(VIEWS_SOURCE)/final.sdc
-	@mkdir -p $(@D)
-	sed '/^set_driving_cell .*-library sky130_fd_sc_hd__ss_100C_1v60 /d' $< > $@.new
-	@! grep -q '^set_driving_cell' $@.new || { echo "FAIL $@: set_driving_cell left"; rm $@.new; exit 1; }
-	mv $@.new $@
+$(2)/$(3)_func.sdc: $(1)/final.sdc
+	@mkdir -p $$(@D)
+	$$(call views_drop_drivers,$$<,$$@)
+
+$(2)/$(3)_shift.sdc: $(1)/final.def $(VIEWS_SHIFT_SDC) $(2)/$(3)_$(VIEWS_SHIFT_CORNER).spef flow/views.tcl
+	@mkdir -p $$(@D)
+	VIEWS_STEP=shift VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$$(VIEWS_LEFS)" \
+	  VIEWS_LIBS="$$(VIEWS_LIB.$(VIEWS_SHIFT_CORNER)) $$(SRAM_LIBS)" VIEWS_SPEF=$(2)/$(3)_$(VIEWS_SHIFT_CORNER).spef \
+	  VIEWS_SDC=$(VIEWS_SHIFT_SDC) VIEWS_SDC_OUT=$$@.routed \
+	  $$(VIEWS_RUN) -log $(2)/shift.log flow/views.tcl > /dev/null || { tail -20 $(2)/shift.log; exit 1; }
+	$$(call views_drop_drivers,$$@.routed,$$@)
+	rm $$@.routed
 
 # ABSTRACT AND NETLIST
-$(VIEWS_OUT)/$(DESIGN).lef $(VIEWS_OUT)/$(DESIGN).v &: $(VIEWS_SOURCE)/final.def flow/views.tcl $(SRAM_LEFS)
-	@mkdir -p $(@D)
-	VIEWS_CORNER= VIEWS_DEF=$(VIEWS_SOURCE)/final.def VIEWS_LEFS="$(VIEWS_LEFS)" \
-	  VIEWS_ABSTRACT=$(VIEWS_OUT)/$(DESIGN).lef VIEWS_NETLIST=$(VIEWS_OUT)/$(DESIGN).v \
-	  $(VIEWS_RUN) -log $(VIEWS_OUT)/abstract.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS_OUT)/abstract.log; exit 1; }
+$(2)/$(3).lef $(2)/$(3).v &: $(1)/final.def flow/views.tcl
+	@mkdir -p $$(@D)
+	VIEWS_STEP=abstract VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$$(VIEWS_LEFS)" \
+	  VIEWS_ABSTRACT=$(2)/$(3).lef VIEWS_NETLIST=$(2)/$(3).v \
+	  $$(VIEWS_RUN) -log $(2)/abstract.log flow/views.tcl > /dev/null || { tail -20 $(2)/abstract.log; exit 1; }
 
 # TIMING AND PARASITICS
-$(VIEWS_OUT)/$(DESIGN)_%.lib $(VIEWS_OUT)/$(DESIGN)_%.spef: $(VIEWS_SOURCE)/final.def $(VIEWS_OUT)/$(DESIGN).sdc \
-  flow/views.tcl $(SRAM_LEFS) $(SRAM_LIBS)
-	@mkdir -p $(@D)
-	VIEWS_CORNER=$* VIEWS_DEF=$(VIEWS_SOURCE)/final.def VIEWS_LEFS="$(VIEWS_LEFS)" \
-	  VIEWS_LIBS="$(VIEWS_LIB.$*) $(SRAM_LIBS)" VIEWS_SDC=$(VIEWS_OUT)/$(DESIGN).sdc \
-	  VIEWS_RC_RULES=$(call VIEWS_RC_RULES,$*) VIEWS_SPEF=$(VIEWS_OUT)/$(DESIGN)_$*.spef \
-	  VIEWS_LIBERTY=$(VIEWS_OUT)/$(DESIGN)_$*.lib VIEWS_LIBRARY_NAME=$(DESIGN)_$* VIEWS_CELL=$(DESIGN) \
-	  $(VIEWS_RUN) -log $(VIEWS_OUT)/$*.log flow/views.tcl > /dev/null || { tail -20 $(VIEWS_OUT)/$*.log; exit 1; }
+$(2)/$(3)_%.lib $(2)/$(3)_%.spef: $(1)/final.def $(2)/$(3)_func.sdc flow/views.tcl
+	@mkdir -p $$(@D)
+	VIEWS_STEP=timing VIEWS_CORNER=$$* VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$$(VIEWS_LEFS)" \
+	  VIEWS_LIBS="$$(VIEWS_LIB.$$*) $$(SRAM_LIBS)" VIEWS_SDC=$(2)/$(3)_func.sdc \
+	  VIEWS_RC_RULES=$$(call VIEWS_RC_RULES,$$*) VIEWS_SPEF=$(2)/$(3)_$$*.spef \
+	  VIEWS_LIBERTY=$(2)/$(3)_$$*.lib VIEWS_LIBRARY_NAME=$(3)_$$* VIEWS_CELL=$$(DESIGN) \
+	  $$(VIEWS_RUN) -log $(2)/$$*.log flow/views.tcl > /dev/null || { tail -20 $(2)/$$*.log; exit 1; }
 
 # GDS
-$(VIEWS_OUT)/$(DESIGN).gds: $(VIEWS_SOURCE)/final.gds flow/gds_pins.py
-	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/gds_pins.py $< $@.new > $(VIEWS_OUT)/gds_pins.log
-	@cat $(VIEWS_OUT)/gds_pins.log
-	mv $@.new $@
+$(2)/$(3).gds: $(1)/final.gds flow/gds_pins.py
+	@mkdir -p $$(@D)
+	$$(PYTHON_EXE) flow/gds_pins.py $$< $$@.new > $(2)/gds_pins.log
+	@cat $(2)/gds_pins.log
+	mv $$@.new $$@
+endef
+
+$(eval $(call views_rules,$(VIEWS_SOURCE.base),$(VIEWS_OUT.base),$(VIEWS_NAME.base)))
+$(eval $(call views_rules,$(VIEWS_SOURCE.eco),$(VIEWS_OUT.eco),$(VIEWS_NAME.eco)))
