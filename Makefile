@@ -242,11 +242,17 @@ ci:
 	$(MAKE) check-floorplan-fault
 
 # SIGN-OFF
-# Every stage from the RTL to GDS and the views, then the whole sign-off run and the own
-# checks. A failing sign-off still lets the own checks run, and both count in the exit.
-signoff: gds views
-	status=0; signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
-	  $(MAKE) -k checks check-floorplan-fault || status=1; exit $$status
+# Both revisions from the RTL to GDS and their views, then the whole sign-off run of each,
+# side by side, and the own checks of each. A failing sign-off still lets the own checks run,
+# and all count in the exit.
+SIGNOFF_FLAGS ?=
+signoff: gds eco-gds views
+	status=0; \
+	  signoff run signoff/tsc.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc > build/signoff-tsc.log 2>&1 & base=$$!; \
+	  signoff run signoff/tsc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc_eco > build/signoff-tsc_eco.log 2>&1 & eco=$$!; \
+	  wait $$base || status=1; wait $$eco || status=1; \
+	  cat build/signoff-tsc.log build/signoff-tsc_eco.log; \
+	  $(MAKE) -k checks check-floorplan-fault checks-eco || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)
