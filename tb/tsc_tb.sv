@@ -1364,6 +1364,42 @@ module tsc_tb;
       reset_sweep(CMD_TABLE_WRITE, 2, 2.9, 60);
       reset_sweep(CMD_REG_READ, 2, 3.7, 40);
       reset_sweep(CMD_HISTORY_READ, 2, 4.3, 30);
+
+      // CLK RESET SEEN WHILE THE LINK CLEARS ITS FIFO HALVES
+      for (int point = 0; point < 40; point++) begin
+        reset_during_clear(-62.0 + 2.3 * point);
+      end
+    endtask
+
+    // The cfg_clk reset is long enough for the engine to acknowledge the flush. The clk reset starts
+    // near the end of it, so that the link sees the acknowledgement and then the clk reset pending
+    // flag, and is held well past both. A write in the first cycle after the clk reset ends must be
+    // held off until the flush ends and then run normally.
+    task reset_during_clear(real offset_ns);
+      int id;
+      logic [31:0] data;
+      cfg_reset_assert();
+      #(6.0 * cfg_period_ns);
+      if (offset_ns < 0.0) begin
+        clk_reset_assert();
+        #(-offset_ns);
+        cfg_reset_release();
+      end
+      else begin
+        cfg_reset_release();
+        #(offset_ns);
+        clk_reset_assert();
+      end
+      #(12.0 * period_ns);
+      clk_reset_release();
+      data = $urandom;
+      id = make_request(CMD_REG_WRITE, REG_MU_BW, data);
+      void'(make_request(CMD_REG_READ, REG_MU_BW, 0));
+      wait_idle();
+      if (host.requests[id].got_status != STATUS_REG_WRITE) begin
+        fail($sformatf("write after a clk reset during the flush answered %02h", host.requests[id].got_status));
+      end
+      wait_flush_seen();
     endtask
 
     // TEST: RESET DURING TABLE WRITES AND THE HISTORY BURST
