@@ -65,7 +65,8 @@
       "+test=reset_memory",
       "+test=bandwidth",
       "+test=meetings",
-      "+test=limits"
+      "+test=limits",
+      "+test=epoch"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1706,11 +1706,107 @@ module tsc_tb;
         fail("estimates held with T equal to E_MIN");
       end
     endtask
+    // TEST: TAP EPOCH AROUND TAP SWAPS
+    // A swap to all-zero taps makes the frame mask visible in the registers: a block that holds only
+    // frames corrected after the swap has zero sums, and any frame of the old taps would add to them.
+    task expect_zero_snapshot(string what);
+      for (int k = 0; k < 8; k++) begin
+        expect_register(REG_C_SNAP + k, 0, what);
+        expect_register(REG_E_SNAP + k, 0, what);
+      end
+      expect_register(REG_T_SNAP, 0, what);
+    endtask
+
+    task set_estimates(logic [15:0] skew);
+      for (int k = 0; k < 8; k++) begin
+        void'(make_request(CMD_REG_WRITE, REG_SKEW_EST + k, {16'h0, skew}));
+      end
+      wait_idle();
+    endtask
+
+    // A block restarted at a swap ends 4,096 counted frames after it, so the count must not move when
+    // the block would have ended without the swap.
+    task expect_restart(logic [31:0] count_before, int frames_left);
+      wait_clk(frames_left + 300);
+      expect_register(REG_STATUS, count_before, "block end after a swap that should have restarted the block");
+    endtask
+
+    task test_epoch();
+      localparam int ZERO_WORD = 16 * 8 + 4;        // the reset estimates
+      localparam int SHARP_WORD = 20 * 8 + 4;       // skew estimate 0xA000
+      localparam int IDENTITY_WORD = 12 * 8 + 4;    // skew estimate 0x6000
+      logic [31:0] count_before;
+      int frames_left;
+      watchdog_ns = 3.0e6;
+      power_up();
+      start_tones('{0.0, 2.0, -1.0, 3.0, 0.0, -2.0, 1.0, 0.0}, '{0.0, 1.0, 0.0, 0.0, -1.0, 0.0, 0.0, 0.0});
+      for (int k = 0; k < 8; k++) begin
+        void'(make_request(CMD_TABLE_WRITE, k * 256 + ZERO_WORD, tap_word(0, 0, 0)));
+        void'(make_request(CMD_TABLE_WRITE, k * 256 + SHARP_WORD, tap_word(-40 - 4 * k, 336 + 8 * k, -40 - 4 * k)));
+        void'(make_request(CMD_TABLE_WRITE, k * 256 + IDENTITY_WORD, tap_word(0, 256, 0)));
+      end
+      wait_idle();
+      wait_blocks(1);
+      check_snapshot();
+
+      // FETCH COMMAND IN MID-BLOCK, IDENTITY TO ZERO TAPS: THE BLOCK RESTARTS AND HOLDS NO OLD FRAME
+      wait_near_block_end(2500);
+      reg_read(REG_STATUS, count_before);
+      frames_left = cycles_to_block_end();
+      reg_write(REG_FETCH, 1);
+      expect_restart(count_before, frames_left);
+      wait_blocks(1);
+      expect_zero_snapshot("first block after a fetch of zero taps");
+      check_snapshot();
+
+      // SWAP IN A GAP, ZERO TO SHARPENING TAPS: AN EPOCH CHANGE ON INVALID CYCLES STILL RESTARTS THE BLOCK
+      set_estimates(16'hA000);
+      wait_near_block_end(2500);
+      reg_read(REG_STATUS, count_before);
+      valid_kind = VALID_OFF;
+      frames_left = cycles_to_block_end();
+      reg_write(REG_FETCH, 1);
+      wait_clk(40);
+      valid_kind = VALID_ALWAYS;
+      expect_restart(count_before, frames_left);
+      wait_blocks(1);
+      check_snapshot();
+
+      // LOOP ON WITH ZERO STEPS, SHARPENING TO ZERO TAPS AT BLOCK END: THE NEXT BLOCK WAITS FOR THE NEW TAPS
+      reg_write(REG_MU_SKEW, 0);
+      reg_write(REG_MU_BW, 0);
+      set_estimates(16'h8000);
+      reg_write(REG_CONTROL, 1);
+      wait_blocks(1);
+      check_snapshot();
+      wait_blocks(1);
+      expect_zero_snapshot("first block after the loop fetched zero taps");
+      check_snapshot();
+
+      // ZERO TO IDENTITY TAPS AT BLOCK END: FRAMES OF THE ZERO TAPS STILL IN THE PIPELINE ARE LEFT OUT
+      wait_near_block_end(2500);
+      set_estimates(16'h6000);
+      wait_blocks(1);
+      expect_zero_snapshot("second block of zero taps");
+      wait_blocks(1);
+      check_snapshot();
+      wait_blocks(1);
+      check_snapshot();
+      if (reference.lead().blocks_seen < 8) begin
+        fail("fewer block ends than the test expects");
+      end
+    endtask
+
   endclass
 
   bench_tests tests;
 
   // SEQUENCE
+  // No input tells the M3 copy of the tap epoch from its inverse, so a mutant that inverts it stays.
+  // The correlator only compares the epochs of consecutive cycles. An inverted copy changes one
+  // comparison, between its reset value in cycle r+2 of a clk reset and its first value in r+3. The
+  // clear that this causes meets sums, a frame count and a waiting flag that the reset has already
+  // cleared, and the first frame accepted after the reset reaches M3 four cycles later, in r+7.
   initial begin
     #0.2;
     tests = new();
@@ -1725,6 +1821,7 @@ module tsc_tb;
       "bandwidth": tests.test_bandwidth();
       "meetings": tests.test_meetings();
       "limits": tests.test_limits();
+      "epoch": tests.test_epoch();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_idle();
