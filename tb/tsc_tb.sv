@@ -73,6 +73,19 @@ module tsc_tb;
   bit           tap_watch_open = 0;
   longint       seen_loop_block = -1;
 
+  // LONG RUN WITHOUT THE REFERENCE MODEL
+  bit           lean = 0;
+  bit           lean_stream = 0;
+  logic [95:0]  lean_frame = '0;
+  longint       lean_first = -1;
+  longint       lean_last = -1;
+  bit           direct = 0;
+  logic [7:0]   direct_bytes [3];
+  int           direct_length = 0;
+  int           direct_sent = 0;
+  logic [7:0]   direct_reply [5];
+  int           direct_received = 0;
+
   // LINK SETTINGS
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -276,7 +289,7 @@ module tsc_tb;
       clk = 1;
       clk_cycle++;
       last_clk_rise = $realtime;
-      if (!reference.step(rst_n, drive_valid, drive_data, measure)) begin
+      if (!lean && !reference.step(rst_n, drive_valid, drive_data, measure)) begin
         fail(reference.message);
       end
       #(half_ns);
@@ -290,6 +303,10 @@ module tsc_tb;
   task automatic drive_stream();
     logic [127:0] pt;
     drive_valid = 0;
+    if (lean) begin
+      drive_lean();
+      return;
+    end
     if (forced_gaps > 0) begin
       forced_gaps--;
     end
@@ -318,6 +335,10 @@ module tsc_tb;
     longint presented_cycle;
     if (clk_cycle >= 4 && pt_out_data !== pt_history[(clk_cycle - 2) % 4]) begin
       fail($sformatf("pt_out %032h, expected %032h", pt_out_data, pt_history[(clk_cycle - 2) % 4]));
+    end
+    if (lean) begin
+      check_lean();
+      return;
     end
     if (!reference.check_output(cor_out_valid, cor_out_data)) begin
       fail(reference.message);
@@ -361,6 +382,33 @@ module tsc_tb;
       else if (clk_cycle - 4 - tap_watch_block > 64) begin
         tap_watch_open = 0;
       end
+    end
+  endtask
+
+  // LEAN STREAM
+  // One frame, repeated, through the identity taps: every output is that frame, six cycles late.
+  task automatic drive_lean();
+    logic [127:0] pt;
+    drive_valid = lean_stream;
+    drive_data = lean_stream ? lean_frame : '0;
+    if (lean_stream) begin
+      if (lean_first < 0) begin
+        lean_first = clk_cycle;
+      end
+      lean_last = clk_cycle;
+    end
+    smp_in_valid = drive_valid;
+    smp_in_data = drive_data;
+    pt = {$urandom, $urandom, $urandom, $urandom};
+    pt_in_data = pt;
+    pt_history[clk_cycle % 4] = pt;
+  endtask
+
+  task automatic check_lean();
+    bit want;
+    want = lean_first >= 0 && clk_cycle - 6 >= lean_first && clk_cycle - 6 <= lean_last;
+    if (cor_out_valid !== want || cor_out_data !== (want ? lean_frame : 96'h0)) begin
+      fail($sformatf("long run: cor_out valid %b data %024h, expected valid %b data %024h", cor_out_valid, cor_out_data, want, want ? lean_frame : 96'h0));
     end
   endtask
 
@@ -476,6 +524,16 @@ module tsc_tb;
     if (host_in_reset) begin
       return;
     end
+    if (direct) begin
+      if (cfg_in_valid && sampled_in_ready) begin
+        direct_sent++;
+      end
+      if (sampled_out_valid && cfg_out_ready && direct_received < 5) begin
+        direct_reply[direct_received] = sampled_out_data;
+        direct_received++;
+      end
+      return;
+    end
 
     // FLUSH AFTER A CLK DOMAIN RESET, AS SEEN AT THE LINK
     boundary = tx_id < 0 || tx_index == 0;
@@ -530,6 +588,12 @@ module tsc_tb;
       rx_ready = 0;
       cfg_in_valid = 0;
       cfg_out_ready = 0;
+      return;
+    end
+    if (direct) begin
+      cfg_in_valid = direct_sent < direct_length;
+      cfg_in_data = direct_sent < direct_length ? direct_bytes[direct_sent] : 8'h00;
+      cfg_out_ready = 1;
       return;
     end
     if (tx_id < 0 && host.send_queue.size() > 0) begin
@@ -622,6 +686,38 @@ module tsc_tb;
         host_in_reset = 0;
       end
     join_none
+  endtask
+
+  // A read sent and checked by the test alone, while the reference model is left behind.
+  task automatic direct_read(logic [7:0] command, int addr, output logic [31:0] value);
+    int waited;
+    direct_bytes[0] = command;
+    if (command == CMD_HISTORY_READ) begin
+      direct_bytes[1] = 8'(addr >> 8);
+      direct_bytes[2] = 8'(addr);
+      direct_length = 3;
+    end
+    else begin
+      direct_bytes[1] = 8'(addr);
+      direct_length = 2;
+    end
+    direct_sent = 0;
+    direct_received = 0;
+    direct = 1;
+    waited = 0;
+    while (direct_received < 5) begin
+      #(cfg_period_ns);
+      waited++;
+      if (direct_received > 0 && direct_reply[0] != (command == CMD_HISTORY_READ ? STATUS_HISTORY_READ : STATUS_REG_READ)) begin
+        fail($sformatf("long run: read %02h of %03h answered %02h", command, addr, direct_reply[0]));
+      end
+      if (waited > 200) begin
+        fail($sformatf("long run: read %02h of %03h not answered", command, addr));
+      end
+    end
+    #(cfg_period_ns);
+    direct = 0;
+    value = {direct_reply[1], direct_reply[2], direct_reply[3], direct_reply[4]};
   endtask
 
   // WAITS
@@ -1706,6 +1802,7 @@ module tsc_tb;
         fail("estimates held with T equal to E_MIN");
       end
     endtask
+
     // TEST: TAP EPOCH AROUND TAP SWAPS
     // A swap to all-zero taps makes the frame mask visible in the registers: a block that holds only
     // frames corrected after the swap has zero sums, and any frame of the old taps would add to them.
@@ -1797,11 +1894,94 @@ module tsc_tb;
       end
     endtask
 
+    // TEST: BLOCK COUNT PAST 1,024 BLOCKS
+    // 1,026 blocks take 4.2 million cycles, too many for the reference model. It is left behind after
+    // power-up: one frame is repeated and checked at the output in every cycle, and the count, the
+    // snapshot and the history are checked against sums worked out here.
+    task test_blocks();
+      localparam int BLOCKS = 1026;
+      logic [31:0] value;
+      longint target;
+      longint a [8];
+      longint e;
+      longint c_block [8];
+      longint e_block [8];
+      longint t_block;
+      int slot;
+      watchdog_ns = 6.0e7;
+      power_up();
+      expect_register(REG_ID, ID_VALUE, "identifier");
+      expect_register(REG_STATUS, 0, "block count after reset");
+      wait_idle();
+
+      // SUMS OF ONE BLOCK OF THE REPEATED FRAME
+      lean_frame = {12'h1A7, 12'hC35, 12'h6E2, 12'hF08, 12'h2B9, 12'h94C, 12'h7F1, 12'h053};
+      for (int k = 0; k < 8; k++) begin
+        a[k] = longint'($signed(lean_frame[12*k + 4 +: 8]));
+      end
+      t_block = 0;
+      for (int k = 0; k < 8; k++) begin
+        c_block[k] = BLOCK_FRAMES * a[k] * a[(k + 1) % 8];
+        e = 2 * a[k] - a[(k + 7) % 8] - a[(k + 1) % 8];
+        e_block[k] = BLOCK_FRAMES * e * e;
+        t_block += e_block[k];
+      end
+
+      // STREAM: THE FIRST FRAME HAS NO VALID PREDECESSOR, SO BLOCK N ENDS WITH FRAME 4096 N AFTER IT
+      lean = 1;
+      lean_stream = 1;
+      while (lean_first < 0) begin
+        #(period_ns);
+      end
+      for (int block = 1; block <= BLOCKS; block++) begin
+        if (block % 64 == 0 || block >= 1022) begin
+          target = lean_first + longint'(block) * BLOCK_FRAMES + BLOCK_FRAMES / 2;
+          #(real'(target - clk_cycle) * period_ns);
+          direct_read(CMD_REG_READ, REG_STATUS, value);
+          if (value !== 32'(block)) begin
+            fail($sformatf("STATUS reads %08h in block %0d, expected %08h", value, block, block));
+          end
+        end
+      end
+      lean_stream = 0;
+      wait_clk(40);
+
+      // COUNT, SNAPSHOT AND THE LAST BLOCK'S HISTORY
+      direct_read(CMD_REG_READ, REG_STATUS, value);
+      if (value !== 32'(BLOCKS)) begin
+        fail($sformatf("STATUS reads %08h after the stream, expected %08h", value, BLOCKS));
+      end
+      for (int k = 0; k < 8; k++) begin
+        direct_read(CMD_REG_READ, REG_C_SNAP + k, value);
+        if (value !== 32'(c_block[k])) begin
+          fail($sformatf("C_SNAP[%0d] reads %08h, expected %08h", k, value, 32'(c_block[k])));
+        end
+        direct_read(CMD_REG_READ, REG_E_SNAP + k, value);
+        if (value !== 32'(e_block[k])) begin
+          fail($sformatf("E_SNAP[%0d] reads %08h, expected %08h", k, value, 32'(e_block[k])));
+        end
+      end
+      direct_read(CMD_REG_READ, REG_T_SNAP, value);
+      if (value !== 32'(t_block >> 1)) begin
+        fail($sformatf("T_SNAP reads %08h, expected %08h", value, 32'(t_block >> 1)));
+      end
+      slot = (BLOCKS - 1) % 32;
+      for (int r = 0; r < 16; r++) begin
+        direct_read(CMD_HISTORY_READ, slot * 16 + r, value);
+        if (value !== 32'(r < 8 ? c_block[r] : e_block[r - 8])) begin
+          fail($sformatf("history word %03h reads %08h, expected %08h", slot * 16 + r, value, 32'(r < 8 ? c_block[r] : e_block[r - 8])));
+        end
+      end
+      $display("long run: %0d blocks in %0d cycles", BLOCKS, lean_last - lean_first + 1);
+    endtask
   endclass
 
   bench_tests tests;
 
   // SEQUENCE
+  // Every case but blocks is in the bench's list of runs. blocks is the only test of STATUS bits 10 to
+  // 15: it needs 1,026 block ends, 4.2 million cycles, which take about 50 s in the sign-off's
+  // simulator against the 40 s that one case may take, so it is run by hand.
   // No input tells the M3 copy of the tap epoch from its inverse, so a mutant that inverts it stays.
   // The correlator only compares the epochs of consecutive cycles. An inverted copy changes one
   // comparison, between its reset value in cycle r+2 of a clk reset and its first value in r+3. The
@@ -1822,6 +2002,7 @@ module tsc_tb;
       "meetings": tests.test_meetings();
       "limits": tests.test_limits();
       "epoch": tests.test_epoch();
+      "blocks": tests.test_blocks();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_idle();
