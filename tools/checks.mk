@@ -136,5 +136,45 @@ check-xprop-fault:
 	  { echo "FAIL the four-state check did not find cor_out_valid unknown"; exit 1; }
 	@echo "PASS the four-state check fails on the cut reset"
 
+# RANDOM TWO-STATE START
+# The reference model and testbench with every register and latch of tsc started from random
+# two-state values. The clock gate cell comes from the project's model, the SRAMs from the kit.
+.PHONY: check-two-state check-two-state-fault
+TWO_STATE_TESTS ?= workload reset_both
+TWO_STATE_SEED ?= 1234
+GATE_MODEL ?= tests/models/sdlclkp.sv
+
+# A run passes when the simulator exits 0 and the bench's last word is BENCH PASS.
+check-two-state:
+	$(call need,$(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v))
+	@mkdir -p $(CHECKS)/two_state
+	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) tb/tsc_model.sv tb/tsc_tb.sv > $(CHECKS)/two_state/files.f
+	@passed=0; failed=0; for test in $(TWO_STATE_TESTS); do \
+	  log=$(CHECKS)/two_state/$$test.log; \
+	  $(SIM) -f $(CHECKS)/two_state/files.f --top tsc_tb --seed 7 --two-state=random:$(TWO_STATE_SEED) \
+	    --two-state-module tsc +test=$$test +period_ns=13.33 > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    passed=$$((passed + 1)); echo "PASS test=$$test"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL test=$$test, exit $$status, see $$log"; grep -m 2 -B 1 "BENCH FAIL" $$log; \
+	  fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# A clock gate held closed must fail both tests in the bench itself, not in the build.
+check-two-state-fault:
+	@mkdir -p $(CHECKS)/two_state_fault
+	@sed 's/enable_latched = GATE | SCE;/enable_latched = 1'\''b0;/' $(GATE_MODEL) > $(CHECKS)/two_state_fault/sdlclkp.sv
+	@grep -q "enable_latched = 1'b0;" $(CHECKS)/two_state_fault/sdlclkp.sv || \
+	  { echo "FAIL the closed clock gate model was not made from $(GATE_MODEL)"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) GATE_MODEL=$(CHECKS)/two_state_fault/sdlclkp.sv \
+	  CHECKS=$(CHECKS)/two_state_fault check-two-state > $(CHECKS)/two_state_fault/check.txt 2>&1; \
+	  then cat $(CHECKS)/two_state_fault/check.txt; echo "FAIL the two-state check passed the closed clock gate"; exit 1; fi
+	@cat $(CHECKS)/two_state_fault/check.txt
+	@grep -q "^0 passed, 2 failed" $(CHECKS)/two_state_fault/check.txt && \
+	  grep -q "BENCH FAIL" $(CHECKS)/two_state_fault/two_state/workload.log && \
+	  grep -q "BENCH FAIL" $(CHECKS)/two_state_fault/two_state/reset_both.log || \
+	  { echo "FAIL the two-state check did not fail both tests in the bench"; exit 1; }
+	@echo "PASS the two-state check fails on the closed clock gate"
+
 # ALL
 checks: check-clock-tree check-clock-tree-fault check-scan check-scan-fault check-xprop check-xprop-fault
