@@ -176,5 +176,41 @@ check-two-state-fault:
 	  { echo "FAIL the two-state check did not fail both tests in the bench"; exit 1; }
 	@echo "PASS the two-state check fails on the closed clock gate"
 
+# LONG RUN OF 1,026 BLOCKS
+# The bench's blocks case reads STATUS bits 10 to 15, which only a run past 1,024 block ends
+# sets. It takes about 50 s in the sign-off's simulator, over the bench's 40 s, so it runs here
+# in four states with the committed clock gate model and the kit's SRAM models.
+.PHONY: check-blocks check-blocks-fault
+BLOCKS_LMS ?= rtl/tsc_lms.sv
+
+check-blocks:
+	$(call need,$(GATE_MODEL) $(BLOCKS_LMS) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v))
+	@mkdir -p $(CHECKS)/blocks
+	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(filter-out rtl/tsc_lms.sv,$(RTL)) $(BLOCKS_LMS) \
+	  tb/tsc_model.sv tb/tsc_tb.sv > $(CHECKS)/blocks/files.f
+	@log=$(CHECKS)/blocks/blocks.log; \
+	  $(SIM) -f $(CHECKS)/blocks/files.f --top tsc_tb --seed 7 +test=blocks +period_ns=13.33 > $$log 2>&1; status=$$?; \
+	  grep -v " Reading \| Writing \|warning" $$log | grep -m 4 "long run\|BENCH FAIL\|expected\|cycles"; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v ' Reading \| Writing \|warning' $$log | grep '^BENCH' | tail -1)" = "BENCH PASS" ] && \
+	    ! grep -q "BENCH FAIL" $$log && grep -q "^long run: 1026 blocks" $$log; then echo "PASS test=blocks"; \
+	  else echo "FAIL test=blocks, exit $$status, see $$log"; exit 1; fi
+
+# The block counter with bit 10 stuck at 0, as sign-off's draw makes it, must fail the case in
+# the bench.
+check-blocks-fault:
+	@mkdir -p $(CHECKS)/blocks_fault
+	@sed "s/block_count <= block_count + 16'd1;/block_count <= (block_count + 16'd1) \& ~16'h0400;/" rtl/tsc_lms.sv \
+	  > $(CHECKS)/blocks_fault/tsc_lms.sv
+	@grep -q "block_count <= (block_count + 16'd1) & ~16'h0400;" $(CHECKS)/blocks_fault/tsc_lms.sv || \
+	  { echo "FAIL the stuck block counter was not made from rtl/tsc_lms.sv"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) BLOCKS_LMS=$(CHECKS)/blocks_fault/tsc_lms.sv \
+	  CHECKS=$(CHECKS)/blocks_fault check-blocks > $(CHECKS)/blocks_fault/check.txt 2>&1; \
+	  then cat $(CHECKS)/blocks_fault/check.txt; echo "FAIL the blocks check passed the stuck block counter"; exit 1; fi
+	@cat $(CHECKS)/blocks_fault/check.txt
+	@grep -q "BENCH FAIL" $(CHECKS)/blocks_fault/blocks/blocks.log || \
+	  { echo "FAIL the blocks check did not fail in the bench"; exit 1; }
+	@echo "PASS the blocks check fails on the block counter with bit 10 stuck at 0"
+
 # ALL
-checks: check-clock-tree check-clock-tree-fault check-scan check-scan-fault check-xprop check-xprop-fault
+checks: check-clock-tree check-clock-tree-fault check-scan check-scan-fault check-xprop check-xprop-fault \
+  check-two-state check-two-state-fault check-blocks check-blocks-fault
