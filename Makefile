@@ -232,7 +232,8 @@ early: $(BUILD)/place.def
 
 # CONTINUOUS INTEGRATION
 # The function checks of sign-off, the flow through global placement with its own checks,
-# the equivalence of the placed netlist, the early sign-off run and the floorplan targets.
+# the equivalence of the placed netlist, the early sign-off run, the floorplan targets, and
+# the bench's random two-state start and long run of 1,026 blocks with their fault cases.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
 	$(MAKE) place
@@ -240,6 +241,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
+	$(MAKE) check-two-state check-two-state-fault check-blocks check-blocks-fault
 
 # SIGN-OFF
 # Both revisions from the RTL to GDS and their views, then the whole sign-off run of each,

@@ -1981,7 +1981,9 @@ module tsc_tb;
   // SEQUENCE
   // Every case but blocks is in the bench's list of runs. blocks is the only test of STATUS bits 10 to
   // 15: it needs 1,026 block ends, 4.2 million cycles, which take about 50 s in the sign-off's
-  // simulator against the 40 s that one case may take, so it is run by hand.
+  // simulator against the 40 s that the bench's runs may take together, so it runs as a check of its
+  // own in the project's simulator (make check-blocks), with a fault case that sticks bit 10 of the
+  // block counter at 0 and must fail it.
   // No input tells the M3 copy of the tap epoch from its inverse, so a mutant that inverts it stays.
   // The correlator only compares the epochs of consecutive cycles. An inverted copy changes one
   // comparison, between its reset value in cycle r+2 of a clk reset and its first value in r+3. The
