@@ -562,5 +562,5 @@ Insertion delay
 ---------------
 
 The far corner of the north-east region is about 3.1 mm of clock path from the
-south pin. We aim at 3.3 ns at the slow corner and measure it at the first
+south pin. The aim is 3.3 ns at the slow corner, measured at the first
 tree.

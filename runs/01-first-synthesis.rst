@@ -4,7 +4,7 @@ First synthesis and the choice of TAPS
 
 The whole RTL was synthesized at full size at 13.33 ns against the slow-corner
 library, with registers kept by name, carry-save products in the LA cycle and
-the SRAMs as macros. We ran it once with the default TAPS = 3 and once with
+the SRAMs as macros. It ran once with the default TAPS = 3 and once with
 TAPS = 2 (``make synth`` and ``make synth TAPS=2 SYNTH=build/tsc/synth_taps2``).
 
 .. list-table::

@@ -5,7 +5,7 @@ Global-route congestion
 The first routes with the scripted clock tree overflowed in global routing, at
 the mouths of the macro channels and along the north face of the history SRAM,
 where its port-0 bus turns west. Detailed routing cleared the overflow every
-time, with 0 router violations, but we start detailed routing only with none.
+time, with 0 router violations, but detailed routing starts only with none.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@
 First whole sign-off run
 =========================
 
-We ran ``signoff run`` with every check on a copy of the routed build of 07:08
+``signoff run`` ran with every check on a copy of the routed build of 07:08
 (run 4 in the table of runs), in both modes and at the three default corners.
 It took 37 minutes, of which DRC took 25. The verdict was
 ``SIGNOFF FAIL tsc (not signed off): 26 passed; failed: gatesim, clocks,

@@ -4,8 +4,8 @@ Sign-off of the final build
 
 The flow at commit 0462811 adds clock balancing at global route, clock-gate
 copies of two registers each and scan chains that end on flops with a known
-reset value (run 25 in the table of runs). We ran ``signoff run
-signoff/tsc.toml --record`` on its routed build, every check in both modes at
+reset value (run 25 in the table of runs). ``signoff run
+signoff/tsc.toml --record`` ran on its routed build, every check in both modes at
 the three default corners, and the own checks on the same build with
 ``make checks``. The sign-off run took 33 minutes, of which DRC took 22.
 

@@ -14,7 +14,7 @@ final build of the record *Sign-off of the final build*:
   clock-pin slew at tt, clk skew at ss and data slew at ss, each on wires
   extracted with the kit's calibre-derived rules of its corner.
 
-We ran ``signoff run signoff/tsc.toml --record`` on that build, every check in
+``signoff run signoff/tsc.toml --record`` ran on that build, every check in
 both modes at the three default corners, and the own checks on the same build
 with ``make checks``. The sign-off run took 35 minutes, of which DRC took 23.
 

@@ -3,7 +3,7 @@ Clock margins of the final base
 ==============================
 
 The late change freezes the clk tree of ``tsc``, so the tree of the base is
-final. We read it on the build of commit 751d6eb, the database that the late
+final. It was read on the build of commit 751d6eb, the database that the late
 change starts from, with the own clock check (``make check-clock-tree``): one
 session a corner, the kit's calibre-derived extraction rules of that corner,
 late arrivals of the rising edge with the SDC's derates. The post-route repair

@@ -10,7 +10,7 @@ the routed netlist, the SDC of the functional and the shift mode, and Liberty
 and SPEF at ss, tt and ff. The LEF macro, the netlist's module and the Liberty
 cell are ``tsc`` in both.
 
-We ran the rules of commit 059f053 on the routed results then in
+The rules of commit 059f053 ran on the routed results then in
 ``build/tsc`` and ``build/tsc_eco``, with make told to take both DEFs as they
 were, so that no layout stage ran::
 
@@ -38,7 +38,7 @@ takes both forms, and the check still fails on a driver of another cell (a
 ``buf_8`` line in a test file). The shift SDC's reference pin is chosen on the
 slow corner alone, so it can differ from the one in the functional SDC.
 
-What we read in the written views:
+What the written views read:
 
 - LEF: a short script compared every signal pin's rectangles with the macro's
   size. Every pin lies on an edge, ``pt_out_data`` on the east edge (128) in
@@ -54,7 +54,7 @@ Derates in the timing model
 ===========================
 
 The SDC derates cell and wire delays by 0.95 early and 1.05 late, and the
-SRAMs' delays by 0.90 and 1.10. We compared the written Liberty with flat
+SRAMs' delays by 0.90 and 1.10. The written Liberty was compared with flat
 timing of the block at ss and ff, in both revisions. Flat timing read the
 routed DEF, the corner's library, the written SPEF and the written functional
 SDC. The model was timed as the only instance of a top netlist. Both had a
@@ -138,7 +138,7 @@ slack for checks) was:
 The few ps left come from the model's load tables: with no load on the
 outputs, the revision's arcs at ff agreed within 1.7 ps.
 
-We leave the model as the layout tool writes it, and the top level derates
+The model stays as the layout tool writes it, and the top level derates
 the instance's cell delays::
 
     set_timing_derate -cell_delay -early 0.95 [get_cells u_tsc]

@@ -5,7 +5,7 @@ Late change: the paths and the plan
 The top level's next floorplan raises the output delay of the corrected
 samples (``cor_out_*``) from 5.3 to 6.9 ns and takes the pass-through output
 (``pt_out_data``) from the east edge to the north edge at 6.7 ns in place of
-6.0. Before writing the change we timed both interfaces on the routed
+6.0. Before the change was written, both interfaces were timed on the routed
 database of ``tsc`` (build of commit 751d6eb) at ss with the kit's maximum
 extraction rules, in the functional and the shift mode (``make eco-paths``,
 ``eco/paths.tcl``, reports ``build/tsc_eco/paths_func.txt`` and
