@@ -1,4 +1,4 @@
-.PHONY: eco-paths eco-edit eco-route eco-gds check-floorplan-eco check-floorplan-eco-fault checks-eco
+.PHONY: eco-paths eco-paths-after eco-edit eco-route eco-gds check-floorplan-eco check-floorplan-eco-fault checks-eco
 
 # REVISION tsc_eco
 # The late change is made by scripts on the routed database of tsc, whose stages it reuses.
@@ -14,12 +14,23 @@ ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1)
 # trial places on the north edge, in both modes.
 $(ECO_BUILD)/paths_%.txt: $(BUILD)/final.def $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) eco/paths.tcl eco/pins.tcl
 	@mkdir -p $(@D)
-	ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_DB=$(ECO_BASE_DB) ECO_SDC=$(if $(filter func,$*),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC)) \
+	ECO_STAGE=before ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_DB=$(ECO_BASE_DB) ECO_SDC=$(if $(filter func,$*),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC)) \
 	  ECO_PLATFORM=$(FLOW_HOME)/platforms/sky130hd ECO_RULES=$(call ECO_RC_RULES,max) ECO_DIR=$(ECO_DIR) ECO_REPORT=$@ \
 	  $(PNR_RUN) -log $(ECO_BUILD)/paths_$*.log eco/paths.tcl > /dev/null || { tail -20 $(ECO_BUILD)/paths_$*.log; exit 1; }
 	@grep -A1 "^## " $@
 
 eco-paths: $(ECO_BUILD)/paths_func.txt $(ECO_BUILD)/paths_shift.txt
+
+# PATHS AFTER THE CHANGE
+# The same two interfaces on the changed and routed database, in both modes.
+$(ECO_BUILD)/paths_after_%.txt: $(ECO_BUILD)/final.def $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) eco/paths.tcl
+	ECO_STAGE=after ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_DB=$(ECO_RESULTS)/6_final.odb \
+	  ECO_SDC=$(if $(filter func,$*),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC)) \
+	  ECO_PLATFORM=$(FLOW_HOME)/platforms/sky130hd ECO_RULES=$(call ECO_RC_RULES,max) ECO_DIR=$(ECO_DIR) ECO_REPORT=$@ \
+	  $(PNR_RUN) -log $(ECO_BUILD)/paths_after_$*.log eco/paths.tcl > /dev/null || { tail -20 $(ECO_BUILD)/paths_after_$*.log; exit 1; }
+	@grep -A1 "^## " $@
+
+eco-paths-after: $(ECO_BUILD)/paths_after_func.txt $(ECO_BUILD)/paths_after_shift.txt
 
 # EDIT AND GLOBAL ROUTE
 # The pins move, their nets are repaired and the changes are routed globally, with every

@@ -40,25 +40,34 @@ extract_parasitics -ext_model_file $::env(ECO_RULES)
 set spef [file rootname $::env(ECO_REPORT)].spef
 write_spef $spef
 read_spef $spef
-paths "cor_out at the new budget, routed" {cor_out_valid cor_out_data*}
-paths "pt_out_data at the new budget, east pins as routed" {pt_out_data*}
 
-# TRIAL PINS ON THE NORTH EDGE
-# The moved port nets have no route to their new pins yet: they get wires estimated from the
-# placement, and every other net keeps its extracted wires, read back after the estimate.
-set moved {}
-for {set bit 0} {$bit < 128} {incr bit} {
-  lappend moved [[[$block findBTerm "pt_out_data\[$bit\]"] getNet] getName]
-}
-set kept {}
-foreach net [$block getNets] {
-  if {[$net getName] ni $moved && [$net getSigType] ni {POWER GROUND}} {
-    lappend kept [$net getName]
+
+# The changed database is reported with its pins where the change put them; the base also
+# gets the trial pins on the north edge.
+if {$::env(ECO_STAGE) eq "after"} {
+  paths "cor_out at the new budget, after the change" {cor_out_valid cor_out_data*}
+  paths "pt_out_data at the new budget, north pins after the change" {pt_out_data*}
+} else {
+  paths "cor_out at the new budget, routed" {cor_out_valid cor_out_data*}
+  paths "pt_out_data at the new budget, east pins as routed" {pt_out_data*}
+
+  # TRIAL PINS ON THE NORTH EDGE
+  # The moved port nets have no route to their new pins yet: they get wires estimated from
+  # the placement, and every other net keeps its extracted wires, read back after the estimate.
+  set moved {}
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend moved [[[$block findBTerm "pt_out_data\[$bit\]"] getNet] getName]
   }
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getName] ni $moved && [$net getSigType] ni {POWER GROUND}} {
+      lappend kept [$net getName]
+    }
+  }
+  write_spef -nets [get_nets $kept] [file rootname $::env(ECO_REPORT)]_kept.spef
+  source $::env(ECO_DIR)/pins.tcl
+  estimate_parasitics -placement
+  read_spef [file rootname $::env(ECO_REPORT)]_kept.spef
+  paths "pt_out_data at the new budget, trial pins on the north edge" {pt_out_data*}
 }
-write_spef -nets [get_nets $kept] [file rootname $::env(ECO_REPORT)]_kept.spef
-source $::env(ECO_DIR)/pins.tcl
-estimate_parasitics -placement
-read_spef [file rootname $::env(ECO_REPORT)]_kept.spef
-paths "pt_out_data at the new budget, trial pins on the north edge" {pt_out_data*}
 close $report
