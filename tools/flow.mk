@@ -20,7 +20,12 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 # EQUIVALENCE
 # The reference leaves out the scan outputs, which only the stitched netlist drives, and the
 # candidate is a copy without them. Both lie one folder below the working folder, which is
-# the real path, because the checker refuses a path through a symbolic link.
+# the real path, because the checker refuses a path through a symbolic link. $(3) is the claim:
+# the placed netlist is one power-up of the RTL after its reset; a routed netlist, whose tree
+# stage copies clock gates, is compared register by register, with the copies of a gate taken
+# to power up alike.
+EQ_CLAIM_PLACED := "mode: replace" "golden_x: free"
+EQ_CLAIM_ROUTED := "registers: paired" "cloned_gates: allow"
 define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/in
 $(SYNTH_EXE) ref --top $(DESIGN) -G TAPS=$(TAPS) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
@@ -32,8 +37,7 @@ printf '%s\n' \
   "verilog_design1_top: $(DESIGN)" \
   "verilog_design2_top: $(DESIGN)" \
   "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),'$(realpath $(lib))'))]" \
-  "mode: replace" \
-  "golden_x: free" \
+  $(3) \
   "coarse_cells: true" \
   "clock: [clk, cfg_clk]" \
   "control_rule: off" \
@@ -44,6 +48,23 @@ printf '%s\n' \
   "report_json: report.json" \
   "log_file: eqcheck.log" > $(1)/job.yaml
 cd "$$(realpath $(1))" && $(EQCHECK_EXE) --config job.yaml
+endef
+# $(1) the folder of a passing run, $(2) the fault's folder. The first nand2 of the candidate
+# becomes a nor2, and the checker must not pass and must name points that differ. With the
+# registers paired, the change can also cost the clock gate copies their partners, and the
+# checker then stops with no answer (exit 2) after naming the differing points.
+define run_equivalence_fault
+rm -rf $(2) && mkdir -p $(2)/in
+cp -r $(1)/in/ref.v $(1)/in/stages $(1)/job.yaml $(2)/
+mv $(2)/ref.v $(2)/stages $(2)/in/
+awk '!done && /^ *sky130_fd_sc_hd__nand2_1 / { sub(/sky130_fd_sc_hd__nand2_1/, "sky130_fd_sc_hd__nor2_1"); done = 1; \
+  print "fault: " $$0 > "/dev/stderr" } { print }' $(1)/in/placed.v > $(2)/in/placed.v
+! cmp -s $(1)/in/placed.v $(2)/in/placed.v || { echo "FAIL no nand2 was changed"; exit 1; }
+cd "$$(realpath $(2))" && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+  grep "points that differ\|Verdict" run.log | sed 's/^.*\] //' | cut -c1-200; \
+  test $$status -ne 0 || { echo "FAIL the equivalence check passed the changed gate"; exit 1; }; \
+  grep -q "points that differ" run.log || { echo "FAIL the equivalence check named no differing point"; exit 1; }
+@echo "PASS the equivalence check finds the changed gate"
 endef
 space := $(subst ,, )
 comma := ,
