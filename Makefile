@@ -10,7 +10,7 @@ include tools/flow.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route repair gds picture equivalence early check-floorplan check-floorplan-fault checks ci signoff clean FORCE
+.PHONY: synth floorplan place cts route repair gds picture equivalence equivalence-routed early check-floorplan check-floorplan-fault checks ci signoff clean FORCE
 
 # KIT
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -210,7 +210,7 @@ check-floorplan-fault: $(BUILD)/place.def
 
 # PROJECT CHECKS
 # tools/checks.mk adds its clock, scan shift and four-state checks as further prerequisites.
-checks: check-floorplan
+checks: check-floorplan equivalence-routed
 
 # PICTURE
 # A die of 2,737 um at 2.7 um a pixel gives a picture about 1,000 pixels wide.
@@ -224,7 +224,11 @@ picture: $(BUILD)/place.def
 
 # EQUIVALENCE OF THE PLACED NETLIST
 equivalence: $(BUILD)/place.def
-	$(call run_equivalence,$(BUILD)/equivalence,$(RESULTS)/3_place.odb)
+	$(call run_equivalence,$(BUILD)/equivalence,$(RESULTS)/3_place.odb,$(EQ_CLAIM_PLACED))
+
+# EQUIVALENCE OF THE ROUTED NETLIST
+equivalence-routed: $(BUILD)/final.def
+	$(call run_equivalence,$(BUILD)/equivalence_routed,$(RESULTS)/6_final.odb,$(EQ_CLAIM_ROUTED))
 
 # EARLY SIGN-OFF
 early: $(BUILD)/place.def

@@ -1,4 +1,4 @@
-.PHONY: eco-paths eco-paths-after eco-edit eco-route eco-gds check-floorplan-eco check-floorplan-eco-fault checks-eco
+.PHONY: eco-paths eco-paths-after equivalence-eco equivalence-eco-fault eco-edit eco-route eco-gds check-floorplan-eco check-floorplan-eco-fault checks-eco
 
 # REVISION tsc_eco
 # The late change is made by scripts on the routed database of tsc, whose stages it reuses.
@@ -76,6 +76,18 @@ eco-edit: $(ECO_BUILD)/edit.txt
 eco-route: $(ECO_BUILD)/route.txt
 eco-gds: $(ECO_BUILD)/final.def
 
+# EQUIVALENCE OF THE REVISION
+# The changed and routed netlist against the unchanged RTL, register by register.
+equivalence-eco: $(ECO_BUILD)/final.def
+	$(call run_equivalence,$(ECO_BUILD)/equivalence,$(ECO_RESULTS)/6_final.odb,$(EQ_CLAIM_ROUTED))
+
+# One gate of the routed netlist changed must fail the proof.
+equivalence-eco-fault: $(ECO_BUILD)/equivalence/job.yaml
+	$(call run_equivalence_fault,$(ECO_BUILD)/equivalence,$(ECO_BUILD)/equivalence_fault)
+
+$(ECO_BUILD)/equivalence/job.yaml:
+	$(MAKE) --no-print-directory equivalence-eco
+
 # OWN CHECKS OF THE REVISION
 # The floorplan check wants the pass-through pins on the north edge; the base's pin places
 # must fail it. Clock tree, scan shift and four-state reset run as on the base.
@@ -95,6 +107,6 @@ check-floorplan-eco-fault: $(BUILD)/final.def $(BUILD)/floorplan.def
 	  { echo "FAIL the floorplan check of the revision did not name the east-edge pass-through pins"; exit 1; }
 	@echo "PASS the floorplan check of the revision fails on the base's pin places: $$(grep -m1 '^FAIL pins/sides' $(ECO_CHECKS)/floorplan_fault.txt | cut -c1-100)"
 
-checks-eco: check-floorplan-eco check-floorplan-eco-fault
+checks-eco: check-floorplan-eco check-floorplan-eco-fault equivalence-eco equivalence-eco-fault
 	$(MAKE) --no-print-directory -k ROUTED_DEF=$(ECO_BUILD)/final.def ROUTED_NETLIST=$(ECO_BUILD)/final.v \
 	  CHECKS=$(ECO_CHECKS) check-clock-tree check-scan check-xprop
