@@ -1,82 +1,264 @@
-==========================
+===========================
 TSC calibrator: integration
-==========================
+===========================
 
-``tsc`` is delivered as one flat hard block for the chip's top level. These
-notes give what the top level must provide and what it can rely on. Ports,
-packets and registers are in *TSC calibrator: interface*, and the function in
-*TSC calibrator: specification*.
+``tsc`` is delivered as one flat hard block for the chip's top level, in two
+revisions of the same module:
+
+- ``tsc``, the base, signed off with ``cor_out_*`` at 5.3 ns and
+  ``pt_out_data`` on the east edge at 6.0 ns;
+- ``tsc_eco``, the late change for the top level's next floorplan, made by
+  script on the routed base: ``cor_out_*`` at 6.9 ns, and ``pt_out_data`` on
+  the north edge above the north-east region at 6.7 ns.
+
+These notes give what the top level must provide and what it can rely on.
+Ports, packets and registers are in *TSC calibrator: interface*, and the
+function in *TSC calibrator: specification*.
+
+What differs between the revisions
+==================================
+
+Only the pass-through output pins and two output budgets differ. Every other
+pin, every SRAM, the outline (2736.94 by 1710.59 um), the supply pins and the
+clock tree (its cells, places and sinks) are the same in both. In ``tsc_eco``
+the 128 ``pt_out_data`` pins stand on met2 along the north edge, two tracks
+(0.92 um) apart, in bit order from bit 0 at x = 2132.79 um to bit 127 at
+x = 2249.63 um. To drive the new wires, the change added 23 buffers and
+resized 106 drivers on those nets (sign-off counts 150 cells added, resized
+or moved, of a limit of 1,118; the record *Late change: revision tsc_eco*
+gives the count). No register was added, and the netlist is
+proved equal to the same RTL.
 
 Views
 =====
 
-``make gds`` builds the routed database and writes the hand-off views under
-``build/tsc``: the GDS, the DEF, the routed netlist and the SDC of the
-functional mode. The abstract, the timing views and the parasitics are written
-by the later hand-off step, one corner per session, so that the fast view never
-carries the slow corner's clock-to-output. The SRAM timing inside every view
-rests on the kit's typical-only Liberty, derated by 10%, so every figure that
-passes through an SRAM is an estimate.
+``make views`` writes the hand-off views of both revisions from their routed
+results: ``make views-base`` those of ``tsc`` to ``build/tsc/views_out``, and
+``make views-eco`` those of the late change to ``build/tsc_eco/views_out``.
+File names begin with the revision (NAME below is ``tsc`` or ``tsc_eco``). The
+LEF macro, the netlist's module and the Liberty cell are ``tsc`` in both.
 
-Clocks and resets
-=================
+.. list-table::
+   :header-rows: 1
 
-- ``clk`` and ``cfg_clk`` enter on the south edge in the channel between T5
-  and T6. The block's budgets assume at most 3.5 ns of insertion delay inside
-  the block and 0.6 ns of skew; the top level must not add skew between the
-  block's clock pin and the registers that drive its inputs.
-- The two clocks are asynchronous. The block bounds every path between them at
-  10 ns and needs no constraint from the top level beyond its own SDC.
-- ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each must be
-  held for at least 3 periods of its own clock, and both must be asserted
-  together at power-up. Clocks must run during reset.
-- The tester holds both resets released during scan shift.
+   * - View
+     - Files
+   * - Layout
+     - ``NAME.gds``, with the pin shapes also on datatype 20
+   * - Abstract
+     - ``NAME.lef``
+   * - Routed netlist
+     - ``NAME.v``, without fill, tap and decap cells
+   * - Timing models
+     - ``NAME_ss_100C_1v60.lib``, ``NAME_tt_025C_1v80.lib``, ``NAME_ff_n40C_1v95.lib``
+   * - Parasitics
+     - ``NAME_ss_100C_1v60.spef``, ``NAME_tt_025C_1v80.spef``, ``NAME_ff_n40C_1v95.spef``
+   * - Constraints
+     - ``NAME_func.sdc``, ``NAME_shift.sdc``
 
-Port budgets
+Each corner's model and SPEF are written in a session with that corner alone,
+so that the fast model never carries the slow corner's clock-to-output. The
+models are of the functional mode. Both SDCs are written back from the routed
+design, so their port delays name a register clock pin at the mean clock
+arrival. Their set_driving_cell lines are taken out, because the model would
+count that driver into every arc.
+
+The block is timed with 0.95 early and 1.05 late on cell and wire delays. The
+models' setup and hold arcs already carry these derates, but their
+clock-to-output arcs and clock tree paths do not. The models stay as
+written, and the top level derates the cell delays of the block's instance,
+and not its checks (``u_tsc`` stands for the instance)::
+
+    set_timing_derate -cell_delay -early 0.95 [get_cells u_tsc]
+    set_timing_derate -cell_delay -late 1.05 [get_cells u_tsc]
+
+A design-wide derate without ``-cell_check`` has the same effect. With it the
+models' port arcs agreed with flat timing of the block within 6.2 ps at ss and
+ff in both revisions. A ``-cell_check`` derate on the instance counts the
+derate twice, and made a hold check 93 ps optimistic at ss. These figures come
+from the run record *Hand-off views of both revisions*, which also lists what
+was not compared (the tt models, the configuration and scan ports).
+
+No port path of the base passes through an SRAM (checked at ss). The SRAM
+timing inside the block rests on the kit's typical-only Liberty, derated by
+10%, so every figure that passes through an SRAM is an estimate.
+
+Pins by edge
 ============
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Edge
-     - Budget in func
-   * - ``smp_in_*``
+     - ``tsc``
+     - ``tsc_eco``
+   * - ``smp_in_*``, ``pt_in_data``, ``scan_in``
      - west, middle band
-     - input 5.3 ns
-   * - ``cor_out_*``
+     - west, middle band
+   * - ``cor_out_*``, ``scan_out``
      - east, middle band
-     - output 5.3 ns
-   * - ``pt_in_data``
-     - west, middle band
-     - input 6.0 ns
+     - east, middle band
    * - ``pt_out_data``
-     - east edge of the north-east region
-     - output 6.0 ns, two register stages
-   * - ``cfg_in_*``, ``cfg_out_*``
-     - south
-     - 8.0 ns each way
-   * - ``scan_*``
-     - west (in), east (out), south (enable)
-     - 5.3 ns in func, 10 ns in shift
+     - east edge of the north-east region, met3
+     - north edge above the north-east region, met2, bit order west to east
+   * - ``cfg_*``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``, ``scan_en``
+     - south, channel between T5 and T6
+     - south, channel between T5 and T6
+   * - ``VDD``, ``VSS``
+     - met5 strap ends on the west and east edges
+     - the same
+
+Port budgets
+============
 
 Budgets count from the mean clock arrival at the block's registers. Inputs are
 assumed driven by sky130_fd_sc_hd__buf_4 and outputs loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - ``tsc``, func
+     - ``tsc_eco``, func
+     - Both, shift
+   * - ``smp_in_*``
+     - input 5.3 ns
+     - input 5.3 ns
+     - 10 ns
+   * - ``cor_out_*``
+     - output 5.3 ns
+     - output 6.9 ns
+     - 10 ns
+   * - ``pt_in_data``
+     - input 6.0 ns
+     - input 6.0 ns
+     - 10 ns
+   * - ``pt_out_data``
+     - output 6.0 ns
+     - output 6.7 ns
+     - 10 ns
+   * - ``cfg_in_*``, ``cfg_out_*``
+     - 8.0 ns each way
+     - 8.0 ns each way
+     - 10 ns
+   * - ``scan_*``
+     - 5.3 ns
+     - 5.3 ns
+     - 10 ns
+
+``pt_out_data`` is ``pt_in_data`` delayed by exactly two cycles of ``clk`` in
+both revisions. It has no reset and is not affected by either reset.
+
+Clocks
+======
+
+- ``clk`` and ``cfg_clk`` enter on the south edge in the channel between T5
+  and T6. The two clocks are asynchronous. The block bounds every path between
+  them at 10 ns and needs no constraint from the top level beyond its own SDC.
+- The top level must not add skew between the block's clock pin and the
+  registers that drive its inputs.
+
+The insertion delay and skew of clk that the top level may rely on are those of
+the own clock check on the routed results (runs 30 and 31 of the table of
+runs, for ``tsc`` and ``tsc_eco``), late arrivals with the SDC's derates
+and parasitics extracted at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``tsc`` insertion (ns)
+     - ``tsc`` skew (ns)
+     - ``tsc_eco`` insertion (ns)
+     - ``tsc_eco`` skew (ns)
+     - Limit
+   * - ss 1.60 V 100 C
+     - 2.775 to 3.317
+     - 0.543
+     - 2.775 to 3.317
+     - 0.543
+     - 3.5 ns, skew 0.6 ns
+   * - tt 1.80 V 25 C
+     - 1.543 to 1.828
+     - 0.285
+     - 1.543 to 1.828
+     - 0.285
+     - 3.5 ns, skew 0.6 ns
+   * - ff 1.95 V -40 C
+     - 1.011 to 1.199
+     - 0.187
+     - 1.011 to 1.199
+     - 0.188
+     - 3.5 ns, skew 0.6 ns
+
+The record *Clock margins of the final base* lists which sinks set the two ends.
+cfg_clk reaches its registers in 1.186 to 1.209 ns at ss in both revisions.
+
+Resets
+======
+
+- ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each must be
+  held for at least 3 periods of its own clock, and both must be asserted
+  together at power-up. Clocks must run during reset.
+- The tester holds both resets released during scan shift.
 
 Power
 =====
 
 Signals use met1 to met4. The block's grid has met5 straps running west to
 east over the whole die, and its supply pins are the strap ends on the west and
-east edges, where the chip's grid must join them. Static IR drop inside the
-block is held to 3% per rail with 3 mW taken for each SRAM. The top level's
-own drop adds to that figure, so the chip's budget must leave the block its
-share.
+east edges, where the chip's grid must join them. The specification allows 3%
+of static IR drop per rail inside the block with 3 mW taken for each SRAM. The
+block uses 0.199% on VDD and 0.184% on VSS in ``tsc`` (3.58 and 3.31 mV), and
+0.199% and 0.185% in ``tsc_eco``: about a fifteenth of the 3%, fed at both
+ends of every strap. The
+top level's own drop adds to that figure, so the chip's budget must leave the
+block its share. Power on the sign-off workload at tt is 109.8 mW for ``tsc`` and 110.5 mW for
+``tsc_eco``, of which the SRAMs take 54.3 mW; SRAM power and the drop it
+causes rest on the kit's typical-only views and are estimates. These figures
+are those of the sign-off runs below.
 
-Pass-through bus
-================
+Sign-off
+========
 
-``pt_out_data`` is ``pt_in_data`` delayed by exactly two cycles of ``clk``. It
-has no reset and is not affected by either reset. The second stage sits at the
-south-west corner of the north-east region, so the pins can move to the north
-edge of that region without moving the registers.
+Both revisions give ``SIGNOFF PASS`` with nothing pending, in the func and
+shift modes at ss, tt and ff: ``signoff run --release`` on
+``signoff/tsc.toml`` (29 checks) and on ``signoff/tsc_eco.toml`` (30 checks,
+the frozen check among them), in the clean-checkout run of ``make signoff`` at
+commit e10a23d, Release 1.0. The same flow inputs gave the same figures in
+runs 30 and 31 of the table of runs, recorded in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tsc``
+     - ``tsc_eco``
+   * - Setup slack at ss, func
+     - +1.263 ns
+     - +1.263 ns
+   * - Worst output at ss, func (sign-off's reference)
+     - +4.216 ns (``scan_out[0]``)
+     - +3.206 ns (``cor_out_data[3]``)
+   * - Hold slack at ff
+     - +0.081 ns
+     - +0.081 ns
+   * - Setup slack at ss, shift
+     - +3.137 ns
+     - +3.137 ns
+   * - Port-register skew at ss
+     - 0.255 ns
+     - 0.255 ns
+   * - IR drop, VDD
+     - 0.199%
+     - 0.199%
+   * - Power at tt, workload
+     - 109.8 mW
+     - 110.5 mW
+   * - DRC, LVS, antennas
+     - 0, pass, 0
+     - 0, pass, 0
+
+The records *Closure of the base under the new limits* and *Late change:
+revision tsc_eco* give the verdict lines, the own checks and the equivalence
+proofs of the routed netlists.

@@ -1,6 +1,6 @@
-=====================================
+======================================
 First synthesis and the choice of TAPS
-=====================================
+======================================
 
 The whole RTL was synthesized at full size at 13.33 ns against the slow-corner
 library, with registers kept by name, carry-save products in the LA cycle and

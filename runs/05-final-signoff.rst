@@ -1,6 +1,6 @@
-=========================
+===========================
 Sign-off of the final build
-=========================
+===========================
 
 The flow at commit 0462811 adds clock balancing at global route, clock-gate
 copies of two registers each and scan chains that end on flops with a known

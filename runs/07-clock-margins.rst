@@ -1,6 +1,6 @@
-==============================
+===============================
 Clock margins of the final base
-==============================
+===============================
 
 The late change freezes the clk tree of ``tsc``, so the tree of the base is
 final. It was read on the build of commit 751d6eb, the database that the late

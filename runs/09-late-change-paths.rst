@@ -1,6 +1,6 @@
-=================================
+===================================
 Late change: the paths and the plan
-=================================
+===================================
 
 The top level's next floorplan raises the output delay of the corrected
 samples (``cor_out_*``) from 5.3 to 6.9 ns and takes the pass-through output

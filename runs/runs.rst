@@ -120,6 +120,24 @@ standard-cell area without fill.
      - 0
      - 0
      - 401,630
+   * - 30
+     - none: run 29's flow built again in an empty build folder
+     - GDS, whole sign-off
+     - +1.263
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 401,630
+   * - 31
+     - revision ``tsc_eco`` by the late change on run 30
+     - GDS, whole sign-off
+     - +1.263
+     - 0
+     - +0.081
+     - not reported
+     - 0
+     - 402,236
 
 Runs 1 to 3 and 5 use the flow's final report or sign-off timing runs on their
 own builds. Run 4 is the build read by the first whole sign-off run (record *First
@@ -132,4 +150,9 @@ fixes. Runs 26 to 28 give the slack that the ECO stage's report
 overflow at the end of the global-route stage; run 29 is the build read by
 the record *Sign-off after the ECO stage*, whose figures come from that
 sign-off run. The own clock check read 0.686 ns of skew at ss on run 27, over
-the limit, and 0.543 ns on run 29.
+the limit, and 0.543 ns on run 29. Run 30 is the build read by the record
+*Closure of the base under the new limits*, and run 31 the revision of the
+record *Late change: revision tsc_eco*; both figures come from their sign-off
+runs. The incremental global route of run 31 reports no overflow figure and
+stored no congestion markers; its detailed routing ended with 0 violations. The clean-checkout runs of ``make signoff`` named in those records
+rebuilt runs 30 and 31 and gave the same figures.
