@@ -115,6 +115,12 @@ Open: nothing is pending. The items below are known weaknesses, not misses.
   repair stage's skew window (its report, run 30); the skew limit is met.
   Clock insertion at ss is 17 ps over the 3.3 ns aim (own clock check, runs
   30 and 31).
+- The hand-off views were compared with flat timing of the block only at ss
+  and ff and only on the data ports that the record *Hand-off views of both
+  revisions* lists; the tt models, the `cfg_*` and `scan_*` ports, the effect
+  of the clock-crossing bounds that the timing model leaves out, and the
+  shift SDC were not checked, and those comparisons ran from scratch scripts,
+  not make targets (that record, on the views of commit 059f053's rules).
 - Two mutants of sign-off's draw survive (runs 30 and 31, and the bench run
   on commit 3eeaa11):
   - `rtl/tsc_correction.sv` line 68, the M3 copy of the tap epoch inverted.
