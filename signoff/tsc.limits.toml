@@ -103,3 +103,8 @@ max = 1810500
 figure = "die_area_um2"
 min = 4677000
 max = 4686500
+
+# Power on the workload at tt, the 3 mW taken for each SRAM included.
+[[goal]]
+figure = "power_mw"
+max = 80.0

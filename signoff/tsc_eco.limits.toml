@@ -41,6 +41,8 @@ name = ["smp_in_*"]
 modes = ["func"]
 input_ns = [0.0, 5.3]
 
+# The revision for the next top-level floorplan gives the corrected samples 6.9 ns and
+# takes the pass-through output to the north edge at 6.7 ns.
 [[timing.port]]
 name = ["cor_out_*"]
 modes = ["func"]
@@ -104,14 +106,7 @@ figure = "die_area_um2"
 min = 4677000
 max = 4686500
 
-# LATE CHANGE
-# At most 3% of the base's 37,270 standard cells other than fill, decap and tap cells are
-# added, resized or moved, and no register is added to the base's 5,002.
+# Power on the workload at tt, the 3 mW taken for each SRAM included.
 [[goal]]
-figure = "cells_changed"
-value = "cells_added + cells_resized + cells_moved"
-max = 1118
-
-[[goal]]
-figure = "registers"
-max = 5002
+figure = "power_mw"
+max = 80.0

@@ -24,3 +24,15 @@ start = "build/tsc/final.def"
 keep = ["clock_tree", "outline", "pins", "logic"]
 except = ["pt_out_data*"]
 reason = "the top level's next floorplan takes the pass-through outputs on the north edge above the north-east region"
+
+# LATE CHANGE GOALS
+# At most 3% of the base's 37,270 standard cells other than fill, decap and tap cells are added,
+# resized or moved, and no register is added to the base's 5,002.
+[[goal]]
+figure = "cells_changed"
+value = "cells_added + cells_resized + cells_moved"
+max = 1118
+
+[[goal]]
+figure = "registers"
+max = 5002
