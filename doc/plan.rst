@@ -490,8 +490,19 @@ rotated, so port 0's side pins face west.
 - North-east region, about 580 by 400 um, is left to the second pass-through
   stage, which sits at its south-west corner.
 
-Port 1 of every SRAM is disabled (``csb1`` high, address 0) and clocked by
-``clk``, so its clock pin is a timed sink like the others.
+Each SRAM wrapper holds a clock gate of the library, enabled by ``!csb`` with
+``scan_en`` as its test enable, so the macro is clocked only in the cycles in
+which it samples an access (and in every cycle of scan shift). The views charge
+their internal power on each clock edge whatever ``csb`` is, and on the
+workload the tables are accessed in about 0.2% of the cycles and the history in
+about 0.4%. Port 1 of every SRAM is disabled (``csb1`` high, address 0) and is
+on the same gated clock, so its clock pin is a timed sink like the others and
+stops with port 0.
+
+The port-1 clock pin of a table faces the core edge. The core-edge strip has an
+opening of 40 um at each of these pins, where a copy of the wrapper's gate
+stands beside the pin, fed by a clock buffer of its own in the middle band. The
+history SRAM's port-1 pin faces the strip below it, where its gate copy stands.
 
 The middle band, about 930 um high, holds from west to east the first
 pass-through stage, IN and LA, the correction array (lanes 0 to 3 north,
@@ -525,9 +536,11 @@ Clock structure
 
 The ``clk`` pin is in the channel between T5 and T6. A trunk runs north to the
 middle band, and a west-to-east spine of large clock buffers runs through the
-band, with the clock gates hung on it. The SRAM clock pins are taken off before
-the tree is built and joined to the register tree afterwards, so they are not
-balanced on a separate, shallower macro tree. Insertion delay must stay at or
+band, with the clock gates hung on it. Every SRAM clock pin is behind its
+wrapper's gate, whose copies are sinks of the register tree like the other
+gates, so the SRAMs are not balanced on a separate, shallower macro tree.
+Delay cells at global route bring every leaf buffer and gate into one window,
+each with the chain of least power that reaches it. Insertion delay must stay at or
 below 3.5 ns and skew at or below 0.6 ns at every corner, over every register,
 clock gate and SRAM clock pin of clk. ``cfg_clk`` has its own small tree from
 the same channel.

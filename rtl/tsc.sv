@@ -200,12 +200,13 @@ module tsc #(
   );
 
   tsc_sram_512x32 u_history (
-    .clk  (clk),
-    .csb  (hist_csb),
-    .web  (hist_web),
-    .addr (hist_addr),
-    .din  (hist_din),
-    .dout (hist_dout)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb     (hist_csb),
+    .web     (hist_web),
+    .addr    (hist_addr),
+    .din     (hist_din),
+    .dout    (hist_dout)
   );
 
   // TAP FETCH AND TABLE SRAMS
@@ -246,14 +247,14 @@ module tsc #(
     .tap_epoch      (tap_epoch)
   );
 
-  tsc_sram_256x32 u_table0 (.clk(clk), .csb(tbl_csb[0]), .web(tbl_web[0]), .addr(tbl_sram_addr[7:0]),   .din(tbl_din), .dout(tbl_dout[31:0]));
-  tsc_sram_256x32 u_table1 (.clk(clk), .csb(tbl_csb[1]), .web(tbl_web[1]), .addr(tbl_sram_addr[15:8]),  .din(tbl_din), .dout(tbl_dout[63:32]));
-  tsc_sram_256x32 u_table2 (.clk(clk), .csb(tbl_csb[2]), .web(tbl_web[2]), .addr(tbl_sram_addr[23:16]), .din(tbl_din), .dout(tbl_dout[95:64]));
-  tsc_sram_256x32 u_table3 (.clk(clk), .csb(tbl_csb[3]), .web(tbl_web[3]), .addr(tbl_sram_addr[31:24]), .din(tbl_din), .dout(tbl_dout[127:96]));
-  tsc_sram_256x32 u_table4 (.clk(clk), .csb(tbl_csb[4]), .web(tbl_web[4]), .addr(tbl_sram_addr[39:32]), .din(tbl_din), .dout(tbl_dout[159:128]));
-  tsc_sram_256x32 u_table5 (.clk(clk), .csb(tbl_csb[5]), .web(tbl_web[5]), .addr(tbl_sram_addr[47:40]), .din(tbl_din), .dout(tbl_dout[191:160]));
-  tsc_sram_256x32 u_table6 (.clk(clk), .csb(tbl_csb[6]), .web(tbl_web[6]), .addr(tbl_sram_addr[55:48]), .din(tbl_din), .dout(tbl_dout[223:192]));
-  tsc_sram_256x32 u_table7 (.clk(clk), .csb(tbl_csb[7]), .web(tbl_web[7]), .addr(tbl_sram_addr[63:56]), .din(tbl_din), .dout(tbl_dout[255:224]));
+  tsc_sram_256x32 u_table0 (.clk(clk), .scan_en(scan_en), .csb(tbl_csb[0]), .web(tbl_web[0]), .addr(tbl_sram_addr[7:0]),   .din(tbl_din), .dout(tbl_dout[31:0]));
+  tsc_sram_256x32 u_table1 (.clk(clk), .scan_en(scan_en), .csb(tbl_csb[1]), .web(tbl_web[1]), .addr(tbl_sram_addr[15:8]),  .din(tbl_din), .dout(tbl_dout[63:32]));
+  tsc_sram_256x32 u_table2 (.clk(clk), .scan_en(scan_en), .csb(tbl_csb[2]), .web(tbl_web[2]), .addr(tbl_sram_addr[23:16]), .din(tbl_din), .dout(tbl_dout[95:64]));
+  tsc_sram_256x32 u_table3 (.clk(clk), .scan_en(scan_en), .csb(tbl_csb[3]), .web(tbl_web[3]), .addr(tbl_sram_addr[31:24]), .din(tbl_din), .dout(tbl_dout[127:96]));
+  tsc_sram_256x32 u_table4 (.clk(clk), .scan_en(scan_en), .csb(tbl_csb[4]), .web(tbl_web[4]), .addr(tbl_sram_addr[39:32]), .din(tbl_din), .dout(tbl_dout[159:128]));
+  tsc_sram_256x32 u_table5 (.clk(clk), .scan_en(scan_en), .csb(tbl_csb[5]), .web(tbl_web[5]), .addr(tbl_sram_addr[47:40]), .din(tbl_din), .dout(tbl_dout[191:160]));
+  tsc_sram_256x32 u_table6 (.clk(clk), .scan_en(scan_en), .csb(tbl_csb[6]), .web(tbl_web[6]), .addr(tbl_sram_addr[55:48]), .din(tbl_din), .dout(tbl_dout[223:192]));
+  tsc_sram_256x32 u_table7 (.clk(clk), .scan_en(scan_en), .csb(tbl_csb[7]), .web(tbl_web[7]), .addr(tbl_sram_addr[63:56]), .din(tbl_din), .dout(tbl_dout[255:224]));
 
   // CONFIGURATION CROSSING
   logic        cmd_full;
