@@ -28,41 +28,38 @@ set band_low [expr {$south_top + $::env(MACRO_HALO) + 3}]
 set band_high [expr {$north_bottom - $::env(MACRO_HALO) - 6}]
 
 set joined 0
-foreach inst [$block getInsts] {
-  if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
-    continue
+foreach taken $::sram_pins_taken {
+  lassign $taken inst_name name
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm $name]
+  if {[$pin getNet] ne "NULL"} {
+    error "clock: $inst_name/$name, taken off clk before the tree, is on [[$pin getNet] getName]"
   }
-  foreach name {clk0 clk1} {
-    set pin [$inst findITerm $name]
-    if {[$pin getNet] ne "NULL"} {
-      continue
-    }
-    lassign [$pin getAvgXY] - x y
-    set y [expr {min(max([um $y], $band_low), $band_high)}]
-    set x [um $x]
+  lassign [$pin getAvgXY] - x y
+  set y [expr {min(max([um $y], $band_low), $band_high)}]
+  set x [um $x]
 
-    set best ""
-    set best_distance 1e18
-    foreach net $spine_nets {
-      set driver [[$net getFirstOutput] getInst]
-      lassign [$driver getLocation] spine_x spine_y
-      set distance [expr {abs([um $spine_x] - $x) + abs([um $spine_y] - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  set best ""
+  set best_distance 1e18
+  foreach net $spine_nets {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] spine_x spine_y
+    set distance [expr {abs([um $spine_x] - $x) + abs([um $spine_y] - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
     }
-
-    set buffer_name "clk_sram_[string map {. _} [$inst getName]]_$name"
-    set buffer [odb::dbInst_create $block $leaf_cell $buffer_name]
-    $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${buffer_name}_clk]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm X] connect $net
-    $pin connect $net
-    incr joined
   }
+
+  set buffer_name "clk_sram_[string map {. _} $inst_name]_$name"
+  set buffer [odb::dbInst_create $block $leaf_cell $buffer_name]
+  $buffer setLocation [expr {round($x * [$block getDbUnitsPerMicron])}] [expr {round($y * [$block getDbUnitsPerMicron])}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${buffer_name}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  incr joined
 }
 utl::info FLW 905 "Clock: $joined SRAM clock pins joined to the spine through buffers of their own."

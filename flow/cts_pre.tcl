@@ -1,23 +1,37 @@
 source $::env(TSC_FLOW_DIR)/padding.tcl
 
 # SRAM CLOCK PINS
-# The SRAM clock pins are taken off clk before the tree is built and joined to the register
-# tree afterwards, so that they are not balanced on a separate, earlier tree.
+# An SRAM clock pin that hangs straight on clk is taken off before the tree is built and joined
+# to the register tree afterwards, so that it is not balanced on a separate, earlier tree. A pin
+# behind its wrapper's clock gate stays where it is, since the gate is a sink of the tree, and
+# so does a pin held at a constant.
 set block [ord::get_db_block]
-set taken 0
+set clock_net [[$block findBTerm clk] getNet]
+set ::sram_pins_taken {}
+set gated 0
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
     continue
   }
   foreach name {clk0 clk1} {
     set pin [$inst findITerm $name]
-    if {[$pin getNet] ne "NULL"} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$net eq $clock_net} {
       $pin disconnect
-      incr taken
+      lappend ::sram_pins_taken [list [$inst getName] $name]
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [regexp {dlclkp} [[[$driver getInst] getMaster] getName]]} {
+        incr gated
+      }
     }
   }
 }
-utl::info FLW 904 "Clock: $taken SRAM clock pins taken off clk before the tree."
+utl::info FLW 904 "Clock: [llength $::sram_pins_taken] SRAM clock pins taken off clk before the tree, $gated behind clock gates."
 
 # CLK TREE
 # clk gets its trunk, spine and leaves here; the tree builder then builds cfg_clk alone.

@@ -48,14 +48,15 @@ proc sta_pin {iterm} {
 
 # Each clock is followed from its port through buffers, inverters and clock gates. Antenna
 # diodes are counted apart and not judged. A load pin that is none of these, and is no
-# register clock pin, is an odd sink and fails.
+# register clock pin, is an odd sink and fails. SRAM clock pins reached without passing a
+# clock gate are listed apart.
 proc clock_sinks {port} {
   set block [ord::get_db_block]
-  set sinks [dict create register {} gate {} sram_clk0 {} sram_clk1 {} diode {} odd {}]
-  set nets [list [[$block findBTerm $port] getNet]]
+  set sinks [dict create register {} gate {} sram_clk0 {} sram_clk1 {} diode {} odd {} ungated_sram {}]
+  set nets [list [list [[$block findBTerm $port] getNet] 0]]
   set seen {}
   while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
+    lassign [lindex $nets 0] net gated
     set nets [lrange $nets 1 end]
     if {[dict exists $seen $net]} {
       continue
@@ -73,13 +74,16 @@ proc clock_sinks {port} {
         dict lappend sinks diode $iterm
       } elseif {[string match sky130_sram_* $master]} {
         dict lappend sinks sram_$pin $iterm
+        if {!$gated} {
+          dict lappend sinks ungated_sram $iterm
+        }
       } elseif {[regexp {__s?dlclkp_} $master] && $pin eq "CLK"} {
         dict lappend sinks gate $iterm
-        lappend nets [[$inst findITerm GCLK] getNet]
+        lappend nets [list [[$inst findITerm GCLK] getNet] 1]
       } elseif {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $gated]
           }
         }
       } elseif {[get_property [sta_pin $iterm] is_register_clock]} {
@@ -181,9 +185,12 @@ foreach clock {clk cfg_clk} {
   }
 
   # SRAM CLOCK PINS
-  # Both ports of every SRAM are clocked by clk, so a clock pin off the tree is a failure
-  # even where the other pins of its kind were found.
+  # Both ports of every SRAM are clocked by clk through clock gates, so a clock pin off the
+  # tree, or on it without a gate, is a failure even where the other pins of its kind were found.
   if {$clock eq "clk"} {
+    foreach iterm [dict get $sinks ungated_sram] {
+      lappend failures "[get_full_name [sta_pin $iterm]] is on clk but not behind a clock gate"
+    }
     foreach inst [$block getInsts] {
       if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
         continue
