@@ -58,20 +58,28 @@ check-clock-tree:
 	$(call need,$(ROUTED_DEF) $(CHECK_LEFS) $(SRAM_LIBS))
 	$(call clock_tree_check,$(ROUTED_DEF),$(CLOCK_CORNERS),$(CHECKS)/clock_tree)
 
-# A delay cell in front of one SRAM clock pin must fail the slow corner on skew, at that pin.
+# A delay cell in front of one SRAM clock pin must fail the slow corner on skew, at that pin,
+# and the same pin taken off its clock gate must fail as ungated.
 check-clock-tree-fault:
 	$(call need,$(ROUTED_DEF) $(CHECK_LEFS) $(SRAM_LIBS))
-	@mkdir -p $(CHECKS)/clock_tree_fault
-	@FAULT_DEF=$(ROUTED_DEF) FAULT_OUT=$(CHECKS)/clock_tree_fault/final.def FAULT_LEFS="$(CHECK_LEFS)" \
-	  openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/clock_tree_fault.tcl \
-	  > $(CHECKS)/clock_tree_fault/fault.log 2>&1 || { tail -5 $(CHECKS)/clock_tree_fault/fault.log; exit 1; }
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ROUTED_DEF=$(CHECKS)/clock_tree_fault/final.def \
-	  CLOCK_CORNERS=ss_100C_1v60 CHECKS=$(CHECKS)/clock_tree_fault check-clock-tree > $(CHECKS)/clock_tree_fault/check.txt 2>&1; \
-	  then cat $(CHECKS)/clock_tree_fault/check.txt; echo "FAIL the clock tree check passed the delayed SRAM clock pin"; exit 1; fi
-	@cat $(CHECKS)/clock_tree_fault/check.txt
-	@grep -q "^FAIL ss_100C_1v60: clk skew .*latest u_table3.u_macro/clk0" $(CHECKS)/clock_tree_fault/check.txt || \
-	  { echo "FAIL the clock tree check did not name the skew at u_table3.u_macro/clk0"; exit 1; }
-	@echo "PASS the clock tree check fails on the delayed SRAM clock pin"
+	@rm -rf $(CHECKS)/clock_tree_fault && mkdir -p $(CHECKS)/clock_tree_fault
+	@$(call clock_tree_fault,delay,"^FAIL ss_100C_1v60: clk skew .*latest u_table3.u_macro/clk0")
+	@$(call clock_tree_fault,ungated,"^FAIL ss_100C_1v60: u_table3.u_macro/clk0 is on clk but not behind a clock gate")
+	@echo "PASS the clock tree check fails on every fault case"
+
+# $(1) case, $(2) line that the check must print
+define clock_tree_fault
+mkdir -p $(CHECKS)/clock_tree_fault/$(1) && \
+FAULT_CASE=$(1) FAULT_DEF=$(ROUTED_DEF) FAULT_OUT=$(CHECKS)/clock_tree_fault/$(1)/final.def FAULT_LEFS="$(CHECK_LEFS)" \
+  openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/clock_tree_fault.tcl \
+  > $(CHECKS)/clock_tree_fault/$(1)/fault.log 2>&1 || { tail -5 $(CHECKS)/clock_tree_fault/$(1)/fault.log; exit 1; }; \
+if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ROUTED_DEF=$(CHECKS)/clock_tree_fault/$(1)/final.def \
+  CLOCK_CORNERS=ss_100C_1v60 CHECKS=$(CHECKS)/clock_tree_fault/$(1) check-clock-tree > $(CHECKS)/clock_tree_fault/$(1)/check.txt 2>&1; \
+  then cat $(CHECKS)/clock_tree_fault/$(1)/check.txt; echo "FAIL $(1): the clock tree check passed"; exit 1; fi; \
+grep -q $(2) $(CHECKS)/clock_tree_fault/$(1)/check.txt || \
+  { cat $(CHECKS)/clock_tree_fault/$(1)/check.txt; echo "FAIL $(1): no line $(2)"; exit 1; }; \
+echo "PASS $(1): $$(grep -m1 $(2) $(CHECKS)/clock_tree_fault/$(1)/check.txt)";
+endef
 
 # SIMULATOR
 # Each cell's storage element gets one unit of delay and every other gate none, so the whole
