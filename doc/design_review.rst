@@ -5,7 +5,8 @@ Design review of TSC
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and a second time later on the same terms. Each
 DR and R2 row below is a fault that the review showed with a concrete case,
-and each P row one that the project found in its own runs. The DR and R2
+each P row one that the project found in its own runs, and each PW row a fault
+that the review of the power plan showed. The DR and R2
 fixes were made in the specification before the RTL was written, and no requirement was
 eased. The last column names the test or run that covers the row; the state of
 each test is in the README.
@@ -145,7 +146,8 @@ each test is in the README.
      - Port 1 of each SRAM had its clock tied low, which left nine clock pins
        unclocked in static timing.
      - low
-     - Port 1 stays disabled and is clocked by clk.
+     - Port 1 stays disabled and is clocked by clk, behind the wrapper's clock
+       gate since the power work (PW-1).
      - the constrained check; the clock check counts the clk1 pins
    * - P-2
      - The specification did not say how soon the link sees a reset of the clk
@@ -170,3 +172,48 @@ each test is in the README.
      - low
      - Every chain ends on a flop whose value after reset is known.
      - four-state reset simulation of the routed netlist
+   * - PW-1
+     - A gate in the middle band driving a table's port-1 clock pin, which
+       faces the core edge behind the halo, sees about 0.07 pF: sdlclkp_4 adds
+       about 0.21 ns at ss and slews about 0.21 ns at tt, and with its own
+       clock pin and clk1 both sinks that branch spreads about 0.68 ns. A
+       clkbuf_16 behind the gate lands clk1 near 3.54 ns at ss.
+     - high
+     - The strips between the tables and the core edge become soft
+       blockages, whose rows and taps the floorplan makes again over their
+       whole length. The tree script copies the wrapper's gate to the clk1
+       pin, where it is legalized beside the pin, and feeds the copy from a
+       clkbuf_16 of its own in the middle band, hung on a spine driver.
+       Holding clk1 low was not taken, since it leaves nine unclocked pins
+       (P-1) that the constrained check fails.
+     - own clock check over every clk sink at every corner; sign-off's clock
+       pin slew
+   * - PW-2
+     - The SRAM gates alone give about 82.4 mW in ``tsc`` and 83.1 mW in
+       ``tsc_eco``, so the other 3.1 mW must come from the clock tree.
+     - high
+     - The balance picks the chain of least power that reaches its window and
+       no longer uses clkbuf_8 or clkbuf_16 as delay cells; driver groups no
+       longer span the history SRAM, spine groups are smaller, and spine
+       buffers of three or more loads get clkbuf_8. Each measure has its
+       saving in the record *Power of release 1.0 and its recovery*.
+     - sign-off's power figure on both revisions; record *Power recovery*
+   * - PW-3
+     - The pre-tree step took clk0 and clk1 of every SRAM off clk whatever
+       drove them, so with a gate in the wrapper the gate's output would be
+       left without load and the join step would put all 18 pins back on the
+       spine ungated.
+     - medium
+     - The pre-tree step takes off only SRAM clock pins that hang on clk
+       itself, and the join step joins only those.
+     - own clock check, which fails on an SRAM clock pin that is not behind a
+       gate (fault case ``ungated``)
+   * - PW-4
+     - The release's ``cells_changed`` limit of 1,118 is 3% of the 1.0 base,
+       and the ECO script counted a resized cell that moved once, where
+       sign-off counts it twice.
+     - low
+     - The limit is set from the new base's count in the late change's
+       configuration, and the ECO script counts a resized cell that moved
+       twice, so its stop and sign-off agree.
+     - the ECO stage's report and sign-off's goals on ``tsc_eco``

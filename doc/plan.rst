@@ -499,10 +499,12 @@ about 0.4%. Port 1 of every SRAM is disabled (``csb1`` high, address 0) and is
 on the same gated clock, so its clock pin is a timed sink like the others and
 stops with port 0.
 
-The port-1 clock pin of a table faces the core edge. The core-edge strip has an
-opening of 40 um at each of these pins, where a copy of the wrapper's gate
-stands beside the pin, fed by a clock buffer of its own in the middle band. The
-history SRAM's port-1 pin faces the strip below it, where its gate copy stands.
+The port-1 clock pin of a table faces the core edge. The strip between the
+tables and the core edge is a soft blockage with rows and taps, so a copy of
+the wrapper's gate stands beside the pin, fed by a clock buffer of its own in
+the middle band, and the strip's rails reach the supply straps in the
+channels. The history SRAM's port-1 pin faces the strip below it, where its
+gate copy stands.
 
 The middle band, about 930 um high, holds from west to east the first
 pass-through stage, IN and LA, the correction array (lanes 0 to 3 north,

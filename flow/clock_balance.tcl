@@ -18,10 +18,11 @@ utl::info FLW 908 [format "Clock balance: %d leaf drivers, window %.3f to %.3f n
   [llength $balance_drivers] $window_bottom $window_top]
 
 # ROUNDS
-# Each round puts the chain whose delay brings the driver's sinks closest to the centre of
-# the window in front of it, for every driver that starts before the window or within 80 ps
-# of its bottom. The new cells are legalized and routed, and the tree is timed again before
-# the next round.
+# Each round puts the chain of least power that brings the driver's sinks into the window, 80 ps
+# inside its ends where one fits, in front of every driver that starts before the window or
+# within 30 ps of its bottom. The 80 ps cover chains that come out slower than their nominal
+# delay once placed, which in the first run with this rule (30 ps) put sinks 73 ps over the top. The new cells are legalized and routed, and the tree is timed
+# again before the next round.
 set balance_count 0
 for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
@@ -30,21 +31,25 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [sink_range $inst] early late
     set need [expr {$window_bottom - $early}]
     set room [expr {$window_top - $late}]
-    if {$need <= -0.08 || $room < 0.17} {
+    if {$need <= -0.03 || $room < 0.17} {
       continue
     }
-    set target [expr {($need + $room) / 2.0}]
-    set best ""
-    set best_miss 1e9
-    foreach chain $::balance_chains {
-      lassign $chain cells delay
-      if {$delay > $room || [llength $cells] == 0} {
-        continue
-      }
-      set miss [expr {abs($delay - $target) + 0.01 * [llength $cells]}]
-      if {$miss < $best_miss} {
-        set best $cells
-        set best_miss $miss
+    set best [cheapest_chain $need $room 0.08]
+    if {$best eq ""} {
+      # No chain lands in the window: the one that comes closest to its middle without
+      # passing the top.
+      set target [expr {($need + $room) / 2.0}]
+      set best_miss 1e9
+      foreach chain $::balance_chains {
+        lassign $chain cells delay
+        if {$delay > $room || [llength $cells] == 0} {
+          continue
+        }
+        set miss [expr {abs($delay - $target) + 0.01 * [llength $cells]}]
+        if {$miss < $best_miss} {
+          set best $cells
+          set best_miss $miss
+        }
       }
     }
     if {$best eq ""} {

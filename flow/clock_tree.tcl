@@ -86,7 +86,11 @@ foreach inst [$block getInsts] {
     set south_top [expr {max($south_top, [um [$box yMax]])}]
   }
 }
-set spine_y [expr {($south_top + $north_bottom) / 2.0}]
+
+set band_low [expr {$south_top + $::env(MACRO_HALO) + 3}]
+set band_high [expr {$north_bottom - $::env(MACRO_HALO) - 6}]
+set feed_cell [$db findMaster $::env(CLOCK_FEED_CELL)]
+set feeds {}
 
 # SINKS OF CLK
 set clock_port [$block findBTerm clk]
@@ -142,7 +146,24 @@ foreach gate $gates {
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
     [$inst findITerm CLK] disconnect
-    lappend gate_loads [list [$inst findITerm CLK] $x $y]
+
+    # A copy beyond the middle band, at a table's port-1 clock pin in the opening of the
+    # core-edge strip, is fed by a buffer of its own at the nearest point of the band.
+    set band_y [expr {min(max($y, $band_low), $band_high)}]
+    set port1 [llength [lsearch -all -inline -regexp [lmap load $group {[[lindex $load 0] getMTerm] getName}] {^clk1$}]]
+    if {$port1 && $band_y != $y} {
+      set feed_name clk_feed_[llength $feeds]
+      set feed [odb::dbInst_create $block $feed_cell $feed_name]
+      $feed setLocation [dbu $x] [dbu $band_y]
+      $feed setPlacementStatus PLACED
+      set feed_net [odb::dbNet_create $block ${feed_name}_clk]
+      $feed_net setSigType CLOCK
+      [$feed findITerm X] connect $feed_net
+      [$inst findITerm CLK] connect $feed_net
+      lappend feeds [list [$feed findITerm A] $x $band_y]
+    } else {
+      lappend gate_loads [list [$inst findITerm CLK] $x $y]
+    }
     incr copy
   }
 }
@@ -181,8 +202,8 @@ set trunk_nets {}
 
 # SPINE
 # The leaves and gates form compact groups of like load, each on a spine buffer at its
-# centre. The spine buffers are grouped again from west to east, and each group has a
-# driver on the centre line of the band.
+# centre. The spine buffers are grouped again in compact groups, each on a driver at its
+# centre, so that no driver net runs both north and south of the history SRAM.
 set spine_nets {}
 set taps {}
 foreach group [clusters $spine_loads $::env(CLOCK_SPINE_LOADS) $::env(CLOCK_SPINE_SPAN)] {
@@ -201,27 +222,32 @@ foreach group [clusters $spine_loads $::env(CLOCK_SPINE_LOADS) $::env(CLOCK_SPIN
   lappend taps [list [$inst findITerm A] $x $y]
 }
 
+# A feed buffer and its gate copy add about 0.4 ns to what a spine buffer adds, so feeds are
+# loads of the drivers, like the spine buffers.
 set driver_nets {}
-foreach group [clusters [lmap tap $taps {lreplace $tap 2 2 $spine_y}] $::env(CLOCK_SPINE_RUN) 1e9] {
-  lassign [centre $group] x -
+set trunk_loads [dict create]
+foreach group [clusters [concat $taps $feeds] $::env(CLOCK_SPINE_RUN) $::env(CLOCK_DRIVER_SPAN)] {
+  lassign [centre $group] x y
   set trunk_name clk_trunk_[expr {$x < $pin_x ? "west" : "east"}]
   if {abs($x - $pin_x) > $::env(CLOCK_TRUNK_REACH)} {
     append trunk_name _far
   }
+  dict incr trunk_loads $trunk_name
+  append trunk_name _[expr {([dict get $trunk_loads $trunk_name] - 1) / $::env(CLOCK_TRUNK_LOADS)}]
   if {![dict exists $trunk_nets $trunk_name]} {
     dict set trunk_nets $trunk_name \
       [add_buffer $trunk_cell $trunk_name $pin_x [expr {$south_top + 10}] $clock_net]
   }
   set trunk_net [dict get $trunk_nets $trunk_name]
   set driver_cell [sized_cell [llength $group] $::env(CLOCK_DRIVER_SIZES)]
-  set driver_net [add_buffer $driver_cell clk_spine_driver_[llength $driver_nets] $x $spine_y $trunk_net]
+  set driver_net [add_buffer $driver_cell clk_spine_driver_[llength $driver_nets] $x $y $trunk_net]
   lappend driver_nets $driver_net
   foreach tap $group {
     [lindex $tap 0] connect $driver_net
   }
 }
 utl::info FLW 907 "Clock: [llength $registers] registers on $leaf leaves, [llength $gate_loads] clock gates\
-  ([llength $gates] before copies) on [llength $spine_nets] spine buffers."
+  ([llength $gates] before copies, [llength $feeds] of them on feed buffers) on [llength $spine_nets] spine buffers."
 
 # TRUNK RULE
 # The trunk and the spine drivers' nets get double width and spacing.

@@ -116,10 +116,12 @@ foreach inst $srams {
 foreach row [list [lrange $tables 0 3] [lrange $tables 4 7]] {
   set boxes [lmap entry $row {bbox_um [lindex $entry 1]}]
   lassign [lindex $boxes 0] west_x1 y1 - y2
+  # The strip along the core edge is soft, so that the clock gate of each table's port-1
+  # clock pin, which faces the edge, can be legalized beside the pin.
   if {$y1 > ($core_lly + $core_ury) / 2} {
-    blockage $core_llx [expr {$y2 + $halo}] [lindex $boxes end 2] $core_ury 0
+    blockage $core_llx [expr {$y2 + $halo}] [lindex $boxes end 2] $core_ury 1
   } else {
-    blockage $core_llx $core_lly [lindex $boxes end 2] [expr {$y1 - $halo}] 0
+    blockage $core_llx $core_lly [lindex $boxes end 2] [expr {$y1 - $halo}] 1
   }
   blockage $core_llx [expr {$y1 - $halo}] [expr {$west_x1 - $halo}] [expr {$y2 + $halo}] 0
   foreach west [lrange $boxes 0 end-1] east [lrange $boxes 1 end] {

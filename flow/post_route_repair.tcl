@@ -246,19 +246,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
     set need [expr {$bottom - $early}]
     set room [expr {$latest - $late}]
-    set best ""
-    set best_miss 1e9
-    foreach chain $::balance_chains {
-      lassign $chain cells delay
-      if {[llength $cells] == 0 || $delay < $need || $delay > $room} {
-        continue
-      }
-      set miss [expr {abs($delay - ($need + $room) / 2.0) + 0.01 * [llength $cells]}]
-      if {$miss < $best_miss} {
-        set best $cells
-        set best_miss $miss
-      }
-    }
+    set best [cheapest_chain $need $room 0.02]
     if {$best eq ""} {
       note [format "  %s: sinks %.3f to %.3f ns, no chain between %.3f and %.3f ns" \
         [$inst getName] $early $late $need $room]

@@ -1,7 +1,7 @@
 set block [ord::get_db_block]
 
 # ROWS UNDER HARD BLOCKAGES
-# Rows are cut away under the macro halos and the strips along the core edge, so that no
+# Rows are cut away under the macro halos and the channels between the macros, so that no
 # tap or cell can land there.
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -37,3 +37,72 @@ foreach blockage [$block getBlockages] {
 # Row pieces under 14 um would get no tap, so they are dropped.
 tapcell -tapcell_master $::env(TAP_CELL_NAME) -distance 14 -halo_width_x $::env(MACRO_HALO) \
   -halo_width_y $::env(MACRO_HALO) -row_min_width 14
+
+# ROWS OF THE CORE-EDGE STRIPS
+# The tap step takes away most rows between the tables and the core edge. They are made
+# again over the whole strip, on the rows' grid, with a tap every 14 um or less, so that the clock
+# gate beside each table's port-1 clock pin has rails, which reach the supply straps in the
+# channels. The strip's soft blockage keeps the placer's cells off these rows.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set grid {}
+foreach row [$block getRows] {
+  dict set grid [lindex [$row getOrigin] 1] [list [$row getSite] [$row getOrient]]
+}
+set strips [dict create north {1e12 0 0 0} south {1e12 0 0 0}]
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_1kbyte_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set side [expr {[$box yMin] > $core_middle ? "north" : "south"}]
+  lassign [dict get $strips $side] west east low high
+  if {$side eq "north"} {
+    set low [expr {[$box yMax] + $halo}]
+    set high [$core yMax]
+  } else {
+    set low [$core yMin]
+    set high [expr {[$box yMin] - $halo}]
+  }
+  dict set strips $side [list [expr {min($west, [$core xMin])}] [expr {max($east, [$box xMax])}] $low $high]
+}
+set rows 0
+set taps 0
+dict for {side strip} $strips {
+  lassign $strip west east low high
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMin] < $east && [$box xMax] > $west} {
+      odb::dbRow_destroy $row
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getMaster] eq $tap_master && [$box yMin] >= $low && [$box yMax] <= $high \
+        && [$box xMin] < $east && [$box xMax] > $west} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach y [lsort -integer [dict keys $grid]] {
+    lassign [dict get $grid $y] site orient
+    set site_width [$site getWidth]
+    if {$y < $low || $y + [$site getHeight] > $high} {
+      continue
+    }
+    set sites [expr {($east - $west) / $site_width}]
+    set tap_step [expr {(round(14 * $dbu) / $site_width) * $site_width}]
+    odb::dbRow_create $block STRIP_${side}_$y $site $west $y $orient HORIZONTAL $sites $site_width
+    incr rows
+    for {set tap_x $west} {$tap_x < $west + $sites * $site_width - [$tap_master getWidth]} {incr tap_x $tap_step} {
+      set tap [odb::dbInst_create $block $tap_master TAP_STRIP_$taps]
+      $tap setOrient $orient
+      $tap setLocation $tap_x $y
+      $tap setPlacementStatus FIRM
+      incr taps
+    }
+  }
+}
+utl::info FLW 911 "Taps: $rows rows of the core-edge strips made again, with $taps taps."
