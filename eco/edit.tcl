@@ -43,6 +43,31 @@ proc physical_only {master} {
   regexp {__(fill|decap|tapvpwrvgnd)_} $master
 }
 
+# MOVES
+# Base cells that stand away from their base place, unchanged and resized counted apart, noted
+# after each step that can move a cell.
+proc note_moves {step} {
+  set unchanged {}
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::base $name]} {
+      continue
+    }
+    lassign [dict get $::base $name] was location orient
+    if {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+      continue
+    }
+    if {$was eq [[$inst getMaster] getName]} {
+      lappend unchanged $name
+    } else {
+      lappend resized $name
+    }
+  }
+  note "moves after $step: [llength $unchanged] unchanged and [llength $resized] resized base cells away from their places\
+    [lrange [concat $unchanged $resized] 0 4]"
+}
+
 # CLOCK TREE
 # The tree is frozen, so every cell that drives a clock net and every clock net is kept from
 # the repairs.
@@ -122,6 +147,7 @@ note [format "after repair_design: worst setup slack at pt_out_data %.3f ns (slo
 if {$setup < 0} {
   repair_timing -setup -skip_last_gasp
 }
+note_moves "repair"
 
 # The holds of the repair are taken off again; new cells are left free.
 foreach inst [$block getInsts] {
@@ -151,6 +177,7 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 check_placement
+note_moves "detailed placement"
 
 # CHANGED CELLS
 # Every net on a new or resized cell loses its detailed wire, since the cell's pins have moved,
@@ -185,10 +212,13 @@ foreach inst [$block getInsts] {
   lassign [dict get $base $name] was location orient
   if {$was ne $master} {
     incr resized
-  } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
     incr moved_cells
   }
 }
+
+# A resized cell that also moved counts twice, as sign-off counts it.
 set limit [expr {int(0.03 * $standard)}]
 note "changed cells: $added added, $resized resized, $moved_cells moved of $standard base standard cells; limit $limit"
 if {$added + $resized + $moved_cells > $limit} {

@@ -21,9 +21,27 @@ proc note {text} {
   utl::info FLW 932 $text
 }
 
+# MOVES
+# Every cell's place after the edit stage, against which each later step is traced.
+set edited [dict create]
+foreach inst [$block getInsts] {
+  dict set edited [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+}
+proc note_moves {step} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::edited $name] && [dict get $::edited $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      lappend moved $name
+    }
+  }
+  note "moves after $step: [llength $moved] cells of the edit stage away from their places [lrange $moved 0 4]"
+}
+
 # DETAILED ROUTE
 # Nets with wires keep them; the moved and new nets are routed along their global routes.
 detailed_route -verbose 0
+note_moves "detailed route"
 write_db [env_value ECO_DRT_DB]
 
 # ANTENNAS
@@ -44,6 +62,7 @@ for {set round 0} {$round < 3} {incr round} {
   foreach inst $before {
     $inst setPlacementStatus PLACED
   }
+  note_moves "antenna round $round placement"
   global_route -end_incremental
   detailed_route -verbose 0
 }
@@ -53,6 +72,7 @@ write_db [env_value ECO_ANTENNA_DB]
 filler_placement [env_value ECO_FILL_CELLS]
 global_connect
 check_placement
+note_moves "fill"
 write_db [env_value ECO_DB_OUT]
 write_sdc [env_value ECO_SDC_OUT]
 close $report

@@ -26,12 +26,13 @@ except = ["pt_out_data*"]
 reason = "the top level's next floorplan takes the pass-through outputs on the north edge above the north-east region"
 
 # LATE CHANGE GOALS
-# At most 3% of the base's 37,270 standard cells other than fill, decap and tap cells are added,
-# resized or moved, and no register is added to the base's 5,002.
+# At most 3% of the base's 38,106 standard cells other than fill, decap and tap cells are added,
+# resized or moved, and no register is added to the base's 5,002. The count is the late change
+# stage's, on the base of the power work.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1118
+max = 1143
 
 [[goal]]
 figure = "registers"
