@@ -31,7 +31,7 @@ VIEWS_SOURCE.eco := build/$(DESIGN)_eco
 VIEWS_OUT.eco := $(VIEWS_SOURCE.eco)/views_out
 VIEWS_NAME.eco := $(DESIGN)_eco
 
-views_suffixes := .lef .v .gds _func.sdc _shift.sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef)
+views_suffixes := .lef .v .gds _func.sdc _shift.sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef)
 views_files = $(addprefix $(VIEWS_OUT.$(1))/$(VIEWS_NAME.$(1)),$(views_suffixes))
 
 views: views-base views-eco
@@ -83,6 +83,16 @@ $(2)/$(3)_%.lib $(2)/$(3)_%.spef: $(1)/final.def $(2)/$(3)_func.sdc flow/views.t
 	  VIEWS_RC_RULES=$$(call VIEWS_RC_RULES,$$*) VIEWS_SPEF=$(2)/$(3)_$$*.spef \
 	  VIEWS_LIBERTY=$(2)/$(3)_$$*.lib VIEWS_LIBRARY_NAME=$(3)_$$* VIEWS_CELL=$$(DESIGN) \
 	  $$(VIEWS_RUN) -log $(2)/$$*.log flow/views.tcl > /dev/null || { tail -20 $(2)/$$*.log; exit 1; }
+
+# SHIFT-MODE TIMING
+# One session a corner, on the SPEF of the functional session. The static pattern keeps these
+# files from the functional rule above, whose pattern matches them too.
+$(VIEWS_CORNERS:%=$(2)/$(3)_shift_%.lib): $(2)/$(3)_shift_%.lib: $(1)/final.def $(2)/$(3)_shift.sdc $(2)/$(3)_%.spef flow/views.tcl
+	@mkdir -p $$(@D)
+	VIEWS_STEP=shift_model VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$$(VIEWS_LEFS)" \
+	  VIEWS_LIBS="$$(VIEWS_LIB.$$*) $$(SRAM_LIBS)" VIEWS_SDC=$(2)/$(3)_shift.sdc VIEWS_SPEF=$(2)/$(3)_$$*.spef \
+	  VIEWS_LIBERTY=$$@ VIEWS_LIBRARY_NAME=$(3)_shift_$$* VIEWS_CELL=$$(DESIGN) \
+	  $$(VIEWS_RUN) -log $(2)/shift_$$*.log flow/views.tcl > /dev/null || { tail -20 $(2)/shift_$$*.log; exit 1; }
 
 # GDS
 $(2)/$(3).gds: $(1)/final.gds flow/gds_pins.py
