@@ -7,6 +7,7 @@ SYNTH ?= $(BUILD)/synth
 include tools/flow.mk
 -include tools/checks.mk
 -include tools/views.mk
+-include scripts/views_check.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := place
@@ -249,8 +250,8 @@ ci:
 
 # SIGN-OFF
 # Both revisions from the RTL to GDS and their views, then the whole sign-off run of each,
-# side by side, and the own checks of each. A failing sign-off still lets the own checks run,
-# and all count in the exit.
+# side by side, and the own checks of each, the views against flat timing among them. A
+# failing sign-off still lets the own checks run, and all count in the exit.
 SIGNOFF_FLAGS ?=
 signoff: gds eco-gds views
 	status=0; \
@@ -258,7 +259,7 @@ signoff: gds eco-gds views
 	  signoff run signoff/tsc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc_eco > build/signoff-tsc_eco.log 2>&1 & eco=$$!; \
 	  wait $$base || status=1; wait $$eco || status=1; \
 	  cat build/signoff-tsc.log build/signoff-tsc_eco.log; \
-	  $(MAKE) -k checks check-floorplan-fault checks-eco || status=1; exit $$status
+	  $(MAKE) -k checks check-floorplan-fault checks-eco check-views check-views-fault || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

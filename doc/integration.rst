@@ -51,6 +51,8 @@ LEF macro, the netlist's module and the Liberty cell are ``tsc`` in both.
      - ``NAME.v``, without fill, tap and decap cells
    * - Timing models
      - ``NAME_ss_100C_1v60.lib``, ``NAME_tt_025C_1v80.lib``, ``NAME_ff_n40C_1v95.lib``
+   * - Timing models, scan shift
+     - ``NAME_shift_ss_100C_1v60.lib``, ``NAME_shift_tt_025C_1v80.lib``, ``NAME_shift_ff_n40C_1v95.lib``
    * - Parasitics
      - ``NAME_ss_100C_1v60.spef``, ``NAME_tt_025C_1v80.spef``, ``NAME_ff_n40C_1v95.spef``
    * - Constraints
@@ -58,7 +60,8 @@ LEF macro, the netlist's module and the Liberty cell are ``tsc`` in both.
 
 Each corner's model and SPEF are written in a session with that corner alone,
 so that the fast model never carries the slow corner's clock-to-output. The
-models are of the functional mode. Both SDCs are written back from the routed
+models without a mode in their name are of the functional mode, and the
+``NAME_shift_*`` models of scan shift. Both SDCs are written back from the routed
 design, so their port delays name a register clock pin at the mean clock
 arrival. Their set_driving_cell lines are taken out, because the model would
 count that driver into every arc.
@@ -82,6 +85,58 @@ was not compared (the tt models, the configuration and scan ports).
 No port path of the base passes through an SRAM (checked at ss). The SRAM
 timing inside the block rests on the kit's typical-only Liberty, derated by
 10%, so every figure that passes through an SRAM is an estimate.
+
+Models against flat timing
+==========================
+
+Each mode has its own models. The shift models are written by ``make views``
+like the functional ones, one session for each corner, from the routed shift
+SDC (``NAME_shift.sdc``) on the SPEF of the same corner. The top level reads
+the functional model in its functional mode and the shift model in scan
+shift, where ``scan_en`` is held at 1.
+
+``make -j 12 check-views`` compares every model of both revisions with flat
+timing of its routed block, at ss, tt and ff and in both modes:
+
+- Flat timing reads the routed DEF, the corner's cell library with the SRAMs'
+  typical view, the corner's SPEF and the mode's SDC from the views.
+- The model is the only instance of a small top, with each pin on a port of
+  its name, the same SDC, and the cell-delay derates on the instance given
+  above.
+- For each port it takes the worst setup and the worst hold slack of the paths
+  from an input or to an output. For ``clk`` and ``cfg_clk`` it takes the
+  earliest and latest insertion delay at both edges, the model's times 0.95
+  and 1.05 as above.
+- Port delays count from the clock port in both timings, because the model has
+  no register pin to refer to. The slacks are therefore not sign-off's; only
+  their difference is judged.
+
+A figure that differs by more than 10 ps either way fails, and so does a port
+with no path where one is expected, a port group that matches no port, or an
+input that is missing. ``scan_en`` has no path in either mode, since both
+SDCs hold it by case analysis, and the resets have no hold check. ``make
+check-views-fault`` damages a copy of one model and must see the check fail on
+the damaged pin.
+
+On a build of both revisions from the flow inputs of Release 1.0, every figure
+agreed within 7.4 ps
+(``tsc_eco`` at ss, ``pt_out_data``), well inside the 50 ps hold uncertainty.
+A later build of the base, with clock gates on the SRAMs, failed: its models
+read the hold of ``cfg_in_valid`` and ``cfg_out_ready`` 17 to 51 ps
+pessimistic at every corner, while both timers agree on the flat figure. Views
+of such a build must not be handed off until the check passes. The record
+*Hand-off views against flat timing* gives the figures of each corner and port
+group.
+
+Each reset feeds the first stage of its synchronizer, and the models fold the
+capture clock's latency into the setup arcs of ``rst_n`` and ``cfg_rst_n``.
+The block's 10 ns bound on those paths ignores clock latency, which no model
+can express. Applied to the model at the top, that bound reads 2.28 ns
+optimistic for ``rst_n`` and 0.70 ns for ``cfg_rst_n`` at ss. The check
+therefore times the bound with the latency in both timings. The bound itself
+is met inside the block, whose reset paths take 0.69 ns (``rst_n``) and
+0.19 ns (``cfg_rst_n``) at ss, so the top level must treat both pins as
+asynchronous inputs and must not apply the block's bound to the model.
 
 Pins by edge
 ============

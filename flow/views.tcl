@@ -48,8 +48,17 @@ if {$::env(VIEWS_STEP) eq "shift"} {
 }
 
 # CONSTRAINTS
-# The routed design's SDC, with its set_driving_cell lines taken out.
+# The routed design's SDC of the mode, with its set_driving_cell lines taken out.
 read_sdc $::env(VIEWS_SDC)
+
+# SHIFT-MODE TIMING MODEL
+# Scan shift gets a model of its own, from the shift SDC with scan_en held at 1. It reads the
+# corner's SPEF that the functional session wrote, so both modes see the same wires.
+if {$::env(VIEWS_STEP) eq "shift_model"} {
+    read_spef $::env(VIEWS_SPEF)
+    write_timing_model -library_name $::env(VIEWS_LIBRARY_NAME) -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIBERTY)
+    exit
+}
 
 # PARASITICS
 # The timer sees the extracted values only once they are read back as SPEF.
