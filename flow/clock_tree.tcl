@@ -233,7 +233,8 @@ foreach group [clusters [concat $taps $feeds] $::env(CLOCK_SPINE_RUN) $::env(CLO
     append trunk_name _far
   }
   dict incr trunk_loads $trunk_name
-  append trunk_name _[expr {([dict get $trunk_loads $trunk_name] - 1) / $::env(CLOCK_TRUNK_LOADS)}]
+  set trunk_limit [expr {[string match *_far $trunk_name] ? $::env(CLOCK_FAR_TRUNK_LOADS) : $::env(CLOCK_TRUNK_LOADS)}]
+  append trunk_name _[expr {([dict get $trunk_loads $trunk_name] - 1) / $trunk_limit}]
   if {![dict exists $trunk_nets $trunk_name]} {
     dict set trunk_nets $trunk_name \
       [add_buffer $trunk_cell $trunk_name $pin_x [expr {$south_top + 10}] $clock_net]
@@ -250,8 +251,9 @@ utl::info FLW 907 "Clock: [llength $registers] registers on $leaf leaves, [lleng
   ([llength $gates] before copies, [llength $feeds] of them on feed buffers) on [llength $spine_nets] spine buffers."
 
 # TRUNK RULE
-# The trunk and the spine drivers' nets get double width and spacing.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk and the spine drivers' nets get double spacing. Double width as well added so much
+# capacitance that the drivers' input slew rose over the 0.75 ns limit at ss.
+create_ndr -name clock_trunk -spacing *2
 foreach net [list $clock_net {*}[dict values $trunk_nets] {*}$driver_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -14,10 +14,13 @@ export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 # Spine drivers farther than this from the clock pin, west or east, hang on a trunk buffer of
 # their own.
 export CLOCK_TRUNK_REACH = 900
-# A trunk buffer drives at most this many spine drivers. Splitting the trunk nets further,
-# to three drivers, made the far drivers later on a placed trial: those nets are long wires
-# whatever their load.
-export CLOCK_TRUNK_LOADS = 99
+# A trunk buffer drives at most six spine drivers, and one to far drivers at most two. With
+# the drivers at their groups' centres, trunk nets of five to eight drivers gave 0.76 to
+# 0.81 ns of slew at ss, over the 0.75 ns limit. The far drivers set the latest sink, so
+# lighter far trunks also shorten the delay that the balance adds; lighter near trunks only
+# make their branches earlier and lengthen it (record Power recovery).
+export CLOCK_TRUNK_LOADS = 6
+export CLOCK_FAR_TRUNK_LOADS = 2
 export CLOCK_SRAM_CELL = sky130_fd_sc_hd__clkbuf_8
 # Feed of a gate copy at a table's port-1 clock pin, about 400 um from the band.
 export CLOCK_FEED_CELL = sky130_fd_sc_hd__clkbuf_16
