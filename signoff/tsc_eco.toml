@@ -26,13 +26,13 @@ except = ["pt_out_data*"]
 reason = "the top level's next floorplan takes the pass-through outputs on the north edge above the north-east region"
 
 # LATE CHANGE GOALS
-# At most 3% of the base's 38,106 standard cells other than fill, decap and tap cells are added,
+# At most 3% of the base's 38,226 standard cells other than fill, decap and tap cells are added,
 # resized or moved, and no register is added to the base's 5,002. The count is the late change
 # stage's, on the base of the power work.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1143
+max = 1146
 
 [[goal]]
 figure = "registers"
