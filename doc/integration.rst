@@ -23,11 +23,11 @@ pin, every SRAM, the outline (2736.94 by 1710.59 um), the supply pins and the
 clock tree (its cells, places and sinks) are the same in both. In ``tsc_eco``
 the 128 ``pt_out_data`` pins stand on met2 along the north edge, two tracks
 (0.92 um) apart, in bit order from bit 0 at x = 2132.79 um to bit 127 at
-x = 2249.63 um. To drive the new wires, the change added 23 buffers and
-resized 106 drivers on those nets (sign-off counts 150 cells added, resized
-or moved, of a limit of 1,118; the record *Late change: revision tsc_eco*
-gives the count). No register was added, and the netlist is
-proved equal to the same RTL.
+x = 2249.63 um. To drive the new wires, the change added 10 buffers and
+resized 111 drivers on those nets, 20 of which the repair moved (141 cells
+added, resized or moved, a resized cell that moved counted twice, of a limit
+of 1,146; the record *Power recovery* gives the count). No register was
+added, and the netlist is proved equal to the same RTL.
 
 Views
 =====
@@ -118,15 +118,17 @@ SDCs hold it by case analysis, and the resets have no hold check. ``make
 check-views-fault`` damages a copy of one model and must see the check fail on
 the damaged pin.
 
-On a build of both revisions from the flow inputs of Release 1.0, every figure
-agreed within 7.4 ps
-(``tsc_eco`` at ss, ``pt_out_data``), well inside the 50 ps hold uncertainty.
-A later build of the base, with clock gates on the SRAMs, failed: its models
-read the hold of ``cfg_in_valid`` and ``cfg_out_ready`` 17 to 51 ps
-pessimistic at every corner, while both timers agree on the flat figure. Views
-of such a build must not be handed off until the check passes. The record
-*Hand-off views against flat timing* gives the figures of each corner and port
-group.
+On the build of Release 1.1 (runs 42 and 43) every figure agrees within
+10 ps but one: the models read the hold of ``cfg_in_valid`` pessimistic by
+54.4 ps at ss, 50.9 ps at tt and 20.0 ps at ff, in both revisions and both
+modes, while flat timing of the block gives ``-0.026``, ``-0.094`` and
+``-0.128`` ns of hold slack there with port delays counted from the clock
+port. The cause in the model writer was not found. A top level that times the
+block by its model therefore sees a hold requirement on ``cfg_in_valid`` up to
+54 ps stricter than the block's own; timing with the routed netlist and its
+SPEF gives the block's figure. The largest other difference is 7.0 ps
+(``pt_out_data[80]`` hold of ``tsc_eco`` at ss). The record *Hand-off views
+against flat timing* gives the figures of each corner and port group.
 
 Each reset feeds the first stage of its synchronizer, and the models fold the
 capture clock's latency into the setup arcs of ``rst_n`` and ``cfg_rst_n``.
@@ -212,11 +214,17 @@ Clocks
   them at 10 ns and needs no constraint from the top level beyond its own SDC.
 - The top level must not add skew between the block's clock pin and the
   registers that drive its inputs.
+- Every SRAM is clocked through a clock gate of the library in its wrapper,
+  open only in the cycles that sample an access and in every cycle of scan
+  shift (``scan_en`` is its test enable). Port 1 is disabled and on the same
+  gated clock. The SRAM clock pins are sinks of the register tree, and the
+  figures below include them.
 
 The insertion delay and skew of clk that the top level may rely on are those of
-the own clock check on the routed results (runs 30 and 31 of the table of
+the own clock check on the routed results (runs 42 and 43 of the table of
 runs, for ``tsc`` and ``tsc_eco``), late arrivals with the SDC's derates
-and parasitics extracted at each corner:
+and parasitics extracted at each corner, over every register, clock gate and
+SRAM clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -228,26 +236,28 @@ and parasitics extracted at each corner:
      - ``tsc_eco`` skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 2.775 to 3.317
-     - 0.543
-     - 2.775 to 3.317
-     - 0.543
+     - 2.724 to 3.314
+     - 0.590
+     - 2.724 to 3.314
+     - 0.590
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.543 to 1.828
-     - 0.285
-     - 1.543 to 1.828
-     - 0.285
+     - 1.469 to 1.806
+     - 0.337
+     - 1.469 to 1.806
+     - 0.337
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 1.011 to 1.199
-     - 0.187
-     - 1.011 to 1.199
-     - 0.188
+     - 0.956 to 1.180
+     - 0.224
+     - 0.956 to 1.180
+     - 0.224
      - 3.5 ns, skew 0.6 ns
 
-The record *Clock margins of the final base* lists which sinks set the two ends.
-cfg_clk reaches its registers in 1.186 to 1.209 ns at ss in both revisions.
+The SRAM clock pins arrive at 3.087 to 3.242 ns (port 0) and 3.124 to
+3.239 ns (port 1) at ss. The skew at ss leaves 10 ps of the limit; the top
+level must not count on more. cfg_clk reaches its registers in 1.030 to
+1.060 ns at ss in both revisions.
 
 Resets
 ======
@@ -264,24 +274,27 @@ Signals use met1 to met4. The block's grid has met5 straps running west to
 east over the whole die, and its supply pins are the strap ends on the west and
 east edges, where the chip's grid must join them. The specification allows 3%
 of static IR drop per rail inside the block with 3 mW taken for each SRAM. The
-block uses 0.199% on VDD and 0.184% on VSS in ``tsc`` (3.58 and 3.31 mV), and
-0.199% and 0.185% in ``tsc_eco``: about a fifteenth of the 3%, fed at both
-ends of every strap. The
+block uses 0.146% on VDD and 0.151% on VSS in both revisions (2.63 and
+2.71 mV), about a twentieth of the 3%, fed at both ends of every strap. The
 top level's own drop adds to that figure, so the chip's budget must leave the
-block its share. Power on the sign-off workload at tt is 109.8 mW for ``tsc`` and 110.5 mW for
-``tsc_eco``, of which the SRAMs take 54.3 mW; SRAM power and the drop it
-causes rest on the kit's typical-only views and are estimates. These figures
-are those of the sign-off runs below.
+block its share.
+
+Power on the sign-off workload at tt is 77.55 mW for ``tsc`` and 78.23 mW for
+``tsc_eco``, against the specification's 80 mW; 27.0 mW of it is the 3 mW
+taken for each SRAM, and the SRAM views add 0.16 mW, since each SRAM is
+clocked only in the cycles of an access. The clock network takes 16.3 mW.
+SRAM power and the drop it causes rest on the kit's typical-only views and
+are estimates. During scan shift every SRAM gate is open, so the SRAMs are
+clocked every cycle, and a shift pattern can write them.
 
 Sign-off
 ========
 
-Both revisions give ``SIGNOFF PASS`` with nothing pending, in the func and
-shift modes at ss, tt and ff: ``signoff run --release`` on
-``signoff/tsc.toml`` (29 checks) and on ``signoff/tsc_eco.toml`` (30 checks,
-the frozen check among them), in the clean-checkout run of ``make signoff`` at
-commit e10a23d, Release 1.0. The same flow inputs gave the same figures in
-runs 30 and 31 of the table of runs, recorded in ``runs/signoff.csv``.
+Both revisions give ``SIGNOFF PASS`` in the func and shift modes at ss, tt and
+ff: ``signoff run --record`` on ``signoff/tsc.toml`` (29 checks) and on
+``signoff/tsc_eco.toml`` (30 checks, the frozen check among them), runs 42
+and 43 of the table of runs, recorded in ``runs/signoff.csv``. The README
+names the release run.
 
 .. list-table::
    :header-rows: 1
@@ -290,30 +303,29 @@ runs 30 and 31 of the table of runs, recorded in ``runs/signoff.csv``.
      - ``tsc``
      - ``tsc_eco``
    * - Setup slack at ss, func
-     - +1.263 ns
-     - +1.263 ns
-   * - Worst output at ss, func (sign-off's reference)
-     - +4.216 ns (``scan_out[0]``)
-     - +3.206 ns (``cor_out_data[3]``)
+     - +0.937 ns
+     - +0.937 ns
    * - Hold slack at ff
-     - +0.081 ns
-     - +0.081 ns
+     - +0.084 ns
+     - +0.084 ns
    * - Setup slack at ss, shift
-     - +3.137 ns
-     - +3.137 ns
+     - +3.488 ns
+     - +3.488 ns
    * - Port-register skew at ss
-     - 0.255 ns
-     - 0.255 ns
-   * - IR drop, VDD
-     - 0.199%
-     - 0.199%
+     - 0.245 ns
+     - 0.245 ns
+   * - Clock-pin slew at tt
+     - 129.1 ps
+     - 129.1 ps
+   * - IR drop, VSS
+     - 0.151%
+     - 0.151%
    * - Power at tt, workload
-     - 109.8 mW
-     - 110.5 mW
+     - 77.55 mW
+     - 78.23 mW
    * - DRC, LVS, antennas
      - 0, pass, 0
      - 0, pass, 0
 
-The records *Closure of the base under the new limits* and *Late change:
-revision tsc_eco* give the verdict lines, the own checks and the equivalence
-proofs of the routed netlists.
+The records *Power recovery* and *Hand-off views against flat timing* give
+the verdict lines, the own checks and the one open item of the views.

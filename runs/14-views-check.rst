@@ -180,6 +180,41 @@ base at ss read ``rst_n`` 9.040 ns flat and 11.319 ns on the model (+2279 ps)
 and ``cfg_rst_n`` 9.543 and 10.245 ns (+702 ps). The integration notes tell
 the top level not to apply that bound to the model.
 
+Release 1.1 build
+=================
+
+On the build of runs 42 and 43 the check first failed on two figures. The
+flat figure of ``rst_n`` setup read 9.996 ns against 11.315 ns on the model at
+ss: under the SDC's ``set_max_delay`` from the port, the timer took the pin of
+an antenna diode on the ``rst_n`` net (``ANTENNA_93``) for an endpoint, with
+0.005 ns of path, and the model has no such pin. Paths that end on a diode are
+now left out of both timings. The other figure stands, in both revisions, in
+both modes, at every corner::
+
+    FAIL tsc ss_100C_1v60 func cfg_in_valid hold: model -0.0801 ns, flat -0.0257 ns, difference -54.4 ps over 10 ps
+    FAIL tsc tt_025C_1v80 func cfg_in_valid hold: model -0.1444 ns, flat -0.0935 ns, difference -50.9 ps over 10 ps
+    FAIL tsc ff_n40C_1v95 func cfg_in_valid hold: model -0.1477 ns, flat -0.1277 ns, difference -20.0 ps over 10 ps
+
+The check fails on no other figure; the largest other difference is 7.0 ps
+(``pt_out_data[80]`` hold of ``tsc_eco`` at ss). The flat path runs from the
+port through a pair of repair inverters (``rebuffer1164``, ``rebuffer1165``,
+the first driving 0.069 pF) and two gates to ``u_cfg_link.rx_position[1]``,
+and no endpoint of ``cfg_in_valid`` comes near the model's figure. Sessions of
+the model writer on the same inputs showed that its hold arc (0.030 ns at
+zero slews, ss) does not move with the hold uncertainty set to 0 or with an
+input transition of 0, and moves by 80 ps with the derates taken off, as the
+flat figure does. The open writer of the same timer gave a scalar arc of
+-0.102 ns, 69 ps the other way. The cause was not found, and the check keeps
+its 10 ps; ``signoff/pending`` lists the miss. The written model is
+pessimistic here, so a top level that reads it fixes hold that is not
+missing on that pin.
+
+The fault cases on this build::
+
+    PASS slow_output: FAIL tsc ss_100C_1v60 func pt_out_data[64] setup: model 3.0196 ns, flat 3.3761 ns, difference -356.5 ps over 10 ps
+    PASS dropped_hold: FAIL tsc ss_100C_1v60 func smp_in_data[7] hold: no path in the model
+    PASS the views check fails on each damaged model and names its port
+
 Fault cases
 ===========
 
@@ -210,5 +245,4 @@ Not checked
   no port, so their bounds, which the model leaves out, were not exercised.
 - Every figure rests on the SRAMs' typical-only view, which no port path
   passes through.
-- The later base's views are not a hand-off: the README and the release
-  figures still describe the first build.
+- The cause of the ``cfg_in_valid`` hold difference inside the model writer.

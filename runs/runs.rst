@@ -138,6 +138,114 @@ standard-cell area without fill.
      - not reported
      - 0
      - 402,236
+   * - 32
+     - SRAM clock gates (port 1 held low), balance chains of least power; tree of run 30
+     - GDS, power check
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 33
+     - drivers grouped in two dimensions, spine groups within 350 um, clkbuf_8 spine buffers from three loads
+     - GDS, power check
+     - +1.062 (repair stage)
+     - 0
+     - +0.040 (repair stage)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 34
+     - balance chains 80 ps inside the window
+     - GDS
+     - +1.100 (repair stage)
+     - 0
+     - +0.016 (repair stage)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 35
+     - port 1 on the gate, copies in 40 um openings of the core-edge strip, feeds on spine nets
+     - global route, stopped
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 36
+     - feeds on the drivers, drivers of six loads, clkbuf_16 spine buffers from six loads
+     - final report, stopped (VDD rails of two openings cut off)
+     - +1.125 (repair stage)
+     - 0
+     - +0.063 (repair stage)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 37
+     - openings 56 um wide
+     - final report, stopped (VSS rails of four openings cut off)
+     - +0.938 (repair stage)
+     - 0
+     - +0.059 (repair stage)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 38
+     - soft core-edge strips with rows and taps again
+     - GDS, whole sign-off (electrical fails)
+     - +1.114
+     - 0
+     - +0.087
+     - 8
+     - 0
+     - 400,684
+   * - 39
+     - every trunk net of at most three drivers
+     - GDS, electrical and power checks
+     - +0.881 (repair stage)
+     - 0
+     - +0.076 (repair stage)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 40
+     - as run 38, trunk rule of double spacing only
+     - GDS, electrical check (fails)
+     - +0.519 (repair stage)
+     - 0
+     - +0.045 (repair stage)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 41
+     - as run 40, trunk nets of at most four drivers
+     - GDS
+     - +0.839 (repair stage)
+     - 0
+     - +0.076 (repair stage)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 42
+     - near trunk nets of at most six drivers, far ones of at most two, trunk rule of double spacing only
+     - GDS, whole sign-off
+     - +0.937
+     - 0
+     - +0.084
+     - 13 tracks on 11 gcell edges
+     - 0
+     - 401,830
+   * - 43
+     - revision ``tsc_eco`` by the late change on run 42
+     - GDS, whole sign-off
+     - +0.937
+     - 0
+     - +0.084
+     - not reported
+     - 0
+     - 402,340
 
 Runs 1 to 3 and 5 use the flow's final report or sign-off timing runs on their
 own builds. Run 4 is the build read by the first whole sign-off run (record *First
@@ -156,3 +264,12 @@ record *Late change: revision tsc_eco*; both figures come from their sign-off
 runs. The incremental global route of run 31 reports no overflow figure and
 stored no congestion markers; its detailed routing ended with 0 violations. The clean-checkout runs of ``make signoff`` named in those records
 rebuilt runs 30 and 31 and gave the same figures.
+
+Runs 32 to 43 belong to the power work of the records *Power of release 1.0
+and its recovery* and *Power recovery*, which name them by letter. Their WNS
+and hold figures come from the post-route repair stage's report where so
+marked, and from the sign-off runs for runs 38, 42 and 43; runs 32 to 37 and
+39 to 41 were read for power, slew or clock figures only, and their other
+reports were overwritten by the next run. Run 42 is the build of Release 1.1
+and run 43 its late change; the clean-checkout run of ``make signoff`` named
+in the README rebuilt them.
