@@ -38,11 +38,28 @@ is now clocked through a clock gate in its wrapper only in the cycles that
 sample an access, and the clk tree and its balance were rebuilt for power;
 the records *Power of release 1.0 and its recovery* and *Power recovery* in
 `runs/` give the figures.
-It is named by the commit of its clean-checkout `make signoff
-SIGNOFF_FLAGS=--release`, which this section gives once that run has ended.
+
+**Release 1.1 is commit d794788.** `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of that commit rebuilt both revisions from the RTL to
+GDS and their views, ran `signoff run --release` on both configurations and
+the own checks of both, in 71 minutes:
+
+    SIGNOFF PASS tsc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS tsc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every sign-off figure of that run equals those of runs 42 and 43 (the record
+check passed against `runs/signoff.csv`), and every own check passed with its
+fault case but one: `make check-views` failed on the hold of `cfg_in_valid`
+(below, and in `signoff/pending`), so `make signoff` exited 2. Later commits
+change only documents. (`lock` is not applicable in a checkout that has no
+locked limits beside it; the project's copy of the limits matches the lock
+in the `--record` runs.) CI (`.ci/run` with an empty HOME) passed on commit
+597c36c, which changes only `tools/README.rst` after the release commit, in
+9.6 minutes.
 
 **Release 1.0 is commit e10a23d**, the previous release, at 109.8 and
-110.5 mW; it still builds from a checkout of that commit.
+110.5 mW; `make gds eco-gds` from a checkout of that commit still builds both
+of its revisions (run in this work, 11 minutes).
 
 SRAM timing and power rest on the kit's typical-only views and are estimates.
 
@@ -50,7 +67,8 @@ SRAM timing and power rest on the kit's typical-only views and are estimates.
 
 Figures from the sign-off runs of runs 42 and 43 in the table of runs
 (`runs/runs.rst`), recorded with `--record` in `runs/signoff.csv`, and from the
-own checks on the same build; those runs read the same flow inputs as the release commit.
+own checks on the same build; those runs read the same flow inputs as commit
+d794788, and the clean-checkout run above gave the same figures.
 
 | Target | Limit | `tsc` | `tsc_eco` | |
 |---|---|---|---|---|
@@ -90,7 +108,8 @@ own checks on the same build; those runs read the same flow inputs as the releas
 Both revisions meet every target of the specification, the power goal
 included, in the sign-off runs of runs 42 and 43 (`signoff run --record`):
 `SIGNOFF PASS` on `signoff/tsc.toml` and on `signoff/tsc_eco.toml`, in the
-func and shift modes at the slow, typical and fast corners.
+func and shift modes at the slow, typical and fast corners, and with
+`--release` in the clean-checkout run of Release 1.1.
 
 Closed: the power goal of 80 mW on both revisions; the SRAM clock gates, with
 every SRAM clock pin behind its gate and the clock check's fault case for it;
