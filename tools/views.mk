@@ -10,6 +10,8 @@ VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 VIEWS_SHIFT_SDC := constraints/tsc_shift.sdc
 VIEWS_SHIFT_CORNER := ss_100C_1v60
+# Settings of the model writer, sourced ahead of each write_timing_model.
+VIEWS_MODEL_SETTINGS := tools/views_model.tcl
 
 TYPICAL_LIB ?= $(KIT_CELLS)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 VIEWS_LIB.ss_100C_1v60 = $(SLOW_LIB)
@@ -76,22 +78,23 @@ $(2)/$(3).lef $(2)/$(3).v &: $(1)/final.def flow/views.tcl
 	  $$(VIEWS_RUN) -log $(2)/abstract.log flow/views.tcl > /dev/null || { tail -20 $(2)/abstract.log; exit 1; }
 
 # TIMING AND PARASITICS
-$(2)/$(3)_%.lib $(2)/$(3)_%.spef: $(1)/final.def $(2)/$(3)_func.sdc flow/views.tcl
+$(2)/$(3)_%.lib $(2)/$(3)_%.spef: $(1)/final.def $(2)/$(3)_func.sdc flow/views.tcl $(VIEWS_MODEL_SETTINGS)
 	@mkdir -p $$(@D)
 	VIEWS_STEP=timing VIEWS_CORNER=$$* VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$$(VIEWS_LEFS)" \
 	  VIEWS_LIBS="$$(VIEWS_LIB.$$*) $$(SRAM_LIBS)" VIEWS_SDC=$(2)/$(3)_func.sdc \
 	  VIEWS_RC_RULES=$$(call VIEWS_RC_RULES,$$*) VIEWS_SPEF=$(2)/$(3)_$$*.spef \
-	  VIEWS_LIBERTY=$(2)/$(3)_$$*.lib VIEWS_LIBRARY_NAME=$(3)_$$* VIEWS_CELL=$$(DESIGN) \
+	  VIEWS_LIBERTY=$(2)/$(3)_$$*.lib VIEWS_LIBRARY_NAME=$(3)_$$* VIEWS_CELL=$$(DESIGN) VIEWS_MODEL_SETTINGS=$(VIEWS_MODEL_SETTINGS) \
 	  $$(VIEWS_RUN) -log $(2)/$$*.log flow/views.tcl > /dev/null || { tail -20 $(2)/$$*.log; exit 1; }
 
 # SHIFT-MODE TIMING
 # One session a corner, on the SPEF of the functional session. The static pattern keeps these
 # files from the functional rule above, whose pattern matches them too.
-$(VIEWS_CORNERS:%=$(2)/$(3)_shift_%.lib): $(2)/$(3)_shift_%.lib: $(1)/final.def $(2)/$(3)_shift.sdc $(2)/$(3)_%.spef flow/views.tcl
+$(VIEWS_CORNERS:%=$(2)/$(3)_shift_%.lib): $(2)/$(3)_shift_%.lib: $(1)/final.def $(2)/$(3)_shift.sdc $(2)/$(3)_%.spef flow/views.tcl \
+  $(VIEWS_MODEL_SETTINGS)
 	@mkdir -p $$(@D)
 	VIEWS_STEP=shift_model VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$$(VIEWS_LEFS)" \
 	  VIEWS_LIBS="$$(VIEWS_LIB.$$*) $$(SRAM_LIBS)" VIEWS_SDC=$(2)/$(3)_shift.sdc VIEWS_SPEF=$(2)/$(3)_$$*.spef \
-	  VIEWS_LIBERTY=$$@ VIEWS_LIBRARY_NAME=$(3)_shift_$$* VIEWS_CELL=$$(DESIGN) \
+	  VIEWS_LIBERTY=$$@ VIEWS_LIBRARY_NAME=$(3)_shift_$$* VIEWS_CELL=$$(DESIGN) VIEWS_MODEL_SETTINGS=$(VIEWS_MODEL_SETTINGS) \
 	  $$(VIEWS_RUN) -log $(2)/shift_$$*.log flow/views.tcl > /dev/null || { tail -20 $(2)/shift_$$*.log; exit 1; }
 
 # GDS
