@@ -56,6 +56,7 @@ read_sdc $::env(VIEWS_SDC)
 # corner's SPEF that the functional session wrote, so both modes see the same wires.
 if {$::env(VIEWS_STEP) eq "shift_model"} {
     read_spef $::env(VIEWS_SPEF)
+    source $::env(VIEWS_MODEL_SETTINGS)
     write_timing_model -library_name $::env(VIEWS_LIBRARY_NAME) -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIBERTY)
     exit
 }
@@ -70,4 +71,7 @@ read_spef $::env(VIEWS_SPEF)
 # TIMING MODEL
 # The model's setup and hold arcs carry the SDC's derates, but its clock-to-output arcs and
 # clock tree paths do not. The top level derates the instance's cell delays and not its checks.
+# The make include names a file of the model writer's own settings, which both model sessions
+# source first: it has the writer time each path as flat timing of the block does.
+source $::env(VIEWS_MODEL_SETTINGS)
 write_timing_model -library_name $::env(VIEWS_LIBRARY_NAME) -cell_name $::env(VIEWS_CELL) $::env(VIEWS_LIBERTY)
