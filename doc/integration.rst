@@ -118,17 +118,18 @@ SDCs hold it by case analysis, and the resets have no hold check. ``make
 check-views-fault`` damages a copy of one model and must see the check fail on
 the damaged pin.
 
-On the build of Release 1.1 (runs 42 and 43) every figure agrees within
-10 ps but one: the models read the hold of ``cfg_in_valid`` pessimistic by
-54.4 ps at ss, 50.9 ps at tt and 20.0 ps at ff, in both revisions and both
-modes, while flat timing of the block gives ``-0.026``, ``-0.094`` and
-``-0.128`` ns of hold slack there with port delays counted from the clock
-port. The cause in the model writer was not found. A top level that times the
-block by its model therefore sees a hold requirement on ``cfg_in_valid`` up to
-54 ps stricter than the block's own; timing with the routed netlist and its
-SPEF gives the block's figure. The largest other difference is 7.0 ps
-(``pt_out_data[80]`` hold of ``tsc_eco`` at ss). The record *Hand-off views
-against flat timing* gives the figures of each corner and port group.
+On the routed build of Release 1.1 (runs 42 and 43), with the models written
+by the views rules of this commit, every figure of both revisions agrees
+within 10 ps at every corner and in both modes; the largest difference is
+7.0 ps (``pt_out_data[80]`` hold of ``tsc_eco`` at ss), and the hold of
+``cfg_in_valid`` agrees within 0.3 ps (flat ``-0.026``, ``-0.094`` and
+``-0.128`` ns of hold slack at ss, tt and ff, with port delays counted from
+the clock port). Models written with the model writer's default setting read
+that hold 54.4 ps (ss), 50.9 ps (tt) and 20.0 ps (ff) pessimistic: the writer
+launched the port alone and timed the gates that it reaches on two inputs as
+switching together, which flat timing of the block does not. The views rules
+now write the models with gate inputs timed one by one. The record *Hand-off
+views against flat timing* gives the figures of each corner and port group.
 
 Each reset feeds the first stage of its synchronizer, and the models fold the
 capture clock's latency into the setup arcs of ``rst_n`` and ``cfg_rst_n``.

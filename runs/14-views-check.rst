@@ -204,16 +204,92 @@ the model writer on the same inputs showed that its hold arc (0.030 ns at
 zero slews, ss) does not move with the hold uncertainty set to 0 or with an
 input transition of 0, and moves by 80 ps with the derates taken off, as the
 flat figure does. The open writer of the same timer gave a scalar arc of
--0.102 ns, 69 ps the other way. The cause was not found, and the check keeps
-its 10 ps; ``signoff/pending`` lists the miss. The written model is
-pessimistic here, so a top level that reads it fixes hold that is not
-missing on that pin.
+-0.102 ns, 69 ps the other way. The cause was
+not found in that work; the check kept its 10 ps and ``signoff/pending``
+listed the miss until the fix in *Cause and fix* below. The model written so
+was pessimistic there, so a top level that read it would fix hold that is
+not missing on that pin.
 
 The fault cases on this build::
 
     PASS slow_output: FAIL tsc ss_100C_1v60 func pt_out_data[64] setup: model 3.0196 ns, flat 3.3761 ns, difference -356.5 ps over 10 ps
     PASS dropped_hold: FAIL tsc ss_100C_1v60 func smp_in_data[7] hold: no path in the model
     PASS the views check fails on each damaged model and names its port
+
+Cause and fix
+=============
+
+The router's timer has a setting of its own for the inputs of a gate that
+carry one signal: by default it times them as switching together, which makes
+their early edge sooner. The model writer launches one input port at a time.
+``cfg_in_valid`` reaches the ``o22ai_1`` gates in front of the receive
+position registers of the configuration link on two inputs, directly from
+``u_cfg_link._0416_`` (``nand2_4``) and through one further ``nand2_1``
+(``u_cfg_link._0758_`` for ``rx_position[1]``). Scratch sessions of the model
+writer on the routed base at ss, each on the same inputs with one change,
+gave the arc at zero slews (rise and fall, ns) against the margin that flat
+timing of the same session gives to the worst endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Model, rise
+     - Flat, rise
+     - Model, fall
+     - Flat, fall
+   * - As written by the views rules until this change
+     - 0.0301
+     - -0.0246
+     - -0.0289
+     - -0.0763
+   * - Derates taken off
+     - -0.0501
+     - -0.1073
+     - -0.1094
+     - -0.1590
+   * - The three ``o22ai_1`` gates disabled
+     - -0.5168
+     - -0.5168
+     - -0.4621
+     - -0.4621
+   * - Joint inputs set to 1 (the default)
+     - 0.0301
+     - -0.0246
+     - -0.0289
+     - -0.0763
+   * - Joint inputs set to 0
+     - -0.0246
+     - -0.0246
+     - -0.0763
+     - -0.0763
+
+The difference stayed at 54.7 ps (rise) and 47.4 ps (fall) over the whole
+table of clock and data slews, and vanished once the two-input gates were out
+of the paths or the setting was 0. Flat timing gives the same margin with
+either setting. The views rules now have both model sessions source
+``tools/views_model.tcl``, which sets the writer's gate inputs to be timed
+one by one, before each model is written.
+
+With that, ``make check-views`` on the routed DEFs of runs 42 and 43 (views
+rewritten, layout stages not run) passes for both revisions at every corner
+and in both modes::
+
+    PASS tsc ss_100C_1v60 func: 507 ports within 10 ps of flat timing, largest -6.3 ps (scan_out[0] setup)
+    PASS tsc tt_025C_1v80 func: 507 ports within 10 ps of flat timing, largest +4.8 ps (cfg_out_data[7] setup)
+    PASS tsc ff_n40C_1v95 func: 507 ports within 10 ps of flat timing, largest -2.3 ps (cor_out_data[57] setup)
+    PASS tsc_eco ss_100C_1v60 func: 507 ports within 10 ps of flat timing, largest -7.0 ps (pt_out_data[80] hold)
+    PASS tsc_eco tt_025C_1v80 func: 507 ports within 10 ps of flat timing, largest +4.8 ps (cfg_out_data[7] setup)
+    PASS tsc_eco ff_n40C_1v95 func: 507 ports within 10 ps of flat timing, largest -5.3 ps (pt_out_data[95] hold)
+    PASS the models of both revisions are within 10 ps of flat timing
+
+The shift mode gave the same lines. The hold of ``cfg_in_valid`` now reads
+-0.0254, -0.0934 and -0.1276 ns on the model against -0.0257, -0.0935 and
+-0.1277 ns flat at ss, tt and ff. The rewrite of the views and the check took
+1 minute 49 seconds at ``-j 12``. The fault cases still fail as they must
+(same lines as below). The second figure of the later base above
+(``cfg_out_ready`` hold) was not read again, since that build is gone; it
+may have had the same cause.
 
 Fault cases
 ===========
@@ -245,4 +321,5 @@ Not checked
   no port, so their bounds, which the model leaves out, were not exercised.
 - Every figure rests on the SRAMs' typical-only view, which no port path
   passes through.
-- The cause of the ``cfg_in_valid`` hold difference inside the model writer.
+- Whether the top level's own timer times joint gate inputs of the model's
+  ports; the model itself has only port-to-clock arcs.

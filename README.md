@@ -49,9 +49,12 @@ the own checks of both, in 71 minutes:
 
 Every sign-off figure of that run equals those of runs 42 and 43 (the record
 check passed against `runs/signoff.csv`), and every own check passed with its
-fault case but one: `make check-views` failed on the hold of `cfg_in_valid`
-(below, and in `signoff/pending`), so `make signoff` exited 2. Later commits
-change only documents. (`lock` is not applicable in a checkout that has no
+fault case but one: `make check-views` failed on the hold of `cfg_in_valid`,
+so `make signoff` exited 2. Commits 594fcf0 and cab827e then corrected the
+writing of the timing models (record *Hand-off views against flat timing*,
+section *Cause and fix*); they change no layout stage, and `make check-views`
+passes on the routed build of runs 42 and 43 with its fault cases. A
+clean-checkout run of the corrected commit has not been made yet. (`lock` is not applicable in a checkout that has no
 locked limits beside it; the project's copy of the limits matches the lock
 in the `--record` runs.) CI (`.ci/run` with an empty HOME) passed on commit
 597c36c, which changes only `tools/README.rst` after the release commit, in
@@ -101,7 +104,7 @@ d794788, and the clean-checkout run above gave the same figures.
 | DRC, LVS, antennas, router | no violation | 0, pass, 0, 0 | 0, pass, 0, 0 | met |
 | Coverage | 90% lines and branches | 100% (459 of 459) and 100% (203 of 203) | the same RTL | met |
 | Mutants | 85% of all, 70% in control | 93.3% (28 of 30) and 100% (20 of 20) | the same RTL | met |
-| Hand-off models against flat timing | within 10 ps, every port group, ss, tt, ff, both modes | every figure within 10 ps but the hold of `cfg_in_valid`, 54.4 ps pessimistic at ss (50.9 tt, 20.0 ff); fault case passes | the same | **open** |
+| Hand-off models against flat timing | within 10 ps, every port group, ss, tt, ff, both modes | every figure within 10 ps, largest 6.3 ps (ss); fault cases pass | largest 7.0 ps (ss) | met |
 
 ## Status
 
@@ -117,22 +120,16 @@ the clk tree rebuilt for power with insertion and skew within the limits at
 every corner; the late change made again on the new base, its cell moves
 traced and its count of 141 against 1,146; the equivalence of both routed
 netlists with the RTL; the hand-off views of both revisions, with shift-mode
-models; everything closed at release 1.0 (specification and review, model
+models, and their models within 10 ps of flat timing of the routed blocks at
+every corner in both modes (`make check-views`, with its fault cases);
+everything closed at release 1.0 (specification and review, model
 and testbench, coverage and mutants, crossings and structure, slack,
 constraints, placement, grid, routing, antennas, IR drop, DRC and LVS).
 
 Open:
 
-- `check-views` (listed in `signoff/pending`): the written models read the
-  hold of `cfg_in_valid` 54.4 ps at ss, 50.9 ps at tt and 20.0 ps at ff pessimistic against flat timing of the
-  routed block, in both revisions at every corner and in both modes, against
-  the check's 10 ps. Every other figure of every port group agrees within
-  10 ps, the largest 7.0 ps. Both timers give the same flat figure, and the models' hold arc
-  does not move with the hold uncertainty or the input slew; the cause inside
-  the router's model writer was not found (record *Hand-off views against
-  flat timing*). The model errs on the safe side: a top level would fix
-  hold on that pin that is not missing. The views are handed off with this
-  difference stated in `doc/integration.rst`.
+- The clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` at the
+  commit that corrects the timing models.
 
 Known weaknesses, not misses:
 
