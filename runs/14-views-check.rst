@@ -287,7 +287,10 @@ The shift mode gave the same lines. The hold of ``cfg_in_valid`` now reads
 -0.0254, -0.0934 and -0.1276 ns on the model against -0.0257, -0.0935 and
 -0.1277 ns flat at ss, tt and ff. The rewrite of the views and the check took
 1 minute 49 seconds at ``-j 12``. The fault cases still fail as they must
-(same lines as below). The second figure of the later base above
+(same lines as below). The clean-checkout run of ``make signoff
+SIGNOFF_FLAGS=--release`` at commit e8dd321, which rebuilt both revisions and
+their views from the RTL, gave the same twelve lines and the same fault-case
+lines. The second figure of the later base above
 (``cfg_out_ready`` hold) was not read again, since that build is gone; it
 may have had the same cause.
 

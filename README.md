@@ -39,26 +39,29 @@ sample an access, and the clk tree and its balance were rebuilt for power;
 the records *Power of release 1.0 and its recovery* and *Power recovery* in
 `runs/` give the figures.
 
-**Release 1.1 is commit d794788.** `make signoff SIGNOFF_FLAGS=--release`
+**Release 1.1 is commit e8dd321.** `make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of that commit rebuilt both revisions from the RTL to
 GDS and their views, ran `signoff run --release` on both configurations and
-the own checks of both, in 71 minutes:
+the own checks of both, and exited 0 after 76 minutes:
 
     SIGNOFF PASS tsc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     SIGNOFF PASS tsc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+    PASS the models of both revisions are within 10 ps of flat timing
+    PASS the views check fails on each damaged model and names its port
 
 Every sign-off figure of that run equals those of runs 42 and 43 (the record
 check passed against `runs/signoff.csv`), and every own check passed with its
-fault case but one: `make check-views` failed on the hold of `cfg_in_valid`,
-so `make signoff` exited 2. Commits 594fcf0 and cab827e then corrected the
-writing of the timing models (record *Hand-off views against flat timing*,
-section *Cause and fix*); they change no layout stage, and `make check-views`
-passes on the routed build of runs 42 and 43 with its fault cases. A
-clean-checkout run of the corrected commit has not been made yet. (`lock` is not applicable in a checkout that has no
-locked limits beside it; the project's copy of the limits matches the lock
-in the `--record` runs.) CI (`.ci/run` with an empty HOME) passed on commit
-597c36c, which changes only `tools/README.rst` after the release commit, in
-9.6 minutes.
+fault case. (`lock` is not applicable in a checkout that has no locked limits
+beside it; the project's copy of the limits matches the lock in the
+`--record` runs.) Later commits change only documents. CI (`.ci/run` with an
+empty HOME, on a clean checkout) passed on commit e8dd321 in 9.7 minutes.
+
+An earlier build, commit d794788, gave the same sign-off figures and `SIGNOFF
+PASS` on both revisions with `--release`, but `make check-views` failed on the
+hold of `cfg_in_valid`, up to 54.4 ps pessimistic in the models. Commits
+594fcf0 and cab827e corrected the writing of the timing models (record
+*Hand-off views against flat timing*, section *Cause and fix*); they change
+no layout stage.
 
 **Release 1.0 is commit e10a23d**, the previous release, at 109.8 and
 110.5 mW; `make gds eco-gds` from a checkout of that commit still builds both
@@ -71,7 +74,7 @@ SRAM timing and power rest on the kit's typical-only views and are estimates.
 Figures from the sign-off runs of runs 42 and 43 in the table of runs
 (`runs/runs.rst`), recorded with `--record` in `runs/signoff.csv`, and from the
 own checks on the same build; those runs read the same flow inputs as commit
-d794788, and the clean-checkout run above gave the same figures.
+e8dd321, and the clean-checkout run above gave the same figures.
 
 | Target | Limit | `tsc` | `tsc_eco` | |
 |---|---|---|---|---|
@@ -126,10 +129,7 @@ everything closed at release 1.0 (specification and review, model
 and testbench, coverage and mutants, crossings and structure, slack,
 constraints, placement, grid, routing, antennas, IR drop, DRC and LVS).
 
-Open:
-
-- The clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` at the
-  commit that corrects the timing models.
+Open: nothing.
 
 Known weaknesses, not misses:
 
@@ -141,8 +141,9 @@ Known weaknesses, not misses:
 - Nets with a non-default rule (the clock trunk and spine drivers, now with
   double spacing and no extra width) are held to the LEF's spacing, not to
   the rule's (note of the routing check).
-- In sign-off's RTL match, 72 of 15,801 compare points rest on 20,000 random
-  cycles and are not proved (note of the rtl check); the routed netlists are
+- In sign-off's RTL match, some of 15,801 compare points rest on 20,000
+  random cycles and are not proved (note of the rtl check: 186 for `tsc` and
+  72 for `tsc_eco` in the clean-checkout run of Release 1.1); the routed netlists are
   proved equal to the RTL by the project's own equivalence check, under its
   stated assumptions (scan enable held at 0, clock gate copies taken to power
   up alike, no glitch check).
