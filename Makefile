@@ -9,6 +9,7 @@ include tools/flow.mk
 -include tools/views.mk
 -include scripts/views_check.mk
 include eco/eco.mk
+include eco/m1.mk
 
 .DEFAULT_GOAL := place
 .PHONY: synth floorplan place cts route repair gds picture equivalence equivalence-routed early check-floorplan check-floorplan-fault checks ci signoff clean FORCE
@@ -114,7 +115,7 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.sha: $(BUILD)/floorplan.def FORCE
 	$(call stamp,$(COMMON) $(BUILD)/floorplan.def flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
-	  flow/padding.tcl)
+	  flow/padding.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl)
 
 $(BUILD)/place.def: $(STAMPS)/place.sha
 	$(ORFS) do-place

@@ -142,9 +142,14 @@ foreach gate $gates {
         $iterm connect $net
       }
     }
+    # A fixed gate, such as a spare, stays where it stands.
     lassign [centre $group] x y
-    $inst setLocation [dbu $x] [dbu $y]
-    $inst setPlacementStatus PLACED
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus PLACED
+    } else {
+      lassign [iterm_xy [$inst findITerm CLK]] x y
+    }
     [$inst findITerm CLK] disconnect
 
     # A copy beyond the middle band, at a table's port-1 clock pin in the opening of the

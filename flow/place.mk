@@ -1,6 +1,22 @@
-# PINS AND SCAN CHAINS
+# PINS, SPARE CELLS AND SCAN CHAINS
+# The spare groups are placed and fixed after the first global placement, ahead of the scan
+# stitch, so that their flops join the chains.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_skip_io_post.tcl
+
+# SPARE CELLS
+# Groups stand on a grid of 280 um squares where a square holds 40 cells or more, so that
+# any cell is within about 300 um of one; the control units' registers get groups within
+# 150 um. Only groups within a leaf's span (120 um) of a clk register hold flops, so that no
+# spare flop becomes the earliest or latest clk sink.
+export SPARE_PITCH = 280
+export SPARE_LEAST_CELLS = 40
+export SPARE_CONTROL_REACH = 150
+export SPARE_CELL_REACH = 300
+export SPARE_FLOP_REACH = 120
+export SPARE_ROW_SPAN = 40
+export SPARE_LMS_CELLS = and2_1 nor2_1 or2_1
+export SPARE_ENGINE_CELLS = mux2_1 and2_1
 
 # GLOBAL PLACEMENT
 # Cells cover about an eighth of the room beside the macros, so the density is the placer's

@@ -1,0 +1,335 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# GROUP CONTENTS
+# Every group holds the gates that a late change most often needs. Groups near the LMS unit
+# and the configuration engine get more of the gates that gate a condition or add a register
+# bit, sized from the trial of the CONTROL.BW_HOLD patch on the placed base (record Spare
+# cells).
+set prefix sky130_fd_sc_hd__
+set common_cells {mux2_1 nand2_1 nor2_1 and2_1 or2_1 inv_1 inv_1 a21oi_1 o21ai_1 xor2_1 buf_4 dlygate4sd3_1
+  diode_2}
+set lms_cells [split $::env(SPARE_LMS_CELLS)]
+set engine_cells [split $::env(SPARE_ENGINE_CELLS)]
+set flop_cell sdfxtp_1
+set tie_cell conb_1
+
+set pitch $::env(SPARE_PITCH)
+set least_cells $::env(SPARE_LEAST_CELLS)
+set control_reach $::env(SPARE_CONTROL_REACH)
+set cell_reach $::env(SPARE_CELL_REACH)
+set flop_reach $::env(SPARE_FLOP_REACH)
+set row_span $::env(SPARE_ROW_SPAN)
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# CELLS AND REGISTERS
+# Positions come from the first global placement. A register's clock is followed back
+# through clock gates to its port.
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm CLK]
+        if {$input eq "NULL"} {
+          set input [[$iterm getInst] findITerm A]
+        }
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set cells {}
+set clk_registers {}
+set control_registers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [$master getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lappend cells [list $x $y]
+  if {[regexp {__s?e?dfx} [$master getName]]} {
+    if {[clock_port_of $inst] eq "clk"} {
+      lappend clk_registers [list $x $y]
+    }
+    if {[regexp {^u_(lms|tap_fetch|cfg_engine)\.} [$inst getName] - unit]} {
+      lappend control_registers [list $x $y $unit]
+    }
+  }
+}
+
+proc distance {a b} {
+  expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest {point centres} {
+  set best 1e9
+  foreach centre $centres {
+    set best [expr {min($best, [distance $point $centre])}]
+  }
+  return $best
+}
+
+proc centroid {points} {
+  set x 0.0
+  set y 0.0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# GROUP CENTRES
+# A group stands at the centroid of the cells in each square of the grid that holds enough
+# of them. Further groups are added at the centroid of the control registers, and then of
+# the cells, that are still farther than the reach from every group.
+set die [$block getDieArea]
+set columns [expr {int(ceil([um [$die dx]] / $pitch))}]
+set rows_of_grid [expr {int(ceil([um [$die dy]] / $pitch))}]
+set squares {}
+foreach cell $cells {
+  lassign $cell x y
+  dict lappend squares "[expr {int($x / $pitch)}],[expr {int($y / $pitch)}]" $cell
+}
+set centres {}
+foreach key [lsort [dict keys $squares]] {
+  set members [dict get $squares $key]
+  if {[llength $members] >= $least_cells} {
+    lappend centres [centroid $members]
+  }
+}
+set grid_groups [llength $centres]
+
+proc cover {points reach centres} {
+  while 1 {
+    set worst ""
+    set worst_distance $reach
+    foreach point $points {
+      set gap [nearest $point $centres]
+      if {$gap > $worst_distance} {
+        set worst $point
+        set worst_distance $gap
+      }
+    }
+    if {$worst eq ""} {
+      return $centres
+    }
+    set near {}
+    foreach point $points {
+      if {[distance $point $worst] <= $reach / 2.0 && [nearest $point $centres] > $reach} {
+        lappend near $point
+      }
+    }
+    lappend centres [centroid $near]
+  }
+}
+
+set centres [cover $control_registers $control_reach $centres]
+set control_groups [expr {[llength $centres] - $grid_groups}]
+set centres [cover $cells $cell_reach $centres]
+
+# FREE SITES
+# A group fills the gaps between fixed cells in the rows nearest its centre, a few sites at
+# a time, outside hard and soft blockages and away from the macros.
+set obstacles {}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc row_obstacles {row obstacles} {
+  set box [$row getBBox]
+  set spans {}
+  foreach obstacle $obstacles {
+    lassign $obstacle x1 y1 x2 y2
+    if {$y2 > [$box yMin] && $y1 < [$box yMax] && $x2 > [$box xMin] && $x1 < [$box xMax]} {
+      lappend spans [list $x1 $x2]
+    }
+  }
+  return $spans
+}
+
+proc free_at {x width spans} {
+  foreach span $spans {
+    lassign $span x1 x2
+    if {$x < $x2 && $x + $width > $x1} {
+      return $x2
+    }
+  }
+  return -1
+}
+
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list $row [lindex [$row getOrigin] 1]]
+}
+
+# Cells go into one row from the centre eastward until the row's span is used, then into the
+# next nearest row. A tie cell keeps a free site on each side.
+proc place_group {name members centre} {
+  upvar 1 rows rows obstacles obstacles row_span row_span
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign $centre cx cy
+  set cx [expr {round($cx * $dbu)}]
+  set cy [expr {round($cy * $dbu)}]
+  set ordered [lsort -integer -index 1 [lmap entry $rows {list [lindex $entry 0] [expr {abs([lindex $entry 1] - $cy)}]}]]
+  set placed {}
+  set pending $members
+  foreach entry $ordered {
+    if {[llength $pending] == 0} {
+      break
+    }
+    set row [lindex $entry 0]
+    set site_width [[$row getSite] getWidth]
+    lassign [$row getOrigin] row_x row_y
+    set row_box [$row getBBox]
+    set spans [row_obstacles $row $obstacles]
+    set start [expr {max([$row_box xMin], $cx - round($row_span * $dbu / 2))}]
+    set x [expr {$row_x + int(ceil(($start - $row_x) / double($site_width))) * $site_width}]
+    set limit [expr {min([$row_box xMax], $start + round($row_span * $dbu))}]
+    while {[llength $pending] > 0} {
+      lassign [lindex $pending 0] inst_name master_name
+      set master [$db findMaster $master_name]
+      set pad [expr {[string match *conb* $master_name] ? $site_width : 0}]
+      set width [expr {[$master getWidth] + 2 * $pad}]
+      if {$x + $width > $limit} {
+        break
+      }
+      set blocked [free_at $x $width $spans]
+      if {$blocked >= 0} {
+        set x [expr {$row_x + int(ceil(($blocked - $row_x) / double($site_width))) * $site_width}]
+        continue
+      }
+      set inst [odb::dbInst_create $block $master $inst_name]
+      $inst setOrient [$row getOrient]
+      $inst setLocation [expr {$x + $pad}] $row_y
+      $inst setPlacementStatus FIRM
+      lappend obstacles [list $x $row_y [expr {$x + $width}] [expr {$row_y + [$master getHeight]}]]
+      lappend spans [list $x [expr {$x + $width}]]
+      lappend placed $inst
+      set pending [lrange $pending 1 end]
+      set x [expr {$x + $width}]
+    }
+  }
+  if {[llength $pending] > 0} {
+    error "spares: no room for group $name near ([um $cx], [um $cy])"
+  }
+  return $placed
+}
+
+# GROUPS
+# Inputs are tied low by the group's own tie cell and outputs are left open. The flops are
+# clk sinks on the scan enable, and the scan stitch that follows puts them in the chains.
+set clock_net [[$block findBTerm clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $::env(REPORTS_DIR)/spares.txt w]
+puts $report [format "%-10s %9s %9s %6s %6s %8s %8s  %s" group x_um y_um cells flops clk_um ctrl_um kind]
+set counts {}
+set index 0
+foreach centre $centres {
+  set name [format "spare_g%02d" $index]
+  set clk_gap [nearest $centre $clk_registers]
+  set control_gap [nearest $centre $control_registers]
+  set contents $common_cells
+  set kind logic
+  set near_lms 0
+  set near_engine 0
+  foreach register $control_registers {
+    if {[distance $centre $register] <= $control_reach} {
+      switch [lindex $register 2] {
+        lms {set near_lms 1}
+        cfg_engine {set near_engine 1}
+      }
+    }
+  }
+  if {$near_lms} {
+    set contents [concat $contents $lms_cells]
+    append kind "+lms"
+  }
+  if {$near_engine} {
+    set contents [concat $contents $engine_cells]
+    append kind "+engine"
+  }
+  set flops 0
+  if {$clk_gap <= $flop_reach} {
+    set flops 2
+  }
+  set members {}
+  set position 0
+  foreach cell $contents {
+    lappend members [list ${name}_[incr position]_$cell $prefix$cell]
+  }
+  set half [expr {[llength $members] / 2}]
+  set members [linsert $members $half [list ${name}_tie $prefix$tie_cell]]
+  for {set flop 0} {$flop < $flops} {incr flop} {
+    lappend members [list ${name}_flop$flop $prefix$flop_cell]
+  }
+  set placed [place_group $name $members $centre]
+
+  set tie [$block findInst ${name}_tie]
+  set low [odb::dbNet_create $block ${name}_low]
+  [$tie findITerm LO] connect $low
+  foreach inst $placed {
+    dict incr counts [[$inst getMaster] getName]
+    if {$inst eq $tie} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      switch [[$iterm getMTerm] getName] {
+        CLK {$iterm connect $clock_net}
+        SCE {$iterm connect $scan_enable}
+        SCD {}
+        DIODE {}
+        default {$iterm connect $low}
+      }
+    }
+    if {![regexp {__sdf} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  $tie setDoNotTouch 1
+  $low setDoNotTouch 1
+  lassign $centre x y
+  puts $report [format "%-10s %9.1f %9.1f %6d %6d %8.1f %8.1f  %s" $name $x $y [llength $placed] $flops $clk_gap \
+    $control_gap $kind]
+  incr index
+}
+global_connect
+
+set total 0
+puts $report ""
+foreach master [lsort [dict keys $counts]] {
+  puts $report [format "%-32s %5d" $master [dict get $counts $master]]
+  incr total [dict get $counts $master]
+}
+puts $report [format "%-32s %5d" total $total]
+close $report
+utl::info FLW 905 "Spares: $index groups ($grid_groups on the grid, $control_groups for the control units), $total cells."
