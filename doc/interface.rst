@@ -276,7 +276,8 @@ and ignore writes.
      - ``CONTROL``
      - rw
      - 0
-     - bit 0 ``LOOP_ENABLE``
+     - bit 0 ``LOOP_ENABLE``, bit 1 ``BW_HOLD`` (``tsc_m1`` and ``tsc_eco``
+       only)
    * - 0x02
      - ``MU_SKEW``
      - rw
@@ -328,6 +329,15 @@ and ignore writes.
      - 0
      - T[32:1] of the last block
 
+In ``tsc`` bit 1 of ``CONTROL`` is not implemented. In ``tsc_m1`` and
+``tsc_eco`` it is ``BW_HOLD``, read-write, reset to 0 by the clk-domain reset.
+While ``BW_HOLD`` is 1, no bandwidth estimate steps at block end, and a
+configuration write to ``BW_EST[k]`` still takes effect. The skew estimates
+step as before (with ``LOOP_ENABLE`` at 1 and T[32:1] not below ``E_MIN``), and
+the snapshots, the history burst of the 16 snapshots, the tap fetch and the swap
+go on as before. With ``BW_HOLD`` at 0 the revisions behave exactly as ``tsc``.
+Bits 31:2 of ``CONTROL`` read as 0 and ignore writes in every revision.
+
 Writing 0 to ``FETCH`` bit 0 does nothing and is answered 0x81. The reference
 estimates ``SKEW_EST[0]`` and ``BW_EST[0]`` can be written; the loop never
 steps them.
@@ -372,6 +382,10 @@ comes first, so a testbench accepts either outcome, and never a third.
    * - Write of ``CONTROL.LOOP_ENABLE`` across block end
      - The value in the block-end cycle decides whether that block end steps
        the estimates and fetches. Order free.
+   * - Write of ``CONTROL.BW_HOLD`` across block end (``tsc_m1``,
+       ``tsc_eco``)
+     - The value in the block-end cycle decides whether that block end steps
+       the bandwidth estimates. Order free.
 
 Resets at the ports
 ===================

@@ -1,0 +1,77 @@
+--- a/rtl/tsc.sv
++++ b/rtl/tsc.sv
+@@ -110,6 +110,7 @@
+   logic [8*30-1:0] snap_e;
+   logic [32:0]     snap_t;
+   logic            loop_enable;
++  logic            bw_hold;
+   logic [15:0]     mu_skew;
+   logic [15:0]     mu_bw;
+   logic [31:0]     e_min;
+@@ -172,6 +173,7 @@
+     .scan_en       (scan_en),
+     .block_end     (block_end),
+     .loop_enable   (loop_enable),
++    .bw_hold       (bw_hold),
+     .sum_c         (sum_c),
+     .sum_e         (sum_e),
+     .sum_t         (sum_t),
+@@ -366,6 +368,7 @@
+     .clk_reset_pending (clk_reset_pending),
+     .flush_ack         (flush_ack),
+     .loop_enable       (loop_enable),
++    .bw_hold           (bw_hold),
+     .mu_skew           (mu_skew),
+     .mu_bw             (mu_bw),
+     .e_min             (e_min),
+--- a/rtl/tsc_cfg_engine.sv
++++ b/rtl/tsc_cfg_engine.sv
+@@ -18,6 +18,7 @@
+   output logic         flush_ack,
+ 
+   output logic         loop_enable,
++  output logic         bw_hold,
+   output logic [15:0]  mu_skew,
+   output logic [15:0]  mu_bw,
+   output logic [31:0]  e_min,
+@@ -248,7 +249,7 @@
+       GROUP_CONTROL: begin
+         case (request_register)
+           ADDRESS_ID:      register_value = BLOCK_ID;
+-          ADDRESS_CONTROL: register_value = {31'd0, loop_enable};
++          ADDRESS_CONTROL: register_value = {30'd0, bw_hold, loop_enable};
+           ADDRESS_MU_SKEW: register_value = {16'd0, mu_skew};
+           ADDRESS_MU_BW:   register_value = {16'd0, mu_bw};
+           ADDRESS_E_MIN:   register_value = e_min;
+@@ -327,8 +328,10 @@
+   always_ff @(posedge control_clk) begin
+     if (rst) begin
+       loop_enable <= 1'b0;
++      bw_hold <= 1'b0;
+     end else begin
+       loop_enable <= request_data[0];
++      bw_hold <= request_data[1];
+     end
+   end
+ 
+--- a/rtl/tsc_lms.sv
++++ b/rtl/tsc_lms.sv
+@@ -5,6 +5,7 @@
+   input  logic            scan_en,
+   input  logic            block_end,
+   input  logic            loop_enable,
++  input  logic            bw_hold,
+   input  logic [8*28-1:0] sum_c,
+   input  logic [8*30-1:0] sum_e,
+   input  logic [32:0]     sum_t,
+@@ -54,8 +55,8 @@
+     assign skew_fall[k] = c_this < c_before;
+ 
+     assign e_scaled = {sum_e[k*30 +: 30], 3'b000};
+-    assign bw_rise[k] = e_scaled > sum_t;
+-    assign bw_fall[k] = e_scaled < sum_t;
++    assign bw_rise[k] = (e_scaled > sum_t) & !bw_hold;
++    assign bw_fall[k] = (e_scaled < sum_t) & !bw_hold;
+   end
+ 
+   // NEXT ESTIMATES

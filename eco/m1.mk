@@ -1,0 +1,86 @@
+.PHONY: m1-sources m1-synth
+
+# REVISION tsc_m1
+# The frozen RTL and bench are copied under the build folder and patched there, so that the
+# base still builds from rtl/ and tb/ as released.
+M1_BUILD := build/tsc_m1
+M1_SOURCES := $(M1_BUILD)/src
+M1_PATCHES := eco/bw_hold_rtl.patch $(wildcard eco/bw_hold_bench.patch)
+M1_RTL = $(addprefix $(M1_SOURCES)/,$(sort $(wildcard rtl/*.sv)))
+
+$(M1_BUILD)/stamps/sources.sha: FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(M1_PATCHES))
+
+$(M1_SOURCES)/patched: $(M1_BUILD)/stamps/sources.sha
+	rm -rf $(M1_SOURCES) && mkdir -p $(M1_SOURCES)
+	cp -r rtl tb $(M1_SOURCES)/
+	for patch in $(M1_PATCHES); do patch -s -p1 -d $(M1_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+m1-sources: $(M1_SOURCES)/patched
+
+# SYNTHESIS OF THE PATCHED RTL
+# The netlist against which sign-off proves the revision's layout; the layout itself is the
+# base's with the patch made on spare cells.
+M1_SYNTH := $(M1_BUILD)/synth
+$(M1_BUILD)/stamps/synth.sha: $(M1_SOURCES)/patched $(SRAM_LEFS) $(SRAM_LIBS) FORCE
+	$(call stamp,$(M1_RTL) $(SDC) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
+
+$(M1_SYNTH)/tsc.v: RTL = $(M1_RTL)
+$(M1_SYNTH)/tsc.v: $(M1_BUILD)/stamps/synth.sha
+	rm -rf $(M1_SYNTH) && mkdir -p $(M1_SYNTH)
+	$(call run_synthesis,$(M1_SYNTH))
+
+m1-synth: $(M1_SYNTH)/tsc.v
+
+# PATCH POINTS
+# The nets of the routed base that carry the bandwidth rise and fall conditions, the register
+# read select, the CONTROL address decode and the synchronized reset, found by simulation
+# against the RTL's functions (eco/patch_points.py).
+M1_RESULTS = $(ORFS_WORK)/results/sky130hd/$(DESIGN)/m1
+$(M1_BUILD)/points.json: $(BUILD)/final.def eco/patch_points.py
+	@mkdir -p $(@D)
+	python3 eco/patch_points.py $(BUILD)/final.v $(SLOW_LIB) $@.new > $(M1_BUILD)/points.txt || { tail -5 $(M1_BUILD)/points.txt; exit 1; }
+	mv $@.new $@
+	mv $@.new.tcl $(M1_BUILD)/points.tcl
+	@grep "^cut" $(M1_BUILD)/points.txt
+
+# METAL-ONLY PATCH
+# The patch takes spare cells of the routed base and routes only the nets that it changes.
+$(M1_BUILD)/stamps/patch.sha: $(M1_BUILD)/points.json FORCE
+	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl)
+
+$(M1_BUILD)/patch.txt: $(M1_BUILD)/stamps/patch.sha
+	@mkdir -p $(M1_RESULTS)
+	M1_DB_IN=$(RESULTS)/6_final.odb M1_POINTS=$(M1_BUILD)/points.tcl M1_REPORT=$@.new \
+	  M1_DB_OUT=$(M1_RESULTS)/5_route.odb M1_DRC_REPORT=$(abspath $(M1_BUILD))/patch_drc.rpt $(PNR_RUN) -log $(M1_BUILD)/patch.log eco/m1_patch.tcl > /dev/null || \
+	  { tail -20 $(M1_BUILD)/patch.log; exit 1; }
+	cp $(RESULTS)/5_route.sdc $(M1_RESULTS)/5_route.sdc
+	mv $@.new $@
+	@cat $@
+
+# FINAL REPORT AND GDS
+$(M1_BUILD)/final.def: $(M1_BUILD)/patch.txt
+	$(ORFS) FLOW_VARIANT=m1 do-finish do-gds
+	DEF_IN=$(M1_RESULTS)/6_final.odb DEF_OUT=$@ $(PNR_RUN) -log $@.log flow/write_def.tcl > /dev/null
+	cp $(M1_RESULTS)/6_final.gds $(M1_BUILD)/final.gds
+	cp $(M1_RESULTS)/6_final.v $(M1_BUILD)/final.v
+	cp $(M1_RESULTS)/6_final.sdc $(M1_BUILD)/final.sdc
+
+.PHONY: m1-patch m1-gds
+m1-patch: $(M1_BUILD)/patch.txt
+m1-gds: $(M1_BUILD)/final.def
+
+# NEW PATHS
+# Setup at the slow corner and hold at the fast one, through every spare that the patch took.
+M1_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+$(M1_BUILD)/paths_%.txt: $(M1_BUILD)/final.def eco/m1_paths.tcl
+	M1_CHECK=$* M1_LIBS="$(if $(filter hold,$*),$(FAST_LIB) $(SRAM_FAST_LIBS),$(SLOW_LIB) $(SRAM_LIBS))" \
+	  M1_RC=$(if $(filter hold,$*),min,max) M1_RULES=$(call M1_RC_RULES,$(if $(filter hold,$*),min,max)) \
+	  M1_DB=$(M1_RESULTS)/6_final.odb M1_SDC=$(SDC) M1_PLATFORM=$(FLOW_HOME)/platforms/sky130hd M1_REPORT=$@.new \
+	  $(PNR_RUN) -log $(M1_BUILD)/paths_$*.log eco/m1_paths.tcl > /dev/null || { tail -20 $(M1_BUILD)/paths_$*.log; exit 1; }
+	mv $@.new $@
+	@tail -1 $@
+
+.PHONY: m1-paths
+m1-paths: $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt

@@ -1,0 +1,447 @@
+proc env_value {name} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    error "m1: $name is not set"
+  }
+  return $::env($name)
+}
+
+# LAYOUT
+read_db [env_value M1_DB_IN]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set report [open [env_value M1_REPORT] w]
+proc note {text} {
+  puts $::report $text
+  flush $::report
+  utl::info FLW 941 $text
+}
+set points [lindex [read [open [env_value M1_POINTS]]] 0]
+
+proc um {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc plain {name} {
+  string map {\\ ""} $name
+}
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    error "m1: no net $name"
+  }
+  return $net
+}
+
+# The instance whose name, without escapes, matches the pattern; exactly one must.
+proc find_inst {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [plain [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "m1: [llength $found] instances match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] - x y
+  list $x $y
+}
+
+proc net_centre {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    lassign [pin_xy $iterm] px py
+    incr x $px
+    incr y $py
+    incr count
+  }
+  list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]
+}
+
+# BASE STATE
+# Every cell's master and place, so that the patch can be shown to change none of them.
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# SPARE POOL
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+set used {}
+set changed_nets [dict create]
+
+proc mark {net} {
+  dict set ::changed_nets [$net getName] $net
+}
+
+# The nearest unused spare of a master, by the distance from its output to a point.
+proc take_spare {cell x y purpose} {
+  set best ""
+  set best_distance 1e18
+  foreach inst $::spares {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__$cell" || [lsearch -exact $::used $inst] >= 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "m1: no spare $cell left for $purpose"
+  }
+  lappend ::used $best
+  $best setDoNotTouch 0
+  lappend ::uses [list $best $purpose]
+  return $best
+}
+
+# A spare input leaves its tie net and joins the given net.
+proc join_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $old setDoNotTouch 0
+    mark $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  mark $net
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  mark $net
+  return $net
+}
+
+# The readers of a net move to the output of the gate put in front of them.
+proc move_readers {net gate_inst output_net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getInst] eq $gate_inst} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $output_net
+  }
+  foreach bterm [$net getBTerms] {
+    error "m1: [$net getName] drives port [$bterm getName]"
+  }
+  mark $net
+  mark $output_net
+}
+
+set uses {}
+
+# SOURCES IN THE BASE
+set control_gate [find_inst u_cfg_engine.u_control_gate.u_cell]
+set control_enable [[$control_gate findITerm GATE] getNet]
+set data_bit [[[find_inst {u_cfg_engine.request_data\[1\]$*}] findITerm Q] getNet]
+set response_bit [[[find_inst {u_resp_fifo.storage\[0\]\[1\]$*}] findITerm D] getNet]
+set read_select ""
+foreach match [dict get $points read_select matches] {
+  if {[dict get $match polarity] eq "true"} {
+    set read_select [find_net [dict get $match net]]
+    break
+  }
+}
+set select_control ""
+foreach match [dict get $points select_control matches] {
+  if {[dict get $match polarity] eq "true"} {
+    set select_control [find_net [dict get $match net]]
+    break
+  }
+}
+if {$read_select eq "" || $select_control eq ""} {
+  error "m1: no net for the register read select or the CONTROL address"
+}
+
+# HOLD REGISTER
+# A spare scan flop between the configuration engine and the LMS cut points holds the bit.
+# It stays on its clk leaf and in its chain, so its next state is a mux: the CONTROL write
+# enable (which is also high in reset) loads request data bit 1 masked by the reset.
+set cut_drivers {}
+dict for {channel cut} [dict get $points cuts] {
+  foreach point $cut {
+    lappend cut_drivers [net_centre [find_net [dict get $point net]]]
+  }
+}
+set lms_x 0
+set lms_y 0
+foreach point $cut_drivers {
+  set lms_x [expr {$lms_x + [lindex $point 0]}]
+  set lms_y [expr {$lms_y + [lindex $point 1]}]
+}
+set lms_x [expr {$lms_x / [llength $cut_drivers]}]
+set lms_y [expr {$lms_y / [llength $cut_drivers]}]
+lassign [pin_xy [$control_gate findITerm GATE]] engine_x engine_y
+set flop [take_spare sdfxtp_1 [expr {($lms_x + $engine_x) / 2}] [expr {($lms_y + $engine_y) / 2}] "BW_HOLD register"]
+set hold [[$flop findITerm Q] getNet]
+lassign [pin_xy [$flop findITerm D]] flop_x flop_y
+mark $hold
+
+set reset_net ""
+set reset_distance 1e18
+foreach match [dict get $points rst_n matches] {
+  if {[dict get $match polarity] ne "true"} {
+    continue
+  }
+  set net [find_net [dict get $match net]]
+  lassign [net_centre $net] nx ny
+  set distance [expr {abs($nx - $flop_x) + abs($ny - $flop_y)}]
+  if {$distance < $reset_distance} {
+    set reset_net $net
+    set reset_distance $distance
+  }
+}
+
+set mux [take_spare mux2_1 $flop_x $flop_y "BW_HOLD next state"]
+set masked [take_spare and2_1 $flop_x $flop_y "write data bit 1 masked by reset"]
+set next_net [new_net m1_hold_next]
+set masked_net [new_net m1_hold_data]
+join_pin $masked A $data_bit
+join_pin $masked B $reset_net
+[$masked findITerm X] connect $masked_net
+join_pin $mux A0 $hold
+join_pin $mux A1 $masked_net
+join_pin $mux S $control_enable
+[$mux findITerm X] connect $next_net
+join_pin $flop D $next_net
+
+# BANDWIDTH CONDITIONS
+# A true condition is ANDed with the inverted bit, an inverted one ORed with the bit.
+set hold_inverter [take_spare inv_1 $lms_x $lms_y "BW_HOLD inverted"]
+set hold_n [new_net m1_hold_n]
+join_pin $hold_inverter A $hold
+[$hold_inverter findITerm Y] connect $hold_n
+set gates 0
+dict for {channel cut} [dict get $points cuts] {
+  set index 0
+  foreach point $cut {
+    set net [find_net [dict get $point net]]
+    lassign [net_centre $net] gx gy
+    if {[dict get $point polarity] eq "true"} {
+      set gate [take_spare and2_1 $gx $gy "channel $channel [dict get $point label]"]
+      set other $hold_n
+    } else {
+      set gate [take_spare or2_1 $gx $gy "channel $channel [dict get $point label] (inverted)"]
+      set other $hold
+    }
+    set output [new_net m1_gated_${channel}_$index]
+    [$gate findITerm X] connect $output
+    move_readers $net $gate $output
+    join_pin $gate A $net
+    join_pin $gate B $other
+    incr gates
+    incr index
+  }
+}
+
+# READ VALUE
+# The response word's bit 1 gains the bit when CONTROL is read.
+lassign [net_centre $response_bit] rx ry
+set read_gate [take_spare and2_1 $rx $ry "CONTROL read select"]
+set hold_gate [take_spare and2_1 $rx $ry "BW_HOLD read value"]
+set merge_gate [take_spare or2_1 $rx $ry "response bit 1"]
+set read_control [new_net m1_read_control]
+set read_hold [new_net m1_read_hold]
+set response_new [new_net m1_response_bit1]
+[$merge_gate findITerm X] connect $response_new
+move_readers $response_bit $merge_gate $response_new
+join_pin $read_gate A $read_select
+join_pin $read_gate B $select_control
+[$read_gate findITerm X] connect $read_control
+join_pin $hold_gate A $read_control
+join_pin $hold_gate B $hold
+[$hold_gate findITerm X] connect $read_hold
+join_pin $merge_gate A $response_bit
+join_pin $merge_gate B $read_hold
+
+# SPARES USED
+note [format "%-28s %-26s %-44s %9s" spare cell purpose pins_um]
+foreach entry $uses {
+  lassign $entry inst purpose
+  set box [$inst getBBox]
+  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set farthest 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [pin_xy $other] ox oy
+      set farthest [expr {max($farthest, abs($ox - $cx) + abs($oy - $cy))}]
+    }
+  }
+  note [format "%-28s %-26s %-44s %9.1f" [$inst getName] [[$inst getMaster] getName] $purpose [um $farthest]]
+}
+note "spares used: [llength $uses], of which $gates gate the bandwidth conditions"
+
+# CELLS UNCHANGED
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]} {
+    error "m1: cell $name was added"
+  }
+  if {[dict get $base_cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    incr moved
+  }
+}
+if {$moved || [llength [$block getInsts]] != [dict size $base_cells]} {
+  error "m1: $moved cells changed or the cell count differs"
+}
+note "cells: [dict size $base_cells], none added, removed, moved or resized"
+
+# ROUTING OF THE CHANGED NETS
+# Every other signal net is held: it is made special and, near the changed nets, its wire
+# shapes are copied into special wires of the same net, which the routers keep as they are.
+# Only the changed nets, their old wires removed, are routed; bridges alone cure antennas, so
+# no cell is added.
+set changed [dict values $changed_nets]
+note "changed nets: [llength $changed]: [lsort [lmap net $changed {$net getName}]]"
+set region {}
+foreach net $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_xy $iterm] px py
+    lappend xs $px
+    lappend ys $py
+  }
+  set margin [expr {30 * $dbu}]
+  lappend region [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+
+proc in_region {box region} {
+  foreach area $region {
+    lassign $area x1 y1 x2 y2
+    if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The shapes of a wire, as a sorted list, to show afterwards that it has not changed.
+proc wire_shapes {wire} {
+  set shapes {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lappend shapes [list via $via {*}[$shape getViaXY]]
+    } else {
+      lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  lsort $shapes
+}
+
+set held {}
+set copies {}
+set signatures [dict create]
+set copied_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed_nets [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && [in_region [$wire getBBox] $region]} {
+    set shapes [wire_shapes $wire]
+    dict set signatures [$net getName] $shapes
+    set special [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+      if {[lindex $shape 0] eq "via"} {
+        lassign $shape - via x y
+        odb::dbSBox_create $special $via $x $y NONE
+      } else {
+        lassign $shape layer x1 y1 x2 y2
+        odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+      }
+      incr copied_shapes
+    }
+    lappend copies $special
+  }
+  $net setSpecial
+  lappend held $net
+}
+note "held nets: [llength $held], [dict size $signatures] of them near the changed nets with $copied_shapes shapes as special wires"
+
+set_routing_layers -signal met1-met4
+global_route -verbose
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -bridge_antennas -no_timing -verbose 1
+
+foreach special $copies {
+  odb::dbSWire_destroy $special
+}
+foreach net $held {
+  $net clearSpecial
+}
+set disturbed {}
+dict for {name shapes} $signatures {
+  if {[wire_shapes [[$block findNet $name] getWire]] ne $shapes} {
+    lappend disturbed $name
+  }
+}
+if {[llength $disturbed] > 0} {
+  error "m1: the routers changed the wires of held nets: [lrange $disturbed 0 9]"
+}
+note "held nets near the changed nets: [dict size $signatures], wires unchanged"
+
+# The count of the route itself holds the copies beside the wires they copy, so the
+# finished layout is checked again on its own.
+detailed_route -check_only -output_drc [env_value M1_DRC_REPORT] -verbose 1
+set violations [llength [lsearch -all [split [read [open [env_value M1_DRC_REPORT]]] "\n"] "violation type*"]]
+note "routing violations after the patch: $violations"
+if {$violations > 0} {
+  error "m1: $violations routing violations, see [env_value M1_DRC_REPORT]"
+}
+
+# The routers must not have touched a held net or a cell.
+set unrouted {}
+foreach net $changed {
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted] > 0} {
+  error "m1: changed nets left without wires: $unrouted"
+}
+set cells_after [llength [$block getInsts]]
+if {$cells_after != [dict size $base_cells]} {
+  error "m1: the routers changed the cell count to $cells_after"
+}
+note "antennas: [check_antennas] nets over the ratios"
+note "wiring faults: [check_wiring]"
+write_db [env_value M1_DB_OUT]
+close $report

@@ -1,0 +1,606 @@
+"""Find the nets of a gate-level netlist that carry the signals a functional patch must cut into.
+
+Every register output and input port takes random values (biased so that the bandwidth
+comparisons are often decided in their low bits), the combinational cells are evaluated with
+their Liberty functions, and each net's values are compared with the values that the RTL gives
+the signal. A net that matches over every sample is a candidate; the patched netlist is then
+proved equal to the patched RTL, which is the real check.
+
+usage: patch_points.py NETLIST LIBERTY OUT.json
+"""
+
+import json
+import random
+import re
+import sys
+
+SAMPLES = 4096
+MASK = (1 << SAMPLES) - 1
+
+
+# LIBERTY
+def read_liberty(path):
+    text = open(path).read()
+    cells = {}
+    for match in re.finditer(r'\bcell\s*\(\s*"?([\w]+)"?\s*\)\s*\{', text):
+        name = match.group(1)
+        depth = 0
+        start = match.end() - 1
+        for index in range(start, len(text)):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        body = text[start:index]
+        sequential = bool(re.search(r'\b(ff|latch|statetable)\s*\(', body)) or "clock_gating_integrated_cell" in body
+        pins = {}
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            depth = 0
+            for end in range(pin.end() - 1, len(body)):
+                if body[end] == "{":
+                    depth += 1
+                elif body[end] == "}":
+                    depth -= 1
+                    if depth == 0:
+                        break
+            pin_body = body[pin.end():end]
+            direction = re.search(r'direction\s*:\s*"?(\w+)"?', pin_body)
+            function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
+            pins[pin.group(1)] = (direction.group(1) if direction else "", function.group(1) if function else None)
+        cells[name] = (sequential, pins)
+    return cells
+
+
+class Expression:
+    """Liberty function: ! and ' negate, & * and juxtaposition are and, ^ is xor, | + are or."""
+
+    def __init__(self, text):
+        self.tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[()!&*|+^']|[01]", text)
+        self.position = 0
+        self.tree = self.parse_or()
+        if self.position != len(self.tokens):
+            raise ValueError(f"cannot parse function {text!r}")
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def take(self):
+        token = self.peek()
+        self.position += 1
+        return token
+
+    def parse_or(self):
+        node = self.parse_xor()
+        while self.peek() in ("|", "+"):
+            self.take()
+            node = ("or", node, self.parse_xor())
+        return node
+
+    def parse_xor(self):
+        node = self.parse_and()
+        while self.peek() == "^":
+            self.take()
+            node = ("xor", node, self.parse_and())
+        return node
+
+    def parse_and(self):
+        node = self.parse_not()
+        while self.peek() in ("&", "*") or (self.peek() not in (None, "|", "+", "^", ")")):
+            if self.peek() in ("&", "*"):
+                self.take()
+            node = ("and", node, self.parse_not())
+        return node
+
+    def parse_not(self):
+        if self.peek() == "!":
+            self.take()
+            return ("not", self.parse_not())
+        node = self.parse_atom()
+        while self.peek() == "'":
+            self.take()
+            node = ("not", node)
+        return node
+
+    def parse_atom(self):
+        token = self.take()
+        if token == "(":
+            node = self.parse_or()
+            if self.take() != ")":
+                raise ValueError("unbalanced parentheses")
+            return node
+        if token in ("0", "1"):
+            return ("const", MASK if token == "1" else 0)
+        return ("pin", token)
+
+    def evaluate(self, values, node=None):
+        node = self.tree if node is None else node
+        kind = node[0]
+        if kind == "pin":
+            return values[node[1]]
+        if kind == "const":
+            return node[1]
+        if kind == "not":
+            return MASK ^ self.evaluate(values, node[1])
+        left = self.evaluate(values, node[1])
+        right = self.evaluate(values, node[2])
+        if kind == "and":
+            return left & right
+        if kind == "or":
+            return left | right
+        return left ^ right
+
+
+# NETLIST
+def read_netlist(path):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    module = text[text.index("module"):]
+    ports = {}
+    for direction, body in re.findall(r"\b(input|output)\s+([^;]*);", module):
+        bounds = re.match(r"\s*\[(\d+):(\d+)\]", body)
+        body = re.sub(r"\[\d+:\d+\]", "", body)
+        for name in re.findall(r"\\\S+|[\w$]+", body):
+            name = name.lstrip("\\")
+            if bounds:
+                high, low = sorted((int(bounds.group(1)), int(bounds.group(2))), reverse=True)
+                for bit in range(low, high + 1):
+                    ports[f"{name}[{bit}]"] = direction
+            else:
+                ports[name] = direction
+    instances = []
+    pattern = re.compile(r"(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S)
+    for master, name, connections in pattern.findall(module):
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+\s|[^)\s]*)\s*\)", connections):
+            net = net.strip()
+            if net.startswith("{"):
+                for index, member in enumerate(re.findall(r"\\\S+|[^,{}\s]+", net)):
+                    pins[f"{pin}[{index}]"] = member.lstrip("\\")
+            elif net:
+                pins[pin] = net.lstrip("\\")
+        instances.append((master, name.lstrip("\\"), pins))
+    return ports, instances
+
+
+def bus_bits(name):
+    match = re.match(r"(.*)\[(\d+)\]$", name)
+    return (match.group(1), int(match.group(2))) if match else (name, 0)
+
+
+def tcl_value(value):
+    """A Tcl list or dict literal for the patch script, which has no JSON reader."""
+    if isinstance(value, dict):
+        return "{" + " ".join(f"{tcl_value(str(key))} {tcl_value(item)}" for key, item in value.items()) + "}"
+    if isinstance(value, list):
+        return "{" + " ".join(tcl_value(item) for item in value) + "}"
+    if value is None:
+        return "{}"
+    text = str(value)
+    if text and re.fullmatch(r"[\w.$\[\]/:+-]+", text) and "[" not in text:
+        return text
+    return "{" + text.replace("\\", "\\\\").replace("{", "\\{").replace("}", "\\}") + "}"
+
+
+def main():
+    netlist, liberty, out = sys.argv[1:4]
+    random.seed(20261224)
+    cells = read_liberty(liberty)
+    ports, instances = read_netlist(netlist)
+
+    # REGISTER BITS
+    # A flop's name carries its RTL register and bit, as synthesis keeps register names.
+    register_nets = {}
+    for master, name, pins in instances:
+        cell = master.split("__")[-1] if "__" in master else master
+        if re.match(r"s?e?df", cell) and "Q" in pins:
+            base = re.sub(r"\$_\w+$", "", name).replace("\\", "")
+            register, bit = bus_bits(base)
+            register_nets.setdefault(register, {})[bit] = pins["Q"]
+
+    def register_value(register, width):
+        bits = register_nets.get(register, {})
+        return [bits.get(bit) for bit in range(width)]
+
+    # SAMPLES
+    # Registers take random words; in half of the samples each channel's E is set close to T,
+    # so that the comparison is decided in a random low bit.
+    values = {}
+    sample_words = {}
+
+    def set_word(register, width, words):
+        nets = register_value(register, width)
+        for bit, net in enumerate(nets):
+            if net is None:
+                continue
+            vector = 0
+            for sample, word in enumerate(words):
+                vector |= ((word >> bit) & 1) << sample
+            values[net] = vector
+        sample_words[register] = words
+
+    total = [random.getrandbits(33) for _ in range(SAMPLES)]
+    set_word("u_correlator.sum_t", 33, total)
+    energies = []
+    for sample in range(SAMPLES):
+        word = 0
+        for channel in range(8):
+            if random.random() < 0.5:
+                energy = random.getrandbits(30)
+            else:
+                energy = (total[sample] >> 3) & ((1 << 30) - 1)
+                cut = random.randrange(0, 31)
+                energy ^= random.getrandbits(30) & ((1 << cut) - 1)
+            word |= energy << (channel * 30)
+        energies.append(word)
+    set_word("u_correlator.sum_e", 240, energies)
+
+    def biased(count, width, choices=None, ones=0.5):
+        words = []
+        for _ in range(count):
+            if choices is not None and random.random() < 0.75:
+                words.append(random.choice(choices))
+            elif width == 1:
+                words.append(1 if random.random() < ones else 0)
+            else:
+                words.append(random.getrandbits(width))
+        return words
+
+    addresses = biased(SAMPLES, 11, [0x01, 0x01, 0x00, 0x02, 0x05] + [0x18 + k for k in range(8)] + [0x10 + k for k in range(8)])
+    set_word("u_cfg_engine.request_address", 11, addresses)
+    execute = biased(SAMPLES, 1, ones=0.6)
+    set_word("u_cfg_engine.execute", 1, execute)
+    unknown = biased(SAMPLES, 1, ones=0.15)
+    set_word("u_cfg_engine.request_unknown", 1, unknown)
+    bad = biased(SAMPLES, 1, ones=0.15)
+    set_word("u_cfg_engine.request_bad", 1, bad)
+    command = biased(SAMPLES, 3, [1, 2])
+    set_word("u_cfg_engine.request_command", 3, command)
+    table_wait = biased(SAMPLES, 1, ones=0.2)
+    set_word("u_cfg_engine.table_wait", 1, table_wait)
+    history_wait = biased(SAMPLES, 1, ones=0.2)
+    set_word("u_cfg_engine.history_wait", 1, history_wait)
+    loop_enable = biased(SAMPLES, 1, ones=0.7)
+    set_word("u_cfg_engine.loop_enable", 1, loop_enable)
+    frames = [random.getrandbits(13) | (random.random() < 0.6) << 12 for _ in range(SAMPLES)]
+    set_word("u_correlator.frame_count", 13, frames)
+    e_min = [random.getrandbits(random.choice([4, 20, 32, 33])) & 0xFFFFFFFF for _ in range(SAMPLES)]
+    set_word("u_cfg_engine.e_min", 32, e_min)
+
+    for master, name, pins in instances:
+        for pin, net in pins.items():
+            if net not in values:
+                pass
+    driven = set()
+    for master, name, pins in instances:
+        sequential, cell_pins = cells.get(master, (True, {}))
+        for pin, net in pins.items():
+            direction = cell_pins.get(pin, ("output", None))[0] if master in cells else "output"
+            if direction == "output":
+                driven.add(net)
+                if (sequential or master not in cells) and net not in values:
+                    values[net] = random.getrandbits(SAMPLES)
+    for name, direction in ports.items():
+        if direction == "input":
+            values.setdefault(name, random.getrandbits(SAMPLES))
+    values["1'b0"] = 0
+    values["1'b1"] = MASK
+
+    # EVALUATION
+    # Combinational cells in dependence order; a cell is evaluated once all its inputs are known.
+    functions = {}
+    pending = []
+    readers = {}
+    for master, name, pins in instances:
+        if master not in cells or cells[master][0]:
+            continue
+        cell_pins = cells[master][1]
+        outputs = [(pin, Expression(cell_pins[pin][1])) for pin in pins if cell_pins.get(pin, ("", None))[0] == "output"
+                   and cell_pins[pin][1]]
+        inputs = [pin for pin in pins if cell_pins.get(pin, ("", None))[0] == "input"]
+        if not outputs:
+            continue
+        entry = [master, name, pins, outputs, inputs, 0]
+        pending.append(entry)
+        for pin in inputs:
+            readers.setdefault(pins[pin], []).append(entry)
+    ready = [entry for entry in pending if all(entry[2][pin] in values for pin in entry[4])]
+    waiting = {id(entry): sum(1 for pin in entry[4] if entry[2][pin] not in values) for entry in pending}
+    done = 0
+    order = []
+    while ready:
+        entry = ready.pop()
+        order.append(entry)
+        master, name, pins, outputs, inputs, _ = entry
+        local = {pin: values[pins[pin]] for pin in inputs}
+        for pin, expression in outputs:
+            net = pins[pin]
+            if net in values:
+                continue
+            values[net] = expression.evaluate(local)
+            for reader in readers.get(net, []):
+                waiting[id(reader)] -= 1
+                if waiting[id(reader)] == 0:
+                    ready.append(reader)
+        done += 1
+    unevaluated = len(pending) - done
+    if unevaluated:
+        print(f"note: {unevaluated} combinational cells not evaluated (loops or undriven inputs)")
+
+    # REFERENCES
+    references = {}
+
+    def vector_of(predicate):
+        vector = 0
+        for sample in range(SAMPLES):
+            if predicate(sample):
+                vector |= 1 << sample
+        return vector
+
+    def step(sample):
+        return ((frames[sample] >> 12) & 1) and loop_enable[sample] and not ((total[sample] >> 1) < e_min[sample])
+
+    def register_write(sample):
+        return execute[sample] and not unknown[sample] and not bad[sample] and (command[sample] & 7) == 1
+
+    def register_read(sample):
+        return execute[sample] and not unknown[sample] and not bad[sample] and (command[sample] & 7) == 2
+
+    def estimate_write(sample, select):
+        return register_write(sample) and ((addresses[sample] >> 4) & 0xF) == 1 and (addresses[sample] & 0xF) == select
+
+    def compare(sample, channel):
+        energy = ((energies[sample] >> (channel * 30)) & ((1 << 30) - 1)) << 3
+        return (energy > total[sample]) - (energy < total[sample])
+
+    references["step"] = vector_of(step)
+    references["register_write"] = vector_of(register_write)
+    read_select = vector_of(lambda s: register_read(s) and not table_wait[s] and not history_wait[s])
+    references["read_select"] = read_select
+    control = vector_of(lambda s: addresses[s] & 0xFF == 0x01)
+    references["read_control"] = read_select & control
+    for channel in range(1, 8):
+        rise = vector_of(lambda s: compare(s, channel) > 0)
+        fall = vector_of(lambda s: compare(s, channel) < 0)
+        write = vector_of(lambda s: estimate_write(s, channel + 8))
+        stepping = references["step"]
+        references[f"step_rise[{channel}]"] = stepping & rise
+        references[f"step_fall[{channel}]"] = stepping & fall
+        references[f"select_up[{channel}]"] = stepping & rise & (MASK ^ write)
+        references[f"select_down[{channel}]"] = stepping & fall & (MASK ^ write)
+        references[f"bw_write[{channel}]"] = write
+        references[f"step_change[{channel}]"] = stepping & (rise | fall)
+        references[f"change_or_write[{channel}]"] = (stepping & (rise | fall)) | write
+    for channel in range(1, 8):
+        rise = 0
+        fall = 0
+        for sample in range(SAMPLES):
+            energy = ((energies[sample] >> (channel * 30)) & ((1 << 30) - 1)) << 3
+            if energy > total[sample]:
+                rise |= 1 << sample
+            elif energy < total[sample]:
+                fall |= 1 << sample
+        references[f"bw_rise[{channel}]"] = rise
+        references[f"bw_fall[{channel}]"] = fall
+    control = 0
+    for sample in range(SAMPLES):
+        if addresses[sample] & 0xFF == 0x01:
+            control |= 1 << sample
+    references["select_control"] = control
+
+    # register_value[1]: the read value's bit 1 before the response select
+    def bit_of(register, bit):
+        nets = register_nets.get(register, {})
+        net = nets.get(bit)
+        return values.get(net, None) if net else None
+
+    read_bit = 0
+    missing = []
+    for sample in range(SAMPLES):
+        address = addresses[sample] & 0xFF
+        group = address >> 3
+        index = address & 7
+        value = 0
+        source = None
+        if group == 0:
+            source = {0x02: ("u_cfg_engine.mu_skew", 1), 0x03: ("u_cfg_engine.mu_bw", 1),
+                      0x04: ("u_cfg_engine.e_min", 1), 0x06: ("u_lms.block_count", 1)}.get(address)
+            if address == 0x00:
+                value = (0x54534301 >> 1) & 1
+        elif group == 2:
+            source = ("u_lms.skew_est", index * 16 + 1)
+        elif group == 3:
+            source = ("u_lms.bw_est", index * 16 + 1)
+        elif group == 4:
+            source = ("u_correlator.snap_c", index * 28 + 1)
+        elif group == 5:
+            source = ("u_correlator.snap_e", index * 30 + 1)
+        elif group == 6 and index == 0:
+            source = ("u_correlator.snap_t", 2)
+        if source:
+            vector = bit_of(*source)
+            if vector is None:
+                missing.append(source)
+                continue
+            value = (vector >> sample) & 1
+        read_bit |= value << sample
+    if missing:
+        print(f"note: register bits not found for the read value: {sorted(set(missing))[:5]}")
+    else:
+        references["register_value[1]"] = read_bit
+
+    reset_net = register_nets.get("u_rst_sync.stage2", {}).get(0)
+    if reset_net is not None:
+        references["rst_n"] = values[reset_net]
+
+    # MATCHES
+    by_value = {}
+    for net, vector in values.items():
+        by_value.setdefault(vector, []).append(net)
+    drivers = {}
+    sinks = {}
+    for master, name, pins in instances:
+        cell_pins = cells.get(master, (True, {}))[1]
+        for pin, net in pins.items():
+            if cell_pins.get(pin, ("output", None))[0] == "output":
+                drivers[net] = f"{name}/{pin} {master}"
+            else:
+                sinks.setdefault(net, []).append(f"{name}/{pin} {master}")
+    result = {}
+    for signal, vector in references.items():
+        matches = []
+        for polarity, target in (("true", vector), ("inverted", MASK ^ vector)):
+            for net in by_value.get(target, []):
+                matches.append({"net": net, "polarity": polarity, "driver": drivers.get(net, "port"),
+                                "sinks": sinks.get(net, [])})
+        ones = bin(vector).count("1")
+        result[signal] = {"ones": ones, "samples": SAMPLES, "matches": matches}
+        print(f"{signal:20s} ones {ones:5d}/{SAMPLES}  {len(matches)} nets: " +
+              ", ".join(f"{m['net']} ({m['polarity']}, {len(m['sinks'])} sinks)" for m in matches[:6]))
+
+    # CUTS
+    # For each channel, the smallest set of candidate nets that, held at a constant, leaves
+    # the channel's bandwidth estimate loading its own value or a configuration write, and
+    # changes no other register, macro or output. A net held at a constant stands for the
+    # gate with the inverted bit that the patch puts in front of all its readers.
+    def reevaluate(forced):
+        overlay = dict(forced)
+        for master, name, pins, outputs, inputs, _ in order:
+            if not any(pins[pin] in overlay for pin in inputs):
+                continue
+            local = {pin: overlay.get(pins[pin], values[pins[pin]]) for pin in inputs}
+            for pin, expression in outputs:
+                net = pins[pin]
+                if net in forced:
+                    continue
+                value = expression.evaluate(local)
+                if value != values[net]:
+                    overlay[net] = value
+        return overlay
+
+    observed = set()
+    for master, name, pins in instances:
+        sequential = cells.get(master, (True, {}))[0]
+        cell_pins = cells.get(master, (True, {}))[1]
+        if sequential or master not in cells:
+            for pin, net in pins.items():
+                if cell_pins.get(pin, ("input", None))[0] == "input" and master in cells or (master not in cells and not pin.startswith("dout")):
+                    observed.add(net)
+    observed |= {name for name, direction in ports.items() if direction == "output"}
+
+    d_nets = {}
+    for master, name, pins in instances:
+        match = re.match(r"u_lms\.bw_est\[(\d+)\]", name)
+        if match and "D" in pins:
+            d_nets[int(match.group(1))] = pins["D"]
+    mu = [bit_of("u_cfg_engine.mu_bw", bit) for bit in range(16)]
+    data = [bit_of("u_cfg_engine.request_data", bit) for bit in range(16)]
+    reset = MASK ^ values[reset_net]
+
+    def word_at(vectors, sample):
+        return sum(((vector >> sample) & 1) << bit for bit, vector in enumerate(vectors))
+
+    cuts = {}
+    for channel in range(1, 8):
+        bits = [d_nets[channel * 16 + bit] for bit in range(16)]
+        current = [bit_of("u_lms.bw_est", channel * 16 + bit) for bit in range(16)]
+        write = references[f"bw_write[{channel}]"]
+        expected_step = [0] * 16
+        expected_held = [0] * 16
+        for sample in range(SAMPLES):
+            value = word_at(current, sample)
+            size = word_at(mu, sample)
+            written = word_at(data, sample)
+            if (reset >> sample) & 1:
+                held = stepped = 0x8000
+            elif (write >> sample) & 1:
+                held = stepped = written
+            else:
+                held = value
+                direction = compare(sample, channel) if step(sample) else 0
+                stepped = min(value + size, 0xFFFF) if direction > 0 else max(value - size, 0) if direction < 0 else value
+            for bit in range(16):
+                expected_step[bit] |= ((stepped >> bit) & 1) << sample
+                expected_held[bit] |= ((held >> bit) & 1) << sample
+        if [values[net] for net in bits] != expected_step:
+            raise SystemExit(f"error: the netlist's bandwidth estimate {channel} does not match the reference; "
+                             "the samples or the register names are wrong")
+        candidates = []
+        for label in ("step_rise", "step_fall", "bw_rise", "bw_fall", "step_change", "select_up", "select_down"):
+            for match in result.get(f"{label}[{channel}]", {"matches": []})["matches"]:
+                candidates.append((match["net"], label, match["polarity"]))
+        allowed = set(bits)
+        found = None
+        for size in (1, 2, 3):
+            import itertools
+            for combination in itertools.combinations(candidates, size):
+                forced = {net: (0 if polarity == "true" else MASK) for net, label, polarity in combination}
+                if len(forced) < size:
+                    continue
+                overlay = reevaluate(forced)
+                if [overlay.get(net, values[net]) for net in bits] != expected_held:
+                    continue
+                if any(net in overlay and net not in allowed for net in observed):
+                    continue
+                found = [{"net": net, "label": label, "polarity": polarity, "held_value": 0 if polarity == "true" else 1,
+                          "sinks": sinks.get(net, []), "driver": drivers.get(net, "port")} for net, label, polarity in combination]
+                break
+            if found:
+                break
+        if not found:
+            # The fall condition may have no net of its own; nets between the channel's
+            # energy registers and its estimate are then tried beside a labelled one.
+            driver_cell = {}
+            for entry in order:
+                for pin, expression in entry[3]:
+                    driver_cell[entry[2][pin]] = entry
+            cone = set()
+            stack = list(bits)
+            while stack:
+                net = stack.pop()
+                if net in cone or net not in driver_cell:
+                    continue
+                cone.add(net)
+                entry = driver_cell[net]
+                stack.extend(entry[2][pin] for pin in entry[4])
+            energy = set(net for bit, net in register_nets.get("u_correlator.sum_e", {}).items()
+                         if channel * 30 <= bit < channel * 30 + 30)
+            downstream = set(reevaluate({net: MASK ^ values[net] for net in energy}).keys())
+            region = sorted((cone & downstream) - set(bits))
+            for first in candidates:
+                for net in region:
+                    for value in (0, MASK):
+                        forced = {first[0]: (0 if first[2] == "true" else MASK), net: value}
+                        if len(forced) < 2:
+                            continue
+                        overlay = reevaluate(forced)
+                        if [overlay.get(bit, values[bit]) for bit in bits] != expected_held:
+                            continue
+                        if any(other in overlay and other not in allowed for other in observed):
+                            continue
+                        found = [{"net": first[0], "label": first[1], "polarity": first[2],
+                                  "held_value": 0 if first[2] == "true" else 1, "sinks": sinks.get(first[0], []),
+                                  "driver": drivers.get(first[0], "port")},
+                                 {"net": net, "label": "fall_path", "polarity": "true" if value == 0 else "inverted",
+                                  "held_value": 0 if value == 0 else 1, "sinks": sinks.get(net, []),
+                                  "driver": drivers.get(net, "port")}]
+                        break
+                    if found:
+                        break
+                if found:
+                    break
+        cuts[channel] = found
+        print(f"cut {channel}: " + (", ".join(f"{c['net']} ({c['label']}, {c['polarity']})" for c in found) if found else "none found"))
+    result["cuts"] = cuts
+    result["nets"] = {"rst_n": reset_net}
+    json.dump(result, open(out, "w"), indent=1)
+    open(re.sub(r"\.json$", "", out) + ".tcl", "w").write(tcl_value(result) + "\n")
+    if any(cut is None for cut in cuts.values()):
+        raise SystemExit("error: no cut found for some channel")
+
+
+if __name__ == "__main__":
+    main()
