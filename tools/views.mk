@@ -1,7 +1,7 @@
-.PHONY: views views-base views-eco
+.PHONY: views views-base views-m1 views-eco
 
 # HAND-OFF VIEWS
-# Both revisions get their views by the rules of views_rules, each from its own routed result.
+# Every revision gets its views by the rules of views_rules, each from its own routed result.
 # Every corner is written in a session of its own, from the routed DEF, with the kit's
 # calibre-derived extraction rules of that corner.
 VIEWS_THREADS := 4
@@ -25,10 +25,13 @@ VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(
 # REVISIONS
 # Each revision names the folder of its routed result, the folder of its views and the prefix
 # of their file names. The LEF macro, the netlist's module and the Liberty cell keep the
-# design's name in both.
+# design's name in every revision.
 VIEWS_SOURCE.base := $(BUILD)
 VIEWS_OUT.base := $(BUILD)/views_out
 VIEWS_NAME.base := $(DESIGN)
+VIEWS_SOURCE.m1 := build/$(DESIGN)_m1
+VIEWS_OUT.m1 := $(VIEWS_SOURCE.m1)/views_out
+VIEWS_NAME.m1 := $(DESIGN)_m1
 VIEWS_SOURCE.eco := build/$(DESIGN)_eco
 VIEWS_OUT.eco := $(VIEWS_SOURCE.eco)/views_out
 VIEWS_NAME.eco := $(DESIGN)_eco
@@ -36,8 +39,9 @@ VIEWS_NAME.eco := $(DESIGN)_eco
 views_suffixes := .lef .v .gds _func.sdc _shift.sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef)
 views_files = $(addprefix $(VIEWS_OUT.$(1))/$(VIEWS_NAME.$(1)),$(views_suffixes))
 
-views: views-base views-eco
+views: views-base views-m1 views-eco
 views-base: $(call views_files,base)
+views-m1: $(call views_files,m1)
 views-eco: $(call views_files,eco)
 
 # The routed SDC drives every input with the slow library's buf_4, which write_sdc names with
@@ -106,4 +110,5 @@ $(2)/$(3).gds: $(1)/final.gds flow/gds_pins.py
 endef
 
 $(eval $(call views_rules,$(VIEWS_SOURCE.base),$(VIEWS_OUT.base),$(VIEWS_NAME.base)))
+$(eval $(call views_rules,$(VIEWS_SOURCE.m1),$(VIEWS_OUT.m1),$(VIEWS_NAME.m1)))
 $(eval $(call views_rules,$(VIEWS_SOURCE.eco),$(VIEWS_OUT.eco),$(VIEWS_NAME.eco)))
