@@ -8,8 +8,8 @@ include tools/flow.mk
 -include tools/checks.mk
 -include tools/views.mk
 -include scripts/views_check.mk
-include eco/eco.mk
 include eco/m1.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := place
 .PHONY: synth floorplan place cts route repair gds picture equivalence equivalence-routed early check-floorplan check-floorplan-fault checks ci signoff clean FORCE

@@ -1,18 +1,19 @@
 .PHONY: eco-paths eco-paths-after equivalence-eco equivalence-eco-fault eco-edit eco-route eco-gds check-floorplan-eco check-floorplan-eco-fault checks-eco
 
 # REVISION tsc_eco
-# The late change is made by scripts on the routed database of tsc, whose stages it reuses.
+# The late change is made by scripts on the routed database of tsc_m1, the metal-only revision
+# of tsc, so that it carries CONTROL.BW_HOLD; it reuses the base's stages.
 ECO_BUILD := build/tsc_eco
 ECO_DIR := eco
 ECO_FUNC_SDC := constraints/tsc_eco_func.sdc
 ECO_SHIFT_SDC := constraints/tsc_shift.sdc
-ECO_BASE_DB = $(RESULTS)/6_final.odb
+ECO_BASE_DB = $(M1_RESULTS)/6_final.odb
 ECO_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
 
 # PATHS BEFORE THE CHANGE
 # The two changed interfaces on the routed base at the slow corner, with the pins at their
 # trial places on the north edge, in both modes.
-$(ECO_BUILD)/paths_%.txt: $(BUILD)/final.def $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) eco/paths.tcl eco/pins.tcl
+$(ECO_BUILD)/paths_%.txt: $(M1_BUILD)/final.def $(ECO_FUNC_SDC) $(ECO_SHIFT_SDC) eco/paths.tcl eco/pins.tcl
 	@mkdir -p $(@D)
 	ECO_STAGE=before ECO_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_DB=$(ECO_BASE_DB) ECO_SDC=$(if $(filter func,$*),$(ECO_FUNC_SDC),$(ECO_SHIFT_SDC)) \
 	  ECO_PLATFORM=$(FLOW_HOME)/platforms/sky130hd ECO_RULES=$(call ECO_RC_RULES,max) ECO_DIR=$(ECO_DIR) ECO_REPORT=$@ \
@@ -41,8 +42,8 @@ ECO_FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 ECO_LIBS = ECO_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
   ECO_PLATFORM=$(FLOW_HOME)/platforms/sky130hd ECO_SDC=$(ECO_FUNC_SDC)
 
-$(ECO_STAMPS)/edit.sha: $(BUILD)/final.def FORCE
-	$(call stamp,$(COMMON) $(ECO_FUNC_SDC) $(BUILD)/final.def eco/edit.tcl eco/pins.tcl)
+$(ECO_STAMPS)/edit.sha: $(M1_BUILD)/final.def FORCE
+	$(call stamp,$(COMMON) $(ECO_FUNC_SDC) $(M1_BUILD)/final.def eco/edit.tcl eco/pins.tcl)
 
 $(ECO_BUILD)/edit.txt: $(ECO_STAMPS)/edit.sha
 	@mkdir -p $(ECO_RESULTS)
@@ -77,8 +78,10 @@ eco-route: $(ECO_BUILD)/route.txt
 eco-gds: $(ECO_BUILD)/final.def
 
 # EQUIVALENCE OF THE REVISION
-# The changed and routed netlist against the unchanged RTL, register by register.
-equivalence-eco: $(ECO_BUILD)/final.def
+# The changed and routed netlist against the patched RTL of tsc_m1, register by register.
+equivalence-eco: RTL = $(M1_RTL)
+equivalence-eco: SYNTH = $(M1_SYNTH)
+equivalence-eco: $(ECO_BUILD)/final.def $(M1_SYNTH)/tsc.v
 	$(call run_equivalence,$(ECO_BUILD)/equivalence,$(ECO_RESULTS)/6_final.odb,$(EQ_CLAIM_ROUTED))
 
 # One gate of the routed netlist changed must fail the proof.

@@ -84,3 +84,17 @@ $(M1_BUILD)/paths_%.txt: $(M1_BUILD)/final.def eco/m1_paths.tcl
 
 .PHONY: m1-paths
 m1-paths: $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
+
+# OWN CHECKS OF THE REVISION
+# The routed netlist against the patched RTL, and the clock tree at every corner, scan shift
+# and the four-state reset on the revision, all before the late change is taken from it.
+.PHONY: equivalence-m1 checks-m1
+M1_CHECKS := build/checks-m1
+equivalence-m1: RTL = $(M1_RTL)
+equivalence-m1: SYNTH = $(M1_SYNTH)
+equivalence-m1: $(M1_BUILD)/final.def $(M1_SYNTH)/tsc.v
+	$(call run_equivalence,$(M1_BUILD)/equivalence,$(M1_RESULTS)/6_final.odb,$(EQ_CLAIM_ROUTED))
+
+checks-m1: equivalence-m1 $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
+	$(MAKE) --no-print-directory -k ROUTED_DEF=$(M1_BUILD)/final.def ROUTED_NETLIST=$(M1_BUILD)/final.v \
+	  CHECKS=$(M1_CHECKS) check-clock-tree check-scan check-xprop

@@ -1,8 +1,8 @@
 include = ["signoff/tsc_eco.limits.toml", "signoff/tsc.common.toml"]
-design = "design.json"
+design = "eco/tsc_m1.design.json"
 
 [files]
-synth = "build/tsc/synth/tsc.v"
+synth = "build/tsc_m1/synth/tsc.v"
 def = "build/tsc_eco/final.def"
 gds = "build/tsc_eco/final.gds"
 
@@ -17,23 +17,24 @@ sdc = ["constraints/tsc_shift.sdc"]
 
 
 # LATE CHANGE
-# The revision is made on the routed database of tsc. Only sizes and buffers may change in the
-# logic, and the clock tree, the outline and the pins stay as they are.
+# The revision is made on the routed database of tsc_m1, so it carries CONTROL.BW_HOLD. Only
+# sizes and buffers may change in the logic, and the clock tree, the outline and the pins stay
+# as they are.
 [frozen]
-start = "build/tsc/final.def"
+start = "build/tsc_m1/final.def"
 keep = ["clock_tree", "outline", "pins", "logic"]
 except = ["pt_out_data*"]
 reason = "the top level's next floorplan takes the pass-through outputs on the north edge above the north-east region"
 
 # LATE CHANGE GOALS
-# At most 3% of the base's 38,226 standard cells other than fill, decap and tap cells are added,
-# resized or moved, and no register is added to the base's 5,002. The count is the late change
-# stage's, on the base of the power work.
+# At most 3% of the start's 38,471 standard cells other than fill, decap and tap cells are
+# added, resized or moved, and no register is added to its 5,070 (the base's 5,002 and the 68
+# spare flops). The count is the late change stage's, on tsc_m1.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1146
+max = 1154
 
 [[goal]]
 figure = "registers"
-max = 5002
+max = 5070
