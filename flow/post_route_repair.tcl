@@ -18,6 +18,8 @@ source [env_list REPAIR_PLATFORM]/setRC.tcl
 source [file join [env_list REPAIR_FLOW_DIR] clock_delay.tcl]
 set clock_target [env_list REPAIR_CLOCK_SLEW]
 set skew_window [env_list REPAIR_SKEW_WINDOW]
+set late_guard [env_list REPAIR_LATE_GUARD]
+set pull_band [env_list REPAIR_PULL_BAND]
 set data_target [env_list REPAIR_DATA_SLEW]
 set block [ord::get_db_block]
 
@@ -219,8 +221,10 @@ for {set round 0} {$round < 3} {incr round} {
 # The tree was balanced at global route on estimated wires. Here the late arrivals at the slow
 # corner are read on the extracted wires, and each leaf driver whose sinks start before the
 # window under the latest sink gets the chain of delay cells that brings them closest to the
-# middle of the room it has: from the window's bottom up to the latest sink, less its own
-# spread. Up to two rounds; a driver without room is listed and left.
+# middle of the room it has: from the window's bottom up to the latest sink less a guard, less
+# its own spread. Without the guard, delayed gates came to stand at the latest sink and pushed
+# the insertion delay at sign-off 57 ps past the repair's own reading (record Spare cells).
+# Up to two rounds; a driver without room is listed and left.
 proc clk_skew {} {
   set latest 0
   set earliest 1e9
@@ -232,10 +236,130 @@ proc clk_skew {} {
   list $earliest $latest
 }
 
+# A driver that needs less delay than the smallest chain can give is moved up by a slower
+# variant of the balance's delay cell in front of it, where that cell drives it alone: the
+# cells of the balance differ by 0.03 to 0.05 ns, where a chain starts at 0.17 ns.
+proc slower_delay_cell {inst need room} {
+  set input [$inst findITerm [expr {[regexp {dlclkp} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set net [$input getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  set now [[$driver getMaster] getName]
+  set delays [dict create]
+  foreach {cell delay power} $::balance_cells {
+    dict set delays $cell $delay
+  }
+  if {![dict exists $delays $now]} {
+    return ""
+  }
+  set middle [expr {($need + $room) / 2.0}]
+  set best ""
+  set best_offset 1e9
+  dict for {cell delay} $delays {
+    set step [expr {$delay - [dict get $delays $now]}]
+    if {$step < $need || $step > $room} {
+      continue
+    }
+    if {abs($step - $middle) < $best_offset} {
+      set best [list $driver $cell $step]
+      set best_offset [expr {abs($step - $middle)}]
+    }
+  }
+  return $best
+}
+
+# The balance at global route put its delay cells on estimated wires, and on the extracted
+# ones some gates came out late: a driver within the pull band of the latest sink, behind a
+# balance cell that drives it alone, gets the faster variant that takes it below the band
+# with the least change. The rounds below then raise the early drivers under the new latest.
+proc faster_delay_cell {inst excess} {
+  set input [$inst findITerm [expr {[regexp {dlclkp} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set net [$input getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    return ""
+  }
+  set delays [dict create]
+  foreach {cell delay power} $::balance_cells {
+    dict set delays $cell $delay
+  }
+  set now [[$driver getMaster] getName]
+  if {![dict exists $delays $now]} {
+    return ""
+  }
+  set best ""
+  set best_cut 1e9
+  dict for {cell delay} $delays {
+    set cut [expr {[dict get $delays $now] - $delay}]
+    if {$cut >= $excess && $cut < $best_cut} {
+      set best [list $driver $cell $cut]
+      set best_cut $cut
+    }
+  }
+  return $best
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  extract max
+  lassign [clk_skew] earliest latest
+  set pulls {}
+  set floor 0
+  foreach inst [leaf_drivers] {
+    lassign [sink_range $inst] early late
+    if {$late < $latest - $pull_band} {
+      set floor [expr {max($floor, $late)}]
+      continue
+    }
+    set swap [faster_delay_cell $inst [expr {$late - ($latest - $pull_band)}]]
+    if {$swap eq ""} {
+      set floor [expr {max($floor, $late)}]
+      continue
+    }
+    lappend pulls [list $inst {*}$swap $late]
+  }
+  note [format "pull round %d: latest clk sink %.3f ns at the slow corner, %d drivers in the top %.2f ns with a faster balance cell" \
+    $round $latest [llength $pulls] $pull_band]
+  if {[llength $pulls] == 0 || $floor >= $latest - 0.005} {
+    break
+  }
+  set before [cell_masters]
+  global_route -start_incremental
+  foreach pull $pulls {
+    lassign $pull inst driver cell cut late
+    set touch [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    replace_cell $driver $cell
+    $driver setDoNotTouch $touch
+    note [format "  %s: latest sink %.3f ns, %s before it becomes %s (-%.2f ns)" [$inst getName] $late [$driver getName] $cell $cut]
+  }
+  place_changed_cells $before
+  global_route -end_incremental
+  detailed_route -verbose 0
+}
+
 for {set round 0} {$round < 2} {incr round} {
   extract max
   lassign [clk_skew] earliest latest
   set bottom [expr {$latest - $skew_window}]
+  set swaps {}
   note [format "skew round %d: clk sinks from %.3f to %.3f ns at the slow corner, window from %.3f" \
     $round $earliest $latest $bottom]
   set edits {}
@@ -245,20 +369,35 @@ for {set round 0} {$round < 2} {incr round} {
       continue
     }
     set need [expr {$bottom - $early}]
-    set room [expr {$latest - $late}]
+    set room [expr {$latest - $late_guard - $late}]
     set best [cheapest_chain $need $room 0.02]
     if {$best eq ""} {
+      set swap [slower_delay_cell $inst $need $room]
+      if {$swap ne ""} {
+        lassign $swap driver cell step
+        lappend swaps [list $driver $cell]
+        note [format "  %s: sinks %.3f to %.3f ns, %s before it becomes %s (+%.2f ns)" \
+          [$inst getName] $early $late [$driver getName] $cell $step]
+        continue
+      }
       note [format "  %s: sinks %.3f to %.3f ns, no chain between %.3f and %.3f ns" \
         [$inst getName] $early $late $need $room]
       continue
     }
     lappend edits [list $inst $best $early $late]
   }
-  if {[llength $edits] == 0} {
+  if {[llength $edits] == 0 && [llength $swaps] == 0} {
     break
   }
   set before [cell_masters]
   global_route -start_incremental
+  foreach swap $swaps {
+    lassign $swap driver cell
+    set touch [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
+    replace_cell $driver $cell
+    $driver setDoNotTouch $touch
+  }
   foreach edit $edits {
     lassign $edit inst cells early late
     set input [expr {[regexp {dlclkp} [[$inst getMaster] getName]] ? "CLK" : "A"}]
