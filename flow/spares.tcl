@@ -3,14 +3,14 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # GROUP CONTENTS
-# Every group holds the gates that a late change most often needs. Groups near the LMS unit
-# and the configuration engine get more of the gates that gate a condition or add a register
-# bit, sized from the trial of the CONTROL.BW_HOLD patch on the placed base (record Spare
-# cells).
+# Every group holds the gates that a late change most often needs. The groups at the trial's
+# sites and those by the configuration engine get more of the gates that gate a condition or
+# add a register bit, sized from the trial of the CONTROL.BW_HOLD patch on the placed base
+# (record Spare cells and the metal-only revision).
 set prefix sky130_fd_sc_hd__
 set common_cells {mux2_1 nand2_1 nor2_1 and2_1 or2_1 inv_1 inv_1 a21oi_1 o21ai_1 xor2_1 buf_4 dlygate4sd3_1
   diode_2}
-set lms_cells [split $::env(SPARE_LMS_CELLS)]
+set patch_cells [split $::env(SPARE_PATCH_CELLS)]
 set engine_cells [split $::env(SPARE_ENGINE_CELLS)]
 set flop_cell sdfxtp_1
 set tie_cell conb_1
@@ -21,6 +21,8 @@ set control_reach $::env(SPARE_CONTROL_REACH)
 set cell_reach $::env(SPARE_CELL_REACH)
 set flop_reach $::env(SPARE_FLOP_REACH)
 set row_span $::env(SPARE_ROW_SPAN)
+set patch_sites $::env(SPARE_PATCH_SITES)
+set engine_reach $::env(SPARE_ENGINE_REACH)
 
 proc um {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
@@ -97,25 +99,30 @@ proc centroid {points} {
 }
 
 # GROUP CENTRES
-# A group stands at the centroid of the cells in each square of the grid that holds enough
-# of them. Further groups are added at the centroid of the control registers, and then of
-# the cells, that are still farther than the reach from every group.
-set die [$block getDieArea]
-set columns [expr {int(ceil([um [$die dx]] / $pitch))}]
-set rows_of_grid [expr {int(ceil([um [$die dy]] / $pitch))}]
+# Groups stand first at the sites that the trial of the CONTROL.BW_HOLD patch on the placed
+# base gave: by the drivers of the LMS unit's bandwidth conditions and by the configuration
+# engine's write enable, read decode and response bit. Elsewhere a group stands at the
+# centroid of the cells in each square of a grid that holds enough of them. Further groups
+# are added at the centroid of the control registers, and then of the cells, that are still
+# farther than the reach from every group.
+set centres {}
+foreach {x y} $patch_sites {
+  lappend centres [list $x $y]
+}
+set patch_groups [llength $centres]
+
 set squares {}
 foreach cell $cells {
   lassign $cell x y
   dict lappend squares "[expr {int($x / $pitch)}],[expr {int($y / $pitch)}]" $cell
 }
-set centres {}
 foreach key [lsort [dict keys $squares]] {
   set members [dict get $squares $key]
   if {[llength $members] >= $least_cells} {
     lappend centres [centroid $members]
   }
 }
-set grid_groups [llength $centres]
+set grid_groups [expr {[llength $centres] - $patch_groups}]
 
 proc cover {points reach centres} {
   while 1 {
@@ -142,7 +149,7 @@ proc cover {points reach centres} {
 }
 
 set centres [cover $control_registers $control_reach $centres]
-set control_groups [expr {[llength $centres] - $grid_groups}]
+set control_groups [expr {[llength $centres] - $grid_groups - $patch_groups}]
 set centres [cover $cells $cell_reach $centres]
 
 # FREE SITES
@@ -257,19 +264,16 @@ foreach centre $centres {
   set control_gap [nearest $centre $control_registers]
   set contents $common_cells
   set kind logic
-  set near_lms 0
+  set patch [expr {$index < $patch_groups}]
   set near_engine 0
   foreach register $control_registers {
-    if {[distance $centre $register] <= $control_reach} {
-      switch [lindex $register 2] {
-        lms {set near_lms 1}
-        cfg_engine {set near_engine 1}
-      }
+    if {[lindex $register 2] eq "cfg_engine" && [distance $centre $register] <= $engine_reach} {
+      set near_engine 1
     }
   }
-  if {$near_lms} {
-    set contents [concat $contents $lms_cells]
-    append kind "+lms"
+  if {$patch} {
+    set contents [concat $contents $patch_cells]
+    append kind "+patch"
   }
   if {$near_engine} {
     set contents [concat $contents $engine_cells]
@@ -324,6 +328,16 @@ foreach centre $centres {
 }
 global_connect
 
+# SITES
+# Each spare's site, against which the routed layout is checked.
+set sites [open $::env(REPORTS_DIR)/spare_sites.txt w]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    puts $sites "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+}
+close $sites
+
 set total 0
 puts $report ""
 foreach master [lsort [dict keys $counts]] {
@@ -332,4 +346,4 @@ foreach master [lsort [dict keys $counts]] {
 }
 puts $report [format "%-32s %5d" total $total]
 close $report
-utl::info FLW 905 "Spares: $index groups ($grid_groups on the grid, $control_groups for the control units), $total cells."
+utl::info FLW 905 "Spares: $index groups ($patch_groups at the trial's sites, $grid_groups on the grid, $control_groups for the control units), $total cells."

@@ -1,0 +1,10 @@
+foreach lef $::env(FAULT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(FAULT_DEF)
+set inst [[ord::get_db_block] findInst spare_g00_1_mux2_1]
+lassign [$inst getLocation] x y
+set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+$inst setLocation [expr {$x + [$site getWidth]}] $y
+puts "fault: spare_g00_1_mux2_1 moved from $x $y to [$inst getLocation]"
+write_def $::env(FAULT_OUT)
