@@ -112,4 +112,4 @@ check-floorplan-eco-fault: $(BUILD)/final.def $(BUILD)/floorplan.def
 
 checks-eco: check-floorplan-eco check-floorplan-eco-fault equivalence-eco equivalence-eco-fault
 	$(MAKE) --no-print-directory -k ROUTED_DEF=$(ECO_BUILD)/final.def ROUTED_NETLIST=$(ECO_BUILD)/final.v \
-	  CHECKS=$(ECO_CHECKS) check-clock-tree check-scan check-xprop
+	  CHECKS=$(ECO_CHECKS) SPARE_OUT=$(ECO_BUILD) check-clock-tree check-scan check-xprop check-spares

@@ -46,14 +46,19 @@ $(M1_BUILD)/points.json: $(BUILD)/final.def eco/patch_points.py
 	@grep "^cut" $(M1_BUILD)/points.txt
 
 # METAL-ONLY PATCH
-# The patch takes spare cells of the routed base and routes only the nets that it changes.
+# The patch takes spare cells of the routed base and routes only the nets that it changes. A
+# spare gate drives at most 200 um of wire to a reader, about 35 fF on met2 and met3, a third
+# of an and2_1's limit at ss; farther readers get a spare buffer. A small gate of the base
+# that the patch joins takes at most 40 um of new wire before a spare buffer.
+M1_DRIVER_REACH := 200
+M1_BASE_REACH := 40
 $(M1_BUILD)/stamps/patch.sha: $(M1_BUILD)/points.json FORCE
-	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl)
+	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH))
 
 $(M1_BUILD)/patch.txt: $(M1_BUILD)/stamps/patch.sha
 	@mkdir -p $(M1_RESULTS)
 	M1_DB_IN=$(RESULTS)/6_final.odb M1_POINTS=$(M1_BUILD)/points.tcl M1_REPORT=$@.new \
-	  M1_DB_OUT=$(M1_RESULTS)/5_route.odb M1_DRC_REPORT=$(abspath $(M1_BUILD))/patch_drc.rpt $(PNR_RUN) -log $(M1_BUILD)/patch.log eco/m1_patch.tcl > /dev/null || \
+	  M1_DB_OUT=$(M1_RESULTS)/5_route.odb M1_DRIVER_REACH=$(M1_DRIVER_REACH) M1_BASE_REACH=$(M1_BASE_REACH) M1_DRC_REPORT=$(abspath $(M1_BUILD))/patch_drc.rpt $(PNR_RUN) -log $(M1_BUILD)/patch.log eco/m1_patch.tcl > /dev/null || \
 	  { tail -20 $(M1_BUILD)/patch.log; exit 1; }
 	cp $(RESULTS)/5_route.sdc $(M1_RESULTS)/5_route.sdc
 	mv $@.new $@
@@ -77,7 +82,7 @@ M1_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).
 $(M1_BUILD)/paths_%.txt: $(M1_BUILD)/final.def eco/m1_paths.tcl
 	M1_CHECK=$* M1_LIBS="$(if $(filter hold,$*),$(FAST_LIB) $(SRAM_FAST_LIBS),$(SLOW_LIB) $(SRAM_LIBS))" \
 	  M1_RC=$(if $(filter hold,$*),min,max) M1_RULES=$(call M1_RC_RULES,$(if $(filter hold,$*),min,max)) \
-	  M1_DB=$(M1_RESULTS)/6_final.odb M1_SDC=$(SDC) M1_PLATFORM=$(FLOW_HOME)/platforms/sky130hd M1_REPORT=$@.new \
+	  M1_DB=$(M1_RESULTS)/6_final.odb M1_PATCH_REPORT=$(M1_BUILD)/patch.txt M1_SDC=$(SDC) M1_PLATFORM=$(FLOW_HOME)/platforms/sky130hd M1_REPORT=$@.new \
 	  $(PNR_RUN) -log $(M1_BUILD)/paths_$*.log eco/m1_paths.tcl > /dev/null || { tail -20 $(M1_BUILD)/paths_$*.log; exit 1; }
 	mv $@.new $@
 	@tail -1 $@
@@ -86,8 +91,9 @@ $(M1_BUILD)/paths_%.txt: $(M1_BUILD)/final.def eco/m1_paths.tcl
 m1-paths: $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
 
 # OWN CHECKS OF THE REVISION
-# The routed netlist against the patched RTL, and the clock tree at every corner, scan shift
-# and the four-state reset on the revision, all before the late change is taken from it.
+# The routed netlist against the patched RTL, and the clock tree at every corner, scan shift,
+# the four-state reset, the spares at their sites and the changed masks on the revision, all
+# before the late change is taken from it.
 .PHONY: equivalence-m1 checks-m1
 M1_CHECKS := build/checks-m1
 equivalence-m1: RTL = $(M1_RTL)
@@ -97,4 +103,4 @@ equivalence-m1: $(M1_BUILD)/final.def $(M1_SYNTH)/tsc.v
 
 checks-m1: equivalence-m1 $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
 	$(MAKE) --no-print-directory -k ROUTED_DEF=$(M1_BUILD)/final.def ROUTED_NETLIST=$(M1_BUILD)/final.v \
-	  CHECKS=$(M1_CHECKS) check-clock-tree check-scan check-xprop
+	  CHECKS=$(M1_CHECKS) SPARE_OUT=$(M1_BUILD) check-clock-tree check-scan check-xprop check-spares check-masks check-masks-fault

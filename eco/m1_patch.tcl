@@ -86,8 +86,10 @@ proc mark {net} {
   dict set ::changed_nets [$net getName] $net
 }
 
-# The nearest unused spare of a master, by the distance from its output to a point.
-proc take_spare {cell x y purpose} {
+# The unused spare of a master nearest to a point or, given a second point, with the least
+# sum of twice its distance to the first (the driver of a net that it cuts, often a small
+# gate) and its distance to the second (the net's readers, which a spare buffer can reach).
+proc take_spare {cell x y purpose {x2 ""} {y2 ""}} {
   set best ""
   set best_distance 1e18
   foreach inst $::spares {
@@ -95,7 +97,12 @@ proc take_spare {cell x y purpose} {
       continue
     }
     set box [$inst getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$x2 ne ""} {
+      set distance [expr {2 * $distance + abs($cx - $x2) + abs($cy - $y2)}]
+    }
     if {$distance < $best_distance} {
       set best $inst
       set best_distance $distance
@@ -108,6 +115,36 @@ proc take_spare {cell x y purpose} {
   $best setDoNotTouch 0
   lappend ::uses [list $best $purpose]
   return $best
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Driver and readers of a net, by place.
+proc driver_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_xy $iterm]
+    }
+  }
+  error "m1: [$net getName] has no driver"
+}
+
+proc readers_xy {net} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_xy $iterm] px py
+      incr x $px
+      incr y $py
+      incr count
+    }
+  }
+  list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]
 }
 
 # A spare input leaves its tie net and joins the given net.
@@ -170,30 +207,59 @@ if {$read_select eq "" || $select_control eq ""} {
   error "m1: no net for the register read select or the CONTROL address"
 }
 
-# HOLD REGISTER
-# A spare scan flop between the configuration engine and the LMS cut points holds the bit.
-# It stays on its clk leaf and in its chain, so its next state is a mux: the CONTROL write
-# enable (which is also high in reset) loads request data bit 1 masked by the reset.
-set cut_drivers {}
+# BANDWIDTH CONDITIONS
+# A true condition is ANDed with the inverted bit, an inverted one ORed with the bit. Each gate
+# is the spare nearest the condition's driver, its readers weighed half.
+set ands {}
+set ors {}
+set gates 0
 dict for {channel cut} [dict get $points cuts] {
+  set index 0
   foreach point $cut {
-    lappend cut_drivers [net_centre [find_net [dict get $point net]]]
+    set net [find_net [dict get $point net]]
+    lassign [driver_xy $net] dx dy
+    lassign [readers_xy $net] rx ry
+    if {[dict get $point polarity] eq "true"} {
+      set gate [take_spare and2_1 $dx $dy "channel $channel [dict get $point label]" $rx $ry]
+      lappend ands $gate
+    } else {
+      set gate [take_spare or2_1 $dx $dy "channel $channel [dict get $point label] (inverted)" $rx $ry]
+      lappend ors $gate
+    }
+    set output [new_net m1_gated_${channel}_$index]
+    [$gate findITerm X] connect $output
+    move_readers $net $gate $output
+    join_pin $gate A $net
+    incr gates
+    incr index
   }
 }
-set lms_x 0
-set lms_y 0
-foreach point $cut_drivers {
-  set lms_x [expr {$lms_x + [lindex $point 0]}]
-  set lms_y [expr {$lms_y + [lindex $point 1]}]
+
+proc centroid_of {insts} {
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [inst_xy $inst] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  list [expr {$x / max([llength $insts], 1)}] [expr {$y / max([llength $insts], 1)}]
 }
-set lms_x [expr {$lms_x / [llength $cut_drivers]}]
-set lms_y [expr {$lms_y / [llength $cut_drivers]}]
-lassign [pin_xy [$control_gate findITerm GATE]] engine_x engine_y
-set flop [take_spare sdfxtp_1 [expr {($lms_x + $engine_x) / 2}] [expr {($lms_y + $engine_y) / 2}] "BW_HOLD register"]
+
+# HOLD REGISTER
+# A spare scan flop holds the bit. It stays on its clk leaf and in its chain, so its next state
+# is a mux: the CONTROL write enable (which is also high in reset) loads request data bit 1
+# masked by the reset. The mux stands by the write enable's small driver and the mask gate by
+# the request data register, whose output can take little more wire.
+lassign [driver_xy $control_enable] enable_x enable_y
+set mux [take_spare mux2_1 $enable_x $enable_y "BW_HOLD next state"]
+lassign [inst_xy $mux] mux_x mux_y
+set flop [take_spare sdfxtp_1 $mux_x $mux_y "BW_HOLD register"]
 set hold [[$flop findITerm Q] getNet]
 lassign [pin_xy [$flop findITerm D]] flop_x flop_y
 mark $hold
 
+lassign [driver_xy $data_bit] data_x data_y
 set reset_net ""
 set reset_distance 1e18
 foreach match [dict get $points rst_n matches] {
@@ -202,15 +268,14 @@ foreach match [dict get $points rst_n matches] {
   }
   set net [find_net [dict get $match net]]
   lassign [net_centre $net] nx ny
-  set distance [expr {abs($nx - $flop_x) + abs($ny - $flop_y)}]
+  set distance [expr {abs($nx - $data_x) + abs($ny - $data_y)}]
   if {$distance < $reset_distance} {
     set reset_net $net
     set reset_distance $distance
   }
 }
 
-set mux [take_spare mux2_1 $flop_x $flop_y "BW_HOLD next state"]
-set masked [take_spare and2_1 $flop_x $flop_y "write data bit 1 masked by reset"]
+set masked [take_spare and2_1 $data_x $data_y "write data bit 1 masked by reset"]
 set next_net [new_net m1_hold_next]
 set masked_net [new_net m1_hold_data]
 join_pin $masked A $data_bit
@@ -222,40 +287,31 @@ join_pin $mux S $control_enable
 [$mux findITerm X] connect $next_net
 join_pin $flop D $next_net
 
-# BANDWIDTH CONDITIONS
-# A true condition is ANDed with the inverted bit, an inverted one ORed with the bit.
-set hold_inverter [take_spare inv_1 $lms_x $lms_y "BW_HOLD inverted"]
+# The flop's output feeds its mux and a buffer beside it, which carries the bit to the gates.
+set hold_buffer [take_spare buf_4 $flop_x $flop_y "BW_HOLD buffer"]
+set hold_far [new_net m1_hold]
+join_pin $hold_buffer A $hold
+[$hold_buffer findITerm X] connect $hold_far
+lassign [centroid_of $ands] ands_x ands_y
+set hold_inverter [take_spare inv_1 $ands_x $ands_y "BW_HOLD inverted"]
 set hold_n [new_net m1_hold_n]
-join_pin $hold_inverter A $hold
+join_pin $hold_inverter A $hold_far
 [$hold_inverter findITerm Y] connect $hold_n
-set gates 0
-dict for {channel cut} [dict get $points cuts] {
-  set index 0
-  foreach point $cut {
-    set net [find_net [dict get $point net]]
-    lassign [net_centre $net] gx gy
-    if {[dict get $point polarity] eq "true"} {
-      set gate [take_spare and2_1 $gx $gy "channel $channel [dict get $point label]"]
-      set other $hold_n
-    } else {
-      set gate [take_spare or2_1 $gx $gy "channel $channel [dict get $point label] (inverted)"]
-      set other $hold
-    }
-    set output [new_net m1_gated_${channel}_$index]
-    [$gate findITerm X] connect $output
-    move_readers $net $gate $output
-    join_pin $gate A $net
-    join_pin $gate B $other
-    incr gates
-    incr index
-  }
+foreach gate $ands {
+  join_pin $gate B $hold_n
+}
+foreach gate $ors {
+  join_pin $gate B $hold_far
 }
 
 # READ VALUE
-# The response word's bit 1 gains the bit when CONTROL is read.
-lassign [net_centre $response_bit] rx ry
-set read_gate [take_spare and2_1 $rx $ry "CONTROL read select"]
-set hold_gate [take_spare and2_1 $rx $ry "BW_HOLD read value"]
+# The response word's bit 1 gains the bit when CONTROL is read. The select gate stands by the
+# address decode's small driver, the merge gate by the response bit's readers.
+lassign [driver_xy $select_control] sx sy
+lassign [readers_xy $response_bit] rx ry
+set read_gate [take_spare and2_1 $sx $sy "CONTROL read select"]
+lassign [inst_xy $read_gate] gx gy
+set hold_gate [take_spare and2_1 $gx $gy "BW_HOLD read value"]
 set merge_gate [take_spare or2_1 $rx $ry "response bit 1"]
 set read_control [new_net m1_read_control]
 set read_hold [new_net m1_read_hold]
@@ -266,22 +322,94 @@ join_pin $read_gate A $read_select
 join_pin $read_gate B $select_control
 [$read_gate findITerm X] connect $read_control
 join_pin $hold_gate A $read_control
-join_pin $hold_gate B $hold
+join_pin $hold_gate B $hold_far
 [$hold_gate findITerm X] connect $read_hold
 join_pin $merge_gate A $response_bit
 join_pin $merge_gate B $read_hold
 
+# LONG NETS
+# A spare gate drives its readers alone only where they are few and near: a new net driven by
+# a spare gate with more than two readers, or a reader beyond the reach, gets the nearest spare
+# buffer of drive 4 in front of them. A net of the base, whose driver is often a small gate,
+# that must reach a spare beyond the base reach gets a spare buffer by its driver for the new
+# readers, where there is one within half the reach and half the way to the spare. The
+# flop's own output, which also feeds the next flop of its scan chain, is left as it is.
+set reach [expr {$::env(M1_DRIVER_REACH) * $dbu}]
+set base_reach [expr {$::env(M1_BASE_REACH) * $dbu}]
+set buffered 0
+foreach net [dict values $changed_nets] {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match *buf_4 [[[$driver getInst] getMaster] getName]] ||
+      [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set spare_driver [expr {[lsearch -exact $used [$driver getInst]] >= 0}]
+  lassign [pin_xy $driver] dx dy
+  set readers {}
+  set far {}
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend readers $iterm
+    lassign [pin_xy $iterm] px py
+    set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+    if {$distance > ($spare_driver ? $reach : $base_reach)} {
+      lappend far $iterm
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  if {[$driver getInst] eq $flop} {
+    set moved {}
+  } elseif {$spare_driver && ([llength $readers] > 2 || [llength $far] > 0)} {
+    set moved $readers
+  } elseif {!$spare_driver} {
+    set moved [lmap iterm $far {expr {[lsearch -exact $used [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
+  } else {
+    set moved {}
+  }
+  if {[llength $moved] == 0} {
+    continue
+  }
+  set buffer [take_spare buf_4 $dx $dy "buffer of [$net getName]"]
+  lassign [inst_xy $buffer] bx by
+  set limit [expr {$spare_driver ? $reach / 2 : min($reach / 2, $farthest / 2)}]
+  if {abs($bx - $dx) + abs($by - $dy) > $limit} {
+    set ::used [lrange $::used 0 end-1]
+    set ::uses [lrange $::uses 0 end-1]
+    $buffer setDoNotTouch 1
+    note "no spare buffer near the driver of [$net getName]; its readers hang on it directly"
+    continue
+  }
+  set far_net [new_net [$net getName]_far]
+  join_pin $buffer A $net
+  [$buffer findITerm X] connect $far_net
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  incr buffered
+}
+note "nets buffered: $buffered"
+
 # SPARES USED
-note [format "%-28s %-26s %-44s %9s" spare cell purpose pins_um]
+# For each spare, the farthest driver of a net that it reads and the farthest reader of the
+# net that it drives.
+note [format "%-28s %-26s %-40s %8s %8s" spare cell purpose from_um to_um]
 foreach entry $uses {
   lassign $entry inst purpose
-  set box [$inst getBBox]
-  set cx [expr {([$box xMin] + [$box xMax]) / 2}]
-  set cy [expr {([$box yMin] + [$box yMax]) / 2}]
-  set farthest 0
+  lassign [inst_xy $inst] cx cy
+  set from 0
+  set to 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
     foreach other [$net getITerms] {
@@ -289,10 +417,15 @@ foreach entry $uses {
         continue
       }
       lassign [pin_xy $other] ox oy
-      set farthest [expr {max($farthest, abs($ox - $cx) + abs($oy - $cy))}]
+      set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
+      if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+        set from [expr {max($from, $distance)}]
+      } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+        set to [expr {max($to, $distance)}]
+      }
     }
   }
-  note [format "%-28s %-26s %-44s %9.1f" [$inst getName] [[$inst getMaster] getName] $purpose [um $farthest]]
+  note [format "%-28s %-26s %-40s %8.1f %8.1f" [$inst getName] [[$inst getMaster] getName] $purpose [um $from] [um $to]]
 }
 note "spares used: [llength $uses], of which $gates gate the bandwidth conditions"
 

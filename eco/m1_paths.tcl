@@ -6,8 +6,12 @@ read_db $::env(M1_DB)
 set ::clock_tree_built 1
 read_sdc $::env(M1_SDC)
 source $::env(M1_PLATFORM)/setRC.tcl
+# The extractor keeps its result in the database; timing sees it once it is read back.
 define_process_corner -ext_model_index 0 $::env(M1_RC)
 extract_parasitics -ext_model_file $::env(M1_RULES)
+set spef [file rootname $::env(M1_REPORT)].spef
+write_spef $spef
+read_spef $spef
 set report [open $::env(M1_REPORT) w]
 
 # NEW PATHS
@@ -16,7 +20,13 @@ set report [open $::env(M1_REPORT) w]
 set check [expr {$::env(M1_CHECK) eq "hold" ? "min" : "max"}]
 puts $report [format "%-24s %-8s %9s  %s" spare check slack_ns endpoint]
 set worst 1e9
-foreach pin_object [get_pins -of_objects [get_cells spare_*] -filter "direction == output"] {
+set used {}
+foreach line [split [read [open $::env(M1_PATCH_REPORT)]] \n] {
+  if {[regexp {^(spare_\S+)} $line - name]} {
+    lappend used $name
+  }
+}
+foreach pin_object [get_pins -of_objects [get_cells $used] -filter "direction == output"] {
   set pin [get_full_name $pin_object]
   set net [get_nets -quiet -of_objects $pin_object]
   if {[llength $net] == 0} {
@@ -37,4 +47,13 @@ foreach pin_object [get_pins -of_objects [get_cells spare_*] -filter "direction 
     [get_full_name [get_property $path endpoint]]]
 }
 puts $report [format "worst %s slack through the patch: %.3f ns" $::env(M1_CHECK) $worst]
+
+# LIMITS
+# Slew and capacitance of every pin over its limit, at the corner of this session.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set over [llength [regexp -all -inline -line {^\S+\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $violators]]
+puts $report "pins over their slew or capacitance limit: $over"
+puts $report $violators
 close $report

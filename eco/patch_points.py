@@ -9,12 +9,14 @@ proved equal to the patched RTL, which is the real check.
 usage: patch_points.py NETLIST LIBERTY OUT.json
 """
 
+import itertools
 import json
 import random
 import re
 import sys
 
 SAMPLES = 4096
+REGION_CANDIDATES = 40
 MASK = (1 << SAMPLES) - 1
 
 
@@ -466,9 +468,9 @@ def main():
     # the channel's bandwidth estimate loading its own value or a configuration write, and
     # changes no other register, macro or output. A net held at a constant stands for the
     # gate with the inverted bit that the patch puts in front of all its readers.
-    def reevaluate(forced):
+    def reevaluate(forced, entries=None):
         overlay = dict(forced)
-        for master, name, pins, outputs, inputs, _ in order:
+        for master, name, pins, outputs, inputs, _ in (order if entries is None else entries):
             if not any(pins[pin] in overlay for pin in inputs):
                 continue
             local = {pin: overlay.get(pins[pin], values[pins[pin]]) for pin in inputs}
@@ -503,6 +505,11 @@ def main():
     def word_at(vectors, sample):
         return sum(((vector >> sample) & 1) << bit for bit, vector in enumerate(vectors))
 
+    driver_entry = {}
+    for entry in order:
+        for pin, expression in entry[3]:
+            driver_entry[entry[2][pin]] = entry
+
     cuts = {}
     for channel in range(1, 8):
         bits = [d_nets[channel * 16 + bit] for bit in range(16)]
@@ -528,21 +535,46 @@ def main():
         if [values[net] for net in bits] != expected_step:
             raise SystemExit(f"error: the netlist's bandwidth estimate {channel} does not match the reference; "
                              "the samples or the register names are wrong")
+        # Candidates: the nets that match a labelled condition, then the nets between the
+        # channel's energy registers and its estimate that agree most often with its fall
+        # condition (where that condition has no net of its own), each held at either value.
         candidates = []
         for label in ("step_rise", "step_fall", "bw_rise", "bw_fall", "step_change", "select_up", "select_down"):
             for match in result.get(f"{label}[{channel}]", {"matches": []})["matches"]:
                 candidates.append((match["net"], label, match["polarity"]))
+        cone = set()
+        stack = list(bits)
+        while stack:
+            net = stack.pop()
+            if net in cone or net not in driver_entry:
+                continue
+            cone.add(net)
+            entry = driver_entry[net]
+            stack.extend(entry[2][pin] for pin in entry[4])
+        energy = set(net for bit, net in register_nets.get("u_correlator.sum_e", {}).items()
+                     if channel * 30 <= bit < channel * 30 + 30)
+        downstream = set(reevaluate({net: MASK ^ values[net] for net in energy}).keys())
+        region = (cone & downstream) - set(bits) - set(net for net, label, polarity in candidates)
+        falls = [references[f"step_fall[{channel}]"], references[f"bw_fall[{channel}]"]]
+
+        def agreement(net):
+            return max(SAMPLES - bin(values[net] ^ reference).count("1") for reference in falls + [MASK ^ f for f in falls])
+
+        for net in sorted(region, key=agreement, reverse=True)[:REGION_CANDIDATES]:
+            candidates.append((net, "fall_path", "true"))
+            candidates.append((net, "fall_path", "inverted"))
+        local = [entry for entry in order if any(entry[2][pin] in cone for pin, expression in entry[3])]
         allowed = set(bits)
         found = None
         for size in (1, 2, 3):
-            import itertools
             for combination in itertools.combinations(candidates, size):
                 forced = {net: (0 if polarity == "true" else MASK) for net, label, polarity in combination}
-                if len(forced) < size:
+                if len(forced) < size or (size == 3 and all(label == "fall_path" for net, label, polarity in combination)):
                     continue
-                overlay = reevaluate(forced)
+                overlay = reevaluate(forced, local)
                 if [overlay.get(net, values[net]) for net in bits] != expected_held:
                     continue
+                overlay = reevaluate(forced)
                 if any(net in overlay and net not in allowed for net in observed):
                     continue
                 found = [{"net": net, "label": label, "polarity": polarity, "held_value": 0 if polarity == "true" else 1,
@@ -550,48 +582,6 @@ def main():
                 break
             if found:
                 break
-        if not found:
-            # The fall condition may have no net of its own; nets between the channel's
-            # energy registers and its estimate are then tried beside a labelled one.
-            driver_cell = {}
-            for entry in order:
-                for pin, expression in entry[3]:
-                    driver_cell[entry[2][pin]] = entry
-            cone = set()
-            stack = list(bits)
-            while stack:
-                net = stack.pop()
-                if net in cone or net not in driver_cell:
-                    continue
-                cone.add(net)
-                entry = driver_cell[net]
-                stack.extend(entry[2][pin] for pin in entry[4])
-            energy = set(net for bit, net in register_nets.get("u_correlator.sum_e", {}).items()
-                         if channel * 30 <= bit < channel * 30 + 30)
-            downstream = set(reevaluate({net: MASK ^ values[net] for net in energy}).keys())
-            region = sorted((cone & downstream) - set(bits))
-            for first in candidates:
-                for net in region:
-                    for value in (0, MASK):
-                        forced = {first[0]: (0 if first[2] == "true" else MASK), net: value}
-                        if len(forced) < 2:
-                            continue
-                        overlay = reevaluate(forced)
-                        if [overlay.get(bit, values[bit]) for bit in bits] != expected_held:
-                            continue
-                        if any(other in overlay and other not in allowed for other in observed):
-                            continue
-                        found = [{"net": first[0], "label": first[1], "polarity": first[2],
-                                  "held_value": 0 if first[2] == "true" else 1, "sinks": sinks.get(first[0], []),
-                                  "driver": drivers.get(first[0], "port")},
-                                 {"net": net, "label": "fall_path", "polarity": "true" if value == 0 else "inverted",
-                                  "held_value": 0 if value == 0 else 1, "sinks": sinks.get(net, []),
-                                  "driver": drivers.get(net, "port")}]
-                        break
-                    if found:
-                        break
-                if found:
-                    break
         cuts[channel] = found
         print(f"cut {channel}: " + (", ".join(f"{c['net']} ({c['label']}, {c['polarity']})" for c in found) if found else "none found"))
     result["cuts"] = cuts
