@@ -8,11 +8,12 @@ include tools/flow.mk
 -include tools/checks.mk
 -include tools/views.mk
 -include scripts/views_check.mk
+-include scripts/masks.mk
 include eco/m1.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route repair gds picture equivalence equivalence-routed early check-floorplan check-floorplan-fault checks ci signoff clean FORCE
+.PHONY: synth floorplan place cts route repair gds picture equivalence equivalence-routed early check-floorplan check-floorplan-fault check-spares check-spares-fault checks ci signoff clean FORCE
 
 # KIT
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -153,20 +154,24 @@ $(BUILD)/route.def: $(STAMPS)/route.sha
 # POST-ROUTE REPAIR
 # Clock-pin slew at the typical corner, clk skew and data slew at the slow corner, mended on
 # the routed database (flow/post_route_repair.tcl); the report lists every pin over a target
-# before and after. The skew window leaves 0.1 ns of the 0.6 ns limit.
+# before and after. The skew window leaves 0.1 ns of the 0.6 ns limit, a delayed branch
+# stays 60 ps under the latest sink, and the branches within 60 ps of the latest sink are
+# first pulled in where a faster balance cell allows.
 REPAIR_CLOCK_SLEW := 0.14
 REPAIR_DATA_SLEW := 0.72
 REPAIR_SKEW_WINDOW := 0.5
+REPAIR_LATE_GUARD := 0.06
+REPAIR_PULL_BAND := 0.06
 REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
 $(STAMPS)/repair.sha: $(BUILD)/route.def $(SRAM_TYPICAL_LIBS) FORCE
-	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/post_route_repair.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call REPAIR_RULES,$(rules))),$(REPAIR_CLOCK_SLEW) $(REPAIR_DATA_SLEW) $(REPAIR_SKEW_WINDOW))
+	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/post_route_repair.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call REPAIR_RULES,$(rules))),$(REPAIR_CLOCK_SLEW) $(REPAIR_DATA_SLEW) $(REPAIR_SKEW_WINDOW) $(REPAIR_LATE_GUARD) $(REPAIR_PULL_BAND))
 
 $(BUILD)/repair.def: $(STAMPS)/repair.sha
 	REPAIR_DB_IN=$(RESULTS)/5_3_fillcell.odb REPAIR_DB_OUT=$(RESULTS)/5_route.odb REPAIR_SDC=$(SDC) \
 	  REPAIR_PLATFORM=$(FLOW_HOME)/platforms/sky130hd REPAIR_RULES_MAX=$(call REPAIR_RULES,max) \
 	  REPAIR_RULES_NOM=$(call REPAIR_RULES,nom) REPAIR_RULES_MIN=$(call REPAIR_RULES,min) REPAIR_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" \
 	  REPAIR_TYPICAL_LIBS="$(TYPICAL_LIB) $(SRAM_TYPICAL_LIBS)" REPAIR_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
-	  REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_DATA_SLEW=$(REPAIR_DATA_SLEW) REPAIR_SKEW_WINDOW=$(REPAIR_SKEW_WINDOW) REPAIR_FLOW_DIR=flow REPAIR_REPORT=$(BUILD)/repair.txt \
+	  REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_DATA_SLEW=$(REPAIR_DATA_SLEW) REPAIR_SKEW_WINDOW=$(REPAIR_SKEW_WINDOW) REPAIR_LATE_GUARD=$(REPAIR_LATE_GUARD) REPAIR_PULL_BAND=$(REPAIR_PULL_BAND) REPAIR_FLOW_DIR=flow REPAIR_REPORT=$(BUILD)/repair.txt \
 	  REPAIR_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	  $(PNR_RUN) -log $(BUILD)/repair.log flow/post_route_repair.tcl > /dev/null || { tail -20 $(BUILD)/repair.log; exit 1; }
 	$(call write_def,5_route.odb,$@)
@@ -210,6 +215,30 @@ check-floorplan-fault: $(BUILD)/place.def
 	  echo "PASS $$case: $$(grep -m1 "^FAIL $$item:" $(FAULTS)/$$case.txt)"; done
 	@echo "PASS the floorplan check fails on every fault case"
 
+# SPARE CELLS
+# Every spare at the site where the spare stage fixed it, the reaches of flow/place.mk kept,
+# and the counts, area and distances of the record. A spare moved by one site must fail.
+SPARE_SITES := $(REPORTS)/spare_sites.txt
+spare_check = SPARE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SPARE_DEF=$(1) SPARE_SITES=$(SPARE_SITES) SPARE_REPORT=$(2) \
+  SPARE_CONTROL_REACH=150 SPARE_CELL_REACH=300 SPARE_FLOP_REACH=120 openroad -exit -no_init scripts/spare_report.tcl
+ROUTED_DEF ?= $(BUILD)/final.def
+SPARE_OUT ?= $(BUILD)
+check-spares:
+	@test -s $(ROUTED_DEF) && test -s $(SPARE_SITES) || { echo "FAIL check-spares: $(ROUTED_DEF) or $(SPARE_SITES) is missing"; exit 1; }
+	@$(call spare_check,$(ROUTED_DEF),$(SPARE_OUT)/spares.txt) > $(SPARE_OUT)/spares.log 2>&1; status=$$?; \
+	  cat $(SPARE_OUT)/spares.txt 2>/dev/null || echo "FAIL check-spares: no report, see $(SPARE_OUT)/spares.log"; exit $$status
+
+check-spares-fault: $(BUILD)/final.def
+	@rm -rf $(BUILD)/spare_fault && mkdir -p $(BUILD)/spare_fault
+	@FAULT_DEF=$(BUILD)/final.def FAULT_OUT=$(BUILD)/spare_fault/final.def FAULT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  openroad -exit -no_init tests/cases/spare_fault.tcl > $(BUILD)/spare_fault/fault.log 2>&1 || { tail -5 $(BUILD)/spare_fault/fault.log; exit 1; }
+	@grep "^fault:" $(BUILD)/spare_fault/fault.log
+	@if $(call spare_check,$(BUILD)/spare_fault/final.def,$(BUILD)/spare_fault/spares.txt) > $(BUILD)/spare_fault/check.log 2>&1; \
+	  then echo "FAIL the spare check passed the moved spare"; exit 1; fi
+	@grep -q "^FAIL spare_g00_1_mux2_1 stands at" $(BUILD)/spare_fault/spares.txt || \
+	  { cat $(BUILD)/spare_fault/spares.txt; echo "FAIL the spare check did not name the moved spare"; exit 1; }
+	@echo "PASS the spare check fails on a spare moved by one site: $$(grep -m1 '^FAIL' $(BUILD)/spare_fault/spares.txt)"
+
 # PROJECT CHECKS
 # tools/checks.mk adds its clock, scan shift and four-state checks as further prerequisites.
 checks: check-floorplan equivalence-routed
@@ -237,11 +266,14 @@ early: $(BUILD)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(BUILD)/early
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off, the flow through global placement with its own checks,
-# the equivalence of the placed netlist, the early sign-off run, the floorplan targets, and
-# the bench's random two-state start and long run of 1,026 blocks with their fault cases.
+# The function checks of sign-off on the base and on the patched RTL and bench of tsc_m1, the
+# flow through global placement with its own checks, the equivalence of the placed netlist,
+# the early sign-off run, the floorplan targets, and the bench's random two-state start and
+# long run of 1,026 blocks with their fault cases.
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
+	$(MAKE) m1-sources
+	signoff run signoff/$(DESIGN)_m1.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function-m1
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -250,17 +282,19 @@ ci:
 	$(MAKE) check-two-state check-two-state-fault check-blocks check-blocks-fault
 
 # SIGN-OFF
-# Both revisions from the RTL to GDS and their views, then the whole sign-off run of each,
+# The three revisions from the RTL to GDS and their views, then the whole sign-off run of each,
 # side by side, and the own checks of each, the views against flat timing among them. A
 # failing sign-off still lets the own checks run, and all count in the exit.
 SIGNOFF_FLAGS ?=
-signoff: gds eco-gds views
+signoff: gds m1-gds eco-gds views
 	status=0; \
 	  signoff run signoff/tsc.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc > build/signoff-tsc.log 2>&1 & base=$$!; \
+	  signoff run signoff/tsc_m1.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc_m1 > build/signoff-tsc_m1.log 2>&1 & m1=$$!; \
 	  signoff run signoff/tsc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc_eco > build/signoff-tsc_eco.log 2>&1 & eco=$$!; \
-	  wait $$base || status=1; wait $$eco || status=1; \
-	  cat build/signoff-tsc.log build/signoff-tsc_eco.log; \
-	  $(MAKE) -k checks check-floorplan-fault checks-eco check-views check-views-fault || status=1; exit $$status
+	  wait $$base || status=1; wait $$m1 || status=1; wait $$eco || status=1; \
+	  cat build/signoff-tsc.log build/signoff-tsc_m1.log build/signoff-tsc_eco.log; \
+	  $(MAKE) -k checks check-floorplan-fault check-spares check-spares-fault checks-m1 checks-eco check-views check-views-fault \
+	    || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; until then the RTL ties scan_out low"
 
+# SPARE CELLS
+# The spare_* cells have every input tied low by their group's tie cell and every output
+# open until a revision joins them. The structure check finds nothing in them (an open output
+# is no net), and an [[allow]] entry that matches no finding fails that check, so none is
+# listed here.
+
 # SRAMS
 [[timing.macro_pin]]
 name = ["u_table*/addr0*", "u_table*/addr1*", "u_table*/wmask0*", "u_history*/addr0*", "u_history*/addr1*", "u_history*/wmask0*"]
