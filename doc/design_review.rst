@@ -5,8 +5,9 @@ Design review of TSC
 The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and a second time later on the same terms. Each
 DR and R2 row below is a fault that the review showed with a concrete case,
-each P row one that the project found in its own runs, and each PW row a fault
-that the review of the power plan showed. The DR and R2
+each P row one that the project found in its own runs, each PW row a fault
+that the review of the power plan showed, and each SP row a fault that the
+review of the spare-cell and metal-only plan showed. The DR and R2
 fixes were made in the specification before the RTL was written, and no requirement was
 eased. The last column names the test or run that covers the row; the state of
 each test is in the README.
@@ -217,3 +218,78 @@ each test is in the README.
        configuration, and the ECO script counts a resized cell that moved
        twice, so its stop and sign-off agree.
      - the ECO stage's report and sign-off's goals on ``tsc_eco``
+   * - SP-1
+     - Gate and net names differ between the base netlist and a new
+       synthesis, so a netlist difference is the whole next-state cone of
+       every changed register: the 112 bandwidth-estimate bits of channels 1
+       to 7, the new bit and bit 1 of the read value, over a thousand cells
+       against a spare pool of about 765.
+     - high
+     - The patch is written on the base netlist at the points of change:
+       ``eco/patch_points.py`` finds by simulation against the RTL's functions
+       the two nets of each channel that carry its rise and fall conditions
+       (14 in all), the register read select, the ``CONTROL`` address
+       decode and the synchronized reset, and the patch takes 21 spares: a
+       flop with its next-state mux and reset mask, an inverter, 14 gates on
+       the conditions and three for the read value. The trial on the placed
+       base sized the groups near the LMS unit and the engine.
+     - record *Spare cells and the metal-only revision* (trial and patch);
+       sign-off's equiv of the routed ``tsc_m1`` against the synthesis of the
+       patched RTL; ``make equivalence-m1``
+   * - SP-2
+     - The bench's configuration case writes 0xFFFF_FFFE to ``CONTROL`` and
+       expects 0, so with ``BW_HOLD`` it fails on ``tsc_m1`` and ``tsc_eco``;
+       a model that knows the bit without a switch fails the base instead.
+     - high
+     - The base's bench stays as released. The patch
+       ``eco/bw_hold_bench.patch`` gives the revisions a model that tracks
+       bit 1, a configuration case that reads it back, and the case
+       ``test=bw_hold``.
+     - sign-off's bench on ``tsc`` with ``tb/`` unchanged, and on ``tsc_m1``
+       and ``tsc_eco`` with the patched bench and its case ``bw_hold``
+   * - SP-3
+     - The router's incremental mode may route neighbouring nets again, the
+       clock nets included, and skew at ss had 10 ps of margin in release
+       1.1; rerouted neighbours can also break antenna ratios.
+     - medium
+     - Only the patch's 50 nets are routed. Every other signal net is made
+       special for the session, with its wires near the changed nets copied
+       into special wires, and the patch script stops unless their wires are
+       unchanged afterwards and the route is clean; antennas are cured by
+       metal bridges alone. The own clock check and the antenna check run on
+       ``tsc_m1`` before the late change.
+     - sign-off's ``nets_rerouted`` (50) and frozen, antenna and timing
+       checks on ``tsc_m1``; ``make checks-m1``
+   * - SP-4
+     - A rule of any cell within 300 um of a group reaches the port buffers
+       at the die's edges, about 500 um from the nearest register, where a
+       spare flop would become the latest clk sink.
+     - medium
+     - Spare flops stand only in groups within 120 um of a clk register;
+       the groups at the edges hold logic cells, a buffer and a diode only.
+     - own clock check over every clk sink at every corner, spare flops
+       included; ``make check-spares`` (spare flop reach)
+   * - SP-5
+     - The plan put the change into the RTL of record under a define and the
+       case into the bench of record.
+     - medium
+     - ``rtl/`` and ``tb/`` stay as released. The RTL, model and bench
+       changes are patches in ``eco/``, applied by make to a copy under
+       ``build/``, which the design files of ``tsc_m1`` and ``tsc_eco`` name.
+     - sign-off's lock check (the bench is locked); make building ``tsc``
+       from ``rtl/``
+   * - SP-6
+     - The plan said that the history burst writes the held bandwidth
+       estimates, but it writes the 16 snapshots with no free word.
+     - low
+     - The specification says that the burst writes the 16 snapshots as
+       before.
+     - the bench's history checks, unchanged, and ``test=bw_hold``, which
+       reads the 16 history words of each held block
+   * - SP-7
+     - The tree script moves every clock gate on clk to the centre of its
+       registers, so a spare gate would lose its fixed place.
+     - low
+     - The tree script leaves a fixed gate where it stands.
+     - ``make check-spares``: every spare at the site where the spare stage
+       put it, on every revision (fault case: a spare moved by one site)

@@ -16,6 +16,33 @@ registers and the configuration packets are in the interface note
 (*TSC calibrator: interface*). This document fixes the function, the
 pipeline, the clocks and resets, the floorplan and the budgets.
 
+Revisions
+=========
+
+The same module is delivered in three revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Revision
+     - Contents
+   * - ``tsc``
+     - The base, built from ``rtl/`` and signed off with ``tb/``. It holds
+       spare cells (section Floorplan) and has no ``CONTROL.BW_HOLD``.
+   * - ``tsc_m1``
+     - The first metal-only revision of ``tsc``. ``CONTROL`` gains bit 1,
+       ``BW_HOLD`` (section Estimates and update). The change is made on
+       spare cells of the routed base, and only met1 to met4 and the vias
+       from li1 up to via3 differ from ``tsc``.
+   * - ``tsc_eco``
+     - The late change for the top level's next floorplan, made on the routed
+       ``tsc_m1``: ``cor_out_*`` due 6.9 ns, ``pt_out_data`` on the north edge
+       due 6.7 ns. It has ``BW_HOLD``.
+
+The RTL and bench of ``tsc_m1`` and ``tsc_eco`` are those of ``tsc`` with the
+patches in ``eco/`` applied to a copy.
+
 Frames and channels
 ===================
 
@@ -228,7 +255,16 @@ unsigned, each reset to 0x8000. In the block-end cycle, if the loop is enabled:
 - each other estimate moves by its step size (``MU_SKEW`` or ``MU_BW``) up if
   its error is positive and down if it is negative, saturating at 0 and 0xFFFF,
   and holds if its error is zero;
-- every estimate holds when T[32:1] is below ``E_MIN``.
+- every estimate holds when T[32:1] is below ``E_MIN``;
+- in ``tsc_m1`` and ``tsc_eco``, every bandwidth estimate holds while
+  ``CONTROL.BW_HOLD`` is 1, and the skew estimates step as above.
+
+``BW_HOLD`` resets to 0 with the clk domain. The chip controller's start-up
+sequence sets it while the skew estimates converge and clears it afterwards.
+While it is 1 a configuration write to ``BW_EST[k]`` still takes effect, and the
+snapshots, the history burst of the 16 snapshots, the fetch at block end and the
+swap go on as before. With ``BW_HOLD`` at 0 the revisions behave exactly as
+``tsc``.
 
 A channel that samples late has C(k) > C(k-1), so its skew estimate rises. A
 channel with more high-frequency gain than the mean has 8 E(k) > T, so its
@@ -470,7 +506,7 @@ holds the synthesized cells and the macros at 45% utilization, counted as
 2.78 by 1.74 mm. The outline is frozen at RTL freeze from the measured
 area: 256,709 um2 of synthesized cells and 1,810,239 um2 of macros give a die
 of 2736.94 by 1710.59 um (4.682 mm2), held by a goal on die area of 4,677,000
-to 4,686,500 um2. Both revisions keep this outline.
+to 4,686,500 um2. Every revision keeps this outline.
 
 Macros
 ------
@@ -546,6 +582,36 @@ each with the chain of least power that reaches it. Insertion delay must stay at
 below 3.5 ns and skew at or below 0.6 ns at every corner, over every register,
 clock gate and SRAM clock pin of clk. ``cfg_clk`` has its own small tree from
 the same channel.
+
+Spare cells
+-----------
+
+A late functional change is taken by a metal-only revision, so the base holds
+spare cells. A flow stage places them after the first global placement, in
+groups on fixed sites where the logic is, ahead of the scan stitch:
+
+- one group in each 280 um square of the die that holds 40 cells or more, at
+  the centroid of those cells, and further groups until every register of the
+  LMS unit, the tap fetch and the configuration engine is within 150 um of a
+  group's centre and every other cell within 300 um;
+- in every group a mux2, NAND2, NOR2, AND2, OR2, two inverters, an AOI21, an
+  OAI21, an XOR2, a buffer of drive 4, a hold delay cell (dlygate4sd3) and an
+  antenna diode, with one tie cell whose low output ties every input;
+- in groups within 150 um of the LMS unit's registers one AND2, NOR2 and OR2
+  more, and within 150 um of the configuration engine's registers one mux2 and
+  AND2 more, sized from the trial of the ``BW_HOLD`` patch on the placed base
+  (record *Spare cells and the metal-only revision*);
+- two scan flops of the design's type (sdfxtp_1) only in groups within 120 um
+  (a leaf's span) of a clk register. They are clk sinks on the register tree
+  and sit in the scan chains, so a used one is clocked and testable without a
+  change to the tree or the chains. Groups farther out, near the port
+  buffers at the die's edges, hold no flop, so that no spare flop becomes the
+  earliest or latest clk sink.
+
+The spares are named ``spare_gNN_...``, fixed, and their logic cells and tie
+nets are dont_touch, so detailed placement, the tree script, repair and the late
+change leave them where they stand. Outputs are left open. The layout has 43
+groups and 726 spare cells, 68 of them flops (1.9% of the standard cells).
 
 Scan
 ----
