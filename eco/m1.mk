@@ -47,10 +47,11 @@ $(M1_BUILD)/points.json: $(BUILD)/final.def eco/patch_points.py
 
 # METAL-ONLY PATCH
 # The patch takes spare cells of the routed base and routes only the nets that it changes. A
-# spare gate drives at most 200 um of wire to a reader, about 35 fF on met2 and met3, a third
-# of an and2_1's limit at ss; farther readers get a spare buffer. A small gate of the base
+# spare gate drives at most 100 um of wire to a reader: an and2_1 that took over a condition's
+# readers 100 um away, one a large buffer, reached 0.88 ns of slew at ss. Farther readers get
+# a spare buffer. A small gate of the base
 # that the patch joins takes at most 40 um of new wire before a spare buffer.
-M1_DRIVER_REACH := 200
+M1_DRIVER_REACH := 100
 M1_BASE_REACH := 40
 $(M1_BUILD)/stamps/patch.sha: $(M1_BUILD)/points.json FORCE
 	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH))

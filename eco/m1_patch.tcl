@@ -327,17 +327,38 @@ join_pin $hold_gate B $hold_far
 join_pin $merge_gate A $response_bit
 join_pin $merge_gate B $read_hold
 
+# Half the perimeter of the box around a net's pins.
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_xy $iterm] px py
+    lappend xs $px
+    lappend ys $py
+  }
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 # LONG NETS
 # A spare gate drives its readers alone only where they are few and near: a new net driven by
-# a spare gate with more than two readers, or a reader beyond the reach, gets the nearest spare
-# buffer of drive 4 in front of them. A net of the base, whose driver is often a small gate,
-# that must reach a spare beyond the base reach gets a spare buffer by its driver for the new
-# readers, where there is one within half the reach and half the way to the spare. The
-# flop's own output, which also feeds the next flop of its scan chain, is left as it is.
+# a spare gate with more than four readers, more than two spread over half the reach, or a
+# reader beyond the reach or with the large input of a drive of 6 or more gets the nearest
+# spare buffer of drive 4 within the reach in front of them. A net of the base, whose driver is
+# often a small gate, that must reach a spare beyond the base reach gets a spare buffer by its
+# driver for the new readers, where there is one within half the reach and half the way to the
+# spare. The flop's own output, which also feeds the next flop of its scan chain, is left as it
+# is. The inverted bit, with a reader at every AND gate, goes first, then the nets with most
+# pins.
 set reach [expr {$::env(M1_DRIVER_REACH) * $dbu}]
 set base_reach [expr {$::env(M1_BASE_REACH) * $dbu}]
 set buffered 0
-foreach net [dict values $changed_nets] {
+set order [list $hold_n]
+foreach net [lsort -command {apply {{a b} {expr {[llength [$b getITerms]] - [llength [$a getITerms]]}}}} [dict values $changed_nets]] {
+  if {$net ne $hold_n} {
+    lappend order $net
+  }
+}
+foreach net $order {
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -360,14 +381,15 @@ foreach net [dict values $changed_nets] {
     lappend readers $iterm
     lassign [pin_xy $iterm] px py
     set distance [expr {abs($px - $dx) + abs($py - $dy)}]
-    if {$distance > ($spare_driver ? $reach : $base_reach)} {
+    set large [regexp {_(6|8|12|16)$} [[[$iterm getInst] getMaster] getName]]
+    if {$distance > ($spare_driver ? $reach : $base_reach) || ($spare_driver && $large)} {
       lappend far $iterm
       set farthest [expr {max($farthest, $distance)}]
     }
   }
   if {[$driver getInst] eq $flop} {
     set moved {}
-  } elseif {$spare_driver && ([llength $readers] > 2 || [llength $far] > 0)} {
+  } elseif {$spare_driver && ([llength $readers] > 4 || [llength $far] > 0 || ([llength $readers] > 2 && [net_span $net] > $reach / 2))} {
     set moved $readers
   } elseif {!$spare_driver} {
     set moved [lmap iterm $far {expr {[lsearch -exact $used [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
@@ -379,7 +401,7 @@ foreach net [dict values $changed_nets] {
   }
   set buffer [take_spare buf_4 $dx $dy "buffer of [$net getName]"]
   lassign [inst_xy $buffer] bx by
-  set limit [expr {$spare_driver ? $reach / 2 : min($reach / 2, $farthest / 2)}]
+  set limit [expr {$spare_driver ? $reach : min($reach / 2, $farthest / 2)}]
   if {abs($bx - $dx) + abs($by - $dy) > $limit} {
     set ::used [lrange $::used 0 end-1]
     set ::uses [lrange $::uses 0 end-1]
