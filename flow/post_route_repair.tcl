@@ -355,6 +355,20 @@ for {set round 0} {$round < 2} {incr round} {
   detailed_route -verbose 0
 }
 
+# Where nothing reaches the window, the longest chain within the room still narrows the spread.
+proc longest_chain_within {room} {
+  set best ""
+  set best_delay 0.05
+  foreach chain $::balance_chains {
+    lassign $chain cells delay power
+    if {[llength $cells] > 0 && $delay <= $room - 0.01 && $delay > $best_delay} {
+      set best $cells
+      set best_delay $delay
+    }
+  }
+  return $best
+}
+
 for {set round 0} {$round < 2} {incr round} {
   extract max
   lassign [clk_skew] earliest latest
@@ -380,9 +394,14 @@ for {set round 0} {$round < 2} {incr round} {
           [$inst getName] $early $late [$driver getName] $cell $step]
         continue
       }
-      note [format "  %s: sinks %.3f to %.3f ns, no chain between %.3f and %.3f ns" \
+      set best [longest_chain_within $room]
+      if {$best eq ""} {
+        note [format "  %s: sinks %.3f to %.3f ns, no chain between %.3f and %.3f ns" \
+          [$inst getName] $early $late $need $room]
+        continue
+      }
+      note [format "  %s: sinks %.3f to %.3f ns, no chain reaches %.3f ns within %.3f ns; the longest that fits" \
         [$inst getName] $early $late $need $room]
-      continue
     }
     lappend edits [list $inst $best $early $late]
   }
