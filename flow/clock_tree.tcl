@@ -124,6 +124,9 @@ foreach gate $gates {
     }
   }
   set groups [clusters $loads $gate_limit $span]
+  if {[$gate getPlacementStatus] in {FIRM LOCKED}} {
+    set groups [list $loads]
+  }
   set copy 0
   foreach group $groups {
     if {$copy == 0} {
@@ -142,7 +145,7 @@ foreach gate $gates {
         $iterm connect $net
       }
     }
-    # A fixed gate, such as a spare, stays where it stands.
+    # A fixed gate, such as a spare's, stays where it stands and is not copied.
     lassign [centre $group] x y
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
       $inst setLocation [dbu $x] [dbu $y]
