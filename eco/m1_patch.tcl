@@ -399,6 +399,35 @@ foreach net $order {
   if {[llength $moved] == 0} {
     continue
   }
+  # More than six readers of a spare gate are split by height between two buffers, each by
+  # the readers that it drives.
+  if {$spare_driver && [llength $moved] > 6} {
+    set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $moved]
+    set half [expr {[llength $sorted] / 2}]
+    set part 0
+    foreach readers_part [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+      set px 0
+      set py 0
+      foreach iterm $readers_part {
+        lassign [pin_xy $iterm] ix iy
+        incr px $ix
+        incr py $iy
+      }
+      set px [expr {$px / [llength $readers_part]}]
+      set py [expr {$py / [llength $readers_part]}]
+      set buffer [take_spare buf_4 $px $py "buffer of [$net getName], part $part"]
+      set far_net [new_net [$net getName]_far$part]
+      join_pin $buffer A $net
+      [$buffer findITerm X] connect $far_net
+      foreach iterm $readers_part {
+        $iterm disconnect
+        $iterm connect $far_net
+      }
+      incr buffered
+      incr part
+    }
+    continue
+  }
   set buffer [take_spare buf_4 $dx $dy "buffer of [$net getName]"]
   lassign [inst_xy $buffer] bx by
   set limit [expr {$spare_driver ? $reach : min($reach / 2, $farthest / 2)}]

@@ -15,16 +15,16 @@ export SPARE_CONTROL_REACH = 150
 export SPARE_CELL_REACH = 300
 export SPARE_FLOP_REACH = 120
 export SPARE_ROW_SPAN = 40
-# The trial of the CONTROL.BW_HOLD patch on the placed base (record Spare cells and the
-# metal-only revision) put its 14 cut points in an 80 by 130 um patch of the LMS unit's
-# comparisons, 80 to 200 um from the nearest groups of the grid, where the detours overloaded
-# their small drivers. Groups with two more AND2 and OR2 gates and two more buffers stand at
-# that patch's two halves and by the engine's write enable, read decode, request data and
-# response bit (x y in um). A group fills its rows from 20 um west of its site, so the two
-# sites by the engine's smallest drivers (an o21bai_1 and a nor3_1, which take little more
-# wire) stand 20 um east of them.
-export SPARE_PATCH_SITES = 1620 1215 1600 1135 1525 1040 1485 985 1280 944 1150 760
-export SPARE_PATCH_CELLS = and2_1 and2_1 or2_1 or2_1 buf_4 buf_4
+# The trials of the CONTROL.BW_HOLD patch on the placed base (record Spare cells and the
+# metal-only revision) put its 14 cut points in a patch of the LMS unit's comparisons at
+# x = 1610 to 1675 um, y = 1105 to 1240 um, 80 to 200 um from the nearest groups of the grid,
+# where the detours overloaded their small drivers; the engine's points are its write enable,
+# read decode, request data and response bit. Groups with three more AND2, two more OR2 and two
+# more buffers stand at three sites in that patch and at the engine's points (x y in um). A
+# group fills its rows from 20 um west of its site, so the sites stand 20 um east of the
+# drivers that they serve.
+export SPARE_PATCH_SITES = 1665 1225 1660 1175 1655 1120 1525 1040 1485 985 1280 944 1150 760
+export SPARE_PATCH_CELLS = and2_1 and2_1 and2_1 or2_1 or2_1 buf_4 buf_4
 export SPARE_ENGINE_REACH = 100
 export SPARE_ENGINE_CELLS = mux2_1 and2_1 or2_1 buf_4
 

@@ -215,6 +215,10 @@ proc place_group {name members centre} {
     set site_width [[$row getSite] getWidth]
     lassign [$row getOrigin] row_x row_y
     set row_box [$row getBBox]
+    # A piece of a row cut by a blockage counts only where it reaches the centre's span.
+    if {[$row_box xMin] > $cx + round($row_span * $dbu / 2) || [$row_box xMax] < $cx - round($row_span * $dbu / 2)} {
+      continue
+    }
     set spans [row_obstacles $row $obstacles]
     set start [expr {max([$row_box xMin], $cx - round($row_span * $dbu / 2))}]
     set x [expr {$row_x + int(ceil(($start - $row_x) / double($site_width))) * $site_width}]
