@@ -341,9 +341,9 @@ proc net_span {net} {
 
 # LONG NETS
 # A spare gate drives its readers alone only where they are few and near: a new net driven by
-# a spare gate with more than four readers, more than two spread over half the reach, or a
+# a spare gate with more than four readers, more than one spread over half the reach, or a
 # reader beyond the reach or with the large input of a drive of 6 or more gets the nearest
-# spare buffer of drive 4 within the reach in front of them. A net of the base, whose driver is
+# spare buffer of drive 4 within 1.5 times the reach in front of them. A net of the base, whose driver is
 # often a small gate, that must reach a spare beyond the base reach gets a spare buffer by its
 # driver for the new readers, where there is one within half the reach and half the way to the
 # spare. The flop's own output, which also feeds the next flop of its scan chain, is left as it
@@ -389,7 +389,7 @@ foreach net $order {
   }
   if {[$driver getInst] eq $flop} {
     set moved {}
-  } elseif {$spare_driver && ([llength $readers] > 4 || [llength $far] > 0 || ([llength $readers] > 2 && [net_span $net] > $reach / 2))} {
+  } elseif {$spare_driver && ([llength $readers] > 4 || [llength $far] > 0 || ([llength $readers] > 1 && [net_span $net] > $reach / 2))} {
     set moved $readers
   } elseif {!$spare_driver} {
     set moved [lmap iterm $far {expr {[lsearch -exact $used [$iterm getInst]] >= 0 ? $iterm : [continue]}}]
@@ -430,7 +430,7 @@ foreach net $order {
   }
   set buffer [take_spare buf_4 $dx $dy "buffer of [$net getName]"]
   lassign [inst_xy $buffer] bx by
-  set limit [expr {$spare_driver ? $reach : min($reach / 2, $farthest / 2)}]
+  set limit [expr {$spare_driver ? 1.5 * $reach : min($reach / 2, $farthest / 2)}]
   if {abs($bx - $dx) + abs($by - $dy) > $limit} {
     set ::used [lrange $::used 0 end-1]
     set ::uses [lrange $::uses 0 end-1]

@@ -538,9 +538,15 @@ def main():
         # Candidates: the nets that match a labelled condition, then the nets between the
         # channel's energy registers and its estimate that agree most often with its fall
         # condition (where that condition has no net of its own), each held at either value.
+        # Nets with stronger drivers come first, since the patch hangs a gate on the net it cuts.
+        def drive(match):
+            found = re.search(r"_(\d+)$", match["driver"])
+            return int(found.group(1)) if found else 0
+
         candidates = []
         for label in ("step_rise", "step_fall", "bw_rise", "bw_fall", "step_change", "select_up", "select_down"):
-            for match in result.get(f"{label}[{channel}]", {"matches": []})["matches"]:
+            matches = result.get(f"{label}[{channel}]", {"matches": []})["matches"]
+            for match in sorted(matches, key=lambda match: -drive(match)):
                 candidates.append((match["net"], label, match["polarity"]))
         cone = set()
         stack = list(bits)
