@@ -13,7 +13,7 @@ include eco/m1.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route repair gds picture equivalence equivalence-routed early check-floorplan check-floorplan-fault check-spares check-spares-fault checks ci signoff clean FORCE
+.PHONY: synth floorplan place cts route repair gds picture spare-map equivalence equivalence-routed early check-floorplan check-floorplan-fault check-spares check-spares-fault checks ci signoff clean FORCE
 
 # KIT
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -252,6 +252,12 @@ picture: $(BUILD)/place.def
 	  PICTURE_RESOLUTION=2.7 openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || \
 	  { tail -5 $(BUILD)/picture.log; exit 1; }
 	@file doc/tsc_layout.png
+
+# MAP OF THE SPARES
+# runs/spare_map.png is written by this target from the routed tsc_m1: spare groups with flops
+# red, without blue, the spares that the patch joined green.
+spare-map: $(M1_BUILD)/final.def
+	python3 scripts/spare_map.py $(M1_BUILD)/final.def runs/spare_map.png 2.7
 
 # EQUIVALENCE OF THE PLACED NETLIST
 equivalence: $(BUILD)/place.def
