@@ -79,6 +79,7 @@ eco-gds: $(ECO_BUILD)/final.def
 
 # EQUIVALENCE OF THE REVISION
 # The changed and routed netlist against the patched RTL of tsc_m1, register by register.
+equivalence-eco: export EQ_RENAMES = $(M1_HOLD_FLOP) u_cfg_engine.bw_hold
 equivalence-eco: RTL = $(M1_RTL)
 equivalence-eco: SYNTH = $(M1_SYNTH)
 equivalence-eco: $(ECO_BUILD)/final.def $(M1_SYNTH)/tsc.v

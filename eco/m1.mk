@@ -97,6 +97,9 @@ m1-paths: $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
 # before the late change is taken from it.
 .PHONY: equivalence-m1 checks-m1
 M1_CHECKS := build/checks-m1
+# The spare flop that holds BW_HOLD takes the RTL register's name in the candidate netlist.
+M1_HOLD_FLOP = $(shell awk '/BW_HOLD register/ {print $$1}' $(M1_BUILD)/patch.txt)
+equivalence-m1: export EQ_RENAMES = $(M1_HOLD_FLOP) u_cfg_engine.bw_hold
 equivalence-m1: RTL = $(M1_RTL)
 equivalence-m1: SYNTH = $(M1_SYNTH)
 equivalence-m1: $(M1_BUILD)/final.def $(M1_SYNTH)/tsc.v
