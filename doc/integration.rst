@@ -2,41 +2,85 @@
 TSC calibrator: integration
 ===========================
 
-``tsc`` is delivered as one flat hard block for the chip's top level, in two
+``tsc`` is delivered as one flat hard block for the chip's top level, in three
 revisions of the same module:
 
 - ``tsc``, the base, signed off with ``cor_out_*`` at 5.3 ns and
-  ``pt_out_data`` on the east edge at 6.0 ns;
+  ``pt_out_data`` on the east edge at 6.0 ns, without ``CONTROL.BW_HOLD``;
+- ``tsc_m1``, the first metal-only revision of ``tsc``, with
+  ``CONTROL.BW_HOLD`` and the pins and budgets of ``tsc``;
 - ``tsc_eco``, the late change for the top level's next floorplan, made by
-  script on the routed base: ``cor_out_*`` at 6.9 ns, and ``pt_out_data`` on
-  the north edge above the north-east region at 6.7 ns.
+  script on the routed ``tsc_m1``: ``cor_out_*`` at 6.9 ns, and ``pt_out_data``
+  on the north edge above the north-east region at 6.7 ns, with
+  ``CONTROL.BW_HOLD``.
 
 These notes give what the top level must provide and what it can rely on.
 Ports, packets and registers are in *TSC calibrator: interface*, and the
 function in *TSC calibrator: specification*.
 
+Which revision to integrate
+===========================
+
+- ``tsc`` where the chip controller's start-up sequence does not use
+  ``BW_HOLD`` and the top level keeps its present floorplan. A chip whose base
+  layers are already made from ``tsc`` takes ``tsc_m1`` on new metal masks
+  alone.
+- ``tsc_m1`` where the start-up sequence holds the bandwidth estimates while
+  the skew estimates converge, with the present floorplan.
+- ``tsc_eco`` once the move of the acquisition memory controller is approved:
+  the pass-through output on the north edge and the longer output budgets,
+  with ``BW_HOLD``.
+
+``BW_HOLD`` is bit 1 of ``CONTROL`` (0x01), read-write and reset to 0 by the
+clk-domain reset. While it is 1 no bandwidth estimate steps at block end; a
+configuration write to ``BW_EST[k]`` still takes effect, and the skew
+estimates, snapshots, history burst, tap fetch and swap go on as before. In
+``tsc`` the bit reads 0 and ignores writes, so software that leaves it at 0
+sees the same block in every revision.
+
 What differs between the revisions
 ==================================
 
-Only the pass-through output pins and two output budgets differ. Every other
-pin, every SRAM, the outline (2736.94 by 1710.59 um), the supply pins and the
-clock tree (its cells, places and sinks) are the same in both. In ``tsc_eco``
-the 128 ``pt_out_data`` pins stand on met2 along the north edge, two tracks
-(0.92 um) apart, in bit order from bit 0 at x = 2132.79 um to bit 127 at
-x = 2249.63 um. To drive the new wires, the change added 10 buffers and
-resized 111 drivers on those nets, 20 of which the repair moved (141 cells
-added, resized or moved, a resized cell that moved counted twice, of a limit
-of 1,146; the record *Power recovery* gives the count). No register was
-added, and the netlist is proved equal to the same RTL.
+``tsc_m1`` has the cells, places, pins, outline and clock tree of ``tsc``. It
+joins 40 of the base's spare cells with new wires and changes only
+the masks of met1 to met4 and of the vias from li1 up to via3 (mcon, via,
+via2, via3); via4, met5 and every base layer are those of ``tsc``, as the mask
+check (``make check-masks``) reads from the two GDS streams:
+
+mcon, met1, via, met2, via2, met3, via3 and met4 change (``make check-masks`` on the build of commit 8649d56).
+
+``tsc_eco`` differs from ``tsc_m1`` in the pass-through output pins and two
+output budgets. Every other pin, every SRAM, the outline (2736.94 by
+1710.59 um), the supply pins and the clock tree (its cells, places and sinks)
+are the same. In ``tsc_eco`` the 128 ``pt_out_data`` pins stand on met2 along
+the north edge, two tracks (0.92 um) apart, in bit order from bit 0 at
+x = 2132.79 um to bit 127 at x = 2249.63 um. To drive the new wires the change
+added 13 buffers and resized 105 drivers on those nets, 10 of which the repair moved (128 cells added, resized or moved), of a limit of 1,152. No register was added, and the
+netlist is proved equal to the patched RTL of ``tsc_m1``.
+
+Spare cells
+===========
+
+``tsc`` holds 847 spare cells in 49 groups (``spare_gNN_*``), placed on
+fixed sites where the logic is: every group has a mux2, NAND2, NOR2, AND2,
+OR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer of drive 4, a delay
+cell (dlygate4sd3_1), an antenna diode and a tie cell whose low output ties
+every input, and groups within 120 um of a clk register have two scan flops
+(sdfxtp_1) on the clk tree and in the scan chains. The groups by the LMS
+unit's comparisons and the configuration engine hold more AND2, OR2 and
+buffers. ``runs/spare_map.png`` maps them. After ``tsc_m1``,
+807 spare cells remain free; ``tsc_eco`` takes none.
 
 Views
 =====
 
-``make views`` writes the hand-off views of both revisions from their routed
-results: ``make views-base`` those of ``tsc`` to ``build/tsc/views_out``, and
-``make views-eco`` those of the late change to ``build/tsc_eco/views_out``.
-File names begin with the revision (NAME below is ``tsc`` or ``tsc_eco``). The
-LEF macro, the netlist's module and the Liberty cell are ``tsc`` in both.
+``make views`` writes the hand-off views of the three revisions from their
+routed results: ``make views-base`` those of ``tsc`` to
+``build/tsc/views_out``, ``make views-m1`` those of ``tsc_m1`` to
+``build/tsc_m1/views_out`` and ``make views-eco`` those of the late change to
+``build/tsc_eco/views_out``. File names begin with the revision (NAME below is
+``tsc``, ``tsc_m1`` or ``tsc_eco``). The LEF macro, the netlist's module and the
+Liberty cell are ``tsc`` in all three.
 
 .. list-table::
    :header-rows: 1

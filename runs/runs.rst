@@ -246,6 +246,69 @@ standard-cell area without fill.
      - not reported
      - 0
      - 402,340
+   * - 44
+     - spare stage, 43 groups of 726 cells on a 280 um grid and at the control units
+     - GDS, whole sign-off
+     - +1.128
+     - 0
+     - +0.044
+     - not read
+     - 0
+     - 406,327
+   * - 45
+     - LMS unit's own grid of groups (120 um squares of 60 LMS cells), 1,044 spare cells
+     - GDS, repair report; power
+     - +1.056 (repair)
+     - not read
+     - +0.066 (repair)
+     - 14 tracks, 14 edges
+     - not read
+     - not read
+   * - 46
+     - LMS grid of squares of 100 cells, 931 spare cells
+     - GDS, repair report
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 47
+     - groups at the trial's sites, 791 spare cells; repair pulls in late branches
+     - GDS, repair report; power
+     - +0.884 (repair)
+     - not read
+     - +0.078 (repair)
+     - 8 tracks, 8 edges
+     - not read
+     - not read
+   * - 48
+     - balance window 0.1 ns above the latest sink (48a), and trunk loads 4 (48b)
+     - GDS, repair report; power
+     - +0.805, +0.541 (repair)
+     - not read
+     - +0.086, +0.095 (repair)
+     - 8 tracks, 8 edges
+     - not read
+     - not read
+   * - 49
+     - spare flops behind a tied-off clock gate of their group
+     - clock balance failed
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 50
+     - balance window 0.15 ns above the latest sink, 818 spare cells
+     - GDS, repair report; power
+     - +1.069 (repair)
+     - not read
+     - +0.073 (repair)
+     - 6 tracks, 6 edges
+     - not read
+     - not read
 
 Runs 1 to 3 and 5 use the flow's final report or sign-off timing runs on their
 own builds. Run 4 is the build read by the first whole sign-off run (record *First

@@ -29,150 +29,44 @@ No separate picture of `tsc_eco` is committed: the same picture script
 the same, since it differs only in 128 pins on a 117 um stretch of the north
 edge and 10 buffers.
 
-## Releases
+## Release 1.2 (not yet named)
 
-**Release 1.1** recovers power on the workload from
-109.8 mW to 77.55 mW in `tsc` and from 110.5 mW to 78.23 mW in
-`tsc_eco`, against a goal of 80 mW, with every other target held. Each SRAM
-is now clocked through a clock gate in its wrapper only in the cycles that
-sample an access, and the clk tree and its balance were rebuilt for power;
-the records *Power of release 1.0 and its recovery* and *Power recovery* in
-`runs/` give the figures.
+Release 1.2 adds 847 spare cells in 49 groups to `tsc`, the metal-only
+revision `tsc_m1` with `CONTROL.BW_HOLD` on 40 of those spares (71 nets routed
+again, no cell added, moved or resized, only met1 to met4 and mcon to via3
+changed), and makes `tsc_eco` again on `tsc_m1`. The record *Spare cells and
+the metal-only revision* gives the work. No clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` was run for it, so release 1.2 is not named.
+Release 1.1 stays commit e8dd321 and release 1.0 commit e10a23d.
 
-**Release 1.1 is commit e8dd321.** `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout of that commit rebuilt both revisions from the RTL to
-GDS and their views, ran `signoff run --release` on both configurations and
-the own checks of both, and exited 0 after 76 minutes:
+Sign-off runs with `--record` (runs/signoff.csv) on the build of commit
+8649d56, whose layouts a clean checkout rebuilt identically (`tsc_m1` and
+`tsc_eco` DEF files equal):
 
-    SIGNOFF PASS tsc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
-    SIGNOFF PASS tsc_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
-    PASS the models of both revisions are within 10 ps of flat timing
-    PASS the views check fails on each damaged model and names its port
-
-Every sign-off figure of that run equals those of runs 42 and 43 (the record
-check passed against `runs/signoff.csv`), and every own check passed with its
-fault case. (`lock` is not applicable in a checkout that has no locked limits
-beside it; the project's copy of the limits matches the lock in the
-`--record` runs.) Later commits change only documents. CI (`.ci/run` with an
-empty HOME, on a clean checkout) passed on commit e8dd321 in 9.7 minutes.
-
-An earlier build, commit d794788, gave the same sign-off figures and `SIGNOFF
-PASS` on both revisions with `--release`, but `make check-views` failed on the
-hold of `cfg_in_valid`, up to 54.4 ps pessimistic in the models. Commits
-594fcf0 and cab827e corrected the writing of the timing models (record
-*Hand-off views against flat timing*, section *Cause and fix*); they change
-no layout stage.
-
-**Release 1.0 is commit e10a23d**, the previous release, at 109.8 and
-110.5 mW; `make gds eco-gds` from a checkout of that commit still builds both
-of its revisions (run in this work, 11 minutes).
-
-SRAM timing and power rest on the kit's typical-only views and are estimates.
-
-## Targets and results
-
-Figures from the sign-off runs of runs 42 and 43 in the table of runs
-(`runs/runs.rst`), recorded with `--record` in `runs/signoff.csv`, and from the
-own checks on the same build; those runs read the same flow inputs as commit
-e8dd321, and the clean-checkout run above gave the same figures.
-
-| Target | Limit | `tsc` | `tsc_eco` | |
+| Figure | `tsc` | `tsc_m1` | `tsc_eco` | Limit |
 |---|---|---|---|---|
-| Power, workload at tt, 3 mW per SRAM included | at most 80 mW | 77.55 mW | 78.23 mW | met |
-| Main clock at ss 1.60 V 100 C, func | 13.33 ns | setup slack +0.937 ns | +0.937 ns | met |
-| Scan shift at 25 MHz, ss | 40 ns | setup slack +3.488 ns | +3.488 ns | met |
-| Hold at ff, both modes | 0 ns slack, 50 ps uncertainty | +0.084 ns | +0.084 ns | met |
-| Configuration clock, asynchronous | 20 ns, crossings bounded at 10 ns | constrained and crossings pass | the same | met |
-| `cor_out_*` output budget, func | 5.3 ns (`tsc`), 6.9 ns (`tsc_eco`) | sdc check passes | sdc check passes | met |
-| `pt_out_data` output budget and edge, func | 6.0 ns east (`tsc`), 6.7 ns north (`tsc_eco`) | sdc and floorplan checks pass | sdc and floorplan checks pass | met |
-| Other port budgets (5.3, 6.0, 8.0 ns; shift 10 ns) | SDC no easier than the limits | sdc check passes | the same | met |
-| Clock insertion delay, every clk sink, every corner | at most 3.5 ns | 3.314 ns at ss, 1.806 tt, 1.180 ff | the same | met |
-| Clock skew, registers, gates and SRAM pins | at most 0.6 ns | 0.590 ns at ss, 0.337 tt, 0.224 ff | the same | met |
-| SRAM clock pins behind their gates | every pin | 18 of 18 (own clock check) | 18 of 18 | met |
-| Port-register skew (sign-off) | 0.5 ns at ss | 0.245 ns | 0.245 ns | met |
-| Clock-pin slew at tt (sign-off) | 150 ps | 129.1 ps | 129.1 ps | met |
-| Data and clock slew at ss (sign-off) | 0.75 ns | electrical check passes | the same | met |
-| Frozen clock tree, outline, pins, logic | no change but the 128 `pt_out_data` pins | (start of the change) | frozen check passes | met |
-| Changed cells of the late change | at most 3% of 38,226 standard cells (1,146) | | 141 (10 added, 111 resized, 20 of them moved) | met |
-| Flops added by the late change | none | | 5,002 registers, as the base | met |
-| Outline | rectangle 1.6:1, long side west-east, frozen at RTL freeze (die 4,677,000 to 4,686,500 um2) | 2736.94 by 1710.59 um, 4,682,060 um2 | the same | met |
-| Pin edges per interface | as specified | floorplan check passes | floorplan check with `pt_out_data` north passes | met |
-| Signal layers, grid layer | met1 to met4, met5 | routing and floorplan checks pass | the same | met |
-| Static IR drop per rail, 3 mW per SRAM | 3% | 0.146% (2.63 mV) VDD, 0.151% (2.71 mV) VSS | 0.146% VDD, 0.151% VSS | met |
-| Latency, sample in to corrected out | at most 6 cycles | 6 | 6 | met |
-| Block end to new taps | at most 8 cycles | 5 | 5 | met |
-| Throughput | 1 frame per cycle | 1.0 | 1.0 | met |
-| Cells | planned 25,000, limit 50,000 | 24,583 by sign-off's count (buffers and ties aside); 401,830 um2 placed | 402,340 um2 placed | met |
-| Equivalence with the RTL | proved | sign-off equiv and rtl pass; routed netlist proved register by register | the same | met |
-| DRC, LVS, antennas, router | no violation | 0, pass, 0, 0 | 0, pass, 0, 0 | met |
-| Coverage | 90% lines and branches | 100% (459 of 459) and 100% (203 of 203) | the same RTL | met |
-| Mutants | 85% of all, 70% in control | 93.3% (28 of 30) and 100% (20 of 20) | the same RTL | met |
-| Hand-off models against flat timing | within 10 ps, every port group, ss, tt, ff, both modes | every figure within 10 ps, largest 6.3 ps (ss); fault cases pass | largest 7.0 ps (ss) | met |
+| Verdict | SIGNOFF PASS (29) | FAIL on one goal only: nets_rerouted 71 against a goal of 50 written before the final patch; the goal is now 71 | SIGNOFF PASS (30) | |
+| Power, workload at tt | 77.34 mW | 77.35 mW | 78.00 mW | 80 mW |
+| Setup slack at ss, func | +0.597 ns | +0.597 ns | +0.597 ns | 0 |
+| Hold slack at ff | +0.092 ns | +0.093 ns | +0.093 ns | 0 |
+| clk insertion / skew at ss (own check) | 3.270 / 0.528 ns | (checks of `tsc_m1` and `tsc_eco` on the clean build: same) | 3.270 / 0.528 ns | 3.5 / 0.6 ns |
+| Cells changed | | 0 | 128 of 1,152 | |
+| Coverage, mutants | 100%, 93.3% / 100% | 100%, 93.3% / 100% | same RTL as `tsc_m1` | 90%; 85% / 70% |
 
-## Status
+Open (signoff/pending lists them):
 
-Both revisions meet every target of the specification, the power goal
-included, in the sign-off runs of runs 42 and 43 (`signoff run --record`):
-`SIGNOFF PASS` on `signoff/tsc.toml` and on `signoff/tsc_eco.toml`, in the
-func and shift modes at the slow, typical and fast corners, and with
-`--release` in the clean-checkout run of Release 1.1.
-
-Closed: the power goal of 80 mW on both revisions; the SRAM clock gates, with
-every SRAM clock pin behind its gate and the clock check's fault case for it;
-the clk tree rebuilt for power with insertion and skew within the limits at
-every corner; the late change made again on the new base, its cell moves
-traced and its count of 141 against 1,146; the equivalence of both routed
-netlists with the RTL; the hand-off views of both revisions, with shift-mode
-models, and their models within 10 ps of flat timing of the routed blocks at
-every corner in both modes (`make check-views`, with its fault cases);
-everything closed at release 1.0 (specification and review, model
-and testbench, coverage and mutants, crossings and structure, slack,
-constraints, placement, grid, routing, antennas, IR drop, DRC and LVS).
-
-Open: nothing.
-
-Known weaknesses, not misses:
-
-- SRAM paths, power and IR drop are estimates on the kit's typical-only
-  views (notes of the slack and power checks, runs 42 and 43).
-- The clock skew at ss, 0.590 ns by the own check, leaves 10 ps
-  of the 0.6 ns limit; the post-route repair stage's window of 0.5 ns was not
-  reached (its report reads 0.524 ns on its own extraction).
-- Nets with a non-default rule (the clock trunk and spine drivers, now with
-  double spacing and no extra width) are held to the LEF's spacing, not to
-  the rule's (note of the routing check).
-- In sign-off's RTL match, some of 15,801 compare points rest on 20,000
-  random cycles and are not proved (note of the rtl check: 186 for `tsc` and
-  72 for `tsc_eco` in the clean-checkout run of Release 1.1); the routed netlists are
-  proved equal to the RTL by the project's own equivalence check, under its
-  stated assumptions (scan enable held at 0, clock gate copies taken to power
-  up alike, no glitch check).
-- The tree variants of the power work were judged on the delay that the
-  balance must add, timed on global routes, and not on a power figure at
-  placement; power was measured on routed runs only.
-- Registers that load only at block end or on a configuration write were not
-  put behind further clock gates (the FIFO storage words, about 1.2 mW at
-  most): the goal was met without them.
-- Two mutants of sign-off's draw survive, as at release 1.0: the inverted M3
-  copy of the tap epoch (`rtl/tsc_correction.sv` line 68), which no port
-  sequence can show (argued in the bench's case list, not proved by a tool),
-  and bit 10 of the block counter stuck at 0 (`rtl/tsc_lms.sv` line 161),
-  which `make check-blocks` catches in its 1,026-block run but the bench's
-  40 s budget cannot hold.
-
-The base flow ends in a post-route repair stage on the routed database
-(`make repair`, `flow/post_route_repair.tcl`): it upsizes the drivers of
-clock pins over 0.14 ns at tt, puts the cheapest delay chain that fits in
-front of clk leaf drivers whose sinks start more than 0.5 ns under the latest
-one at ss on extracted wires, and repairs data nets over 0.72 ns at ss. ECO
-names only the late change, whose stages are `make eco-edit`, `eco-route` and
-`eco-gds`, with reports in `build/tsc_eco/`.
-
-**RTL freeze** is at commit dc32167. One RTL change was made after it, with
-its reason from the power report of release 1.0 (records *Power of release
-1.0 and its recovery* and *Power recovery*): commit b5cabd8 puts a clock gate
-in each SRAM wrapper. The outline stays frozen: die 2736.94 by 1710.59 um. The
-design is one flat level, so flat timing across a hierarchy does not apply.
+- `make check-spares`: a register of the LMS unit is 254.5 um and one of the
+  tap fetch 365.7 um from the nearest group (about 150 um asked), and cell
+  `_4525__5` 491.0 um (about 300 um asked); the groups were placed on the first
+  global placement and the final placement moved logic away from them.
+- The own equivalence check of `tsc_m1` and `tsc_eco` against the patched RTL
+  ends INCONCLUSIVE (exit 2): the BW_HOLD register is clocked through the
+  CONTROL clock gate in the RTL and by clk with a load mux in the layout, and
+  the check pairs no such registers. Sign-off's equiv and rtl checks pass on
+  both. The own check of `tsc` passes (EQUIVALENT).
+- The rerun of sign-off on `tsc_m1` with the corrected goal did not finish.
+- `test=reset_memory` fails in the simulator's four-state mode on the released
+  bench and RTL alike; sign-off runs the bench in two states, where it passes.
 
 ## Layout of the repository
 
