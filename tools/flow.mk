@@ -17,6 +17,21 @@ endef
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 
+# METAL-ONLY PATCH
+# $(1) is the environment of the patch script, $(2) its log. A spare whose pin the base's
+# wiring has left without an access point stops the router with DRT-0073 ("No access point
+# for INST/PIN"): the patch is made again from the routed base with that spare in
+# M1_PASS_OVER, up to five times.
+define run_m1_patch
+pass_over=""; for attempt in 1 2 3 4 5 6; do \
+  M1_PASS_OVER="$$pass_over" $(1) $(PNR_RUN) -log $(2) eco/m1_patch.tcl > /dev/null && break; \
+  shut=$$(sed -n 's/.*DRT-0073.* No access point for \(spare_[^/ ]*\)\/.*/\1/p' $(2) | head -1); \
+  if [ -z "$$shut" ] || [ $$attempt = 6 ]; then tail -20 $(2); exit 1; fi; \
+  echo "m1 patch: $$shut has a pin without an access point, patching again without it"; \
+  pass_over="$$pass_over $$shut"; \
+done
+endef
+
 # EQUIVALENCE
 # The reference leaves out the scan outputs, which only the stitched netlist drives, and the
 # candidate is a copy without them. Both lie one folder below the working folder, which is
