@@ -116,7 +116,8 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.sha: $(BUILD)/floorplan.def FORCE
 	$(call stamp,$(COMMON) $(BUILD)/floorplan.def flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
-	  flow/padding.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl)
+	  flow/padding.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl flow/global_place_post.tcl \
+	  flow/scan_splice.tcl)
 
 $(BUILD)/place.def: $(STAMPS)/place.sha
 	$(ORFS) do-place

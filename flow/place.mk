@@ -1,8 +1,10 @@
 # PINS, SPARE CELLS AND SCAN CHAINS
 # The spare groups are placed and fixed after the first global placement, ahead of the scan
-# stitch, so that their flops join the chains.
+# stitch, so that their flops join the chains. A cover pass after the final global placement
+# adds groups where cells have moved out of reach, and splices their flops into the chains.
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_skip_io_post.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # SPARE CELLS
 # Groups stand on a grid of 280 um squares where a square holds 40 cells or more, so that
@@ -15,6 +17,9 @@ export SPARE_CONTROL_REACH = 150
 export SPARE_CELL_REACH = 300
 export SPARE_FLOP_REACH = 120
 export SPARE_ROW_SPAN = 40
+# The cover pass on the final global placement aims at 85% of each reach (128 um and 255 um),
+# for the cells that legalization, the tree and repair add or move afterwards.
+export SPARE_COVER_MARGIN = 0.85
 # The trials of the CONTROL.BW_HOLD patch on the placed base (record Spare cells and the
 # metal-only revision) put its 14 cut points in a patch of the LMS unit's comparisons at
 # x = 1610 to 1675 um, y = 1105 to 1240 um, 80 to 200 um from the nearest groups of the grid,

@@ -2,6 +2,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# PASSES
+# The first pass runs on the first global placement, ahead of the scan stitch. The cover pass
+# runs on the final global placement, which the pins and the timing pull away from the first
+# (the cells east of the history SRAM, the port buffers and tie cells on the edges): it adds
+# groups only where a control register or a cell has moved out of reach of every group, and
+# the scan splice that follows puts their flops in the chains.
+set cover_pass [expr {[info exists spare_pass] && $spare_pass eq "cover"}]
+
 # GROUP CONTENTS
 # Every group holds the gates that a late change most often needs. The groups at the trial's
 # sites and those by the configuration engine get more of the gates that gate a condition or
@@ -106,13 +114,21 @@ proc centroid {points} {
 # are added at the centroid of the control registers, and then of the cells, that are still
 # farther than the reach from every group.
 set centres {}
+if {$cover_pass} {
+  set patch_sites {}
+}
 foreach {x y} $patch_sites {
   lappend centres [list $x $y]
 }
 set patch_groups [llength $centres]
 
 set squares {}
-foreach cell $cells {
+if {$cover_pass} {
+  set cells_for_grid {}
+} else {
+  set cells_for_grid $cells
+}
+foreach cell $cells_for_grid {
   lassign $cell x y
   dict lappend squares "[expr {int($x / $pitch)}],[expr {int($y / $pitch)}]" $cell
 }
@@ -148,15 +164,76 @@ proc cover {points reach centres} {
   }
 }
 
-set centres [cover $control_registers $control_reach $centres]
-set control_groups [expr {[llength $centres] - $grid_groups - $patch_groups}]
-set centres [cover $cells $cell_reach $centres]
+# The cover pass measures from the groups already placed, each at the mean of its cells. It
+# aims inside the reaches by SPARE_COVER_MARGIN, for the cells that legalization and repair
+# add or move later, and puts a new group at the point nearest the mean of the points that it
+# serves, so that the group lands in rows where those points are and not on a macro between
+# them.
+proc cover_from_placed {points reach centres} {
+  set added {}
+  while 1 {
+    set worst ""
+    set worst_distance $reach
+    foreach point $points {
+      set gap [nearest $point [concat $centres $added]]
+      if {$gap > $worst_distance} {
+        set worst $point
+        set worst_distance $gap
+      }
+    }
+    if {$worst eq ""} {
+      return $added
+    }
+    set near {}
+    foreach point $points {
+      if {[distance $point $worst] <= $reach / 2.0 && [nearest $point [concat $centres $added]] > $reach} {
+        lappend near $point
+      }
+    }
+    set mean [centroid $near]
+    set site [lindex $near 0]
+    foreach point $near {
+      if {[distance $point $mean] < [distance $site $mean]} {
+        set site $point
+      }
+    }
+    lappend added [lrange $site 0 1]
+  }
+}
+
+if {$cover_pass} {
+  set placed_groups [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_g\d+)_} [$inst getName] - group]} {
+      set box [$inst getBBox]
+      dict lappend placed_groups $group [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  set placed_centres [lmap group [lsort [dict keys $placed_groups]] {centroid [dict get $placed_groups $group]}]
+  set margin $::env(SPARE_COVER_MARGIN)
+  set centres [cover_from_placed $control_registers [expr {$control_reach * $margin}] $placed_centres]
+  set control_groups [llength $centres]
+  set centres [concat $centres [cover_from_placed $cells [expr {$cell_reach * $margin}] \
+    [concat $placed_centres $centres]]]
+  set grid_groups 0
+} else {
+  set centres [cover $control_registers $control_reach $centres]
+  set control_groups [expr {[llength $centres] - $grid_groups - $patch_groups}]
+  set centres [cover $cells $cell_reach $centres]
+}
 
 # FREE SITES
 # A group fills the gaps between fixed cells in the rows nearest its centre, a few sites at
 # a time, outside hard and soft blockages and away from the macros.
+# The cover pass may use the soft strips along the core edge under the table rows, where
+# each table's clock gate, its delay cells, the tables' tie cells and the south port buffers
+# stand more than 400 um from the middle band's groups; hard blockages stay closed to it.
 set obstacles {}
 foreach blockage [$block getBlockages] {
+  if {$cover_pass && [$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -258,10 +335,16 @@ proc place_group {name members centre} {
 # clk sinks on the scan enable, and the scan stitch that follows puts them in the chains.
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
-set report [open $::env(REPORTS_DIR)/spares.txt w]
+if {$cover_pass} {
+  set report [open $::env(REPORTS_DIR)/spares.txt a]
+  puts $report "\ncover pass on the final global placement"
+  set index [dict size $placed_groups]
+} else {
+  set report [open $::env(REPORTS_DIR)/spares.txt w]
+  set index 0
+}
 puts $report [format "%-10s %9s %9s %6s %6s %8s %8s  %s" group x_um y_um cells flops clk_um ctrl_um kind]
-set counts {}
-set index 0
+set first_index $index
 foreach centre $centres {
   set name [format "spare_g%02d" $index]
   set clk_gap [nearest $centre $clk_registers]
@@ -303,7 +386,6 @@ foreach centre $centres {
   set low [odb::dbNet_create $block ${name}_low]
   [$tie findITerm LO] connect $low
   foreach inst $placed {
-    dict incr counts [[$inst getMaster] getName]
     if {$inst eq $tie} {
       continue
     }
@@ -342,6 +424,13 @@ foreach inst [$block getInsts] {
 }
 close $sites
 
+# Counts of every spare in the block, after this pass.
+set counts {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict incr counts [[$inst getMaster] getName]
+  }
+}
 set total 0
 puts $report ""
 foreach master [lsort [dict keys $counts]] {
@@ -350,4 +439,5 @@ foreach master [lsort [dict keys $counts]] {
 }
 puts $report [format "%-32s %5d" total $total]
 close $report
-utl::info FLW 905 "Spares: $index groups ($patch_groups at the trial's sites, $grid_groups on the grid, $control_groups for the control units), $total cells."
+set added [expr {$index - $first_index}]
+utl::info FLW 905 "Spares: $added groups added ($patch_groups at the trial's sites, $grid_groups on the grid, $control_groups for the control units), $index groups and $total cells in all."
