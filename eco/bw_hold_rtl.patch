@@ -43,17 +43,23 @@
            ADDRESS_MU_SKEW: register_value = {16'd0, mu_skew};
            ADDRESS_MU_BW:   register_value = {16'd0, mu_bw};
            ADDRESS_E_MIN:   register_value = e_min;
-@@ -327,8 +328,10 @@
-   always_ff @(posedge control_clk) begin
-     if (rst) begin
-       loop_enable <= 1'b0;
-+      bw_hold <= 1'b0;
-     end else begin
-       loop_enable <= request_data[0];
-+      bw_hold <= request_data[1];
+@@ -332,6 +333,16 @@
      end
    end
  
++  // CONTROL.BW_HOLD is added on a spare scan flop of the base, which sits on clk without a
++  // clock gate of its own: it loads request data bit 1 on a CONTROL write and clears in reset.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      bw_hold <= 1'b0;
++    end else if (write_control) begin
++      bw_hold <= request_data[1];
++    end
++  end
++
+   always_ff @(posedge mu_skew_clk) begin
+     if (rst) begin
+       mu_skew <= 16'd0;
 --- a/rtl/tsc_lms.sv
 +++ b/rtl/tsc_lms.sv
 @@ -5,6 +5,7 @@

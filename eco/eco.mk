@@ -79,9 +79,11 @@ eco-gds: $(ECO_BUILD)/final.def
 
 # EQUIVALENCE OF THE REVISION
 # The changed and routed netlist against the patched RTL of tsc_m1, register by register.
-equivalence-eco: export EQ_RENAMES = $(M1_HOLD_FLOP) u_cfg_engine.bw_hold
-equivalence-eco: RTL = $(M1_RTL)
-equivalence-eco: SYNTH = $(M1_SYNTH)
+# The settings are private to this target: a prerequisite that inherited them would stamp and
+# build the base from the patched RTL.
+equivalence-eco: private export EQ_RENAMES = $(M1_HOLD_FLOP) u_cfg_engine.bw_hold
+equivalence-eco: private RTL = $(M1_RTL)
+equivalence-eco: private SYNTH = $(M1_SYNTH)
 equivalence-eco: $(ECO_BUILD)/final.def $(M1_SYNTH)/tsc.v
 	$(call run_equivalence,$(ECO_BUILD)/equivalence,$(ECO_RESULTS)/6_final.odb,$(EQ_CLAIM_ROUTED))
 

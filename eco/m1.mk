@@ -26,7 +26,7 @@ M1_SYNTH := $(M1_BUILD)/synth
 $(M1_BUILD)/stamps/synth.sha: $(M1_SOURCES)/patched $(SRAM_LEFS) $(SRAM_LIBS) FORCE
 	$(call stamp,$(M1_RTL) $(SDC) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
 
-$(M1_SYNTH)/tsc.v: RTL = $(M1_RTL)
+$(M1_SYNTH)/tsc.v: private RTL = $(M1_RTL)
 $(M1_SYNTH)/tsc.v: $(M1_BUILD)/stamps/synth.sha
 	rm -rf $(M1_SYNTH) && mkdir -p $(M1_SYNTH)
 	$(call run_synthesis,$(M1_SYNTH))
@@ -56,11 +56,14 @@ M1_BASE_REACH := 40
 $(M1_BUILD)/stamps/patch.sha: $(M1_BUILD)/points.json FORCE
 	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH))
 
+# A spare whose pin the base's wiring has left without an access point stops the router: the
+# patch is made again from the routed base without that spare (run_m1_patch, in tools/), and
+# the report names the spares passed over.
 $(M1_BUILD)/patch.txt: $(M1_BUILD)/stamps/patch.sha
 	@mkdir -p $(M1_RESULTS)
-	M1_DB_IN=$(RESULTS)/6_final.odb M1_POINTS=$(M1_BUILD)/points.tcl M1_REPORT=$@.new \
-	  M1_DB_OUT=$(M1_RESULTS)/5_route.odb M1_DRIVER_REACH=$(M1_DRIVER_REACH) M1_BASE_REACH=$(M1_BASE_REACH) M1_DRC_REPORT=$(abspath $(M1_BUILD))/patch_drc.rpt $(PNR_RUN) -log $(M1_BUILD)/patch.log eco/m1_patch.tcl > /dev/null || \
-	  { tail -20 $(M1_BUILD)/patch.log; exit 1; }
+	$(call run_m1_patch,M1_DB_IN=$(RESULTS)/6_final.odb M1_POINTS=$(M1_BUILD)/points.tcl M1_REPORT=$@.new \
+	  M1_DB_OUT=$(M1_RESULTS)/5_route.odb M1_DRIVER_REACH=$(M1_DRIVER_REACH) M1_BASE_REACH=$(M1_BASE_REACH) \
+	  M1_DRC_REPORT=$(abspath $(M1_BUILD))/patch_drc.rpt,$(M1_BUILD)/patch.log)
 	cp $(RESULTS)/5_route.sdc $(M1_RESULTS)/5_route.sdc
 	mv $@.new $@
 	@cat $@
@@ -99,9 +102,11 @@ m1-paths: $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
 M1_CHECKS := build/checks-m1
 # The spare flop that holds BW_HOLD takes the RTL register's name in the candidate netlist.
 M1_HOLD_FLOP = $(shell awk '/BW_HOLD register/ {print $$1}' $(M1_BUILD)/patch.txt)
-equivalence-m1: export EQ_RENAMES = $(M1_HOLD_FLOP) u_cfg_engine.bw_hold
-equivalence-m1: RTL = $(M1_RTL)
-equivalence-m1: SYNTH = $(M1_SYNTH)
+# The settings are private to this target: a prerequisite that inherited them would stamp and
+# build the base from the patched RTL.
+equivalence-m1: private export EQ_RENAMES = $(M1_HOLD_FLOP) u_cfg_engine.bw_hold
+equivalence-m1: private RTL = $(M1_RTL)
+equivalence-m1: private SYNTH = $(M1_SYNTH)
 equivalence-m1: $(M1_BUILD)/final.def $(M1_SYNTH)/tsc.v
 	$(call run_equivalence,$(M1_BUILD)/equivalence,$(M1_RESULTS)/6_final.odb,$(EQ_CLAIM_ROUTED))
 

@@ -73,11 +73,21 @@ foreach inst [$block getInsts] {
 }
 
 # SPARE POOL
+# M1_PASS_OVER names spares whose pins the base's wiring left without an access point on an
+# earlier try of the patch (the make rule tries again without them).
+set pass_over {}
+if {[info exists ::env(M1_PASS_OVER)]} {
+  set pass_over [string trim $::env(M1_PASS_OVER)]
+}
 set spares {}
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]] &&
+      [lsearch -exact $pass_over [$inst getName]] < 0} {
     lappend spares $inst
   }
+}
+foreach name $pass_over {
+  note "passed over: $name, a pin without an access point in the base's wiring"
 }
 set used {}
 set changed_nets [dict create]
