@@ -289,11 +289,12 @@ ci:
 	$(MAKE) check-two-state check-two-state-fault check-blocks check-blocks-fault
 
 # SIGN-OFF
-# The three revisions from the RTL to GDS and their views, then the whole sign-off run of each,
+# The three revisions from the RTL to GDS and their views, and the synthesis of the patched RTL
+# (the design and synthesis files of tsc_m1 and tsc_eco), then the whole sign-off run of each,
 # side by side, and the own checks of each, the views against flat timing among them. A
 # failing sign-off still lets the own checks run, and all count in the exit.
 SIGNOFF_FLAGS ?=
-signoff: gds m1-gds eco-gds views
+signoff: gds m1-gds eco-gds views m1-synth
 	status=0; \
 	  signoff run signoff/tsc.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc > build/signoff-tsc.log 2>&1 & base=$$!; \
 	  signoff run signoff/tsc_m1.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc_m1 > build/signoff-tsc_m1.log 2>&1 & m1=$$!; \
