@@ -199,23 +199,69 @@ set control_gate [find_inst u_cfg_engine.u_control_gate.u_cell]
 set control_enable [[$control_gate findITerm GATE] getNet]
 set data_bit [[[find_inst {u_cfg_engine.request_data\[1\]$*}] findITerm Q] getNet]
 set response_bit [[[find_inst {u_resp_fifo.storage\[0\]\[1\]$*}] findITerm D] getNet]
-set read_select ""
-foreach match [dict get $points read_select matches] {
-  if {[dict get $match polarity] eq "true"} {
-    set read_select [find_net [dict get $match net]]
-    break
+# The register read select and the CONTROL address decode come in both polarities. The read
+# gate takes the polarity whose weaker driver is the stronger: an AND2 of the true nets, or a
+# NOR2 of the inverted ones. A nor3_1 that drove the decode reached 0.87 ns of slew at ss with
+# the read gate's 38 um of new wire, where the inverter behind it drove the wire within limits.
+proc drive_of {match} {
+  if {[regexp {_(\d+)$} [dict get $match driver] - strength]} {
+    return $strength
+  }
+  return 0
+}
+proc strongest {matches polarity} {
+  set best ""
+  foreach match $matches {
+    if {[dict get $match polarity] eq $polarity && ($best eq "" || [drive_of $match] > [drive_of $best])} {
+      set best $match
+    }
+  }
+  return $best
+}
+# Of the read select's nets of a polarity, the nearest to the decode's driver whose driver has
+# a drive of 2 or more serves, else the strongest.
+proc nearest_strong {matches polarity x y} {
+  set best ""
+  set best_distance 1e18
+  foreach match $matches {
+    if {[dict get $match polarity] ne $polarity || [drive_of $match] < 2} {
+      continue
+    }
+    lassign [driver_xy [find_net [dict get $match net]]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance < $best_distance} {
+      set best $match
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set best [strongest $matches $polarity]
+  }
+  return $best
+}
+set sources {}
+foreach polarity {true inverted} {
+  set control [strongest [dict get $points select_control matches] $polarity]
+  set select ""
+  if {$control ne ""} {
+    lassign [driver_xy [find_net [dict get $control net]]] cx cy
+    set select [nearest_strong [dict get $points read_select matches] $polarity $cx $cy]
+  }
+  if {$select ne "" && $control ne ""} {
+    dict set sources $polarity [list [find_net [dict get $select net]] [find_net [dict get $control net]] \
+      [expr {min([drive_of $select], [drive_of $control])}]]
   }
 }
-set select_control ""
-foreach match [dict get $points select_control matches] {
-  if {[dict get $match polarity] eq "true"} {
-    set select_control [find_net [dict get $match net]]
-    break
-  }
-}
-if {$read_select eq "" || $select_control eq ""} {
+if {[dict size $sources] == 0} {
   error "m1: no net for the register read select or the CONTROL address"
 }
+set read_polarity true
+if {![dict exists $sources true] ||
+    ([dict exists $sources inverted] && [lindex [dict get $sources inverted] 2] > [lindex [dict get $sources true] 2])} {
+  set read_polarity inverted
+}
+lassign [dict get $sources $read_polarity] read_select select_control
+note "read select: [$read_select getName] and [$select_control getName], [expr {$read_polarity eq "true" ? "true, AND2" : "inverted, NOR2"}]"
 
 # BANDWIDTH CONDITIONS
 # A true condition is ANDed with the inverted bit, an inverted one ORed with the bit. Each gate
@@ -319,7 +365,7 @@ foreach gate $ors {
 # address decode's small driver, the merge gate by the response bit's readers.
 lassign [driver_xy $select_control] sx sy
 lassign [readers_xy $response_bit] rx ry
-set read_gate [take_spare and2_1 $sx $sy "CONTROL read select"]
+set read_gate [take_spare [expr {$read_polarity eq "true" ? "and2_1" : "nor2_1"}] $sx $sy "CONTROL read select"]
 lassign [inst_xy $read_gate] gx gy
 set hold_gate [take_spare and2_1 $gx $gy "BW_HOLD read value"]
 set merge_gate [take_spare or2_1 $rx $ry "response bit 1"]
@@ -330,7 +376,7 @@ set response_new [new_net m1_response_bit1]
 move_readers $response_bit $merge_gate $response_new
 join_pin $read_gate A $read_select
 join_pin $read_gate B $select_control
-[$read_gate findITerm X] connect $read_control
+[$read_gate findITerm [expr {$read_polarity eq "true" ? "X" : "Y"}]] connect $read_control
 join_pin $hold_gate A $read_control
 join_pin $hold_gate B $hold_far
 [$hold_gate findITerm X] connect $read_hold
