@@ -226,15 +226,19 @@ if {$cover_pass} {
 # FREE SITES
 # A group fills the gaps between fixed cells in the rows nearest its centre, a few sites at
 # a time, outside hard and soft blockages and away from the macros.
-# The cover pass may use the soft strips along the core edge under the table rows, where
-# each table's clock gate, its delay cells, the tables' tie cells and the south port buffers
-# stand more than 400 um from the middle band's groups; hard blockages stay closed to it.
+# The cover pass may use the soft strips along the core's north and south edges, beside the
+# table rows, where each table's clock gate, its delay cells, the tables' tie cells and the
+# south port buffers stand more than 400 um from the middle band's groups. The soft strip
+# between the history SRAM and the tables below it is a macro channel, kept for the buffers
+# of the read data pins, and stays closed like every hard blockage.
+set core [$block getCoreArea]
 set obstacles {}
 foreach blockage [$block getBlockages] {
-  if {$cover_pass && [$blockage isSoft]} {
+  set box [$blockage getBBox]
+  if {$cover_pass && [$blockage isSoft] &&
+      ([$box yMin] <= [$core yMin] || [$box yMax] >= [$core yMax])} {
     continue
   }
-  set box [$blockage getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach inst [$block getInsts] {
