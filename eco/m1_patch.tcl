@@ -455,8 +455,10 @@ foreach net $order {
   if {[llength $moved] == 0} {
     continue
   }
-  # More than six readers of a spare gate are split by height between two buffers, each by
-  # the readers that it drives.
+  # More than six readers of a spare gate are split by height between two buffers. Each
+  # buffer stands by the gate, leaning toward the readers that it drives (twice the distance
+  # to the gate weighed against the distance to their centre): an inv_1 that drove two
+  # buffers by their readers, 146 and 162 um away, reached 0.91 ns of slew at ss.
   if {$spare_driver && [llength $moved] > 6} {
     set sorted [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 2] - [lindex [$b getAvgXY] 2]}}}} $moved]
     set half [expr {[llength $sorted] / 2}]
@@ -471,7 +473,7 @@ foreach net $order {
       }
       set px [expr {$px / [llength $readers_part]}]
       set py [expr {$py / [llength $readers_part]}]
-      set buffer [take_spare buf_4 $px $py "buffer of [$net getName], part $part"]
+      set buffer [take_spare buf_4 $dx $dy "buffer of [$net getName], part $part" $px $py]
       set far_net [new_net [$net getName]_far$part]
       join_pin $buffer A $net
       [$buffer findITerm X] connect $far_net
