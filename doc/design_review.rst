@@ -229,10 +229,11 @@ each test is in the README.
        ``eco/patch_points.py`` finds by simulation against the RTL's functions
        the two nets of each channel that carry its rise and fall conditions
        (14 in all), the register read select, the ``CONTROL`` address
-       decode and the synchronized reset, and the patch takes 21 spares: a
-       flop with its next-state mux and reset mask, an inverter, 14 gates on
-       the conditions and three for the read value. The trial on the placed
-       base sized the groups near the LMS unit and the engine.
+       decode and the synchronized reset, and the patch takes 41 spares: a
+       flop with its next-state mux and reset mask, a buffer and an inverter
+       of the bit, 14 gates on the conditions, three for the read value and
+       19 buffers on long or wide nets. The trial on
+       the placed base sized the groups near the LMS unit and the engine.
      - record *Spare cells and the metal-only revision* (trial and patch);
        sign-off's equiv of the routed ``tsc_m1`` against the synthesis of the
        patched RTL; ``make equivalence-m1``
@@ -252,13 +253,13 @@ each test is in the README.
        clock nets included, and skew at ss had 10 ps of margin in release
        1.1; rerouted neighbours can also break antenna ratios.
      - medium
-     - Only the patch's 50 nets are routed. Every other signal net is made
+     - Only the patch's 73 nets are routed. Every other signal net is made
        special for the session, with its wires near the changed nets copied
        into special wires, and the patch script stops unless their wires are
        unchanged afterwards and the route is clean; antennas are cured by
        metal bridges alone. The own clock check and the antenna check run on
        ``tsc_m1`` before the late change.
-     - sign-off's ``nets_rerouted`` (50) and frozen, antenna and timing
+     - sign-off's ``nets_rerouted`` (73) and frozen, antenna and timing
        checks on ``tsc_m1``; ``make checks-m1``
    * - SP-4
      - A rule of any cell within 300 um of a group reaches the port buffers

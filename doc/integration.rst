@@ -42,7 +42,7 @@ What differs between the revisions
 ==================================
 
 ``tsc_m1`` has the cells, places, pins, outline and clock tree of ``tsc``. It
-joins 40 of the base's spare cells with new wires and changes only
+joins 41 of the base's spare cells with new wires and changes only
 the masks of met1 to met4 and of the vias from li1 up to via3 (mcon, via,
 via2, via3); via4, met5 and every base layer are those of ``tsc``, as the mask
 check (``make check-masks``) reads from the two GDS streams:
@@ -55,21 +55,25 @@ output budgets. Every other pin, every SRAM, the outline (2736.94 by
 are the same. In ``tsc_eco`` the 128 ``pt_out_data`` pins stand on met2 along
 the north edge, two tracks (0.92 um) apart, in bit order from bit 0 at
 x = 2132.79 um to bit 127 at x = 2249.63 um. To drive the new wires the change
-added 13 buffers and resized 105 drivers on those nets, 10 of which the repair moved (128 cells added, resized or moved), of a limit of 1,152. No register was added, and the
+added 14 buffers and resized 105 drivers on those nets, 11 of which the repair
+moved: 130 in sign-off's count of added, resized and moved cells, of a limit of
+1,151. No register was added, and the
 netlist is proved equal to the patched RTL of ``tsc_m1``.
 
 Spare cells
 ===========
 
-``tsc`` holds 847 spare cells in 49 groups (``spare_gNN_*``), placed on
+``tsc`` holds 1,229 spare cells in 74 groups (``spare_gNN_*``), placed on
 fixed sites where the logic is: every group has a mux2, NAND2, NOR2, AND2,
 OR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer of drive 4, a delay
 cell (dlygate4sd3_1), an antenna diode and a tie cell whose low output ties
 every input, and groups within 120 um of a clk register have two scan flops
-(sdfxtp_1) on the clk tree and in the scan chains. The groups by the LMS
-unit's comparisons and the configuration engine hold more AND2, OR2 and
-buffers. ``runs/spare_map.png`` maps them. After ``tsc_m1``,
-807 spare cells remain free; ``tsc_eco`` takes none.
+(sdfxtp_1) on the clk tree and in the scan chains (104 in all). The groups by
+the LMS unit's comparisons and the configuration engine hold more AND2, OR2 and
+buffers. Every register of the LMS unit, the tap fetch and the configuration
+engine is within 125 um of a group's centre, and every other cell within
+273 um (``make check-spares``). ``runs/spare_map.png`` maps them. After
+``tsc_m1``, 1,188 spare cells remain free; ``tsc_eco`` takes none.
 
 Views
 =====

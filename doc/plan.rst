@@ -587,19 +587,36 @@ Spare cells
 -----------
 
 A late functional change is taken by a metal-only revision, so the base holds
-spare cells. A flow stage places them after the first global placement, in
-groups on fixed sites where the logic is, ahead of the scan stitch:
+spare cells. A flow stage places them in groups on fixed sites where the logic
+is, in two passes. The first runs after the first global placement, ahead of
+the scan stitch:
 
+- groups at the sites that the trial of the ``BW_HOLD`` patch gave, by the LMS
+  unit's comparisons and the configuration engine's write enable, read decode
+  and response bit;
 - one group in each 280 um square of the die that holds 40 cells or more, at
   the centroid of those cells, and further groups until every register of the
   LMS unit, the tap fetch and the configuration engine is within 150 um of a
-  group's centre and every other cell within 300 um;
-- in every group a mux2, NAND2, NOR2, AND2, OR2, two inverters, an AOI21, an
+  group's centre and every other cell within 300 um.
+
+The final global placement, with the pins placed and the timing weighed, pulls
+logic away from the first one: east of the history SRAM, and into the soft
+strips along the core edge under the table rows, where each table's clock
+gate, its delay cells, the tables' tie cells and the south port buffers stand.
+The cover pass runs after it and adds groups wherever a control register is
+farther than 128 um (85% of 150) or another cell farther than 255 um (85% of
+300) from every group, each at the cell nearest the mean of the cells that it
+serves; it may use the soft strips, never a hard blockage. The margin is for
+the cells that legalization, the tree and repair add or move later. Its flops
+are spliced into the chains, each ahead of the nearest clk scan flop, so that
+no chain's last flop changes. The groups hold:
+
+- each, a mux2, NAND2, NOR2, AND2, OR2, two inverters, an AOI21, an
   OAI21, an XOR2, a buffer of drive 4, a hold delay cell (dlygate4sd3) and an
   antenna diode, with one tie cell whose low output ties every input;
-- in groups within 150 um of the LMS unit's registers one AND2, NOR2 and OR2
-  more, and within 150 um of the configuration engine's registers one mux2 and
-  AND2 more, sized from the trial of the ``BW_HOLD`` patch on the placed base
+- at the trial's sites, three AND2, two OR2 and two buffers more, and within
+  100 um of a configuration engine register, a mux2, AND2, OR2 and buffer
+  more, sized from the trial of the ``BW_HOLD`` patch on the placed base
   (record *Spare cells and the metal-only revision*);
 - two scan flops of the design's type (sdfxtp_1) only in groups within 120 um
   (a leaf's span) of a clk register. They are clk sinks on the register tree
@@ -610,16 +627,20 @@ groups on fixed sites where the logic is, ahead of the scan stitch:
 
 The spares are named ``spare_gNN_...``, fixed, and their logic cells and tie
 nets are dont_touch, so detailed placement, the tree script, repair and the late
-change leave them where they stand. Outputs are left open. The layout has 43
-groups and 726 spare cells, 68 of them flops (1.9% of the standard cells).
+change leave them where they stand. Outputs are left open. The layout has 74
+groups (49 of the first pass, 25 of the cover pass) and 1,229 spare cells,
+104 of them flops, 9,388 um2: 3.2% of the 38,385 standard cells, above the
+2% first planned, since the cover pass serves the edge strips and the east
+side with groups of their own.
 
 Scan
 ----
 
 All flops but the synchronizer stages become scan flops after the floorplan and
 are stitched by location after the first global placement into 16 chains of at
-most 600 flops, each in one clock domain, chain 15 for cfg_clk. No chain ends
-on a synchronizer. The tester holds both resets released during shift.
+most 600 flops, each in one clock domain, chain 15 for cfg_clk. The spare flops
+of the cover pass are spliced in after the final global placement. No chain
+ends on a synchronizer. The tester holds both resets released during shift.
 
 Budgets
 =======

@@ -88,13 +88,186 @@ Power
 The spare flops took 0.27 mW of sequential power (14.88 mW against 14.62), and
 the extra balance cells most of the rest. Two scratch builds measured 78.67 and
 79.64 mW, and the late change adds 0.68 mW to its base, so ``tsc_eco`` would
-have missed 80 mW. Two measures followed:
+have missed 80 mW. Two measures were tried:
 
-- The spare flops of a group sit behind a clock gate of their own
-  (sdlclkp_1), its enable tied low and its test enable on ``scan_en``. The
-  patch ties the enable of the used flop's gate high from the group's tie
-  cell, a metal-only change that sign-off's frozen check on ``tsc_m1``
-  accepts (``clock_tree`` compares cells, places and sinks).
+- Run 49 put the spare flops of each group behind a clock gate of their own
+  (sdlclkp_1), its enable tied low and its test enable on ``scan_en``, so that
+  the patch would tie the used flop's gate open from the group's tie cell.
+  The clock balance stage failed on that build: behind a gate whose enable is
+  tied low the flops had no clock arrival for it to balance. The flops stay
+  ungated, on clk leaves like any register; no trial of re-tying an enable
+  against the ``clock_tree`` keep of ``[frozen]`` was made.
 - The balance's window ends 0.15 ns above the latest sink, in place of
-  0.2 ns (``CLOCK_BALANCE_ABOVE``). At 0.1 ns it placed 1,199 cells, but the
-  skew after the repair read 0.623 ns.
+  0.2 ns (``CLOCK_BALANCE_ABOVE``): run 50 placed 1,090 delay cells in place
+  of 1,466 and measured 78.33 mW in place of 79.64. At 0.1 ns (run 48a) it
+  placed 1,199 cells, but the skew after the repair read 0.623 ns.
+
+Sign-off of the first spare base (runs 51 to 53)
+================================================
+
+The build of commit 8649d56 (49 groups, 847 spare cells, 80 flops; 40 spares
+joined by the patch, 71 nets routed again) was signed off with ``--record``:
+``tsc`` SIGNOFF PASS (29 checks), ``tsc_eco`` SIGNOFF PASS (30), and
+``tsc_m1`` failing only the goal of 50 routed nets that was written before the
+final patch (71); a later run with the goal at 71 passed. Power was 77.34,
+77.35 and 78.00 mW, setup slack +0.597 ns at ss, hold slack +0.092 ns at ff,
+and the own clock check read 3.270 ns of insertion and 0.528 ns of skew at ss.
+Two own checks missed:
+
+- ``make check-spares``: a register of the LMS unit stood 254.5 um and one
+  of the tap fetch 365.7 um from the nearest group (150 um asked), and a tie
+  cell on the south edge 491.0 um (300 um asked). The groups had been placed
+  on the first global placement; the final global placement, with the pins
+  placed and timing weighed, moved logic away from them: about 1,500 cells
+  east of the history SRAM (x from 2,400 to 2,730 um), the port buffers and
+  each table's clock gate, delay cells and tie cells in the strips along the
+  north and south core edges, and registers of the LMS unit and the tap fetch
+  by 130 to 190 um.
+- The own equivalence check of ``tsc_m1`` and ``tsc_eco`` against the patched
+  RTL ended INCONCLUSIVE: the patched RTL clocked ``BW_HOLD`` through the
+  ``CONTROL`` clock gate, and the layout holds it on a spare flop of clk with
+  a load mux, which the check could not pair.
+
+Cover pass (runs 54 to 56)
+==========================
+
+A second pass of the spare stage runs on the final global placement
+(``flow/global_place_post.tcl``) and adds groups wherever a control register
+is more than 128 um, or another cell more than 255 um, from every group
+already placed (85% of the asked reaches, for what legalization, the tree and
+repair move or add later). Each new group stands at the cell nearest the mean
+of the cells that it serves, and its two flops, where it is within 120 um of
+a clk register, are spliced into the scan chains ahead of the nearest clk scan
+flop (``flow/scan_splice.tcl``), which then writes the chain listing again by
+walking each chain through the buffers and inverter pairs that the
+timing-driven placement had put on the scan nets. The first pass, and so the
+global placements, stay as they were.
+
+- Run 54: 25 groups added (1,229 spare cells). Every control register came
+  within 123.1 um, but cells in the edge strips stayed 411 to 417 um from a
+  group: those strips are soft blockages, which the spare stage treated as
+  closed, so the nine groups aimed at them landed in the middle band.
+- Run 55: the cover pass opened soft blockages. ``make check-spares`` passed
+  (farthest cell 247.9 um), but one group stood in the soft strip between
+  table 7 and the history SRAM, a macro channel where the floorplan check
+  allows only taps, repair buffers and tie cells, and ``make check-floorplan``
+  failed. Sign-off of the base passed every check but the record (setup
+  +1.015 ns against the recorded +0.597). The patch on this base failed
+  sign-off's slew limit at ss twice: the ``CONTROL`` decode's nor3_1 reached
+  0.87 ns with the read gate's 38 um of new wire.
+- Run 56: only the strips along the core's north and south edges are open to
+  the cover pass. ``make check-spares`` and ``make check-floorplan`` pass.
+
+The patch script changed with the new base:
+
+- The read gate of ``CONTROL`` takes the polarity whose drivers are stronger:
+  a spare NOR2 of the inverted decode (an inv_2) and the inverted read select
+  (the driver of drive 2 or more nearest the decode), in place of an AND2 of
+  the true nets, where the decode's driver is a nor3_1.
+- The two buffers that split more than six readers of a spare gate stand by
+  the gate, leaning toward their readers: on run 56 the inverted bit's inv_1
+  had reached 0.91 ns of slew at ss with both buffers by their readers, 146
+  and 162 um away.
+- A spare whose pin the base's wiring has left without an access point stops
+  the router; the patch is then made again without it. On run 55 the router
+  passed over ``spare_g03_1_mux2_1``; on run 56 no spare was passed over.
+- The patched RTL holds ``BW_HOLD`` on clk with a load enable, as the spare
+  flop does, and the own equivalence check of ``tsc_m1`` proves the routed
+  netlist EQUIVALENT to it.
+
+Final base and revisions (run 56)
+=================================
+
+The build of run 56 (the flow of commit 1b84016) was signed off with
+``--record``, each revision on its own: ``tsc`` SIGNOFF PASS (28 checks),
+``tsc_m1`` SIGNOFF PASS (29) and ``tsc_eco`` SIGNOFF PASS (29), without the
+lock, which that build did not sit beside. Against release 1.1 and the first
+spare base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Run 51 (``tsc``)
+     - Run 56 ``tsc``
+     - Run 56 ``tsc_m1``
+     - Run 56 ``tsc_eco``
+   * - Power at tt, workload
+     - 77.55 mW
+     - 77.34 mW
+     - 77.79 mW
+     - 77.80 mW
+     - 78.46 mW
+   * - Clock network power
+     - 16.33 mW
+     - not read
+     - 16.19 mW
+     - 16.19 mW
+     - 16.19 mW
+   * - Setup slack at ss, func
+     - +0.937 ns
+     - +0.597 ns
+     - +1.182 ns
+     - +0.665 ns
+     - +0.663 ns
+   * - Hold slack at ff
+     - +0.084 ns
+     - +0.092 ns
+     - +0.104 ns
+     - +0.104 ns
+     - +0.104 ns
+   * - Insertion / skew at ss (own clock check)
+     - 3.314 / 0.590 ns
+     - 3.270 / 0.528 ns
+     - 3.232 / 0.487 ns
+     - (checks-m1 below)
+     - not run on this build
+   * - Standard cells (sign-off's count), cell area
+     - not read
+     - 38,422; 406,004 um2
+     - 38,385; 401,676 um2
+     - 38,385; 401,676 um2
+     - 38,399; 402,197 um2
+
+The own clock check of run 56 read 1.773 / 0.281 ns at tt and 1.160 / 0.190 ns
+at ff. Global routing ended with 10 tracks of overflow on 10 gcell edges
+(release 1.1: 13 on 11), and detailed routing with none. The setup slack of
+``tsc_m1`` and ``tsc_eco`` is that of the path from a table SRAM's read
+data through the patch's OR2 on response bit 1 (``spare_g35_16_or2_1``,
+404 um from the bit's driver) into the response FIFO.
+
+Spare cells of run 56 (``make check-spares``, on ``tsc`` and on ``tsc_m1``):
+
+- 74 groups, 1,229 cells, 9,388 um2: a21oi_1 74, and2_1 105, buf_4 98,
+  conb_1 74, diode_2 74, dlygate4sd3_1 74, inv_1 148, mux2_1 84, nand2_1 74,
+  nor2_1 74, o21ai_1 74, or2_1 98, sdfxtp_1 104, xor2_1 74;
+- farthest register of the LMS unit 115.7 um, of the tap fetch 124.6 um, of
+  the configuration engine 117.9 um from a group's centre (150 um asked);
+  farthest other cell 273.0 um (``rebuffer5745``; 300 um asked);
+- spare flops 104, the farthest 110.8 um from its nearest clk register (120 um
+  asked); every spare at the site where the stage fixed it.
+
+``runs/spare_map.png`` (``make spare-map``) maps the groups of run 56 on the
+routed ``tsc_m1``: red with flops, blue without, green the spares that the
+patch joined.
+
+``tsc_m1`` of run 56 joins 41 spares (``build/tsc_m1/patch.txt``): the BW_HOLD
+flop ``spare_g03_flop0`` with its next-state mux ``spare_g03_1_mux2_1``, the
+reset mask ``spare_g05_22_and2_1``, a buffer and an inverter of the bit, seven
+AND2 and seven OR2 gates on the 14 condition nets (54 to 270 um from the
+farthest driver of their inputs), the read gates ``spare_g04_3_nor2_1``, ``spare_g04_4_and2_1``
+and ``spare_g35_16_or2_1``, and 19 buffers on long or wide new nets. It
+changes 73 nets, sign-off's ``nets_rerouted``; no cell is added, removed, moved
+or resized. Through the patch the worst setup slack is +0.679 ns at ss and
+the worst hold slack +0.242 ns at ff (``make m1-paths``, on extracted wires),
+with no pin over its slew or capacitance limit. The mask check reads mcon,
+met1, via, met2, via2, met3, via3 and met4 as changed, and no other layer
+(``make check-masks``, with its five fault cases). The own equivalence check
+of the routed ``tsc_m1`` against the patched RTL is EQUIVALENT, and the own
+clock, scan-shift, four-state and spare checks pass on it.
+
+``tsc_eco`` of run 56 adds 14 buffers, resizes 105 drivers and moves 11 of
+them (130 of the limit of 1,151, 3% of ``tsc_m1``'s 38,385 cells), with no
+register added (5,003). The late change's scripts are those of release 1.1;
+only their start is ``tsc_m1``.

@@ -309,6 +309,60 @@ standard-cell area without fill.
      - 6 tracks, 6 edges
      - not read
      - not read
+   * - 51
+     - first spare base (commit 8649d56), 49 groups of 847 cells; ``tsc``
+     - GDS, whole sign-off (``--record``)
+     - +0.597
+     - 0
+     - +0.092
+     - not read
+     - 0
+     - 406,004
+   * - 52
+     - ``tsc_m1`` of run 51: 40 spares, 71 nets routed again
+     - whole sign-off (``--record``)
+     - +0.597
+     - 0
+     - +0.093
+     - not read
+     - 0
+     - 406,004
+   * - 53
+     - ``tsc_eco`` on ``tsc_m1`` of run 52
+     - whole sign-off (``--record``)
+     - +0.597
+     - 0
+     - +0.093
+     - not read
+     - 0
+     - not read
+   * - 54
+     - cover pass on the final global placement, soft strips closed; 74 groups of 1,229 cells
+     - GDS, repair report; spare check
+     - +1.021 (repair)
+     - not read
+     - +0.100 (repair)
+     - 6 tracks, 6 edges
+     - not read
+     - not read
+   * - 55
+     - cover pass with every soft blockage open
+     - GDS, whole sign-off of ``tsc``
+     - +1.015
+     - 0
+     - +0.090
+     - 6 tracks, 6 edges
+     - 0
+     - 401,565
+   * - 56
+     - cover pass with only the edge strips open; patch with a NOR2 read gate and split buffers by their gate
+     - GDS, whole sign-off of the three revisions (``--record``)
+     - +1.182 (``tsc``), +0.665 (``tsc_m1``), +0.663 (``tsc_eco``)
+     - 0
+     - +0.104
+     - 10 tracks, 10 edges
+     - 0
+     - 401,676
 
 Runs 1 to 3 and 5 use the flow's final report or sign-off timing runs on their
 own builds. Run 4 is the build read by the first whole sign-off run (record *First
@@ -336,3 +390,9 @@ marked, and from the sign-off runs for runs 38, 42 and 43; runs 32 to 37 and
 reports were overwritten by the next run. Run 42 is the build of Release 1.1
 and run 43 its late change; the clean-checkout run of ``make signoff`` named
 in the README rebuilt them.
+
+Runs 44 to 56 belong to the record *Spare cells and the metal-only
+revision*. Figures marked "repair" come from the post-route repair stage's
+report; the others from the sign-off runs named there. Run 56 is the build of
+release 1.2; the clean-checkout run of ``make signoff`` named in the README
+rebuilt it.
