@@ -270,43 +270,36 @@ Clocks
   figures below include them.
 
 The insertion delay and skew of clk that the top level may rely on are those of
-the own clock check on the routed results (runs 42 and 43 of the table of
-runs, for ``tsc`` and ``tsc_eco``), late arrivals with the SDC's derates
-and parasitics extracted at each corner, over every register, clock gate and
-SRAM clock pin:
+the own clock check on the routed results of run 56 (the build of release 1.2),
+late arrivals with the SDC's derates and parasitics extracted at each corner,
+over every register, clock gate and SRAM clock pin. ``tsc``, ``tsc_m1`` and
+``tsc_eco`` share the tree, and the check read the same figures on the three
+(to the picosecond, but for one SRAM clock pin 1 ps earlier at tt on
+``tsc_m1`` and ``tsc_eco``):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``tsc`` insertion (ns)
-     - ``tsc`` skew (ns)
-     - ``tsc_eco`` insertion (ns)
-     - ``tsc_eco`` skew (ns)
+     - Insertion (ns)
+     - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 2.724 to 3.314
-     - 0.590
-     - 2.724 to 3.314
-     - 0.590
+     - 2.745 to 3.232
+     - 0.487
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.469 to 1.806
-     - 0.337
-     - 1.469 to 1.806
-     - 0.337
+     - 1.492 to 1.773
+     - 0.281
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 0.956 to 1.180
-     - 0.224
-     - 0.956 to 1.180
-     - 0.224
+     - 0.970 to 1.160
+     - 0.190
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.087 to 3.242 ns (port 0) and 3.124 to
-3.239 ns (port 1) at ss. The skew at ss leaves 10 ps of the limit; the top
-level must not count on more. cfg_clk reaches its registers in 1.030 to
-1.060 ns at ss in both revisions.
+The SRAM clock pins arrive at 3.101 to 3.199 ns (port 0) and 3.080 to
+3.206 ns (port 1) at ss. The skew at ss leaves 113 ps of the limit. cfg_clk
+reaches its registers in 0.897 to 0.910 ns at ss in the three revisions.
 
 Resets
 ======
@@ -323,8 +316,9 @@ Signals use met1 to met4. The block's grid has met5 straps running west to
 east over the whole die, and its supply pins are the strap ends on the west and
 east edges, where the chip's grid must join them. The specification allows 3%
 of static IR drop per rail inside the block with 3 mW taken for each SRAM. The
-block uses 0.146% on VDD and 0.151% on VSS in both revisions (2.63 and
-2.71 mV), about a twentieth of the 3%, fed at both ends of every strap. The
+block uses 0.149% (2.68 mV, sign-off's figure of run 56 on ``tsc``; 0.149% on
+``tsc_m1`` and ``tsc_eco``), about a twentieth of the 3%, fed at both ends of
+every strap. The
 top level's own drop adds to that figure, so the chip's budget must leave the
 block its share.
 
