@@ -166,6 +166,12 @@ SDCs hold it by case analysis, and the resets have no hold check. ``make
 check-views-fault`` damages a copy of one model and must see the check fail on
 the damaged pin.
 
+On the build of release 1.2 (run 57, the clean-checkout ``make signoff`` of
+commit 7bec09d), every figure of ``tsc``, ``tsc_m1`` and ``tsc_eco`` agrees
+within 10 ps at every corner and in both modes; the largest difference is
+6.1 ps (``pt_out_data[22]`` hold of ``tsc_eco`` at ss), and the check fails on
+each damaged model.
+
 On the routed build of Release 1.1 (runs 42 and 43), with the models written
 by the views rules of this commit, every figure of both revisions agrees
 within 10 ps at every corner and in both modes; the largest difference is

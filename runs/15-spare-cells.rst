@@ -271,3 +271,14 @@ clock, scan-shift, four-state and spare checks pass on it.
 them (130 of the limit of 1,151, 3% of ``tsc_m1``'s 38,385 cells), with no
 register added (5,003). The late change's scripts are those of release 1.1;
 only their start is ``tsc_m1``.
+
+Release run (run 57)
+====================
+
+A clean checkout of commit 7bec09d beside the lock ran ``make signoff
+SIGNOFF_FLAGS=--release`` in 106 minutes: ``SIGNOFF PASS tsc`` (30 checks,
+lock and record included), ``SIGNOFF PASS tsc_m1`` (31) and ``SIGNOFF PASS
+tsc_eco`` (31). The DEF files of the three revisions equal those of run 56 and
+every sign-off figure above is the same. Every own check passed and every
+fault case failed as it must; the views of the three revisions agree with
+flat timing within 10 ps (largest 6.1 ps).

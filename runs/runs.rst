@@ -363,6 +363,15 @@ standard-cell area without fill.
      - 10 tracks, 10 edges
      - 0
      - 401,676
+   * - 57
+     - clean checkout of commit 7bec09d beside the lock, ``make signoff SIGNOFF_FLAGS=--release``
+     - GDS, whole sign-off of the three revisions (``--release``), own checks
+     - +1.182 (``tsc``), +0.665 (``tsc_m1``), +0.663 (``tsc_eco``)
+     - 0
+     - +0.104
+     - 10 tracks, 10 edges
+     - 0
+     - 401,676
 
 Runs 1 to 3 and 5 use the flow's final report or sign-off timing runs on their
 own builds. Run 4 is the build read by the first whole sign-off run (record *First
@@ -394,5 +403,5 @@ in the README rebuilt them.
 Runs 44 to 56 belong to the record *Spare cells and the metal-only
 revision*. Figures marked "repair" come from the post-route repair stage's
 report; the others from the sign-off runs named there. Run 56 is the build of
-release 1.2; the clean-checkout run of ``make signoff`` named in the README
-rebuilt it.
+release 1.2; run 57, the clean-checkout run of ``make signoff`` named in the
+README, rebuilt it with the same DEF files and figures.
