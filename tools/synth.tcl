@@ -13,6 +13,9 @@ set_tie_cells -low {sky130_fd_sc_hd__conb_1 LO} -high {sky130_fd_sc_hd__conb_1 H
 set_thread_count $::env(SYNTH_THREADS)
 
 # DESIGN
+if {[info exists reset_gates]} {
+  set_reset_gates {*}$reset_gates
+}
 read_rtl -top tsc -parameter TAPS=$::env(SYNTH_TAPS) $::env(SYNTH_RTL)
 
 # Units stay as groups of cells so that they can be counted and found by name, while logic is
@@ -27,9 +30,16 @@ set_design_rules -same_polarity
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+if {[info exists synthesis_margins]} {
+  eval $synthesis_margins
+}
 
 # BUILD
-synthesize -stages $out/stages
+# A speed grade's script may set synthesize_options before it reads this one.
+if {![info exists synthesize_options]} {
+  set synthesize_options {}
+}
+synthesize -stages $out/stages {*}$synthesize_options
 
 # REPORTS
 report_results > $out/results.txt
