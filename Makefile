@@ -1,8 +1,16 @@
+# CONFIGURATION
+# make builds the base, tsc. CONFIG=tsc_100 builds the 100 MHz speed grade from the settings,
+# RTL and flow hooks of its own folder (tsc_100/grade.mk), into build/tsc_100.
 DESIGN := tsc
-BUILD := build/tsc
+CONFIG ?= tsc
+BUILD := build/$(CONFIG)
 TAPS ?= 3
-SDC ?= constraints/tsc_func.sdc
+SDC ?= constraints/$(CONFIG)_func.sdc
 SYNTH ?= $(BUILD)/synth
+ifneq ($(CONFIG),tsc)
+include $(CONFIG)/grade.mk
+endif
+FLOW_CONFIG ?= flow/config.mk
 
 include tools/flow.mk
 -include tools/checks.mk
@@ -13,7 +21,7 @@ include eco/m1.mk
 include eco/eco.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place cts route repair gds picture spare-map equivalence equivalence-routed early check-floorplan check-floorplan-fault check-spares check-spares-fault checks ci signoff clean FORCE
+.PHONY: layout-digests check-released check-released-fault synth floorplan place cts route repair gds picture spare-map equivalence equivalence-routed early check-floorplan check-floorplan-fault check-spares check-spares-fault checks ci signoff clean FORCE
 
 # KIT
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -25,7 +33,8 @@ CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
-RTL := $(sort $(wildcard rtl/*.sv))
+# A grade's own file of a unit replaces the base's file of the same name.
+RTL := $(filter-out $(addprefix rtl/,$(notdir $(GRADE_RTL))),$(sort $(wildcard rtl/*.sv))) $(GRADE_RTL)
 
 # CONTENT STAMPS
 # A stamp is written again only when the hash of its inputs changes, so a stage reruns when
@@ -67,7 +76,7 @@ $(VIEWS)/%_typical.lib: $(VIEWS)/%.lib
 SYNTH_STAMP := $(STAMPS)/$(notdir $(SYNTH)).sha
 
 $(SYNTH_STAMP): $(SRAM_LEFS) $(SRAM_LIBS) FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
+	$(call stamp,$(RTL) $(SDC) $(filter-out tools/synth.tcl,$(SYNTH_SCRIPT)) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
 
 $(SYNTH)/tsc.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
@@ -83,10 +92,18 @@ $(SYNTH)/tsc.v: $(SYNTH_STAMP)
 synth: $(SYNTH)/tsc.v
 
 # OUTLINE
+# A grade that replaces the base in the top level takes the base's outline (OUTLINE_FROM).
+ifeq ($(OUTLINE_FROM),)
 $(BUILD)/outline.mk: $(SYNTH)/tsc.v flow/outline.tcl $(SRAM_LEFS)
 	OUTLINE_NETLIST=$(SYNTH)/tsc.v OUTLINE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" OUTLINE_OUT=$@ \
 	  $(PNR_RUN) -log $(BUILD)/outline.log flow/outline.tcl > /dev/null
 	@head -1 $@
+else
+$(BUILD)/outline.mk: $(OUTLINE_FROM)
+	@mkdir -p $(@D)
+	cp $< $@
+	@head -1 $@
+endif
 
 # LAYOUT
 # The layout flow runs stage by stage; each stage is rerun only when its stamp changes, and
@@ -95,7 +112,7 @@ ORFS_WORK := $(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/sky130hd/$(DESIGN)/base
 REPORTS := $(ORFS_WORK)/reports/sky130hd/$(DESIGN)/base
 LOGS := $(ORFS_WORK)/logs/sky130hd/$(DESIGN)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(ORFS_WORK)) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS) \
   TSC_NETLIST=$(abspath $(SYNTH)/tsc.v) TSC_SDC=$(abspath $(SDC)) TSC_VIEWS=$(abspath $(VIEWS)) \
   TSC_OUTLINE=$(abspath $(BUILD)/outline.mk) TSC_SYNC_LIST=$(abspath $(SYNTH)/synchronizers.txt)
@@ -104,20 +121,20 @@ define write_def
 DEF_IN=$(RESULTS)/$(1) DEF_OUT=$(2) $(PNR_RUN) -log $(2:.def=.def.log) flow/write_def.tcl > /dev/null
 endef
 
-COMMON := flow/config.mk $(SDC) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
+COMMON := $(FLOW_CONFIG) $(SDC) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
 
 $(STAMPS)/floorplan.sha: $(SYNTH)/tsc.v $(BUILD)/outline.mk $(SRAM_FAST_LIBS) FORCE
 	$(call stamp,$(COMMON) $(SYNTH)/tsc.v $(SYNTH)/synchronizers.txt $(BUILD)/outline.mk flow/floorplan.mk \
-	  flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl)
+	  flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl $(GRADE_FLOORPLAN_INPUTS))
 
 $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	$(call write_def,2_floorplan.odb,$@)
 
-$(STAMPS)/place.sha: $(BUILD)/floorplan.def FORCE
+$(STAMPS)/place.sha: $(BUILD)/floorplan.def $(GRADE_PLACE_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/floorplan.def flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
 	  flow/padding.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl flow/global_place_post.tcl \
-	  flow/scan_splice.tcl)
+	  flow/scan_splice.tcl $(GRADE_PLACE_INPUTS))
 
 $(BUILD)/place.def: $(STAMPS)/place.sha
 	$(ORFS) do-place
@@ -134,17 +151,17 @@ $(BUILD)/place_check.txt: $(BUILD)/place.def flow/check_place.tcl
 	mv $@.new $@
 	@cat $@
 
-$(STAMPS)/cts.sha: $(BUILD)/place.def FORCE
+$(STAMPS)/cts.sha: $(BUILD)/place.def $(GRADE_CTS_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/place.def flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/clock_srams.tcl \
-	  flow/cts_post.tcl flow/padding.tcl tools/flow.mk)
+	  flow/cts_post.tcl flow/padding.tcl tools/flow.mk $(GRADE_CTS_INPUTS))
 
 $(BUILD)/cts.def: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
 	$(call write_def,4_cts.odb,$@)
 
-$(STAMPS)/route.sha: $(BUILD)/cts.def FORCE
+$(STAMPS)/route.sha: $(BUILD)/cts.def $(GRADE_ROUTE_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/cts.def flow/route.mk flow/global_route.tcl flow/global_route_post.tcl \
-	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl)
+	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl $(GRADE_ROUTE_INPUTS))
 
 # The router's own result is 5_3_fillcell.odb; the post-route repair stage writes 5_route.odb
 # from it.
@@ -200,14 +217,14 @@ FLOORPLAN_FAULTS := rotated_macro:macros/orientation pin_on_east:pins/sides pin_
   top_layer_met5:settings/MAX_ROUTING_LAYER low_utilization:utilization
 FAULTS := $(BUILD)/floorplan_fault
 check-floorplan: $(BUILD)/place.def
-	@FLOORPLAN_DEF=$(BUILD)/place.def $(call floorplan_check,$(BUILD)/floorplan.def,flow/config.mk) > $(BUILD)/floorplan_check.txt 2>&1; status=$$?; \
+	@FLOORPLAN_DEF=$(BUILD)/place.def $(call floorplan_check,$(BUILD)/floorplan.def,$(FLOW_CONFIG)) > $(BUILD)/floorplan_check.txt 2>&1; status=$$?; \
 	  grep -h "^PASS\|^FAIL\|^OPEN\|^FLOORPLAN\|^Error" $(BUILD)/floorplan_check.txt; exit $$status
 check-floorplan-fault: $(BUILD)/place.def
 	@rm -rf $(FAULTS) && mkdir -p $(FAULTS)
 	@FAULT_DEF=$(BUILD)/place.def FAULT_OUT=$(FAULTS) FAULT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
 	  openroad -exit -no_init tests/cases/floorplan_fault.tcl > $(FAULTS)/faults.log 2>&1 || { tail -5 $(FAULTS)/faults.log; exit 1; }
 	@for fault in $(FLOORPLAN_FAULTS); do case=$${fault%%:*}; item=$${fault#*:}; \
-	  def=$(BUILD)/place.def; start=$(BUILD)/floorplan.def; config=flow/config.mk; \
+	  def=$(BUILD)/place.def; start=$(BUILD)/floorplan.def; config=$(FLOW_CONFIG); \
 	  if [ -f $(FAULTS)/$$case.def ]; then def=$(FAULTS)/$$case.def; fi; \
 	  if [ -f $(FAULTS)/$$case.start.def ]; then start=$(FAULTS)/$$case.start.def; fi; \
 	  if [ -f $(FAULTS)/$$case/config.mk ]; then config=$(FAULTS)/$$case/config.mk; fi; \
@@ -270,23 +287,27 @@ equivalence-routed: $(BUILD)/final.def
 
 # EARLY SIGN-OFF
 early: $(BUILD)/place.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place.def --out $(BUILD)/early
+	signoff run signoff/$(CONFIG).toml --early $(BUILD)/place.def --out $(BUILD)/early
 
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off on the base and on the patched RTL and bench of tsc_m1, the
-# flow through global placement with its own checks, the equivalence of the placed netlist,
-# the early sign-off run, the floorplan targets, and the bench's random two-state start and
-# long run of 1,026 blocks with their fault cases.
+# The function checks of sign-off on the base, on the patched RTL and bench of tsc_m1 and on
+# the speed grade tsc_100, the flow through global placement with its own checks on the base
+# and on the grade, the equivalence of the base's placed netlist, the early sign-off runs, the
+# floorplan targets, and the bench's random two-state start and long run of 1,026 blocks with
+# their fault cases.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
+	signoff run signoff/tsc.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function
 	$(MAKE) m1-sources
-	signoff run signoff/$(DESIGN)_m1.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function-m1
+	signoff run signoff/tsc_m1.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function-m1
+	signoff run signoff/tsc_100.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff-function-100
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fault
 	$(MAKE) check-two-state check-two-state-fault check-blocks check-blocks-fault
+	$(MAKE) CONFIG=tsc_100 place
+	$(MAKE) CONFIG=tsc_100 early
 
 # SIGN-OFF
 # The three revisions from the RTL to GDS and their views, and the synthesis of the patched RTL
@@ -303,6 +324,35 @@ signoff: gds m1-gds eco-gds views m1-synth
 	  cat build/signoff-tsc.log build/signoff-tsc_m1.log build/signoff-tsc_eco.log; \
 	  $(MAKE) -k checks check-floorplan-fault check-spares check-spares-fault checks-m1 checks-eco check-views check-views-fault \
 	    || status=1; exit $$status
+
+# RELEASED LAYOUTS
+# The released revisions must rebuild with the DEF and GDS of release 1.2: the DEF byte for
+# byte, the GDS record for record apart from the dates that every write sets. The fault case
+# changes one byte of a copy of each file.
+RELEASED := tsc=build/tsc tsc_m1=build/tsc_m1 tsc_eco=build/tsc_eco
+RELEASED_DIGESTS := runs/release_1.2_layouts.txt
+layout-digests:
+	python3 scripts/layout_digest.py $(RELEASED)
+
+check-released: $(BUILD)/final.def $(M1_BUILD)/final.def $(ECO_BUILD)/final.def
+	@mkdir -p build/released
+	@python3 scripts/layout_digest.py $(RELEASED) > build/released/digests.txt || { cat build/released/digests.txt; exit 1; }
+	@grep -v "^#" $(RELEASED_DIGESTS) | diff - build/released/digests.txt > build/released/diff.txt; status=$$?; \
+	  if [ $$status = 0 ]; then echo "PASS tsc, tsc_m1 and tsc_eco have the DEF and GDS of release 1.2"; \
+	  else cat build/released/diff.txt; echo "FAIL a released layout differs from release 1.2"; fi; exit $$status
+
+check-released-fault: $(BUILD)/final.def
+	@rm -rf build/released_fault && mkdir -p build/released_fault/def build/released_fault/gds
+	@cp $(BUILD)/final.gds build/released_fault/def/ && cp $(BUILD)/final.gds build/released_fault/gds/
+	@sed '0,/ PLACED ( /s/ PLACED ( \([0-9]*\)0 / PLACED ( \11 /' $(BUILD)/final.def > build/released_fault/def/final.def
+	@cp $(BUILD)/final.def build/released_fault/gds/
+	@python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[-200] ^= 1; open(sys.argv[2], 'wb').write(data)" \
+	  $(BUILD)/final.gds build/released_fault/gds/final.gds
+	@for case in def gds; do \
+	  python3 scripts/layout_digest.py tsc=build/released_fault/$$case > build/released_fault/$$case.txt || exit 1; \
+	  if grep "^tsc " $(RELEASED_DIGESTS) | diff -q - build/released_fault/$$case.txt > /dev/null; then \
+	    echo "FAIL the digest missed a changed byte in final.$$case"; exit 1; fi; \
+	  echo "PASS a changed byte in final.$$case changes its digest"; done
 
 clean:
 	rm -rf $(BUILD)

@@ -3,7 +3,7 @@
 # REVISION tsc_m1
 # The frozen RTL and bench are copied under the build folder and patched there, so that the
 # base still builds from rtl/ and tb/ as released.
-M1_BUILD := build/tsc_m1
+M1_BUILD ?= build/tsc_m1
 M1_SOURCES := $(M1_BUILD)/src
 M1_PATCHES := eco/bw_hold_rtl.patch $(wildcard eco/bw_hold_bench.patch)
 M1_RTL = $(addprefix $(M1_SOURCES)/,$(sort $(wildcard rtl/*.sv)))
