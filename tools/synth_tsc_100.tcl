@@ -12,12 +12,9 @@ set reset_gates {-as_written}
 # MARGINS
 # Synthesis sees more setup uncertainty on clk than the layout. On the first placed trial,
 # paths that synthesis had met by its estimate missed by up to 0.45 ns once placed (a ripple
-# of full adders in the slope differences), so every clk path gets 0.6 ns. The estimate
-# updates are held to 8.4 ns, 0.6 ns more, because the later metal-only BW_HOLD change needs
-# 0.6 ns of setup slack at ss on their paths once routed.
+# of full adders in the slope differences), so every clk path gets 0.6 ns.
 set synthesis_margins {
   set_clock_uncertainty -setup 1.0 [get_clocks clk]
-  set_max_delay 8.4 -to [get_cells {u_lms/bw_est* u_lms/skew_est*}]
 }
 
 source [file join [file dirname [info script]] synth.tcl]
