@@ -23,3 +23,8 @@ $(BUILD)/base_pins.txt: $(BASE_BUILD)/place.def tsc_100/flow/pins_dump.tcl
 	@mkdir -p $(@D)
 	PINS_DB=$(BASE_RESULTS)/3_place.odb PINS_OUT=$@.new $(PNR_RUN) -log $(BUILD)/base_pins.log tsc_100/flow/pins_dump.tcl > /dev/null
 	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# TRIAL OF THE METAL-ONLY BW_HOLD CHANGE
+# The patch of tsc_m1 made on the routed grade (make CONFIG=tsc_100 m1-gds m1-paths), to show
+# that the grade keeps the margin that the change needs. The trial is not a released revision.
+M1_BUILD := build/tsc_100_m1
