@@ -145,14 +145,20 @@ check-xprop-fault:
 	@echo "PASS the four-state check fails on the cut reset"
 
 # RANDOM TWO-STATE START
-# The reference model and testbench with every register and latch of tsc started from random
-# two-state values. The clock gate cell comes from the project's model, the SRAMs from the kit.
+# The reference model and testbench with every register, latch and SRAM word of tsc started from
+# random two-state values. The clock gate cell comes from the project's model, the SRAMs from the kit.
+# The part that --two-state-module names takes in every instance below it, so the kit's SRAM
+# models and their arrays start random too, and reset_memory reads words that no burst wrote.
 .PHONY: check-two-state check-two-state-fault
-TWO_STATE_TESTS ?= workload reset_both
+TWO_STATE_TESTS ?= workload reset_both reset_memory
 TWO_STATE_SEED ?= 1234
+TWO_STATE_PART ?= tsc
 GATE_MODEL ?= tests/models/sdlclkp.sv
 
-# A run passes when the simulator exits 0 and the bench's last word is BENCH PASS.
+# A run passes when the simulator exits 0, the bench ends in BENCH PASS, and the SRAM models print
+# reads, none of them with an unknown bit. The reads are counted here, because an SRAM left
+# outside the part reads X, which becomes a known value where it enters the part, and the bench
+# then passes reset_memory.
 check-two-state:
 	$(call need,$(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v))
 	@mkdir -p $(CHECKS)/two_state
@@ -160,15 +166,22 @@ check-two-state:
 	@passed=0; failed=0; for test in $(TWO_STATE_TESTS); do \
 	  log=$(CHECKS)/two_state/$$test.log; \
 	  $(SIM) -f $(CHECKS)/two_state/files.f --top tsc_tb --seed 7 --two-state=random:$(TWO_STATE_SEED) \
-	    --two-state-module tsc +test=$$test +period_ns=13.33 > $$log 2>&1; status=$$?; \
-	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
-	    passed=$$((passed + 1)); echo "PASS test=$$test"; \
+	    $(TWO_STATE_PART:%=--two-state-module %) +test=$$test +period_ns=13.33 > $$log 2>&1; status=$$?; \
+	  reads=$$(grep -c " Reading .* dout[01]=" $$log); unknown=$$(grep -c " Reading .* dout[01]=[01]*[xz]" $$log); \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && \
+	    [ $$reads -gt 0 ] && [ $$unknown -eq 0 ]; then \
+	    passed=$$((passed + 1)); echo "PASS test=$$test, $$reads SRAM reads, none unknown"; \
 	  else \
-	    failed=$$((failed + 1)); echo "FAIL test=$$test, exit $$status, see $$log"; grep -m 2 -B 1 "BENCH FAIL" $$log; \
+	    failed=$$((failed + 1)); echo "FAIL test=$$test, exit $$status, $$unknown of $$reads SRAM reads unknown, see $$log"; \
+	    grep -m 2 -B 1 "BENCH FAIL" $$log; \
 	  fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-# A clock gate held closed must fail both tests in the bench itself, not in the build.
+# A clock gate held closed must fail every test in the bench itself, not in the build. The second
+# case names every RTL module but tsc and the two SRAM wrappers as the part, so the SRAM words
+# start unknown, and the check must fail reset_memory on its unknown reads.
+TWO_STATE_NO_SRAMS = $(filter-out tsc tsc_sram_256x32 tsc_sram_512x32,$(basename $(notdir $(RTL))))
+
 check-two-state-fault:
 	@mkdir -p $(CHECKS)/two_state_fault
 	@sed 's/enable_latched = GATE | SCE;/enable_latched = 1'\''b0;/' $(GATE_MODEL) > $(CHECKS)/two_state_fault/sdlclkp.sv
@@ -178,11 +191,21 @@ check-two-state-fault:
 	  CHECKS=$(CHECKS)/two_state_fault check-two-state > $(CHECKS)/two_state_fault/check.txt 2>&1; \
 	  then cat $(CHECKS)/two_state_fault/check.txt; echo "FAIL the two-state check passed the closed clock gate"; exit 1; fi
 	@cat $(CHECKS)/two_state_fault/check.txt
-	@grep -q "^0 passed, 2 failed" $(CHECKS)/two_state_fault/check.txt && \
-	  grep -q "BENCH FAIL" $(CHECKS)/two_state_fault/two_state/workload.log && \
-	  grep -q "BENCH FAIL" $(CHECKS)/two_state_fault/two_state/reset_both.log || \
-	  { echo "FAIL the two-state check did not fail both tests in the bench"; exit 1; }
+	@missing=0; for test in $(TWO_STATE_TESTS); do \
+	  grep -q "BENCH FAIL" $(CHECKS)/two_state_fault/two_state/$$test.log || missing=1; done; \
+	  grep -q "^0 passed, $(words $(TWO_STATE_TESTS)) failed" $(CHECKS)/two_state_fault/check.txt && [ $$missing -eq 0 ] || \
+	  { echo "FAIL the two-state check did not fail every test in the bench"; exit 1; }
 	@echo "PASS the two-state check fails on the closed clock gate"
+	@mkdir -p $(CHECKS)/two_state_sram_fault
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TWO_STATE_TESTS=reset_memory \
+	  TWO_STATE_PART="$(TWO_STATE_NO_SRAMS)" CHECKS=$(CHECKS)/two_state_sram_fault check-two-state \
+	  > $(CHECKS)/two_state_sram_fault/check.txt 2>&1; \
+	  then cat $(CHECKS)/two_state_sram_fault/check.txt; echo "FAIL the two-state check passed the unknown SRAM words"; exit 1; fi
+	@cat $(CHECKS)/two_state_sram_fault/check.txt
+	@echo "bench with unknown SRAM words: $$(grep -m 1 '^BENCH' $(CHECKS)/two_state_sram_fault/two_state/reset_memory.log)"
+	@grep -q "^FAIL test=reset_memory, exit [0-9]*, [1-9][0-9]* of [0-9]* SRAM reads unknown" $(CHECKS)/two_state_sram_fault/check.txt || \
+	  { echo "FAIL the two-state check did not find unknown SRAM reads"; exit 1; }
+	@echo "PASS the two-state check fails on SRAM words outside the random start"
 
 # LONG RUN OF 1,026 BLOCKS
 # The bench's blocks case reads STATUS bits 10 to 15, which only a run past 1,024 block ends
