@@ -1,14 +1,14 @@
-.PHONY: views views-base views-m1 views-eco
+.PHONY: views views-base views-m1 views-eco views-100
 
 # HAND-OFF VIEWS
-# Every revision gets its views by the rules of views_rules, each from its own routed result.
+# Every configuration (the three revisions and the speed grade) gets its views by the rules of
+# views_rules, each from its own routed result.
 # Every corner is written in a session of its own, from the routed DEF, with the kit's
 # calibre-derived extraction rules of that corner.
 VIEWS_THREADS := 4
 VIEWS_RUN = $(PNR_EXE) -exit -no_init -threads $(VIEWS_THREADS)
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEWS_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
-VIEWS_SHIFT_SDC := constraints/tsc_shift.sdc
 VIEWS_SHIFT_CORNER := ss_100C_1v60
 # Settings of the model writer, sourced ahead of each write_timing_model.
 VIEWS_MODEL_SETTINGS := tools/views_model.tcl
@@ -22,27 +22,41 @@ VIEWS_RC.tt_025C_1v80 = nom
 VIEWS_RC.ff_n40C_1v95 = min
 VIEWS_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(VIEWS_RC.$(1)).calibre
 
-# REVISIONS
-# Each revision names the folder of its routed result, the folder of its views and the prefix
-# of their file names. The LEF macro, the netlist's module and the Liberty cell keep the
-# design's name in every revision.
-VIEWS_SOURCE.base := $(BUILD)
-VIEWS_OUT.base := $(BUILD)/views_out
+# CONFIGURATIONS
+# Each configuration names the folder of its routed result, the folder of its views, the prefix
+# of their file names and its shift-mode SDC. The LEF macro, the netlist's module and the
+# Liberty cell keep the design's name in every configuration. The base's folder is named here
+# and not taken from BUILD, which points at the speed grade when the grade is built.
+VIEWS_CONFIGURATIONS := base m1 eco 100
+
+VIEWS_SOURCE.base := build/$(DESIGN)
+VIEWS_OUT.base := $(VIEWS_SOURCE.base)/views_out
 VIEWS_NAME.base := $(DESIGN)
+VIEWS_SHIFT_SDC.base := constraints/tsc_shift.sdc
+
 VIEWS_SOURCE.m1 := build/$(DESIGN)_m1
 VIEWS_OUT.m1 := $(VIEWS_SOURCE.m1)/views_out
 VIEWS_NAME.m1 := $(DESIGN)_m1
+VIEWS_SHIFT_SDC.m1 := constraints/tsc_shift.sdc
+
 VIEWS_SOURCE.eco := build/$(DESIGN)_eco
 VIEWS_OUT.eco := $(VIEWS_SOURCE.eco)/views_out
 VIEWS_NAME.eco := $(DESIGN)_eco
+VIEWS_SHIFT_SDC.eco := constraints/tsc_shift.sdc
+
+VIEWS_SOURCE.100 := build/$(DESIGN)_100
+VIEWS_OUT.100 := $(VIEWS_SOURCE.100)/views_out
+VIEWS_NAME.100 := $(DESIGN)_100
+VIEWS_SHIFT_SDC.100 := constraints/tsc_100_shift.sdc
 
 views_suffixes := .lef .v .gds _func.sdc _shift.sdc $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _shift_$(corner).lib _$(corner).spef)
 views_files = $(addprefix $(VIEWS_OUT.$(1))/$(VIEWS_NAME.$(1)),$(views_suffixes))
 
-views: views-base views-m1 views-eco
+views: $(VIEWS_CONFIGURATIONS:%=views-%)
 views-base: $(call views_files,base)
 views-m1: $(call views_files,m1)
 views-eco: $(call views_files,eco)
+views-100: $(call views_files,100)
 
 # The routed SDC drives every input with the slow library's buf_4, which write_sdc names with
 # its library only where the session read several. The timing model would count that cell into
@@ -53,9 +67,10 @@ sed '/^set_driving_cell \(-library sky130_fd_sc_hd__ss_100C_1v60 \)\?-lib_cell s
 mv $(2).new $(2)
 endef
 
-# RULES OF ONE REVISION
-# $(1) routed result, $(2) views folder, $(3) prefix of the file names. Everything that the
-# Makefile sets after this file is read is escaped, so that the recipe expands it.
+# RULES OF ONE CONFIGURATION
+# $(1) routed result, $(2) views folder, $(3) prefix of the file names, $(4) shift-mode SDC.
+# Everything that the Makefile sets after this file is read is escaped, so that the recipe
+# expands it.
 define views_rules
 # The flow writes these together with the DEF.
 $(1)/final.sdc $(1)/final.gds: $(1)/final.def ;
@@ -65,11 +80,11 @@ $(2)/$(3)_func.sdc: $(1)/final.sdc
 	@mkdir -p $$(@D)
 	$$(call views_drop_drivers,$$<,$$@)
 
-$(2)/$(3)_shift.sdc: $(1)/final.def $(VIEWS_SHIFT_SDC) $(2)/$(3)_$(VIEWS_SHIFT_CORNER).spef flow/views.tcl
+$(2)/$(3)_shift.sdc: $(1)/final.def $(4) $(2)/$(3)_$(VIEWS_SHIFT_CORNER).spef flow/views.tcl
 	@mkdir -p $$(@D)
 	VIEWS_STEP=shift VIEWS_DEF=$(1)/final.def VIEWS_LEFS="$$(VIEWS_LEFS)" \
 	  VIEWS_LIBS="$$(VIEWS_LIB.$(VIEWS_SHIFT_CORNER)) $$(SRAM_LIBS)" VIEWS_SPEF=$(2)/$(3)_$(VIEWS_SHIFT_CORNER).spef \
-	  VIEWS_SDC=$(VIEWS_SHIFT_SDC) VIEWS_SDC_OUT=$$@.routed \
+	  VIEWS_SDC=$(4) VIEWS_SDC_OUT=$$@.routed \
 	  $$(VIEWS_RUN) -log $(2)/shift.log flow/views.tcl > /dev/null || { tail -20 $(2)/shift.log; exit 1; }
 	$$(call views_drop_drivers,$$@.routed,$$@)
 	rm $$@.routed
@@ -109,6 +124,5 @@ $(2)/$(3).gds: $(1)/final.gds flow/gds_pins.py
 	mv $$@.new $$@
 endef
 
-$(eval $(call views_rules,$(VIEWS_SOURCE.base),$(VIEWS_OUT.base),$(VIEWS_NAME.base)))
-$(eval $(call views_rules,$(VIEWS_SOURCE.m1),$(VIEWS_OUT.m1),$(VIEWS_NAME.m1)))
-$(eval $(call views_rules,$(VIEWS_SOURCE.eco),$(VIEWS_OUT.eco),$(VIEWS_NAME.eco)))
+views_configuration = $(call views_rules,$(VIEWS_SOURCE.$(1)),$(VIEWS_OUT.$(1)),$(VIEWS_NAME.$(1)),$(VIEWS_SHIFT_SDC.$(1)))
+$(foreach configuration,$(VIEWS_CONFIGURATIONS),$(eval $(call views_configuration,$(configuration))))
