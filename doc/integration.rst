@@ -78,13 +78,15 @@ engine is within 125 um of a group's centre, and every other cell within
 Views
 =====
 
-``make views`` writes the hand-off views of the three revisions from their
-routed results: ``make views-base`` those of ``tsc`` to
+``make views`` writes the hand-off views of the three revisions and of the
+speed grade from their routed results: ``make views-base`` those of ``tsc`` to
 ``build/tsc/views_out``, ``make views-m1`` those of ``tsc_m1`` to
-``build/tsc_m1/views_out`` and ``make views-eco`` those of the late change to
-``build/tsc_eco/views_out``. File names begin with the revision (NAME below is
-``tsc``, ``tsc_m1`` or ``tsc_eco``). The LEF macro, the netlist's module and the
-Liberty cell are ``tsc`` in all three.
+``build/tsc_m1/views_out``, ``make views-eco`` those of the late change to
+``build/tsc_eco/views_out`` and ``make views-100`` those of ``tsc_100`` to
+``build/tsc_100/views_out``. File names begin with the configuration (NAME
+below is ``tsc``, ``tsc_m1``, ``tsc_eco`` or ``tsc_100``). The LEF macro, the
+netlist's module and the Liberty cell are ``tsc`` in all four. The shift SDC of
+``tsc_100`` is written from its own shift constraints.
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +145,9 @@ SDC (``NAME_shift.sdc``) on the SPEF of the same corner. The top level reads
 the functional model in its functional mode and the shift model in scan
 shift, where ``scan_en`` is held at 1.
 
-``make -j 12 check-views`` compares every model of both revisions with flat
-timing of its routed block, at ss, tt and ff and in both modes:
+``make -j 12 check-views`` compares every model of the three revisions and of
+the speed grade with flat timing of its routed block, at ss, tt and ff and in
+both modes:
 
 - Flat timing reads the routed DEF, the corner's cell library with the SRAMs'
   typical view, the corner's SPEF and the mode's SDC from the views.

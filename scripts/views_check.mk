@@ -18,9 +18,9 @@ views_model.shift = $(VIEWS_OUT.$(1))/$(VIEWS_NAME.$(1))_shift_$(2).lib
 views_sdc = $(VIEWS_OUT.$(1))/$(VIEWS_NAME.$(1))_$(2).sdc
 views_check_dir = $(VIEWS_CHECK)/$(VIEWS_NAME.$(1))/$(2)_$(3)
 
-# ONE REVISION, CORNER AND MODE
-# $(1) revision (base, m1 or eco), $(2) corner, $(3) mode. The flat session is the long one, so
-# its table is kept and the fault case compares against it too.
+# ONE CONFIGURATION, CORNER AND MODE
+# $(1) configuration (base, m1, eco or 100), $(2) corner, $(3) mode. The flat session is the
+# long one, so its table is kept and the fault case compares against it too.
 define views_check_rules
 $(call views_check_dir,$(1),$(2),$(3))/flat.txt: $(VIEWS_SOURCE.$(1))/final.def $(VIEWS_OUT.$(1))/$(VIEWS_NAME.$(1))_$(2).spef \
   $(call views_sdc,$(1),$(3)) scripts/check_views.tcl
@@ -51,18 +51,18 @@ CHECK_SIDE=model CHECK_LABEL="$(1)" CHECK_WORK=$(5) CHECK_MODEL=$(2) CHECK_SDC=$
   mv $(5)/result.txt.new $(5)/result.txt
 endef
 
-$(foreach revision,base m1 eco,$(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_CHECK_MODES), \
-  $(eval $(call views_check_rules,$(revision),$(corner),$(mode))))))
+$(foreach configuration,$(VIEWS_CONFIGURATIONS),$(foreach corner,$(VIEWS_CORNERS), \
+  $(foreach mode,$(VIEWS_CHECK_MODES),$(eval $(call views_check_rules,$(configuration),$(corner),$(mode))))))
 
-VIEWS_CHECK_RESULTS := $(foreach revision,base m1 eco,$(foreach corner,$(VIEWS_CORNERS),$(foreach mode,$(VIEWS_CHECK_MODES), \
-  $(call views_check_dir,$(revision),$(corner),$(mode))/result.txt)))
+VIEWS_CHECK_RESULTS := $(foreach configuration,$(VIEWS_CONFIGURATIONS),$(foreach corner,$(VIEWS_CORNERS), \
+  $(foreach mode,$(VIEWS_CHECK_MODES),$(call views_check_dir,$(configuration),$(corner),$(mode))/result.txt)))
 
-# ALL REVISIONS, CORNERS AND MODES
+# ALL CONFIGURATIONS, CORNERS AND MODES
 check-views: $(VIEWS_CHECK_RESULTS)
 	@grep -h "^GROUP" $^ | sed 's/^GROUP //' > $(VIEWS_CHECK)/groups.txt
 	@grep -h "^PASS\|^FAIL" $^; echo "Largest differences of each port group: $(VIEWS_CHECK)/groups.txt"
 	@! grep -q "^FAIL" $^ || { echo "FAIL the hand-off views differ from flat timing or could not be compared"; exit 1; }
-	@echo "PASS the models of every revision are within $(VIEWS_TOLERANCE_PS) ps of flat timing"
+	@echo "PASS the models of every configuration are within $(VIEWS_TOLERANCE_PS) ps of flat timing"
 
 # FAULT CASES
 # A copy of the base's slow functional model is damaged and compared with the same flat

@@ -142,10 +142,11 @@ macros.
   synthesizes its patched RTL, `make m1-paths` times the paths through the
   patch), and `make eco-gds` makes `tsc_eco` from `tsc_m1`; `make eco-paths`
   and `make eco-paths-after` time its two changed interfaces before and after.
-- `make views` writes the hand-off views of the three revisions (GDS, LEF,
-  Liberty of the functional and the scan-shift mode and SPEF at ss, tt and ff,
-  netlist, SDC of both modes) to `build/tsc/views_out`,
-  `build/tsc_m1/views_out` and `build/tsc_eco/views_out`;
+- `make views` writes the hand-off views of the three revisions and of the
+  speed grade `tsc_100` (GDS, LEF, Liberty of the functional and the
+  scan-shift mode and SPEF at ss, tt and ff, netlist, SDC of both modes) to
+  `build/tsc/views_out`, `build/tsc_m1/views_out`, `build/tsc_eco/views_out`
+  and `build/tsc_100/views_out`;
   `doc/integration.rst` tells the top level how to use them. `make check-views` compares every model with flat timing of its
   routed block, and `make check-views-fault` damages a copy of one model and
   must see the check fail.
