@@ -1,8 +1,10 @@
 .PHONY: check-clock-tree check-clock-tree-fault check-scan check-scan-fault check-xprop check-xprop-fault checks
 
 # INPUTS
-CHECKS := build/checks
+CHECKS ?= build/checks
 CHECK_THREADS ?= 4
+# The bench runs at the clk period of the configuration.
+CHECK_PERIOD_NS ?= 13.33
 KIT_CELLS ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_KIT ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS ?= sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
@@ -166,7 +168,7 @@ check-two-state:
 	@passed=0; failed=0; for test in $(TWO_STATE_TESTS); do \
 	  log=$(CHECKS)/two_state/$$test.log; \
 	  $(SIM) -f $(CHECKS)/two_state/files.f --top tsc_tb --seed 7 --two-state=random:$(TWO_STATE_SEED) \
-	    $(TWO_STATE_PART:%=--two-state-module %) +test=$$test +period_ns=13.33 > $$log 2>&1; status=$$?; \
+	    $(TWO_STATE_PART:%=--two-state-module %) +test=$$test +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  reads=$$(grep -c " Reading .* dout[01]=" $$log); unknown=$$(grep -c " Reading .* dout[01]=[01]*[xz]" $$log); \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log && \
 	    [ $$reads -gt 0 ] && [ $$unknown -eq 0 ]; then \
@@ -220,7 +222,7 @@ check-blocks:
 	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(filter-out rtl/tsc_lms.sv,$(RTL)) $(BLOCKS_LMS) \
 	  tb/tsc_model.sv tb/tsc_tb.sv > $(CHECKS)/blocks/files.f
 	@log=$(CHECKS)/blocks/blocks.log; \
-	  $(SIM) -f $(CHECKS)/blocks/files.f --top tsc_tb --seed 7 +test=blocks +period_ns=13.33 > $$log 2>&1; status=$$?; \
+	  $(SIM) -f $(CHECKS)/blocks/files.f --top tsc_tb --seed 7 +test=blocks +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  grep -v " Reading \| Writing \|warning" $$log | grep -m 4 "long run\|BENCH FAIL\|expected\|cycles"; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v ' Reading \| Writing \|warning' $$log | grep '^BENCH' | tail -1)" = "BENCH PASS" ] && \
 	    ! grep -q "BENCH FAIL" $$log && grep -q "^long run: 1026 blocks" $$log; then echo "PASS test=blocks"; \

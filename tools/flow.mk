@@ -6,10 +6,11 @@ THREADS := 8
 
 # SYNTHESIS
 # The script reads its inputs from the environment of the rule. A speed grade names its own
-# script, which sets its options and then reads synth.tcl.
+# script, which sets its options and then reads synth.tcl, and may give synthesis its own
+# constraints (SYNTH_CONSTRAINTS) in place of the layout's.
 SYNTH_SCRIPT ?= tools/synth.tcl
 define run_synthesis
-SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) SYNTH_TAPS=$(TAPS) SYNTH_OUT=$(1) \
+SYNTH_RTL="$(RTL)" SYNTH_SDC=$(or $(SYNTH_CONSTRAINTS),$(SDC)) SYNTH_TAPS=$(TAPS) SYNTH_OUT=$(1) \
 SYNTH_LIB=$(SLOW_LIB) SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
 SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(SRAM_LEFS)" SYNTH_THREADS=$(THREADS) \
 $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }

@@ -30,9 +30,6 @@ set_design_rules -same_polarity
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
-if {[info exists synthesis_margins]} {
-  eval $synthesis_margins
-}
 
 # BUILD
 # A speed grade's script may set synthesize_options before it reads this one.

@@ -9,12 +9,4 @@ set synthesize_options {-effort high}
 # each reset as the RTL writes it restores that.
 set reset_gates {-as_written}
 
-# MARGINS
-# Synthesis sees more setup uncertainty on clk than the layout. On the first placed trial,
-# paths that synthesis had met by its estimate missed by up to 0.45 ns once placed (a ripple
-# of full adders in the slope differences), so every clk path gets 0.6 ns.
-set synthesis_margins {
-  set_clock_uncertainty -setup 1.0 [get_clocks clk]
-}
-
 source [file join [file dirname [info script]] synth.tcl]
