@@ -75,8 +75,8 @@ $(VIEWS)/%_typical.lib: $(VIEWS)/%.lib
 # SYNTHESIS
 SYNTH_STAMP := $(STAMPS)/$(notdir $(SYNTH)).sha
 
-$(SYNTH_STAMP): $(SRAM_LEFS) $(SRAM_LIBS) FORCE
-	$(call stamp,$(RTL) $(SDC) $(filter-out tools/synth.tcl,$(SYNTH_SCRIPT)) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
+$(SYNTH_STAMP): $(SRAM_LEFS) $(SRAM_LIBS) $(SYNTH_CONSTRAINTS) FORCE
+	$(call stamp,$(RTL) $(SDC) $(SYNTH_CONSTRAINTS) $(filter-out tools/synth.tcl,$(SYNTH_SCRIPT)) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
 
 $(SYNTH)/tsc.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
@@ -310,49 +310,28 @@ ci:
 	$(MAKE) CONFIG=tsc_100 early
 
 # SIGN-OFF
-# The three revisions from the RTL to GDS and their views, and the synthesis of the patched RTL
-# (the design and synthesis files of tsc_m1 and tsc_eco), then the whole sign-off run of each,
-# side by side, and the own checks of each, the views against flat timing among them. A
-# failing sign-off still lets the own checks run, and all count in the exit.
+# The three released revisions and the speed grade from the RTL to GDS and their views, and the
+# synthesis of the patched RTL (the design and synthesis files of tsc_m1 and tsc_eco), then the
+# whole sign-off run of each, side by side, and the own checks of each: the views against flat
+# timing, the released layouts against release 1.2, and the grade's margin at the patch points
+# among them. A failing sign-off still lets the own checks run, and all count in the exit.
 SIGNOFF_FLAGS ?=
-signoff: gds m1-gds eco-gds views m1-synth
-	status=0; \
-	  signoff run signoff/tsc.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc > build/signoff-tsc.log 2>&1 & base=$$!; \
-	  signoff run signoff/tsc_m1.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc_m1 > build/signoff-tsc_m1.log 2>&1 & m1=$$!; \
-	  signoff run signoff/tsc_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/tsc_eco > build/signoff-tsc_eco.log 2>&1 & eco=$$!; \
-	  wait $$base || status=1; wait $$m1 || status=1; wait $$eco || status=1; \
-	  cat build/signoff-tsc.log build/signoff-tsc_m1.log build/signoff-tsc_eco.log; \
+SIGNOFF_NAMES := tsc tsc_m1 tsc_eco tsc_100
+.PHONY: grade-gds
+grade-gds:
+	$(MAKE) --no-print-directory CONFIG=tsc_100 gds
+
+signoff: gds m1-gds eco-gds grade-gds views m1-synth
+	status=0; pids=""; \
+	  for name in $(SIGNOFF_NAMES); do \
+	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out build/signoff/$$name > build/signoff-$$name.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for name in $(SIGNOFF_NAMES); do cat build/signoff-$$name.log; done; \
 	  $(MAKE) -k checks check-floorplan-fault check-spares check-spares-fault checks-m1 checks-eco check-views check-views-fault \
-	    || status=1; exit $$status
-
-# RELEASED LAYOUTS
-# The released revisions must rebuild with the DEF and GDS of release 1.2: the DEF byte for
-# byte, the GDS record for record apart from the dates that every write sets. The fault case
-# changes one byte of a copy of each file.
-RELEASED := tsc=build/tsc tsc_m1=build/tsc_m1 tsc_eco=build/tsc_eco
-RELEASED_DIGESTS := runs/release_1.2_layouts.txt
-layout-digests:
-	python3 scripts/layout_digest.py $(RELEASED)
-
-check-released: $(BUILD)/final.def $(M1_BUILD)/final.def $(ECO_BUILD)/final.def
-	@mkdir -p build/released
-	@python3 scripts/layout_digest.py $(RELEASED) > build/released/digests.txt || { cat build/released/digests.txt; exit 1; }
-	@grep -v "^#" $(RELEASED_DIGESTS) | diff - build/released/digests.txt > build/released/diff.txt; status=$$?; \
-	  if [ $$status = 0 ]; then echo "PASS tsc, tsc_m1 and tsc_eco have the DEF and GDS of release 1.2"; \
-	  else cat build/released/diff.txt; echo "FAIL a released layout differs from release 1.2"; fi; exit $$status
-
-check-released-fault: $(BUILD)/final.def
-	@rm -rf build/released_fault && mkdir -p build/released_fault/def build/released_fault/gds
-	@cp $(BUILD)/final.gds build/released_fault/def/ && cp $(BUILD)/final.gds build/released_fault/gds/
-	@sed '0,/ PLACED ( /s/ PLACED ( \([0-9]*\)0 / PLACED ( \11 /' $(BUILD)/final.def > build/released_fault/def/final.def
-	@cp $(BUILD)/final.def build/released_fault/gds/
-	@python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[-200] ^= 1; open(sys.argv[2], 'wb').write(data)" \
-	  $(BUILD)/final.gds build/released_fault/gds/final.gds
-	@for case in def gds; do \
-	  python3 scripts/layout_digest.py tsc=build/released_fault/$$case > build/released_fault/$$case.txt || exit 1; \
-	  if grep "^tsc " $(RELEASED_DIGESTS) | diff -q - build/released_fault/$$case.txt > /dev/null; then \
-	    echo "FAIL the digest missed a changed byte in final.$$case"; exit 1; fi; \
-	  echo "PASS a changed byte in final.$$case changes its digest"; done
+	    check-released check-released-fault || status=1; \
+	  $(MAKE) -k CONFIG=tsc_100 checks check-floorplan-fault check-spares check-spares-fault check-patch-points \
+	    check-patch-points-fault || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)

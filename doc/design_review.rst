@@ -6,8 +6,9 @@ The plan was reviewed before any design work by readers who had only the
 requirements and the plan, and a second time later on the same terms. Each
 DR and R2 row below is a fault that the review showed with a concrete case,
 each P row one that the project found in its own runs, each PW row a fault
-that the review of the power plan showed, and each SP row a fault that the
-review of the spare-cell and metal-only plan showed. The DR and R2
+that the review of the power plan showed, each SP row a fault that the
+review of the spare-cell and metal-only plan showed, and each SG row a fault
+that the review of the 100 MHz speed grade plan showed. The DR and R2
 fixes were made in the specification before the RTL was written, and no requirement was
 eased. The last column names the test or run that covers the row; the state of
 each test is in the README.
@@ -294,3 +295,66 @@ each test is in the README.
      - The tree script leaves a fixed gate where it stands.
      - ``make check-spares``: every spare at the site where the spare stage
        put it, on every revision (fault case: a spare moved by one site)
+   * - SG-1
+     - The plan cut the external delays to 4.0 ns (samples, corrected
+       samples) and 4.5 ns (pass-through) in proportion to the period. The
+       top level's side of each path is its own wiring and registers, which
+       its unchanged floorplan keeps, so a top path that uses its 5.3 ns to
+       reach ``smp_in_data`` would fail by 1.3 ns while the block signed off.
+     - high
+     - ``tsc_100`` keeps the base's budgets (5.3, 6.0 and 8.0 ns) and the
+       block absorbs the shorter period; the grade's limits and its SDC files
+       say so.
+     - sign-off's port budgets and ``sdc`` check on ``tsc_100``
+   * - SG-2
+     - Synthesis for delay and retuned tree and repair scripts, if shared,
+       make release 1.3 rebuild ``tsc`` with another netlist and tree, so
+       the ``tsc_m1`` patch, written on base instance names and spare sites,
+       lands elsewhere and the mask check compares against a new base.
+     - high
+     - The grade's settings are its own (``tsc_100/grade.mk``, its flow
+       configuration and hooks, its synthesis script ``tools/synth_tsc_100.tcl``),
+       chosen by ``CONFIG=tsc_100``. Shared scripts changed only where the
+       base takes the old path, and the base rebuilds to the DEF and GDS of
+       release 1.2.
+     - ``make check-released`` (digests of release 1.2's DEF and GDS, with
+       a fault case that changes one byte of each) in the clean-checkout run
+   * - SG-3
+     - ``bw_est`` was the grade's worst endpoint group. On ``tsc_m1`` the
+       worst path through the patch has +0.679 ns against +1.182 ns for the
+       base's worst path, so a grade closed to a small positive slack would
+       take the metal-only patch at about -0.4 ns with no resizing allowed.
+     - medium
+     - The grade keeps at least 0.6 ns of setup slack at ss through every
+       net that the patch cuts or extends, and a trial of the patch on the
+       routed grade is recorded.
+     - ``make CONFIG=tsc_100 check-patch-points`` (fault case: the same
+       points at a clk period 1 ns shorter) and the trial in the record
+       *The 100 MHz speed grade*
+   * - SG-4
+     - A retimed LMS step keeps a ``MU_BW`` write that lands in the last
+       cycle before block end out of the step, and the locked testbench does
+       not aim every configuration write there, so a wrong bypass would pass.
+     - medium
+     - A changed unit keeps the base's registers and next-state functions.
+       No unit's RTL changed in this grade: synthesis for delay met the
+       clock, so ``tsc_100`` builds from the released ``rtl/``.
+     - sign-off's ``rtl`` and ``equiv`` checks and the own equivalence of the
+       routed netlist on ``tsc_100``, and the locked testbench at 10 ns
+   * - SG-5
+     - 80 x 4/3 = 106.7 mW scales the 27 mW taken for the nine SRAMs, a fixed
+       figure at sign-off, as if it were energy per frame; a grade at 105 mW
+       would pass while spending about 11% more energy per frame in logic.
+     - medium
+     - The power goal of ``tsc_100`` is 27 + 53 x 4/3 = 97.7 mW, with its
+       derivation in the limits.
+     - sign-off's power goal on ``tsc_100``
+   * - SG-6
+     - The base's scan-shift constraints carry 10 ns ``set_max_delay``
+       bounds, and the grade's limit is 8.0 ns.
+     - low
+     - The grade has its own SDC files in both modes
+       (``constraints/tsc_100_func.sdc``, ``constraints/tsc_100_shift.sdc``)
+       with 8.0 ns bounds.
+     - sign-off's ``sdc`` and ``exceptions`` checks on ``tsc_100`` in both
+       modes

@@ -38,9 +38,12 @@ m1-synth: $(M1_SYNTH)/tsc.v
 # read select, the CONTROL address decode and the synchronized reset, found by simulation
 # against the RTL's functions (eco/patch_points.py).
 M1_RESULTS = $(ORFS_WORK)/results/sky130hd/$(DESIGN)/m1
+# The search for a channel's cut tries the nets between its energy registers and its estimate
+# that agree most often with its fall condition, this many of them.
+M1_REGION_CANDIDATES ?= 40
 $(M1_BUILD)/points.json: $(BUILD)/final.def eco/patch_points.py
 	@mkdir -p $(@D)
-	python3 eco/patch_points.py $(BUILD)/final.v $(SLOW_LIB) $@.new > $(M1_BUILD)/points.txt || { tail -5 $(M1_BUILD)/points.txt; exit 1; }
+	POINTS_REGION_CANDIDATES=$(M1_REGION_CANDIDATES) python3 eco/patch_points.py $(BUILD)/final.v $(SLOW_LIB) $@.new > $(M1_BUILD)/points.txt || { tail -5 $(M1_BUILD)/points.txt; exit 1; }
 	mv $@.new $@
 	mv $@.new.tcl $(M1_BUILD)/points.tcl
 	@grep "^cut" $(M1_BUILD)/points.txt

@@ -11,12 +11,13 @@ usage: patch_points.py NETLIST LIBERTY OUT.json
 
 import itertools
 import json
+import os
 import random
 import re
 import sys
 
 SAMPLES = 4096
-REGION_CANDIDATES = 40
+REGION_CANDIDATES = int(os.environ.get("POINTS_REGION_CANDIDATES", "40"))
 MASK = (1 << SAMPLES) - 1
 
 

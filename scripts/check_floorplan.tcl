@@ -91,7 +91,8 @@ proc some {items} {
 }
 
 # FLOW SETTINGS
-# Reads 'export NAME = VALUE' from the flow configuration and the files it includes.
+# Reads 'export NAME = VALUE' from the flow configuration and the files it includes, a
+# grade's configuration the base's among them.
 proc read_settings {path} {
   set settings {}
   set folder [file dirname $path]
@@ -99,7 +100,7 @@ proc read_settings {path} {
   foreach line [split [read $handle] "\n"] {
     if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
-    } elseif {[regexp {^\s*-?include\s+\$\(FLOW_DIR\)/(\S+)} $line -> included]} {
+    } elseif {[regexp {^\s*-?include\s+\$\((?:FLOW_DIR|GRADE_DIR)\)/(\S+)} $line -> included]} {
       set settings [dict merge $settings [read_settings [file join $folder $included]]]
     }
   }

@@ -8,13 +8,23 @@ GRADE_RTL := $(sort $(wildcard tsc_100/rtl/*.sv))
 FLOW_CONFIG := tsc_100/flow/config.mk
 
 # SYNTHESIS
-# The grade's synthesis settings and margins are in its own script, tools/synth_tsc_100.tcl.
+# The grade's synthesis settings are in its own script, tools/synth_tsc_100.tcl. Synthesis sees
+# 0.6 ns more setup uncertainty on clk than the layout: on the first placed trial, paths that
+# synthesis had met by its estimate missed by up to 0.45 ns once placed (a ripple of full
+# adders in the slope differences).
 SYNTH_SCRIPT := tools/synth_tsc_100.tcl
+SYNTH_CLK_UNCERTAINTY := 1.0
+SYNTH_CONSTRAINTS := $(BUILD)/synth_constraints.sdc
+
+$(SYNTH_CONSTRAINTS): $(SDC) tsc_100/grade.mk
+	@mkdir -p $(@D)
+	{ cat $(SDC); echo "set_clock_uncertainty -setup $(SYNTH_CLK_UNCERTAINTY) [get_clocks clk]"; } > $@
 
 # OUTLINE AND PINS
 OUTLINE_FROM := $(BASE_BUILD)/outline.mk
 GRADE_FLOORPLAN_INPUTS := $(FLOW_CONFIG)
 GRADE_PLACE_INPUTS := $(BUILD)/base_pins.txt tsc_100/flow/pins.tcl
+GRADE_ROUTE_INPUTS := tsc_100/flow/global_route_post.tcl tsc_100/flow/clock_prebalance.tcl
 
 $(BASE_BUILD)/outline.mk $(BASE_BUILD)/place.def: FORCE
 	$(MAKE) --no-print-directory CONFIG=tsc $@
@@ -28,3 +38,41 @@ $(BUILD)/base_pins.txt: $(BASE_BUILD)/place.def tsc_100/flow/pins_dump.tcl
 # The patch of tsc_m1 made on the routed grade (make CONFIG=tsc_100 m1-gds m1-paths), to show
 # that the grade keeps the margin that the change needs. The trial is not a released revision.
 M1_BUILD := build/tsc_100_m1
+# On the second routed trial the search with the base's 40 candidate nets found no cut for
+# channel 3, and 120 found one for every channel.
+M1_REGION_CANDIDATES := 120
+
+# SETUP MARGIN AT THE PATCH POINTS
+# At least 0.6 ns of setup slack at ss through every net that the patch cuts or extends, on
+# the routed grade. The fault case times the same points against a clk period 1 ns shorter,
+# which must fail.
+POINTS_MARGIN := 0.6
+POINTS_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+define points_slack
+POINTS_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" POINTS_DB=$(RESULTS)/6_final.odb POINTS_SDC=$(1) POINTS_TCL=$(M1_BUILD)/points.tcl \
+  POINTS_PLATFORM=$(FLOW_HOME)/platforms/sky130hd POINTS_RULES=$(POINTS_RULES) POINTS_MARGIN=$(POINTS_MARGIN) \
+  POINTS_REPORT=$(2) $(PNR_RUN) -log $(2:.txt=.log) eco/points_slack.tcl > /dev/null
+endef
+
+.PHONY: check-patch-points check-patch-points-fault
+check-patch-points: $(M1_BUILD)/points.json
+	@mkdir -p $(CHECKS)/points
+	@$(call points_slack,$(SDC),$(CHECKS)/points/slack.txt) || { tail -5 $(CHECKS)/points/slack.log; exit 1; }
+	@cat $(CHECKS)/points/slack.txt; grep -q "^PASS" $(CHECKS)/points/slack.txt
+
+check-patch-points-fault: $(M1_BUILD)/points.json
+	@mkdir -p $(CHECKS)/points_fault
+	@sed 's/create_clock -name clk -period 10.0 /create_clock -name clk -period 9.0 /' $(SDC) > $(CHECKS)/points_fault/func.sdc
+	@grep -q "period 9.0 " $(CHECKS)/points_fault/func.sdc || { echo "FAIL no shorter clk period was made"; exit 1; }
+	@$(call points_slack,$(CHECKS)/points_fault/func.sdc,$(CHECKS)/points_fault/slack.txt) || \
+	  { tail -5 $(CHECKS)/points_fault/slack.log; exit 1; }
+	@tail -1 $(CHECKS)/points_fault/slack.txt
+	@grep -q "^FAIL" $(CHECKS)/points_fault/slack.txt || { echo "FAIL the patch-point check passed a clk period 1 ns shorter"; exit 1; }
+	@echo "PASS the patch-point check fails at a clk period 1 ns shorter"
+
+# OWN CHECKS
+# The clock, scan, four-state and two-state checks of the base, on the grade's layout and at
+# its clk period.
+CHECKS := build/checks-100
+FUNC_SDC := constraints/tsc_100_func.sdc
+CHECK_PERIOD_NS := 10.0
