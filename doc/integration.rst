@@ -30,6 +30,9 @@ Which revision to integrate
 - ``tsc_eco`` once the move of the acquisition memory controller is approved:
   the pass-through output on the north edge and the longer output budgets,
   with ``BW_HOLD``.
+- ``tsc_100`` in the 800 MS/s model, whose clk runs at 100 MHz, in place of
+  ``tsc`` and with the top level's present floorplan (section *The 100 MHz
+  speed grade*). It has no ``BW_HOLD``.
 
 ``BW_HOLD`` is bit 1 of ``CONTROL`` (0x01), read-write and reset to 0 by the
 clk-domain reset. While it is 1 no bandwidth estimate steps at block end; a
@@ -381,3 +384,64 @@ names the release run.
 
 The records *Power recovery* and *Hand-off views against flat timing* give
 the verdict lines, the own checks and the one open item of the views.
+
+The 100 MHz speed grade
+=======================
+
+``tsc_100`` is the function of ``tsc`` (the same RTL and the same locked
+testbench) built again for clk at 10.0 ns at ss. The die, the core (2736.94 by
+1710.59 um) and every pin shape are those of the routed ``tsc``, as sign-off's
+freeze of pins and outline against it confirms, so it drops into the top
+level's present floorplan. The nine SRAMs stand where they stand in ``tsc``.
+
+What differs from ``tsc``:
+
+- clk is 10.0 ns with the same uncertainties (0.4 ns setup, 50 ps hold);
+  cfg_clk stays 20 ns and scan shift 40 ns.
+- The port budgets are those of ``tsc``: 5.3 ns for ``smp_in_*``,
+  ``cor_out_*`` and the other clk ports, 6.0 ns for the pass-through's two
+  edges, 8.0 ns for ``cfg_*`` on cfg_clk and 10 ns in shift. The top level's
+  side of each path is unchanged; the block takes the shorter period.
+- Every path between clk and cfg_clk, and from each reset pin to its
+  synchronizer, is bounded at 8.0 ns in both modes (10 ns in ``tsc``).
+- There is no ``BW_HOLD``. The grade holds spare cells as the base does,
+  1,337 in 80 groups at the base's reaches, and keeps at least 0.6 ns of
+  setup slack at ss through the nets that the metal-only ``BW_HOLD`` patch
+  would cut or extend (``make CONFIG=tsc_100 check-patch-points``). The patch
+  itself has not been shown to meet setup on the grade: both trials missed by
+  0.4 to 0.5 ns (record *The 100 MHz speed grade*), so taking ``BW_HOLD`` into
+  ``tsc_100`` in metal alone needs a better patch first.
+
+The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
+63, over every register, clock gate, spare flop and SRAM clock pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Limit
+   * - ss 1.60 V 100 C
+     - 2.888 to 3.420
+     - 0.532
+     - 3.5 ns, skew 0.6 ns
+   * - tt 1.80 V 25 C
+     - 1.555 to 1.873
+     - 0.318
+     - 3.5 ns, skew 0.6 ns
+   * - ff 1.95 V -40 C
+     - 1.019 to 1.226
+     - 0.208
+     - 3.5 ns, skew 0.6 ns
+
+The SRAM clock pins arrive at 3.256 to 3.386 ns at ss, and cfg_clk reaches
+its registers in 1.054 to 1.071 ns. The top level's tree must allow for an
+insertion up to 0.19 ns longer than that of ``tsc`` at ss.
+
+Power on the workload at tt is 95.03 mW against the grade's 97.7 mW (the
+SRAMs' 27 mW and the base's other 53 mW at the same energy per frame). Two
+runs of the locked testbench fail at a 10 ns clk through the bench's own
+timing, not the RTL's, and stand open in sign-off (record *The 100 MHz speed
+grade*): software and the chip controller see the same block as in ``tsc``.
+

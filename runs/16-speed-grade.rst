@@ -1,0 +1,228 @@
+============================
+The 100 MHz speed grade
+============================
+
+``tsc_100`` is the base's RTL built again for clk at 10.0 ns at ss, in the
+base's die with the base's pins, so that it replaces ``tsc`` in the top level
+without a change to the top's floorplan. Its settings are its own
+(``tsc_100/grade.mk``, ``tsc_100/flow/``, ``tools/synth_tsc_100.tcl``,
+``constraints/tsc_100_*.sdc``) and ``make CONFIG=tsc_100`` builds it into
+``build/tsc_100``. The runs are numbered 58 on in the table of runs; run 63 is
+the grade of release 1.3.
+
+Where the time went
+===================
+
+The base's synthesis at 13.33 ns chose the smallest adders, and the LMS step,
+the correlator's squares and sums and the FIR lanes' totals were ripple chains
+of full adders and majority gates. The same placed base timed at 10 ns (ideal
+clocks, placement estimates, ``scripts/unit_timing.tcl``) against the grade's
+first synthesis at 10 ns with high effort (run 58):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Base netlist at 10 ns: worst, failing ends
+     - Run 58: worst, failing ends
+     - Run 63 placed
+     - Run 63 routed (sign-off's ss parasitics)
+   * - ``u_lms``
+     - -2.650 ns, 224
+     - +0.335 ns, 0
+     - +0.140 ns
+     - +0.761 ns
+   * - ``u_correlator``
+     - -2.815 ns, 329
+     - +0.086 ns, 0
+     - +0.205 ns
+     - +0.642 ns
+   * - ``u_correction``
+     - -2.510 ns, 65
+     - +0.055 ns, 0
+     - +0.347 ns
+     - +0.574 ns
+   * - ``u_derivative``
+     - -2.016 ns, 26
+     - -0.453 ns, 7
+     - +0.102 ns
+     - +0.394 ns
+   * - ``u_resp_fifo``
+     - -1.438 ns, 84
+     - -1.081 ns, 14
+     - -0.054 ns, 8
+     - +0.368 ns
+   * - ports
+     - +0.735 ns
+     - +0.384 ns
+     - +1.083 ns
+     - +0.796 ns
+
+Synthesis for the faster clock built wider carry networks by itself
+(26,196 cells against 24,610 for the base, area within 0.2%), so no unit's
+architecture was the limit and no RTL was changed: ``tsc_100`` builds from
+the released ``rtl/``. Two paths still failed at placement on run 58. The
+slope differences of ``u_derivative`` kept a ripple of eight full adders
+(0.95 ns each), which synthesis had met by its estimate, and the history
+SRAM's read, launched on the falling edge, reached the response FIFO through
+750 um of buffered wire with half a period. Synthesis therefore sees 1.0 ns
+of setup uncertainty on clk in place of the layout's 0.4 ns (run 59), and the
+FIFO path closed after the tree and repair.
+
+Run 59 stopped in the scan stitch: at high effort synthesis folded the
+synchronous resets into deeper gates. The stitch found the reset at the gate
+before the data pin of 295 clk flops (837 in the base), and only 7 of them
+known after reset (19 in the base), too few to end each of the 15 clk chains
+on such a flop. The grade's synthesis script puts a gate for each
+reset as the RTL writes it (run 60 on).
+
+Synthesis of one text under one set of constraints is not stable under a
+change of its script's form: run 61 gave the uncertainty as a Tcl command
+after reading the SDC, in place of a line of the SDC, and gave a netlist of
+the same cells and area with other names and order. Its tree came out 0.14 ns
+later, and its power 1.3 mW higher (below). The SDC form stays.
+
+Clock tree and power
+====================
+
+The power goal of the grade is 97.7 mW, 27 mW for the SRAMs and the base's
+other 53 mW at the same energy per frame. Power by group, from sign-off's
+power report on the workload at tt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Base, run 56 (75 MHz)
+     - Run 60
+     - Run 61
+     - Run 63
+   * - Clock buffers (trunk, spine, leaf, SRAM)
+     - 10.19 mW
+     - 13.84 mW
+     - 13.97 mW
+     - 13.93 mW
+   * - Clock delay cells (count)
+     - 4.20 mW (1,021)
+     - 6.28 mW (1,083)
+     - 7.41 mW (1,287)
+     - 4.54 mW (870)
+   * - Clock gates
+     - 1.39 mW
+     - 1.88 mW
+     - 1.90 mW
+     - 1.90 mW
+   * - Flops
+     - 14.96 mW
+     - 19.60 mW
+     - 19.47 mW
+     - 19.46 mW
+   * - Other logic
+     - 19.64 mW
+     - 27.79 mW
+     - 27.84 mW
+     - 27.76 mW
+   * - Total with the SRAMs
+     - 77.79 mW
+     - 96.87 mW
+     - 98.15 mW
+     - 95.03 mW
+
+At 4/3 of the base's rate the delay cells alone would take 5.6 mW. They lift
+every leaf driver into the 0.5 ns window under the latest sink, and on run 61
+the leaf balance delayed 983 of 1,166 leaf drivers: the branches of the near
+trunks arrived 0.3 ns before the far east ones (the LMS and engine gate
+copies at x = 1,900 to 2,200 um) and the west edge, so each of their leaves got
+a chain of its own. Run 62 moved the window's top from 0.15 to 0.10 ns above
+the latest sink and saved 113 cells, but the clock gate copies, whose own
+clock pin stands 0.45 ns before their registers, then had less than the
+shortest chain (0.17 ns) of room and were left out: the skew reached 0.659 ns.
+The window stays at 0.15 ns.
+
+Run 63 adds a pre-balance ahead of the leaf balance
+(``tsc_100/flow/clock_prebalance.tcl``): each spine driver whose branch is
+early as a whole gets one delay chain in front of it, as long as its latest
+sink stays 0.1 ns under the window's top and its median early sink reaches
+0.08 ns into the window. 18 drivers took 24 cells, and the leaf balance then
+placed 846 cells (870 with the repair's), 4.54 mW, and the grade met its goal
+by 2.7 mW. Insertion rose from 3.18 to 3.39 ns at ss, inside the 3.5 ns target.
+
+Run 64 put the spare stage's patch sites at the grade's own patch points
+(below). The tree came out 0.15 ns later (3.538 ns at ss, over the 3.5 ns
+target) with a hold slack of 0.050 ns at ff, and the run was not kept.
+
+Margin for the metal-only BW_HOLD change
+=========================================
+
+``make CONFIG=tsc_100 check-patch-points`` finds the patch points on the
+routed grade (``eco/patch_points.py``) and times every path through them at
+ss on extracted wires: the rise and fall conditions of the seven channels and
+the response bit that carries the ``CONTROL`` read value. The search with the
+base's 40 candidate nets found no cut for channel 3 on run 61; the grade
+searches 120.
+
+The trial of the patch itself on the routed grade (``make CONFIG=tsc_100
+m1-gds m1-paths``, into ``build/tsc_100_m1``; not released):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Spares
+     - Setup through the patch at ss
+     - Hold at ff
+     - Pins over the slew limit
+   * - 63, the base's patch sites
+     - 39
+     - -0.505 ns
+     - +0.233 ns
+     - 19
+   * - 64, the grade's patch sites
+     - 43
+     - -0.397 ns
+     - +0.314 ns
+     - 15
+
+Both trials routed without a violation and fail setup. In the grade the
+``CONTROL`` read decode stands at (2151, 1156) um, 700 to 900 um from the LMS
+comparisons and the response FIFO, where in the base the engine's points lay
+within 400 um of each other. The patch buffers a long net with at most one
+spare buffer, so the ``BW_HOLD`` buffer drove 840 um and the response bit's
+merge gate 1,213 um of new wire, at 1.1 to 1.2 ns of slew. A patch that chains
+spare buffers on such nets, or a region that keeps the decode by the response
+FIFO, is the next step; neither was tried.
+
+Function at 10 ns
+=================
+
+Sign-off runs the locked bench at ``+period_ns=10.0``. Two of its 15 runs fail
+on the released RTL, in the simulator as in sign-off, and pass at 13.33 ns:
+
+- ``test=reset_clk``: the bench releases ``rst_n`` three clk periods after
+  asserting it 11 ns after a ``cfg_clk`` rise, and queues the next request
+  then. At 13.33 ns the release falls just after a ``cfg_clk`` fall; at 10 ns
+  it falls 1 ns after the rise, the link takes byte 0 at the next rise
+  (request 351 at 49,203.1 ns, ``cfg_in_ready`` high, link running), and the
+  bench, which looks first after the next fall, never sees byte 0. Of the
+  periods tried from 9.0 to 15.0 ns only 9.0, 13.33 and 13.5 ns pass.
+- ``test=bandwidth``: the bench times its first valid frame and a gain step
+  on channel 1 in ns. At 10 ns the step lands 2,189 frames into block 2 (616
+  at 13.33 ns), the block-2 energies of channels 0 to 2 differ, and the
+  sign-LMS loop takes another path: channel 7 dips once to row 2 at block 15
+  against the expected row 4 plus or minus 1, while the model matched every
+  frame and every estimate read. It fails from 9.8 to 10.0 ns only.
+
+The bench is locked, so these two runs, the same runs in ``gatesim`` on both
+netlists, and ``coverage`` and ``mutants`` (which need every run to pass)
+stand as open rows in ``tb/pending`` for ``tsc_100`` alone.
+
+What was not done
+=================
+
+- No unit's RTL changed, so no per-unit equivalence of a changed unit was
+  written or run.
+- The two trials of the patch fail setup; no third form of the patch was
+  tried.
+- Runs 58 to 62 and 64 were judged at placement, after the tree or on the
+  post-route repair's report and sign-off's slack, power, clocks, electrical
+  and frozen checks; only run 63 had every check.
