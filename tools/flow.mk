@@ -87,4 +87,5 @@ comma := ,
 # CLOCK TREE
 # clk has its own tree from flow/clock_tree.tcl, so the tree builder is given cfg_clk
 # alone. It spends skew on timing unless a bound is given.
-ORFS_TOOL_VARS += CTS_ARGS="-clk_nets cfg_clk -max_skew 0.45"
+ORFS_CTS_ARGS := -clk_nets cfg_clk -max_skew 0.45
+ORFS_TOOL_VARS += CTS_ARGS="$(ORFS_CTS_ARGS)"
