@@ -28,13 +28,20 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 RTL := $(sort $(wildcard rtl/*.sv))
 
 # CONTENT STAMPS
-# A stamp is written again only when the hash of its inputs changes, so a stage reruns when
-# the content of its inputs changes and not when only their times do.
+# A stamp lists the hash of each input, by its path in the checkout (files outside it by
+# name alone), and the settings in $(2). It is written again only when that list changes, and
+# then $(3), the output that it guards, is removed, so that a stage that failed or was
+# stopped runs again. An unchanged stamp is dated back to 1970 and never looks newer than
+# its output, so a checkout at another path or a build folder copied without its file times
+# reruns no stage.
 STAMPS := $(BUILD)/stamps
 define stamp
 @mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+@sha256sum $(1) > $@.sums || { rm -f $@.sums; exit 1; }
+@{ echo '$(2)'; sed 's|  $(CURDIR)/|  |; s|  /.*/|  |' $@.sums; } > $@.new && rm -f $@.sums
+@if cmp -s $@.new $@; then rm -f $@.new; touch -d @0 $@; else \
+  echo "$(@F): inputs changed: $$(cat $@ 2>/dev/null | diff - $@.new | sed -n 's/^> [0-9a-f]*  //p' | tr '\n' ' ')"; \
+  mv $@.new $@; rm -f $(3); fi
 endef
 
 # SRAM VIEWS
@@ -67,7 +74,7 @@ $(VIEWS)/%_typical.lib: $(VIEWS)/%.lib
 SYNTH_STAMP := $(STAMPS)/$(notdir $(SYNTH)).sha
 
 $(SYNTH_STAMP): $(SRAM_LEFS) $(SRAM_LIBS) FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS),$(SYNTH)/tsc.v)
 
 $(SYNTH)/tsc.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
@@ -108,7 +115,7 @@ COMMON := flow/config.mk $(SDC) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
 
 $(STAMPS)/floorplan.sha: $(SYNTH)/tsc.v $(BUILD)/outline.mk $(SRAM_FAST_LIBS) FORCE
 	$(call stamp,$(COMMON) $(SYNTH)/tsc.v $(SYNTH)/synchronizers.txt $(BUILD)/outline.mk flow/floorplan.mk \
-	  flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl)
+	  flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl,,$(BUILD)/floorplan.def)
 
 $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 	$(ORFS) do-yosys do-1_synth do-floorplan
@@ -117,7 +124,7 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 $(STAMPS)/place.sha: $(BUILD)/floorplan.def FORCE
 	$(call stamp,$(COMMON) $(BUILD)/floorplan.def flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
 	  flow/padding.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl flow/global_place_post.tcl \
-	  flow/scan_splice.tcl)
+	  flow/scan_splice.tcl,,$(BUILD)/place.def)
 
 $(BUILD)/place.def: $(STAMPS)/place.sha
 	$(ORFS) do-place
@@ -136,7 +143,7 @@ $(BUILD)/place_check.txt: $(BUILD)/place.def flow/check_place.tcl
 
 $(STAMPS)/cts.sha: $(BUILD)/place.def FORCE
 	$(call stamp,$(COMMON) $(BUILD)/place.def flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/clock_srams.tcl \
-	  flow/cts_post.tcl flow/padding.tcl tools/flow.mk)
+	  flow/cts_post.tcl flow/padding.tcl,$(ORFS_CTS_ARGS) $(THREADS),$(BUILD)/cts.def)
 
 $(BUILD)/cts.def: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -144,7 +151,7 @@ $(BUILD)/cts.def: $(STAMPS)/cts.sha
 
 $(STAMPS)/route.sha: $(BUILD)/cts.def FORCE
 	$(call stamp,$(COMMON) $(BUILD)/cts.def flow/route.mk flow/global_route.tcl flow/global_route_post.tcl \
-	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl)
+	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl,,$(BUILD)/route.def)
 
 # The router's own result is 5_3_fillcell.odb; the post-route repair stage writes 5_route.odb
 # from it.
@@ -165,7 +172,7 @@ REPAIR_LATE_GUARD := 0.06
 REPAIR_PULL_BAND := 0.06
 REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
 $(STAMPS)/repair.sha: $(BUILD)/route.def $(SRAM_TYPICAL_LIBS) FORCE
-	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/post_route_repair.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call REPAIR_RULES,$(rules))),$(REPAIR_CLOCK_SLEW) $(REPAIR_DATA_SLEW) $(REPAIR_SKEW_WINDOW) $(REPAIR_LATE_GUARD) $(REPAIR_PULL_BAND))
+	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/post_route_repair.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call REPAIR_RULES,$(rules))),$(REPAIR_CLOCK_SLEW) $(REPAIR_DATA_SLEW) $(REPAIR_SKEW_WINDOW) $(REPAIR_LATE_GUARD) $(REPAIR_PULL_BAND),$(BUILD)/repair.def)
 
 $(BUILD)/repair.def: $(STAMPS)/repair.sha
 	REPAIR_DB_IN=$(RESULTS)/5_3_fillcell.odb REPAIR_DB_OUT=$(RESULTS)/5_route.odb REPAIR_SDC=$(SDC) \
@@ -178,7 +185,10 @@ $(BUILD)/repair.def: $(STAMPS)/repair.sha
 	$(call write_def,5_route.odb,$@)
 	@cat $(BUILD)/repair.txt
 
-$(BUILD)/final.def: $(BUILD)/repair.def
+$(STAMPS)/final.sha: $(BUILD)/repair.def FORCE
+	$(call stamp,$(COMMON) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,,$(BUILD)/final.def)
+
+$(BUILD)/final.def: $(STAMPS)/final.sha
 	$(ORFS) do-finish do-gds
 	$(call write_def,6_final.odb,$@)
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds

@@ -43,7 +43,7 @@ ECO_LIBS = ECO_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" ECO_FAST_LIBS="$(FAST_LIB) $
   ECO_PLATFORM=$(FLOW_HOME)/platforms/sky130hd ECO_SDC=$(ECO_FUNC_SDC)
 
 $(ECO_STAMPS)/edit.sha: $(M1_BUILD)/final.def FORCE
-	$(call stamp,$(COMMON) $(ECO_FUNC_SDC) $(M1_BUILD)/final.def eco/edit.tcl eco/pins.tcl)
+	$(call stamp,$(COMMON) $(ECO_FUNC_SDC) $(M1_BUILD)/final.def eco/edit.tcl eco/pins.tcl,,$(ECO_BUILD)/edit.txt)
 
 $(ECO_BUILD)/edit.txt: $(ECO_STAMPS)/edit.sha
 	@mkdir -p $(ECO_RESULTS)
@@ -55,7 +55,7 @@ $(ECO_BUILD)/edit.txt: $(ECO_STAMPS)/edit.sha
 
 # DETAILED ROUTE, ANTENNAS AND FILL
 $(ECO_STAMPS)/route.sha: $(ECO_BUILD)/edit.txt FORCE
-	$(call stamp,$(ECO_BUILD)/edit.txt $(ECO_FUNC_SDC) eco/route.tcl,$(ECO_FILL_CELLS))
+	$(call stamp,$(ECO_BUILD)/edit.txt $(ECO_FUNC_SDC) eco/route.tcl,$(ECO_FILL_CELLS),$(ECO_BUILD)/route.txt)
 
 $(ECO_BUILD)/route.txt: $(ECO_STAMPS)/route.sha
 	$(ECO_LIBS) ECO_DB_IN=$(ECO_RESULTS)/2_eco_grt.odb ECO_REPORT=$@.new \
@@ -66,7 +66,10 @@ $(ECO_BUILD)/route.txt: $(ECO_STAMPS)/route.sha
 	@cat $@
 
 # FINAL REPORT AND GDS
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/route.txt
+$(ECO_STAMPS)/final.sha: $(ECO_BUILD)/route.txt FORCE
+	$(call stamp,$(COMMON) $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc,,$(ECO_BUILD)/final.def)
+
+$(ECO_BUILD)/final.def: $(ECO_STAMPS)/final.sha
 	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
 	DEF_IN=$(ECO_RESULTS)/6_final.odb DEF_OUT=$@ $(PNR_RUN) -log $@.log flow/write_def.tcl > /dev/null
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds

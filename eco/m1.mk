@@ -9,7 +9,7 @@ M1_PATCHES := eco/bw_hold_rtl.patch $(wildcard eco/bw_hold_bench.patch)
 M1_RTL = $(addprefix $(M1_SOURCES)/,$(sort $(wildcard rtl/*.sv)))
 
 $(M1_BUILD)/stamps/sources.sha: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(M1_PATCHES))
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(M1_PATCHES),,$(M1_SOURCES)/patched)
 
 $(M1_SOURCES)/patched: $(M1_BUILD)/stamps/sources.sha
 	rm -rf $(M1_SOURCES) && mkdir -p $(M1_SOURCES)
@@ -24,7 +24,7 @@ m1-sources: $(M1_SOURCES)/patched
 # base's with the patch made on spare cells.
 M1_SYNTH := $(M1_BUILD)/synth
 $(M1_BUILD)/stamps/synth.sha: $(M1_SOURCES)/patched $(SRAM_LEFS) $(SRAM_LIBS) FORCE
-	$(call stamp,$(M1_RTL) $(SDC) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
+	$(call stamp,$(M1_RTL) $(SDC) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS),$(M1_SYNTH)/tsc.v)
 
 $(M1_SYNTH)/tsc.v: private RTL = $(M1_RTL)
 $(M1_SYNTH)/tsc.v: $(M1_BUILD)/stamps/synth.sha
@@ -54,7 +54,7 @@ $(M1_BUILD)/points.json: $(BUILD)/final.def eco/patch_points.py
 M1_DRIVER_REACH := 100
 M1_BASE_REACH := 40
 $(M1_BUILD)/stamps/patch.sha: $(M1_BUILD)/points.json FORCE
-	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH))
+	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH),$(M1_BUILD)/patch.txt)
 
 # A spare whose pin the base's wiring has left without an access point stops the router: the
 # patch is made again from the routed base without that spare (run_m1_patch, in tools/), and
@@ -69,7 +69,10 @@ $(M1_BUILD)/patch.txt: $(M1_BUILD)/stamps/patch.sha
 	@cat $@
 
 # FINAL REPORT AND GDS
-$(M1_BUILD)/final.def: $(M1_BUILD)/patch.txt
+$(M1_BUILD)/stamps/final.sha: $(M1_BUILD)/patch.txt FORCE
+	$(call stamp,$(COMMON) $(M1_RESULTS)/5_route.odb $(M1_RESULTS)/5_route.sdc,,$(M1_BUILD)/final.def)
+
+$(M1_BUILD)/final.def: $(M1_BUILD)/stamps/final.sha
 	$(ORFS) FLOW_VARIANT=m1 do-finish do-gds
 	DEF_IN=$(M1_RESULTS)/6_final.odb DEF_OUT=$@ $(PNR_RUN) -log $@.log flow/write_def.tcl > /dev/null
 	cp $(M1_RESULTS)/6_final.gds $(M1_BUILD)/final.gds
