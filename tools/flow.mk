@@ -81,6 +81,33 @@ cd "$$(realpath $(2))" && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; statu
   grep -q "points that differ" run.log || { echo "FAIL the equivalence check named no differing point"; exit 1; }
 @echo "PASS the equivalence check finds the changed gate"
 endef
+# $(1) the folder of a passing run, $(2) the fault's folder, $(3) a spare and2 that the patch
+# joined, made an or2 in a copy of the candidate. Under the routed claim every changed gate
+# that was tried ended INCONCLUSIVE with 643 registers unpaired, so both the unchanged and the
+# changed candidate are judged from reset. The unchanged one must not be NOT-EQUIVALENT there,
+# and the changed one must be, in the exit code, the report and the log.
+EQ_CLAIM_RESET := "mode: reset" "reset: {rst_n: 0, cfg_rst_n: 0}" "reset_cycles: 4" "cloned_gates: allow"
+define run_equivalence_patch_fault
+@test -n "$(3)" || { echo "FAIL no spare and2 of the patch to change"; exit 1; }
+@rm -rf $(2) && mkdir -p $(2)/unchanged/in $(2)/changed/in
+@for case in unchanged changed; do cp -r $(1)/in/ref.v $(1)/in/stages $(2)/$$case/in/ && \
+  grep -v "^registers:\|^cloned_gates:" $(1)/job.yaml > $(2)/$$case/job.yaml && \
+  printf '%s\n' $(EQ_CLAIM_RESET) >> $(2)/$$case/job.yaml || exit 1; done
+@cp $(1)/in/placed.v $(2)/unchanged/in/placed.v
+@awk '$$1 == "sky130_fd_sc_hd__and2_1" && $$2 == "$(3)" { sub(/sky130_fd_sc_hd__and2_1/, "sky130_fd_sc_hd__or2_1"); \
+  print "fault: " $$0 > "/dev/stderr" } { print }' $(1)/in/placed.v > $(2)/changed/in/placed.v
+@! cmp -s $(1)/in/placed.v $(2)/changed/in/placed.v || { echo "FAIL $(3) was not changed"; exit 1; }
+@cd "$$(realpath $(2)/unchanged)" && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+  echo "unchanged candidate, exit $$status: $$(grep -m1 "Verdict" run.log | sed 's/^.*\] //' | cut -c1-100)"; \
+  case $$status in 0|2) ;; *) echo "FAIL the unchanged candidate ends with exit $$status from reset, so the claim cannot judge the change"; exit 1;; esac
+@cd "$$(realpath $(2)/changed)" && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; status=$$?; \
+  verdict=$$(python3 -c 'import json; report = json.load(open("report.json")); print(report["verdict"], report["exit_code"], "|", report["why"])' 2>&1); \
+  echo "changed candidate, exit $$status: $$(grep -m1 "Verdict" run.log | sed 's/^.*\] //' | cut -c1-100)"; \
+  echo "report: $$verdict"; \
+  test $$status -eq 1 && grep -q "Verdict: NOT-EQUIVALENT" run.log && case "$$verdict" in "NOT-EQUIVALENT 1 |"*) true;; *) false;; esac || \
+    { echo "FAIL the changed gate $(3) is not NOT-EQUIVALENT"; exit 1; }
+@echo "PASS the equivalence check proves the changed gate $(3) NOT-EQUIVALENT"
+endef
 space := $(subst ,, )
 comma := ,
 
