@@ -90,9 +90,10 @@ equivalence-eco: private SYNTH = $(M1_SYNTH)
 equivalence-eco: $(ECO_BUILD)/final.def $(M1_SYNTH)/tsc.v
 	$(call run_equivalence,$(ECO_BUILD)/equivalence,$(ECO_RESULTS)/6_final.odb,$(EQ_CLAIM_ROUTED))
 
-# One gate of the routed netlist changed must fail the proof.
+# One gate of the routed netlist changed must fail the proof, in the two cases of tsc_m1.
 equivalence-eco-fault: $(ECO_BUILD)/equivalence/job.yaml
 	$(call run_equivalence_fault,$(ECO_BUILD)/equivalence,$(ECO_BUILD)/equivalence_fault)
+	$(call run_equivalence_patch_fault,$(ECO_BUILD)/equivalence,$(ECO_BUILD)/equivalence_patch_fault,$(M1_FAULT_GATE))
 
 $(ECO_BUILD)/equivalence/job.yaml:
 	$(MAKE) --no-print-directory equivalence-eco

@@ -101,7 +101,7 @@ m1-paths: $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
 # The routed netlist against the patched RTL, and the clock tree at every corner, scan shift,
 # the four-state reset, the spares at their sites and the changed masks on the revision, all
 # before the late change is taken from it.
-.PHONY: equivalence-m1 checks-m1
+.PHONY: equivalence-m1 equivalence-m1-fault checks-m1
 M1_CHECKS := build/checks-m1
 # The spare flop that holds BW_HOLD takes the RTL register's name in the candidate netlist.
 M1_HOLD_FLOP = $(shell awk '/BW_HOLD register/ {print $$1}' $(M1_BUILD)/patch.txt)
@@ -113,6 +113,19 @@ equivalence-m1: private SYNTH = $(M1_SYNTH)
 equivalence-m1: $(M1_BUILD)/final.def $(M1_SYNTH)/tsc.v
 	$(call run_equivalence,$(M1_BUILD)/equivalence,$(M1_RESULTS)/6_final.odb,$(EQ_CLAIM_ROUTED))
 
-checks-m1: equivalence-m1 $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
+# One gate of the routed netlist changed must fail the proof: the first nand2 made a nor2, and
+# the patch's and2 that masks write data bit 1 with the reset made an or2, which a CONTROL
+# write and read show at cfg_out_data within about 80 cycles of reset. An and2 of a bandwidth
+# condition acts only at a block end, 4,096 frames on, and the checker had no answer for one
+# after 900 s.
+M1_FAULT_GATE = $(shell awk '/write data bit 1 masked by reset/ && $$2 == "sky130_fd_sc_hd__and2_1" {print $$1}' $(M1_BUILD)/patch.txt)
+equivalence-m1-fault: $(M1_BUILD)/equivalence/job.yaml
+	$(call run_equivalence_fault,$(M1_BUILD)/equivalence,$(M1_BUILD)/equivalence_fault)
+	$(call run_equivalence_patch_fault,$(M1_BUILD)/equivalence,$(M1_BUILD)/equivalence_patch_fault,$(M1_FAULT_GATE))
+
+$(M1_BUILD)/equivalence/job.yaml:
+	$(MAKE) --no-print-directory equivalence-m1
+
+checks-m1: equivalence-m1 equivalence-m1-fault $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
 	$(MAKE) --no-print-directory -k ROUTED_DEF=$(M1_BUILD)/final.def ROUTED_NETLIST=$(M1_BUILD)/final.v \
 	  CHECKS=$(M1_CHECKS) SPARE_OUT=$(M1_BUILD) check-clock-tree check-scan check-xprop check-spares check-masks check-masks-fault
