@@ -32,6 +32,18 @@ pass_over=""; for attempt in 1 2 3 4 5 6; do \
 done
 endef
 
+# SPARE PIN ACCESS
+# $(1) routed DEF, $(2) the list of spare pins without an access point, $(3) log. The router
+# warns of each such pin (DRT-0074) and stops at the last (DRT-0073), counting them; every
+# other end of the run fails.
+define run_spare_access
+SPARE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SPARE_DEF=$(1) $(PNR_RUN) scripts/spare_access.tcl > $(3) 2>&1; status=$$?; \
+  sed -n 's/.*DRT-007[34]\] No access point for \([^ ]*\) .*/\1/p' $(3) | sort > $(2); \
+  if [ $$status -eq 0 ]; then grep -q "^spare access: every pin reached" $(3) && test ! -s $(2); \
+  else test "$$(wc -l < $(2))" = "$$(sed -n 's/.*ERROR DRT-0073.* \([0-9][0-9]*\) pins have none .*/\1/p' $(3))"; fi || \
+  { rm -f $(2); tail -5 $(3); echo "FAIL the spare access probe did not end as expected, see $(3)"; exit 1; }
+endef
+
 # EQUIVALENCE
 # The reference leaves out the scan outputs, which only the stitched netlist drives, and the
 # candidate is a copy without them. Both lie one folder below the working folder, which is
