@@ -228,27 +228,44 @@ check-floorplan-fault: $(BUILD)/place.def
 
 # SPARE CELLS
 # Every spare at the site where the spare stage fixed it, the reaches of flow/place.mk kept,
-# and the counts, area and distances of the record. A spare moved by one site must fail.
+# the counts, area and distances of the record, and the usable spares by cell. A spare moved
+# by one site must fail. A spare pin that the router cannot reach on the routed layout
+# (run_spare_access) is listed and leaves its spare unusable, but does not fail the check:
+# the patch passes over such a spare, and every cell keeps other spares.
 SPARE_SITES := $(REPORTS)/spare_sites.txt
 spare_check = SPARE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SPARE_DEF=$(1) SPARE_SITES=$(SPARE_SITES) SPARE_REPORT=$(2) \
-  SPARE_CONTROL_REACH=150 SPARE_CELL_REACH=300 SPARE_FLOP_REACH=120 openroad -exit -no_init scripts/spare_report.tcl
+  SPARE_ACCESS=$(3) SPARE_CONTROL_REACH=150 SPARE_CELL_REACH=300 SPARE_FLOP_REACH=120 openroad -exit -no_init scripts/spare_report.tcl
 ROUTED_DEF ?= $(BUILD)/final.def
 SPARE_OUT ?= $(BUILD)
 check-spares:
 	@test -s $(ROUTED_DEF) && test -s $(SPARE_SITES) || { echo "FAIL check-spares: $(ROUTED_DEF) or $(SPARE_SITES) is missing"; exit 1; }
-	@$(call spare_check,$(ROUTED_DEF),$(SPARE_OUT)/spares.txt) > $(SPARE_OUT)/spares.log 2>&1; status=$$?; \
+	@$(call run_spare_access,$(ROUTED_DEF),$(SPARE_OUT)/spare_access.txt,$(SPARE_OUT)/spare_access.log)
+	@$(call spare_check,$(ROUTED_DEF),$(SPARE_OUT)/spares.txt,$(SPARE_OUT)/spare_access.txt) > $(SPARE_OUT)/spares.log 2>&1; status=$$?; \
 	  cat $(SPARE_OUT)/spares.txt 2>/dev/null || echo "FAIL check-spares: no report, see $(SPARE_OUT)/spares.log"; exit $$status
 
-check-spares-fault: $(BUILD)/final.def
-	@rm -rf $(BUILD)/spare_fault && mkdir -p $(BUILD)/spare_fault
-	@FAULT_DEF=$(BUILD)/final.def FAULT_OUT=$(BUILD)/spare_fault/final.def FAULT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	  openroad -exit -no_init tests/cases/spare_fault.tcl > $(BUILD)/spare_fault/fault.log 2>&1 || { tail -5 $(BUILD)/spare_fault/fault.log; exit 1; }
-	@grep "^fault:" $(BUILD)/spare_fault/fault.log
-	@if $(call spare_check,$(BUILD)/spare_fault/final.def,$(BUILD)/spare_fault/spares.txt) > $(BUILD)/spare_fault/check.log 2>&1; \
-	  then echo "FAIL the spare check passed the moved spare"; exit 1; fi
-	@grep -q "^FAIL spare_g00_1_mux2_1 stands at" $(BUILD)/spare_fault/spares.txt || \
-	  { cat $(BUILD)/spare_fault/spares.txt; echo "FAIL the spare check did not name the moved spare"; exit 1; }
-	@echo "PASS the spare check fails on a spare moved by one site: $$(grep -m1 '^FAIL' $(BUILD)/spare_fault/spares.txt)"
+# The output pin of spare_g00_1_mux2_1 covered by a met1 shape of VSS must be listed, with one
+# usable mux2_1 fewer than on the layout itself.
+SPARE_FAULTS := $(BUILD)/spare_fault
+check-spares-fault: $(BUILD)/final.def check-spares
+	@rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)/moved $(SPARE_FAULTS)/covered
+	@for case in moved covered; do FAULT_CASE=$$case FAULT_DEF=$(BUILD)/final.def FAULT_OUT=$(SPARE_FAULTS)/$$case/final.def \
+	  FAULT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" openroad -exit -no_init tests/cases/spare_fault.tcl > $(SPARE_FAULTS)/$$case/fault.log 2>&1 || \
+	  { tail -5 $(SPARE_FAULTS)/$$case/fault.log; exit 1; }; grep "^fault:" $(SPARE_FAULTS)/$$case/fault.log; done
+	@$(call run_spare_access,$(SPARE_FAULTS)/moved/final.def,$(SPARE_FAULTS)/moved/access.txt,$(SPARE_FAULTS)/moved/access.log)
+	@if $(call spare_check,$(SPARE_FAULTS)/moved/final.def,$(SPARE_FAULTS)/moved/spares.txt,$(SPARE_FAULTS)/moved/access.txt) \
+	  > $(SPARE_FAULTS)/moved/check.log 2>&1; then echo "FAIL the spare check passed the moved spare"; exit 1; fi
+	@grep -q "^FAIL spare_g00_1_mux2_1 stands at" $(SPARE_FAULTS)/moved/spares.txt || \
+	  { cat $(SPARE_FAULTS)/moved/spares.txt; echo "FAIL the spare check did not name the moved spare"; exit 1; }
+	@echo "PASS the spare check fails on a spare moved by one site: $$(grep -m1 '^FAIL' $(SPARE_FAULTS)/moved/spares.txt)"
+	@$(call run_spare_access,$(SPARE_FAULTS)/covered/final.def,$(SPARE_FAULTS)/covered/access.txt,$(SPARE_FAULTS)/covered/access.log)
+	@$(call spare_check,$(SPARE_FAULTS)/covered/final.def,$(SPARE_FAULTS)/covered/spares.txt,$(SPARE_FAULTS)/covered/access.txt) \
+	  > $(SPARE_FAULTS)/covered/check.log 2>&1 || { cat $(SPARE_FAULTS)/covered/spares.txt; echo "FAIL the spare check failed on the covered pin"; exit 1; }
+	@{ cat $(SPARE_OUT)/spare_access.txt; echo spare_g00_1_mux2_1/X; } | sort | cmp -s - $(SPARE_FAULTS)/covered/access.txt || \
+	  { cat $(SPARE_FAULTS)/covered/access.txt; echo "FAIL the covered pin is not the one pin added to the list"; exit 1; }
+	@before=$$(awk '$$1 == "sky130_fd_sc_hd__mux2_1" && NF == 5 {print $$5}' $(SPARE_OUT)/spares.txt); \
+	  after=$$(awk '$$1 == "sky130_fd_sc_hd__mux2_1" && NF == 5 {print $$5}' $(SPARE_FAULTS)/covered/spares.txt); \
+	  test -n "$$before" && test "$$after" = "$$((before - 1))" || { echo "FAIL usable mux2_1 went from $$before to $$after"; exit 1; }; \
+	  echo "PASS the spare check lists the covered pin spare_g00_1_mux2_1/X, usable mux2_1 $$before before and $$after after"
 
 # PROJECT CHECKS
 # tools/checks.mk adds its clock, scan shift and four-state checks as further prerequisites.

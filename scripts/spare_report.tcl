@@ -92,6 +92,67 @@ foreach master [lsort [dict keys $counts]] {
 }
 puts $report [format "  %-32s %5d, %.0f um2" total $total $area]
 
+# PIN ACCESS
+# SPARE_ACCESS lists the spare pins that the router could not reach on this layout. A spare
+# is usable when no revision has joined it (an input other than clock and scan off the tie
+# net) and every one of its pins can be reached. Tie cells are not counted.
+set blocked [dict create]
+if {![info exists ::env(SPARE_ACCESS)] || ![file exists $::env(SPARE_ACCESS)]} {
+  lappend failures "no list of spare pins without an access point"
+} else {
+  set access [open $::env(SPARE_ACCESS)]
+  while {[gets $access pin] >= 0} {
+    set name [lindex [split $pin /] 0]
+    if {![string match spare_* $name] || [$block findInst $name] eq "NULL"} {
+      lappend failures "$pin, without an access point, is no spare pin"
+      continue
+    }
+    dict lappend blocked $name $pin
+  }
+  close $access
+}
+set usage [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_g* $name] || [string match *_tie $name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set joined 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && ![string match *_low [$net getName]] &&
+        [[$iterm getMTerm] getName] ni {CLK SCE SCD}} {
+      set joined 1
+    }
+  }
+  dict update usage $master counts {
+    if {![info exists counts]} {
+      set counts {0 0 0 0}
+    }
+    lset counts 0 [expr {[lindex $counts 0] + 1}]
+    if {$joined} {
+      lset counts 1 [expr {[lindex $counts 1] + 1}]
+    } elseif {[dict exists $blocked $name]} {
+      lset counts 2 [expr {[lindex $counts 2] + 1}]
+    } else {
+      lset counts 3 [expr {[lindex $counts 3] + 1}]
+    }
+  }
+}
+puts $report "spare pins without an access point: [llength [concat {*}[dict values $blocked]]]"
+foreach pin [lsort [concat {*}[dict values $blocked]]] {
+  puts $report "  $pin"
+}
+puts $report [format "  %-32s %6s %6s %9s %6s" "usable spares" total joined no_access usable]
+set sums {0 0 0 0}
+foreach master [lsort [dict keys $usage]] {
+  set counts [dict get $usage $master]
+  puts $report [format "  %-32s %6d %6d %9d %6d" $master {*}$counts]
+  set sums [lmap sum $sums count $counts {expr {$sum + $count}}]
+}
+puts $report [format "  %-32s %6d %6d %9d %6d" total {*}$sums]
+
 proc nearest_group {point centres} {
   set best 1e9
   foreach centre [dict values $centres] {
