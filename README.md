@@ -97,7 +97,11 @@ Known weaknesses, not failures of any check:
   re-tying of such a gate was shown to keep the `clock_tree` freeze.
 - The base's wiring can leave a spare's pin without an access point; the
   patch is then made again without that spare (once on run 55, none on run
-  56). No check lists such spares ahead of a change.
+  56). `make check-spares` lists such pins ahead of a change: on run 56 the
+  outputs of `spare_g27_12_dlygate4sd3_1` and `spare_g35_14_mux2_1` and the pin
+  of `spare_g27_13_diode_2`, on all three revisions, so 1,152 of the 1,155
+  spare gates and flops of `tsc` are usable, and 1,111 of `tsc_m1` and
+  `tsc_eco`.
 - `test=reset_memory` fails in the simulator's four-state mode on the released
   bench and RTL alike; sign-off runs the bench in two states, where it passes.
 - SRAM timing is typical-only; sign-off notes the paths through them as
@@ -154,14 +158,17 @@ macros.
   through every chain, the four-state reset simulation, the equivalence of
   the routed netlist, the random two-state start and the 1,026-block run,
   each with a fault case that must fail. `make check-spares` checks every
-  spare at its site and the reaches (`make check-spares-fault` moves one).
+  spare at its site and the reaches, and lists the spare pins that the router
+  cannot reach and the usable spares by cell (`make check-spares-fault` moves
+  one spare and covers the output pin of the same spare).
   `make checks-m1` runs the equivalence of the routed `tsc_m1` against the
-  patched RTL, the paths through the patch, the clock, scan, four-state and
-  spare checks, and the mask check with its five fault cases (`make
-  check-masks` lists the layers that differ between the GDS of `tsc` and
+  patched RTL with its two fault cases (a changed `nand2_1`, and a gate of the
+  patch that must be proved not equivalent), the paths through the patch, the
+  clock, scan, four-state and spare checks, and the mask check with its five
+  fault cases (`make check-masks` lists the layers that differ between the GDS of `tsc` and
   `tsc_m1`). `make checks-eco` runs the floorplan check with the pass-through
-  pins on the north edge, the equivalence of the routed netlist, clock, scan,
-  four-state and spare checks on `tsc_eco`.
+  pins on the north edge, the equivalence of the routed netlist with the same
+  two fault cases, clock, scan, four-state and spare checks on `tsc_eco`.
 - `make signoff` rebuilds the three revisions from a clean checkout to GDS and
   their views, runs `signoff` on `signoff/tsc.toml`, `signoff/tsc_m1.toml` and
   `signoff/tsc_eco.toml` side by side, and the own checks of all three, the
