@@ -37,13 +37,20 @@ SRAMS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 RTL := $(filter-out $(addprefix rtl/,$(notdir $(GRADE_RTL))),$(sort $(wildcard rtl/*.sv))) $(GRADE_RTL)
 
 # CONTENT STAMPS
-# A stamp is written again only when the hash of its inputs changes, so a stage reruns when
-# the content of its inputs changes and not when only their times do.
+# A stamp lists the hash of each input, by its path in the checkout (files outside it by
+# name alone), and the settings in $(2). It is written again only when that list changes, and
+# then $(3), the output that it guards, is removed, so that a stage that failed or was
+# stopped runs again. An unchanged stamp is dated back to 1970 and never looks newer than
+# its output, so a checkout at another path or a build folder copied without its file times
+# reruns no stage.
 STAMPS := $(BUILD)/stamps
 define stamp
 @mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+@sha256sum $(1) > $@.sums || { rm -f $@.sums; exit 1; }
+@{ echo '$(2)'; sed 's|  $(CURDIR)/|  |; s|  /.*/|  |' $@.sums; } > $@.new && rm -f $@.sums
+@if cmp -s $@.new $@; then rm -f $@.new; touch -d @0 $@; else \
+  echo "$(@F): inputs changed: $$(cat $@ 2>/dev/null | diff - $@.new | sed -n 's/^> [0-9a-f]*  //p' | tr '\n' ' ')"; \
+  mv $@.new $@; rm -f $(3); fi
 endef
 
 # SRAM VIEWS
@@ -76,7 +83,7 @@ $(VIEWS)/%_typical.lib: $(VIEWS)/%.lib
 SYNTH_STAMP := $(STAMPS)/$(notdir $(SYNTH)).sha
 
 $(SYNTH_STAMP): $(SRAM_LEFS) $(SRAM_LIBS) $(SYNTH_CONSTRAINTS) FORCE
-	$(call stamp,$(RTL) $(SDC) $(SYNTH_CONSTRAINTS) $(filter-out tools/synth.tcl,$(SYNTH_SCRIPT)) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
+	$(call stamp,$(RTL) $(SDC) $(SYNTH_CONSTRAINTS) $(filter-out tools/synth.tcl,$(SYNTH_SCRIPT)) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS),$(SYNTH)/tsc.v)
 
 $(SYNTH)/tsc.v: $(SYNTH_STAMP)
 	rm -rf $(SYNTH) && mkdir -p $(SYNTH)
@@ -125,7 +132,7 @@ COMMON := $(FLOW_CONFIG) $(SDC) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
 
 $(STAMPS)/floorplan.sha: $(SYNTH)/tsc.v $(BUILD)/outline.mk $(SRAM_FAST_LIBS) FORCE
 	$(call stamp,$(COMMON) $(SYNTH)/tsc.v $(SYNTH)/synchronizers.txt $(BUILD)/outline.mk flow/floorplan.mk \
-	  flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl $(GRADE_FLOORPLAN_INPUTS))
+	  flow/floorplan.tcl flow/scan_swap.tcl flow/tapcell.tcl flow/pdn.tcl flow/pdn_pins.tcl $(GRADE_FLOORPLAN_INPUTS),,$(BUILD)/floorplan.def)
 
 $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 	$(ORFS) do-yosys do-1_synth do-floorplan
@@ -134,7 +141,7 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 $(STAMPS)/place.sha: $(BUILD)/floorplan.def $(GRADE_PLACE_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/floorplan.def flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
 	  flow/padding.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl flow/global_place_post.tcl \
-	  flow/scan_splice.tcl $(GRADE_PLACE_INPUTS))
+	  flow/scan_splice.tcl $(GRADE_PLACE_INPUTS),,$(BUILD)/place.def)
 
 $(BUILD)/place.def: $(STAMPS)/place.sha
 	$(ORFS) do-place
@@ -153,7 +160,7 @@ $(BUILD)/place_check.txt: $(BUILD)/place.def flow/check_place.tcl
 
 $(STAMPS)/cts.sha: $(BUILD)/place.def $(GRADE_CTS_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/place.def flow/cts.mk flow/cts_pre.tcl flow/clock_tree.tcl flow/clock_srams.tcl \
-	  flow/cts_post.tcl flow/padding.tcl tools/flow.mk $(GRADE_CTS_INPUTS))
+	  flow/cts_post.tcl flow/padding.tcl $(GRADE_CTS_INPUTS),$(ORFS_CTS_ARGS) $(THREADS),$(BUILD)/cts.def)
 
 $(BUILD)/cts.def: $(STAMPS)/cts.sha
 	$(ORFS) do-cts
@@ -161,7 +168,7 @@ $(BUILD)/cts.def: $(STAMPS)/cts.sha
 
 $(STAMPS)/route.sha: $(BUILD)/cts.def $(GRADE_ROUTE_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/cts.def flow/route.mk flow/global_route.tcl flow/global_route_post.tcl \
-	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl $(GRADE_ROUTE_INPUTS))
+	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl $(GRADE_ROUTE_INPUTS),,$(BUILD)/route.def)
 
 # The router's own result is 5_3_fillcell.odb; the post-route repair stage writes 5_route.odb
 # from it.
@@ -182,7 +189,7 @@ REPAIR_LATE_GUARD := 0.06
 REPAIR_PULL_BAND := 0.06
 REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
 $(STAMPS)/repair.sha: $(BUILD)/route.def $(SRAM_TYPICAL_LIBS) FORCE
-	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/post_route_repair.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call REPAIR_RULES,$(rules))),$(REPAIR_CLOCK_SLEW) $(REPAIR_DATA_SLEW) $(REPAIR_SKEW_WINDOW) $(REPAIR_LATE_GUARD) $(REPAIR_PULL_BAND))
+	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/post_route_repair.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call REPAIR_RULES,$(rules))),$(REPAIR_CLOCK_SLEW) $(REPAIR_DATA_SLEW) $(REPAIR_SKEW_WINDOW) $(REPAIR_LATE_GUARD) $(REPAIR_PULL_BAND),$(BUILD)/repair.def)
 
 $(BUILD)/repair.def: $(STAMPS)/repair.sha
 	REPAIR_DB_IN=$(RESULTS)/5_3_fillcell.odb REPAIR_DB_OUT=$(RESULTS)/5_route.odb REPAIR_SDC=$(SDC) \
@@ -195,7 +202,10 @@ $(BUILD)/repair.def: $(STAMPS)/repair.sha
 	$(call write_def,5_route.odb,$@)
 	@cat $(BUILD)/repair.txt
 
-$(BUILD)/final.def: $(BUILD)/repair.def
+$(STAMPS)/final.sha: $(BUILD)/repair.def FORCE
+	$(call stamp,$(COMMON) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,,$(BUILD)/final.def)
+
+$(BUILD)/final.def: $(STAMPS)/final.sha
 	$(ORFS) do-finish do-gds
 	$(call write_def,6_final.odb,$@)
 	cp $(RESULTS)/6_final.gds $(BUILD)/final.gds
@@ -235,27 +245,44 @@ check-floorplan-fault: $(BUILD)/place.def
 
 # SPARE CELLS
 # Every spare at the site where the spare stage fixed it, the reaches of flow/place.mk kept,
-# and the counts, area and distances of the record. A spare moved by one site must fail.
+# the counts, area and distances of the record, and the usable spares by cell. A spare moved
+# by one site must fail. A spare pin that the router cannot reach on the routed layout
+# (run_spare_access) is listed and leaves its spare unusable, but does not fail the check:
+# the patch passes over such a spare, and every cell keeps other spares.
 SPARE_SITES := $(REPORTS)/spare_sites.txt
 spare_check = SPARE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" SPARE_DEF=$(1) SPARE_SITES=$(SPARE_SITES) SPARE_REPORT=$(2) \
-  SPARE_CONTROL_REACH=150 SPARE_CELL_REACH=300 SPARE_FLOP_REACH=120 openroad -exit -no_init scripts/spare_report.tcl
+  SPARE_ACCESS=$(3) SPARE_CONTROL_REACH=150 SPARE_CELL_REACH=300 SPARE_FLOP_REACH=120 openroad -exit -no_init scripts/spare_report.tcl
 ROUTED_DEF ?= $(BUILD)/final.def
 SPARE_OUT ?= $(BUILD)
 check-spares:
 	@test -s $(ROUTED_DEF) && test -s $(SPARE_SITES) || { echo "FAIL check-spares: $(ROUTED_DEF) or $(SPARE_SITES) is missing"; exit 1; }
-	@$(call spare_check,$(ROUTED_DEF),$(SPARE_OUT)/spares.txt) > $(SPARE_OUT)/spares.log 2>&1; status=$$?; \
+	@$(call run_spare_access,$(ROUTED_DEF),$(SPARE_OUT)/spare_access.txt,$(SPARE_OUT)/spare_access.log)
+	@$(call spare_check,$(ROUTED_DEF),$(SPARE_OUT)/spares.txt,$(SPARE_OUT)/spare_access.txt) > $(SPARE_OUT)/spares.log 2>&1; status=$$?; \
 	  cat $(SPARE_OUT)/spares.txt 2>/dev/null || echo "FAIL check-spares: no report, see $(SPARE_OUT)/spares.log"; exit $$status
 
-check-spares-fault: $(BUILD)/final.def
-	@rm -rf $(BUILD)/spare_fault && mkdir -p $(BUILD)/spare_fault
-	@FAULT_DEF=$(BUILD)/final.def FAULT_OUT=$(BUILD)/spare_fault/final.def FAULT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	  openroad -exit -no_init tests/cases/spare_fault.tcl > $(BUILD)/spare_fault/fault.log 2>&1 || { tail -5 $(BUILD)/spare_fault/fault.log; exit 1; }
-	@grep "^fault:" $(BUILD)/spare_fault/fault.log
-	@if $(call spare_check,$(BUILD)/spare_fault/final.def,$(BUILD)/spare_fault/spares.txt) > $(BUILD)/spare_fault/check.log 2>&1; \
-	  then echo "FAIL the spare check passed the moved spare"; exit 1; fi
-	@grep -q "^FAIL spare_g00_1_mux2_1 stands at" $(BUILD)/spare_fault/spares.txt || \
-	  { cat $(BUILD)/spare_fault/spares.txt; echo "FAIL the spare check did not name the moved spare"; exit 1; }
-	@echo "PASS the spare check fails on a spare moved by one site: $$(grep -m1 '^FAIL' $(BUILD)/spare_fault/spares.txt)"
+# The output pin of spare_g00_1_mux2_1 covered by a met1 shape of VSS must be listed, with one
+# usable mux2_1 fewer than on the layout itself.
+SPARE_FAULTS := $(BUILD)/spare_fault
+check-spares-fault: $(BUILD)/final.def check-spares
+	@rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)/moved $(SPARE_FAULTS)/covered
+	@for case in moved covered; do FAULT_CASE=$$case FAULT_DEF=$(BUILD)/final.def FAULT_OUT=$(SPARE_FAULTS)/$$case/final.def \
+	  FAULT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" openroad -exit -no_init tests/cases/spare_fault.tcl > $(SPARE_FAULTS)/$$case/fault.log 2>&1 || \
+	  { tail -5 $(SPARE_FAULTS)/$$case/fault.log; exit 1; }; grep "^fault:" $(SPARE_FAULTS)/$$case/fault.log; done
+	@$(call run_spare_access,$(SPARE_FAULTS)/moved/final.def,$(SPARE_FAULTS)/moved/access.txt,$(SPARE_FAULTS)/moved/access.log)
+	@if $(call spare_check,$(SPARE_FAULTS)/moved/final.def,$(SPARE_FAULTS)/moved/spares.txt,$(SPARE_FAULTS)/moved/access.txt) \
+	  > $(SPARE_FAULTS)/moved/check.log 2>&1; then echo "FAIL the spare check passed the moved spare"; exit 1; fi
+	@grep -q "^FAIL spare_g00_1_mux2_1 stands at" $(SPARE_FAULTS)/moved/spares.txt || \
+	  { cat $(SPARE_FAULTS)/moved/spares.txt; echo "FAIL the spare check did not name the moved spare"; exit 1; }
+	@echo "PASS the spare check fails on a spare moved by one site: $$(grep -m1 '^FAIL' $(SPARE_FAULTS)/moved/spares.txt)"
+	@$(call run_spare_access,$(SPARE_FAULTS)/covered/final.def,$(SPARE_FAULTS)/covered/access.txt,$(SPARE_FAULTS)/covered/access.log)
+	@$(call spare_check,$(SPARE_FAULTS)/covered/final.def,$(SPARE_FAULTS)/covered/spares.txt,$(SPARE_FAULTS)/covered/access.txt) \
+	  > $(SPARE_FAULTS)/covered/check.log 2>&1 || { cat $(SPARE_FAULTS)/covered/spares.txt; echo "FAIL the spare check failed on the covered pin"; exit 1; }
+	@{ cat $(SPARE_OUT)/spare_access.txt; echo spare_g00_1_mux2_1/X; } | sort | cmp -s - $(SPARE_FAULTS)/covered/access.txt || \
+	  { cat $(SPARE_FAULTS)/covered/access.txt; echo "FAIL the covered pin is not the one pin added to the list"; exit 1; }
+	@before=$$(awk '$$1 == "sky130_fd_sc_hd__mux2_1" && NF == 5 {print $$5}' $(SPARE_OUT)/spares.txt); \
+	  after=$$(awk '$$1 == "sky130_fd_sc_hd__mux2_1" && NF == 5 {print $$5}' $(SPARE_FAULTS)/covered/spares.txt); \
+	  test -n "$$before" && test "$$after" = "$$((before - 1))" || { echo "FAIL usable mux2_1 went from $$before to $$after"; exit 1; }; \
+	  echo "PASS the spare check lists the covered pin spare_g00_1_mux2_1/X, usable mux2_1 $$before before and $$after after"
 
 # PROJECT CHECKS
 # tools/checks.mk adds its clock, scan shift and four-state checks as further prerequisites.

@@ -9,7 +9,7 @@ M1_PATCHES := eco/bw_hold_rtl.patch $(wildcard eco/bw_hold_bench.patch)
 M1_RTL = $(addprefix $(M1_SOURCES)/,$(sort $(wildcard rtl/*.sv)))
 
 $(M1_BUILD)/stamps/sources.sha: FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(M1_PATCHES))
+	$(call stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(M1_PATCHES),,$(M1_SOURCES)/patched)
 
 $(M1_SOURCES)/patched: $(M1_BUILD)/stamps/sources.sha
 	rm -rf $(M1_SOURCES) && mkdir -p $(M1_SOURCES)
@@ -24,7 +24,7 @@ m1-sources: $(M1_SOURCES)/patched
 # base's with the patch made on spare cells.
 M1_SYNTH := $(M1_BUILD)/synth
 $(M1_BUILD)/stamps/synth.sha: $(M1_SOURCES)/patched $(SRAM_LEFS) $(SRAM_LIBS) FORCE
-	$(call stamp,$(M1_RTL) $(SDC) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS))
+	$(call stamp,$(M1_RTL) $(SDC) tools/synth.tcl $(SRAM_LEFS) $(SRAM_LIBS),TAPS=$(TAPS),$(M1_SYNTH)/tsc.v)
 
 $(M1_SYNTH)/tsc.v: private RTL = $(M1_RTL)
 $(M1_SYNTH)/tsc.v: $(M1_BUILD)/stamps/synth.sha
@@ -57,7 +57,7 @@ $(M1_BUILD)/points.json: $(BUILD)/final.def eco/patch_points.py
 M1_DRIVER_REACH := 100
 M1_BASE_REACH := 40
 $(M1_BUILD)/stamps/patch.sha: $(M1_BUILD)/points.json FORCE
-	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH))
+	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH),$(M1_BUILD)/patch.txt)
 
 # A spare whose pin the base's wiring has left without an access point stops the router: the
 # patch is made again from the routed base without that spare (run_m1_patch, in tools/), and
@@ -72,7 +72,10 @@ $(M1_BUILD)/patch.txt: $(M1_BUILD)/stamps/patch.sha
 	@cat $@
 
 # FINAL REPORT AND GDS
-$(M1_BUILD)/final.def: $(M1_BUILD)/patch.txt
+$(M1_BUILD)/stamps/final.sha: $(M1_BUILD)/patch.txt FORCE
+	$(call stamp,$(COMMON) $(M1_RESULTS)/5_route.odb $(M1_RESULTS)/5_route.sdc,,$(M1_BUILD)/final.def)
+
+$(M1_BUILD)/final.def: $(M1_BUILD)/stamps/final.sha
 	$(ORFS) FLOW_VARIANT=m1 do-finish do-gds
 	DEF_IN=$(M1_RESULTS)/6_final.odb DEF_OUT=$@ $(PNR_RUN) -log $@.log flow/write_def.tcl > /dev/null
 	cp $(M1_RESULTS)/6_final.gds $(M1_BUILD)/final.gds
@@ -101,7 +104,7 @@ m1-paths: $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
 # The routed netlist against the patched RTL, and the clock tree at every corner, scan shift,
 # the four-state reset, the spares at their sites and the changed masks on the revision, all
 # before the late change is taken from it.
-.PHONY: equivalence-m1 checks-m1
+.PHONY: equivalence-m1 equivalence-m1-fault checks-m1
 M1_CHECKS := build/checks-m1
 # The spare flop that holds BW_HOLD takes the RTL register's name in the candidate netlist.
 M1_HOLD_FLOP = $(shell awk '/BW_HOLD register/ {print $$1}' $(M1_BUILD)/patch.txt)
@@ -113,6 +116,19 @@ equivalence-m1: private SYNTH = $(M1_SYNTH)
 equivalence-m1: $(M1_BUILD)/final.def $(M1_SYNTH)/tsc.v
 	$(call run_equivalence,$(M1_BUILD)/equivalence,$(M1_RESULTS)/6_final.odb,$(EQ_CLAIM_ROUTED))
 
-checks-m1: equivalence-m1 $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
+# One gate of the routed netlist changed must fail the proof: the first nand2 made a nor2, and
+# the patch's and2 that masks write data bit 1 with the reset made an or2, which a CONTROL
+# write and read show at cfg_out_data within about 80 cycles of reset. An and2 of a bandwidth
+# condition acts only at a block end, 4,096 frames on, and the checker had no answer for one
+# after 900 s.
+M1_FAULT_GATE = $(shell awk '/write data bit 1 masked by reset/ && $$2 == "sky130_fd_sc_hd__and2_1" {print $$1}' $(M1_BUILD)/patch.txt)
+equivalence-m1-fault: $(M1_BUILD)/equivalence/job.yaml
+	$(call run_equivalence_fault,$(M1_BUILD)/equivalence,$(M1_BUILD)/equivalence_fault)
+	$(call run_equivalence_patch_fault,$(M1_BUILD)/equivalence,$(M1_BUILD)/equivalence_patch_fault,$(M1_FAULT_GATE))
+
+$(M1_BUILD)/equivalence/job.yaml:
+	$(MAKE) --no-print-directory equivalence-m1
+
+checks-m1: equivalence-m1 equivalence-m1-fault $(M1_BUILD)/paths_setup.txt $(M1_BUILD)/paths_hold.txt
 	$(MAKE) --no-print-directory -k ROUTED_DEF=$(M1_BUILD)/final.def ROUTED_NETLIST=$(M1_BUILD)/final.v \
 	  CHECKS=$(M1_CHECKS) SPARE_OUT=$(M1_BUILD) check-clock-tree check-scan check-xprop check-spares check-masks check-masks-fault
