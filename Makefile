@@ -290,13 +290,14 @@ checks: check-floorplan equivalence-routed
 
 # PICTURE
 # A die of 2,737 um at 2.7 um a pixel gives a picture about 1,000 pixels wide.
+PICTURE_FILE ?= doc/tsc_layout.png
 picture: $(BUILD)/place.def
 	mkdir -p doc
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	  PICTURE_DEF=$(lastword $(wildcard $(BUILD)/place.def $(BUILD)/final.def)) PICTURE_OUT=$(CURDIR)/doc/tsc_layout.png \
+	  PICTURE_DEF=$(lastword $(wildcard $(BUILD)/place.def $(BUILD)/final.def)) PICTURE_OUT=$(CURDIR)/$(PICTURE_FILE) \
 	  PICTURE_RESOLUTION=2.7 openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(BUILD)/picture.log 2>&1 || \
 	  { tail -5 $(BUILD)/picture.log; exit 1; }
-	@file doc/tsc_layout.png
+	@file $(PICTURE_FILE)
 
 # MAP OF THE SPARES
 # runs/spare_map.png is written by this target from the routed tsc_m1: spare groups with flops

@@ -405,12 +405,16 @@ What differs from ``tsc``:
 - Every path between clk and cfg_clk, and from each reset pin to its
   synchronizer, is bounded at 8.0 ns in both modes (10 ns in ``tsc``).
 - There is no ``BW_HOLD``. The grade holds spare cells as the base does,
-  1,337 in 80 groups at the base's reaches, and keeps at least 0.6 ns of
-  setup slack at ss through the nets that the metal-only ``BW_HOLD`` patch
-  would cut or extend (``make CONFIG=tsc_100 check-patch-points``). The patch
-  itself has not been shown to meet setup on the grade: both trials missed by
-  0.4 to 0.5 ns (record *The 100 MHz speed grade*), so taking ``BW_HOLD`` into
-  ``tsc_100`` in metal alone needs a better patch first.
+  1,357 in 80 groups (1,272 gates and flops usable; 5 pins without an
+  access point). The control units' registers are within 124.5 um of a
+  group, but one repair inverter (``rebuffer3110``, south of the history
+  SRAM) stands 416 um from the nearest group, over the 300 um reach. Through
+  the nets that the metal-only ``BW_HOLD`` patch would cut, the grade keeps
+  0.76 ns or more of setup slack at ss, but only 0.421 ns on the ``CONTROL``
+  read value into the response FIFO, under the 0.6 ns asked for, and the
+  patch itself missed setup by 0.4 to 0.5 ns in both trials (record *The
+  100 MHz speed grade*). Taking ``BW_HOLD`` into ``tsc_100`` in metal alone
+  therefore needs a better patch first.
 
 The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
 63, over every register, clock gate, spare flop and SRAM clock pin):

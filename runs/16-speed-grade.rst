@@ -161,6 +161,19 @@ the response bit that carries the ``CONTROL`` read value. The search with the
 base's 40 candidate nets found no cut for channel 3 on run 61; the grade
 searches 120.
 
+On run 63 the conditions of every channel keep 0.760 ns or more, but the
+``CONTROL`` read value into the response FIFO (``storage[2][1]``) keeps
+0.421 ns, under the 0.6 ns asked for, and the check fails; on run 60, the same
+netlist in other names, that path kept 0.662 ns. Its fault case, the same
+points at a clk period of 9.0 ns, fails as it must (-0.314 ns).
+
+The spare check on run 63 finds every control register within 124.5 um of a
+group (LMS 115.1, tap fetch 124.5, engine 98.4 um) and 120 spare flops within
+52 um of a clk register, but one repair inverter south of the history SRAM,
+``rebuffer3110``, 416.4 um from the nearest group, over the 300 um reach, and
+it fails. Five spare pins have no access point (1,272 of 1,277 spare gates
+and flops usable).
+
 The trial of the patch itself on the routed grade (``make CONFIG=tsc_100
 m1-gds m1-paths``, into ``build/tsc_100_m1``; not released):
 

@@ -390,6 +390,69 @@ record *Late change: revision tsc_eco*; both figures come from their sign-off
 runs. The incremental global route of run 31 reports no overflow figure and
 stored no congestion markers; its detailed routing ended with 0 violations. The clean-checkout runs of ``make signoff`` named in those records
 rebuilt runs 30 and 31 and gave the same figures.
+   * - 58
+     - ``tsc_100``: synthesis at the 10 ns clk with high effort
+     - placement (ideal clocks)
+     - -1.081
+     - -8.888
+     - +0.057
+     - not read
+     - not read
+     - not read
+   * - 59
+     - synthesis with 1.0 ns of clk setup uncertainty
+     - placement: stopped in the scan stitch (7 flops known after reset)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 60
+     - a gate for each synchronous reset as the RTL writes it
+     - GDS; sign-off slack, power, clocks, electrical, frozen
+     - +0.179
+     - 0
+     - +0.094
+     - not read
+     - not read
+     - not read
+   * - 61
+     - the same uncertainty given as a Tcl command after the SDC (another netlist of the same cells)
+     - GDS; sign-off slack, power, clocks, electrical, frozen
+     - +0.152
+     - 0
+     - +0.085
+     - not read
+     - not read
+     - not read
+   * - 62
+     - balance window 0.10 ns above the latest sink
+     - GDS, repair report
+     - +0.366 (repair)
+     - not read
+     - +0.097 (repair)
+     - not read
+     - not read
+     - not read
+   * - 63
+     - spine-driver pre-balance ahead of the leaf balance; the grade of release 1.3
+     - GDS, whole sign-off (``--record``)
+     - +0.368
+     - 0
+     - +0.081
+     - 60 tracks, 60 edges
+     - 0
+     - not read
+   * - 64
+     - spare patch sites at the grade's own patch points
+     - GDS, repair report; patch trial
+     - +0.110 (repair)
+     - not read
+     - +0.050 (repair)
+     - not read
+     - not read
+     - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS
@@ -405,3 +468,9 @@ revision*. Figures marked "repair" come from the post-route repair stage's
 report; the others from the sign-off runs named there. Run 56 is the build of
 release 1.2; run 57, the clean-checkout run of ``make signoff`` named in the
 README, rebuilt it with the same DEF files and figures.
+
+Runs 58 to 64 belong to the record *The 100 MHz speed grade* and build
+``tsc_100`` (``make CONFIG=tsc_100``). Run 58's figures are those of the
+placement check at ideal clocks; figures marked "repair" come from the
+post-route repair stage's report; the others from the sign-off runs named
+there. Run 63 is the build of the grade in release 1.3.

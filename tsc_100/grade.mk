@@ -76,3 +76,6 @@ check-patch-points-fault: $(M1_BUILD)/points.json
 CHECKS := build/checks-100
 FUNC_SDC := constraints/tsc_100_func.sdc
 CHECK_PERIOD_NS := 10.0
+
+# PICTURE
+PICTURE_FILE := runs/tsc_100_layout.png
