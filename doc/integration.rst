@@ -78,6 +78,79 @@ engine is within 125 um of a group's centre, and every other cell within
 273 um (``make check-spares``). ``runs/spare_map.png`` maps them. After
 ``tsc_m1``, 1,188 spare cells remain free; ``tsc_eco`` takes none.
 
+A spare is usable when the router can reach every pin of it on the routed
+layout; ``make check-spares`` probes this and lists the pins that it cannot
+reach. On run 56 three pins are unreachable on all three revisions
+(``spare_g27_12_dlygate4sd3_1/X``, ``spare_g27_13_diode_2/DIODE`` and
+``spare_g35_14_mux2_1/X``). Usable spare gates and flops by cell, the tie cells
+left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In ``tsc``
+     - Usable in ``tsc``
+     - Usable in ``tsc_m1`` and ``tsc_eco``
+   * - a21oi_1
+     - 74
+     - 74
+     - 74
+   * - and2_1
+     - 105
+     - 105
+     - 96
+   * - buf_4
+     - 98
+     - 98
+     - 78
+   * - diode_2
+     - 74
+     - 73
+     - 73
+   * - dlygate4sd3_1
+     - 74
+     - 73
+     - 73
+   * - inv_1
+     - 148
+     - 148
+     - 147
+   * - mux2_1
+     - 84
+     - 83
+     - 82
+   * - nand2_1
+     - 74
+     - 74
+     - 74
+   * - nor2_1
+     - 74
+     - 74
+     - 73
+   * - o21ai_1
+     - 74
+     - 74
+     - 74
+   * - or2_1
+     - 98
+     - 98
+     - 90
+   * - sdfxtp_1
+     - 104
+     - 104
+     - 103
+   * - xor2_1
+     - 74
+     - 74
+     - 74
+   * - All
+     - 1,155
+     - 1,152
+     - 1,111
+
+The figures for ``tsc_100`` are in section *The 100 MHz speed grade*.
+
 Views
 =====
 

@@ -282,3 +282,38 @@ tsc_eco`` (31). The DEF files of the three revisions equal those of run 56 and
 every sign-off figure above is the same. Every own check passed and every
 fault case failed as it must; the views of the three revisions agree with
 flat timing within 10 ps (largest 6.1 ps).
+
+Usable spares (release 1.3)
+===========================
+
+A spare whose pin the base's wiring leaves without an access point is found
+by ``make check-spares`` ahead of a change: ``scripts/spare_access.tcl`` joins
+each spare's open pins to its group's tie net, holds every other net as the
+patch does and routes, and the router names each pin that it cannot reach.
+On the layouts of run 56, rebuilt with equal DEF files, three pins have no
+access point on ``tsc``, ``tsc_m1`` and ``tsc_eco`` alike:
+``spare_g27_12_dlygate4sd3_1/X``, ``spare_g27_13_diode_2/DIODE`` and
+``spare_g35_14_mux2_1/X``. Usable spare gates and flops, the tie cells left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Spares
+     - Joined by the patch
+     - Without access
+     - Usable
+   * - ``tsc``
+     - 1,155
+     - 0
+     - 3
+     - 1,152
+   * - ``tsc_m1``, ``tsc_eco``
+     - 1,155
+     - 41
+     - 3
+     - 1,111
+
+The integration notes give them by cell. The fault cases move one spare by a
+site (the check fails) and cover the output pin of the same spare with a met1
+shape of VSS (the check lists that pin, and one mux2_1 fewer is usable).

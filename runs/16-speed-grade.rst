@@ -147,6 +147,31 @@ sink stays 0.1 ns under the window's top and its median early sink reaches
 placed 846 cells (870 with the repair's), 4.54 mW, and the grade met its goal
 by 2.7 mW. Insertion rose from 3.18 to 3.39 ns at ss, inside the 3.5 ns target.
 
+The own clock check on run 63, over every register, clock gate, spare flop
+and SRAM clock pin of clk:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion
+     - Skew
+     - SRAM clock pins
+   * - ss
+     - 2.888 to 3.420 ns
+     - 0.532 ns
+     - 3.256 to 3.386 ns
+   * - tt
+     - 1.555 to 1.873 ns
+     - 0.318 ns
+     - 1.758 to 1.843 ns
+   * - ff
+     - 1.019 to 1.226 ns
+     - 0.208 ns
+     - 1.138 to 1.199 ns
+
+Sign-off read a clock skew of 0.521 ns and a latency of 3.020 ns at ss.
+
 Run 64 put the spare stage's patch sites at the grade's own patch points
 (below). The tree came out 0.15 ns later (3.538 ns at ss, over the 3.5 ns
 target) with a hold slack of 0.050 ns at ff, and the run was not kept.
@@ -236,6 +261,11 @@ What was not done
   written or run.
 - The two trials of the patch fail setup; no third form of the patch was
   tried.
+- The 0.6 ns margin on the ``CONTROL`` read value and the 300 um spare reach
+  are missed on run 63 and were not tried again: the read value is a half
+  period from a table SRAM's falling-edge read into the response FIFO, whose
+  clock arrives 0.15 ns before the SRAM's after the pre-balance, and a useful
+  skew on the FIFO's leaves is the next step.
 - Runs 58 to 62 and 64 were judged at placement, after the tree or on the
   post-route repair's report and sign-off's slack, power, clocks, electrical
   and frozen checks; only run 63 had every check.

@@ -11,7 +11,7 @@ estimate per channel, and fetches new taps. A chip controller loads the tables
 and reads back estimates and a 32-block history over an 8-bit link on its own
 clock. The block is built on sky130hd as one flat hard block with nine SRAMs.
 
-TSC is delivered in three revisions of the same module:
+TSC is delivered as three revisions of the same module and a speed grade:
 
 - `tsc`, the base, with the corrected samples (`cor_out_*`) due 5.3 ns and the
   pass-through output (`pt_out_data`) due 6.0 ns on the east edge. It holds
@@ -28,70 +28,105 @@ TSC is delivered in three revisions of the same module:
   north-east region, due 6.7 ns. It has `BW_HOLD`; 14 buffers were added and
   105 drivers resized on the moved nets (11 of them moved), with the clock
   tree frozen.
+- `tsc_100`, the 100 MHz speed grade for the 800 MS/s model: the RTL of `tsc`
+  built again for clk at 10.0 ns at ss (`make CONFIG=tsc_100`, settings in
+  `tsc_100/`), in the die of `tsc` with the same pins, port budgets and SRAMs,
+  so that it replaces `tsc` in the top level's present floorplan. It has no
+  `BW_HOLD`, and holds 1,357 spare cells in 80 groups.
 
-`doc/integration.rst` says which revision to integrate when.
+`doc/integration.rst` says which one to integrate when.
 
 ![Placed and routed tsc: table SRAMs in the north and south rows, history SRAM in the middle band](doc/tsc_layout.png)
 
 The picture (`make picture`, macros and cells without pins or wires) is of
 `tsc` on run 56; `tsc_m1` has the same cells and places, and `tsc_eco`
 differs in 128 pins on a 117 um stretch of the north edge and 14 buffers.
-`runs/spare_map.png` (`make spare-map`) maps the spare groups and the spares
-that `tsc_m1` joins.
+`runs/tsc_100_layout.png` (`make CONFIG=tsc_100 picture`) is the speed grade
+on run 63, with the same SRAMs in the same places. `runs/spare_map.png`
+(`make spare-map`) maps the spare groups and the spares that `tsc_m1` joins.
+
+## Release 1.3
+
+Release 1.3 adds the speed grade `tsc_100` and leaves the three released
+revisions as they were (`make check-released` compares the DEF and GDS of
+`tsc`, `tsc_m1` and `tsc_eco` with release 1.2's). The clean-checkout run of
+`make signoff SIGNOFF_FLAGS=--release` on this commit had not ended when this
+file was written.
+
+`.ci/run` with an empty HOME passed on commit 431989c in 15.9 minutes; it
+includes the grade's function checks, its synthesis and placement with their
+checks, and its early sign-off run.
+
+Figures of the four configurations (`signoff run --record` on each,
+runs/signoff.csv): `tsc`, `tsc_m1` and `tsc_eco` from run 56 (the flow of
+commit 1b84016, rebuilt unchanged since), `tsc_100` from run 63 (the flow of
+commit 337c167):
+
+| Figure | `tsc` | `tsc_m1` | `tsc_eco` | `tsc_100` | Limit |
+|---|---|---|---|---|---|
+| clk period at ss | 13.33 ns | 13.33 ns | 13.33 ns | 10.0 ns | |
+| Verdict, `--record` run | SIGNOFF PASS (28) | SIGNOFF PASS (29) | SIGNOFF PASS (29) | 26 checks pass; bench, coverage, mutants and gatesim fail (open rows in `tb/pending`) | |
+| Power, workload at tt | 77.79 mW | 77.80 mW | 78.46 mW | 95.03 mW | 80 mW; 97.7 mW for `tsc_100` |
+| Setup slack at ss, func | +1.182 ns | +0.665 ns | +0.663 ns | +0.368 ns | 0 |
+| Hold slack at ff | +0.104 ns | +0.104 ns | +0.104 ns | +0.081 ns | 0 |
+| IR drop | 0.149% | 0.149% | 0.149% | 0.211% | 3% |
+| clk insertion / skew at ss (own check) | 3.232 / 0.487 ns | same tree, check passes | same tree, check passes | 3.420 / 0.532 ns | 3.5 / 0.6 ns |
+| Cells changed (sign-off's count) | | 0 (73 nets routed again) | 130 of 1,151 | new layout; pins and outline of `tsc` | 0; 3% |
+| Coverage (lines, branches); mutants (all / control) | 100%, 100%; 93.3% / 100% | 100%, 100%; 93.3% / 100% | 100%, 100%; 93.3% / 100% | not measured (open, below) | 90%; 85% / 70% |
+| Spare reach: LMS / tap fetch / engine registers; any cell | 115.7 / 124.6 / 117.9 um; 273.0 um | same spares | same spares | 115.1 / 124.5 / 98.4 um; 416.4 um (one repair inverter, over the reach) | about 150; about 300 um |
+
+The own clock check of `tsc_100` read 1.873 / 0.318 ns at tt and 1.226 /
+0.208 ns at ff, and the worst setup slack through the `BW_HOLD` patch points
+of the routed grade is +0.421 ns at ss on the `CONTROL` read value and
++0.760 ns or more on the channels' rise and fall conditions (`make
+CONFIG=tsc_100 check-patch-points`, at least 0.6 ns asked). The record *The
+100 MHz speed grade* gives the work and `runs/runs.rst` the runs.
+
+Open in release 1.3:
+
+- Two runs of the locked testbench fail on `tsc_100` at `+period_ns=10.0`,
+  on the RTL and both netlists alike, through the bench's own timing and not
+  the RTL's: `test=reset_clk` looks for a packet's first byte only after the
+  `cfg_clk` fall that follows the `rst_n` release, which at a 10 ns clk comes
+  after the link has taken it, and `test=bandwidth` times its gain step in ns,
+  which at 10 ns moves it 1,573 frames later in block 2 and one channel's
+  estimate one row past the bench's tolerance. The model matches every frame
+  and estimate in both. The bench is locked, so these runs, the same runs in
+  `gatesim`, and `coverage` and `mutants` (which need every run to pass) are
+  open rows of `tsc_100` in `tb/pending`, and `tsc_100` cannot pass
+  `--release`.
+- The grade keeps only 0.421 ns of setup slack at ss on the `CONTROL` read
+  value through the response FIFO, against the 0.6 ns that the later
+  metal-only `BW_HOLD` change needs (`check-patch-points` fails; the rise and
+  fall conditions keep 0.76 ns or more). The worst path there is a table
+  SRAM's read, launched on the falling edge, whose clock arrives 0.15 ns
+  after the FIFO's since the pre-balance; run 60, without it, kept 0.662 ns.
+- One repair inverter of the grade stands 416 um from the nearest spare
+  group, over the 300 um reach (`make CONFIG=tsc_100 check-spares` fails on
+  it); every control register is within 124.5 um of a group.
+- The trial of the metal-only `BW_HOLD` patch on the routed grade routes
+  clean but misses setup at ss by 0.505 ns (run 63; 0.397 ns with the grade's
+  own patch sites on run 64, which missed the insertion target): the patch
+  buffers a long net with one spare buffer, and in the grade the `CONTROL`
+  decode stands 700 to 900 um from the LMS comparisons and the response FIFO.
 
 ## Release 1.2
 
 Release 1.2 is commit 7bec09d. A clean checkout of it, beside the lock, ran
 `make signoff SIGNOFF_FLAGS=--release` (run 57): `SIGNOFF PASS tsc` (30 checks,
 lock and record included), `SIGNOFF PASS tsc_m1` (31) and `SIGNOFF PASS tsc_eco`
-(31), with the layouts of run 56 rebuilt byte for byte (the DEF files of the
-three revisions equal) and every figure below equal. The same run's own checks all
-passed with their fault cases failing as they must: the two-state, blocks and
-floorplan checks of `tsc`, the clock, scan-shift, four-state, spare and
-equivalence checks of each revision (EQUIVALENT on each), the floorplan check
-of `tsc_eco`, the mask check of `tsc_m1`, and the views check within 10 ps
-of flat timing on the three revisions at ss, tt and ff in both modes (largest
-6.1 ps, `pt_out_data[22]` hold of `tsc_eco` at ss); the run took 106 minutes.
-`.ci/run` with an empty HOME passed on the same commit in 19.5 minutes,
-beside the release run.
-
-Releases 1.1 (commit e8dd321) and 1.0 (commit e10a23d) stay named by their
-commits and build from checkouts of them.
-
-Figures of run 56 (the flow of commit 1b84016; `signoff run --record`
-on each revision, runs/signoff.csv), which the clean-checkout run above
-rebuilt:
-
-| Figure | `tsc` | `tsc_m1` | `tsc_eco` | Limit |
-|---|---|---|---|---|
-| Verdict, `--record` run | SIGNOFF PASS (28) | SIGNOFF PASS (29) | SIGNOFF PASS (29) | |
-| Verdict, clean-checkout `--release` run | SIGNOFF PASS (30) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | |
-| Power, workload at tt | 77.79 mW | 77.80 mW | 78.46 mW | 80 mW |
-| Setup slack at ss, func | +1.182 ns | +0.665 ns | +0.663 ns | 0 |
-| Hold slack at ff | +0.104 ns | +0.104 ns | +0.104 ns | 0 |
-| IR drop | 0.149% | 0.149% | 0.149% | |
-| clk insertion / skew at ss (own check) | 3.232 / 0.487 ns | same tree, check passes | same tree, check passes | 3.5 / 0.6 ns |
-| Cells changed (sign-off's count) | | 0 (73 nets routed again) | 130 of 1,151 | 0; 3% |
-| Coverage (lines, branches); mutants (all / control) | 100%, 100%; 93.3% / 100% | 100%, 100%; 93.3% / 100% | 100%, 100%; 93.3% / 100% | 90%; 85% / 70% |
-| Spare reach: LMS / tap fetch / engine registers; any cell | 115.7 / 124.6 / 117.9 um; 273.0 um | same spares | same spares | about 150; about 300 um |
-
-The own clock check of run 56 read 1.773 / 0.281 ns at tt and 1.160 / 0.190 ns
-at ff. Through the patch of `tsc_m1` the worst setup slack is +0.679 ns at ss
-and the worst hold slack +0.242 ns at ff (`make m1-paths`). The record *Spare
-cells and the metal-only revision* gives the work, and `runs/runs.rst` the
-runs.
-
-Closed in release 1.2: spare cells in the base, kept within their reaches
-by a second pass on the final global placement; `BW_HOLD` as the metal-only
-revision `tsc_m1`, with its patched RTL, model and bench (`eco/*.patch`);
-`tsc_eco` made again on `tsc_m1`; the mask check; views of the three
-revisions.
+(31), with every own check passing and its fault cases failing as they must;
+the run took 106 minutes. Releases 1.1 (commit e8dd321) and 1.0 (commit
+e10a23d) stay named by their commits and build from checkouts of them.
+`make check-released` compares the three revisions as built now with the
+DEF and GDS of release 1.2 (`runs/release_1.2_layouts.txt`).
 
 Known weaknesses, not failures of any check:
 
-- The spares are 3.2% of the standard cells, not the 2% first planned: the
-  cover pass adds 25 groups for cells that the final global placement moved
-  east of the history SRAM and into the edge strips beside the tables.
+- The spares are 3.2% of the standard cells of `tsc`, not the 2% first
+  planned: the cover pass adds 25 groups for cells that the final global
+  placement moved east of the history SRAM and into the edge strips beside
+  the tables.
 - The spare flops are ungated. A trial with a tied-off clock gate for each
   group's flops failed the clock balance stage (record, run 49), so no
   re-tying of such a gate was shown to keep the `clock_tree` freeze.
@@ -103,9 +138,30 @@ Known weaknesses, not failures of any check:
   spare gates and flops of `tsc` are usable, and 1,111 of `tsc_m1` and
   `tsc_eco`.
 - `test=reset_memory` fails in the simulator's four-state mode on the released
-  bench and RTL alike; sign-off runs the bench in two states, where it passes.
+  bench and RTL alike (sign-off runs the bench in two states, where it
+  passes). History words that no burst has written read as unknown, the model
+  takes the first unknown read as the word's value, and when the clk reset
+  cuts the next burst into that slot the model keeps only the burst's new
+  value, so a later read of a word that the cut burst left unwritten (history
+  word 2, slot 0, address 0x802 of the model's word space, request 791 at
+  206,583 ns) cannot match. The fault is in the bench's handling of unknown
+  words, not in the RTL. `make check-two-state` now also runs
+  `test=reset_memory` from a random start of the registers and of every SRAM
+  word, and counts the SRAM reads that return an unknown bit (none).
+- From a random start the design writes the SRAMs in the cycles before its
+  reset takes hold (history and tables 2, 4 and 6 at 8 ns); this was seen in
+  the two-state run and not checked against the power-up rules.
+- The equivalence of the routed `tsc_m1` and `tsc_eco` against the patched
+  RTL is proved register by register, but a changed gate of the candidate
+  ends INCONCLUSIVE there (its registers lose their partners); the second
+  fault case, a changed gate of the patch, is judged from reset and ends
+  NOT-EQUIVALENT.
 - SRAM timing is typical-only; sign-off notes the paths through them as
   estimates.
+- Synthesis of the grade is not stable under a change of its script's form
+  (run 61): the same constraints given as a Tcl command in place of an SDC
+  line gave another netlist, whose tree came out 0.14 ns later and 1.3 mW
+  higher.
 
 ## Layout of the repository
 
@@ -114,12 +170,13 @@ Known weaknesses, not failures of any check:
 | `rtl/` | SystemVerilog RTL, one module per file; top `tsc` |
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | fault cases of the own checks, scan shift and four-state benches |
-| `constraints/` | SDC of the functional and scan-shift modes |
+| `constraints/` | SDC of the functional and scan-shift modes, the base's and the speed grade's |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts, flow settings |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `scripts/` | the project's own checks (floorplan and scan targets, clock latency and skew, views against flat timing) |
-| `eco/` | the late change's scripts |
-| `signoff/` | sign-off configuration, locked limits, open items (`signoff/pending`, absent when nothing is open) |
+| `eco/` | the metal-only revision's and the late change's scripts |
+| `tsc_100/` | the speed grade's settings, design file and flow hooks |
+| `signoff/` | sign-off configurations and locked limits (open items of the bench in `tb/pending`) |
 | `doc/` | the specification, the interface note, the integration notes and the review table |
 | `runs/` | table of runs and the records of the runs that decided something |
 
@@ -137,9 +194,12 @@ macros.
   supply connections), the equivalence check of the placed netlist against the
   RTL, the early sign-off run on the placed DEF, the floorplan and scan
   target check with its fault cases, and the bench's random two-state start
-  and 1,026-block run with their fault cases; and the lock, design, bench,
-  mutant and coverage checks of `tsc_m1` on its patched RTL and bench. `.ci/run`
-  installs what it needs and calls it.
+  and 1,026-block run with their fault cases; the lock, design, bench,
+  mutant and coverage checks of `tsc_m1` on its patched RTL and bench; and
+  for `tsc_100` the same sign-off checks at 10 ns (which report the open
+  bench runs and exit 0), its synthesis and placement with the placement
+  checks, and its early sign-off run. `.ci/run` installs what it needs and
+  calls it.
 - `make gds` runs the whole flow of `tsc` to the routed database and GDS,
   through the post-route repair stage (`make repair` stops after it).
   `make m1-gds` makes `tsc_m1` from that database (`make m1-synth`
@@ -170,9 +230,22 @@ macros.
   `tsc_m1`). `make checks-eco` runs the floorplan check with the pass-through
   pins on the north edge, the equivalence of the routed netlist with the same
   two fault cases, clock, scan, four-state and spare checks on `tsc_eco`.
-- `make signoff` rebuilds the three revisions from a clean checkout to GDS and
-  their views, runs `signoff` on `signoff/tsc.toml`, `signoff/tsc_m1.toml` and
-  `signoff/tsc_eco.toml` side by side, and the own checks of all three, the
-  views check among them (`SIGNOFF_FLAGS=--release` for the release bars).
+- `make CONFIG=tsc_100 gds` (or `make grade-gds`) builds the speed grade into
+  `build/tsc_100`; it takes the outline and the pin shapes of the placed
+  `tsc`, which it builds first. Every target above that acts on one
+  configuration takes `CONFIG=tsc_100`: `make CONFIG=tsc_100 checks` runs the
+  own checks at 10 ns, `make CONFIG=tsc_100 check-patch-points` times the
+  paths through the `BW_HOLD` patch points (with `check-patch-points-fault`),
+  and `make CONFIG=tsc_100 m1-gds m1-paths` makes the trial of the patch
+  on the grade in `build/tsc_100_m1`.
+- `make check-released` compares the DEF and GDS of `tsc`, `tsc_m1` and
+  `tsc_eco` with release 1.2's (`check-released-fault` changes a byte of
+  each and must see it fail).
+- `make signoff` rebuilds the three revisions and the speed grade from a
+  clean checkout to GDS and their views, runs `signoff` on `signoff/tsc.toml`,
+  `signoff/tsc_m1.toml`, `signoff/tsc_eco.toml` and `signoff/tsc_100.toml`
+  side by side, and the own checks of all four, the views check and the
+  released-layout check among them (`SIGNOFF_FLAGS=--release` for the release
+  bars).
 
 `build/` holds every result and is never committed.
