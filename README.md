@@ -48,10 +48,26 @@ on run 63, with the same SRAMs in the same places. `runs/spare_map.png`
 ## Release 1.3
 
 Release 1.3 adds the speed grade `tsc_100` and leaves the three released
-revisions as they were (`make check-released` compares the DEF and GDS of
-`tsc`, `tsc_m1` and `tsc_eco` with release 1.2's). The clean-checkout run of
-`make signoff SIGNOFF_FLAGS=--release` on this commit had not ended when this
-file was written.
+revisions as they were. Its clean-checkout run (run 65) is of commit d0cdb33,
+beside the lock: `make signoff SIGNOFF_FLAGS=--release` rebuilt the four
+configurations and their views in 152 minutes and gave `SIGNOFF PASS tsc`
+(30 checks, lock and record included) and `SIGNOFF PASS tsc_eco` (31). The
+sign-off processes of `tsc_m1` and `tsc_100` in that run were ended by the
+kernel's out-of-memory killer while a trial flow (run 66) ran beside them;
+both were run again with the same command in the same checkout and build:
+`SIGNOFF PASS tsc_m1` (31), and `SIGNOFF FAIL tsc_100` with 27 checks passing
+(record, goals and the freeze of pins and outline against `tsc` among them)
+and bench, coverage, mutants and gatesim failing on the open rows below, which
+`--release` does not allow. Every figure of `tsc_100` equals run 63's
+(95.033 mW, setup +0.368 ns). The own checks of the same run all passed with
+their fault cases failing as they must (the views check within 10 ps on all
+four, largest 6.1 ps; `tsc_100` within 5.2 ps), except the two grade checks
+listed below. The released-layout check had lost its rules in commit 337c167
+and did nothing in that run; restored in commit d6d07be and run on the same
+build, `make check-released` found the DEF and GDS of `tsc`, `tsc_m1` and
+`tsc_eco` equal to release 1.2's, and its fault case failed as it must. So
+release 1.3 is not signed off: `tsc_100` stays open. Later commits change
+only the README, the records and the tool notes.
 
 `.ci/run` with an empty HOME passed on commit 431989c in 15.9 minutes; it
 includes the grade's function checks, its synthesis and placement with their
@@ -100,10 +116,13 @@ Open in release 1.3:
   metal-only `BW_HOLD` change needs (`check-patch-points` fails; the rise and
   fall conditions keep 0.76 ns or more). The worst path there is a table
   SRAM's read, launched on the falling edge, whose clock arrives 0.15 ns
-  after the FIFO's since the pre-balance; run 60, without it, kept 0.662 ns.
+  after the FIFO's since the pre-balance; run 60, without it, kept 0.662 ns,
+  and a useful skew of 0.17 ns on the FIFO's leaves (run 66, not kept) gave
+  0.448 ns.
 - One repair inverter of the grade stands 416 um from the nearest spare
   group, over the 300 um reach (`make CONFIG=tsc_100 check-spares` fails on
-  it); every control register is within 124.5 um of a group.
+  it, so its fault case did not run in the release run); every control
+  register is within 124.5 um of a group.
 - The trial of the metal-only `BW_HOLD` patch on the routed grade routes
   clean but misses setup at ss by 0.505 ns (run 63; 0.397 ns with the grade's
   own patch sites on run 64, which missed the insertion target): the patch
