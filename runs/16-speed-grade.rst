@@ -264,8 +264,12 @@ What was not done
 - The 0.6 ns margin on the ``CONTROL`` read value and the 300 um spare reach
   are missed on run 63 and were not tried again: the read value is a half
   period from a table SRAM's falling-edge read into the response FIFO, whose
-  clock arrives 0.15 ns before the SRAM's after the pre-balance, and a useful
-  skew on the FIFO's leaves is the next step.
+  clock arrives 0.15 ns before the SRAM's after the pre-balance. Run 66 (a
+  trial on the commit of release 1.3, not kept) delayed the five leaf
+  drivers of the FIFO's words by 0.17 ns each, as far as the window allowed,
+  and gained only 27 ps there (0.448 ns), with setup +0.363 ns and skew
+  0.523 ns in the repair stage's report; a wider useful skew needs the FIFO's
+  leaves apart from other registers.
 - Runs 58 to 62 and 64 were judged at placement, after the tree or on the
   post-route repair's report and sign-off's slack, power, clocks, electrical
   and frozen checks; only run 63 had every check.

@@ -453,6 +453,15 @@ rebuilt runs 30 and 31 and gave the same figures.
      - not read
      - not read
      - not read
+   * - 66
+     - useful skew: the response FIFO's five leaf drivers delayed by 0.17 ns (trial)
+     - GDS, repair report; patch-point check
+     - +0.363 (repair)
+     - not read
+     - +0.062 (repair)
+     - not read
+     - not read
+     - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS
@@ -473,4 +482,6 @@ Runs 58 to 64 belong to the record *The 100 MHz speed grade* and build
 ``tsc_100`` (``make CONFIG=tsc_100``). Run 58's figures are those of the
 placement check at ideal clocks; figures marked "repair" come from the
 post-route repair stage's report; the others from the sign-off runs named
-there. Run 63 is the build of the grade in release 1.3.
+there. Run 63 is the build of the grade in release 1.3; run 65 is the
+clean-checkout run of ``make signoff`` named in the README, and run 66 a trial
+after it that was not kept.
