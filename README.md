@@ -69,7 +69,7 @@ build, `make check-released` found the DEF and GDS of `tsc`, `tsc_m1` and
 release 1.3 is not signed off: `tsc_100` stays open. Later commits change
 only the README, the records and the tool notes.
 
-`.ci/run` with an empty HOME passed on commit 431989c in 15.9 minutes; it
+`.ci/run` with an empty HOME passed on commit 70ecc84 in 18.5 minutes; it
 includes the grade's function checks, its synthesis and placement with their
 checks, and its early sign-off run.
 
