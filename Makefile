@@ -188,8 +188,11 @@ REPAIR_SKEW_WINDOW := 0.5
 REPAIR_LATE_GUARD := 0.06
 REPAIR_PULL_BAND := 0.06
 REPAIR_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(1).calibre
+# A configuration may name its own margin repair (REPAIR_MARGIN_TCL) and its settings.
+REPAIR_MARGIN_ENV = $(if $(REPAIR_MARGIN_TCL),REPAIR_MARGIN_TCL=$(REPAIR_MARGIN_TCL) REPAIR_MARGIN_PINS='$(REPAIR_MARGIN_PINS)' \
+  REPAIR_UNCERTAINTY=$(REPAIR_UNCERTAINTY) REPAIR_MARGIN=$(REPAIR_MARGIN))
 $(STAMPS)/repair.sha: $(BUILD)/route.def $(SRAM_TYPICAL_LIBS) FORCE
-	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/post_route_repair.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call REPAIR_RULES,$(rules))),$(REPAIR_CLOCK_SLEW) $(REPAIR_DATA_SLEW) $(REPAIR_SKEW_WINDOW) $(REPAIR_LATE_GUARD) $(REPAIR_PULL_BAND),$(BUILD)/repair.def)
+	$(call stamp,$(COMMON) $(SRAM_TYPICAL_LIBS) $(BUILD)/route.def flow/post_route_repair.tcl flow/clock_delay.tcl $(foreach rules,max nom min,$(call REPAIR_RULES,$(rules))) $(REPAIR_MARGIN_TCL),$(REPAIR_CLOCK_SLEW) $(REPAIR_DATA_SLEW) $(REPAIR_SKEW_WINDOW) $(REPAIR_LATE_GUARD) $(REPAIR_PULL_BAND) $(REPAIR_MARGIN_PINS) $(REPAIR_UNCERTAINTY) $(REPAIR_MARGIN),$(BUILD)/repair.def)
 
 $(BUILD)/repair.def: $(STAMPS)/repair.sha
 	REPAIR_DB_IN=$(RESULTS)/5_3_fillcell.odb REPAIR_DB_OUT=$(RESULTS)/5_route.odb REPAIR_SDC=$(SDC) \
@@ -198,7 +201,7 @@ $(BUILD)/repair.def: $(STAMPS)/repair.sha
 	  REPAIR_TYPICAL_LIBS="$(TYPICAL_LIB) $(SRAM_TYPICAL_LIBS)" REPAIR_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
 	  REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_DATA_SLEW=$(REPAIR_DATA_SLEW) REPAIR_SKEW_WINDOW=$(REPAIR_SKEW_WINDOW) REPAIR_LATE_GUARD=$(REPAIR_LATE_GUARD) REPAIR_PULL_BAND=$(REPAIR_PULL_BAND) REPAIR_FLOW_DIR=flow REPAIR_REPORT=$(BUILD)/repair.txt \
 	  REPAIR_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	  $(PNR_RUN) -log $(BUILD)/repair.log flow/post_route_repair.tcl > /dev/null || { tail -20 $(BUILD)/repair.log; exit 1; }
+	  $(REPAIR_MARGIN_ENV) $(PNR_RUN) -log $(BUILD)/repair.log flow/post_route_repair.tcl > /dev/null || { tail -20 $(BUILD)/repair.log; exit 1; }
 	$(call write_def,5_route.odb,$@)
 	@cat $(BUILD)/repair.txt
 

@@ -57,7 +57,7 @@ $(M1_BUILD)/points.json: $(BUILD)/final.def eco/patch_points.py
 M1_DRIVER_REACH := 100
 M1_BASE_REACH := 40
 $(M1_BUILD)/stamps/patch.sha: $(M1_BUILD)/points.json FORCE
-	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH),$(M1_BUILD)/patch.txt)
+	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH) $(M1_CHAIN_LENGTH),$(M1_BUILD)/patch.txt)
 
 # A spare whose pin the base's wiring has left without an access point stops the router: the
 # patch is made again from the routed base without that spare (run_m1_patch, in tools/), and
@@ -65,7 +65,7 @@ $(M1_BUILD)/stamps/patch.sha: $(M1_BUILD)/points.json FORCE
 $(M1_BUILD)/patch.txt: $(M1_BUILD)/stamps/patch.sha
 	@mkdir -p $(M1_RESULTS)
 	$(call run_m1_patch,M1_DB_IN=$(RESULTS)/6_final.odb M1_POINTS=$(M1_BUILD)/points.tcl M1_REPORT=$@.new \
-	  M1_DB_OUT=$(M1_RESULTS)/5_route.odb M1_DRIVER_REACH=$(M1_DRIVER_REACH) M1_BASE_REACH=$(M1_BASE_REACH) \
+	  M1_DB_OUT=$(M1_RESULTS)/5_route.odb M1_DRIVER_REACH=$(M1_DRIVER_REACH) M1_BASE_REACH=$(M1_BASE_REACH) $(if $(M1_CHAIN_LENGTH),M1_CHAIN_LENGTH=$(M1_CHAIN_LENGTH)) \
 	  M1_DRC_REPORT=$(abspath $(M1_BUILD))/patch_drc.rpt,$(M1_BUILD)/patch.log)
 	cp $(RESULTS)/5_route.sdc $(M1_RESULTS)/5_route.sdc
 	mv $@.new $@

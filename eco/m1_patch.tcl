@@ -507,6 +507,72 @@ foreach net $order {
 }
 note "nets buffered: $buffered"
 
+# REPEATERS
+# A configuration whose patch spans the die sets M1_CHAIN_LENGTH. A changed net whose new
+# readers stand farther than that from its driver then gets a spare buffer nearest the middle
+# of the way to them, which takes over those readers, and the new net is judged again. A
+# net of the base keeps its own readers.
+if {[info exists ::env(M1_CHAIN_LENGTH)] && $::env(M1_CHAIN_LENGTH) ne ""} {
+  set chain_length [expr {$::env(M1_CHAIN_LENGTH) * $dbu}]
+  set repeaters 0
+  set pending [lsort [dict keys $changed_nets]]
+  while {[llength $pending] > 0} {
+    set net [dict get $changed_nets [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [$driver getInst] eq $flop || [llength [$net getBTerms]] > 0 ||
+        [string match *conb* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set spare_driver [expr {[lsearch -exact $used [$driver getInst]] >= 0}]
+    lassign [pin_xy $driver] dx dy
+    set far {}
+    set fx 0
+    set fy 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || (!$spare_driver && [lsearch -exact $used [$iterm getInst]] < 0)} {
+        continue
+      }
+      lassign [pin_xy $iterm] px py
+      if {abs($px - $dx) + abs($py - $dy) > $chain_length} {
+        lappend far $iterm
+        incr fx $px
+        incr fy $py
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set fx [expr {$fx / [llength $far]}]
+    set fy [expr {$fy / [llength $far]}]
+    set span [expr {abs($fx - $dx) + abs($fy - $dy)}]
+    set repeater [take_spare buf_4 [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}] "repeater of [$net getName]"]
+    lassign [inst_xy $repeater] rx ry
+    if {abs($fx - $rx) + abs($fy - $ry) > 0.75 * $span} {
+      set ::used [lrange $::used 0 end-1]
+      set ::uses [lrange $::uses 0 end-1]
+      $repeater setDoNotTouch 1
+      note "no spare buffer on the way from the driver of [$net getName] to its far readers"
+      continue
+    }
+    set next [new_net [$net getName]_rep]
+    join_pin $repeater A $net
+    [$repeater findITerm X] connect $next
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $next
+    }
+    incr repeaters
+    lappend pending [$next getName]
+  }
+  note "repeaters: $repeaters"
+}
+
 # SPARES USED
 # For each spare, the farthest driver of a net that it reads and the farthest reader of the
 # net that it drives.

@@ -567,7 +567,8 @@ def main():
         def agreement(net):
             return max(SAMPLES - bin(values[net] ^ reference).count("1") for reference in falls + [MASK ^ f for f in falls])
 
-        for net in sorted(region, key=agreement, reverse=True)[:REGION_CANDIDATES]:
+        # Ties are broken by name: the region is a set, whose order changes from run to run.
+        for net in sorted(region, key=lambda net: (-agreement(net), net))[:REGION_CANDIDATES]:
             candidates.append((net, "fall_path", "true"))
             candidates.append((net, "fall_path", "inverted"))
         local = [entry for entry in order if any(entry[2][pin] in cone for pin, expression in entry[3])]

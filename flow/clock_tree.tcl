@@ -232,6 +232,16 @@ foreach group [clusters $spine_loads $::env(CLOCK_SPINE_LOADS) $::env(CLOCK_SPIN
 
 # A feed buffer and its gate copy add about 0.4 ns to what a spine buffer adds, so feeds are
 # loads of the drivers, like the spine buffers.
+# A configuration that sets CLOCK_FAR_TRUNK_SIDES gives the drivers north and south of the
+# history SRAM far trunks of their own, so that no far trunk runs round the SRAM.
+set far_sides [expr {[info exists ::env(CLOCK_FAR_TRUNK_SIDES)] && $::env(CLOCK_FAR_TRUNK_SIDES)}]
+set history_middle 0
+foreach inst [$block getInsts] {
+  if {[string match sky130_sram_2kbyte_* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    set history_middle [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
 set driver_nets {}
 set trunk_loads [dict create]
 foreach group [clusters [concat $taps $feeds] $::env(CLOCK_SPINE_RUN) $::env(CLOCK_DRIVER_SPAN)] {
@@ -239,9 +249,12 @@ foreach group [clusters [concat $taps $feeds] $::env(CLOCK_SPINE_RUN) $::env(CLO
   set trunk_name clk_trunk_[expr {$x < $pin_x ? "west" : "east"}]
   if {abs($x - $pin_x) > $::env(CLOCK_TRUNK_REACH)} {
     append trunk_name _far
+    if {$far_sides} {
+      append trunk_name [expr {$y < $history_middle ? "_south" : "_north"}]
+    }
   }
   dict incr trunk_loads $trunk_name
-  set trunk_limit [expr {[string match *_far $trunk_name] ? $::env(CLOCK_FAR_TRUNK_LOADS) : $::env(CLOCK_TRUNK_LOADS)}]
+  set trunk_limit [expr {[string match *_far* $trunk_name] ? $::env(CLOCK_FAR_TRUNK_LOADS) : $::env(CLOCK_TRUNK_LOADS)}]
   append trunk_name _[expr {([dict get $trunk_loads $trunk_name] - 1) / $trunk_limit}]
   if {![dict exists $trunk_nets $trunk_name]} {
     dict set trunk_nets $trunk_name \

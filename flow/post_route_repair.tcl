@@ -477,6 +477,11 @@ if {$setup < 0 || $hold < 0} {
   detailed_route -verbose 0
 }
 
+# MARGINS OF A CONFIGURATION
+if {[info exists ::env(REPAIR_MARGIN_TCL)]} {
+  source $::env(REPAIR_MARGIN_TCL)
+}
+
 # FILLERS AND SUPPLIES
 filler_placement [env_list REPAIR_FILL_CELLS]
 global_connect

@@ -20,6 +20,7 @@ set common_cells {mux2_1 nand2_1 nor2_1 and2_1 or2_1 inv_1 inv_1 a21oi_1 o21ai_1
   diode_2}
 set patch_cells [split $::env(SPARE_PATCH_CELLS)]
 set engine_cells [split $::env(SPARE_ENGINE_CELLS)]
+set channel_cells {buf_4 buf_4 inv_1 inv_1 dlygate4sd3_1}
 set flop_cell sdfxtp_1
 set tie_cell conb_1
 
@@ -62,6 +63,31 @@ proc clock_port_of {inst} {
   return ""
 }
 
+# CELLS OVER MACROS
+# Global placement leaves some cells over a macro, and legalization then puts them at its
+# nearest edge. A configuration that sets SPARE_COVER_CHANNELS has the cover pass measure
+# such a cell at that edge, and lets the pass place groups in the macro channels.
+set cover_channels [expr {$cover_pass && [info exists ::env(SPARE_COVER_CHANNELS)] && $::env(SPARE_COVER_CHANNELS)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+
+proc nearest_macro_edge {x y boxes} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      set edges [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+        [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+      return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+    }
+  }
+  list $x $y
+}
+
 set cells {}
 set clk_registers {}
 set control_registers {}
@@ -73,6 +99,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$cover_channels} {
+    lassign [nearest_macro_edge $x $y $macro_boxes] x y
+  }
   lappend cells [list $x $y]
   if {[regexp {__s?e?dfx} [$master getName]]} {
     if {[clock_port_of $inst] eq "clk"} {
@@ -233,10 +262,21 @@ if {$cover_pass} {
 # of the read data pins, and stays closed like every hard blockage.
 set core [$block getCoreArea]
 set obstacles {}
+set channel_boxes {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {$cover_pass && [$blockage isSoft] &&
-      ([$box yMin] <= [$core yMin] || [$box yMax] >= [$core yMax])} {
+  set edge_strip [expr {[$box yMin] <= [$core yMin] || [$box yMax] >= [$core yMax]}]
+  if {$cover_pass && [$blockage isSoft] && ($cover_channels || $edge_strip)} {
+    set over_macro 0
+    foreach macro $macro_boxes {
+      lassign $macro x1 y1 x2 y2
+      if {[um [$box xMin]] < $x2 && [um [$box xMax]] > $x1 && [um [$box yMin]] < $y2 && [um [$box yMax]] > $y1} {
+        set over_macro 1
+      }
+    }
+    if {!$edge_strip && !$over_macro} {
+      lappend channel_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
     continue
   }
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -373,6 +413,16 @@ foreach centre $centres {
   set flops 0
   if {$clk_gap <= $flop_reach} {
     set flops 2
+  }
+  # A macro channel holds buffers and inverters only, so a group in one holds only those.
+  foreach box $channel_boxes {
+    lassign $box x1 y1 x2 y2
+    lassign $centre x y
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 - 5 && $y <= $y2 + 5} {
+      set contents $channel_cells
+      set kind channel
+      set flops 0
+    }
   }
   set members {}
   set position 0

@@ -41,6 +41,21 @@ M1_BUILD := build/tsc_100_m1
 # On the second routed trial the search with the base's 40 candidate nets found no cut for
 # channel 3, and 120 found one for every channel.
 M1_REGION_CANDIDATES := 120
+# In the grade the CONTROL decode and the BW_HOLD flop stand 400 to 1,000 um from the LMS
+# comparisons and the response FIFO, and a single spare buffer on such a net reached 1.1 ns
+# of slew at ss (run 67). A new net longer than 450 um gets spare buffers along the way.
+M1_CHAIN_LENGTH := 450
+
+# RESPONSE BIT MARGIN
+# The post-route repair gives bit 1 of the response FIFO's words, where the patch merges the
+# CONTROL read value, the patch-point margin and 0.1 ns more for the difference between its
+# extraction and the check's (tsc_100/flow/margin_repair.tcl). On the routed grade of release
+# 1.3 that path kept 0.421 ns, a table SRAM's falling-edge read through a NAND4 of the
+# smallest size into four enable flops, whose setup took 0.99 ns at its 0.36 ns slew.
+REPAIR_MARGIN_TCL := tsc_100/flow/margin_repair.tcl
+REPAIR_MARGIN_PINS := u_resp_fifo.storage\[*\]\[1\]*/CLK
+REPAIR_UNCERTAINTY := 0.4
+REPAIR_MARGIN := 0.7
 
 # SETUP MARGIN AT THE PATCH POINTS
 # At least 0.6 ns of setup slack at ss through every net that the patch cuts or extends, on
