@@ -18,19 +18,19 @@ tsc,wire_length_um,2.9726e+06
 tsc_100,bench_frames_per_cycle,1
 tsc_100,bench_latency_cycles,6
 tsc_100,bench_tap_update_cycles,5
-tsc_100,cell_area_um2,423860
+tsc_100,cell_area_um2,421724
 tsc_100,core_area_um2,4.58893e+06
 tsc_100,die_area_um2,4.68206e+06
-tsc_100,excepted_endpoints,444
+tsc_100,excepted_endpoints,440
 tsc_100,exceptions,18
-tsc_100,hold_slack_ns,0.080541
+tsc_100,hold_slack_ns,0.083814
 tsc_100,max_delays_ns,8
 tsc_100,period_ns,10
-tsc_100,power_mw,95.0329
-tsc_100,setup_slack_ns,0.368324
+tsc_100,power_mw,97.4105
+tsc_100,setup_slack_ns,0.208432
 tsc_100,synth_cells,26187
-tsc_100,timed_endpoints,23680
-tsc_100,wire_length_um,3.33101e+06
+tsc_100,timed_endpoints,23674
+tsc_100,wire_length_um,3.35995e+06
 tsc_eco,bench_frames_per_cycle,1
 tsc_eco,bench_latency_cycles,6
 tsc_eco,bench_tap_update_cycles,5
