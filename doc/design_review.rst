@@ -326,8 +326,11 @@ each test is in the README.
        take the metal-only patch at about -0.4 ns with no resizing allowed.
      - medium
      - The grade keeps at least 0.6 ns of setup slack at ss through every
-       net that the patch cuts or extends, and a trial of the patch on the
-       routed grade is recorded.
+       net that the patch cuts or extends (0.742 ns on run 70, after a
+       margin repair of the response bit's paths), and a trial of the patch
+       on the routed grade is recorded. The trial does not pass: on run 70
+       it does not route, and on runs 67 and 69 it missed setup by 0.054 and
+       0.270 ns.
      - ``make CONFIG=tsc_100 check-patch-points`` (fault case: the same
        points at a clk period 1 ns shorter) and the trial in the record
        *The 100 MHz speed grade*

@@ -149,7 +149,59 @@ left out:
      - 1,152
      - 1,111
 
-The figures for ``tsc_100`` are in section *The 100 MHz speed grade*.
+On ``tsc_100`` (run 70) five pins are unreachable
+(``spare_g02_14_and2_1/X``, ``spare_g02_2_nand2_1/Y``,
+``spare_g02_9_o21ai_1/Y``, ``spare_g25_1_mux2_1/X`` and
+``spare_g48_7_inv_1/Y``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In ``tsc_100``
+     - Usable in ``tsc_100``
+   * - a21oi_1
+     - 76
+     - 76
+   * - and2_1
+     - 114
+     - 113
+   * - buf_4
+     - 111
+     - 111
+   * - diode_2
+     - 76
+     - 76
+   * - dlygate4sd3_1
+     - 78
+     - 78
+   * - inv_1
+     - 156
+     - 155
+   * - mux2_1
+     - 93
+     - 92
+   * - nand2_1
+     - 76
+     - 75
+   * - nor2_1
+     - 76
+     - 76
+   * - o21ai_1
+     - 76
+     - 75
+   * - or2_1
+     - 107
+     - 107
+   * - sdfxtp_1
+     - 118
+     - 118
+   * - xor2_1
+     - 76
+     - 76
+   * - All
+     - 1,233
+     - 1,228
 
 Views
 =====
@@ -478,19 +530,20 @@ What differs from ``tsc``:
 - Every path between clk and cfg_clk, and from each reset pin to its
   synchronizer, is bounded at 8.0 ns in both modes (10 ns in ``tsc``).
 - There is no ``BW_HOLD``. The grade holds spare cells as the base does,
-  1,357 in 80 groups (1,272 gates and flops usable; 5 pins without an
-  access point). The control units' registers are within 124.5 um of a
-  group, but one repair inverter (``rebuffer3110``, south of the history
-  SRAM) stands 416 um from the nearest group, over the 300 um reach. Through
-  the nets that the metal-only ``BW_HOLD`` patch would cut, the grade keeps
-  0.76 ns or more of setup slack at ss, but only 0.421 ns on the ``CONTROL``
-  read value into the response FIFO, under the 0.6 ns asked for, and the
-  patch itself missed setup by 0.4 to 0.5 ns in both trials (record *The
-  100 MHz speed grade*). Taking ``BW_HOLD`` into ``tsc_100`` in metal alone
+  1,311 in 78 groups (1,228 gates and flops usable; 5 pins without an
+  access point). The control units' registers are within 127.6 um of a
+  group and every other cell within 248.1 um. A group in the channel between
+  table 7 and the history SRAM holds buffers and inverters only. Through the
+  nets that the metal-only ``BW_HOLD`` patch would cut or extend, the grade
+  keeps 0.742 ns of setup slack at ss on the ``CONTROL`` read value and
+  0.863 ns or more on the rise and fall conditions. The patch itself has not
+  been shown on the grade: on the kept layout it does not route, and on two
+  earlier layouts it missed setup by 0.05 and 0.27 ns (record *The 100 MHz
+  speed grade*). Taking ``BW_HOLD`` into ``tsc_100`` in metal alone
   therefore needs a better patch first.
 
 The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
-63, over every register, clock gate, spare flop and SRAM clock pin):
+70, over every register, clock gate, spare flop and SRAM clock pin):
 
 .. list-table::
    :header-rows: 1
@@ -500,23 +553,23 @@ The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
      - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 2.888 to 3.420
-     - 0.532
+     - 2.929 to 3.434
+     - 0.505
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.555 to 1.873
-     - 0.318
+     - 1.611 to 1.882
+     - 0.271
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 1.019 to 1.226
-     - 0.208
+     - 1.052 to 1.232
+     - 0.180
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.256 to 3.386 ns at ss, and cfg_clk reaches
-its registers in 1.054 to 1.071 ns. The top level's tree must allow for an
-insertion up to 0.19 ns longer than that of ``tsc`` at ss.
+The SRAM clock pins arrive at 3.274 to 3.419 ns at ss, and cfg_clk reaches
+its registers in 1.068 to 1.106 ns. The top level's tree must allow for an
+insertion up to 0.20 ns longer than that of ``tsc`` at ss.
 
-Power on the workload at tt is 95.03 mW against the grade's 97.7 mW (the
+Power on the workload at tt is 97.41 mW against the grade's 97.7 mW (the
 SRAMs' 27 mW and the base's other 53 mW at the same energy per frame). Two
 runs of the locked testbench fail at a 10 ns clk through the bench's own
 timing, not the RTL's, and stand open in sign-off (record *The 100 MHz speed

@@ -7,8 +7,9 @@ base's die with the base's pins, so that it replaces ``tsc`` in the top level
 without a change to the top's floorplan. Its settings are its own
 (``tsc_100/grade.mk``, ``tsc_100/flow/``, ``tools/synth_tsc_100.tcl``,
 ``constraints/tsc_100_*.sdc``) and ``make CONFIG=tsc_100`` builds it into
-``build/tsc_100``. The runs are numbered 58 on in the table of runs; run 63 is
-the grade of release 1.3.
+``build/tsc_100``. The runs are numbered 58 on in the table of runs. Run 63
+was the grade of the first release 1.3 run, and run 70, after the work of the
+section *Margins closed after the release run*, is the grade now.
 
 Where the time went
 ===================
@@ -230,6 +231,213 @@ merge gate 1,213 um of new wire, at 1.1 to 1.2 ns of slew. A patch that chains
 spare buffers on such nets, or a region that keeps the decode by the response
 FIFO, is the next step; neither was tried.
 
+Margins closed after the release run
+====================================
+
+The release run (run 65) left the grade short of two of its own targets,
+0.421 ns on the ``CONTROL`` read value and one repair inverter 416 um from a
+spare group, and its patch trial 0.505 ns short of setup. Runs 67 to 70 took
+them on. Run 70 is the grade as this record leaves it.
+
+Response bit. On run 63 the worst path through the response bit was a read
+of table 5, launched on the falling edge, into the FIFO's word 2:
+
+.. code-block:: text
+
+   u_table5.u_macro/dout0[1]                     0.407    8.304 v
+   u_resp_fifo._1178_/X   a22o_1                 0.421    9.050 v
+   u_resp_fifo._1179_/X   a221o_1                0.536    9.926 v
+   u_resp_fifo._1181_/Y   nand4b_1, fanout 4     0.594   10.928 v   slew 0.356
+   library setup time     sedfxtp_1             -0.986
+   slack                                                   0.421
+
+The NAND4 of the smallest drive feeds the data pins of four enable flops, and
+at its 0.36 ns slew each flop's setup takes almost 1 ns. Repair had no reason
+to touch it, since the path met the clock. The post-route repair stage now
+sources a hook of the configuration (``REPAIR_MARGIN_TCL``). The grade's
+hook, ``tsc_100/flow/margin_repair.tcl``, gives the clock pins of bit 1 of
+the four words 0.7 ns more setup uncertainty for the repair alone, and runs
+setup repair with sizing, buffering and pin swaps only (no cell moves, no
+downsizing, no change of the tree). On a copy of run 63's routed database it
+resized two cells and raised the read value from 0.422 to 0.741 ns, with the
+worst setup (0.325 ns) and hold unchanged. A first form put the margin on the
+clock pins of all 160 words: its second round resized 1,172 cells and added
+390 buffers, left the words at 0.468 ns and cut the worst setup elsewhere to
+0.066 ns, and was dropped.
+
+Spare reach. ``rebuffer3110`` stood at (2026, 432) um, in the 11 um soft
+strip between table 7 and the history SRAM. At the final global placement,
+which the cover pass reads, it stood at (2031, 622) um over the history SRAM,
+with 125 other cells over that SRAM and table 7. Moved to the macro's nearest
+edge, 31 of them were farther than 255 um from a group. The cover pass took
+them where global placement left them, and a group that it aimed there landed
+in the nearest free rows, north of the SRAM. The grade's cover pass
+(``SPARE_COVER_CHANNELS``) measures a cell over a macro at the macro's nearest
+edge and may place a group in a macro channel. On run 69 that group held the
+usual logic cells, and the own floorplan check failed it:
+
+.. code-block:: text
+
+   FAIL channels: logic cells in 7 macro channels: spare_g64_10_xor2_1 in T7-history, ...
+
+From run 70 a group whose centre lies in a channel holds two buffers, two
+inverters, a delay cell and its tie cell, the kinds that the floorplan allows
+there.
+
+A far trunk round the history SRAM. Run 67 (the margin hook and the new cover
+pass) failed sign-off's electrical check:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 4 pins over; worst antload92/A 0.8154 ns (at most 0.75),
+     clk_spine_driver_16/A 0.8154 ns (at most 0.75)
+
+The far-east trunk buffer ``clk_trunk_east_far_0`` fed spine driver 16 north
+of the history SRAM and the delay chain of spine driver 14 south of it. Its
+global route went round the SRAM and up to y = 1,283 um, past the congestion
+at the SRAM's north edge, 2,786 um of wire in all (2,315 um on the trunk of
+run 63 that served the same corner). The repair read 0.752 ns there and
+leaves clock nets alone. Run 68 gave each far trunk buffer one driver, which
+put 11 trunk buffers on the clk port, and the port's net read 0.741 ns at the
+repair; it was not signed off. From run 69 the far trunks take the drivers of
+one side of the history SRAM only (``CLOCK_FAR_TRUNK_SIDES``), and the repair
+leaves no pin over 0.72 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 63
+     - Run 67
+     - Run 69
+     - Run 70
+   * - Setup at ss, sign-off
+     - +0.368 ns
+     - +0.356 ns (run stopped)
+     - +0.468 ns
+     - +0.208 ns
+   * - Hold at ff, sign-off
+     - +0.081 ns
+     - not read
+     - +0.074 ns
+     - +0.084 ns
+   * - Power, workload at tt
+     - 95.03 mW
+     - not read
+     - 96.62 mW
+     - 97.41 mW
+   * - Electrical check
+     - pass
+     - fail (trunk slew 0.815 ns)
+     - pass
+     - pass
+   * - ``CONTROL`` read value
+     - 0.421 ns
+     - 0.841 ns
+     - 0.704 ns
+     - 0.742 ns
+   * - Farthest cell from a group
+     - 416.4 um
+     - 246.1 um
+     - 246.1 um
+     - 248.1 um
+   * - Floorplan check
+     - pass
+     - not run
+     - fail (logic in a channel)
+     - pass
+   * - clk at ss (own check)
+     - 2.888 to 3.420 ns
+     - 2.928 to 3.455 ns
+     - 2.760 to 3.296 ns
+     - 2.929 to 3.434 ns
+
+Run 70's own checks all pass with their fault cases failing as they must
+(``make -k CONFIG=tsc_100 checks check-floorplan-fault check-spares
+check-spares-fault check-patch-points check-patch-points-fault``). The
+channels' rise and fall conditions keep 0.863 ns or more at the patch points.
+The own clock check reads 1.611 to 1.882 ns (0.271 ns of skew) at tt and
+1.052 to 1.232 ns (0.180 ns) at ff. The grade holds 1,311 spare cells in 78
+groups; 1,228 of its 1,233 spare gates and flops are usable, and 5 pins have
+no access point. The released three were built again with every changed
+script (the new settings are off for them) and ``make check-released`` found
+their DEF and GDS equal to release 1.2's.
+
+Patch trial. The patch buffers a long net with one spare buffer, and in the
+grade the ``BW_HOLD`` flop and the ``CONTROL`` decode stand 400 to 1,000 um
+from the LMS comparisons and the response FIFO. With ``M1_CHAIN_LENGTH`` (450
+um for the grade), a changed net whose new readers stand farther than that
+from its driver gets a spare buffer nearest the middle of the way, until every
+stretch is shorter. A length of 300 um on run 67 was worse (-0.189 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Repeaters
+     - Spares
+     - Setup through the patch at ss
+     - Hold at ff
+     - Pins over the slew limit
+   * - 67
+     - none
+     - 35
+     - -0.049 ns
+     - +0.196 ns
+     - 24
+   * - 67
+     - 8
+     - 43
+     - -0.054 ns
+     - +0.196 ns
+     - 12
+   * - 69
+     - none
+     - 35
+     - -0.443 ns
+     - +0.227 ns
+     - 21
+   * - 69
+     - 6
+     - 41
+     - -0.270 ns
+     - +0.227 ns
+     - 11
+   * - 70
+     - 5 and none
+     - 40 and 35
+     - not routed
+     - not routed
+     - not routed
+   * - 70, ``spare_g03_6_inv_1`` passed over
+     - 8
+     - 43
+     - -0.323 ns
+     - +0.308 ns
+     - 13
+
+On run 70 the patch does not route, with or without repeaters: after the
+router's 64 iterations one short stays on met1 at (1517.9, 1040.2) um between
+two of the patch's nets (``m1_hold_n`` and ``m1_hold_rep``, and ``net16592``
+and ``m1_hold`` without repeaters), where the pins of the spare inverter
+``spare_g03_6_inv_1`` meet those of the OR2 beside it, both taken by the
+patch. A second call of the router from its own wires left one short at the
+same place. With that inverter passed over by hand (the patch script run with
+``M1_PASS_OVER=spare_g03_6_inv_1``, then the finish and the path report), the
+patch routed clean and gave the last row. The make rule passes over a spare
+only when the router names a pin without an access point, so ``make
+CONFIG=tsc_100 m1-gds`` still stops on this layout. On every routed trial the
+worst path runs through ``spare_g04_14_and2_1``, the AND gate of channel 4's
+fall condition, 128 to 130 um from the condition's small driver (a nand3_1,
+at 0.7 ns of slew on run 67), since no spare buffer stands within the 50 um
+beside that driver that the patch allows.
+
+The patch points on two searches of the same routed grade differed in the cuts
+of channels 6 and 7: the candidate nets that agreed equally often with a fall
+condition came in the order of a Python set, which changes from run to run.
+Ties are now broken by name; two searches with other hash seeds gave the same
+file, and the base's search gave its released points.
+
 Function at 10 ns
 =================
 
@@ -259,17 +467,19 @@ What was not done
 
 - No unit's RTL changed, so no per-unit equivalence of a changed unit was
   written or run.
-- The two trials of the patch fail setup; no third form of the patch was
+- The patch trial does not pass on any grade. On run 70 it routes only with
+  one spare passed over by hand, and then misses setup by 0.323 ns; on runs
+  67 and 69 it missed setup by 0.054 and 0.270 ns. No form of the patch that places buffers by the small
+  drivers of the LMS comparisons, and no spare group placed for that, was
   tried.
-- The 0.6 ns margin on the ``CONTROL`` read value and the 300 um spare reach
-  are missed on run 63 and were not tried again: the read value is a half
-  period from a table SRAM's falling-edge read into the response FIFO, whose
-  clock arrives 0.15 ns before the SRAM's after the pre-balance. Run 66 (a
-  trial on the commit of release 1.3, not kept) delayed the five leaf
-  drivers of the FIFO's words by 0.17 ns each, as far as the window allowed,
-  and gained only 27 ps there (0.448 ns), with setup +0.363 ns and skew
-  0.523 ns in the repair stage's report; a wider useful skew needs the FIFO's
-  leaves apart from other registers.
-- Runs 58 to 62 and 64 were judged at placement, after the tree or on the
-  post-route repair's report and sign-off's slack, power, clocks, electrical
-  and frozen checks; only run 63 had every check.
+- Run 66 (a trial on the commit of the first release 1.3 run, not kept)
+  delayed the five leaf drivers of the FIFO's words by 0.17 ns each and gained
+  only 27 ps on the read value (0.448 ns); the margin repair replaced it.
+- Run 70 meets the power goal by 0.29 mW (97.41 mW against 97.7). Counted
+  alike in sign-off's power list by instance, it has 1,090 clock delay cells
+  (5.87 mW) where run 63 had 900 (4.65 mW), and the change of the tree that
+  raised their count was not looked into.
+- Runs 58 to 62, 64, 66 and 68 were judged at placement, after the tree or
+  on the post-route repair's report and sign-off's slack, power, clocks,
+  electrical and frozen checks; runs 63, 69 and 70 had every check, and run
+  67 sign-off up to its electrical check.

@@ -462,6 +462,42 @@ rebuilt runs 30 and 31 and gave the same figures.
      - not read
      - not read
      - not read
+   * - 67
+     - margin repair on the response bit; cover pass measures cells over macros at their edge, groups allowed in channels
+     - GDS, sign-off to the electrical check (trunk slew 0.815 ns)
+     - +0.356
+     - not read
+     - +0.050 (repair)
+     - not read
+     - 0
+     - not read
+   * - 68
+     - one spine driver for each far trunk buffer (trial)
+     - GDS, repair report (clk port slew 0.741 ns)
+     - +0.369 (repair)
+     - not read
+     - +0.067 (repair)
+     - not read
+     - not read
+     - not read
+   * - 69
+     - far trunks by side of the history SRAM (trial)
+     - GDS, whole sign-off; own floorplan check fails (logic spares in a channel)
+     - +0.468
+     - 0
+     - +0.074
+     - 155 tracks, 155 edges
+     - 0
+     - not read
+   * - 70
+     - a spare group in a channel holds buffers and inverters only; the grade of this record
+     - GDS, whole sign-off (``--record``)
+     - @SETUP70@
+     - 0
+     - @HOLD70@
+     - 238 tracks, 235 edges
+     - 0
+     - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS
@@ -482,6 +518,9 @@ Runs 58 to 64 belong to the record *The 100 MHz speed grade* and build
 ``tsc_100`` (``make CONFIG=tsc_100``). Run 58's figures are those of the
 placement check at ideal clocks; figures marked "repair" come from the
 post-route repair stage's report; the others from the sign-off runs named
-there. Run 63 is the build of the grade in release 1.3; run 65 is the
-clean-checkout run of ``make signoff`` named in the README, and run 66 a trial
-after it that was not kept.
+there. Run 63 is the build of the grade in the first release 1.3 run; run 65
+is that clean-checkout run of ``make signoff``, and run 66 a trial after it
+that was not kept. Runs 67 to 70 belong to the section *Margins closed after
+the release run* of the same record; runs 68 and 69 were built in a folder of
+their own (``make CONFIG=tsc_100 BUILD=build/tsc_100_t1``). Run 70 is the
+grade of this commit.
