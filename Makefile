@@ -377,16 +377,17 @@ check-released-fault: $(BUILD)/final.def
 # among them. A failing sign-off still lets the own checks run, and all count in the exit.
 SIGNOFF_FLAGS ?=
 SIGNOFF_NAMES := tsc tsc_m1 tsc_eco tsc_100
+# Two sign-off runs at a time. Four side by side took more than the machine's 47 GB, and the
+# kernel ended three of them in the clean-checkout run of commit ed5666f.
+SIGNOFF_PARALLEL := 2
 .PHONY: grade-gds
 grade-gds:
 	$(MAKE) --no-print-directory CONFIG=tsc_100 gds
 
 signoff: gds m1-gds eco-gds grade-gds views m1-synth
-	status=0; pids=""; \
-	  for name in $(SIGNOFF_NAMES); do \
-	    signoff run signoff/$$name.toml $(SIGNOFF_FLAGS) --out build/signoff/$$name > build/signoff-$$name.log 2>&1 & pids="$$pids $$!"; \
-	  done; \
-	  for pid in $$pids; do wait $$pid || status=1; done; \
+	status=0; \
+	  printf '%s\n' $(SIGNOFF_NAMES) | xargs -P $(SIGNOFF_PARALLEL) -I NAME \
+	    sh -c 'signoff run signoff/NAME.toml $(SIGNOFF_FLAGS) --out build/signoff/NAME > build/signoff-NAME.log 2>&1' || status=1; \
 	  for name in $(SIGNOFF_NAMES); do cat build/signoff-$$name.log; done; \
 	  $(MAKE) -k checks check-floorplan-fault check-spares check-spares-fault checks-m1 checks-eco check-views check-views-fault \
 	    check-released check-released-fault || status=1; \
