@@ -237,7 +237,8 @@ Margins closed after the release run
 The release run (run 65) left the grade short of two of its own targets,
 0.421 ns on the ``CONTROL`` read value and one repair inverter 416 um from a
 spare group, and its patch trial 0.505 ns short of setup. Runs 67 to 70 took
-them on. Run 70 is the grade as this record leaves it.
+them on. Run 70 is the grade as this record leaves it; the clean-checkout run
+of commit ed5666f (run 71) built the same DEF and the same sign-off figures.
 
 Response bit. On run 63 the worst path through the response bit was a read
 of table 5, launched on the falling edge, into the FIFO's word 2:
@@ -268,8 +269,9 @@ clock pins of all 160 words: its second round resized 1,172 cells and added
 Spare reach. ``rebuffer3110`` stood at (2026, 432) um, in the 11 um soft
 strip between table 7 and the history SRAM. At the final global placement,
 which the cover pass reads, it stood at (2031, 622) um over the history SRAM,
-with 125 other cells over that SRAM and table 7. Moved to the macro's nearest
-edge, 31 of them were farther than 255 um from a group. The cover pass took
+and 125 other cells stood over macros. Moved to the macro's nearest edge, 31
+of them, all over the history SRAM or table 7, were farther than 255 um from a
+group. The cover pass took
 them where global placement left them, and a group that it aimed there landed
 in the nearest free rows, north of the SRAM. The grade's cover pass
 (``SPARE_COVER_CHANNELS``) measures a cell over a macro at the macro's nearest
@@ -313,7 +315,7 @@ leaves no pin over 0.72 ns.
      - Run 70
    * - Setup at ss, sign-off
      - +0.368 ns
-     - +0.356 ns (run stopped)
+     - +0.356 ns (run stopped in DRC)
      - +0.468 ns
      - +0.208 ns
    * - Hold at ff, sign-off

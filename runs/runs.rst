@@ -498,6 +498,15 @@ rebuilt runs 30 and 31 and gave the same figures.
      - 238 tracks, 235 edges
      - 0
      - not read
+   * - 71
+     - clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of commit ed5666f; three sign-off runs ended by the out-of-memory killer and run again
+     - GDS of all four, whole sign-off (``--release``)
+     - +0.208 (``tsc_100``)
+     - 0
+     - +0.084 (``tsc_100``)
+     - as run 70
+     - 0
+     - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS
@@ -523,4 +532,5 @@ is that clean-checkout run of ``make signoff``, and run 66 a trial after it
 that was not kept. Runs 67 to 70 belong to the section *Margins closed after
 the release run* of the same record; runs 68 and 69 were built in a folder of
 their own (``make CONFIG=tsc_100 BUILD=build/tsc_100_t1``). Run 70 is the
-grade of this commit.
+grade of release 1.3, and run 71 the clean-checkout run named in the README,
+which rebuilt its DEF.

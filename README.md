@@ -32,7 +32,7 @@ TSC is delivered as three revisions of the same module and a speed grade:
   built again for clk at 10.0 ns at ss (`make CONFIG=tsc_100`, settings in
   `tsc_100/`), in the die of `tsc` with the same pins, port budgets and SRAMs,
   so that it replaces `tsc` in the top level's present floorplan. It has no
-  `BW_HOLD`, and holds 1,357 spare cells in 80 groups.
+  `BW_HOLD`, and holds 1,311 spare cells in 78 groups.
 
 `doc/integration.rst` says which one to integrate when.
 
@@ -42,61 +42,68 @@ The picture (`make picture`, macros and cells without pins or wires) is of
 `tsc` on run 56; `tsc_m1` has the same cells and places, and `tsc_eco`
 differs in 128 pins on a 117 um stretch of the north edge and 14 buffers.
 `runs/tsc_100_layout.png` (`make CONFIG=tsc_100 picture`) is the speed grade
-on run 63, with the same SRAMs in the same places. `runs/spare_map.png`
+on run 70, with the same SRAMs in the same places. `runs/spare_map.png`
 (`make spare-map`) maps the spare groups and the spares that `tsc_m1` joins.
 
 ## Release 1.3
 
 Release 1.3 adds the speed grade `tsc_100` and leaves the three released
-revisions as they were. Its clean-checkout run (run 65) is of commit d0cdb33,
+revisions as they were. Its clean-checkout run (run 71) is of commit ed5666f,
 beside the lock: `make signoff SIGNOFF_FLAGS=--release` rebuilt the four
-configurations and their views in 152 minutes and gave `SIGNOFF PASS tsc`
-(30 checks, lock and record included) and `SIGNOFF PASS tsc_eco` (31). The
-sign-off processes of `tsc_m1` and `tsc_100` in that run were ended by the
-kernel's out-of-memory killer while a trial flow (run 66) ran beside them;
-both were run again with the same command in the same checkout and build:
-`SIGNOFF PASS tsc_m1` (31), and `SIGNOFF FAIL tsc_100` with 27 checks passing
-(record, goals and the freeze of pins and outline against `tsc` among them)
-and bench, coverage, mutants and gatesim failing on the open rows below, which
-`--release` does not allow. Every figure of `tsc_100` equals run 63's
-(95.033 mW, setup +0.368 ns). The own checks of the same run all passed with
-their fault cases failing as they must (the views check within 10 ps on all
-four, largest 6.1 ps; `tsc_100` within 5.2 ps), except the two grade checks
-listed below. The released-layout check had lost its rules in commit 337c167
-and did nothing in that run; restored in commit d6d07be and run on the same
-build, `make check-released` found the DEF and GDS of `tsc`, `tsc_m1` and
-`tsc_eco` equal to release 1.2's, and its fault case failed as it must. So
-release 1.3 is not signed off: `tsc_100` stays open. Later commits change
-only the README, the records and the tool notes.
+configurations and their views in 12 minutes and started the four sign-off
+runs side by side. The kernel's out-of-memory killer ended those of `tsc`,
+`tsc_m1` and `tsc_100`, and `tsc_eco` gave `SIGNOFF PASS` (31 checks). The
+three were run again with the same command in the same checkout and build,
+two and then one beside the run's own checks: `SIGNOFF PASS tsc` (30 checks,
+lock and record included), `SIGNOFF PASS tsc_m1` (31), and `SIGNOFF FAIL
+tsc_100` with 27 checks passing (record, goals and the freeze of pins and
+outline against `tsc` among them) and bench, coverage, mutants and gatesim
+failing on the open rows below, which `--release` does not allow. Every
+figure of `tsc_100` equals run 70's, and its DEF equals that of run 70. The
+own checks of the run all passed, with their fault cases failing as they
+must, the views check over the four configurations and the grade's
+patch-point and spare checks among them, and `make check-released` found the
+DEF and GDS of `tsc`, `tsc_m1` and `tsc_eco` equal to release 1.2's. The make
+exited 2 for the three ended sign-off runs, after 150 minutes. So release 1.3
+is not signed off: `tsc_100` stays open on the locked testbench (below).
 
-`.ci/run` with an empty HOME passed on commit 70ecc84 in 18.5 minutes; it
-includes the grade's function checks, its synthesis and placement with their
-checks, and its early sign-off run.
+Commit 1726893 makes `make signoff` run two sign-off runs at a time
+(`SIGNOFF_PARALLEL`); that form has not had a clean-checkout run of its own.
+Later commits change only the README and the records.
+
+An earlier clean-checkout run (run 65, commit d0cdb33) built the grade of run
+63, which missed its own margin at the patch points and its spare reach; the
+record *The 100 MHz speed grade* gives both grades.
+
+`.ci/run` with an empty HOME passed on commit 1726893 in 13.1 minutes;
+it includes the grade's function checks, its synthesis and placement with
+their checks, and its early sign-off run.
 
 Figures of the four configurations (`signoff run --record` on each,
 runs/signoff.csv): `tsc`, `tsc_m1` and `tsc_eco` from run 56 (the flow of
-commit 1b84016, rebuilt unchanged since), `tsc_100` from run 63 (the flow of
-commit 337c167):
+commit 1b84016, rebuilt unchanged since), `tsc_100` from run 70 (the flow of
+commit d91aded):
 
 | Figure | `tsc` | `tsc_m1` | `tsc_eco` | `tsc_100` | Limit |
 |---|---|---|---|---|---|
 | clk period at ss | 13.33 ns | 13.33 ns | 13.33 ns | 10.0 ns | |
-| Verdict, `--record` run | SIGNOFF PASS (28) | SIGNOFF PASS (29) | SIGNOFF PASS (29) | 26 checks pass; bench, coverage, mutants and gatesim fail (open rows in `tb/pending`) | |
-| Power, workload at tt | 77.79 mW | 77.80 mW | 78.46 mW | 95.03 mW | 80 mW; 97.7 mW for `tsc_100` |
-| Setup slack at ss, func | +1.182 ns | +0.665 ns | +0.663 ns | +0.368 ns | 0 |
-| Hold slack at ff | +0.104 ns | +0.104 ns | +0.104 ns | +0.081 ns | 0 |
+| Verdict, `--record` run | SIGNOFF PASS (28) | SIGNOFF PASS (29) | SIGNOFF PASS (29) | 26 checks pass; bench, coverage, mutants and gatesim open (rows in `tb/pending`) | |
+| Power, workload at tt | 77.79 mW | 77.80 mW | 78.46 mW | 97.41 mW | 80 mW; 97.7 mW for `tsc_100` |
+| Setup slack at ss, func | +1.182 ns | +0.665 ns | +0.663 ns | +0.208 ns | 0 |
+| Hold slack at ff | +0.104 ns | +0.104 ns | +0.104 ns | +0.084 ns | 0 |
 | IR drop | 0.149% | 0.149% | 0.149% | 0.211% | 3% |
-| clk insertion / skew at ss (own check) | 3.232 / 0.487 ns | same tree, check passes | same tree, check passes | 3.420 / 0.532 ns | 3.5 / 0.6 ns |
+| clk insertion / skew at ss (own check) | 3.232 / 0.487 ns | same tree, check passes | same tree, check passes | 3.434 / 0.505 ns | 3.5 / 0.6 ns |
 | Cells changed (sign-off's count) | | 0 (73 nets routed again) | 130 of 1,151 | new layout; pins and outline of `tsc` | 0; 3% |
 | Coverage (lines, branches); mutants (all / control) | 100%, 100%; 93.3% / 100% | 100%, 100%; 93.3% / 100% | 100%, 100%; 93.3% / 100% | not measured (open, below) | 90%; 85% / 70% |
-| Spare reach: LMS / tap fetch / engine registers; any cell | 115.7 / 124.6 / 117.9 um; 273.0 um | same spares | same spares | 115.1 / 124.5 / 98.4 um; 416.4 um (one repair inverter, over the reach) | about 150; about 300 um |
+| Spare reach: LMS / tap fetch / engine registers; any cell | 115.7 / 124.6 / 117.9 um; 273.0 um | same spares | same spares | 127.6 / 124.9 / 98.4 um; 248.1 um | about 150; about 300 um |
+| Setup at ss through the `BW_HOLD` patch points (own check) | | | | 0.742 ns | 0.6 ns |
 
-The own clock check of `tsc_100` read 1.873 / 0.318 ns at tt and 1.226 /
-0.208 ns at ff, and the worst setup slack through the `BW_HOLD` patch points
-of the routed grade is +0.421 ns at ss on the `CONTROL` read value and
-+0.760 ns or more on the channels' rise and fall conditions (`make
-CONFIG=tsc_100 check-patch-points`, at least 0.6 ns asked). The record *The
-100 MHz speed grade* gives the work and `runs/runs.rst` the runs.
+The own clock check of `tsc_100` read 1.882 / 0.271 ns at tt and 1.232 /
+0.180 ns at ff. Through the `BW_HOLD` patch points the routed grade keeps
+0.742 ns at ss on the `CONTROL` read value and 0.863 ns or more on the
+channels' rise and fall conditions (`make CONFIG=tsc_100 check-patch-points`).
+The record *The 100 MHz speed grade* gives the work and `runs/runs.rst` the
+runs.
 
 Open in release 1.3:
 
@@ -111,23 +118,17 @@ Open in release 1.3:
   `gatesim`, and `coverage` and `mutants` (which need every run to pass) are
   open rows of `tsc_100` in `tb/pending`, and `tsc_100` cannot pass
   `--release`.
-- The grade keeps only 0.421 ns of setup slack at ss on the `CONTROL` read
-  value through the response FIFO, against the 0.6 ns that the later
-  metal-only `BW_HOLD` change needs (`check-patch-points` fails; the rise and
-  fall conditions keep 0.76 ns or more). The worst path there is a table
-  SRAM's read, launched on the falling edge, whose clock arrives 0.15 ns
-  after the FIFO's since the pre-balance; run 60, without it, kept 0.662 ns,
-  and a useful skew of 0.17 ns on the FIFO's leaves (run 66, not kept) gave
-  0.448 ns.
-- One repair inverter of the grade stands 416 um from the nearest spare
-  group, over the 300 um reach (`make CONFIG=tsc_100 check-spares` fails on
-  it, so its fault case did not run in the release run); every control
-  register is within 124.5 um of a group.
-- The trial of the metal-only `BW_HOLD` patch on the routed grade routes
-  clean but misses setup at ss by 0.505 ns (run 63; 0.397 ns with the grade's
-  own patch sites on run 64, which missed the insertion target): the patch
-  buffers a long net with one spare buffer, and in the grade the `CONTROL`
-  decode stands 700 to 900 um from the LMS comparisons and the response FIFO.
+- The trial of the metal-only `BW_HOLD` patch on the routed grade (not
+  released) fails. On run 70 one short between two of the patch's nets stays
+  on met1 where two abutting spares that it takes meet, so `make
+  CONFIG=tsc_100 m1-gds` stops; with one of them passed over by hand the
+  patch routes clean and misses setup at ss by 0.323 ns (hold +0.308 ns at
+  ff, 13 pins over the slew limit). On runs 67 and 69 it missed setup by
+  0.054 and 0.270 ns. The worst path runs from a small driver of an LMS
+  comparison to its AND gate 128 um away. The patch now chains spare buffers
+  on nets longer than 450 um, which halved the pins over the slew limit.
+- The grade meets its power goal by 0.29 mW only (97.41 mW of 97.7); its
+  clock delay cells rose from 900 to 1,090 between runs 63 and 70.
 
 ## Release 1.2
 
@@ -256,7 +257,8 @@ macros.
   own checks at 10 ns, `make CONFIG=tsc_100 check-patch-points` times the
   paths through the `BW_HOLD` patch points (with `check-patch-points-fault`),
   and `make CONFIG=tsc_100 m1-gds m1-paths` makes the trial of the patch
-  on the grade in `build/tsc_100_m1`.
+  on the grade in `build/tsc_100_m1` (on the layout of run 70 it stops at one
+  short; the record *The 100 MHz speed grade* says how the trial was made).
 - `make check-released` compares the DEF and GDS of `tsc`, `tsc_m1` and
   `tsc_eco` with release 1.2's (`check-released-fault` changes a byte of
   each and must see it fail).
