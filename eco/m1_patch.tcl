@@ -73,8 +73,9 @@ foreach inst [$block getInsts] {
 }
 
 # SPARE POOL
-# M1_PASS_OVER names spares whose pins the base's wiring left without an access point on an
-# earlier try of the patch (the make rule tries again without them).
+# M1_PASS_OVER names spares that an earlier try of the patch could not use: a pin that the
+# base's wiring left without an access point, or a pin that shorts with an abutting spare's.
+# The make rule tries again without them.
 set pass_over {}
 if {[info exists ::env(M1_PASS_OVER)]} {
   set pass_over [string trim $::env(M1_PASS_OVER)]
@@ -87,7 +88,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name $pass_over {
-  note "passed over: $name, a pin without an access point in the base's wiring"
+  note "passed over: $name, named by an earlier try of the patch"
 }
 set used {}
 set changed_nets [dict create]
@@ -731,7 +732,46 @@ note "held nets near the changed nets: [dict size $signatures], wires unchanged"
 detailed_route -check_only -output_drc [env_value M1_DRC_REPORT] -verbose 1
 set violations [llength [lsearch -all [split [read [open [env_value M1_DRC_REPORT]]] "\n"] "violation type*"]]
 note "routing violations after the patch: $violations"
+
+# SHORTS AT ABUTTING SPARES
+# Two spares that abut can have pins so close that the router cannot reach both without a
+# short on met1. The spare that the patch took last among those whose outline touches a
+# short is named, and the make rule makes the patch again without it.
+proc shorted_spares {report_file} {
+  set boxes {}
+  set kind ""
+  foreach line [split [read [open $report_file]] "\n"] {
+    if {[regexp {^violation type: (.*)$} $line - kind]} {
+      continue
+    }
+    if {$kind eq "Short" && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line - x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  set found {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set last ""
+    foreach entry $::uses {
+      set inst [lindex $entry 0]
+      set outline [$inst getBBox]
+      if {[um [$outline xMin]] <= $x2 && [um [$outline xMax]] >= $x1 &&
+          [um [$outline yMin]] <= $y2 && [um [$outline yMax]] >= $y1} {
+        set last $inst
+      }
+    }
+    if {$last ne ""} {
+      lappend found [list [$last getName] [format "(%.2f, %.2f)" $x1 $y1]]
+    }
+  }
+  return $found
+}
+
 if {$violations > 0} {
+  foreach entry [shorted_spares [env_value M1_DRC_REPORT]] {
+    lassign $entry name place
+    note "short at $place um on the pins of spare $name and an abutting spare: pass over $name"
+  }
   error "m1: $violations routing violations, see [env_value M1_DRC_REPORT]"
 }
 
