@@ -536,11 +536,14 @@ What differs from ``tsc``:
   table 7 and the history SRAM holds buffers and inverters only. Through the
   nets that the metal-only ``BW_HOLD`` patch would cut or extend, the grade
   keeps 0.742 ns of setup slack at ss on the ``CONTROL`` read value and
-  0.863 ns or more on the rise and fall conditions. The patch itself has not
-  been shown on the grade: on the kept layout it does not route, and on two
-  earlier layouts it missed setup by 0.05 and 0.27 ns (record *The 100 MHz
-  speed grade*). Taking ``BW_HOLD`` into ``tsc_100`` in metal alone
-  therefore needs a better patch first.
+  0.863 ns or more on the rise and fall conditions. But ``tsc_100`` cannot
+  take ``BW_HOLD`` by metal as placed. The patch made by
+  ``make CONFIG=tsc_100 m1-gds m1-paths`` on the kept layout (run 70) routes
+  clean with one spare passed over, and misses setup at ss by 0.300 ns
+  through the AND gate of channel 4's fall condition, with 11 pins over their
+  slew limit. It would take a spare buffer within about 50 um of each small
+  driver of the LMS comparisons, which needs a new layout of the grade
+  (record *The 100 MHz speed grade*, section *The patch trial from make*).
 
 The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
 70, over every register, clock gate, spare flop and SRAM clock pin):

@@ -417,6 +417,12 @@ stretch is shorter. A length of 300 um on run 67 was worse (-0.189 ns).
      - -0.323 ns
      - +0.308 ns
      - 13
+   * - 70, ``spare_g03_5_or2_1`` passed over by the make rule
+     - 8
+     - 43
+     - -0.300 ns
+     - +0.308 ns
+     - 11
 
 On run 70 the patch does not route, with or without repeaters: after the
 router's 64 iterations one short stays on met1 at (1517.9, 1040.2) um between
@@ -464,23 +470,115 @@ The bench is locked, so these two runs, the same runs in ``gatesim`` on both
 netlists, and ``coverage`` and ``mutants`` (which need every run to pass)
 stand as open rows in ``tb/pending`` for ``tsc_100`` alone.
 
+The patch trial from make
+=========================
+
+The make rule of the patch passed over a spare only when the router named a pin
+without an access point. The patch script now also reads the route's own
+violation report when the route is not clean. At each short it takes the
+spares of the patch whose outline touches the short, names the one that the
+patch took last, and stops. The rule in ``tools/`` then makes the patch again
+from the routed grade without that spare, as it does for a pin without an
+access point. On run 70, ``make CONFIG=tsc_100 m1-gds m1-paths`` gave:
+
+.. code-block:: text
+
+   m1 patch: spare_g03_5_or2_1 has a pin that shorts with an abutting spare's, patching again without it
+   routing violations after the patch: 0
+   worst setup slack through the patch: -0.300 ns
+   worst hold slack through the patch: 0.308 ns
+   pins over their slew or capacitance limit: 11
+
+The rule passed over the OR2 of the pair, where the trial of run 70 by hand
+had passed over the inverter beside it. The patch took 43 spares, eight of
+them as repeaters. The worst path still runs through ``spare_g04_14_and2_1``,
+the AND gate of channel 4's fall condition. So ``tsc_100`` cannot take
+``BW_HOLD`` by metal as placed. It would take a spare buffer within about
+50 um of each small driver of the LMS comparisons (a spare group placed for
+them, or larger drivers there in the grade's own layout), and a new layout of
+the grade to hold it.
+
+Clock delay cells of the grade
+==============================
+
+Run 70 has 1,090 clock delay cells against 900 on run 63. By name in the
+routed DEF files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Run 63
+     - Run 69
+     - Run 70
+   * - Balance at global route (``clk_delay``)
+     - 846
+     - 863
+     - 860
+   * - Branch chains ahead of the balance (``clk_branch_delay``)
+     - 24
+     - 8
+     - 17
+   * - Post-route skew repair (``clk_repair_delay``)
+     - 30
+     - 73
+     - 213
+   * - Top of the balance window at global route
+     - 3.322 ns
+     - 3.163 ns
+     - 3.306 ns
+   * - Sinks at ss when the skew repair starts, after the pull
+     - 2.809 to 3.385 ns
+     - 2.598 to 3.234 ns
+     - 2.689 to 3.414 ns
+   * - Drivers that the pull round could speed up
+     - 58
+     - 54, then 29
+     - 1
+
+The rise is in the post-route skew repair, not in the balance. The repair reads
+the extracted wires, keeps the latest sink, and lifts every leaf driver that
+starts more than 0.5 ns under it. On run 70 the latest sinks (the tap fetch's
+lane gate copies, 3.37 to 3.41 ns) already stood behind the fastest balance
+cells, ``clkbuf_2`` and ``clkbuf_4``, so the pull round could lower the top by
+one driver only. At the bottom, the leaves of spine drivers 15 and 20 on the far
+north-east trunk came out at 2.689 ns on the extracted wires, where the
+balance had read 2.837 ns as the earliest sink at global route. The window
+then reached up to 3.414 ns, and 213 drivers were lifted into it. Run 69 had
+the same far-trunk rule and the cover pass, and its repair added 73 cells. Of
+the three grade settings of runs 67 to 70, none adds the cells by itself. The
+balance's fit on each placement decides where the top lands.
+
+A trial on a copy of run 70 (run 72) let the pull round take the fastest
+balance cell out in front of a late driver, where its earliest pin stayed
+inside the window under the new top. The top fell from 3.414 to 3.340 ns, and
+the grade had 860 clock delay cells (806, 17 and 37). But each gate that lost
+its balance cell hung on its spine net, and the repair's report ended with 31
+clock pins over the 0.14 ns target at tt and a spread of 0.601 ns at ss. It
+was not kept, and the code was taken out again. A recovery would need the
+balance at global route to see the extracted latencies of the far trunks and of
+the lane gates. That changes the grade's tree, and needs a new layout and
+sign-off, so it was not done for release 1.3. Run 70 holds the power goal by
+0.29 mW, and its own clock check leaves 66 ps of insertion and 95 ps of skew.
+
 What was not done
 =================
 
 - No unit's RTL changed, so no per-unit equivalence of a changed unit was
   written or run.
-- The patch trial does not pass on any grade. On run 70 it routes only with
-  one spare passed over by hand, and then misses setup by 0.323 ns; on runs
-  67 and 69 it missed setup by 0.054 and 0.270 ns. No form of the patch that places buffers by the small
-  drivers of the LMS comparisons, and no spare group placed for that, was
-  tried.
+- The patch trial does not pass on any grade. On run 70 it routes from make
+  with one spare passed over by the rule, and then misses setup by 0.300 ns;
+  on runs 67 and 69 it missed setup by 0.054 and 0.270 ns. No form of the
+  patch that places buffers by the small drivers of the LMS comparisons, and
+  no spare group placed for that, was tried.
 - Run 66 (a trial on the commit of the first release 1.3 run, not kept)
   delayed the five leaf drivers of the FIFO's words by 0.17 ns each and gained
   only 27 ps on the read value (0.448 ns); the margin repair replaced it.
-- Run 70 meets the power goal by 0.29 mW (97.41 mW against 97.7). Counted
-  alike in sign-off's power list by instance, it has 1,090 clock delay cells
-  (5.87 mW) where run 63 had 900 (4.65 mW), and the change of the tree that
-  raised their count was not looked into.
+- Run 70 meets the power goal by 0.29 mW (97.41 mW against 97.7). Its 1,090
+  clock delay cells (5.87 mW, run 63 900 and 4.65 mW) come from the
+  post-route skew repair (section *Clock delay cells of the grade*), and the
+  one trial to recover them (run 72) broke the clock slew target and the skew
+  limit.
 - Runs 58 to 62, 64, 66 and 68 were judged at placement, after the tree or
   on the post-route repair's report and sign-off's slack, power, clocks,
   electrical and frozen checks; runs 63, 69 and 70 had every check, and run

@@ -492,9 +492,9 @@ rebuilt runs 30 and 31 and gave the same figures.
    * - 70
      - a spare group in a channel holds buffers and inverters only; the grade of this record
      - GDS, whole sign-off (``--record``)
-     - @SETUP70@
+     - +0.208
      - 0
-     - @HOLD70@
+     - +0.084
      - 238 tracks, 235 edges
      - 0
      - not read
@@ -506,6 +506,15 @@ rebuilt runs 30 and 31 and gave the same figures.
      - +0.084 (``tsc_100``)
      - as run 70
      - 0
+     - not read
+   * - 72
+     - on a copy of run 70, the post-route pull takes out the fastest balance cell in front of a late driver (trial, not kept)
+     - GDS, repair report (31 clock pins over 0.14 ns at tt, spread 0.601 ns)
+     - +0.182 (repair)
+     - not read
+     - +0.056 (repair)
+     - as run 70
+     - not read
      - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
@@ -533,4 +542,5 @@ that was not kept. Runs 67 to 70 belong to the section *Margins closed after
 the release run* of the same record; runs 68 and 69 were built in a folder of
 their own (``make CONFIG=tsc_100 BUILD=build/tsc_100_t1``). Run 70 is the
 grade of release 1.3, and run 71 the clean-checkout run named in the README,
-which rebuilt its DEF.
+which rebuilt its DEF. Run 72 belongs to the section *Clock delay cells of the
+grade* of the same record.
