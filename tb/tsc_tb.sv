@@ -483,6 +483,12 @@ module tsc_tb;
     #(cycles * cfg_period_ns);
   endtask
 
+  // Bytes are offered at a cfg_clk fall. A request queued in the high phase is offered at the
+  // fall of the same cycle, so the wait is to the next fall and never a fixed time after a rise.
+  task automatic wait_cfg_offer();
+    #((cfg_clk ? last_cfg_rise + cfg_period_ns / 2.0 : last_cfg_rise + 1.5 * cfg_period_ns) + 1.0 - $realtime);
+  endtask
+
   initial begin
     #(3.1);
     forever begin
@@ -1234,7 +1240,7 @@ module tsc_tb;
       int waited;
       id = make_request(command, command == CMD_HISTORY_READ ? $urandom_range(0, 511) : (command == CMD_REG_WRITE || command == CMD_REG_READ ? REG_MU_BW : 8 * 256 - 1 - probe_word), $urandom);
       waited = 0;
-      #(last_cfg_rise + 1.5 * cfg_period_ns + 1.0 - $realtime);
+      wait_cfg_offer();
       while (!(tx_id == id && tx_index == position && tx_valid)) begin
         #(cfg_period_ns);
         waited++;
