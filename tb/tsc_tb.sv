@@ -140,6 +140,7 @@ module tsc_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("step_frame=%d", step_frame));
     half_ns = period_ns / 2.0;
     reference = new();
     host = new(reference);
@@ -188,6 +189,14 @@ module tsc_tb;
   int unsigned  noise_state = 32'h1234_5678;
   longint       frame_index = 0;
   logic [95:0]  periodic_frames [64];
+
+  // GAIN STEP AT A STATED FRAME
+  int           step_frame = 616;
+  bit           step_armed = 0;
+  bit           step_landed = 0;
+  int           step_block = 0;
+  longint       step_cycle = -1;
+  real          step_gain [8] = '{8{0.0}};
 
   function automatic real noise_uniform();
     noise_state = noise_state ^ (noise_state << 13);
@@ -292,6 +301,9 @@ module tsc_tb;
       if (!lean && !reference.step(rst_n, drive_valid, drive_data, measure)) begin
         fail(reference.message);
       end
+      if (step_armed) begin
+        track_gain_step();
+      end
       #(half_ns);
       clk = 0;
       check_stream();
@@ -300,12 +312,28 @@ module tsc_tb;
     end
   end
 
+  // The step is due in the cycle after the one in which the reference counts frame step_frame
+  // (from 0) of the block that the step names.
+  task automatic track_gain_step();
+    if (reference.lead().blocks_seen > step_block) begin
+      fail($sformatf("gain step: block %0d ended before its frame %0d", step_block + 1, step_frame));
+    end
+    if (reference.lead().blocks_seen == step_block && reference.lead().count >= step_frame + 1) begin
+      step_armed = 0;
+      step_cycle = clk_cycle + 1;
+    end
+  endtask
+
   task automatic drive_stream();
     logic [127:0] pt;
     drive_valid = 0;
     if (lean) begin
       drive_lean();
       return;
+    end
+    if (clk_cycle == step_cycle) begin
+      gain_rows = step_gain;
+      step_landed = 1;
     end
     if (forced_gaps > 0) begin
       forced_gaps--;
@@ -1566,11 +1594,36 @@ module tsc_tb;
     endtask
 
     // TEST: BANDWIDTH MISMATCH
+    // The blocks of a phase are counted from the block in progress when the phase begins, which is
+    // its block 1. The gain step lands in block 2, at frame step_frame whatever the clk period, so
+    // the step can fall during the phase's own setup.
+    task arm_gain_step(real gain [8]);
+      if (step_frame < 0 || step_frame >= BLOCK_FRAMES) begin
+        fail($sformatf("gain step frame %0d outside a block", step_frame));
+      end
+      step_gain = gain;
+      step_block = reference.lead().blocks_seen + 1;
+      step_cycle = -1;
+      step_landed = 0;
+      step_armed = 1;
+    endtask
+
+    task wait_gain_step(real gain [8]);
+      while (!step_landed) begin
+        #(period_ns);
+      end
+      foreach (gain[k]) begin
+        if (gain_rows[k] != gain[k]) begin
+          fail($sformatf("gain step of channel %0d is %0.1f rows, the phase expects %0.1f", k, gain_rows[k], gain[k]));
+        end
+      end
+    endtask
+
     task bandwidth_phase(real gain [8], int blocks, int settle_from, int tolerance_rows, bit from_start);
       logic [15:0] skew [8];
       logic [15:0] bw [8];
       int want;
-      start_tones('{8{0.0}}, gain);
+      wait_gain_step(gain);
       reg_write(REG_MU_SKEW, 32'h400);
       reg_write(REG_MU_BW, 32'h800);
       reg_write(REG_E_MIN, 32'd1000);
@@ -1594,22 +1647,33 @@ module tsc_tb;
       end
     endtask
 
+    // Phase 1 begins at power-up, phase 2 at its clk reset, and phase 3 with the estimates written
+    // back to their reset values.
     task test_bandwidth();
+      real one_channel [8];
+      real spread [8];
+      real none [8];
+      one_channel = '{0.0, 2.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+      spread = '{0.0, 2.0, -1.0, 0.0, 1.0, 0.0, -2.0, 1.0};
+      none = '{8{0.0}};
       watchdog_ns = 8.0e6;
       power_up();
       start_tones('{8{0.0}}, '{8{0.0}});
+      arm_gain_step(one_channel);
       load_tables(STYLE_LOOP, 13, 19, 0, 7);
-      bandwidth_phase('{0.0, 2.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0}, 22, 14, 1, 0);
+      bandwidth_phase(one_channel, 22, 14, 1, 0);
       pulse_clk_reset();
+      arm_gain_step(spread);
       wait_flush_seen();
-      bandwidth_phase('{0.0, 2.0, -1.0, 0.0, 1.0, 0.0, -2.0, 1.0}, 22, 14, 1, 0);
+      bandwidth_phase(spread, 22, 14, 1, 0);
       reg_write(REG_CONTROL, 0);
       for (int k = 0; k < 8; k++) begin
         void'(make_request(CMD_REG_WRITE, REG_SKEW_EST + k, 32'h8000));
         void'(make_request(CMD_REG_WRITE, REG_BW_EST + k, 32'h8000));
       end
       wait_idle();
-      bandwidth_phase('{8{0.0}}, 26, 0, 1, 1);
+      arm_gain_step(none);
+      bandwidth_phase(none, 26, 0, 1, 1);
       history_readback();
     endtask
 
