@@ -141,6 +141,8 @@ module tsc_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("step_frame=%d", step_frame));
+    void'($value$plusargs("settle_from=%d", settle_bound));
+    void'($value$plusargs("settle_report=%d", settle_report));
     half_ns = period_ns / 2.0;
     reference = new();
     host = new(reference);
@@ -197,6 +199,10 @@ module tsc_tb;
   int           step_block = 0;
   longint       step_cycle = -1;
   real          step_gain [8] = '{8{0.0}};
+
+  // BANDWIDTH SETTLING
+  int           settle_bound = 14;      // first checked block of a phase with a gain step
+  bit           settle_report = 0;      // measure the settling instead of checking it
 
   function automatic real noise_uniform();
     noise_state = noise_state ^ (noise_state << 13);
@@ -1619,10 +1625,34 @@ module tsc_tb;
       end
     endtask
 
+    int bandwidth_phases = 0;
+
+    // Every block is read, so that a settling report sees the same stimulus as a checking run, but
+    // only blocks from settle_from are checked. A report stops on no read out of the band. Its
+    // SETTLE lines give, per channel, the first block from which the channel stays in the band to
+    // the end of the phase (none if it is out in the last block), the first block in the band, and
+    // the first block out of the band after the channel had been in it, with the number of exits.
     task bandwidth_phase(real gain [8], int blocks, int settle_from, int tolerance_rows, bit from_start);
       logic [15:0] skew [8];
       logic [15:0] bw [8];
       int want;
+      bit in_band;
+      bit entered [8];
+      int first_in [8];
+      int last_out [8];
+      int left_at [8];
+      int exits [8];
+      bandwidth_phases++;
+      if (!from_start && (settle_from < 0 || settle_from >= blocks)) begin
+        fail($sformatf("settling bound %0d checks no block of the %0d in the phase", settle_from, blocks));
+      end
+      foreach (entered[k]) begin
+        entered[k] = 0;
+        first_in[k] = -1;
+        last_out[k] = -1;
+        left_at[k] = -1;
+        exits[k] = 0;
+      end
       wait_gain_step(gain);
       reg_write(REG_MU_SKEW, 32'h400);
       reg_write(REG_MU_BW, 32'h800);
@@ -1634,15 +1664,33 @@ module tsc_tb;
           reg_write(REG_MU_SKEW, 32'h200);
           reg_write(REG_MU_BW, 32'h400);
         end
-        if (block >= settle_from || from_start) begin
-          read_estimates(skew, bw);
-          for (int k = 0; k < 8; k++) begin
-            want = 4 + $rtoi(gain[k] + (gain[k] < 0 ? -0.5 : 0.5));
-            if (row_of(bw[k], 0) < want - tolerance_rows || row_of(bw[k], 0) > want + tolerance_rows) begin
-              fail($sformatf("block %0d channel %0d bandwidth estimate %04h (row %0d), expected row %0d", block, k, bw[k], row_of(bw[k], 0), want));
-            end
+        read_estimates(skew, bw);
+        for (int k = 0; k < 8; k++) begin
+          want = 4 + $rtoi(gain[k] + (gain[k] < 0 ? -0.5 : 0.5));
+          in_band = row_of(bw[k], 0) >= want - tolerance_rows && row_of(bw[k], 0) <= want + tolerance_rows;
+          if (!in_band && (block >= settle_from || from_start) && !settle_report) begin
+            fail($sformatf("block %0d channel %0d bandwidth estimate %04h (row %0d), expected row %0d", block, k, bw[k], row_of(bw[k], 0), want));
           end
-          $display("block %0d bandwidth rows %0d %0d %0d %0d %0d %0d %0d %0d", block, row_of(bw[0], 0), row_of(bw[1], 0), row_of(bw[2], 0), row_of(bw[3], 0), row_of(bw[4], 0), row_of(bw[5], 0), row_of(bw[6], 0), row_of(bw[7], 0));
+          if (!in_band) begin
+            if (entered[k] && last_out[k] != block - 1) begin
+              exits[k]++;
+              if (left_at[k] < 0) begin
+                left_at[k] = block;
+              end
+            end
+            last_out[k] = block;
+          end
+          else if (!entered[k]) begin
+            entered[k] = 1;
+            first_in[k] = block;
+          end
+        end
+        $display("block %0d bandwidth rows %0d %0d %0d %0d %0d %0d %0d %0d", block, row_of(bw[0], 0), row_of(bw[1], 0), row_of(bw[2], 0), row_of(bw[3], 0), row_of(bw[4], 0), row_of(bw[5], 0), row_of(bw[6], 0), row_of(bw[7], 0));
+      end
+      if (settle_report) begin
+        for (int k = 0; k < 8; k++) begin
+          want = 4 + $rtoi(gain[k] + (gain[k] < 0 ? -0.5 : 0.5));
+          $display("SETTLE phase=%0d step_frame=%0d channel=%0d expected_row=%0d blocks=%0d settled_from=%s entered=%0d first_in=%s left_after_entry=%0d left_block=%s exits=%0d", bandwidth_phases, step_frame, k, want, blocks, last_out[k] == blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1), entered[k], entered[k] ? $sformatf("%0d", first_in[k]) : "none", left_at[k] >= 0, left_at[k] >= 0 ? $sformatf("%0d", left_at[k]) : "none", exits[k]);
         end
       end
     endtask
@@ -1661,11 +1709,11 @@ module tsc_tb;
       start_tones('{8{0.0}}, '{8{0.0}});
       arm_gain_step(one_channel);
       load_tables(STYLE_LOOP, 13, 19, 0, 7);
-      bandwidth_phase(one_channel, 22, 14, 1, 0);
+      bandwidth_phase(one_channel, 22, settle_bound, 1, 0);
       pulse_clk_reset();
       arm_gain_step(spread);
       wait_flush_seen();
-      bandwidth_phase(spread, 22, 14, 1, 0);
+      bandwidth_phase(spread, 22, settle_bound, 1, 0);
       reg_write(REG_CONTROL, 0);
       for (int k = 0; k < 8; k++) begin
         void'(make_request(CMD_REG_WRITE, REG_SKEW_EST + k, 32'h8000));
