@@ -1808,6 +1808,7 @@ module tsc_tb;
     // TEST: SATURATION AND HOLD
     task test_limits();
       int rows [9];
+      int back_rows [4];
       bit high;
       bit low;
       bit moved;
@@ -1818,14 +1819,25 @@ module tsc_tb;
       power_up();
       start_tones('{0.0, 6.0, 0.0, -6.0, 0.0, 5.0, 0.0, 0.0}, '{0.0, 0.0, 3.0, 0.0, 0.0, 0.0, -3.0, 0.0});
       rows = '{0, 4, 10, 15, 16, 17, 22, 28, 31};
+      back_rows = '{6, 12, 19, 25};
       foreach (rows[i]) begin
         load_tables(STYLE_IDENTITY, rows[i], rows[i], 0, 7);
       end
 
       // ESTIMATES AT BOTH RAILS
+      // Where the blocks fall in the tones decides whether an estimate steps back off a rail before
+      // the fifth block end, to skew row 6 or 12 from 0 and 25 or 19 from 0xFFFF. Their identity
+      // words are sent while the loop runs, so that the loop starts in the same cycle as without them.
       reg_write(REG_MU_SKEW, 32'h3000);
       reg_write(REG_MU_BW, 32'h3000);
       reg_write(REG_CONTROL, 1);
+      foreach (back_rows[i]) begin
+        for (int word = back_rows[i] * 8; word < back_rows[i] * 8 + 8; word++) begin
+          for (int k = 0; k < 8; k++) begin
+            void'(make_request(CMD_TABLE_WRITE, k * 256 + word, table_value(k, word, STYLE_IDENTITY)));
+          end
+        end
+      end
       wait_blocks(5);
       read_estimates(skew, bw);
       if (reference.lead().estimate_high == 0 || reference.lead().estimate_low == 0) begin
