@@ -1,0 +1,158 @@
+.PHONY: bench-resets bench-settling bench-periods bench-sweep-fault
+
+# BENCH AT OTHER CLOCK RATIOS
+# Outside make ci. A run passes only when poppy exits 0, the log has no BENCH FAIL and its last
+# BENCH line is BENCH PASS, so a time-out or a crash fails it.
+SWEEP ?= build/bench_sweep
+SWEEP_JOBS ?= 4
+SWEEP_TIMEOUT ?= 600
+SWEEP_DESIGN ?= $(firstword $(wildcard $(CONFIG)/design.json) design.json)
+SWEEP_FILES = $(SWEEP)/files.f
+
+# Registers and SRAM words start at 0, as in sign-off's two-state simulation. The reference model
+# takes a word that reads unknown as a value that no later read can match, so with
+# SWEEP_START=unknown test=reset_memory fails at every period and test=config at some.
+SWEEP_START ?= zero
+SWEEP_START_OPTIONS.zero := --x-initial 0
+SWEEP_START_OPTIONS.unknown :=
+SWEEP_SIM = poppy sim --threads 1 --build-threads 1 $(SWEEP_START_OPTIONS.$(SWEEP_START)) --top tsc_tb --seed 1
+
+# RUNS
+# One run a line: its name, then its plusargs. The runner is handed the folder first.
+SWEEP_RUN = folder=$$1; name=$$2; shift 2; log=$$folder/logs/$$name.log; \
+  timeout $(SWEEP_TIMEOUT) $(SWEEP_SIM) -f $(SWEEP_FILES) "$$@" > $$log 2>&1; status=$$?; \
+  last=$$(grep "^BENCH" $$log | tail -1); \
+  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "$$name PASS"; \
+  else echo "$$name FAIL exit $$status: $$(grep -m 1 " ns, cycle " $$log)"; fi
+
+# $(1) file of runs, $(2) folder
+define run_sweep
+rm -rf $(2)/logs && mkdir -p $(2)/logs && \
+  xargs -P $(SWEEP_JOBS) -L 1 sh -c '$(SWEEP_RUN)' sweep $(2) < $(1) | sort > $(2)/results.txt; \
+  test $$(wc -l < $(2)/results.txt) -eq $$(wc -l < $(1)) || { echo "FAIL $(2): $$(wc -l < $(2)/results.txt) results for $$(wc -l < $(1)) runs"; exit 1; }
+endef
+
+$(SWEEP_FILES): FORCE
+	$(call need,$(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) tb/tsc_model.sv tb/tsc_tb.sv)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) tb/tsc_model.sv tb/tsc_tb.sv > $@
+
+# TABLE OF RUNS
+# $(1) file of runs, $(2) results: a row by the part of a run's name before @, a column by the
+# part after it, both in the order of the runs
+define sweep_table
+awk -v results=$(2) '{ split($$1, part, "@"); \
+    if (!(part[1] in rows)) { rows[part[1]] = 1; row[++height] = part[1] } \
+    if (!(part[2] in columns)) { columns[part[2]] = 1; column[++width] = part[2] } } \
+  END { while ((getline line < results) > 0) { split(line, field, " "); outcome[field[1]] = field[2] } \
+    printf "%-34s", ""; for (c = 1; c <= width; c++) printf " %10s", column[c]; printf "\n"; \
+    for (r = 1; r <= height; r++) { printf "%-34s", row[r]; \
+      for (c = 1; c <= width; c++) { name = row[r] "@" column[c]; printf " %10s", name in outcome ? outcome[name] : "-" } \
+      printf "\n" } }' $(1)
+endef
+
+# RESETS AGAINST THE CLK PERIOD
+SWEEP_RESET_TESTS ?= reset_clk reset_cfg reset_both
+SWEEP_RESET_PERIODS ?= $(shell awk 'BEGIN { for (p = 9.0; p <= 15.001; p += 0.25) printf "%.2f ", p }') 13.33
+
+bench-resets: $(SWEEP_FILES)
+	@mkdir -p $(SWEEP)/resets
+	@for period in $(SWEEP_RESET_PERIODS); do for test in $(SWEEP_RESET_TESTS); do \
+	  echo "$$period@test=$$test +test=$$test +period_ns=$$period"; done; done > $(SWEEP)/resets/runs.txt
+	@$(call run_sweep,$(SWEEP)/resets/runs.txt,$(SWEEP)/resets)
+	@$(call sweep_table,$(SWEEP)/resets/runs.txt,$(SWEEP)/resets/results.txt) > $(SWEEP)/resets/table.txt
+	@cat $(SWEEP)/resets/table.txt
+	@grep " FAIL " $(SWEEP)/resets/results.txt || true
+	@failed=$$(grep -c " FAIL " $(SWEEP)/resets/results.txt); \
+	  echo "$$failed of $$(wc -l < $(SWEEP)/resets/results.txt) runs failed"; test $$failed -eq 0
+
+# WHOLE BENCH AGAINST THE CLK PERIOD
+# Every run of the design file's bench, and test=blocks once.
+SWEEP_PERIODS ?= 9.0 10.0 11.0 12.0 13.33 14.0 15.0
+SWEEP_BLOCKS_PERIOD ?= 13.33
+# Runs separated by semicolons replace the design file's list.
+SWEEP_PLUSARGS ?=
+
+bench-periods: $(SWEEP_FILES)
+	@mkdir -p $(SWEEP)/periods
+	@if [ -n "$(SWEEP_PLUSARGS)" ]; then echo "$(SWEEP_PLUSARGS)" | tr ';' '\n'; \
+	  else python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(SWEEP_DESIGN); \
+	  fi > $(SWEEP)/periods/plusargs.txt
+	@test -s $(SWEEP)/periods/plusargs.txt || { echo "FAIL bench-periods: no runs in $(SWEEP_DESIGN)"; exit 1; }
+	@for period in $(SWEEP_PERIODS); do while read -r args; do \
+	  echo "$$(echo $$args | sed 's/^+//; s/ +/,/g')@$$period $$args +period_ns=$$period"; done < $(SWEEP)/periods/plusargs.txt; done > $(SWEEP)/periods/runs.txt
+	@$(if $(SWEEP_BLOCKS_PERIOD),echo "test=blocks@$(SWEEP_BLOCKS_PERIOD) +test=blocks +period_ns=$(SWEEP_BLOCKS_PERIOD)" >> $(SWEEP)/periods/runs.txt)
+	@$(call run_sweep,$(SWEEP)/periods/runs.txt,$(SWEEP)/periods)
+	@$(call sweep_table,$(SWEEP)/periods/runs.txt,$(SWEEP)/periods/results.txt) > $(SWEEP)/periods/table.txt
+	@cat $(SWEEP)/periods/table.txt
+	@grep " FAIL " $(SWEEP)/periods/results.txt || true
+	@failed=$$(grep -c " FAIL " $(SWEEP)/periods/results.txt); \
+	  echo "$$failed of $$(wc -l < $(SWEEP)/periods/results.txt) runs failed"; test $$failed -eq 0
+
+# BANDWIDTH SETTLING AGAINST THE STEP FRAME
+# A run without its 24 SETTLE lines (eight channels, three phases), or with one that does not
+# parse, fails. The table gives by phase the block from which all eight channels stay within one
+# row, the channels that leave the band after entering it (channel:first block out) and those
+# that never enter it. Phases 1 and 2 are judged against SETTLE_BOUND, phase 3 from block 0.
+SWEEP_SETTLE_PERIODS ?= 10.0 13.33
+SWEEP_STEP_FRAMES ?= $(shell seq 0 128 3968) 616 2189
+SETTLE_BOUND ?= 14
+SETTLE_REPORT ?= +settle_report=1
+
+bench-settling: $(SWEEP_FILES)
+	@mkdir -p $(SWEEP)/settling
+	@for period in $(SWEEP_SETTLE_PERIODS); do for frame in $(SWEEP_STEP_FRAMES); do \
+	  echo "$$period@$$frame +test=bandwidth +step_frame=$$frame $(SETTLE_REPORT) +period_ns=$$period"; done; done > $(SWEEP)/settling/runs.txt
+	@$(call run_sweep,$(SWEEP)/settling/runs.txt,$(SWEEP)/settling)
+	@cut -d ' ' -f 1 $(SWEEP)/settling/runs.txt | sort -t @ -k 1,1n -k 2,2n > $(SWEEP)/settling/names.txt
+	@for log in $(SWEEP)/settling/logs/*.log; do name=$$(basename $$log .log); \
+	  grep "^SETTLE " $$log | sed "s/^SETTLE /run=$$name /"; done > $(SWEEP)/settling/lines.txt
+	@awk -v bound=$(SETTLE_BOUND) -v results=$(SWEEP)/settling/results.txt -v names=$(SWEEP)/settling/names.txt ' \
+	  function rank(block) { return block == "none" ? 1000 : block + 0 } \
+	  BEGIN { while ((getline line < results) > 0) { split(line, field, " "); outcome[field[1]] = field[2] } } \
+	  { for (i = 1; i <= NF; i++) { split($$i, pair, "="); value[pair[1]] = pair[2] } \
+	    if (!(value["phase"] ~ /^[123]$$/ && value["channel"] ~ /^[0-7]$$/ && value["settled_from"] ~ /^([0-9]+|none)$$/ && \
+	      value["entered"] ~ /^[01]$$/ && value["left_after_entry"] ~ /^[01]$$/ && value["left_block"] ~ /^([0-9]+|none)$$/)) { \
+	      print "unparsed: " $$0; bad++; next } \
+	    key = value["run"] SUBSEP value["phase"]; lines[value["run"]]++; \
+	    if (!(key in settled) || rank(value["settled_from"]) > rank(settled[key])) settled[key] = value["settled_from"]; \
+	    if (value["left_after_entry"] == 1) left[key] = left[key] value["channel"] ":" value["left_block"] " "; \
+	    if (value["entered"] == 0) never[key] = never[key] value["channel"] " " } \
+	  END { printf "%-6s %5s", "period", "frame"; \
+	    for (phase = 1; phase <= 3; phase++) printf " | %-4s %-26s %-7s", "p" phase, "left (channel:block)", "never"; printf "\n"; \
+	    while ((getline run < names) > 0) { split(run, part, "@"); \
+	      if (outcome[run] != "PASS" || lines[run] != 24) { printf "%-6s %5s | no result (%s, %d SETTLE lines)\n", part[1], part[2], outcome[run], lines[run]; bad++; continue } \
+	      if (!(part[1] in seen)) { seen[part[1]] = 1; periods[++count] = part[1] } \
+	      printf "%-6s %5s", part[1], part[2]; \
+	      for (phase = 1; phase <= 3; phase++) { key = run SUBSEP phase; \
+	        printf " | %-4s %-26s %-7s", settled[key], key in left ? left[key] : "-", key in never ? never[key] : "-"; \
+	        if (rank(settled[key]) > (phase == 3 ? 0 : bound)) missed[part[1], phase] = missed[part[1], phase] " " part[2]; \
+	        if (!((part[1], phase) in worst) || rank(settled[key]) > rank(worst[part[1], phase])) { \
+	          worst[part[1], phase] = settled[key]; worst_frame[part[1], phase] = part[2] } } \
+	      printf "\n" } \
+	    for (i = 1; i <= count; i++) for (phase = 1; phase <= 3; phase++) { \
+	      printf "clk %s ns, phase %d: worst step frame %s, all channels in the band from block %s; checked from block %d: %s\n", \
+	        periods[i], phase, worst_frame[periods[i], phase], worst[periods[i], phase], phase == 3 ? 0 : bound, \
+	        (periods[i], phase) in missed ? "missed at step frames" missed[periods[i], phase] : "holds at every step frame" } \
+	    exit (bad > 0) }' $(SWEEP)/settling/lines.txt > $(SWEEP)/settling/table.txt; status=$$?; \
+	  cat $(SWEEP)/settling/table.txt; grep " FAIL " $(SWEEP)/settling/results.txt; exit $$status
+
+# FAULT CASES
+# A step frame outside the block must fail bench-periods, and measuring runs without their
+# SETTLE lines must fail bench-settling.
+bench-sweep-fault:
+	@mkdir -p $(SWEEP)/fault
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/periods SWEEP_PERIODS=13.33 \
+	  SWEEP_BLOCKS_PERIOD= SWEEP_PLUSARGS="+test=epoch;+test=bandwidth +step_frame=4096" bench-periods > $(SWEEP)/fault/periods.txt 2>&1; \
+	  then cat $(SWEEP)/fault/periods.txt; echo "FAIL bench-periods passed a failing run"; exit 1; fi
+	@cat $(SWEEP)/fault/periods.txt
+	@grep -q "^test=bandwidth,step_frame=4096@13.33 FAIL" $(SWEEP)/fault/periods/periods/results.txt && \
+	  grep -q "^test=epoch@13.33 PASS" $(SWEEP)/fault/periods/periods/results.txt || \
+	  { echo "FAIL bench-periods did not fail the run with the step frame outside the block"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/settling SWEEP_SETTLE_PERIODS=13.33 \
+	  SWEEP_STEP_FRAMES=616 SETTLE_REPORT= bench-settling > $(SWEEP)/fault/settling.txt 2>&1; \
+	  then cat $(SWEEP)/fault/settling.txt; echo "FAIL bench-settling passed runs without SETTLE lines"; exit 1; fi
+	@cat $(SWEEP)/fault/settling.txt
+	@grep -q "no result (PASS, 0 SETTLE lines)" $(SWEEP)/fault/settling.txt || \
+	  { echo "FAIL bench-settling did not report the missing SETTLE lines"; exit 1; }
+	@echo "PASS the sweeps fail on a failing run and on a run without its results"
