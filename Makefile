@@ -15,6 +15,7 @@ FLOW_CONFIG ?= flow/config.mk
 include tools/flow.mk
 -include tools/checks.mk
 -include tools/views.mk
+include tools/bench_sweep.mk
 -include scripts/views_check.mk
 -include scripts/masks.mk
 include eco/m1.mk
