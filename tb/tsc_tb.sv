@@ -140,6 +140,9 @@ module tsc_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("step_frame=%d", step_frame));
+    void'($value$plusargs("settle_from=%d", settle_bound));
+    void'($value$plusargs("settle_report=%d", settle_report));
     half_ns = period_ns / 2.0;
     reference = new();
     host = new(reference);
@@ -188,6 +191,18 @@ module tsc_tb;
   int unsigned  noise_state = 32'h1234_5678;
   longint       frame_index = 0;
   logic [95:0]  periodic_frames [64];
+
+  // GAIN STEP AT A STATED FRAME
+  int           step_frame = 616;
+  bit           step_armed = 0;
+  bit           step_landed = 0;
+  int           step_block = 0;
+  longint       step_cycle = -1;
+  real          step_gain [8] = '{8{0.0}};
+
+  // BANDWIDTH SETTLING
+  int           settle_bound = 14;      // first checked block of a phase with a gain step
+  bit           settle_report = 0;      // measure the settling instead of checking it
 
   function automatic real noise_uniform();
     noise_state = noise_state ^ (noise_state << 13);
@@ -292,6 +307,9 @@ module tsc_tb;
       if (!lean && !reference.step(rst_n, drive_valid, drive_data, measure)) begin
         fail(reference.message);
       end
+      if (step_armed) begin
+        track_gain_step();
+      end
       #(half_ns);
       clk = 0;
       check_stream();
@@ -300,12 +318,28 @@ module tsc_tb;
     end
   end
 
+  // The step is due in the cycle after the one in which the reference counts frame step_frame
+  // (from 0) of the block that the step names.
+  task automatic track_gain_step();
+    if (reference.lead().blocks_seen > step_block) begin
+      fail($sformatf("gain step: block %0d ended before its frame %0d", step_block + 1, step_frame));
+    end
+    if (reference.lead().blocks_seen == step_block && reference.lead().count >= step_frame + 1) begin
+      step_armed = 0;
+      step_cycle = clk_cycle + 1;
+    end
+  endtask
+
   task automatic drive_stream();
     logic [127:0] pt;
     drive_valid = 0;
     if (lean) begin
       drive_lean();
       return;
+    end
+    if (clk_cycle == step_cycle) begin
+      gain_rows = step_gain;
+      step_landed = 1;
     end
     if (forced_gaps > 0) begin
       forced_gaps--;
@@ -481,6 +515,12 @@ module tsc_tb;
 
   task automatic wait_cfg(int cycles);
     #(cycles * cfg_period_ns);
+  endtask
+
+  // Bytes are offered at a cfg_clk fall. A request queued in the high phase is offered at the
+  // fall of the same cycle, so the wait is to the next fall and never a fixed time after a rise.
+  task automatic wait_cfg_offer();
+    #((cfg_clk ? last_cfg_rise + cfg_period_ns / 2.0 : last_cfg_rise + 1.5 * cfg_period_ns) + 1.0 - $realtime);
   endtask
 
   initial begin
@@ -1234,7 +1274,7 @@ module tsc_tb;
       int waited;
       id = make_request(command, command == CMD_HISTORY_READ ? $urandom_range(0, 511) : (command == CMD_REG_WRITE || command == CMD_REG_READ ? REG_MU_BW : 8 * 256 - 1 - probe_word), $urandom);
       waited = 0;
-      #(last_cfg_rise + 1.5 * cfg_period_ns + 1.0 - $realtime);
+      wait_cfg_offer();
       while (!(tx_id == id && tx_index == position && tx_valid)) begin
         #(cfg_period_ns);
         waited++;
@@ -1560,11 +1600,60 @@ module tsc_tb;
     endtask
 
     // TEST: BANDWIDTH MISMATCH
+    // The blocks of a phase are counted from the block in progress when the phase begins, which is
+    // its block 1. The gain step lands in block 2, at frame step_frame whatever the clk period, so
+    // the step can fall during the phase's own setup.
+    task arm_gain_step(real gain [8]);
+      if (step_frame < 0 || step_frame >= BLOCK_FRAMES) begin
+        fail($sformatf("gain step frame %0d outside a block", step_frame));
+      end
+      step_gain = gain;
+      step_block = reference.lead().blocks_seen + 1;
+      step_cycle = -1;
+      step_landed = 0;
+      step_armed = 1;
+    endtask
+
+    task wait_gain_step(real gain [8]);
+      while (!step_landed) begin
+        #(period_ns);
+      end
+      foreach (gain[k]) begin
+        if (gain_rows[k] != gain[k]) begin
+          fail($sformatf("gain step of channel %0d is %0.1f rows, the phase expects %0.1f", k, gain_rows[k], gain[k]));
+        end
+      end
+    endtask
+
+    int bandwidth_phases = 0;
+
+    // Every block is read, so that a settling report sees the same stimulus as a checking run, but
+    // only blocks from settle_from are checked. A report stops on no read out of the band. Its
+    // SETTLE lines give, per channel, the first block from which the channel stays in the band to
+    // the end of the phase (none if it is out in the last block), the first block in the band, and
+    // the first block out of the band after the channel had been in it, with the number of exits.
     task bandwidth_phase(real gain [8], int blocks, int settle_from, int tolerance_rows, bit from_start);
       logic [15:0] skew [8];
       logic [15:0] bw [8];
       int want;
-      start_tones('{8{0.0}}, gain);
+      bit in_band;
+      bit entered [8];
+      int first_in [8];
+      int last_out [8];
+      int left_at [8];
+      int exits [8];
+      bandwidth_phases++;
+      if (!from_start && (settle_from < 0 || settle_from >= blocks)) begin
+        fail($sformatf("settling bound %0d checks no block of the %0d in the phase", settle_from, blocks));
+      end
+      foreach (entered[k]) begin
+        entered[k] = 0;
+        first_in[k] = -1;
+        last_out[k] = -1;
+        left_at[k] = -1;
+        exits[k] = 0;
+      end
+      wait_gain_step(gain);
       reg_write(REG_MU_SKEW, 32'h400);
       reg_write(REG_MU_BW, 32'h800);
       reg_write(REG_E_MIN, 32'd1000);
@@ -1575,35 +1664,64 @@ module tsc_tb;
           reg_write(REG_MU_SKEW, 32'h200);
           reg_write(REG_MU_BW, 32'h400);
         end
-        if (block >= settle_from || from_start) begin
-          read_estimates(skew, bw);
-          for (int k = 0; k < 8; k++) begin
-            want = 4 + $rtoi(gain[k] + (gain[k] < 0 ? -0.5 : 0.5));
-            if (row_of(bw[k], 0) < want - tolerance_rows || row_of(bw[k], 0) > want + tolerance_rows) begin
-              fail($sformatf("block %0d channel %0d bandwidth estimate %04h (row %0d), expected row %0d", block, k, bw[k], row_of(bw[k], 0), want));
-            end
+        read_estimates(skew, bw);
+        for (int k = 0; k < 8; k++) begin
+          want = 4 + $rtoi(gain[k] + (gain[k] < 0 ? -0.5 : 0.5));
+          in_band = row_of(bw[k], 0) >= want - tolerance_rows && row_of(bw[k], 0) <= want + tolerance_rows;
+          if (!in_band && (block >= settle_from || from_start) && !settle_report) begin
+            fail($sformatf("block %0d channel %0d bandwidth estimate %04h (row %0d), expected row %0d", block, k, bw[k], row_of(bw[k], 0), want));
           end
-          $display("block %0d bandwidth rows %0d %0d %0d %0d %0d %0d %0d %0d", block, row_of(bw[0], 0), row_of(bw[1], 0), row_of(bw[2], 0), row_of(bw[3], 0), row_of(bw[4], 0), row_of(bw[5], 0), row_of(bw[6], 0), row_of(bw[7], 0));
+          if (!in_band) begin
+            if (entered[k] && last_out[k] != block - 1) begin
+              exits[k]++;
+              if (left_at[k] < 0) begin
+                left_at[k] = block;
+              end
+            end
+            last_out[k] = block;
+          end
+          else if (!entered[k]) begin
+            entered[k] = 1;
+            first_in[k] = block;
+          end
+        end
+        $display("block %0d bandwidth rows %0d %0d %0d %0d %0d %0d %0d %0d", block, row_of(bw[0], 0), row_of(bw[1], 0), row_of(bw[2], 0), row_of(bw[3], 0), row_of(bw[4], 0), row_of(bw[5], 0), row_of(bw[6], 0), row_of(bw[7], 0));
+      end
+      if (settle_report) begin
+        for (int k = 0; k < 8; k++) begin
+          want = 4 + $rtoi(gain[k] + (gain[k] < 0 ? -0.5 : 0.5));
+          $display("SETTLE phase=%0d step_frame=%0d channel=%0d expected_row=%0d blocks=%0d settled_from=%s entered=%0d first_in=%s left_after_entry=%0d left_block=%s exits=%0d", bandwidth_phases, step_frame, k, want, blocks, last_out[k] == blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1), entered[k], entered[k] ? $sformatf("%0d", first_in[k]) : "none", left_at[k] >= 0, left_at[k] >= 0 ? $sformatf("%0d", left_at[k]) : "none", exits[k]);
         end
       end
     endtask
 
+    // Phase 1 begins at power-up, phase 2 at its clk reset, and phase 3 with the estimates written
+    // back to their reset values.
     task test_bandwidth();
+      real one_channel [8];
+      real spread [8];
+      real none [8];
+      one_channel = '{0.0, 2.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+      spread = '{0.0, 2.0, -1.0, 0.0, 1.0, 0.0, -2.0, 1.0};
+      none = '{8{0.0}};
       watchdog_ns = 8.0e6;
       power_up();
       start_tones('{8{0.0}}, '{8{0.0}});
+      arm_gain_step(one_channel);
       load_tables(STYLE_LOOP, 13, 19, 0, 7);
-      bandwidth_phase('{0.0, 2.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0}, 22, 14, 1, 0);
+      bandwidth_phase(one_channel, 22, settle_bound, 1, 0);
       pulse_clk_reset();
+      arm_gain_step(spread);
       wait_flush_seen();
-      bandwidth_phase('{0.0, 2.0, -1.0, 0.0, 1.0, 0.0, -2.0, 1.0}, 22, 14, 1, 0);
+      bandwidth_phase(spread, 22, settle_bound, 1, 0);
       reg_write(REG_CONTROL, 0);
       for (int k = 0; k < 8; k++) begin
         void'(make_request(CMD_REG_WRITE, REG_SKEW_EST + k, 32'h8000));
         void'(make_request(CMD_REG_WRITE, REG_BW_EST + k, 32'h8000));
       end
       wait_idle();
-      bandwidth_phase('{8{0.0}}, 26, 0, 1, 1);
+      arm_gain_step(none);
+      bandwidth_phase(none, 26, 0, 1, 1);
       history_readback();
     endtask
 
@@ -1690,6 +1808,7 @@ module tsc_tb;
     // TEST: SATURATION AND HOLD
     task test_limits();
       int rows [9];
+      int back_rows [4];
       bit high;
       bit low;
       bit moved;
@@ -1700,14 +1819,25 @@ module tsc_tb;
       power_up();
       start_tones('{0.0, 6.0, 0.0, -6.0, 0.0, 5.0, 0.0, 0.0}, '{0.0, 0.0, 3.0, 0.0, 0.0, 0.0, -3.0, 0.0});
       rows = '{0, 4, 10, 15, 16, 17, 22, 28, 31};
+      back_rows = '{6, 12, 19, 25};
       foreach (rows[i]) begin
         load_tables(STYLE_IDENTITY, rows[i], rows[i], 0, 7);
       end
 
       // ESTIMATES AT BOTH RAILS
+      // Where the blocks fall in the tones decides whether an estimate steps back off a rail before
+      // the fifth block end, to skew row 6 or 12 from 0 and 25 or 19 from 0xFFFF. Their identity
+      // words are sent while the loop runs, so that the loop starts in the same cycle as without them.
       reg_write(REG_MU_SKEW, 32'h3000);
       reg_write(REG_MU_BW, 32'h3000);
       reg_write(REG_CONTROL, 1);
+      foreach (back_rows[i]) begin
+        for (int word = back_rows[i] * 8; word < back_rows[i] * 8 + 8; word++) begin
+          for (int k = 0; k < 8; k++) begin
+            void'(make_request(CMD_TABLE_WRITE, k * 256 + word, table_value(k, word, STYLE_IDENTITY)));
+          end
+        end
+      end
       wait_blocks(5);
       read_estimates(skew, bw);
       if (reference.lead().estimate_high == 0 || reference.lead().estimate_low == 0) begin
