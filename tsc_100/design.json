@@ -63,7 +63,8 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=reset_memory",
-      "+test=bandwidth",
+      "+test=bandwidth +step_frame=616",
+      "+test=bandwidth +step_frame=2189",
       "+test=meetings",
       "+test=limits",
       "+test=epoch"
