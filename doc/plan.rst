@@ -280,6 +280,24 @@ the mean of the eight E sums. Because e(k) weighs a(k) twice as much as its
 neighbours, a gain error on a set of channels (for example every odd channel)
 does not change every E(k) alike, so holding channel 0 alone is enough.
 
+Settling
+--------
+
+The chip controller's start-up sequence sets ``MU_SKEW`` to 0x400, ``MU_BW``
+to 0x800 and ``E_MIN`` to 1000, enables the loop, and halves both step sizes
+after the eighth block end. With a bandwidth mismatch of up to two rows on
+any channel, every channel's bandwidth estimate must then lie within one row
+of the row of its mismatch from the 15th block end after the enable (block 14,
+counted from 0) onwards. The block and frame in which the mismatch appears
+must not matter.
+
+The RTL was measured against this over the frame of a block at which the
+mismatch appears (record *The bench at other clock ratios*). At 13.33 ns every
+step frame settles from block 3. At 10 ns a step of channel 1 by two rows
+that appears 1,248 to 2,304 frames into its block leaves channel 7 one step
+below its band at block 15. That misses the bound and is a fault of the loop
+in every configuration.
+
 Loop enable and fetch
 ---------------------
 
