@@ -543,7 +543,13 @@ lane gate copies, 3.37 to 3.41 ns) already stood behind the fastest balance
 cells, ``clkbuf_2`` and ``clkbuf_4``, so the pull round could lower the top by
 one driver only. At the bottom, the leaves of spine drivers 15 and 20 on the far
 north-east trunk came out at 2.689 ns on the extracted wires, where the
-balance had read 2.837 ns as the earliest sink at global route. The window
+balance had read 2.837 ns as the earliest sink at global route. A probe of
+the two databases at ss put the input of ``clk_leaf_336`` at 2.489 ns on the
+global-route estimate and 2.327 ns on the extracted wires, while the far trunk
+agreed within 13 ps (1.353 and 1.340 ns at ``clk_trunk_east_far_north_0``).
+The error lies on the spine of ``clk_spine_61``, a ``clkbuf_8``, not on the
+far trunk. The lane gates at the top read 3.020 ns on the estimate and 3.062
+ns extracted. The window
 then reached up to 3.414 ns, and 213 drivers were lifted into it. Run 69 had
 the same far-trunk rule and the cover pass, and its repair added 73 cells. Of
 the three grade settings of runs 67 to 70, none adds the cells by itself. The
