@@ -283,22 +283,54 @@ With every register and SRAM word starting unknown (``SWEEP_START=unknown``)
 unknown read as the word's value, which no later read can match. The released
 bench fails both at 13.33 ns the same way.
 
-Sign-off's bench check
-======================
+Sign-off's function checks
+==========================
 
-===========  =================================================  =====================
-config       runs                                               time
-===========  =================================================  =====================
-``tsc``      12 of 12 pass at 13.33 ns, check PASS              73 s, 16.4 s simulated
-``tsc_100``  11 of 11 pass at 10.0 ns, check FAIL               63 s, 12.8 s simulated
-``tsc_m1``   12 of 12 pass at 13.33 ns (patched bench), PASS    57 s, 11.3 s simulated
-===========  =================================================  =====================
+The specification now states the bound that the bench checks: every
+channel's bandwidth estimate within one row of its row from block 14 after
+the enable, whatever the frame of the step (section *Settling*). The sweep
+above shows that the loop misses it at 10.0 ns for step frames 1,248 to
+2,304, where channel 7 starts in its band and leaves it at block 15. That is
+a fault of the loop, and the RTL of every configuration has it. It shows in
+sign-off only on ``tsc_100``, whose bench runs at 10.0 ns. The run stays in
+the bench as a failing run, and ``tb/pending`` lists it for ``tsc_100`` with
+its figure, with the same run in ``gatesim`` on both netlists and with
+``coverage`` and ``mutants``, which need every run to pass.
 
-The ``tsc_100`` check fails only on its two rows in ``tb/pending``
-(``run/test=reset_clk`` and ``run/test=bandwidth``), under which nothing fails
-now. Its design file runs ``test=bandwidth`` with the default step frame 616,
-not at 2,189. The ``BW_HOLD`` bench patch was refreshed to the new line
-numbers with the same changes.
+``design.json`` and ``tsc_100/design.json`` run ``test=bandwidth`` at step
+frames 616 and 2,189, twelve runs each. The bench of ``tsc_m1`` and
+``tsc_eco`` already has twelve runs with ``test=bw_hold``, the most that
+sign-off allows, so it runs ``test=bandwidth`` at 616 only, and the step at
+2,189 is not run on those two.
+
+``signoff run --only lock,design,bench,gatesim,coverage,mutants`` on the
+layouts of release 1.2 and of run 70, with the mended bench:
+
+=============  ===========================================================  ========
+config         result                                                       time
+=============  ===========================================================  ========
+``tsc``        PASS: 12 runs, gatesim 24 of 24, lines and branches 100%,    6.6 min
+               mutants 93.3% of all and 100% in control
+``tsc_m1``     PASS: 12 runs of the patched bench, gatesim 24 of 24, lines  7 min
+               and branches 100%, mutants 93.3% of all and 100% in control
+``tsc_eco``    PASS: as ``tsc_m1``                                          7 min
+``tsc_100``    OPEN: 11 of 12 runs pass; ``test=bandwidth,step_frame=2189``  5.3 min
+               fails at 700,510.2 ns (block 15, channel 7 at 0x5C00, row
+               2, against row 4), on the RTL and both netlists; coverage
+               and mutants not judged; all open on ``tb/pending``
+=============  ===========================================================  ========
+
+The bench figures that sign-off records (frames per cycle 1, latency 6
+cycles, tap update 5 cycles) come from ``test=workload``, which the mended
+bench does not change, so no recorded figure moved.
+
+Reading against release 1.2
+===========================
+
+Every line of ``tb/tsc_tb.sv`` that differs from the bench of release 1.2
+(commit 7bec09d) was read: the waits and the gain step above, the settling
+report, and the identity rows of ``test_limits``. No check of the released
+bench was removed or loosened, and the reference model is unchanged.
 
 Fault case of the sweeps
 ========================
