@@ -41,6 +41,20 @@ estimates, snapshots, history burst, tap fetch and swap go on as before. In
 ``tsc`` the bit reads 0 and ignores writes, so software that leaves it at 0
 sees the same block in every revision.
 
+The bandwidth loop after a step
+===============================
+
+With the start-up step sizes of the specification (section *Settling*),
+every revision and the speed grade bring each bandwidth estimate within one
+row of its mismatch by the fourth block end after the enable at 13.33 ns,
+whatever the frame of the block at which the mismatch appears. At a 10 ns
+clk, a step of one channel by two rows that appears 1,248 to 2,304 frames
+into its block takes channel 7 one step under its band at blocks 15 and 21,
+past the bound of block 14, and in a run of 64 blocks it stays in the band
+from block 22 on. The RTL is the same in all four, so at 100 MHz a
+controller that acts on the bandwidth estimates should wait for block 22
+after the enable (record *The bench at other clock ratios*).
+
 What differs between the revisions
 ==================================
 
