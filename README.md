@@ -107,28 +107,41 @@ runs.
 
 Open in release 1.3:
 
-- Two runs of the locked testbench fail on `tsc_100` at `+period_ns=10.0`,
-  on the RTL and both netlists alike, through the bench's own timing and not
-  the RTL's: `test=reset_clk` looks for a packet's first byte only after the
-  `cfg_clk` fall that follows the `rst_n` release, which at a 10 ns clk comes
-  after the link has taken it, and `test=bandwidth` times its gain step in ns,
-  which at 10 ns moves it 1,573 frames later in block 2 and one channel's
-  estimate one row past the bench's tolerance. The model matches every frame
-  and estimate in both. The bench is locked, so these runs, the same runs in
-  `gatesim`, and `coverage` and `mutants` (which need every run to pass) are
-  open rows of `tsc_100` in `tb/pending`, and `tsc_100` cannot pass
-  `--release`.
-- The trial of the metal-only `BW_HOLD` patch on the routed grade (not
-  released) fails. On run 70 one short between two of the patch's nets stays
-  on met1 where two abutting spares that it takes meet, so `make
-  CONFIG=tsc_100 m1-gds` stops; with one of them passed over by hand the
-  patch routes clean and misses setup at ss by 0.323 ns (hold +0.308 ns at
-  ff, 13 pins over the slew limit). On runs 67 and 69 it missed setup by
-  0.054 and 0.270 ns. The worst path runs from a small driver of an LMS
-  comparison to its AND gate 128 um away. The patch now chains spare buffers
-  on nets longer than 450 um, which halved the pins over the slew limit.
-- The grade meets its power goal by 0.29 mW only (97.41 mW of 97.7); its
-  clock delay cells rose from 900 to 1,090 between runs 63 and 70.
+- The bandwidth loop misses the settling that the specification states
+  (section *Settling*: within one row from block 14 after the enable) at a
+  10 ns clk when a step of channel 1 by two rows appears 1,248 to 2,304
+  frames into its block: channel 7 starts in its band and dips one step
+  under it at blocks 15 and 21 (0x5C00, row 2, against row 4), and stays in
+  it from block 22 in a run of 64 blocks. The RTL of all four configurations
+  has this fault. Sign-off shows it only on `tsc_100`, whose bench runs at
+  10 ns: `test=bandwidth,step_frame=2189` fails there on the RTL and both
+  netlists, and `coverage` and `mutants`, which need every run to pass, are
+  not judged. These are the open rows of `tsc_100` in `tb/pending`, so
+  `tsc_100` cannot pass `--release`. At 13.33 ns every step frame settles
+  from block 3. At 9.0 ns the second gain pattern settles only from block 18
+  at 13 of the 34 step frames swept, and `test=bandwidth,step_frame=2189`
+  fails there too (channel 6, row 0 against row 2, at block 15).
+- The reference model, which is locked, rejects two outcomes that the
+  specification allows, in runs outside sign-off's periods:
+  `test=reset_clk` at 15.0 ns (a probe read taken after the flush while the
+  aborts of cut requests are still going out) and `test=meetings` at 9.0 and
+  9.75 ns (an estimate write taken one cycle before block end). These runs
+  stay failing in the sweeps (record *The bench at other clock ratios*).
+- The bench of `tsc_m1` and `tsc_eco` has twelve runs with `test=bw_hold`,
+  the most that sign-off takes, so it runs `test=bandwidth` at step frame
+  616 only, and not at 2,189.
+- `tsc_100` cannot take `BW_HOLD` by metal as placed. The trial of the patch
+  (`make CONFIG=tsc_100 m1-gds m1-paths` on run 70) passes over one spare
+  whose pin shorts with an abutting spare's, routes clean, and misses setup
+  at ss by 0.300 ns through the AND gate of channel 4's fall condition (hold
+  +0.308 ns at ff, 11 pins over the slew limit). It would take spare buffers
+  by the small drivers of the LMS comparisons and a new layout of the grade.
+- The grade meets its power goal by 0.29 mW only (97.41 mW of 97.7). Its
+  1,090 clock delay cells (900 on run 63) come from the post-route skew
+  repair (213 cells against 30), which lifts the leaves that the global-route
+  estimate of one spine put 0.16 ns too late. A trial that took balance cells
+  out in front of the latest gates (run 72) broke the clock slew target and
+  the skew limit and was not kept.
 
 ## Release 1.2
 
@@ -178,6 +191,10 @@ Known weaknesses, not failures of any check:
   NOT-EQUIVALENT.
 - SRAM timing is typical-only; sign-off notes the paths through them as
   estimates.
+- In the simulator's four-state mode `test=config` also fails at 13.33, 14.0
+  and 15.0 ns, on the released bench as on the mended one, for the same cause
+  as `test=reset_memory`: a read of a word that nothing has written is taken
+  as its value.
 - Synthesis of the grade is not stable under a change of its script's form
   (run 61): the same constraints given as a Tcl command in place of an SDC
   line gave another netlist, whose tree came out 0.14 ns later and 1.3 mW
@@ -257,8 +274,17 @@ macros.
   own checks at 10 ns, `make CONFIG=tsc_100 check-patch-points` times the
   paths through the `BW_HOLD` patch points (with `check-patch-points-fault`),
   and `make CONFIG=tsc_100 m1-gds m1-paths` makes the trial of the patch
-  on the grade in `build/tsc_100_m1` (on the layout of run 70 it stops at one
-  short; the record *The 100 MHz speed grade* says how the trial was made).
+  on the grade in `build/tsc_100_m1` (on the layout of run 70 it misses
+  setup, record *The 100 MHz speed grade*).
+- `make bench-resets`, `make bench-periods` and `make bench-settling` run the
+  testbench on the RTL at other clk periods (the three reset tests from 9.0 to
+  15.0 ns, every run at seven periods, and the bandwidth loop's settling over
+  34 step frames at 10.0 and 13.33 ns) and write their tables under
+  `build/bench_sweep`. The first two fail on any failing run;
+  `bench-settling` reports the settling block and the misses of the bound,
+  and fails only on a run that it cannot read. `make bench-sweep-fault` must
+  see both kinds fail. They took 22, 45 and 66 s with four runs at a time
+  (commit e60112d) and are not part of `make ci`.
 - `make check-released` compares the DEF and GDS of `tsc`, `tsc_m1` and
   `tsc_eco` with release 1.2's (`check-released-fault` changes a byte of
   each and must see it fail).
