@@ -343,7 +343,7 @@ each test is in the README.
        No unit's RTL changed in this grade: synthesis for delay met the
        clock, so ``tsc_100`` builds from the released ``rtl/``.
      - sign-off's ``rtl`` and ``equiv`` checks and the own equivalence of the
-       routed netlist on ``tsc_100``, and the locked testbench at 10 ns
+       routed netlist on ``tsc_100``, and the testbench at 10 ns
    * - SG-5
      - 80 x 4/3 = 106.7 mW scales the 27 mW taken for the nine SRAMs, a fixed
        figure at sign-off, as if it were energy per frame; a grade at 105 mW
@@ -361,3 +361,26 @@ each test is in the README.
        with 8.0 ns bounds.
      - sign-off's ``sdc`` and ``exceptions`` checks on ``tsc_100`` in both
        modes
+   * - BR-1
+     - ``cfg_clk`` is asynchronous to clk, but the testbench's
+       ``reset_at_byte`` looked for a packet's byte at one fixed time after a
+       ``cfg_clk`` rise, so a request queued in the high phase lost byte 0
+       and the run failed at most clk periods other than 13.33 ns.
+     - high
+     - The task looks 1 ns after every ``cfg_clk`` fall, from the first fall
+       after the request is queued, and every other wait of the bench was
+       read for an assumed phase.
+     - ``make bench-resets`` (the three reset tests from 9.0 to 15.0 ns) and
+       ``make bench-periods``, with ``make bench-sweep-fault``
+   * - BR-2
+     - ``test=bandwidth`` stepped the gains at a time in ns, so the step's
+       frame in its block, and with it the loop's path, followed the clk
+       period, and no settling bound was stated for every frame.
+     - high
+     - The step lands at a stated frame of block 2 of each phase
+       (``+step_frame``), the runs take 616 and 2,189, and the
+       specification states the bound (section *Settling*). The sweep found
+       the loop missing it at 10 ns for frames 1,248 to 2,304: a fault of
+       the loop in every configuration, open on ``tsc_100``.
+     - the bench's ``test=bandwidth`` runs in sign-off and ``make
+       bench-settling`` over 34 step frames at 10.0 and 13.33 ns

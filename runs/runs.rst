@@ -516,6 +516,15 @@ rebuilt runs 30 and 31 and gave the same figures.
      - as run 70
      - not read
      - not read
+   * - 73
+     - clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of commit 6c4fcd0 (the mended bench), two sign-off runs at a time, 196 minutes
+     - GDS of all four, whole sign-off (``--release``)
+     - +0.208 (``tsc_100``)
+     - 0
+     - +0.084 (``tsc_100``)
+     - as run 70
+     - 0
+     - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS
@@ -541,6 +550,9 @@ is that clean-checkout run of ``make signoff``, and run 66 a trial after it
 that was not kept. Runs 67 to 70 belong to the section *Margins closed after
 the release run* of the same record; runs 68 and 69 were built in a folder of
 their own (``make CONFIG=tsc_100 BUILD=build/tsc_100_t1``). Run 70 is the
-grade of release 1.3, and run 71 the clean-checkout run named in the README,
+grade of release 1.3, and run 71 an earlier clean-checkout run of release 1.3,
 which rebuilt its DEF. Run 72 belongs to the section *Clock delay cells of the
-grade* of the same record.
+grade* of the same record. Run 73 is the clean-checkout run of release 1.3
+named in the README, on the bench of the record *The bench at other clock
+ratios*; it rebuilt the DEF of run 70 and the released layouts of release
+1.2.

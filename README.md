@@ -47,37 +47,43 @@ on run 70, with the same SRAMs in the same places. `runs/spare_map.png`
 
 ## Release 1.3
 
-Release 1.3 adds the speed grade `tsc_100` and leaves the three released
-revisions as they were. Its clean-checkout run (run 71) is of commit ed5666f,
-beside the lock: `make signoff SIGNOFF_FLAGS=--release` rebuilt the four
-configurations and their views in 12 minutes and started the four sign-off
-runs side by side. The kernel's out-of-memory killer ended those of `tsc`,
-`tsc_m1` and `tsc_100`, and `tsc_eco` gave `SIGNOFF PASS` (31 checks). The
-three were run again with the same command in the same checkout and build,
-two and then one beside the run's own checks: `SIGNOFF PASS tsc` (30 checks,
-lock and record included), `SIGNOFF PASS tsc_m1` (31), and `SIGNOFF FAIL
-tsc_100` with 27 checks passing (record, goals and the freeze of pins and
-outline against `tsc` among them) and bench, coverage, mutants and gatesim
-failing on the open rows below, which `--release` does not allow. Every
-figure of `tsc_100` equals run 70's, and its DEF equals that of run 70. The
-own checks of the run all passed, with their fault cases failing as they
-must, the views check over the four configurations and the grade's
-patch-point and spare checks among them, and `make check-released` found the
-DEF and GDS of `tsc`, `tsc_m1` and `tsc_eco` equal to release 1.2's. The make
-exited 2 for the three ended sign-off runs, after 150 minutes. So release 1.3
-is not signed off: `tsc_100` stays open on the locked testbench (below).
+Release 1.3 is commit 6c4fcd0. It adds the speed grade `tsc_100`, mends the
+testbench so that it holds at any ratio of the two clocks, and leaves the
+three released revisions as they were. Its clean-checkout run (run 73), beside
+the lock, ran `make signoff SIGNOFF_FLAGS=--release` with two sign-off runs at
+a time and took 196 minutes: 17 for the four builds and their views, 56 and
+then 55 for the two pairs of sign-off runs, and 70 for the own checks. The
+most memory in use, sampled every 20 s with `free`, was 29,949 MiB. The
+results:
 
-Commit 1726893 makes `make signoff` run two sign-off runs at a time
-(`SIGNOFF_PARALLEL`); that form has not had a clean-checkout run of its own.
-Later commits change only the README and the records.
+- `SIGNOFF PASS tsc` (30 checks, lock and record included), `SIGNOFF PASS
+  tsc_m1` (31) and `SIGNOFF PASS tsc_eco` (31), on the mended bench.
+- `SIGNOFF FAIL tsc_100` with 27 checks passing (record, goals and the freeze
+  of pins and outline against `tsc` among them). Only bench, gatesim,
+  coverage and mutants fail, all on the fault of the bandwidth loop at 10 ns
+  (`test=bandwidth,step_frame=2189`, below), whose rows in `tb/pending`
+  `--release` does not allow. Every figure of `tsc_100` equals run 70's, and
+  its DEF equals that of run 70.
+- Every own check passed and every fault case failed as it must, among them
+  the views check over the four configurations (largest difference 4.0 ps on
+  `tsc`), the grade's patch-point (0.742 ns) and spare checks (farthest cell
+  248.1 um), and `make check-released`, which found the DEF and GDS of `tsc`,
+  `tsc_m1` and `tsc_eco` equal to release 1.2's. The make exited 2, for the
+  sign-off run of `tsc_100`.
 
-An earlier clean-checkout run (run 65, commit d0cdb33) built the grade of run
-63, which missed its own margin at the patch points and its spare reach; the
-record *The 100 MHz speed grade* gives both grades.
+So release 1.3 is signed off on `tsc`, `tsc_m1` and `tsc_eco`, and `tsc_100`
+stays open on the fault of the bandwidth loop alone. Later commits change only
+the README and the records.
 
-`.ci/run` with an empty HOME passed on commit 1726893 in 13.1 minutes;
-it includes the grade's function checks, its synthesis and placement with
-their checks, and its early sign-off run.
+The earlier clean-checkout runs of release 1.3, run 65 (commit d0cdb33, the
+grade of run 63) and run 71 (commit ed5666f, the grade of run 70 on the
+locked bench, three sign-off runs ended by the out-of-memory killer when four
+ran side by side), are in the record *The 100 MHz speed grade*.
+
+`.ci/run` with an empty HOME passed on commit e7d9a1c in 15.1 minutes; it
+includes the grade's function checks with the mended bench (which report the
+open runs of the loop and exit 0), its synthesis and placement with their
+checks, and its early sign-off run.
 
 Figures of the four configurations (`signoff run --record` on each,
 runs/signoff.csv): `tsc`, `tsc_m1` and `tsc_eco` from run 56 (the flow of
@@ -88,6 +94,7 @@ commit d91aded):
 |---|---|---|---|---|---|
 | clk period at ss | 13.33 ns | 13.33 ns | 13.33 ns | 10.0 ns | |
 | Verdict, `--record` run | SIGNOFF PASS (28) | SIGNOFF PASS (29) | SIGNOFF PASS (29) | 26 checks pass; bench, coverage, mutants and gatesim open (rows in `tb/pending`) | |
+| Verdict, release run 73 (`--release`) | SIGNOFF PASS (30) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | 27 checks pass; bench, coverage, mutants and gatesim fail on the loop's fault | |
 | Power, workload at tt | 77.79 mW | 77.80 mW | 78.46 mW | 97.41 mW | 80 mW; 97.7 mW for `tsc_100` |
 | Setup slack at ss, func | +1.182 ns | +0.665 ns | +0.663 ns | +0.208 ns | 0 |
 | Hold slack at ff | +0.104 ns | +0.104 ns | +0.104 ns | +0.084 ns | 0 |
@@ -98,7 +105,8 @@ commit d91aded):
 | Spare reach: LMS / tap fetch / engine registers; any cell | 115.7 / 124.6 / 117.9 um; 273.0 um | same spares | same spares | 127.6 / 124.9 / 98.4 um; 248.1 um | about 150; about 300 um |
 | Setup at ss through the `BW_HOLD` patch points (own check) | | | | 0.742 ns | 0.6 ns |
 
-The own clock check of `tsc_100` read 1.882 / 0.271 ns at tt and 1.232 /
+The coverage and mutant figures of `tsc`, `tsc_m1` and `tsc_eco` are the
+same on the mended bench (run 73). The own clock check of `tsc_100` read 1.882 / 0.271 ns at tt and 1.232 /
 0.180 ns at ff. Through the `BW_HOLD` patch points the routed grade keeps
 0.742 ns at ss on the `CONTROL` read value and 0.863 ns or more on the
 channels' rise and fall conditions (`make CONFIG=tsc_100 check-patch-points`).
@@ -291,7 +299,7 @@ macros.
 - `make signoff` rebuilds the three revisions and the speed grade from a
   clean checkout to GDS and their views, runs `signoff` on `signoff/tsc.toml`,
   `signoff/tsc_m1.toml`, `signoff/tsc_eco.toml` and `signoff/tsc_100.toml`
-  side by side, and the own checks of all four, the views check and the
+  two at a time (`SIGNOFF_PARALLEL`), and the own checks of all four, the views check and the
   released-layout check among them (`SIGNOFF_FLAGS=--release` for the release
   bars).
 
