@@ -466,9 +466,11 @@ on the released RTL, in the simulator as in sign-off, and pass at 13.33 ns:
   against the expected row 4 plus or minus 1, while the model matched every
   frame and every estimate read. It fails from 9.8 to 10.0 ns only.
 
-The bench is locked, so these two runs, the same runs in ``gatesim`` on both
+The bench was locked, so these two runs, the same runs in ``gatesim`` on both
 netlists, and ``coverage`` and ``mutants`` (which need every run to pass)
-stand as open rows in ``tb/pending`` for ``tsc_100`` alone.
+stood as open rows in ``tb/pending`` for ``tsc_100`` alone. The record *The
+bench at other clock ratios* mends both waits. What remains open on the grade
+is a fault of the bandwidth loop at 10 ns that the mended bench finds.
 
 The patch trial from make
 =========================
