@@ -587,8 +587,9 @@ its registers in 1.068 to 1.106 ns. The top level's tree must allow for an
 insertion up to 0.20 ns longer than that of ``tsc`` at ss.
 
 Power on the workload at tt is 97.41 mW against the grade's 97.7 mW (the
-SRAMs' 27 mW and the base's other 53 mW at the same energy per frame). Two
-runs of the locked testbench fail at a 10 ns clk through the bench's own
-timing, not the RTL's, and stand open in sign-off (record *The 100 MHz speed
-grade*): software and the chip controller see the same block as in ``tsc``.
+SRAMs' 27 mW and the base's other 53 mW at the same energy per frame).
+Software and the chip controller see the same block as in ``tsc``. One run of
+the testbench fails at a 10 ns clk and stands open in sign-off: the
+bandwidth loop's settling after a step (section *The bandwidth loop after a
+step*).
 
