@@ -48,8 +48,9 @@ on run 70, with the same SRAMs in the same places. `runs/spare_map.png`
 ## Release 1.3
 
 Release 1.3 is commit 6c4fcd0. It adds the speed grade `tsc_100`, mends the
-testbench so that it holds at any ratio of the two clocks, and leaves the
-three released revisions as they were. Its clean-checkout run (run 73), beside
+testbench's waits and gain steps that assumed a phase of one clock against
+the other (record *The bench at other clock ratios*), and leaves the three
+released revisions as they were. Its clean-checkout run (run 73), beside
 the lock, ran `make signoff SIGNOFF_FLAGS=--release` with two sign-off runs at
 a time and took 196 minutes: 17 for the four builds and their views, 56 and
 then 55 for the two pairs of sign-off runs, and 70 for the own checks. The
