@@ -7,7 +7,9 @@ module tsc_lms (
   input  logic            loop_enable,
   input  logic [8*28-1:0] sum_c,
   input  logic [8*30-1:0] sum_e,
-  input  logic [32:0]     sum_t,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [32:0]     sum_t,  // bit 0 lies below the scale of E_MIN
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [8*28-1:0] snap_c,
   input  logic [8*30-1:0] snap_e,
   input  logic [15:0]     mu_skew,
@@ -43,19 +45,26 @@ module tsc_lms (
   assign hold_all = sum_t[32:1] < e_min;
   assign step = block_end & loop_enable & !hold_all;
 
+  // Each channel's slope energy also grows with its neighbours' residual gain, so a bandwidth
+  // error taken against the mean lets one mismatched channel push the others the wrong way.
+  // Channel 0 is never stepped, and every channel is compared with it alone.
+  logic [29:0] e_reference;
+
+  assign e_reference = sum_e[29:0];
+
   for (genvar k = 1; k < 8; k++) begin : g_error
     logic signed [27:0] c_this;
     logic signed [27:0] c_before;
-    logic [32:0]        e_scaled;
+    logic [29:0]        e_this;
 
     assign c_this = sum_c[k*28 +: 28];
     assign c_before = sum_c[(k-1)*28 +: 28];
     assign skew_rise[k] = c_this > c_before;
     assign skew_fall[k] = c_this < c_before;
 
-    assign e_scaled = {sum_e[k*30 +: 30], 3'b000};
-    assign bw_rise[k] = e_scaled > sum_t;
-    assign bw_fall[k] = e_scaled < sum_t;
+    assign e_this = sum_e[k*30 +: 30];
+    assign bw_rise[k] = e_this > e_reference;
+    assign bw_fall[k] = e_this < e_reference;
   end
 
   // NEXT ESTIMATES
