@@ -143,10 +143,38 @@ proc stays_known {flop reset_nets} {
   expr {[has_reset $flop $reset_nets] && [known_cone [[$flop findITerm D] getNet] $reset_nets 4]}
 }
 
+# The flop nearest to (x, y) in another chain of the same clock that passes the test, other
+# than the end that chain has taken or will take.
+proc nearest_donor {chains chain ends test reset_nets x y} {
+  lassign [lindex $chains $chain] clock
+  set best ""
+  set best_distance 1e18
+  for {set other 0} {$other < [llength $chains]} {incr other} {
+    lassign [lindex $chains $other] other_clock other_flops
+    if {$other == $chain || $other_clock ne $clock} {
+      continue
+    }
+    set limit [expr {$other < $chain ? [llength $other_flops] - 1 : [lindex $ends $other]}]
+    for {set index 0} {$index < [llength $other_flops]} {incr index} {
+      set flop [lindex $other_flops $index]
+      if {$index == $limit || ![$test $flop $reset_nets]} {
+        continue
+      }
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$distance < $best_distance} {
+        set best [list $other $flop]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # A chain ends on its easternmost flop that stays known after reset, so that scan_out is
 # known once reset has been applied. A chain with none takes the nearest one of its clock
-# domain from another chain, and where the domain has none, it ends on its easternmost
-# reset flop.
+# domain from another chain. Where the domain has none to spare, it ends on its easternmost
+# reset flop, or on the nearest reset flop of another chain.
 proc end_chains {chains reset_nets} {
   set ends {}
   foreach entry $chains {
@@ -169,27 +197,7 @@ proc end_chains {chains reset_nets} {
       continue
     }
     lassign [[lindex $flops end] getLocation] x y
-    set best ""
-    set best_distance 1e18
-    for {set other 0} {$other < [llength $chains]} {incr other} {
-      lassign [lindex $chains $other] other_clock other_flops
-      if {$other == $chain || $other_clock ne $clock} {
-        continue
-      }
-      set limit [expr {$other < $chain ? [llength $other_flops] - 1 : [lindex $ends $other]}]
-      for {set index 0} {$index < [llength $other_flops]} {incr index} {
-        set flop [lindex $other_flops $index]
-        if {$index == $limit || ![stays_known $flop $reset_nets]} {
-          continue
-        }
-        lassign [$flop getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$distance < $best_distance} {
-          set best [list $other $flop]
-          set best_distance $distance
-        }
-      }
-    }
+    set best [nearest_donor $chains $chain $ends stays_known $reset_nets $x $y]
     if {$best eq ""} {
       for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
         if {[has_reset [lindex $flops $index] $reset_nets]} {
@@ -198,10 +206,13 @@ proc end_chains {chains reset_nets} {
           break
         }
       }
-      if {$index < 0} {
-        error "scan: no flop with a reset for chain $chain"
+      if {$index >= 0} {
+        continue
       }
-      continue
+      set best [nearest_donor $chains $chain $ends has_reset $reset_nets $x $y]
+    }
+    if {$best eq ""} {
+      error "scan: no flop with a reset for chain $chain"
     }
     lassign $best other flop
     lassign [lindex $chains $other] other_clock other_flops
