@@ -253,8 +253,32 @@ foreach polarity {true inverted} {
       [expr {min([drive_of $select], [drive_of $control])}]]
   }
 }
+# Where synthesis folded the decode of address 0x01 into the read multiplexer, so that no net
+# carries it, two spare gates make it from the nets that do: bits 7 to 4 all zero (inverted),
+# bit 3, and bits 2 to 0 equal to 1.
 if {[dict size $sources] == 0} {
-  error "m1: no net for the register read select or the CONTROL address"
+  set upper [strongest [dict get $points select_upper matches] inverted]
+  set bit3 [strongest [dict get $points address_bit3 matches] true]
+  set low [strongest [dict get $points select_low matches] true]
+  set select [strongest [dict get $points read_select matches] true]
+  if {$upper eq "" || $bit3 eq "" || $low eq "" || $select eq ""} {
+    error "m1: no net for the register read select or the CONTROL address, nor for the parts of the address decode"
+  }
+  set low_net [find_net [dict get $low net]]
+  lassign [driver_xy $low_net] lx ly
+  set group_gate [take_spare nor2_1 $lx $ly "CONTROL address bits 7 to 3"]
+  lassign [inst_xy $group_gate] gx gy
+  set decode_gate [take_spare and2_1 $gx $gy "CONTROL address decode"]
+  set group_net [new_net m1_control_group]
+  set decode_net [new_net m1_control_decode]
+  join_pin $group_gate A [find_net [dict get $upper net]]
+  join_pin $group_gate B [find_net [dict get $bit3 net]]
+  [$group_gate findITerm Y] connect $group_net
+  join_pin $decode_gate A $group_net
+  join_pin $decode_gate B $low_net
+  [$decode_gate findITerm X] connect $decode_net
+  dict set sources true [list [find_net [dict get $select net]] $decode_net [drive_of $select]]
+  note "CONTROL address decode: [$group_gate getName] and [$decode_gate getName] from [dict get $upper net], [dict get $bit3 net] and [dict get $low net]"
 }
 set read_polarity true
 if {![dict exists $sources true] ||

@@ -229,12 +229,14 @@ def main():
     set_word("u_correlator.sum_t", 33, total)
     energies = []
     for sample in range(SAMPLES):
-        word = 0
-        for channel in range(8):
+        first = random.getrandbits(30)
+        reference = min((total[sample] + 4 * first) // 12, (1 << 30) - 1)
+        word = first
+        for channel in range(1, 8):
             if random.random() < 0.5:
                 energy = random.getrandbits(30)
             else:
-                energy = (total[sample] >> 3) & ((1 << 30) - 1)
+                energy = reference
                 cut = random.randrange(0, 31)
                 energy ^= random.getrandbits(30) & ((1 << cut) - 1)
             word |= energy << (channel * 30)
@@ -356,8 +358,9 @@ def main():
         return register_write(sample) and ((addresses[sample] >> 4) & 0xF) == 1 and (addresses[sample] & 0xF) == select
 
     def compare(sample, channel):
-        energy = ((energies[sample] >> (channel * 30)) & ((1 << 30) - 1)) << 3
-        return (energy > total[sample]) - (energy < total[sample])
+        energy = 12 * ((energies[sample] >> (channel * 30)) & ((1 << 30) - 1))
+        reference = total[sample] + 4 * (energies[sample] & ((1 << 30) - 1))
+        return (energy > reference) - (energy < reference)
 
     references["step"] = vector_of(step)
     references["register_write"] = vector_of(register_write)
@@ -381,10 +384,10 @@ def main():
         rise = 0
         fall = 0
         for sample in range(SAMPLES):
-            energy = ((energies[sample] >> (channel * 30)) & ((1 << 30) - 1)) << 3
-            if energy > total[sample]:
+            sign = compare(sample, channel)
+            if sign > 0:
                 rise |= 1 << sample
-            elif energy < total[sample]:
+            elif sign < 0:
                 fall |= 1 << sample
         references[f"bw_rise[{channel}]"] = rise
         references[f"bw_fall[{channel}]"] = fall
@@ -393,6 +396,11 @@ def main():
         if addresses[sample] & 0xFF == 0x01:
             control |= 1 << sample
     references["select_control"] = control
+    # Parts of the decode, for a base in which synthesis folded the whole of it into the read
+    # multiplexer.
+    references["select_upper"] = vector_of(lambda s: (addresses[s] >> 4) & 0xF == 0)
+    references["address_bit3"] = vector_of(lambda s: (addresses[s] >> 3) & 1 == 1)
+    references["select_low"] = vector_of(lambda s: addresses[s] & 7 == 1)
 
     # register_value[1]: the read value's bit 1 before the response select
     def bit_of(register, bit):
