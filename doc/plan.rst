@@ -250,7 +250,7 @@ The LMS unit keeps eight skew estimates and eight bandwidth estimates, 16-bit
 unsigned, each reset to 0x8000. In the block-end cycle, if the loop is enabled:
 
 - skew error of channel k = C(k) - C(k-1), k = 1..7;
-- bandwidth error of channel k = E(k) - E(0), k = 1..7;
+- bandwidth error of channel k = 12 E(k) - T - 4 E(0), k = 1..7;
 - channel 0 is the reference for both and is never stepped;
 - each other estimate moves by its step size (``MU_SKEW`` or ``MU_BW``) up if
   its error is positive and down if it is negative, saturating at 0 and 0xFFFF,
@@ -267,8 +267,8 @@ swap go on as before. With ``BW_HOLD`` at 0 the revisions behave exactly as
 ``tsc``.
 
 A channel that samples late has C(k) > C(k-1), so its skew estimate rises. A
-channel with more high-frequency gain than channel 0 has E(k) > E(0), so its
-bandwidth estimate rises. The tables must therefore map a higher skew index to
+channel with more high-frequency gain than the others has 12 E(k) > T + 4 E(0),
+so its bandwidth estimate rises. The tables must therefore map a higher skew index to
 a correction for a later channel, and a higher bandwidth index to less
 high-frequency gain. Both stepped values are formed from the estimate registers
 ahead of block end, so the update cycle only compares and selects. The new
@@ -276,13 +276,13 @@ estimates hold from the cycle after block end.
 
 The skew error of channel 1 compares C(1) with C(0), so every skew estimate is
 tied, pair by pair, to channel 0. The bandwidth error compares each channel with
-channel 0 directly. E(k) also grows with the residual high-frequency gain of
+(T + 4 E(0)) / 12, which weighs channel 0 by a third and the mean of the eight
+sums by two thirds. E(k) also grows with the residual high-frequency gain of
 channels k-1 and k+1, because e(k) takes in a(k-1) and a(k+1). Against the mean
-of the eight sums, a channel that is still short would therefore move its
-matched neighbours away from their rows, and an offset shared by channels 1 to 7
-would be seen through channel 0's eighth share alone. Against E(0), such an
-offset gives the whole error, and a channel's own gain weighs at least twice as
-much in E(k) as a neighbour's.
+alone, an offset shared by channels 1 to 7 shows only through channel 0's
+eighth, and a channel that is still short moves its matched neighbours away
+from their rows. Against E(0) alone, the residual gain of channels 1 and 7
+enters every channel's error.
 
 Settling
 --------

@@ -70,14 +70,14 @@
    input  logic [8*28-1:0] sum_c,
    input  logic [8*30-1:0] sum_e,
    input  logic [32:0]     sum_t,
-@@ -54,8 +55,8 @@
+@@ -61,8 +62,8 @@
      assign skew_fall[k] = c_this < c_before;
  
-     assign e_scaled = {sum_e[k*30 +: 30], 3'b000};
--    assign bw_rise[k] = e_scaled > sum_t;
--    assign bw_fall[k] = e_scaled < sum_t;
-+    assign bw_rise[k] = (e_scaled > sum_t) & !bw_hold;
-+    assign bw_fall[k] = (e_scaled < sum_t) & !bw_hold;
+     assign e_this = {1'b0, sum_e[k*30 +: 30], 3'b000} + {2'b00, sum_e[k*30 +: 30], 2'b00};
+-    assign bw_rise[k] = e_this > e_reference;
+-    assign bw_fall[k] = e_this < e_reference;
++    assign bw_rise[k] = (e_this > e_reference) & !bw_hold;
++    assign bw_fall[k] = (e_this < e_reference) & !bw_hold;
    end
  
    // NEXT ESTIMATES

@@ -7,9 +7,7 @@ module tsc_lms (
   input  logic            loop_enable,
   input  logic [8*28-1:0] sum_c,
   input  logic [8*30-1:0] sum_e,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [32:0]     sum_t,  // bit 0 lies below the scale of E_MIN
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [32:0]     sum_t,
   input  logic [8*28-1:0] snap_c,
   input  logic [8*30-1:0] snap_e,
   input  logic [15:0]     mu_skew,
@@ -45,24 +43,24 @@ module tsc_lms (
   assign hold_all = sum_t[32:1] < e_min;
   assign step = block_end & loop_enable & !hold_all;
 
-  // Each channel's slope energy also grows with its neighbours' residual gain, so a bandwidth
-  // error taken against the mean lets one mismatched channel push the others the wrong way.
-  // Channel 0 is never stepped, and every channel is compared with it alone.
-  logic [29:0] e_reference;
+  // Bandwidth reference (T + 4 E(0)) / 12: a third of channel 0's energy and two thirds of the mean.
+  // The mean alone sees an offset shared by channels 1 to 7 through channel 0's eighth only, and
+  // E(0) alone carries the residual gain of channels 1 and 7 into every error.
+  logic [33:0] e_reference;
 
-  assign e_reference = sum_e[29:0];
+  assign e_reference = {1'b0, sum_t} + {2'b00, sum_e[29:0], 2'b00};
 
   for (genvar k = 1; k < 8; k++) begin : g_error
     logic signed [27:0] c_this;
     logic signed [27:0] c_before;
-    logic [29:0]        e_this;
+    logic [33:0]        e_this;
 
     assign c_this = sum_c[k*28 +: 28];
     assign c_before = sum_c[(k-1)*28 +: 28];
     assign skew_rise[k] = c_this > c_before;
     assign skew_fall[k] = c_this < c_before;
 
-    assign e_this = sum_e[k*30 +: 30];
+    assign e_this = {1'b0, sum_e[k*30 +: 30], 3'b000} + {2'b00, sum_e[k*30 +: 30], 2'b00};
     assign bw_rise[k] = e_this > e_reference;
     assign bw_fall[k] = e_this < e_reference;
   end

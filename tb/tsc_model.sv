@@ -672,7 +672,7 @@ package tsc_model_pkg;
                 hold_zero = 0;
               end
               skew_est[k] = step_estimate(skew_est[k], mu_skew, error);
-              error = sum_e[k] - sum_e[0];
+              error = 12 * sum_e[k] - sum_t - 4 * sum_e[0];
               if (error != 0) begin
                 hold_zero = 0;
               end
