@@ -63,7 +63,7 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=reset_memory",
-      "+test=bandwidth +step_frame=616",
+      "+test=bandwidth +step_frame=616 +settling_case=both",
       "+test=meetings",
       "+test=limits",
       "+test=epoch",

@@ -143,6 +143,13 @@ module tsc_tb;
     void'($value$plusargs("step_frame=%d", step_frame));
     void'($value$plusargs("settle_from=%d", settle_bound));
     void'($value$plusargs("settle_report=%d", settle_report));
+    void'($value$plusargs("settling_case=%s", settling_case));
+    void'($value$plusargs("settling_blocks=%d", settling_blocks));
+    void'($value$plusargs("case_step_channel=%d", case_step_channel));
+    void'($value$plusargs("case_step_rows=%d", case_step_rows));
+    void'($value$plusargs("case_step_frame=%d", case_step_frame));
+    void'($value$plusargs("enable_delay=%d", enable_delay));
+    void'($value$plusargs("halving_delay=%d", halving_delay));
     half_ns = period_ns / 2.0;
     reference = new();
     host = new(reference);
@@ -166,6 +173,7 @@ module tsc_tb;
   localparam int SIGNAL_LOUD = 3;
   localparam int SIGNAL_FULL = 4;
   localparam int SIGNAL_TOGGLE = 5;
+  localparam int SIGNAL_ROWS = 6;
   localparam int VALID_ALWAYS = 0;
   localparam int VALID_RANDOM = 1;
   localparam int VALID_ALTERNATE = 2;
@@ -194,6 +202,7 @@ module tsc_tb;
 
   // GAIN STEP AT A STATED FRAME
   int           step_frame = 616;
+  int           step_count = 617;       // frames of the step's block counted before the step
   bit           step_armed = 0;
   bit           step_landed = 0;
   int           step_block = 0;
@@ -203,6 +212,22 @@ module tsc_tb;
   // BANDWIDTH SETTLING
   int           settle_bound = 14;      // first checked block of a phase with a gain step
   bit           settle_report = 0;      // measure the settling instead of checking it
+
+  // SETTLING CASES
+  string        settling_case = "";
+  int           settling_blocks = 26;
+  int           case_step_channel = 1;
+  int           case_step_rows = 2;
+  int           case_step_frame = 1024;
+  int           enable_delay = 0;       // clk cycles
+  int           halving_delay = 0;      // clk cycles
+  int           case_tone_count = 0;
+  real          case_freq [12];
+  real          case_amp [12];
+  real          case_phase [12];
+  bit           enable_watch = 0;
+  longint       enable_blocks_seen = -1;
+  logic [15:0]  enable_status = '0;
 
   function automatic real noise_uniform();
     noise_state = noise_state ^ (noise_state << 13);
@@ -252,6 +277,29 @@ module tsc_tb;
     return frame;
   endfunction
 
+  function automatic real case_signal(longint m);
+    real value;
+    value = 0.0;
+    for (int i = 0; i < case_tone_count; i++) begin
+      value += case_amp[i] * $sin(2.0 * PI * case_freq[i] * real'(m) + case_phase[i]);
+    end
+    return value;
+  endfunction
+
+  // Channel k carries gain_rows[k]/32 of the second difference 2s(m) - s(m-1) - s(m+1), which
+  // the tables' row 4 + gain_rows[k] takes away again.
+  function automatic logic [95:0] rows_frame(longint n);
+    logic [95:0] frame;
+    real s [10];
+    for (int j = 0; j < 10; j++) begin
+      s[j] = case_signal(8 * n + j - 1);
+    end
+    for (int k = 0; k < 8; k++) begin
+      frame[12*k +: 12] = clip12(s[k + 1] + gain_rows[k] / 32.0 * (2.0 * s[k + 1] - s[k] - s[k + 2]));
+    end
+    return frame;
+  endfunction
+
   function automatic logic [95:0] make_frame();
     logic [95:0] frame;
     case (signal_kind)
@@ -268,6 +316,7 @@ module tsc_tb;
       end
       SIGNAL_FULL: frame = {8{12'h7FF}};
       SIGNAL_TOGGLE: frame = {4{12'h800, 12'h7FF}};
+      SIGNAL_ROWS: frame = rows_frame(frame_index);
       default: frame = tone_frame(frame_index);
     endcase
     return frame;
@@ -310,6 +359,11 @@ module tsc_tb;
       if (step_armed) begin
         track_gain_step();
       end
+      if (enable_watch && reference.lead().loop_enable) begin
+        enable_watch = 0;
+        enable_blocks_seen = reference.lead().blocks_seen;
+        enable_status = reference.lead().block_count;
+      end
       #(half_ns);
       clk = 0;
       check_stream();
@@ -318,13 +372,13 @@ module tsc_tb;
     end
   end
 
-  // The step is due in the cycle after the one in which the reference counts frame step_frame
-  // (from 0) of the block that the step names.
+  // The step is due in the cycle after the one in which the reference has counted step_count
+  // frames of the block that the step names.
   task automatic track_gain_step();
     if (reference.lead().blocks_seen > step_block) begin
-      fail($sformatf("gain step: block %0d ended before its frame %0d", step_block + 1, step_frame));
+      fail($sformatf("gain step: block %0d ended before %0d of its frames were counted", step_block + 1, step_count));
     end
-    if (reference.lead().blocks_seen == step_block && reference.lead().count >= step_frame + 1) begin
+    if (reference.lead().blocks_seen == step_block && reference.lead().count >= step_count) begin
       step_armed = 0;
       step_cycle = clk_cycle + 1;
     end
@@ -829,6 +883,7 @@ module tsc_tb;
     localparam int STYLE_LOOP = 0;
     localparam int STYLE_DISTINCT = 1;
     localparam int STYLE_IDENTITY = 2;
+    localparam int STYLE_SECOND_DIFFERENCE = 3;
 
     function int round_tap(real value);
       return $rtoi(value * 256.0 + 1000.5) - 1000;
@@ -847,6 +902,10 @@ module tsc_tb;
       b = word % 8;
       if (style == STYLE_IDENTITY) begin
         return tap_word(0, 256, 0);
+      end
+      // Same word in every skew row: row b takes away (b-4)/32 of 2x(k) - x(k-1) - x(k+1).
+      if (style == STYLE_SECOND_DIFFERENCE) begin
+        return tap_word(8 * (b - 4), 256 - 16 * (b - 4), 8 * (b - 4));
       end
       d = real'(s - 16) * TABLE_SKEW_PER_ROW;
       beta = -real'(b - 4) * GAIN_PER_ROW;
@@ -1609,6 +1668,7 @@ module tsc_tb;
       end
       step_gain = gain;
       step_block = reference.lead().blocks_seen + 1;
+      step_count = step_frame + 1;
       step_cycle = -1;
       step_landed = 0;
       step_armed = 1;
@@ -1723,6 +1783,190 @@ module tsc_tb;
       arm_gain_step(none);
       bandwidth_phase(none, 26, 0, 1, 1);
       history_readback();
+      if (settling_case != "") begin
+        power_up_again();
+        run_settling_cases();
+      end
+    endtask
+
+    // TEST: SETTLING CASES
+    // Both resets held as at power-up, with the stream stopped, so that a case appended to another
+    // test starts from the same state as one run alone. The tables are overwritten in full.
+    task power_up_again();
+      valid_kind = VALID_OFF;
+      wait_idle();
+      away_from_clk_edges();
+      rst_n = 0;
+      cfg_rst_n = 0;
+      link_cfg_reset();
+      #(8.0 * cfg_period_ns);
+      clk_reset_release();
+      cfg_reset_release();
+      wait_cfg(2);
+      wait_flush_seen();
+      wait_clk(4);
+    endtask
+
+    task run_settling_cases();
+      case (settling_case)
+        "single_tone": settling_case_run(0);
+        "twelve_tones": settling_case_run(1);
+        "both": begin
+          settling_case_run(0);
+          power_up_again();
+          settling_case_run(1);
+        end
+        default: fail($sformatf("unknown settling case %s", settling_case));
+      endcase
+    endtask
+
+    task test_settling();
+      power_up();
+      run_settling_cases();
+    endtask
+
+    // Single tone: channel 1 is two rows high from the start. Twelve tones: every channel starts
+    // at row 4, and one channel steps by case_step_rows once case_step_frame frames of block 2
+    // have been counted. Blocks are counted from 0, block 0 being the one in progress at the
+    // enable, and the step sizes are halved once STATUS shows eight block ends since the enable.
+    task settling_case_run(int which);
+      localparam longint ENABLE_FRAME = 10 * BLOCK_FRAMES;
+      real start_rows [8];
+      real final_rows [8];
+      logic [31:0] status;
+      int ids [8];
+      logic [15:0] bw [8];
+      int want [8];
+      int last_out [8];
+      int first_in [8];
+      int exits [8];
+      bit halved;
+      bit in_band;
+      string name;
+      string line;
+      name = which == 0 ? "single_tone" : "twelve_tones";
+      watchdog_ns = $realtime + 1.0e6 + 1.2 * real'(settling_blocks * BLOCK_FRAMES) * period_ns;
+      if (settling_blocks <= settle_bound) begin
+        fail($sformatf("settling bound %0d checks no block of the %0d in the case", settle_bound, settling_blocks));
+      end
+
+      // STIMULUS
+      start_rows = '{8{0.0}};
+      if (which == 0) begin
+        case_tone_count = 1;
+        case_freq[0] = 0.30;
+        case_amp[0] = 1500.0;
+        case_phase[0] = 0.3;
+        start_rows[1] = 2.0;
+        final_rows = start_rows;
+      end
+      else begin
+        if (case_step_channel < 1 || case_step_channel > 7 || case_step_rows < -4 || case_step_rows > 3 || case_step_rows == 0) begin
+          fail($sformatf("step of %0d rows on channel %0d is outside the tables", case_step_rows, case_step_channel));
+        end
+        if (case_step_frame < 0 || case_step_frame >= BLOCK_FRAMES) begin
+          fail($sformatf("step frame %0d outside a block", case_step_frame));
+        end
+        case_tone_count = 12;
+        case_freq = '{0.296590, 0.299388, 0.231219, 0.192755, 0.189114, 0.297607, 0.120895, 0.344761, 0.147685, 0.180026, 0.170339, 0.338257};
+        case_amp = '{144.822, 92.164, 144.342, 98.327, 97.183, 143.852, 143.368, 138.826, 114.603, 100.267, 108.460, 92.798};
+        case_phase = '{1.675926, 4.732370, 1.969380, 5.807722, 5.774382, 3.077149, 3.576943, 0.388907, 1.414976, 4.551723, 1.381212, 3.793703};
+        final_rows = start_rows;
+        final_rows[case_step_channel] = real'(case_step_rows);
+      end
+      foreach (want[k]) begin
+        want[k] = 4 + $rtoi(final_rows[k] + (final_rows[k] < 0 ? -0.5 : 0.5));
+        last_out[k] = -1;
+        first_in[k] = -1;
+        exits[k] = 0;
+      end
+      skew_rows = '{8{0.0}};
+      gain_rows = start_rows;
+      frame_index = 0;
+      signal_kind = SIGNAL_ROWS;
+      valid_kind = VALID_ALWAYS;
+
+      // START-UP SEQUENCE
+      // The enable is sent at a stated frame of the stream, so that the loop sees the same samples
+      // at every clk period. Loading the tables takes about nine blocks at 9 ns.
+      load_tables(STYLE_SECOND_DIFFERENCE, 0, 31, 0, 7);
+      reg_write(REG_MU_SKEW, 32'h400);
+      reg_write(REG_MU_BW, 32'h800);
+      reg_write(REG_E_MIN, 32'd1000);
+      if (frame_index > ENABLE_FRAME) begin
+        fail($sformatf("tables loaded at frame %0d, after the enable frame %0d", frame_index, ENABLE_FRAME));
+      end
+      wait_clk(ENABLE_FRAME - frame_index + enable_delay);
+      enable_watch = 1;
+      reg_write(REG_CONTROL, 1);
+      if (enable_watch) begin
+        fail("the reference did not see the loop enable");
+      end
+      $display("%s: loop enabled in block %0d after %0d of its frames, frame %0d of the stream", name, enable_status, reference.lead().count, frame_index);
+      if (which == 1) begin
+        step_gain = final_rows;
+        step_block = enable_blocks_seen + 2;
+        step_count = case_step_frame;
+        step_cycle = -1;
+        step_landed = 0;
+        step_armed = 1;
+      end
+      halved = 0;
+
+      // BLOCK ENDS
+      for (int block = 0; block < settling_blocks; block++) begin
+        while (reference.lead().blocks_seen < enable_blocks_seen + block + 1) begin
+          wait_blocks(1);
+        end
+        reg_read(REG_STATUS, status);
+        if (16'(status - enable_status) != 16'(block + 1)) begin
+          fail($sformatf("STATUS reads %08h at block %0d, the loop was enabled at %04h", status, block, enable_status));
+        end
+        if (!halved && 16'(status - enable_status) >= 8) begin
+          wait_clk(halving_delay);
+          reg_write(REG_MU_SKEW, 32'h200);
+          reg_write(REG_MU_BW, 32'h400);
+          halved = 1;
+        end
+        for (int k = 0; k < 8; k++) begin
+          ids[k] = make_request(CMD_REG_READ, REG_BW_EST + k, 0);
+        end
+        for (int k = 0; k < 8; k++) begin
+          wait_done(ids[k]);
+          bw[k] = host.requests[ids[k]].got[15:0];
+        end
+        line = "";
+        for (int k = 0; k < 8; k++) begin
+          line = {line, $sformatf(" %04h", bw[k])};
+          in_band = row_of(bw[k], 0) >= want[k] - 1 && row_of(bw[k], 0) <= want[k] + 1;
+          if (!in_band && block >= settle_bound && !settle_report) begin
+            fail($sformatf("%s block %0d channel %0d bandwidth estimate %04h (row %0d), expected row %0d", name, block, k, bw[k], row_of(bw[k], 0), want[k]));
+          end
+          if (!in_band) begin
+            if (first_in[k] >= 0 && last_out[k] != block - 1) begin
+              exits[k]++;
+            end
+            last_out[k] = block;
+          end
+          else if (first_in[k] < 0) begin
+            first_in[k] = block;
+          end
+        end
+        $display("%s block %0d bandwidth estimates%s", name, block, line);
+      end
+      if (which == 1 && !step_landed) begin
+        fail("the step of the twelve-tone case never landed");
+      end
+      foreach (final_rows[k]) begin
+        if (gain_rows[k] != final_rows[k]) begin
+          fail($sformatf("channel %0d ends the case %0.1f rows off row 4, expected %0.1f", k, gain_rows[k], final_rows[k]));
+        end
+      end
+      if (settle_report) begin
+        for (int k = 0; k < 8; k++) begin
+          $display("SETTLE case=%s period_ns=%0.2f step_channel=%0d step_rows=%0d step_frame=%s channel=%0d expected_row=%0d blocks=%0d settled_from=%s first_in=%s exits=%0d", name, period_ns, which == 1 ? case_step_channel : 1, which == 1 ? case_step_rows : 2, which == 1 ? $sformatf("%0d", case_step_frame) : "none", k, want[k], settling_blocks, last_out[k] == settling_blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1), first_in[k] >= 0 ? $sformatf("%0d", first_in[k]) : "none", exits[k]);
+        end
+      end
     endtask
 
     // TEST: MEETINGS ON ONE RESOURCE
@@ -2109,11 +2353,12 @@ module tsc_tb;
   bench_tests tests;
 
   // SEQUENCE
-  // Every case but blocks is in the bench's list of runs. blocks is the only test of STATUS bits 10 to
-  // 15: it needs 1,026 block ends, 4.2 million cycles, which take about 50 s in the sign-off's
-  // simulator against the 40 s that the bench's runs may take together, so it runs as a check of its
-  // own in the project's simulator (make check-blocks), with a fault case that sticks bit 10 of the
-  // block counter at 0 and must fail it.
+  // The settling cases run at the end of test=bandwidth, chosen by +settling_case, and test=settling
+  // runs them alone for the sweeps. Every other case but blocks is in the bench's list of runs.
+  // blocks is the only test of STATUS bits 10 to 15: it needs 1,026 block ends, 4.2 million
+  // cycles, which take about 50 s in the sign-off's simulator against the 40 s that the bench's
+  // runs may take together, so it runs as a check of its own in the project's simulator (make
+  // check-blocks), with a fault case that sticks bit 10 of the block counter at 0 and must fail it.
   // No input tells the M3 copy of the tap epoch from its inverse, so a mutant that inverts it stays.
   // The correlator only compares the epochs of consecutive cycles. An inverted copy changes one
   // comparison, between its reset value in cycle r+2 of a clk reset and its first value in r+3. The
@@ -2131,6 +2376,7 @@ module tsc_tb;
       "reset_both": tests.test_reset_both();
       "reset_memory": tests.test_reset_memory();
       "bandwidth": tests.test_bandwidth();
+      "settling": tests.test_settling();
       "meetings": tests.test_meetings();
       "limits": tests.test_limits();
       "epoch": tests.test_epoch();

@@ -63,8 +63,8 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=reset_memory",
-      "+test=bandwidth +step_frame=616",
-      "+test=bandwidth +step_frame=2189",
+      "+test=bandwidth +step_frame=616 +settling_case=single_tone",
+      "+test=bandwidth +step_frame=2189 +settling_case=twelve_tones",
       "+test=meetings",
       "+test=limits",
       "+test=epoch"
