@@ -1,4 +1,4 @@
-.PHONY: bench-resets bench-settling bench-periods bench-sweep-fault
+.PHONY: bench-resets bench-settling bench-periods bench-steps bench-sweep-fault
 
 # BENCH AT OTHER CLOCK RATIOS
 # Outside make ci. A run passes only when poppy exits 0, the log has no BENCH FAIL and its last
@@ -137,9 +137,64 @@ bench-settling: $(SWEEP_FILES)
 	    exit (bad > 0) }' $(SWEEP)/settling/lines.txt > $(SWEEP)/settling/table.txt; status=$$?; \
 	  cat $(SWEEP)/settling/table.txt; grep " FAIL " $(SWEEP)/settling/results.txt; exit $$status
 
+# SETTLING CASES AGAINST THE STEP
+# The twelve-tone case with the step on each channel, up and down, at several frames of block 2,
+# and both cases at several enable cycles and halving delays. A run passes the bound when all
+# eight channels stay within one row of their mismatch row from block STEP_BOUND on. A run
+# without its 8 SETTLE lines, or with one that does not parse, fails.
+STEP_PERIODS ?= 10.0 13.33
+STEP_CHANNELS ?= 1 2 3 4 5 6 7
+STEP_ROWS ?= 2 -2
+STEP_FRAMES ?= 0 512 1024 1536 2189 2560 3072 3500 4095
+STEP_ENABLE_DELAYS ?= 0 1 2 3 257 1031 2053 3079
+STEP_HALVING_DELAYS ?= 0 211 1500
+STEP_BLOCKS ?= 26
+STEP_BOUND ?= 14
+STEP_REPORT ?= +settle_report=1
+STEP_OPTIONS = +test=settling $(STEP_REPORT) +settling_blocks=$(STEP_BLOCKS)
+
+bench-steps: $(SWEEP_FILES)
+	@mkdir -p $(SWEEP)/steps
+	@for period in $(STEP_PERIODS); do \
+	  for channel in $(STEP_CHANNELS); do for rows in $(STEP_ROWS); do for frame in $(STEP_FRAMES); do \
+	    echo "$$period@twelve_tones,c$$channel,$$rows,f$$frame $(STEP_OPTIONS) +settling_case=twelve_tones +case_step_channel=$$channel +case_step_rows=$$rows +case_step_frame=$$frame +period_ns=$$period"; \
+	  done; done; done; \
+	  for case in single_tone twelve_tones; do for enable in $(STEP_ENABLE_DELAYS); do for halving in $(STEP_HALVING_DELAYS); do \
+	    echo "$$period@$$case,e$$enable,h$$halving $(STEP_OPTIONS) +settling_case=$$case +enable_delay=$$enable +halving_delay=$$halving +period_ns=$$period"; \
+	  done; done; done; done > $(SWEEP)/steps/runs.txt
+	@$(call run_sweep,$(SWEEP)/steps/runs.txt,$(SWEEP)/steps)
+	@cut -d ' ' -f 1 $(SWEEP)/steps/runs.txt > $(SWEEP)/steps/names.txt
+	@for log in $(SWEEP)/steps/logs/*.log; do name=$$(basename $$log .log); \
+	  grep "^SETTLE " $$log | sed "s/^SETTLE /run=$$name /"; done > $(SWEEP)/steps/lines.txt
+	@awk -v bound=$(STEP_BOUND) -v results=$(SWEEP)/steps/results.txt -v names=$(SWEEP)/steps/names.txt ' \
+	  function rank(block) { return block == "none" ? 1000 : block + 0 } \
+	  BEGIN { while ((getline line < results) > 0) { split(line, field, " "); outcome[field[1]] = field[2] } } \
+	  { for (i = 1; i <= NF; i++) { split($$i, pair, "="); value[pair[1]] = pair[2] } \
+	    if (!(value["case"] ~ /^(single_tone|twelve_tones)$$/ && value["channel"] ~ /^[0-7]$$/ && value["settled_from"] ~ /^([0-9]+|none)$$/ && \
+	      value["expected_row"] ~ /^[0-7]$$/ && value["exits"] ~ /^[0-9]+$$/)) { print "unparsed: " $$0; bad++; next } \
+	    run = value["run"]; lines[run]++; \
+	    if (!(run in settled) || rank(value["settled_from"]) > rank(settled[run])) { settled[run] = value["settled_from"]; slowest[run] = value["channel"] } } \
+	  END { printf "%-6s %-32s %8s %8s\n", "period", "run", "settled", "channel"; \
+	    while ((getline run < names) > 0) { split(run, part, "@"); split(part[2], detail, ","); \
+	      if (outcome[run] != "PASS" || lines[run] != 8) { printf "no result: %s %s (%s, %d SETTLE lines)\n", part[1], part[2], outcome[run], lines[run]; bad++; continue } \
+	      printf "%-6s %-32s %8s %8s\n", part[1], part[2], settled[run], slowest[run]; \
+	      group = part[1] " " detail[1]; \
+	      if (!(group in worst)) { groups[++count] = group; runs[group] = 0 } \
+	      runs[group]++; \
+	      if (!(group in worst) || rank(settled[run]) > rank(worst[group])) { worst[group] = settled[run]; worst_run[group] = part[2] } \
+	      if (rank(settled[run]) > bound) { missed[group]++; late++ } } \
+	    for (i = 1; i <= count; i++) { split(groups[i], key, " "); \
+	      printf "clk %s ns, %s: %d runs, worst all channels in the band from block %s (%s); bound block %d: %s\n", key[1], key[2], runs[groups[i]], \
+	        worst[groups[i]], worst_run[groups[i]], bound, groups[i] in missed ? missed[groups[i]] " runs missed it" : "met by every run" } \
+	    if (bad > 0) printf "runs without a result: %d\n", bad; \
+	    exit (bad > 0 || late > 0) }' $(SWEEP)/steps/lines.txt > $(SWEEP)/steps/table.txt; status=$$?; \
+	  grep -v "^[0-9]" $(SWEEP)/steps/table.txt | tail -n +2; grep " FAIL " $(SWEEP)/steps/results.txt; \
+	  echo "full table: $(SWEEP)/steps/table.txt"; exit $$status
+
 # FAULT CASES
-# A step frame outside the block must fail bench-periods, and measuring runs without their
-# SETTLE lines must fail bench-settling.
+# A step frame outside the block must fail bench-periods, measuring runs without their SETTLE
+# lines must fail bench-settling and bench-steps, and bench-steps must fail runs that settle
+# after a bound of block 2.
 bench-sweep-fault:
 	@mkdir -p $(SWEEP)/fault
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/periods SWEEP_PERIODS=13.33 \
@@ -155,4 +210,16 @@ bench-sweep-fault:
 	@cat $(SWEEP)/fault/settling.txt
 	@grep -q "no result (PASS, 0 SETTLE lines)" $(SWEEP)/fault/settling.txt || \
 	  { echo "FAIL bench-settling did not report the missing SETTLE lines"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/steps STEP_PERIODS=13.33 \
+	  STEP_CHANNELS=1 STEP_ROWS=2 STEP_FRAMES=1024 STEP_ENABLE_DELAYS=0 STEP_HALVING_DELAYS=0 STEP_BOUND=2 bench-steps > $(SWEEP)/fault/steps.txt 2>&1; \
+	  then cat $(SWEEP)/fault/steps.txt; echo "FAIL bench-steps passed runs that settle after its bound"; exit 1; fi
+	@cat $(SWEEP)/fault/steps.txt
+	@grep -q "twelve_tones: 2 runs, .*: 2 runs missed it" $(SWEEP)/fault/steps.txt || \
+	  { echo "FAIL bench-steps did not report the runs that settle after block 2"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/steps_silent STEP_PERIODS=13.33 \
+	  STEP_CHANNELS=1 STEP_ROWS=2 STEP_FRAMES=1024 STEP_ENABLE_DELAYS= STEP_HALVING_DELAYS= STEP_REPORT= bench-steps > $(SWEEP)/fault/steps_silent.txt 2>&1; \
+	  then cat $(SWEEP)/fault/steps_silent.txt; echo "FAIL bench-steps passed a run without SETTLE lines"; exit 1; fi
+	@cat $(SWEEP)/fault/steps_silent.txt
+	@grep -q "no result: 13.33 twelve_tones,c1,2,f1024 (PASS, 0 SETTLE lines)" $(SWEEP)/fault/steps_silent.txt || \
+	  { echo "FAIL bench-steps did not report the missing SETTLE lines"; exit 1; }
 	@echo "PASS the sweeps fail on a failing run and on a run without its results"
