@@ -4,7 +4,7 @@ module tsc_xprop_tb;
 
   // SETTINGS
   // Every time is in ns and can be set by a plusarg of the same name. A release time left at
-  // zero takes the power-up minimum: both resets held for 3 periods of the slower clock.
+  // zero takes the power-up minimum: both resets held for 4 periods of the slower clock.
   real clk_period_ns = 13.33;
   real cfg_period_ns = 20.0;
   real clk_edge_ns = 3.29;                 // first rising edge of clk
@@ -75,10 +75,10 @@ module tsc_xprop_tb;
     void'($value$plusargs("cfg_rst_release_ns=%f", cfg_rst_release_ns));
     void'($value$plusargs("cycles_after=%d", cycles_after));
     if (rst_release_ns == 0.0) begin
-      rst_release_ns = reset_ns + 3.0 * (clk_period_ns > cfg_period_ns ? clk_period_ns : cfg_period_ns);
+      rst_release_ns = reset_ns + 4.0 * (clk_period_ns > cfg_period_ns ? clk_period_ns : cfg_period_ns);
     end
     if (cfg_rst_release_ns == 0.0) begin
-      cfg_rst_release_ns = reset_ns + 3.0 * (clk_period_ns > cfg_period_ns ? clk_period_ns : cfg_period_ns);
+      cfg_rst_release_ns = reset_ns + 4.0 * (clk_period_ns > cfg_period_ns ? clk_period_ns : cfg_period_ns);
     end
     $display("clk %0.3f ns from %0.3f ns, cfg_clk %0.3f ns from %0.3f ns, resets low at %0.3f ns, rst_n high at %0.3f ns, cfg_rst_n high at %0.3f ns",
              clk_period_ns, clk_edge_ns, cfg_period_ns, cfg_edge_ns, reset_ns, rst_release_ns, cfg_rst_release_ns);
