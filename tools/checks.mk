@@ -120,31 +120,96 @@ check-scan-fault:
 	@echo "PASS the scan shift check fails on the crossed chain"
 
 # FOUR-STATE RESET
-# $(1) netlist, $(2) output folder
-define xprop_check
-@mkdir -p $(2)
-@$(SIM) $(CELL_MODELS) $(1) tests/xprop/tsc_xprop_tb.sv --top tsc_xprop_tb > $(2)/sim.log 2>&1; status=$$?; \
-  grep -v " Reading \| Writing \|warning" $(2)/sim.log | grep "samples\|unknown\|passed\|ERROR\|error"; exit $$status
+# Each run asserts both resets together and, by the bench's default, releases them 4 periods of
+# the slower clock later. The grid spreads the first edge of clk over one clk period and that of
+# cfg_clk over one cfg_clk period. The tightest start under that release has the fourth cfg_clk
+# edge after the assertion just ahead of the first clk edge after the release, because the
+# link's reset took hold at the third. The first clk phase puts a clk edge 0.03 ns (13.33 ns)
+# or 0.05 ns (10 ns) after the release, and the last two cfg_clk phases put the fourth edge
+# 0.11 to 0.13 ns and 0.95 to 0.97 ns ahead of it. No phase puts an edge on the assertion or
+# the release.
+XPROP_CFG_PERIOD_NS ?= 20.0
+XPROP_CLK_PHASES ?= 10
+XPROP_CFG_PHASES ?= 24
+XPROP_ROW_TIMEOUT_S ?= 120
+XPROP_TIMEOUT_S ?= 900
+XPROP_CONTROLS = cor_out_valid|cor_out_data|cfg_in_ready|cfg_out_valid|cfg_out_data
+
+# Power-up cases of earlier reset rules, each with its own release times. The check runs them
+# again at the bench's default release.
+XPROP_RULE_CASES ?= tests/cases/xprop_reset_rules.txt
+
+define xprop_grid
+awk -v clk=$(CHECK_PERIOD_NS) -v cfg=$(XPROP_CFG_PERIOD_NS) -v clk_phases=$(XPROP_CLK_PHASES) -v cfg_phases=$(XPROP_CFG_PHASES) \
+  'BEGIN { for (i = 0; i < clk_phases; i++) for (j = 0; j < cfg_phases; j++) \
+    printf "+clk_period_ns=%s +cfg_period_ns=%s +clk_edge_ns=%.3f +cfg_edge_ns=%.3f\n", \
+      clk, cfg, 0.55 + i * clk / clk_phases, 0.5 + cfg * (j + 0.9) / cfg_phases }'
+endef
+
+# The rows run side by side, one a core. A row passes when the simulator ended it with exit 0
+# and the bench printed no unknown output and its count with none failed. A row counts as
+# unknown when the bench ended with its failed count and named at least one control output
+# unknown. A time-out, a build error, a missing record or log and any other end fail the row.
+# $(1) netlist, $(2) rows, $(3) output folder
+define xprop_runs
+rm -rf $(3)/batch $(3)/results.txt && mkdir -p $(3); \
+start=$$(date +%s); \
+timeout $(XPROP_TIMEOUT_S) poppy batch --plain --lanes $(2) --out $(3)/batch -j $(CHECK_THREADS) --timeout $(XPROP_ROW_TIMEOUT_S) \
+  $(CELL_MODELS) $(1) tests/xprop/tsc_xprop_tb.sv --top tsc_xprop_tb > $(3)/batch.log 2>&1; batch_status=$$?; \
+rows=$$(grep -c . $(2)); passed=0; unknown=0; failed=0; row=0; \
+while [ $$row -lt $$rows ]; do \
+  out=$(3)/batch/rows/$$row/stdout; \
+  record=$$(awk -v row=$$row '$$1 == row { $$1 = ""; print substr($$0, 2) }' $(3)/batch/records.txt 2>/dev/null); \
+  first=$$(grep -m 1 -E "^[0-9.]+ ns: ($(XPROP_CONTROLS)) is unknown" $$out 2>/dev/null); \
+  if [ "$$record" = "V EXIT status=0" ] && grep -qE "^[0-9]+ passed, 0 failed$$" $$out && ! grep -q " is unknown" $$out; then \
+    result=pass; passed=$$((passed + 1)); \
+  elif [ "$$record" = "V EXIT status=1" ] && grep -qE "^[0-9]+ passed, [1-9][0-9]* failed$$" $$out && [ -n "$$first" ]; then \
+    result=unknown; unknown=$$((unknown + 1)); \
+  else \
+    result=fail; failed=$$((failed + 1)); \
+  fi; \
+  echo "$$row $$result $$(sed -n "$$((row + 1))p" $(2)) [$${record:-no record}] $$first" >> $(3)/results.txt; \
+  row=$$((row + 1)); \
+done; \
+echo "$$rows runs, $$passed passed, $$unknown with a control output unknown, $$failed failed otherwise, $$(( $$(date +%s) - start )) s, simulator exit $$batch_status" \
+  | tee $(3)/summary.txt
 endef
 
 check-xprop:
-	$(call need,$(ROUTED_NETLIST))
-	$(call xprop_check,$(ROUTED_NETLIST),$(CHECKS)/xprop)
+	$(call need,$(ROUTED_NETLIST) $(XPROP_RULE_CASES))
+	@mkdir -p $(CHECKS)/xprop
+	@$(xprop_grid) > $(CHECKS)/xprop/rows.txt
+	@sed 's/ +[a-z_]*release_ns=[0-9.]*//g' $(XPROP_RULE_CASES) >> $(CHECKS)/xprop/rows.txt
+	@$(call xprop_runs,$(ROUTED_NETLIST),$(CHECKS)/xprop/rows.txt,$(CHECKS)/xprop)
+	@grep -v "^[0-9]* pass " $(CHECKS)/xprop/results.txt | head -20
+	@grep -q "^\([1-9][0-9]*\) runs, \1 passed, .*, simulator exit 0$$" $(CHECKS)/xprop/summary.txt || \
+	  { echo "FAIL the four-state check at clk $(CHECK_PERIOD_NS) ns, see $(CHECKS)/xprop/results.txt"; exit 1; }
+	@echo "PASS the four-state check at clk $(CHECK_PERIOD_NS) ns"
 
+# Two fault cases. A cut reset in a copy of the netlist must leave cor_out_valid unknown. The
+# power-up cases with their own release times, each reset held for 3 periods of its own clock
+# or both for 3 periods of the slower clock, must each leave a control output unknown.
 check-xprop-fault:
-	$(call need,$(ROUTED_NETLIST) $(CHECK_LEFS))
+	$(call need,$(ROUTED_NETLIST) $(CHECK_LEFS) $(XPROP_RULE_CASES))
 	@mkdir -p $(CHECKS)/xprop_fault
 	@FAULT_NETLIST=$(ROUTED_NETLIST) FAULT_OUT=$(CHECKS)/xprop_fault/final.v FAULT_LEFS="$(CHECK_LEFS)" \
 	  openroad -exit -no_init -threads $(CHECK_THREADS) tests/cases/xprop_fault.tcl \
 	  > $(CHECKS)/xprop_fault/fault.log 2>&1 || { tail -5 $(CHECKS)/xprop_fault/fault.log; exit 1; }
 	@grep "^fault:" $(CHECKS)/xprop_fault/fault.log
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ROUTED_NETLIST=$(CHECKS)/xprop_fault/final.v \
-	  CHECKS=$(CHECKS)/xprop_fault check-xprop > $(CHECKS)/xprop_fault/check.txt 2>&1; \
+	  CHECKS=$(CHECKS)/xprop_fault XPROP_CLK_PHASES=1 XPROP_CFG_PHASES=1 check-xprop > $(CHECKS)/xprop_fault/check.txt 2>&1; \
 	  then cat $(CHECKS)/xprop_fault/check.txt; echo "FAIL the four-state check passed the cut reset"; exit 1; fi
 	@cat $(CHECKS)/xprop_fault/check.txt
-	@grep -q "^cor_out_valid .* [1-9][0-9]* unknown" $(CHECKS)/xprop_fault/check.txt || \
-	  { echo "FAIL the four-state check did not find cor_out_valid unknown"; exit 1; }
+	@missing=0; for row in $$(cut -d " " -f 1 $(CHECKS)/xprop_fault/xprop/results.txt); do \
+	  grep -q "^cor_out_valid .* [1-9][0-9]* unknown" $(CHECKS)/xprop_fault/xprop/batch/rows/$$row/stdout || missing=1; done; \
+	  grep -q "^[1-9][0-9]* runs, 0 passed, [1-9][0-9]* with a control output unknown, 0 failed" $(CHECKS)/xprop_fault/xprop/summary.txt && \
+	  [ $$missing -eq 0 ] || { echo "FAIL the four-state check did not find cor_out_valid unknown in every run"; exit 1; }
 	@echo "PASS the four-state check fails on the cut reset"
+	@$(call xprop_runs,$(ROUTED_NETLIST),$(XPROP_RULE_CASES),$(CHECKS)/xprop_rules)
+	@cat $(CHECKS)/xprop_rules/results.txt
+	@grep -q "^\([1-9][0-9]*\) runs, 0 passed, \1 with a control output unknown, 0 failed" $(CHECKS)/xprop_rules/summary.txt || \
+	  { echo "FAIL the four-state check did not find a control output unknown in every case of the earlier reset rules"; exit 1; }
+	@echo "PASS the four-state check fails on every case of the earlier reset rules"
 
 # RANDOM TWO-STATE START
 # The reference model and testbench with every register, latch and SRAM word of tsc started from
