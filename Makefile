@@ -100,18 +100,21 @@ $(SYNTH)/tsc.v: $(SYNTH_STAMP)
 synth: $(SYNTH)/tsc.v
 
 # OUTLINE
-# A grade that replaces the base in the top level takes the base's outline (OUTLINE_FROM).
-ifeq ($(OUTLINE_FROM),)
-$(BUILD)/outline.mk: $(SYNTH)/tsc.v flow/outline.tcl $(SRAM_LEFS)
-	OUTLINE_NETLIST=$(SYNTH)/tsc.v OUTLINE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" OUTLINE_OUT=$@ \
-	  $(PNR_RUN) -log $(BUILD)/outline.log flow/outline.tcl > /dev/null
-	@head -1 $@
-else
+# The outline froze with the limits at RTL freeze: flow/outline.mk holds what flow/outline.tcl
+# gave for that netlist at 45% utilization. A grade that replaces the base in the top level
+# takes the base's outline (OUTLINE_FROM). outline-estimate writes the outline that the present
+# netlist would get, to build/.../outline_estimate.mk, without using it.
+OUTLINE_FROM ?= flow/outline.mk
 $(BUILD)/outline.mk: $(OUTLINE_FROM)
 	@mkdir -p $(@D)
 	cp $< $@
 	@head -1 $@
-endif
+
+.PHONY: outline-estimate
+outline-estimate: $(SYNTH)/tsc.v flow/outline.tcl $(SRAM_LEFS)
+	OUTLINE_NETLIST=$(SYNTH)/tsc.v OUTLINE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" OUTLINE_OUT=$(BUILD)/outline_estimate.mk \
+	  $(PNR_RUN) -log $(BUILD)/outline.log flow/outline.tcl > /dev/null
+	@cat $(BUILD)/outline_estimate.mk
 
 # LAYOUT
 # The layout flow runs stage by stage; each stage is rerun only when its stamp changes, and
@@ -385,15 +388,23 @@ SIGNOFF_PARALLEL := 2
 grade-gds:
 	$(MAKE) --no-print-directory CONFIG=tsc_100 gds
 
+# The own checks run beside the sign-off runs, one after the other, and their log follows the
+# sign-off logs.
 signoff: gds m1-gds eco-gds grade-gds views m1-synth
-	status=0; \
+	status=0; rm -f build/signoff-checks.status; \
+	  { checks=0; \
+	    $(MAKE) -k checks check-floorplan-fault check-spares check-spares-fault checks-m1 checks-eco check-views \
+	      check-views-fault check-released check-released-fault || checks=1; \
+	    $(MAKE) -k CONFIG=tsc_100 checks check-floorplan-fault check-spares check-spares-fault check-patch-points \
+	      check-patch-points-fault || checks=1; \
+	    echo $$checks > build/signoff-checks.status; } > build/signoff-checks.log 2>&1 & \
 	  printf '%s\n' $(SIGNOFF_NAMES) | xargs -P $(SIGNOFF_PARALLEL) -I NAME \
 	    sh -c 'signoff run signoff/NAME.toml $(SIGNOFF_FLAGS) --out build/signoff/NAME > build/signoff-NAME.log 2>&1' || status=1; \
+	  wait; \
 	  for name in $(SIGNOFF_NAMES); do cat build/signoff-$$name.log; done; \
-	  $(MAKE) -k checks check-floorplan-fault check-spares check-spares-fault checks-m1 checks-eco check-views check-views-fault \
-	    check-released check-released-fault || status=1; \
-	  $(MAKE) -k CONFIG=tsc_100 checks check-floorplan-fault check-spares check-spares-fault check-patch-points \
-	    check-patch-points-fault || status=1; exit $$status
+	  cat build/signoff-checks.log; \
+	  test "$$(cat build/signoff-checks.status 2>/dev/null)" = 0 || { echo "FAIL the own checks (build/signoff-checks.log)"; status=1; }; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)
