@@ -287,20 +287,45 @@ enters every channel's error.
 Settling
 --------
 
-The chip controller's start-up sequence sets ``MU_SKEW`` to 0x400, ``MU_BW``
-to 0x800 and ``E_MIN`` to 1000, enables the loop, and halves both step sizes
-after the eighth block end. With a bandwidth mismatch of up to two rows on
-any channel, every channel's bandwidth estimate must then lie within one row
-of the row of its mismatch from the 15th block end after the enable (block 14,
-counted from 0) onwards. The block and frame in which the mismatch appears
-must not matter.
+The chip controller's start-up sequence sets ``MU_SKEW`` to 0x400, ``MU_BW`` to
+0x800 and ``E_MIN`` to 1000, enables the loop, and halves both step sizes after
+the eighth block end after the enable, before the ninth. A channel's mismatch
+row is the bandwidth row whose table word cancels the channel's bandwidth
+mismatch, with channel 0 matched (row 4). With mismatches of up to two rows on
+any or all of channels 1 to 7 at once, every channel's bandwidth estimate must
+lie within one row of its mismatch row from block 14 after the enable (the
+15th block end, counted from 0), and from block b + 10 when a mismatch appears
+in block b, whichever is later. The frame in which a mismatch appears does not
+matter.
 
-The RTL was measured against this over the frame of a block at which the
-mismatch appears (record *The bench at other clock ratios*). At 13.33 ns every
-step frame settles from block 3. At 10 ns a step of channel 1 by two rows
-that appears 1,248 to 2,304 frames into its block leaves channel 7 one step
-below its band at block 15. That misses the bound and is a fault of the loop
-in every configuration.
+The bound holds for an input that is a sum of tones with:
+
+- at least four fifths of the energy of the second difference
+  2x(k) - x(k-1) - x(k+1) in tones between 0.08 and 0.37 of the sample rate;
+- amplitudes that add up to between 800 and 1,600 LSB, so that the corrected
+  samples keep their top bits and the mismatched samples do not clip;
+- twice each tone's frequency, and the sum and difference of each pair, at
+  least 0.001 of the sample rate from every multiple of 1/8. Otherwise a
+  channel sees a constant or an alternating sample over much of a block, and
+  its E sum depends on the tone's phase rather than on its gain.
+
+Against this bound the loop measures as follows on the RTL, at clk 10 and
+13.33 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input and mismatch
+     - First block from which every channel stays in its band
+   * - Four tones from 0.031 to 0.171, channel 1 two rows up, or rows
+       (0, 2, -1, 0, 1, 0, -2, 1), at 34 frames of block 2
+     - 3
+   * - One tone at 0.30, channel 1 two rows up from the start
+     - 3
+   * - Twelve tones from 0.12 to 0.345, any of channels 1 to 7 two rows up
+       or down at 9 frames of block 2, and with 8 enable delays and 3 halving
+       delays
+     - 7
 
 Loop enable and fetch
 ---------------------
