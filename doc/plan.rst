@@ -319,8 +319,9 @@ Tap fetch and swap
 ------------------
 
 The table address of channel k is {skew(k)[15:11], bandwidth(k)[15:13]}. A
-table word holds tap i in bits [10i+9:10i]; bits [31:30] are unused. With block
-end in cycle b and the loop enabled:
+table word holds tap i in bits [10i+9:10i]. Bits [31:30] are unused by the
+taps, and ``TABLE_WRITE`` and ``TABLE_READ`` store and return them like the
+other bits. With block end in cycle b and the loop enabled:
 
 .. list-table::
    :header-rows: 1
