@@ -431,7 +431,9 @@ and first sampled high again at the edge that ends cycle r:
   first cycle after the reset ends;
 - frames presented in cycles e-3 to r+1 are dropped, and ``cor_out_valid`` is
   low from cycle e+3 until the frame presented in cycle r+2 reaches OUT in
-  cycle r+8.
+  cycle r+8;
+- frame e-4, the last frame out, takes channel 0 of frame e-3 as its next
+  neighbour, and frame r+2 is corrected as after a gap.
 
 Because the reset is asynchronous to the clock, the sampling edge can be one
 cycle later than the edge the reset falls or rises before; a testbench allows
@@ -456,7 +458,7 @@ What a reset of the clk domain alone does
   FIFO. The link answers each request that it accepted and that has no
   response yet with one abort response, after finishing any response it has
   started. A packet in flight in the link is received to its end, is not
-  executed, and gets an abort.
+  executed, and gets an abort. Its abort follows its last byte.
 - The link sees the clk reset pending flag at most 4 clk periods and 4 cfg_clk
   periods after ``rst_n`` falls, because the flag holds its reset value from
   cycle e+3 and passes a two-flop synchronizer. Until then it may accept a new
