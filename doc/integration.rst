@@ -455,9 +455,10 @@ reaches its registers in 0.897 to 0.910 ns at ss in the three revisions.
 Resets
 ======
 
-- ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. Each must be
-  held for at least 3 periods of its own clock, and both must be asserted
-  together at power-up. Clocks must run during reset.
+- ``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. At power-up
+  both are asserted together. The specification gives the minimum length of
+  each, alone and at power-up (section *Resets*). Clocks must run during
+  reset.
 - The tester holds both resets released during scan shift.
 
 Power

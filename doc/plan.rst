@@ -439,10 +439,14 @@ Because the reset is asynchronous to the clock, the sampling edge can be one
 cycle later than the edge the reset falls or rises before; a testbench allows
 for that.
 
-The minimum length of each reset is 3 periods of its own clock (40 ns for
-``rst_n``, 60 ns for ``cfg_rst_n``), which lets the synchronizer see it at two
-edges. Longer work, the flush handshake below, completes on its own after a
-reset of minimum length. At power-up both resets must be asserted together.
+A reset of one domain alone must last at least 3 periods of its own clock
+(40 ns for ``rst_n``, 60 ns for ``cfg_rst_n``), which lets the synchronizer
+see it at two edges. At power-up both resets are asserted together and held
+for at least 3 periods of the slower clock (60 ns at the rated clocks, for
+``rst_n`` too). The synchronizers of the flush handshake have no reset, and
+this lets each domain's reset take hold before the other domain's
+synchronizers first pass the handshake on to it. Longer work, the flush
+handshake below, completes on its own after a reset of minimum length.
 
 The pass-through has no reset and runs through both.
 
