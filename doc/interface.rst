@@ -416,7 +416,9 @@ Resets at the ports
        that had no response
      - valid low from cfg_clk cycle e+3; nothing queued is sent
 
-A request whose last byte is taken in the first cycle after the flush ends is
-executed normally. The link accepts a new packet only while it owes fewer than
-nine responses, counting aborts, so with ``cfg_out_ready`` held low
-``cfg_in_ready`` can stay low after the flush has ended.
+The specification bounds the end of the flush after each reset (section
+*Flush handshake*). A request whose last byte is taken in the first cycle
+after the flush ends is executed normally. The link accepts a new packet only
+while it owes fewer than nine responses, counting aborts, so with
+``cfg_out_ready`` held low ``cfg_in_ready`` can stay low after the flush has
+ended.

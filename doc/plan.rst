@@ -509,6 +509,35 @@ cleared only by a four-phase handshake that the link leads:
 At each step the side that clears its pointers knows that the other side has
 stopped, so no stale word is executed or returned.
 
+The flush ends at the cfg_clk edge at which the link resumes. Counted from the
+rising edge of the later reset pin, for resets asserted while the link runs
+and held at least their minimum length, it ends within the cfg_clk periods
+plus the clk periods below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - cfg_clk periods
+     - clk periods
+   * - ``rst_n`` alone
+     - 13
+     - 9
+   * - ``cfg_rst_n`` alone
+     - 10
+     - 8
+   * - both, asserted together
+     - 16
+     - 9
+
+Each bound allows every synchronizer one edge more than usual for a first
+stage that resolves late. A ``rst_n`` of minimum length can rise before the
+link has seen the clk reset, so that row also holds the time to see it. When
+both resets are asserted together and clk is the slower clock, the engine can
+acknowledge the link's request just before its own reset takes hold. The link
+can then finish that handshake and run a second one for the clk reset, and
+the last row allows for both.
+
 Floorplan
 =========
 
