@@ -159,9 +159,12 @@ Bytes
 A byte moves on ``cfg_in_*`` or ``cfg_out_*`` at a rising edge of ``cfg_clk``
 where valid and ready are both high. The sender keeps valid and the byte steady
 until the byte is taken. The block may lower ``cfg_in_ready`` at any time, and
-it never withdraws a response byte that it offers. The chip controller may hold
-``cfg_out_ready`` low for as long as it likes; the block then stalls requests
-once its queues are full, and loses nothing.
+it never withdraws a response byte that it offers. Once the first byte of a
+response is offered, ``cfg_out_valid`` stays high until its last byte is
+taken, so with ``cfg_out_ready`` high the bytes of one response go in
+consecutive cycles. The chip controller may hold ``cfg_out_ready`` low for as
+long as it likes. The block then stalls requests once its queues are full,
+and loses nothing.
 
 Requests
 --------
@@ -251,6 +254,36 @@ The link holds up to four requests in its command FIFO and four responses in
 its response FIFO, plus one request being received and one response being
 sent. A response byte is offered only when the whole response is held on the
 cfg_clk side, so a response is never cut.
+
+With ``cfg_out_ready`` high, no reset or flush under way, and no request or
+response ahead of it, the first byte of a response is offered at most
+5 cfg_clk periods plus the clk periods below after the cfg_clk edge that takes
+the request's last byte:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Request
+     - clk periods
+     - clk periods, meeting a tap fetch or the history burst
+   * - ``REG_WRITE``, ``REG_READ``, unknown command, bad address
+     - 5
+     - 5
+   * - ``TABLE_WRITE``
+     - 5
+     - 6
+   * - ``TABLE_READ``
+     - 7
+     - 8
+   * - ``HISTORY_READ``
+     - 7
+     - 23
+
+A table request waits one cycle when a tap fetch starts in its access cycle,
+and a history read waits up to 16 cycles for the history burst (section
+*Meetings on one resource*). The bounds allow every synchronizer one edge more
+than usual for a first stage that resolves late.
 
 Registers
 =========
@@ -421,4 +454,4 @@ The specification bounds the end of the flush after each reset (section
 after the flush ends is executed normally. The link accepts a new packet only
 while it owes fewer than nine responses, counting aborts, so with
 ``cfg_out_ready`` held low ``cfg_in_ready`` can stay low after the flush has
-ended.
+ended. A response stops being owed once its first byte is offered.
