@@ -412,6 +412,11 @@ two clocks are not declared as groups. Each path between them is bounded by
 Gray pointer changes at most one bit per capture, and has its hold check
 removed.
 
+Each clock may run at or below its rated frequency, in any ratio and phase to
+the other. ``cfg_clk`` may stop while the link holds no request or response
+and no reset or flush is under way. The clk domain then goes on without it,
+and the link takes the next request once ``cfg_clk`` runs again.
+
 Resets
 ------
 
