@@ -467,63 +467,31 @@ Power
 Signals use met1 to met4. The block's grid has met5 straps running west to
 east over the whole die, and its supply pins are the strap ends on the west and
 east edges, where the chip's grid must join them. The specification allows 3%
-of static IR drop per rail inside the block with 3 mW taken for each SRAM. The
-block uses 0.149% (2.68 mV, sign-off's figure of run 56 on ``tsc``; 0.149% on
-``tsc_m1`` and ``tsc_eco``), about a twentieth of the 3%, fed at both ends of
-every strap. The
-top level's own drop adds to that figure, so the chip's budget must leave the
-block its share.
+of static IR drop per rail inside the block with 3 mW taken for each SRAM, and
+the grid is fed at both ends of every strap. The top level's own drop adds to
+the block's, so the chip's budget must leave the block its share.
 
-Power on the sign-off workload at tt is 77.55 mW for ``tsc`` and 78.23 mW for
-``tsc_eco``, against the specification's 80 mW; 27.0 mW of it is the 3 mW
-taken for each SRAM, and the SRAM views add 0.16 mW, since each SRAM is
-clocked only in the cycles of an access. The clock network takes 16.3 mW.
-SRAM power and the drop it causes rest on the kit's typical-only views and
-are estimates. During scan shift every SRAM gate is open, so the SRAMs are
-clocked every cycle, and a shift pattern can write them.
+The power goal on the sign-off workload at tt is 80 mW for ``tsc``,
+``tsc_m1`` and ``tsc_eco``. Sign-off counts 3 mW for each of the nine SRAMs
+(27 mW) in that figure, beside the little that the SRAM views add, since each
+SRAM is clocked only in the cycles of an access. The views are typical-only,
+so SRAM power and the drop it causes are estimates. During scan shift every
+SRAM gate is open, so the SRAMs are clocked every cycle, and a shift pattern
+can write them.
 
 Sign-off
 ========
 
-Both revisions give ``SIGNOFF PASS`` in the func and shift modes at ss, tt and
-ff: ``signoff run --record`` on ``signoff/tsc.toml`` (29 checks) and on
-``signoff/tsc_eco.toml`` (30 checks, the frozen check among them), runs 42
-and 43 of the table of runs, recorded in ``runs/signoff.csv``. The README
-names the release run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - ``tsc``
-     - ``tsc_eco``
-   * - Setup slack at ss, func
-     - +0.937 ns
-     - +0.937 ns
-   * - Hold slack at ff
-     - +0.084 ns
-     - +0.084 ns
-   * - Setup slack at ss, shift
-     - +3.488 ns
-     - +3.488 ns
-   * - Port-register skew at ss
-     - 0.245 ns
-     - 0.245 ns
-   * - Clock-pin slew at tt
-     - 129.1 ps
-     - 129.1 ps
-   * - IR drop, VSS
-     - 0.151%
-     - 0.151%
-   * - Power at tt, workload
-     - 77.55 mW
-     - 78.23 mW
-   * - DRC, LVS, antennas
-     - 0, pass, 0
-     - 0, pass, 0
-
-The records *Power recovery* and *Hand-off views against flat timing* give
-the verdict lines, the own checks and the one open item of the views.
+Each revision and the speed grade has its own sign-off configuration in
+``signoff/`` (``tsc.toml``, ``tsc_m1.toml``, ``tsc_eco.toml`` and
+``tsc_100.toml``), checked with ``signoff run --record`` in the func and shift
+modes at ss, tt and ff. The configurations of ``tsc_m1``, ``tsc_eco`` and
+``tsc_100`` add a frozen check against the layout they start from (``tsc``
+for ``tsc_m1`` and ``tsc_100``, ``tsc_m1`` for ``tsc_eco``). The recorded
+figures go to ``runs/signoff.csv``. The README's table of targets and
+measured results gives the verdict, power, setup and hold slack, IR drop and
+clock figures of every revision and of the grade, with the runs that made
+them, and the README names the release run.
 
 The 100 MHz speed grade
 =======================
@@ -587,10 +555,10 @@ The SRAM clock pins arrive at 3.274 to 3.419 ns at ss, and cfg_clk reaches
 its registers in 1.068 to 1.106 ns. The top level's tree must allow for an
 insertion up to 0.20 ns longer than that of ``tsc`` at ss.
 
-Power on the workload at tt is 97.41 mW against the grade's 97.7 mW (the
-SRAMs' 27 mW and the base's other 53 mW at the same energy per frame).
-Software and the chip controller see the same block as in ``tsc``. One run of
-the testbench fails at a 10 ns clk and stands open in sign-off: the
-bandwidth loop's settling after a step (section *The bandwidth loop after a
-step*).
+The grade's power goal on the workload at tt is 97.7 mW (the SRAMs' 27 mW
+and the base's other 53 mW at the same energy per frame), and the README's
+table gives its measured power. Software and the chip controller see the
+same block as in ``tsc``. One run of the testbench fails at a 10 ns clk and
+stands open in sign-off: the bandwidth loop's settling after a step (section
+*The bandwidth loop after a step*).
 
