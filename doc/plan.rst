@@ -344,8 +344,9 @@ Tap fetch and swap
 ------------------
 
 The table address of channel k is {skew(k)[15:11], bandwidth(k)[15:13]}. A
-table word holds tap i in bits [10i+9:10i]; bits [31:30] are unused. With block
-end in cycle b and the loop enabled:
+table word holds tap i in bits [10i+9:10i]. Bits [31:30] are unused by the
+taps, and ``TABLE_WRITE`` and ``TABLE_READ`` store and return them like the
+other bits. With block end in cycle b and the loop enabled:
 
 .. list-table::
    :header-rows: 1
@@ -436,6 +437,11 @@ two clocks are not declared as groups. Each path between them is bounded by
 Gray pointer changes at most one bit per capture, and has its hold check
 removed.
 
+Each clock may run at or below its rated frequency, in any ratio and phase to
+the other. ``cfg_clk`` may stop while the link holds no request or response
+and no reset or flush is under way. The clk domain then goes on without it,
+and the link takes the next request once ``cfg_clk`` runs again.
+
 Resets
 ------
 
@@ -455,16 +461,22 @@ and first sampled high again at the edge that ends cycle r:
   first cycle after the reset ends;
 - frames presented in cycles e-3 to r+1 are dropped, and ``cor_out_valid`` is
   low from cycle e+3 until the frame presented in cycle r+2 reaches OUT in
-  cycle r+8.
+  cycle r+8;
+- frame e-4, the last frame out, takes channel 0 of frame e-3 as its next
+  neighbour, and frame r+2 is corrected as after a gap.
 
 Because the reset is asynchronous to the clock, the sampling edge can be one
 cycle later than the edge the reset falls or rises before; a testbench allows
 for that.
 
-The minimum length of each reset is 3 periods of its own clock (40 ns for
-``rst_n``, 60 ns for ``cfg_rst_n``), which lets the synchronizer see it at two
-edges. Longer work, the flush handshake below, completes on its own after a
-reset of minimum length. At power-up both resets must be asserted together.
+A reset of one domain alone must last at least 3 periods of its own clock
+(40 ns for ``rst_n``, 60 ns for ``cfg_rst_n``), which lets the synchronizer
+see it at two edges. At power-up both resets are asserted together and held
+for at least 3 periods of the slower clock (60 ns at the rated clocks, for
+``rst_n`` too). The synchronizers of the flush handshake have no reset, and
+this lets each domain's reset take hold before the other domain's
+synchronizers first pass the handshake on to it. Longer work, the flush
+handshake below, completes on its own after a reset of minimum length.
 
 The pass-through has no reset and runs through both.
 
@@ -480,7 +492,7 @@ What a reset of the clk domain alone does
   FIFO. The link answers each request that it accepted and that has no
   response yet with one abort response, after finishing any response it has
   started. A packet in flight in the link is received to its end, is not
-  executed, and gets an abort.
+  executed, and gets an abort. Its abort follows its last byte.
 - The link sees the clk reset pending flag at most 4 clk periods and 4 cfg_clk
   periods after ``rst_n`` falls, because the flag holds its reset value from
   cycle e+3 and passes a two-flop synchronizer. Until then it may accept a new
@@ -526,6 +538,35 @@ cleared only by a four-phase handshake that the link leads:
 
 At each step the side that clears its pointers knows that the other side has
 stopped, so no stale word is executed or returned.
+
+The flush ends at the cfg_clk edge at which the link resumes. Counted from the
+rising edge of the later reset pin, for resets asserted while the link runs
+and held at least their minimum length, it ends within the cfg_clk periods
+plus the clk periods below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - cfg_clk periods
+     - clk periods
+   * - ``rst_n`` alone
+     - 13
+     - 9
+   * - ``cfg_rst_n`` alone
+     - 10
+     - 8
+   * - both, asserted together
+     - 16
+     - 9
+
+Each bound allows every synchronizer one edge more than usual for a first
+stage that resolves late. A ``rst_n`` of minimum length can rise before the
+link has seen the clk reset, so that row also holds the time to see it. When
+both resets are asserted together and clk is the slower clock, the engine can
+acknowledge the link's request just before its own reset takes hold. The link
+can then finish that handshake and run a second one for the clk reset, and
+the last row allows for both.
 
 Floorplan
 =========
