@@ -74,7 +74,7 @@
        if (writes_later.size() != 0 || other.writes_later.size() != 0) return 0;
 --- a/tb/tsc_tb.sv
 +++ b/tb/tsc_tb.sv
-@@ -1075,6 +1075,8 @@
+@@ -1077,6 +1077,8 @@
          wait_idle();
        end
        reg_write(REG_CONTROL, 32'hFFFF_FFFE);
@@ -83,7 +83,7 @@
        expect_register(REG_CONTROL, 0, "reserved control bits");
        reg_write(REG_CONTROL, 32'h0000_0000);
        reg_write(REG_MU_SKEW, 32'hABCD_1234);
-@@ -2268,6 +2270,159 @@
+@@ -2305,6 +2307,159 @@
        end
      endtask
  
@@ -243,7 +243,7 @@
      // TEST: BLOCK COUNT PAST 1,024 BLOCKS
      // 1,026 blocks take 4.2 million cycles, too many for the reference model. It is left behind after
      // power-up: one frame is repeated and checked at the output in every cycle, and the count, the
-@@ -2380,6 +2535,7 @@
+@@ -2417,6 +2572,7 @@
        "meetings": tests.test_meetings();
        "limits": tests.test_limits();
        "epoch": tests.test_epoch();

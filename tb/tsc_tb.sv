@@ -219,6 +219,8 @@ module tsc_tb;
   int           case_step_channel = 1;
   int           case_step_rows = 2;
   int           case_step_frame = 1024;
+  int           case_step_block = 2;
+  int           case_settle_after = 10;  // blocks from the step's block to the first one checked
   int           enable_delay = 0;       // clk cycles
   int           halving_delay = 0;      // clk cycles
   int           case_tone_count = 0;
@@ -1826,9 +1828,11 @@ module tsc_tb;
     endtask
 
     // Single tone: channel 1 is two rows high from the start. Twelve tones: every channel starts
-    // at row 4, and one channel steps by case_step_rows once case_step_frame frames of block 2
-    // have been counted. Blocks are counted from 0, block 0 being the one in progress at the
-    // enable, and the step sizes are halved once STATUS shows eight block ends since the enable.
+    // at row 4, and one channel steps by case_step_rows once case_step_frame frames of block
+    // case_step_block have been counted. Blocks are counted from 0, block 0 being the one in
+    // progress at the enable, and the step sizes are halved once STATUS shows eight block ends
+    // since the enable. The blocks after the step's block and before its first checked block are
+    // not checked, because they hold the step's own settling.
     task settling_case_run(int which);
       localparam longint ENABLE_FRAME = 10 * BLOCK_FRAMES;
       real start_rows [8];
@@ -1837,6 +1841,10 @@ module tsc_tb;
       int ids [8];
       logic [15:0] bw [8];
       int want [8];
+      int want_before [8];
+      int pre_out [8];                  // reads out of the band before the step, from settle_from
+      int step_at;
+      int check_from;
       int last_out [8];
       int first_in [8];
       int exits [8];
@@ -1844,10 +1852,26 @@ module tsc_tb;
       bit in_band;
       string name;
       string line;
+      string settled;
+      string after_step;
       name = which == 0 ? "single_tone" : "twelve_tones";
+
+      // Read here rather than with the other plusargs, so that nothing is used ahead of its
+      // declaration and the simulator's messages of the other runs stay as they were.
+      void'($value$plusargs("case_step_block=%d", case_step_block));
+      void'($value$plusargs("case_settle_after=%d", case_settle_after));
+      step_at = which == 1 ? case_step_block : 0;
+      check_from = which == 1 && case_step_block + case_settle_after > settle_bound ? case_step_block + case_settle_after : settle_bound;
+      if (which == 1 && (case_step_block < 0 || case_settle_after < 0)) begin
+        fail($sformatf("step block %0d and first checked block %0d after it must not be negative", case_step_block, case_settle_after));
+      end
+      if (which == 1 && settling_blocks < case_step_block + 15) begin
+        settling_blocks = case_step_block + 15;
+        $display("%s: %0d blocks read, to block %0d after the step's block", name, settling_blocks, settling_blocks - 1 - case_step_block);
+      end
       watchdog_ns = $realtime + 1.0e6 + 1.2 * real'(settling_blocks * BLOCK_FRAMES) * period_ns;
-      if (settling_blocks <= settle_bound) begin
-        fail($sformatf("settling bound %0d checks no block of the %0d in the case", settle_bound, settling_blocks));
+      if (settling_blocks <= check_from) begin
+        fail($sformatf("settling bound %0d checks no block of the %0d in the case", check_from, settling_blocks));
       end
 
       // STIMULUS
@@ -1876,6 +1900,8 @@ module tsc_tb;
       end
       foreach (want[k]) begin
         want[k] = 4 + $rtoi(final_rows[k] + (final_rows[k] < 0 ? -0.5 : 0.5));
+        want_before[k] = 4 + $rtoi(start_rows[k] + (start_rows[k] < 0 ? -0.5 : 0.5));
+        pre_out[k] = 0;
         last_out[k] = -1;
         first_in[k] = -1;
         exits[k] = 0;
@@ -1905,8 +1931,11 @@ module tsc_tb;
       $display("%s: loop enabled in block %0d after %0d of its frames, frame %0d of the stream", name, enable_status, reference.lead().count, frame_index);
       if (which == 1) begin
         step_gain = final_rows;
-        step_block = enable_blocks_seen + 2;
+        step_block = enable_blocks_seen + case_step_block;
         step_count = case_step_frame;
+        if (reference.lead().blocks_seen == step_block && reference.lead().count > step_count) begin
+          fail($sformatf("step frame %0d of block %0d passed before the enable", case_step_frame, case_step_block));
+        end
         step_cycle = -1;
         step_landed = 0;
         step_armed = 1;
@@ -1938,8 +1967,14 @@ module tsc_tb;
         line = "";
         for (int k = 0; k < 8; k++) begin
           line = {line, $sformatf(" %04h", bw[k])};
+          if (block < step_at && block >= settle_bound && (row_of(bw[k], 0) < want_before[k] - 1 || row_of(bw[k], 0) > want_before[k] + 1)) begin
+            pre_out[k]++;
+            if (!settle_report) begin
+              fail($sformatf("%s block %0d channel %0d bandwidth estimate %04h (row %0d) before the step, expected row %0d", name, block, k, bw[k], row_of(bw[k], 0), want_before[k]));
+            end
+          end
           in_band = row_of(bw[k], 0) >= want[k] - 1 && row_of(bw[k], 0) <= want[k] + 1;
-          if (!in_band && block >= settle_bound && !settle_report) begin
+          if (!in_band && block >= check_from && !settle_report) begin
             fail($sformatf("%s block %0d channel %0d bandwidth estimate %04h (row %0d), expected row %0d", name, block, k, bw[k], row_of(bw[k], 0), want[k]));
           end
           if (!in_band) begin
@@ -1964,7 +1999,9 @@ module tsc_tb;
       end
       if (settle_report) begin
         for (int k = 0; k < 8; k++) begin
-          $display("SETTLE case=%s period_ns=%0.2f step_channel=%0d step_rows=%0d step_frame=%s channel=%0d expected_row=%0d blocks=%0d settled_from=%s first_in=%s exits=%0d", name, period_ns, which == 1 ? case_step_channel : 1, which == 1 ? case_step_rows : 2, which == 1 ? $sformatf("%0d", case_step_frame) : "none", k, want[k], settling_blocks, last_out[k] == settling_blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1), first_in[k] >= 0 ? $sformatf("%0d", first_in[k]) : "none", exits[k]);
+          settled = last_out[k] == settling_blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1);
+          after_step = which == 0 || last_out[k] == settling_blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1 > step_at ? last_out[k] + 1 - step_at : 0);
+          $display("SETTLE case=%s period_ns=%0.2f step_channel=%0d step_rows=%0d step_frame=%s step_block=%s channel=%0d expected_row=%0d blocks=%0d settled_from=%s after_step=%s first_in=%s exits=%0d pre_out=%0d", name, period_ns, which == 1 ? case_step_channel : 1, which == 1 ? case_step_rows : 2, which == 1 ? $sformatf("%0d", case_step_frame) : "none", which == 1 ? $sformatf("%0d", case_step_block) : "none", k, want[k], settling_blocks, settled, after_step, first_in[k] >= 0 ? $sformatf("%0d", first_in[k]) : "none", exits[k], pre_out[k]);
         end
       end
     endtask
