@@ -139,53 +139,70 @@ bench-settling: $(SWEEP_FILES)
 
 # SETTLING CASES AGAINST THE STEP
 # The twelve-tone case with the step on each channel, up and down, at several frames of block 2,
-# and both cases at several enable cycles and halving delays. A run passes the bound when all
-# eight channels stay within one row of their mismatch row from block STEP_BOUND on. A run
-# without its 8 SETTLE lines, or with one that does not parse, fails.
+# the same with the step in later blocks (STEP_LATE_BLOCKS), and both cases at several enable
+# cycles and halving delays. A run meets its bound when all eight channels stay within one row of
+# their mismatch row from block STEP_BOUND on, and from STEP_AFTER blocks after the step's block
+# if that is later, and no channel leaves the band of row 4 from block STEP_BOUND up to the step's
+# block. A run without its 8 SETTLE lines, or with one that does not parse, fails.
 STEP_PERIODS ?= 10.0 13.33
 STEP_CHANNELS ?= 1 2 3 4 5 6 7
 STEP_ROWS ?= 2 -2
 STEP_FRAMES ?= 0 512 1024 1536 2189 2560 3072 3500 4095
+STEP_LATE_BLOCKS ?= 6 10 16 24
+STEP_LATE_CHANNELS ?= 1 4 7
+STEP_LATE_FRAMES ?= 0 2189
 STEP_ENABLE_DELAYS ?= 0 1 2 3 257 1031 2053 3079
 STEP_HALVING_DELAYS ?= 0 211 1500
 STEP_BLOCKS ?= 26
 STEP_BOUND ?= 14
+STEP_AFTER ?= 10
 STEP_REPORT ?= +settle_report=1
-STEP_OPTIONS = +test=settling $(STEP_REPORT) +settling_blocks=$(STEP_BLOCKS)
+STEP_OPTIONS = +test=settling $(STEP_REPORT) +settling_blocks=$(STEP_BLOCKS) +settle_from=$(STEP_BOUND)
 
 bench-steps: $(SWEEP_FILES)
 	@mkdir -p $(SWEEP)/steps
-	@for period in $(STEP_PERIODS); do \
+	@step_run() { echo "$$1@twelve_tones,b$$2,c$$3,$$4,f$$5 $(STEP_OPTIONS) +settling_case=twelve_tones +case_step_block=$$2 +case_step_channel=$$3 +case_step_rows=$$4 +case_step_frame=$$5 +period_ns=$$1"; }; \
+	  for period in $(STEP_PERIODS); do \
 	  for channel in $(STEP_CHANNELS); do for rows in $(STEP_ROWS); do for frame in $(STEP_FRAMES); do \
-	    echo "$$period@twelve_tones,c$$channel,$$rows,f$$frame $(STEP_OPTIONS) +settling_case=twelve_tones +case_step_channel=$$channel +case_step_rows=$$rows +case_step_frame=$$frame +period_ns=$$period"; \
+	    step_run $$period 2 $$channel $$rows $$frame; \
 	  done; done; done; \
 	  for case in single_tone twelve_tones; do for enable in $(STEP_ENABLE_DELAYS); do for halving in $(STEP_HALVING_DELAYS); do \
 	    echo "$$period@$$case,e$$enable,h$$halving $(STEP_OPTIONS) +settling_case=$$case +enable_delay=$$enable +halving_delay=$$halving +period_ns=$$period"; \
-	  done; done; done; done > $(SWEEP)/steps/runs.txt
+	  done; done; done; \
+	  for block in $(STEP_LATE_BLOCKS); do for channel in $(STEP_LATE_CHANNELS); do for rows in $(STEP_ROWS); do for frame in $(STEP_LATE_FRAMES); do \
+	    step_run $$period $$block $$channel $$rows $$frame; \
+	  done; done; done; done; done > $(SWEEP)/steps/runs.txt
 	@$(call run_sweep,$(SWEEP)/steps/runs.txt,$(SWEEP)/steps)
 	@cut -d ' ' -f 1 $(SWEEP)/steps/runs.txt > $(SWEEP)/steps/names.txt
 	@for log in $(SWEEP)/steps/logs/*.log; do name=$$(basename $$log .log); \
 	  grep "^SETTLE " $$log | sed "s/^SETTLE /run=$$name /"; done > $(SWEEP)/steps/lines.txt
-	@awk -v bound=$(STEP_BOUND) -v results=$(SWEEP)/steps/results.txt -v names=$(SWEEP)/steps/names.txt ' \
+	@awk -v bound=$(STEP_BOUND) -v after=$(STEP_AFTER) -v results=$(SWEEP)/steps/results.txt -v names=$(SWEEP)/steps/names.txt ' \
 	  function rank(block) { return block == "none" ? 1000 : block + 0 } \
 	  BEGIN { while ((getline line < results) > 0) { split(line, field, " "); outcome[field[1]] = field[2] } } \
-	  { for (i = 1; i <= NF; i++) { split($$i, pair, "="); value[pair[1]] = pair[2] } \
+	  { split("", value); for (i = 1; i <= NF; i++) { split($$i, pair, "="); value[pair[1]] = pair[2] } \
 	    if (!(value["case"] ~ /^(single_tone|twelve_tones)$$/ && value["channel"] ~ /^[0-7]$$/ && value["settled_from"] ~ /^([0-9]+|none)$$/ && \
-	      value["expected_row"] ~ /^[0-7]$$/ && value["exits"] ~ /^[0-9]+$$/)) { print "unparsed: " $$0; bad++; next } \
-	    run = value["run"]; lines[run]++; \
-	    if (!(run in settled) || rank(value["settled_from"]) > rank(settled[run])) { settled[run] = value["settled_from"]; slowest[run] = value["channel"] } } \
-	  END { printf "%-6s %-32s %8s %8s\n", "period", "run", "settled", "channel"; \
-	    while ((getline run < names) > 0) { split(run, part, "@"); split(part[2], detail, ","); \
+	      value["expected_row"] ~ /^[0-7]$$/ && value["exits"] ~ /^[0-9]+$$/ && value["step_block"] ~ /^([0-9]+|none)$$/ && \
+	      value["after_step"] ~ /^([0-9]+|none)$$/ && value["pre_out"] ~ /^[0-9]+$$/)) { print "unparsed: " $$0; bad++; next } \
+	    run = value["run"]; lines[run]++; kind[run] = value["case"]; block[run] = value["step_block"]; early[run] += value["pre_out"]; \
+	    if (!(run in settled) || rank(value["settled_from"]) > rank(settled[run])) { \
+	      settled[run] = value["settled_from"]; lag[run] = value["after_step"]; slowest[run] = value["channel"] } } \
+	  END { printf "%-6s %-32s %8s %6s %8s %6s\n", "period", "run", "settled", "after", "channel", "before"; \
+	    while ((getline run < names) > 0) { split(run, part, "@"); \
 	      if (outcome[run] != "PASS" || lines[run] != 8) { printf "no result: %s %s (%s, %d SETTLE lines)\n", part[1], part[2], outcome[run], lines[run]; bad++; continue } \
-	      printf "%-6s %-32s %8s %8s\n", part[1], part[2], settled[run], slowest[run]; \
-	      group = part[1] " " detail[1]; \
-	      if (!(group in worst)) { groups[++count] = group; runs[group] = 0 } \
+	      limit = block[run] != "none" && block[run] + after > bound ? block[run] + after : bound; \
+	      printf "%-6s %-32s %8s %6s %8s %6d\n", part[1], part[2], settled[run], lag[run], slowest[run], early[run]; \
+	      group = part[1] SUBSEP kind[run] SUBSEP block[run]; \
+	      if (!(group in runs)) { groups[++count] = group; limits[group] = limit } \
 	      runs[group]++; \
-	      if (!(group in worst) || rank(settled[run]) > rank(worst[group])) { worst[group] = settled[run]; worst_run[group] = part[2] } \
-	      if (rank(settled[run]) > bound) { missed[group]++; late++ } } \
-	    for (i = 1; i <= count; i++) { split(groups[i], key, " "); \
-	      printf "clk %s ns, %s: %d runs, worst all channels in the band from block %s (%s); bound block %d: %s\n", key[1], key[2], runs[groups[i]], \
-	        worst[groups[i]], worst_run[groups[i]], bound, groups[i] in missed ? missed[groups[i]] " runs missed it" : "met by every run" } \
+	      if (runs[group] == 1 || rank(settled[run]) > rank(worst[group])) { worst[group] = settled[run]; worst_lag[group] = lag[run]; worst_run[group] = part[2] } \
+	      if (rank(settled[run]) > limit) { missed[group]++; late++ } \
+	      if (early[run] > 0) { before[group]++; late++ } } \
+	    for (i = 1; i <= count; i++) { group = groups[i]; split(group, key, SUBSEP); \
+	      printf "clk %s ns, %s%s: %d runs, worst all channels in the band from block %s%s (%s); bound block %d: %s%s\n", \
+	        key[1], key[2], key[3] == "none" ? "" : ", step in block " key[3], runs[group], worst[group], \
+	        key[3] == "none" ? "" : ", " worst_lag[group] " blocks after the step", worst_run[group], limits[group], \
+	        group in missed ? missed[group] " runs missed it" : "met by every run", \
+	        group in before ? ", " before[group] " runs out of the band before the step" : "" } \
 	    if (bad > 0) printf "runs without a result: %d\n", bad; \
 	    exit (bad > 0 || late > 0) }' $(SWEEP)/steps/lines.txt > $(SWEEP)/steps/table.txt; status=$$?; \
 	  grep -v "^[0-9]" $(SWEEP)/steps/table.txt | tail -n +2; grep " FAIL " $(SWEEP)/steps/results.txt; \
@@ -194,7 +211,8 @@ bench-steps: $(SWEEP_FILES)
 # FAULT CASES
 # A step frame outside the block must fail bench-periods, measuring runs without their SETTLE
 # lines must fail bench-settling and bench-steps, and bench-steps must fail runs that settle
-# after a bound of block 2.
+# after a bound of block 2, and a step in block 16 that settles after block 18. The bench's own
+# check of a step in block 16 must fail from 2 blocks after the step and pass from 10.
 bench-sweep-fault:
 	@mkdir -p $(SWEEP)/fault
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/periods SWEEP_PERIODS=13.33 \
@@ -211,15 +229,33 @@ bench-sweep-fault:
 	@grep -q "no result (PASS, 0 SETTLE lines)" $(SWEEP)/fault/settling.txt || \
 	  { echo "FAIL bench-settling did not report the missing SETTLE lines"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/steps STEP_PERIODS=13.33 \
-	  STEP_CHANNELS=1 STEP_ROWS=2 STEP_FRAMES=1024 STEP_ENABLE_DELAYS=0 STEP_HALVING_DELAYS=0 STEP_BOUND=2 bench-steps > $(SWEEP)/fault/steps.txt 2>&1; \
+	  STEP_CHANNELS=1 STEP_ROWS=2 STEP_FRAMES=1024 STEP_ENABLE_DELAYS=0 STEP_HALVING_DELAYS=0 STEP_LATE_BLOCKS= STEP_BOUND=2 STEP_AFTER=0 \
+	  bench-steps > $(SWEEP)/fault/steps.txt 2>&1; \
 	  then cat $(SWEEP)/fault/steps.txt; echo "FAIL bench-steps passed runs that settle after its bound"; exit 1; fi
 	@cat $(SWEEP)/fault/steps.txt
-	@grep -q "twelve_tones: 2 runs, .*: 2 runs missed it" $(SWEEP)/fault/steps.txt || \
+	@grep -q "twelve_tones, step in block 2: 2 runs, .*: 2 runs missed it" $(SWEEP)/fault/steps.txt || \
 	  { echo "FAIL bench-steps did not report the runs that settle after block 2"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/steps_silent STEP_PERIODS=13.33 \
-	  STEP_CHANNELS=1 STEP_ROWS=2 STEP_FRAMES=1024 STEP_ENABLE_DELAYS= STEP_HALVING_DELAYS= STEP_REPORT= bench-steps > $(SWEEP)/fault/steps_silent.txt 2>&1; \
+	  STEP_CHANNELS=1 STEP_ROWS=2 STEP_FRAMES=1024 STEP_ENABLE_DELAYS= STEP_HALVING_DELAYS= STEP_LATE_BLOCKS= STEP_REPORT= \
+	  bench-steps > $(SWEEP)/fault/steps_silent.txt 2>&1; \
 	  then cat $(SWEEP)/fault/steps_silent.txt; echo "FAIL bench-steps passed a run without SETTLE lines"; exit 1; fi
 	@cat $(SWEEP)/fault/steps_silent.txt
-	@grep -q "no result: 13.33 twelve_tones,c1,2,f1024 (PASS, 0 SETTLE lines)" $(SWEEP)/fault/steps_silent.txt || \
+	@grep -q "no result: 13.33 twelve_tones,b2,c1,2,f1024 (PASS, 0 SETTLE lines)" $(SWEEP)/fault/steps_silent.txt || \
 	  { echo "FAIL bench-steps did not report the missing SETTLE lines"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/steps_late STEP_PERIODS=13.33 \
+	  STEP_CHANNELS= STEP_ENABLE_DELAYS= STEP_HALVING_DELAYS= STEP_LATE_BLOCKS=16 STEP_LATE_CHANNELS=1 STEP_ROWS=2 STEP_LATE_FRAMES=2189 STEP_AFTER=2 \
+	  bench-steps > $(SWEEP)/fault/steps_late.txt 2>&1; \
+	  then cat $(SWEEP)/fault/steps_late.txt; echo "FAIL bench-steps passed a step in block 16 that settles after block 18"; exit 1; fi
+	@cat $(SWEEP)/fault/steps_late.txt
+	@grep -q "twelve_tones, step in block 16: 1 runs, .*bound block 18: 1 runs missed it" $(SWEEP)/fault/steps_late.txt || \
+	  { echo "FAIL bench-steps did not report the step in block 16 that settles after block 18"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/case_late SWEEP_PERIODS=13.33 SWEEP_BLOCKS_PERIOD= \
+	  SWEEP_PLUSARGS="+test=settling +settling_case=twelve_tones +case_step_block=16 +case_step_frame=2189;+test=settling +settling_case=twelve_tones +case_step_block=16 +case_step_frame=2189 +case_settle_after=2" \
+	  bench-periods > $(SWEEP)/fault/case_late.txt 2>&1; \
+	  then cat $(SWEEP)/fault/case_late.txt; echo "FAIL the bench passed a step in block 16 checked from block 18"; exit 1; fi
+	@cat $(SWEEP)/fault/case_late.txt
+	@grep -q "^test=settling,settling_case=twelve_tones,case_step_block=16,case_step_frame=2189@13.33 PASS" $(SWEEP)/fault/case_late/periods/results.txt && \
+	  grep -q "^test=settling,settling_case=twelve_tones,case_step_block=16,case_step_frame=2189,case_settle_after=2@13.33 FAIL.*block 18 channel 1 bandwidth estimate" \
+	  $(SWEEP)/fault/case_late/periods/results.txt || \
+	  { echo "FAIL the bench did not fail the step in block 16 at block 18 alone"; exit 1; }
 	@echo "PASS the sweeps fail on a failing run and on a run without its results"
