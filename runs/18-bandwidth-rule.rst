@@ -125,3 +125,81 @@ Open points
   were not run on the rule against the mean in Verilator.
 - The sweep covers steps of two rows only, and one tone phase and amplitude
   set per case.
+
+Step in a later block
+=====================
+
+The twelve-tone case now takes its step in any block after the enable
+(``+case_step_block``, default 2), at frame ``+case_step_frame`` of that
+block. For a step in block b we check the stepped rows from block b + 10, or
+from block 14 if that is later, and row 4 on every channel from block 14 up to
+block b - 1. Blocks b to b + 9 are not checked, and the case reads at least to
+block b + 14. With the step in block 2 nothing changes: the logs of the twelve
+runs of ``tsc`` at 13.33 ns and of ``tsc_100`` at 10 ns are byte for byte those
+of the bench before the change.
+
+``make bench-steps`` now also steps channels 1, 4 and 7 by +2 and -2 rows in
+blocks 6, 10, 16 and 24, at frames 0 and 2,189, at 10.0 and 13.33 ns (96
+runs). All 444 runs of the target met their bound, in 3 min 33 s and
+4 min 3 s with four jobs. The worst settling block, counted from the step's
+block, was the same at both periods:
+
+==========  ===============  ==================  ===========
+step block  runs per period  worst settling      bound
+==========  ===============  ==================  ===========
+2           150              5 (block 7)         block 14
+6           12               5 (block 11)        block 16
+10          12               7 (block 17)        block 20
+16          12               7 (block 23)        block 26
+24          12               7 (block 31)        block 34
+==========  ===============  ==================  ===========
+
+The worst run is a +2 step at every step block. In blocks 6 to 24 channel
+and frame made no difference. In block 2 the steps at frame 4,095 on
+channels 5 to 7 took 5 blocks and the other +2 steps 3. After the halving
+the estimate moves 0x400, an eighth of a row, per block, so a +2 step needs
+about eight block ends to reach row 5. A -2 step
+was in the band from its own block in 166 of 174 runs, and 2 blocks later in
+the other eight (frame 4,095 of block 2), because the row is the top three
+bits of ``BW_EST`` and the dither of a channel at row 4 (0x7C00 to 0x8400)
+already touches row 3.
+
+A probe outside the target moved the step to blocks 0, 1, 7, 8, 15, 17 and
+25 on channels 1 and 7, at frames 0, 2,189 and 4,095::
+
+    make bench-steps STEP_CHANNELS= STEP_ENABLE_DELAYS= STEP_HALVING_DELAYS= \
+      STEP_LATE_BLOCKS="0 1 7 8 15 17 25" STEP_LATE_CHANNELS="1 7" STEP_LATE_FRAMES="0 2189 4095"
+
+Every run with a result met its bound. The worst was the step in block 8 at
+frame 4,095, in the band from block 17 against the bound of block 18, so the
+margin there is one block. Steps in blocks 7, 15, 17 and 25 took 8 blocks at
+worst. The
+eight runs at frame 0 of block 0 fail as they must, since the enable lands
+after frame 11 or 16 of block 0::
+
+    546535.6 ns, cycle 41000: step frame 0 of block 0 passed before the enable
+
+``make bench-sweep-fault`` passes. Its new cases fail as they should: a step
+in block 16 at frame 2,189 held to a bound of 2 blocks after it (in the band
+from block 23, against block 18), and the bench's own check of the same step
+with ``+case_settle_after=2``::
+
+    twelve_tones block 18 channel 1 bandwidth estimate 8c00 (row 4), expected row 6
+
+Sign-off's bench check (``--only bench``, Verilator) passed 16 of 16 items for
+``tsc`` (15.5 s of simulation) and ``tsc_100`` (16.4 s). A step in block 16
+(channel 1, +2, frame 2,189, 13.33 ns) and one in block 24 (channel 7, -2,
+frame 0, 10 ns) gave the same estimates and settle lines in Verilator as in the
+simulator. All twelve runs of ``tsc_m1``'s bench passed in the simulator on a
+copy with both ``BW_HOLD`` patches applied.
+
+Open points of this part:
+
+- The check of row 4 before the step has never failed on the design. It was
+  seen to fail, in the case and in ``bench-steps``, only on a copy of the bench
+  that expected row 6 on channel 1 before the step. No fault case covers it.
+- A -2 step says little about the loop, as shown above.
+- Frame 4,095 and odd step blocks, where the margin is smallest, are in the
+  probe only.
+- The sweep covers steps of two rows on one channel, and one tone set.
+- Sign-off's bench of ``tsc_m1`` and ``tsc_eco`` was not run.
