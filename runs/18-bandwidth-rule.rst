@@ -90,15 +90,15 @@ Every run of the three design files passes on the rule against channel 0,
 in the simulator with every register and SRAM word starting at 0. The
 bandwidth runs took 2.8 to 4.0 s and the others 0.7 to 1.9 s.
 
-=================================================  =========  =============  ==========
-run                                                tsc        tsc_100        tsc_m1
-                                                   13.33 ns   10.0 ns        13.33 ns
-=================================================  =========  =============  ==========
-test=bandwidth, step 616, single_tone              pass 2.8 s pass 3.1 s     \-
-test=bandwidth, step 2189, twelve_tones            pass 3.3 s pass 3.5 s     \-
-test=bandwidth, step 616, both                     \-         \-             pass 4.0 s
-the other ten (eleven for tsc_m1)                  pass       pass           pass
-=================================================  =========  =============  ==========
+=================================================  ==========  ==========  ==========
+run                                                tsc         tsc_100     tsc_m1
+                                                   13.33 ns    10.0 ns     13.33 ns
+=================================================  ==========  ==========  ==========
+test=bandwidth, step 616, single_tone              pass 2.8 s  pass 3.1 s  \-
+test=bandwidth, step 2189, twelve_tones            pass 3.3 s  pass 3.5 s  \-
+test=bandwidth, step 616, both                     \-          \-          pass 4.0 s
+the other ten (eleven for tsc_m1)                  pass        pass        pass
+=================================================  ==========  ==========  ==========
 
 Sign-off's bench check (``--only bench``, Verilator) passed all twelve runs
 of ``tsc`` (15.3 s of simulation, 16 of 16 items) and of ``tsc_100`` (16.9 s).
@@ -158,11 +158,10 @@ The worst run is a +2 step at every step block. In blocks 6 to 24 channel
 and frame made no difference. In block 2 the steps at frame 4,095 on
 channels 5 to 7 took 5 blocks and the other +2 steps 3. After the halving
 the estimate moves 0x400, an eighth of a row, per block, so a +2 step needs
-about eight block ends to reach row 5. A -2 step
-was in the band from its own block in 166 of 174 runs, and 2 blocks later in
-the other eight (frame 4,095 of block 2), because the row is the top three
-bits of ``BW_EST`` and the dither of a channel at row 4 (0x7C00 to 0x8400)
-already touches row 3.
+about eight block ends to reach row 5. A -2 step was in the band from its
+own block in 166 of 174 runs, and 2 blocks later in the other eight (frame
+4,095 of block 2), because the row is the top three bits of ``BW_EST`` and
+the dither of a channel at row 4 (0x7C00 to 0x8400) already touches row 3.
 
 A probe outside the target moved the step to blocks 0, 1, 7, 8, 15, 17 and
 25 on channels 1 and 7, at frames 0, 2,189 and 4,095::
