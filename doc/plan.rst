@@ -472,11 +472,15 @@ for that.
 A reset of one domain alone must last at least 3 periods of its own clock
 (40 ns for ``rst_n``, 60 ns for ``cfg_rst_n``), which lets the synchronizer
 see it at two edges. At power-up both resets are asserted together and held
-for at least 3 periods of the slower clock (60 ns at the rated clocks, for
+for at least 4 periods of the slower clock (80 ns at the rated clocks, for
 ``rst_n`` too). The synchronizers of the flush handshake have no reset, and
-this lets each domain's reset take hold before the other domain's
-synchronizers first pass the handshake on to it. Longer work, the flush
-handshake below, completes on its own after a reset of minimum length.
+this lets each domain's reset take hold a whole period before the other
+domain's synchronizers first pass the handshake on to it. With 3 periods the
+slower domain's third edge can fall within a clock-to-output time of the other
+domain's first sample, which then takes the state from before the reset.
+Longer work, the flush handshake below, completes on its own after a reset of
+minimum length. A reset of both domains once both run keeps each one's own
+minimum.
 
 The pass-through has no reset and runs through both.
 
