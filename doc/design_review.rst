@@ -7,8 +7,11 @@ requirements and the plan, and a second time later on the same terms. Each
 DR and R2 row below is a fault that the review showed with a concrete case,
 each P row one that the project found in its own runs, each PW row a fault
 that the review of the power plan showed, each SP row a fault that the
-review of the spare-cell and metal-only plan showed, and each SG row a fault
-that the review of the 100 MHz speed grade plan showed. The DR and R2
+review of the spare-cell and metal-only plan showed, each SG row a fault
+that the review of the 100 MHz speed grade plan showed, each BR row one that
+the project found in its bench at other clock ratios, and each LR row a fault
+that the review of the new bandwidth error and power-up reset rule showed,
+on the requirements and the specification alone. The DR and R2
 fixes were made in the specification before the RTL was written, and no requirement was
 eased. The last column names the test or run that covers the row; the state of
 each test is in the README.
@@ -380,7 +383,69 @@ each test is in the README.
      - The step lands at a stated frame of block 2 of each phase
        (``+step_frame``), the runs take 616 and 2,189, and the
        specification states the bound (section *Settling*). The sweep found
-       the loop missing it at 10 ns for frames 1,248 to 2,304: a fault of
-       the loop in every configuration, open on ``tsc_100``.
+       the loop missing it at 10 ns for frames 1,248 to 2,304, a fault of
+       the loop that LR-1 mends.
      - the bench's ``test=bandwidth`` runs in sign-off and ``make
        bench-settling`` over 34 step frames at 10.0 and 13.33 ns
+   * - LR-1
+     - With the bandwidth error 8 E(k) - T, one tone at 0.30 of the sample
+       rate and channel 1 two rows up, the estimates alternate from block 8
+       on between rows (4, 4, 3, 3, 3, 3, 3, 3) and (4, 5, 4, 3, 3, 3, 3, 3):
+       channel 1 stays two rows short at every even block and the matched
+       channels sit a row low. Twelve tones with the step in block 2 give
+       the same cycle at 10 and 13.33 ns.
+     - high
+     - The error is 12 E(k) - T - 4 E(0), so that an offset shared by
+       channels 1 to 7 weighs on every error.
+     - the bench's settling cases (``test=bandwidth`` with
+       ``settling_case``) in sign-off, and ``make bench-steps``
+   * - LR-2
+     - With the first mend, E(k) - E(0), channel 0's energy carries the
+       residual gain of channels 1 and 7 into every error: at a tone of
+       0.10 with both two rows down, channels 3 to 5 fall to row 2 every
+       other block, and with alternating mismatches at 0.385 channels 3 and
+       5 sit two rows low every other block.
+     - high
+     - The reference weighs E(0) by a third and the mean of the eight sums
+       by two thirds, and the specification states the band of tones
+       (0.08 to 0.37 of the sample rate) for which the bound holds.
+     - a block-level model of the loop over single tones and ten mismatch
+       patterns (record *The bandwidth rule*); not a bench run
+   * - LR-3
+     - Tones at 3/16 or 5/16 of the sample rate, or two tones whose sum or
+       difference is a multiple of 1/8, drive the estimates to rows 0, 1
+       and 7 with no mismatch. Tones at -48 dBFS without noise follow the
+       8-bit truncation, and a tone that clips its channel leaves it two
+       rows low every other block.
+     - high
+     - The specification's input class excludes such frequencies and bounds
+       the amplitudes (800 to 1,600 LSB in all).
+     - none in the bench; the class is stated, not tested at its edges
+   * - LR-4
+     - A mismatch that appears at block 14 or later cannot meet a bound
+       fixed at block 14, since estimates change only at block ends.
+     - medium
+     - The bound counts from block 14 and from 10 blocks after the block in
+       which the mismatch appears.
+     - ``make bench-steps`` with steps at later blocks
+   * - LR-5
+     - The row of channel 0's mismatch is undefined, since channel 0 is
+       never stepped.
+     - low
+     - Channel 0 is matched, and every row counts from it.
+     - specification, section *Settling*
+   * - LR-6
+     - With each reset held for 3 periods of its own clock at power-up
+       (clk 13.33 ns from 3.29 ns, cfg_clk 20 ns from 14.96 ns, ``rst_n`` up
+       at 40.49 ns, ``cfg_rst_n`` at 60.5 ns), the flush request's
+       synchronizer passes the link's unknown state into the clk domain,
+       and the flush loop keeps ``cfg_in_ready``, ``cfg_out_valid`` and
+       ``cor_out_data`` unknown in four-state simulation. Holding both for
+       3 periods of the slower clock still failed when that clock's third
+       edge fell within about 1 ns of the other's first edge after release.
+     - medium
+     - At power-up both resets are held for at least 4 periods of the slower
+       clock.
+     - ``make check-xprop`` over 240 phases of the two clocks at each
+       configuration's period, and ``make check-xprop-fault`` on the cases
+       of the shorter rules

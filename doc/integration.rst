@@ -46,14 +46,13 @@ The bandwidth loop after a step
 
 With the start-up step sizes of the specification (section *Settling*),
 every revision and the speed grade bring each bandwidth estimate within one
-row of its mismatch by the fourth block end after the enable at 13.33 ns,
-whatever the frame of the block at which the mismatch appears. At a 10 ns
-clk, a step of one channel by two rows that appears 1,248 to 2,304 frames
-into its block takes channel 7 one step under its band at blocks 15 and 21,
-past the bound of block 14, and in a run of 64 blocks it stays in the band
-from block 22 on. The RTL is the same in all four, so at 100 MHz a
-controller that acts on the bandwidth estimates should wait for block 22
-after the enable (record *The bench at other clock ratios*).
+row of its mismatch row from block 14 after the enable, and from 10 blocks
+after the block in which a mismatch appears, on inputs of the class that the
+section states. On the bench's inputs at 10 and 13.33 ns the estimates were
+in their bands from block 3 (one tone, and four tones with a step in block 2)
+and from block 7 at the latest (twelve tones, a step of any channel by two
+rows in block 2). A controller that acts on the estimates should wait for
+block 14 after the enable, and for 10 blocks after a change of the mismatch.
 
 What differs between the revisions
 ==================================
