@@ -70,14 +70,15 @@
    input  logic [8*28-1:0] sum_c,
    input  logic [8*30-1:0] sum_e,
    input  logic [32:0]     sum_t,
-@@ -61,8 +62,8 @@
-     assign skew_fall[k] = c_this < c_before;
- 
-     assign e_this = {1'b0, sum_e[k*30 +: 30], 3'b000} + {2'b00, sum_e[k*30 +: 30], 2'b00};
--    assign bw_rise[k] = e_this > e_reference;
--    assign bw_fall[k] = e_this < e_reference;
-+    assign bw_rise[k] = (e_this > e_reference) & !bw_hold;
-+    assign bw_fall[k] = (e_this < e_reference) & !bw_hold;
+@@ -83,8 +84,8 @@
+                     - $signed({4'd0, block_t}) - $signed({5'd0, e_first, 2'd0});
+     assign bw_negated = $signed({4'd0, block_t}) + $signed({5'd0, e_first, 2'd0})
+                       - $signed({4'd0, e_this, 3'd0}) - $signed({5'd0, e_this, 2'd0});
+-    assign bw_rise[k] = bw_negated[36];
+-    assign bw_fall[k] = bw_error[36];
++    assign bw_rise[k] = bw_negated[36] & !bw_hold;
++    assign bw_fall[k] = bw_error[36] & !bw_hold;
    end
  
    // NEXT ESTIMATES
+Only in c/rtl: tsc_lms.sv.orig

@@ -32,37 +32,59 @@ module tsc_lms (
   input  logic [31:0]     hist_dout
 );
 
+  // OPERAND ISOLATION
+  // The sums change in every cycle but are compared only at block end, so the comparisons see
+  // them in that cycle alone and 0 otherwise, and do not switch in the other 4,095.
+  logic [8*28-1:0] block_c;
+  logic [8*30-1:0] block_e;
+  logic [32:0]     block_t;
+
+  assign block_c = sum_c & {8*28{block_end}};
+  assign block_e = sum_e & {8*30{block_end}};
+  assign block_t = sum_t & {33{block_end}};
+
   // ERROR SIGNS
   logic       hold_all;
   logic       step;
   logic [7:1] skew_rise;
   logic [7:1] skew_fall;
-  logic [7:1] bw_rise;
-  logic [7:1] bw_fall;
+  // Kept as nets, since a metal-only change gates them on spare cells.
+  (* keep *) logic [7:1] bw_rise;
+  (* keep *) logic [7:1] bw_fall;
 
-  assign hold_all = sum_t[32:1] < e_min;
+  assign hold_all = block_t[32:1] < e_min;
   assign step = block_end & loop_enable & !hold_all;
 
-  // Bandwidth reference (T + 4 E(0)) / 12: a third of channel 0's energy and two thirds of the mean.
-  // The mean alone sees an offset shared by channels 1 to 7 through channel 0's eighth only, and
-  // E(0) alone carries the residual gain of channels 1 and 7 into every error.
-  logic [33:0] e_reference;
+  // The bandwidth error 12 E(k) - T - 4 E(0) compares a channel with a third of channel 0's
+  // energy and two thirds of the mean. The mean alone sees an offset shared by channels 1 to 7
+  // through channel 0's eighth only, and E(0) alone carries the residual gain of channels 1 and
+  // 7 into every error. The error and its negation are each summed from their four terms at
+  // once, and their signs give the rise and fall conditions.
+  logic [29:0] e_first;
 
-  assign e_reference = {1'b0, sum_t} + {2'b00, sum_e[29:0], 2'b00};
+  assign e_first = block_e[29:0];
 
   for (genvar k = 1; k < 8; k++) begin : g_error
     logic signed [27:0] c_this;
     logic signed [27:0] c_before;
-    logic [33:0]        e_this;
+    logic [29:0]        e_this;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [36:0] bw_error;    // only the sign is read
+    logic signed [36:0] bw_negated;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign c_this = sum_c[k*28 +: 28];
-    assign c_before = sum_c[(k-1)*28 +: 28];
+    assign c_this = block_c[k*28 +: 28];
+    assign c_before = block_c[(k-1)*28 +: 28];
     assign skew_rise[k] = c_this > c_before;
     assign skew_fall[k] = c_this < c_before;
 
-    assign e_this = {1'b0, sum_e[k*30 +: 30], 3'b000} + {2'b00, sum_e[k*30 +: 30], 2'b00};
-    assign bw_rise[k] = e_this > e_reference;
-    assign bw_fall[k] = e_this < e_reference;
+    assign e_this = block_e[k*30 +: 30];
+    assign bw_error = $signed({4'd0, e_this, 3'd0}) + $signed({5'd0, e_this, 2'd0})
+                    - $signed({4'd0, block_t}) - $signed({5'd0, e_first, 2'd0});
+    assign bw_negated = $signed({4'd0, block_t}) + $signed({5'd0, e_first, 2'd0})
+                      - $signed({4'd0, e_this, 3'd0}) - $signed({5'd0, e_this, 2'd0});
+    assign bw_rise[k] = bw_negated[36];
+    assign bw_fall[k] = bw_error[36];
   end
 
   // NEXT ESTIMATES
