@@ -384,7 +384,8 @@ def main():
         rise = 0
         fall = 0
         for sample in range(SAMPLES):
-            sign = compare(sample, channel)
+            # The comparisons see the sums only at block end, and 0 otherwise.
+            sign = compare(sample, channel) if (frames[sample] >> 12) & 1 else 0
             if sign > 0:
                 rise |= 1 << sample
             elif sign < 0:
