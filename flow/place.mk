@@ -20,15 +20,16 @@ export SPARE_ROW_SPAN = 40
 # The cover pass on the final global placement aims at 85% of each reach (128 um and 255 um),
 # for the cells that legalization, the tree and repair add or move afterwards.
 export SPARE_COVER_MARGIN = 0.85
-# The trials of the CONTROL.BW_HOLD patch on the placed base (record Spare cells and the
-# metal-only revision) put its 14 cut points in a patch of the LMS unit's comparisons at
-# x = 1610 to 1675 um, y = 1105 to 1240 um, 80 to 200 um from the nearest groups of the grid,
-# where the detours overloaded their small drivers; the engine's points are its write enable,
-# read decode, request data and response bit. Groups with three more AND2, two more OR2 and two
-# more buffers stand at three sites in that patch and at the engine's points (x y in um). A
-# group fills its rows from 20 um west of its site, so the sites stand 20 um east of the
-# drivers that they serve.
-export SPARE_PATCH_SITES = 1665 1225 1660 1175 1655 1120 1525 1040 1485 985 1280 944 1150 760
+# The CONTROL.BW_HOLD patch cuts the rise and fall conditions by the select logic of the
+# bandwidth estimates, and joins the engine's write enable, read decode, request data and
+# response bit. Its groups, with three more AND2, two more OR2 and two more buffers, stand by
+# the estimate registers of channels 1 and 2, 3 to 5 and 6 and 7, and by the instances that
+# the patterns name (backslashes taken out of the names, ? for an opening bracket). Fixed
+# sites from the trial on one layout lay 80 to 500 um from the conditions once the LMS rule
+# changed and the placement with it (record The bandwidth rule and power-up reset).
+export SPARE_PATCH_CHANNELS = {1 2} {3 4 5} {6 7}
+export SPARE_PATCH_INSTANCES = u_cfg_engine.u_control_gate.* u_cfg_engine.request_address?0]* \
+  u_cfg_engine.request_data?1]* u_resp_fifo.storage?0]?1]*
 export SPARE_PATCH_CELLS = and2_1 and2_1 and2_1 or2_1 or2_1 buf_4 buf_4
 export SPARE_ENGINE_REACH = 100
 export SPARE_ENGINE_CELLS = mux2_1 and2_1 or2_1 buf_4

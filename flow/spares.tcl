@@ -30,7 +30,8 @@ set control_reach $::env(SPARE_CONTROL_REACH)
 set cell_reach $::env(SPARE_CELL_REACH)
 set flop_reach $::env(SPARE_FLOP_REACH)
 set row_span $::env(SPARE_ROW_SPAN)
-set patch_sites $::env(SPARE_PATCH_SITES)
+set patch_channels $::env(SPARE_PATCH_CHANNELS)
+set patch_instances $::env(SPARE_PATCH_INSTANCES)
 set engine_reach $::env(SPARE_ENGINE_REACH)
 
 proc um {value} {
@@ -91,6 +92,8 @@ proc nearest_macro_edge {x y boxes} {
 set cells {}
 set clk_registers {}
 set control_registers {}
+set channel_points [dict create]
+set instance_points [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED COVER} || [$master getType] ne "CORE"} {
@@ -99,6 +102,15 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set plain [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_lms\.bw_est\[(\d+)\]} $plain - bit]} {
+    dict lappend channel_points [expr {$bit / 16}] [list $x $y]
+  }
+  foreach pattern $patch_instances {
+    if {[string match $pattern $plain]} {
+      dict lappend instance_points $pattern [list $x $y]
+    }
+  }
   if {$cover_channels} {
     lassign [nearest_macro_edge $x $y $macro_boxes] x y
   }
@@ -136,15 +148,39 @@ proc centroid {points} {
 }
 
 # GROUP CENTRES
-# Groups stand first at the sites that the trial of the CONTROL.BW_HOLD patch on the placed
-# base gave: by the drivers of the LMS unit's bandwidth conditions and by the configuration
-# engine's write enable, read decode and response bit. Elsewhere a group stands at the
-# centroid of the cells in each square of a grid that holds enough of them. Further groups
-# are added at the centroid of the control registers, and then of the cells, that are still
-# farther than the reach from every group.
+# Groups stand first at the points that the CONTROL.BW_HOLD patch reaches: by the bandwidth
+# estimate registers of each set of channels in SPARE_PATCH_CHANNELS, whose select logic reads
+# the rise and fall conditions, and by the registers and cells that each pattern of
+# SPARE_PATCH_INSTANCES names in the configuration engine and the response FIFO. A group
+# fills its rows from 20 um west of its site, so a site stands 20 um east of the centroid.
+# Elsewhere a group stands at the centroid of the cells in each square of a grid that holds
+# enough of them. Further groups are added at the centroid of the control registers, and
+# then of the cells, that are still farther than the reach from every group.
 set centres {}
-if {$cover_pass} {
-  set patch_sites {}
+set patch_sites {}
+if {!$cover_pass} {
+  set patch_points {}
+  foreach channels $patch_channels {
+    set points {}
+    foreach channel $channels {
+      if {![dict exists $channel_points $channel]} {
+        error "spares: no bandwidth estimate register of channel $channel"
+      }
+      lappend points {*}[dict get $channel_points $channel]
+    }
+    lappend patch_points $points
+  }
+  foreach pattern $patch_instances {
+    if {![dict exists $instance_points $pattern]} {
+      error "spares: no instance matches $pattern"
+    }
+    lappend patch_points [dict get $instance_points $pattern]
+  }
+  foreach points $patch_points {
+    lassign [centroid $points] x y
+    lappend patch_sites [format %.0f [expr {$x + 20}]] [format %.0f $y]
+  }
+  utl::info FLW 913 "Spares: patch sites [join $patch_sites { }]"
 }
 foreach {x y} $patch_sites {
   lappend centres [list $x $y]
