@@ -530,4 +530,4 @@ foreach master [lsort [dict keys $counts]] {
 puts $report [format "%-32s %5d" total $total]
 close $report
 set added [expr {$index - $first_index}]
-utl::info FLW 905 "Spares: $added groups added ($patch_groups at the trial's sites, $grid_groups on the grid, $control_groups for the control units), $index groups and $total cells in all."
+utl::info FLW 905 "Spares: $added groups added ($patch_groups at the patch sites, $grid_groups on the grid, $control_groups for the control units), $index groups and $total cells in all."
