@@ -55,6 +55,10 @@ $(M1_BUILD)/points.json: $(BUILD)/final.def eco/patch_points.py
 # a spare buffer. A small gate of the base
 # that the patch joins takes at most 40 um of new wire before a spare buffer.
 M1_DRIVER_REACH := 100
+# A new net whose readers stand more than this far from its driver gets a spare buffer on the
+# way (a configuration may set its own). On the base of the new LMS rule, with the LMS unit's
+# conditions spread over 400 um, the BW_HOLD bit reached 1.17 ns of slew at ss without it.
+M1_CHAIN_LENGTH ?= 200
 M1_BASE_REACH := 40
 $(M1_BUILD)/stamps/patch.sha: $(M1_BUILD)/points.json FORCE
 	$(call stamp,$(BUILD)/final.def $(M1_BUILD)/points.json eco/m1_patch.tcl,$(M1_DRIVER_REACH) $(M1_BASE_REACH) $(M1_CHAIN_LENGTH),$(M1_BUILD)/patch.txt)

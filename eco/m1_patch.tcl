@@ -540,6 +540,7 @@ note "nets buffered: $buffered"
 if {[info exists ::env(M1_CHAIN_LENGTH)] && $::env(M1_CHAIN_LENGTH) ne ""} {
   set chain_length [expr {$::env(M1_CHAIN_LENGTH) * $dbu}]
   set repeaters 0
+  set ::repeater_index 0
   set pending [lsort [dict keys $changed_nets]]
   while {[llength $pending] > 0} {
     set net [dict get $changed_nets [lindex $pending 0]]
@@ -557,8 +558,6 @@ if {[info exists ::env(M1_CHAIN_LENGTH)] && $::env(M1_CHAIN_LENGTH) ne ""} {
     set spare_driver [expr {[lsearch -exact $used [$driver getInst]] >= 0}]
     lassign [pin_xy $driver] dx dy
     set far {}
-    set fx 0
-    set fy 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || (!$spare_driver && [lsearch -exact $used [$iterm getInst]] < 0)} {
         continue
@@ -566,34 +565,58 @@ if {[info exists ::env(M1_CHAIN_LENGTH)] && $::env(M1_CHAIN_LENGTH) ne ""} {
       lassign [pin_xy $iterm] px py
       if {abs($px - $dx) + abs($py - $dy) > $chain_length} {
         lappend far $iterm
-        incr fx $px
-        incr fy $py
       }
     }
     if {[llength $far] == 0} {
       continue
     }
-    set fx [expr {$fx / [llength $far]}]
-    set fy [expr {$fy / [llength $far]}]
-    set span [expr {abs($fx - $dx) + abs($fy - $dy)}]
-    set repeater [take_spare buf_4 [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}] "repeater of [$net getName]"]
-    lassign [inst_xy $repeater] rx ry
-    if {abs($fx - $rx) + abs($fy - $ry) > 0.75 * $span} {
-      set ::used [lrange $::used 0 end-1]
-      set ::uses [lrange $::uses 0 end-1]
-      $repeater setDoNotTouch 1
-      note "no spare buffer on the way from the driver of [$net getName] to its far readers"
-      continue
+    # Far readers that no spare buffer halfway serves as one group are split in two along
+    # their wider spread, and each half is tried again.
+    set groups [list $far]
+    while {[llength $groups] > 0} {
+      set group [lindex $groups 0]
+      set groups [lrange $groups 1 end]
+      set fx 0
+      set fy 0
+      foreach iterm $group {
+        lassign [pin_xy $iterm] px py
+        incr fx $px
+        incr fy $py
+      }
+      set fx [expr {$fx / [llength $group]}]
+      set fy [expr {$fy / [llength $group]}]
+      set span [expr {abs($fx - $dx) + abs($fy - $dy)}]
+      set repeater [take_spare buf_4 [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}] "repeater of [$net getName]"]
+      lassign [inst_xy $repeater] rx ry
+      if {abs($fx - $rx) + abs($fy - $ry) > 0.75 * $span} {
+        set ::used [lrange $::used 0 end-1]
+        set ::uses [lrange $::uses 0 end-1]
+        $repeater setDoNotTouch 1
+        if {[llength $group] < 2} {
+          note "no spare buffer on the way from the driver of [$net getName] to its far reader"
+          continue
+        }
+        set xs [lmap iterm $group {lindex [pin_xy $iterm] 0}]
+        set ys [lmap iterm $group {lindex [pin_xy $iterm] 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -command [list apply {{axis a b} {
+          expr {[lindex [pin_xy $a] $axis] - [lindex [pin_xy $b] $axis]}}} $axis] $group]
+        set half [expr {[llength $sorted] / 2}]
+        lappend groups [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+        note "far readers of [$net getName] split in two for their repeaters"
+        continue
+      }
+      set next [new_net [$net getName]_rep[incr ::repeater_index]]
+      join_pin $repeater A $net
+      [$repeater findITerm X] connect $next
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $next
+      }
+      incr repeaters
+      lappend pending [$next getName]
     }
-    set next [new_net [$net getName]_rep]
-    join_pin $repeater A $net
-    [$repeater findITerm X] connect $next
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $next
-    }
-    incr repeaters
-    lappend pending [$next getName]
   }
   note "repeaters: $repeaters"
 }
