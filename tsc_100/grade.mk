@@ -46,14 +46,16 @@ M1_REGION_CANDIDATES := 120
 # of slew at ss (run 67). A new net longer than 450 um gets spare buffers along the way.
 M1_CHAIN_LENGTH := 450
 
-# RESPONSE BIT MARGIN
+# PATCH-POINT MARGIN
 # The post-route repair gives bit 1 of the response FIFO's words, where the patch merges the
-# CONTROL read value, the patch-point margin and 0.1 ns more for the difference between its
-# extraction and the check's (tsc_100/flow/margin_repair.tcl). On the routed grade of release
-# 1.3 that path kept 0.421 ns, a table SRAM's falling-edge read through a NAND4 of the
-# smallest size into four enable flops, whose setup took 0.99 ns at its 0.36 ns slew.
+# CONTROL read value, and the bandwidth estimates, whose select logic reads the rise and fall
+# conditions that the patch gates, the patch-point margin and 0.1 ns more for the difference
+# between its extraction and the check's (tsc_100/flow/margin_repair.tcl). On the routed grade
+# of release 1.3 the response path kept 0.421 ns, a table SRAM's falling-edge read through a
+# NAND4 of the smallest size into four enable flops, whose setup took 0.99 ns at its 0.36 ns
+# slew. With the new bandwidth rule the conditions kept 0.392 ns.
 REPAIR_MARGIN_TCL := tsc_100/flow/margin_repair.tcl
-REPAIR_MARGIN_PINS := u_resp_fifo.storage\[*\]\[1\]*/CLK
+REPAIR_MARGIN_PINS := u_resp_fifo.storage\[*\]\[1\]*/CLK u_lms.bw_est\[*\]*/CLK
 REPAIR_UNCERTAINTY := 0.4
 REPAIR_MARGIN := 0.7
 

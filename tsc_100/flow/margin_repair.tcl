@@ -1,8 +1,8 @@
-# RESPONSE BIT MARGIN
-# The metal-only BW_HOLD change merges a bit into bit 1 of the response FIFO's write data, so
-# these words keep REPAIR_MARGIN of setup slack at ss. Their clock pins get that much more
-# uncertainty for this repair alone, and setup repair then sizes and buffers only the gates
-# ahead of them.
+# PATCH-POINT MARGIN
+# The metal-only BW_HOLD change merges a bit into bit 1 of the response FIFO's write data and
+# gates the conditions that the bandwidth estimates read, so these registers keep
+# REPAIR_MARGIN of setup slack at ss. Their clock pins get that much more uncertainty for this
+# repair alone, and setup repair then sizes and buffers only the gates ahead of them.
 set margin_pins [get_pins $::env(REPAIR_MARGIN_PINS)]
 if {[llength $margin_pins] == 0} {
   error "repair: no clock pin matches $::env(REPAIR_MARGIN_PINS)"
