@@ -66,8 +66,8 @@ check (``make check-masks``) reads from the two GDS streams:
 mcon, met1, via, met2, via2, met3, via3 and met4 change (``make check-masks`` on the build of commit 8649d56).
 
 ``tsc_eco`` differs from ``tsc_m1`` in the pass-through output pins and two
-output budgets. Every other pin, every SRAM, the outline (2736.94 by
-1710.59 um), the supply pins and the clock tree (its cells, places and sinks)
+output budgets. Every other pin, every SRAM, the outline (2737.02 by
+1710.64 um), the supply pins and the clock tree (its cells, places and sinks)
 are the same. In ``tsc_eco`` the 128 ``pt_out_data`` pins stand on met2 along
 the north edge, two tracks (0.92 um) apart, in bit order from bit 0 at
 x = 2132.79 um to bit 127 at x = 2249.63 um. To drive the new wires the change
@@ -496,8 +496,8 @@ The 100 MHz speed grade
 =======================
 
 ``tsc_100`` is the function of ``tsc`` (the same RTL and the same locked
-testbench) built again for clk at 10.0 ns at ss. The die, the core (2736.94 by
-1710.59 um) and every pin shape are those of the routed ``tsc``, as sign-off's
+testbench) built again for clk at 10.0 ns at ss. The die (2737.02 by
+1710.64 um) and every pin shape are those of the routed ``tsc``, as sign-off's
 freeze of pins and outline against it confirms, so it drops into the top
 level's present floorplan. The nine SRAMs stand where they stand in ``tsc``.
 

@@ -595,10 +595,12 @@ holds the synthesized cells and the macros at 45% utilization, counted as
 (standard-cell area + macro area) over core area. The macros take 1.8102 mm2
 (eight tables of 479.78 by 397.5 um and the history SRAM of 683.1 by
 416.54 um). With 0.35 to 0.40 mm2 of cells the core is 4.8 to 4.9 mm2, about
-2.78 by 1.74 mm. The outline is frozen at RTL freeze from the measured
-area: 256,709 um2 of synthesized cells and 1,810,239 um2 of macros give a die
-of 2736.94 by 1710.59 um (4.682 mm2), held by a goal on die area of 4,677,000
-to 4,686,500 um2. Every revision keeps this outline.
+2.78 by 1.74 mm. The outline is frozen from the measured area of release
+1.3's netlist: 256,836 um2 of synthesized cells and 1,810,239 um2 of macros
+give a die of 2737.02 by 1710.64 um (4.682 mm2), held by a goal on die area of
+4,677,000 to 4,686,500 um2. Every revision and the speed grade keep this
+outline, so a later change of the RTL fills the die a little more (45.2% with
+the bandwidth error of section Estimates and update).
 
 Macros
 ------

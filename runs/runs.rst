@@ -390,6 +390,20 @@ record *Late change: revision tsc_eco*; both figures come from their sign-off
 runs. The incremental global route of run 31 reports no overflow figure and
 stored no congestion markers; its detailed routing ended with 0 violations. The clean-checkout runs of ``make signoff`` named in those records
 rebuilt runs 30 and 31 and gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 12 10 8 9 10 7 12
+
+   * - Run
+     - What changed
+     - Stage
+     - WNS (ns)
+     - TNS
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
    * - 58
      - ``tsc_100``: synthesis at the 10 ns clk with high effort
      - placement (ideal clocks)
@@ -525,6 +539,78 @@ rebuilt runs 30 and 31 and gave the same figures.
      - as run 70
      - 0
      - not read
+   * - 74
+     - bandwidth error E(k) - E(0) (first mend), ``tsc``
+     - GDS, repair report
+     - +0.389 (repair)
+     - 0
+     - +0.081 (repair)
+     - not read
+     - 0
+     - not read
+   * - 75
+     - error 12 E(k) - T - 4 E(0) as an adder before each comparison, outline still computed from the netlist
+     - detailed placement stopped (the die grew past the frozen outline's rows)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 76
+     - as run 75 with the outline of release 1.3 frozen
+     - GDS, sign-off ``--only slack,electrical,power,clocks`` (80.64 mW, over the goal)
+     - +1.209
+     - 0
+     - +0.107
+     - not read
+     - 0
+     - not read
+   * - 77
+     - the comparisons isolated outside block end, each bandwidth condition one sum; ``tsc`` and ``tsc_100``
+     - GDS, sign-off ``--only slack,electrical,power,clocks`` (78.46 mW; the patch found no cut on channels 3 to 7)
+     - +1.036
+     - 0
+     - +0.059
+     - not read
+     - 0
+     - not read
+   * - 78
+     - the rise and fall conditions as the error's and its negation's signs; ``tsc`` and ``tsc_100``
+     - GDS, sign-off ``--only slack,electrical,power,clocks`` (``tsc`` 78.01 mW; ``tsc_100`` 96.66 mW, one clock pin at 0.7526 ns of slew)
+     - +1.248; +0.551 (``tsc_100``)
+     - 0
+     - +0.097; +0.072
+     - not read
+     - 0
+     - not read
+   * - 79
+     - the rise and fall conditions kept as nets
+     - GDS of ``tsc``, ``tsc_m1`` paths (-0.413 ns through the patch, 16 slew pins)
+     - +1.038 (repair)
+     - 0
+     - +0.053 (repair)
+     - not read
+     - 0
+     - not read
+   * - 80
+     - spare patch sites by query at the estimate registers and the engine (three LMS sites), the patch's repeaters split where needed, chain of 200 um; the layouts of this round's sign-off
+     - GDS of all four, whole sign-off (``--record``)
+     - see the README
+     - 0
+     - see the README
+     - not read
+     - 0
+     - not read
+   * - 81
+     - seven LMS patch sites (trial, not kept)
+     - GDS, ``tsc_m1`` paths (-0.217 ns through the patch, 14 slew pins)
+     - +1.070 (repair)
+     - 0
+     - +0.028 (repair)
+     - not read
+     - 0
+     - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS
@@ -556,3 +642,8 @@ grade* of the same record. Run 73 is the clean-checkout run of release 1.3
 named in the README, on the bench of the record *The bench at other clock
 ratios*; it rebuilt the DEF of run 70 and the released layouts of release
 1.2.
+
+Runs 74 to 81 belong to the record *The bandwidth rule and power-up reset*.
+Figures marked "repair" come from the post-route repair stage's report, the
+others from the sign-off runs named. Run 80 is the build that the README's
+figures come from.
