@@ -344,12 +344,12 @@ ci:
 	$(MAKE) CONFIG=tsc_100 place
 	$(MAKE) CONFIG=tsc_100 early
 
-# RELEASED LAYOUTS
-# The released revisions must rebuild with the DEF and GDS of release 1.2: the DEF byte for
-# byte, the GDS record for record apart from the dates that every write sets. The fault case
-# changes one byte of a copy of each file.
+# LAYOUTS OF THE README
+# The three revisions must rebuild with the DEF and GDS whose figures the README gives
+# (runs/layouts.txt): the DEF byte for byte, the GDS record for record apart from the dates
+# that every write sets. The fault case changes one byte of a copy of each file.
 RELEASED := tsc=build/tsc tsc_m1=build/tsc_m1 tsc_eco=build/tsc_eco
-RELEASED_DIGESTS := runs/release_1.2_layouts.txt
+RELEASED_DIGESTS := runs/layouts.txt
 layout-digests:
 	python3 scripts/layout_digest.py $(RELEASED)
 
@@ -357,16 +357,15 @@ check-released: $(BUILD)/final.def $(M1_BUILD)/final.def $(ECO_BUILD)/final.def
 	@mkdir -p build/released
 	@python3 scripts/layout_digest.py $(RELEASED) > build/released/digests.txt || { cat build/released/digests.txt; exit 1; }
 	@grep -v "^#" $(RELEASED_DIGESTS) | diff - build/released/digests.txt > build/released/diff.txt; status=$$?; \
-	  if [ $$status = 0 ]; then echo "PASS tsc, tsc_m1 and tsc_eco have the DEF and GDS of release 1.2"; \
-	  else cat build/released/diff.txt; echo "FAIL a released layout differs from release 1.2"; fi; exit $$status
+	  if [ $$status = 0 ]; then echo "PASS tsc, tsc_m1 and tsc_eco have the DEF and GDS of runs/layouts.txt"; \
+	  else cat build/released/diff.txt; echo "FAIL a layout differs from runs/layouts.txt"; fi; exit $$status
 
 check-released-fault: $(BUILD)/final.def
 	@rm -rf build/released_fault && mkdir -p build/released_fault/def build/released_fault/gds
 	@cp $(BUILD)/final.gds build/released_fault/def/ && cp $(BUILD)/final.gds build/released_fault/gds/
 	@sed '0,/ PLACED ( /s/ PLACED ( \([0-9]*\)0 / PLACED ( \11 /' $(BUILD)/final.def > build/released_fault/def/final.def
 	@cp $(BUILD)/final.def build/released_fault/gds/
-	@python3 -c "import sys; data = bytearray(open(sys.argv[1], 'rb').read()); data[-200] ^= 1; open(sys.argv[2], 'wb').write(data)" \
-	  $(BUILD)/final.gds build/released_fault/gds/final.gds
+	@python3 scripts/gds_flip.py $(BUILD)/final.gds build/released_fault/gds/final.gds
 	@for case in def gds; do \
 	  python3 scripts/layout_digest.py tsc=build/released_fault/$$case > build/released_fault/$$case.txt || exit 1; \
 	  if grep "^tsc " $(RELEASED_DIGESTS) | diff -q - build/released_fault/$$case.txt > /dev/null; then \
