@@ -70,15 +70,14 @@
    input  logic [8*28-1:0] sum_c,
    input  logic [8*30-1:0] sum_e,
    input  logic [32:0]     sum_t,
-@@ -83,8 +84,8 @@
+@@ -77,8 +78,8 @@
+     assign e_this = block_e[k*30 +: 30];
+     assign bw_error = $signed({4'd0, e_this, 3'd0}) + $signed({5'd0, e_this, 2'd0})
                      - $signed({4'd0, block_t}) - $signed({5'd0, e_first, 2'd0});
-     assign bw_negated = $signed({4'd0, block_t}) + $signed({5'd0, e_first, 2'd0})
-                       - $signed({4'd0, e_this, 3'd0}) - $signed({5'd0, e_this, 2'd0});
--    assign bw_rise[k] = bw_negated[36];
+-    assign bw_rise[k] = !bw_error[36] & (bw_error != '0);
 -    assign bw_fall[k] = bw_error[36];
-+    assign bw_rise[k] = bw_negated[36] & !bw_hold;
++    assign bw_rise[k] = !bw_error[36] & (bw_error != '0) & !bw_hold;
 +    assign bw_fall[k] = bw_error[36] & !bw_hold;
    end
  
    // NEXT ESTIMATES
-Only in c/rtl: tsc_lms.sv.orig

@@ -58,8 +58,7 @@ module tsc_lms (
   // The bandwidth error 12 E(k) - T - 4 E(0) compares a channel with a third of channel 0's
   // energy and two thirds of the mean. The mean alone sees an offset shared by channels 1 to 7
   // through channel 0's eighth only, and E(0) alone carries the residual gain of channels 1 and
-  // 7 into every error. The error and its negation are each summed from their four terms at
-  // once, and their signs give the rise and fall conditions.
+  // 7 into every error. Its four terms are summed at once, so the update takes one carry chain.
   logic [29:0] e_first;
 
   assign e_first = block_e[29:0];
@@ -68,10 +67,7 @@ module tsc_lms (
     logic signed [27:0] c_this;
     logic signed [27:0] c_before;
     logic [29:0]        e_this;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [36:0] bw_error;    // only the sign is read
-    logic signed [36:0] bw_negated;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic signed [36:0] bw_error;
 
     assign c_this = block_c[k*28 +: 28];
     assign c_before = block_c[(k-1)*28 +: 28];
@@ -81,9 +77,7 @@ module tsc_lms (
     assign e_this = block_e[k*30 +: 30];
     assign bw_error = $signed({4'd0, e_this, 3'd0}) + $signed({5'd0, e_this, 2'd0})
                     - $signed({4'd0, block_t}) - $signed({5'd0, e_first, 2'd0});
-    assign bw_negated = $signed({4'd0, block_t}) + $signed({5'd0, e_first, 2'd0})
-                      - $signed({4'd0, e_this, 3'd0}) - $signed({5'd0, e_this, 2'd0});
-    assign bw_rise[k] = bw_negated[36];
+    assign bw_rise[k] = !bw_error[36] & (bw_error != '0);
     assign bw_fall[k] = bw_error[36];
   end
 
