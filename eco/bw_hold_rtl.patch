@@ -70,7 +70,7 @@
    input  logic [8*28-1:0] sum_c,
    input  logic [8*30-1:0] sum_e,
    input  logic [32:0]     sum_t,
-@@ -77,8 +78,8 @@
+@@ -76,8 +77,8 @@
      assign e_this = block_e[k*30 +: 30];
      assign bw_error = $signed({4'd0, e_this, 3'd0}) + $signed({5'd0, e_this, 2'd0})
                      - $signed({4'd0, block_t}) - $signed({5'd0, e_first, 2'd0});
@@ -81,3 +81,4 @@
    end
  
    // NEXT ESTIMATES
+Only in c/rtl: tsc_lms.sv.orig

@@ -33,13 +33,12 @@ module tsc_lms (
 );
 
   // OPERAND ISOLATION
-  // The sums change in every cycle but are compared only at block end, so the comparisons see
-  // them in that cycle alone and 0 otherwise, and do not switch in the other 4,095.
-  logic [8*28-1:0] block_c;
+  // The energy sums change in every cycle but are compared only at block end, so the bandwidth
+  // errors and the E_MIN compare see them in that cycle alone and 0 otherwise, and do not
+  // switch in the other 4,095.
   logic [8*30-1:0] block_e;
   logic [32:0]     block_t;
 
-  assign block_c = sum_c & {8*28{block_end}};
   assign block_e = sum_e & {8*30{block_end}};
   assign block_t = sum_t & {33{block_end}};
 
@@ -69,8 +68,8 @@ module tsc_lms (
     logic [29:0]        e_this;
     logic signed [36:0] bw_error;
 
-    assign c_this = block_c[k*28 +: 28];
-    assign c_before = block_c[(k-1)*28 +: 28];
+    assign c_this = sum_c[k*28 +: 28];
+    assign c_before = sum_c[(k-1)*28 +: 28];
     assign skew_rise[k] = c_this > c_before;
     assign skew_fall[k] = c_this < c_before;
 
