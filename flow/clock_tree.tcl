@@ -244,7 +244,16 @@ foreach inst [$block getInsts] {
 }
 set driver_nets {}
 set trunk_loads [dict create]
+# The drivers are taken by their bearing from the clock pin, so that those that share a trunk
+# buffer stand side by side and its net stays short: two far drivers 670 um apart on one
+# trunk gave 0.77 ns of slew at ss.
+set driver_groups {}
 foreach group [clusters [concat $taps $feeds] $::env(CLOCK_SPINE_RUN) $::env(CLOCK_DRIVER_SPAN)] {
+  lassign [centre $group] x y
+  lappend driver_groups [list [expr {atan2($y - $south_top, $x - $pin_x)}] $group]
+}
+foreach entry [lsort -real -index 0 $driver_groups] {
+  set group [lindex $entry 1]
   lassign [centre $group] x y
   set trunk_name clk_trunk_[expr {$x < $pin_x ? "west" : "east"}]
   if {abs($x - $pin_x) > $::env(CLOCK_TRUNK_REACH)} {
