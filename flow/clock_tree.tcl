@@ -277,6 +277,36 @@ foreach entry [lsort -real -index 0 $driver_groups] {
     [lindex $tap 0] connect $driver_net
   }
 }
+# FAR TRUNK REPEATERS
+# A far trunk runs 1.7 to 2.2 mm from its buffer by the clock pin to its drivers, and its far
+# ends read up to 0.80 ns of slew at ss against the 0.75 ns limit. Each far trunk gets a
+# second buffer halfway to the centre of its drivers, which takes them over.
+foreach trunk_name [lsort [dict keys $trunk_nets]] {
+  if {![string match *_far* $trunk_name]} {
+    continue
+  }
+  set trunk_net [dict get $trunk_nets $trunk_name]
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [$trunk_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      lassign [[$iterm getInst] getLocation] lx ly
+      set sum_x [expr {$sum_x + [um $lx]}]
+      set sum_y [expr {$sum_y + [um $ly]}]
+    }
+  }
+  set mid_x [expr {($pin_x + $sum_x / [llength $loads]) / 2}]
+  set mid_y [expr {($south_top + 10 + $sum_y / [llength $loads]) / 2}]
+  set repeater_net [add_buffer $trunk_cell ${trunk_name}_repeater $mid_x $mid_y $trunk_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $repeater_net
+  }
+  lappend driver_nets $repeater_net
+}
+
 utl::info FLW 907 "Clock: [llength $registers] registers on $leaf leaves, [llength $gate_loads] clock gates\
   ([llength $gates] before copies, [llength $feeds] of them on feed buffers) on [llength $spine_nets] spine buffers."
 
