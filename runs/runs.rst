@@ -594,14 +594,14 @@ rebuilt runs 30 and 31 and gave the same figures.
      - 0
      - not read
    * - 80
-     - spare patch sites by query at the estimate registers and the engine (three LMS sites), the patch's repeaters split where needed, chain of 200 um; the layouts of this round's sign-off
-     - GDS of all four, whole sign-off (``--record``)
-     - see the README
+     - spare patch sites by query at the estimate registers and the engine (three LMS sites), the patch's repeaters split where needed, chain of 200 um
+     - GDS of all four; ``tsc`` whole sign-off (``--record``, SIGNOFF PASS), ``tsc_m1`` failing on 8 slew pins; then the floorplan check: 46.03% of the core
+     - +0.833
      - 0
-     - see the README
+     - +0.072
      - not read
      - 0
-     - not read
+     - 420,147
    * - 81
      - seven LMS patch sites (trial, not kept)
      - GDS, ``tsc_m1`` paths (-0.217 ns through the patch, 14 slew pins)
@@ -611,6 +611,51 @@ rebuilt runs 30 and 31 and gave the same figures.
      - not read
      - 0
      - not read
+   * - 82
+     - one four-term sum for each bandwidth error (trial)
+     - placement, floorplan check: 46.01% of the core
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 83
+     - the skew comparisons read the sums without isolation
+     - GDS; floorplan check 46.00%; sign-off: two spine driver inputs at 0.770 and 0.765 ns of slew
+     - +1.006 (repair)
+     - 0
+     - +0.039 (repair)
+     - not read
+     - 0
+     - not read
+   * - 84
+     - spine drivers take their trunks by bearing
+     - GDS, sign-off ``--only electrical`` (0.800 and 0.791 ns of slew on one far trunk)
+     - +1.117 (repair)
+     - 0
+     - +0.010 (repair)
+     - not read
+     - 0
+     - not read
+   * - 85
+     - one driver a far trunk (trial, not kept)
+     - GDS, repair report (15 trunk inputs over 0.72 ns on the port net)
+     - +1.098 (repair)
+     - 0
+     - +0.056 (repair)
+     - not read
+     - 0
+     - not read
+   * - 86
+     - a repeater halfway along each far trunk; the layouts of the README
+     - GDS of all four, whole sign-off (``--record``)
+     - see the README
+     - 0
+     - see the README
+     - not read
+     - 0
+     - see the README
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS
@@ -643,7 +688,7 @@ named in the README, on the bench of the record *The bench at other clock
 ratios*; it rebuilt the DEF of run 70 and the released layouts of release
 1.2.
 
-Runs 74 to 81 belong to the record *The bandwidth rule and power-up reset*.
+Runs 74 to 86 belong to the record *The bandwidth rule and power-up reset*.
 Figures marked "repair" come from the post-route repair stage's report, the
-others from the sign-off runs named. Run 80 is the build that the README's
+others from the sign-off runs named. Run 86 is the build that the README's
 figures come from.
