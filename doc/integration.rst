@@ -495,7 +495,7 @@ them, and the README names the release run.
 The 100 MHz speed grade
 =======================
 
-``tsc_100`` is the function of ``tsc`` (the same RTL and the same locked
+``tsc_100`` is the function of ``tsc`` (the same RTL and the same
 testbench) built again for clk at 10.0 ns at ss. The die (2737.02 by
 1710.64 um) and every pin shape are those of the routed ``tsc``, as sign-off's
 freeze of pins and outline against it confirms, so it drops into the top
