@@ -58,12 +58,12 @@ What differs between the revisions
 ==================================
 
 ``tsc_m1`` has the cells, places, pins, outline and clock tree of ``tsc``. It
-joins 41 of the base's spare cells with new wires and changes only
-the masks of met1 to met4 and of the vias from li1 up to via3 (mcon, via,
-via2, via3); via4, met5 and every base layer are those of ``tsc``, as the mask
-check (``make check-masks``) reads from the two GDS streams:
-
-mcon, met1, via, met2, via2, met3, via3 and met4 change (``make check-masks`` on the build of commit 8649d56).
+joins 52 of the base's spare cells with new wires and routes 89 nets again,
+and changes only the masks of met1 to met4 and of the vias from li1 up to via3
+(mcon, via, via2, via3); via4, met5 and every base layer are those of ``tsc``
+(``make check-masks`` reads them from the two GDS streams). On the layout of
+run 86 the patch does not close: 20 pins over the slew limit and -0.308 ns
+of setup at ss through it (README).
 
 ``tsc_eco`` differs from ``tsc_m1`` in the pass-through output pins and two
 output budgets. Every other pin, every SRAM, the outline (2737.02 by
@@ -71,32 +71,34 @@ output budgets. Every other pin, every SRAM, the outline (2737.02 by
 are the same. In ``tsc_eco`` the 128 ``pt_out_data`` pins stand on met2 along
 the north edge, two tracks (0.92 um) apart, in bit order from bit 0 at
 x = 2132.79 um to bit 127 at x = 2249.63 um. To drive the new wires the change
-added 14 buffers and resized 105 drivers on those nets, 11 of which the repair
-moved: 130 in sign-off's count of added, resized and moved cells, of a limit of
-1,151. No register was added, and the
+added 11 buffers and resized 109 drivers on those nets, 16 of which the repair
+moved: 136 in sign-off's count of added, resized and moved cells, of a limit of
+1,300. No register was added, and the
 netlist is proved equal to the patched RTL of ``tsc_m1``.
 
 Spare cells
 ===========
 
-``tsc`` holds 1,229 spare cells in 74 groups (``spare_gNN_*``), placed on
-fixed sites where the logic is: every group has a mux2, NAND2, NOR2, AND2,
-OR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer of drive 4, a delay
-cell (dlygate4sd3_1), an antenna diode and a tie cell whose low output ties
-every input, and groups within 120 um of a clk register have two scan flops
-(sdfxtp_1) on the clk tree and in the scan chains (104 in all). The groups by
-the LMS unit's comparisons and the configuration engine hold more AND2, OR2 and
-buffers. Every register of the LMS unit, the tap fetch and the configuration
-engine is within 125 um of a group's centre, and every other cell within
-273 um (``make check-spares``). ``runs/spare_map.png`` maps them. After
-``tsc_m1``, 1,188 spare cells remain free; ``tsc_eco`` takes none.
+``tsc`` holds 1,247 spare cells in 75 groups (``spare_gNN_*``), 9,648 um2,
+placed on fixed sites where the logic is: every group has a mux2, NAND2, NOR2,
+AND2, OR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer of drive 4, a
+delay cell (dlygate4sd3_1), an antenna diode and a tie cell whose low output
+ties every input, and groups within 120 um of a clk register have two scan
+flops (sdfxtp_1) on the clk tree and in the scan chains (112 in all). The
+groups by the bandwidth estimate registers and the configuration engine hold
+more AND2, OR2 and buffers. On run 86 every register of the LMS unit, the tap
+fetch and the configuration engine is within 123 um of a group's centre, and
+every other cell within 300 um but one repair buffer at 313.8 um (``make
+check-spares``). ``runs/spare_map.png`` maps them. ``tsc_m1`` joins 52 of
+them; ``tsc_eco`` takes none.
 
 A spare is usable when the router can reach every pin of it on the routed
 layout; ``make check-spares`` probes this and lists the pins that it cannot
-reach. On run 56 three pins are unreachable on all three revisions
-(``spare_g27_12_dlygate4sd3_1/X``, ``spare_g27_13_diode_2/DIODE`` and
-``spare_g35_14_mux2_1/X``). Usable spare gates and flops by cell, the tie cells
-left out:
+reach: six on run 86 (``spare_g17_12_dlygate4sd3_1/X``,
+``spare_g17_4_and2_1/X``, ``spare_g25_2_nand2_1/Y``, ``spare_g25_8_a21oi_1/Y``,
+``spare_g26_10_xor2_1/X`` and ``spare_g26_7_inv_1/Y``). ``tsc_100`` holds
+1,219 spare cells in 73 groups, all of whose pins the router reaches. Usable
+spare gates and flops by cell, the tie cells left out:
 
 .. list-table::
    :header-rows: 1
@@ -104,117 +106,63 @@ left out:
    * - Cell
      - In ``tsc``
      - Usable in ``tsc``
-     - Usable in ``tsc_m1`` and ``tsc_eco``
-   * - a21oi_1
-     - 74
-     - 74
-     - 74
-   * - and2_1
-     - 105
-     - 105
-     - 96
-   * - buf_4
-     - 98
-     - 98
-     - 78
-   * - diode_2
-     - 74
-     - 73
-     - 73
-   * - dlygate4sd3_1
-     - 74
-     - 73
-     - 73
-   * - inv_1
-     - 148
-     - 148
-     - 147
-   * - mux2_1
-     - 84
-     - 83
-     - 82
-   * - nand2_1
-     - 74
-     - 74
-     - 74
-   * - nor2_1
-     - 74
-     - 74
-     - 73
-   * - o21ai_1
-     - 74
-     - 74
-     - 74
-   * - or2_1
-     - 98
-     - 98
-     - 90
-   * - sdfxtp_1
-     - 104
-     - 104
-     - 103
-   * - xor2_1
-     - 74
-     - 74
-     - 74
-   * - All
-     - 1,155
-     - 1,152
-     - 1,111
-
-On ``tsc_100`` (run 70) five pins are unreachable
-(``spare_g02_14_and2_1/X``, ``spare_g02_2_nand2_1/Y``,
-``spare_g02_9_o21ai_1/Y``, ``spare_g25_1_mux2_1/X`` and
-``spare_g48_7_inv_1/Y``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - In ``tsc_100``
      - Usable in ``tsc_100``
    * - a21oi_1
-     - 76
-     - 76
+     - 75
+     - 74
+     - 72
    * - and2_1
-     - 114
-     - 113
+     - 105
+     - 104
+     - 105
    * - buf_4
-     - 111
-     - 111
+     - 98
+     - 98
+     - 100
    * - diode_2
-     - 76
-     - 76
+     - 75
+     - 75
+     - 72
    * - dlygate4sd3_1
-     - 78
-     - 78
+     - 75
+     - 74
+     - 73
    * - inv_1
-     - 156
-     - 155
+     - 150
+     - 149
+     - 146
    * - mux2_1
-     - 93
-     - 92
+     - 84
+     - 84
+     - 84
    * - nand2_1
-     - 76
      - 75
+     - 74
+     - 72
    * - nor2_1
-     - 76
-     - 76
-   * - o21ai_1
-     - 76
      - 75
+     - 75
+     - 72
+   * - o21ai_1
+     - 75
+     - 75
+     - 72
    * - or2_1
-     - 107
-     - 107
+     - 98
+     - 98
+     - 98
    * - sdfxtp_1
-     - 118
-     - 118
+     - 112
+     - 112
+     - 108
    * - xor2_1
-     - 76
-     - 76
+     - 75
+     - 74
+     - 72
    * - All
-     - 1,233
-     - 1,228
+     - 1,172
+     - 1,166
+     - 1,146
 
 Views
 =====
@@ -310,7 +258,8 @@ SDCs hold it by case analysis, and the resets have no hold check. ``make
 check-views-fault`` damages a copy of one model and must see the check fail on
 the damaged pin.
 
-On the build of release 1.2 (run 57, the clean-checkout ``make signoff`` of
+The views of run 86's layouts were not written or checked. On the build of
+release 1.2 (run 57, the clean-checkout ``make signoff`` of
 commit 7bec09d), every figure of ``tsc``, ``tsc_m1`` and ``tsc_eco`` agrees
 within 10 ps at every corner and in both modes; the largest difference is
 6.1 ps (``pt_out_data[22]`` hold of ``tsc_eco`` at ss), and the check fails on
@@ -419,13 +368,14 @@ Clocks
   gated clock. The SRAM clock pins are sinks of the register tree, and the
   figures below include them.
 
-The insertion delay and skew of clk that the top level may rely on are those of
-the own clock check on the routed results of run 56 (the build of release 1.2),
-late arrivals with the SDC's derates and parasitics extracted at each corner,
-over every register, clock gate and SRAM clock pin. ``tsc``, ``tsc_m1`` and
-``tsc_eco`` share the tree, and the check read the same figures on the three
-(to the picosecond, but for one SRAM clock pin 1 ps earlier at tt on
-``tsc_m1`` and ``tsc_eco``):
+The insertion delay and skew of clk are those of the own clock check on the
+routed ``tsc`` of run 86, late arrivals with the SDC's derates and parasitics
+extracted at each corner, over every register, clock gate and SRAM clock pin.
+``tsc_m1`` and ``tsc_eco`` share its tree. At ss the latest sink is 77 ps over
+the 3.5 ns that the top level's budgets assume; the repeaters of the far
+trunks, which hold the clock slew limit, add about 0.14 ns there (record *The
+bandwidth rule and power-up reset*). The top level must allow for 3.577 ns
+until a layout meets the target.
 
 .. list-table::
    :header-rows: 1
@@ -435,21 +385,21 @@ over every register, clock gate and SRAM clock pin. ``tsc``, ``tsc_m1`` and
      - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 2.745 to 3.232
-     - 0.487
+     - 3.028 to 3.577
+     - 0.548
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.492 to 1.773
-     - 0.281
+     - 1.641 to 1.963
+     - 0.322
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 0.970 to 1.160
-     - 0.190
+     - 1.075 to 1.276
+     - 0.201
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.101 to 3.199 ns (port 0) and 3.080 to
-3.206 ns (port 1) at ss. The skew at ss leaves 113 ps of the limit. cfg_clk
-reaches its registers in 0.897 to 0.910 ns at ss in the three revisions.
+The SRAM clock pins arrive at 3.430 to 3.562 ns (port 0) and 3.432 to
+3.538 ns (port 1) at ss. cfg_clk reaches its registers in 1.050 to 1.063 ns
+at ss.
 
 Resets
 ======
@@ -512,23 +462,16 @@ What differs from ``tsc``:
 - Every path between clk and cfg_clk, and from each reset pin to its
   synchronizer, is bounded at 8.0 ns in both modes (10 ns in ``tsc``).
 - There is no ``BW_HOLD``. The grade holds spare cells as the base does,
-  1,311 in 78 groups (1,228 gates and flops usable; 5 pins without an
-  access point). The control units' registers are within 127.6 um of a
-  group and every other cell within 248.1 um. A group in the channel between
-  table 7 and the history SRAM holds buffers and inverters only. Through the
-  nets that the metal-only ``BW_HOLD`` patch would cut or extend, the grade
-  keeps 0.742 ns of setup slack at ss on the ``CONTROL`` read value and
-  0.863 ns or more on the rise and fall conditions. But ``tsc_100`` cannot
-  take ``BW_HOLD`` by metal as placed. The patch made by
-  ``make CONFIG=tsc_100 m1-gds m1-paths`` on the kept layout (run 70) routes
-  clean with one spare passed over, and misses setup at ss by 0.300 ns
-  through the AND gate of channel 4's fall condition, with 11 pins over their
-  slew limit. It would take a spare buffer within about 50 um of each small
-  driver of the LMS comparisons, which needs a new layout of the grade
-  (record *The 100 MHz speed grade*, section *The patch trial from make*).
+  1,219 in 73 groups (every pin reachable). The control units' registers are
+  within 124.2 um of a group and every other cell within 285.2 um. Through
+  the nets that the metal-only ``BW_HOLD`` patch would cut or extend, the
+  grade keeps 0.700 ns of setup slack at ss (``make CONFIG=tsc_100
+  check-patch-points``). No trial of the patch was made on this layout.
 
 The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
-70, over every register, clock gate, spare flop and SRAM clock pin):
+86, over every register, clock gate, spare flop and SRAM clock pin). At ss the
+latest sink is 0.236 ns over the 3.5 ns target, from the repeaters of the far
+trunks that the grade takes from the base's tree:
 
 .. list-table::
    :header-rows: 1
@@ -538,26 +481,23 @@ The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
      - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 2.929 to 3.434
-     - 0.505
+     - 3.191 to 3.736
+     - 0.545
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.611 to 1.882
-     - 0.271
+     - 1.732 to 2.042
+     - 0.310
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 1.052 to 1.232
-     - 0.180
+     - 1.125 to 1.335
+     - 0.210
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.274 to 3.419 ns at ss, and cfg_clk reaches
-its registers in 1.068 to 1.106 ns. The top level's tree must allow for an
-insertion up to 0.20 ns longer than that of ``tsc`` at ss.
+The SRAM clock pins arrive at 3.571 to 3.721 ns at ss, and cfg_clk reaches
+its registers in 1.410 to 1.432 ns.
 
 The grade's power goal on the workload at tt is 97.7 mW (the SRAMs' 27 mW
 and the base's other 53 mW at the same energy per frame), and the README's
 table gives its measured power. Software and the chip controller see the
-same block as in ``tsc``. One run of the testbench fails at a 10 ns clk and
-stands open in sign-off: the bandwidth loop's settling after a step (section
-*The bandwidth loop after a step*).
+same block as in ``tsc``.
 

@@ -685,9 +685,11 @@ spare cells. A flow stage places them in groups on fixed sites where the logic
 is, in two passes. The first runs after the first global placement, ahead of
 the scan stitch:
 
-- groups at the sites that the trial of the ``BW_HOLD`` patch gave, by the LMS
-  unit's comparisons and the configuration engine's write enable, read decode
-  and response bit;
+- groups by the points that the ``BW_HOLD`` patch reaches, found in the
+  placement: the bandwidth estimate registers of channels 1 and 2, 3 to 5 and
+  6 and 7, whose select logic reads the rise and fall conditions, and the
+  configuration engine's write enable gate, request address and data and the
+  response FIFO's bit 1;
 - one group in each 280 um square of the die that holds 40 cells or more, at
   the centroid of those cells, and further groups until every register of the
   LMS unit, the tap fetch and the configuration engine is within 150 um of a
@@ -708,10 +710,10 @@ no chain's last flop changes. The groups hold:
 - each, a mux2, NAND2, NOR2, AND2, OR2, two inverters, an AOI21, an
   OAI21, an XOR2, a buffer of drive 4, a hold delay cell (dlygate4sd3) and an
   antenna diode, with one tie cell whose low output ties every input;
-- at the trial's sites, three AND2, two OR2 and two buffers more, and within
-  100 um of a configuration engine register, a mux2, AND2, OR2 and buffer
-  more, sized from the trial of the ``BW_HOLD`` patch on the placed base
-  (record *Spare cells and the metal-only revision*);
+- at the patch's points, three AND2, two OR2 and two buffers more, and
+  within 100 um of a configuration engine register, a mux2, AND2, OR2 and
+  buffer more, sized from the trial of the ``BW_HOLD`` patch on the placed
+  base (record *Spare cells and the metal-only revision*);
 - two scan flops of the design's type (sdfxtp_1) only in groups within 120 um
   (a leaf's span) of a clk register. They are clk sinks on the register tree
   and sit in the scan chains, so a used one is clocked and testable without a
@@ -721,11 +723,11 @@ no chain's last flop changes. The groups hold:
 
 The spares are named ``spare_gNN_...``, fixed, and their logic cells and tie
 nets are dont_touch, so detailed placement, the tree script, repair and the late
-change leave them where they stand. Outputs are left open. The layout has 74
-groups (49 of the first pass, 25 of the cover pass) and 1,229 spare cells,
-104 of them flops, 9,388 um2: 3.2% of the 38,385 standard cells, above the
-2% first planned, since the cover pass serves the edge strips and the east
-side with groups of their own.
+change leave them where they stand. Outputs are left open. The layout of
+run 86 has 75 groups (50 of the first pass, 25 of the cover pass) and 1,247
+spare cells, 112 of them flops: 2.9% of the 43,344 standard
+cells, above the 2% first planned, since the cover pass serves the edge
+strips and the east side with groups of their own.
 
 Scan
 ----
