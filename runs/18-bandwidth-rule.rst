@@ -297,3 +297,23 @@ The rule and its logic were laid out again in every configuration (runs 74 to
   at ss in the post-route repair's report, over the 3.5 ns target. One
   driver a far trunk instead loaded the port net, which a buf_4 drives, past
   the limit (run 85).
+
+Sign-off of run 86
+==================
+
+``signoff run --record`` on each configuration of run 86:
+
+- ``tsc``: the run was still going when these notes were written; see the README
+- ``tsc_100``: SIGNOFF PASS (30 checks), 95.81 mW, +0.109 ns of setup at
+  ss, +0.096 ns of hold at ff.
+- ``tsc_eco``: SIGNOFF FAIL, 27 checks passing; ``electrical`` (the patch's
+  slew), ``slack`` (-0.309 ns at ss through the patch) and ``goals``
+  (83.855 mW against the power goal of 80; not traced).
+- ``tsc_m1``: the run was stopped with the process group of a grade run
+  that was restarted, after 15 checks: 13 passed and ``electrical`` (20 pins
+  over the slew limit, worst 1.296 ns at ``rebuffer23006/A``) and ``slack``
+  (-0.308 ns at ss, ``u_correlator.sum_e[4]`` to ``u_lms.bw_est[76]``) failed.
+  It was not run again.
+
+The own checks of ``tsc`` and ``tsc_100`` and their figures are in the README.
+The views were not written or checked on run 86.

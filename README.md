@@ -77,14 +77,14 @@ run was made this round.
 | Figure | `tsc` | `tsc_m1` | `tsc_eco` | `tsc_100` | Limit |
 |---|---|---|---|---|---|
 | clk period at ss | 13.33 ns | 13.33 ns | 13.33 ns | 10.0 ns | |
-| Verdict (`--record`) | not finished | FAIL: electrical (20 pins over the slew limit) and slack (-0.308 ns); 13 checks passed before the run was stopped with its process group, and the layout checks did not run | not finished | not finished | |
-| Power, workload at tt | run not finished | not read | run not finished | run not finished | 80 mW; 97.7 mW for `tsc_100` |
-| Setup slack at ss, func | run not finished | not read | run not finished | run not finished | 0 |
-| Hold slack at ff | run not finished | not read | run not finished | run not finished | 0 |
-| IR drop | run not finished | not read | run not finished | run not finished | 3% |
+| Verdict (`--record`) | not finished | FAIL: electrical (20 pins over the slew limit) and slack (-0.308 ns); 13 checks passed before the run was stopped with its process group, and the layout checks did not run | SIGNOFF FAIL: 27 pass; slack, electrical, goals fail | SIGNOFF PASS (30) | |
+| Power, workload at tt | run not finished | not read | 83.85 mW | 95.81 mW | 80 mW; 97.7 mW for `tsc_100` |
+| Setup slack at ss, func | run not finished | not read | -0.309 ns | +0.109 ns | 0 |
+| Hold slack at ff | run not finished | not read | +0.085 ns | +0.096 ns | 0 |
+| IR drop | run not finished | not read | 0.185% | 0.216% | 3% |
 | clk insertion / skew at ss (own check) | 3.577 / 0.548 ns (fails) | same tree | same tree | 3.736 / 0.545 ns (fails) | 3.5 / 0.6 ns |
 | Cells changed (sign-off's count) | | 0 (89 nets routed again) | 136 of 1,300 | new layout; pins and outline of `tsc` | 0; 3% |
-| Coverage (lines, branches); mutants (all / control) | run not finished | not read | run not finished | run not finished | 90%; 85% / 70% |
+| Coverage (lines, branches); mutants (all / control) | run not finished | not read | 100%, 100%; 96.7% / 100% | 100%, 100%; 96.7% / 100% | 90%; 85% / 70% |
 | Utilization at the floorplan (own check) | 46.00% | same cells | same cells | 46.24% (fails) | 45% within 1 point |
 | Setup at ss through the `BW_HOLD` patch points (own check) | | | | 0.700 ns | 0.6 ns |
 
@@ -103,9 +103,10 @@ fault case on `CONFIG=tsc_100`), every fault case failing as it must:
 | Spare reach (control registers; any cell) | 122.8 um; fails: 313.8 um | 124.2 um; 285.2 um |
 | Setup at ss through the `BW_HOLD` patch points | | 0.700 ns |
 
-Not run this round: `checks-m1`, `checks-eco`, `make views` with
-`check-views`, and `check-spares-fault` on `tsc` (make stopped at the failing
-spare check). `check-released` passes against `runs/layouts.txt`, which was
+`make check-masks` finds mcon, met1, via, met2, via2, met3, via3 and met4
+changed between `tsc` and `tsc_m1`, and no other layer. Not run this round:
+the rest of `checks-m1`, `checks-eco`, `make views` with `check-views`, and
+`check-spares-fault` on `tsc` (make stopped at the failing spare check). `check-released` passes against `runs/layouts.txt`, which was
 written from this same build.
 
 Open on main:
@@ -114,7 +115,9 @@ Open on main:
   metal-only patch of `BW_HOLD` leaves 20 pins over the slew limit and
   -0.308 ns of setup at ss (from `u_correlator.sum_e[4]` through a gated
   condition to `u_lms.bw_est[76]`), and sign-off fails both revisions on
-  `electrical` and `slack`; `tsc_eco` inherits them. The LMS unit's
+  `electrical` and `slack`; `tsc_eco` inherits them, and its sign-off also
+  fails the power goal at 83.85 mW against 80 (the base reads its figure below;
+  the cause was not traced). The LMS unit's
   conditions now lie over 400 um, and the BW_HOLD bit, the `CONTROL` decode
   and the cut conditions compete for the few spare buffers by the engine and
   the estimate registers: trials that served one of them first moved the
