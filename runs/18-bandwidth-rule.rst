@@ -303,7 +303,9 @@ Sign-off of run 86
 
 ``signoff run --record`` on each configuration of run 86:
 
-- ``tsc``: the run was still going when these notes were written; see the README
+- ``tsc``: SIGNOFF FAIL on ``goals`` alone (28 checks pass): 83.174 mW
+  against the power goal of 80 (78.525 mW on run 80; not traced), +1.025 ns
+  of setup at ss, +0.085 ns of hold at ff
 - ``tsc_100``: SIGNOFF PASS (30 checks), 95.81 mW, +0.109 ns of setup at
   ss, +0.096 ns of hold at ff.
 - ``tsc_eco``: SIGNOFF FAIL, 27 checks passing; ``electrical`` (the patch's

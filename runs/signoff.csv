@@ -2,19 +2,19 @@ name,figure,value
 tsc,bench_frames_per_cycle,1
 tsc,bench_latency_cycles,6
 tsc,bench_tap_update_cycles,5
-tsc,cell_area_um2,401676
+tsc,cell_area_um2,437912
 tsc,core_area_um2,4.58893e+06
 tsc,die_area_um2,4.68206e+06
-tsc,excepted_endpoints,432
+tsc,excepted_endpoints,440
 tsc,exceptions,18
-tsc,hold_slack_ns,0.103642
+tsc,hold_slack_ns,0.08457
 tsc,max_delays_ns,10
 tsc,period_ns,13.33
-tsc,power_mw,77.7892
-tsc,setup_slack_ns,1.18216
-tsc,synth_cells,24601
-tsc,timed_endpoints,23610
-tsc,wire_length_um,2.9726e+06
+tsc,power_mw,83.1743
+tsc,setup_slack_ns,1.02542
+tsc,synth_cells,26330
+tsc,timed_endpoints,23646
+tsc,wire_length_um,3.36725e+06
 tsc_100,bench_frames_per_cycle,1
 tsc_100,bench_latency_cycles,6
 tsc_100,bench_tap_update_cycles,5

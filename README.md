@@ -77,14 +77,14 @@ run was made this round.
 | Figure | `tsc` | `tsc_m1` | `tsc_eco` | `tsc_100` | Limit |
 |---|---|---|---|---|---|
 | clk period at ss | 13.33 ns | 13.33 ns | 13.33 ns | 10.0 ns | |
-| Verdict (`--record`) | not finished | FAIL: electrical (20 pins over the slew limit) and slack (-0.308 ns); 13 checks passed before the run was stopped with its process group, and the layout checks did not run | SIGNOFF FAIL: 27 pass; slack, electrical, goals fail | SIGNOFF PASS (30) | |
-| Power, workload at tt | run not finished | not read | 83.85 mW | 95.81 mW | 80 mW; 97.7 mW for `tsc_100` |
-| Setup slack at ss, func | run not finished | not read | -0.309 ns | +0.109 ns | 0 |
-| Hold slack at ff | run not finished | not read | +0.085 ns | +0.096 ns | 0 |
-| IR drop | run not finished | not read | 0.185% | 0.216% | 3% |
+| Verdict (`--record`) | SIGNOFF FAIL: 28 pass; goals fail | FAIL: electrical (20 pins over the slew limit) and slack (-0.308 ns); 13 checks passed before the run was stopped with its process group, and the layout checks did not run | SIGNOFF FAIL: 27 pass; slack, electrical, goals fail | SIGNOFF PASS (30) | |
+| Power, workload at tt | 83.17 mW | not read | 83.85 mW | 95.81 mW | 80 mW; 97.7 mW for `tsc_100` |
+| Setup slack at ss, func | +1.025 ns | not read | -0.309 ns | +0.109 ns | 0 |
+| Hold slack at ff | +0.085 ns | not read | +0.085 ns | +0.096 ns | 0 |
+| IR drop | 0.185% | not read | 0.185% | 0.216% | 3% |
 | clk insertion / skew at ss (own check) | 3.577 / 0.548 ns (fails) | same tree | same tree | 3.736 / 0.545 ns (fails) | 3.5 / 0.6 ns |
 | Cells changed (sign-off's count) | | 0 (89 nets routed again) | 136 of 1,300 | new layout; pins and outline of `tsc` | 0; 3% |
-| Coverage (lines, branches); mutants (all / control) | run not finished | not read | 100%, 100%; 96.7% / 100% | 100%, 100%; 96.7% / 100% | 90%; 85% / 70% |
+| Coverage (lines, branches); mutants (all / control) | 100%, 100%; 96.7% / 100% | not read | 100%, 100%; 96.7% / 100% | 100%, 100%; 96.7% / 100% | 90%; 85% / 70% |
 | Utilization at the floorplan (own check) | 46.00% | same cells | same cells | 46.24% (fails) | 45% within 1 point |
 | Setup at ss through the `BW_HOLD` patch points (own check) | | | | 0.700 ns | 0.6 ns |
 
@@ -111,13 +111,17 @@ written from this same build.
 
 Open on main:
 
+- **Power of `tsc` is 83.17 mW on the workload at tt, over the 80 mW goal**,
+  and sign-off fails `tsc` on that goal alone (28 checks pass). Run 80's
+  layout, with the skew comparisons isolated and without the far trunk
+  repeaters, read 78.53 mW; which of the two changes (or the new placement)
+  took the 4.6 mW was not traced. `tsc_eco` reads 83.85 mW.
 - **`tsc_m1` and `tsc_eco` do not close.** On the layout of run 86 the
   metal-only patch of `BW_HOLD` leaves 20 pins over the slew limit and
   -0.308 ns of setup at ss (from `u_correlator.sum_e[4]` through a gated
   condition to `u_lms.bw_est[76]`), and sign-off fails both revisions on
   `electrical` and `slack`; `tsc_eco` inherits them, and its sign-off also
-  fails the power goal at 83.85 mW against 80 (the base reads its figure below;
-  the cause was not traced). The LMS unit's
+  fails the power goal at 83.85 mW against 80. The LMS unit's
   conditions now lie over 400 um, and the BW_HOLD bit, the `CONTROL` decode
   and the cut conditions compete for the few spare buffers by the engine and
   the estimate registers: trials that served one of them first moved the
