@@ -250,7 +250,13 @@ The LMS unit keeps eight skew estimates and eight bandwidth estimates, 16-bit
 unsigned, each reset to 0x8000. In the block-end cycle, if the loop is enabled:
 
 - skew error of channel k = C(k) - C(k-1), k = 1..7;
-- bandwidth error of channel k = 12 E(k) - T - 4 E(0), k = 1..7;
+- the *band* of the input is read from the snapshot, that is from the sums of
+  the previous block: *low* when T < 8 C(0), *high* when 256 C(0) + T < 0,
+  and *middle* otherwise, with s = 1, -1 and 0 in the three bands; the
+  snapshot holds 0 until the first block end, which gives the middle band;
+- bandwidth error of channel k = 12 F(k) - (F(0) + ... + F(7)) - 4 F(0),
+  k = 1..7, with F(j) = 4 E(j) + s (E(j-1) + E(j+1)) and the channels counted
+  round the frame (E(-1) is E(7) and E(8) is E(0));
 - channel 0 is the reference for both and is never stepped;
 - each other estimate moves by its step size (``MU_SKEW`` or ``MU_BW``) up if
   its error is positive and down if it is negative, saturating at 0 and 0xFFFF,
@@ -267,22 +273,34 @@ swap go on as before. With ``BW_HOLD`` at 0 the revisions behave exactly as
 ``tsc``.
 
 A channel that samples late has C(k) > C(k-1), so its skew estimate rises. A
-channel with more high-frequency gain than the others has 12 E(k) > T + 4 E(0),
-so its bandwidth estimate rises. The tables must therefore map a higher skew index to
-a correction for a later channel, and a higher bandwidth index to less
-high-frequency gain. Both stepped values are formed from the estimate registers
-ahead of block end, so the update cycle only compares and selects. The new
-estimates hold from the cycle after block end.
+channel with more high-frequency gain than the others has a positive bandwidth
+error, so its bandwidth estimate rises. The tables must therefore map a higher
+skew index to a correction for a later channel, and a higher bandwidth index to
+less high-frequency gain. Both stepped values are formed from the estimate
+registers ahead of block end, and the band from the snapshot, so the update
+cycle only sums, compares and selects. The new estimates hold from the cycle
+after block end.
 
 The skew error of channel 1 compares C(1) with C(0), so every skew estimate is
 tied, pair by pair, to channel 0. The bandwidth error compares each channel with
-(T + 4 E(0)) / 12, which weighs channel 0 by a third and the mean of the eight
-sums by two thirds. E(k) also grows with the residual high-frequency gain of
-channels k-1 and k+1, because e(k) takes in a(k-1) and a(k+1). Against the mean
-alone, an offset shared by channels 1 to 7 shows only through channel 0's
-eighth, and a channel that is still short moves its matched neighbours away
-from their rows. Against E(0) alone, the residual gain of channels 1 and 7
-enters every channel's error.
+a third of channel 0 and two thirds of the mean. Against the mean alone, an
+offset shared by channels 1 to 7 shows only through channel 0's eighth; against
+channel 0 alone, the residual gain of channels 1 and 7 enters every channel's
+error.
+
+E(k) grows with the residual high-frequency gain of channels k-1 and k+1 as well
+as with channel k's own, because e(k) takes in a(k-1) and a(k+1): a neighbour's
+residual enters E(k) with the correlation of the second difference between
+neighbouring samples, cos 2 pi f for a tone at f, against twice that weight for
+the channel's own. Below about 0.15 of the sample rate the neighbours weigh
+almost as much as the channel, and the sign steps balance with a channel a row
+or two off while its neighbours sit off the other way; above about 0.28 the
+neighbours' share has the opposite sign. F(j) adds a quarter of the neighbours'
+energy in the low band and takes it away in the high band, which removes most of
+their share at either edge. For one tone at f, T / 8 C(0) is close to
+(2 - 2 cos 2 pi f)^2 / cos 2 pi f, so the low band is f below 0.150 and the high
+band f above 0.277; the sums of the previous block decide, so the band follows a
+change of the input one block late.
 
 Settling
 --------

@@ -16,7 +16,7 @@
      .sum_c         (sum_c),
      .sum_e         (sum_e),
      .sum_t         (sum_t),
-@@ -366,6 +368,7 @@
+@@ -367,6 +369,7 @@
      .clk_reset_pending (clk_reset_pending),
      .flush_ack         (flush_ack),
      .loop_enable       (loop_enable),
@@ -70,15 +70,14 @@
    input  logic [8*28-1:0] sum_c,
    input  logic [8*30-1:0] sum_e,
    input  logic [32:0]     sum_t,
-@@ -76,8 +77,8 @@
-     assign e_this = block_e[k*30 +: 30];
-     assign bw_error = $signed({4'd0, e_this, 3'd0}) + $signed({5'd0, e_this, 2'd0})
-                     - $signed({4'd0, block_t}) - $signed({5'd0, e_first, 2'd0});
--    assign bw_rise[k] = !bw_error[36] & (bw_error != '0);
--    assign bw_fall[k] = bw_error[36];
-+    assign bw_rise[k] = !bw_error[36] & (bw_error != '0) & !bw_hold;
-+    assign bw_fall[k] = bw_error[36] & !bw_hold;
+@@ -104,8 +105,8 @@
+     assign side = ({38{band_low | band_high}} & {4'd0, neighbours, 1'b0}) ^ {38{band_high}};
+     assign bw_error = $signed({3'd0, triple[k], 3'd0}) + $signed(side) - reference
+                     + $signed({37'd0, band_high});
+-    assign bw_rise[k] = !bw_error[37] & (bw_error != '0);
+-    assign bw_fall[k] = bw_error[37];
++    assign bw_rise[k] = !bw_error[37] & (bw_error != '0) & !bw_hold;
++    assign bw_fall[k] = bw_error[37] & !bw_hold;
    end
  
    // NEXT ESTIMATES
-Only in c/rtl: tsc_lms.sv.orig

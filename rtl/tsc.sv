@@ -177,6 +177,7 @@ module tsc #(
     .sum_t         (sum_t),
     .snap_c        (snap_c),
     .snap_e        (snap_e),
+    .snap_t        (snap_t),
     .mu_skew       (mu_skew),
     .mu_bw         (mu_bw),
     .e_min         (e_min),

@@ -10,6 +10,7 @@ module tsc_lms (
   input  logic [32:0]     sum_t,
   input  logic [8*28-1:0] snap_c,
   input  logic [8*30-1:0] snap_e,
+  input  logic [32:0]     snap_t,
   input  logic [15:0]     mu_skew,
   input  logic [15:0]     mu_bw,
   input  logic [31:0]     e_min,
@@ -54,30 +55,57 @@ module tsc_lms (
   assign hold_all = block_t[32:1] < e_min;
   assign step = block_end & loop_enable & !hold_all;
 
-  // The bandwidth error 12 E(k) - T - 4 E(0) compares a channel with a third of channel 0's
-  // energy and two thirds of the mean. The mean alone sees an offset shared by channels 1 to 7
-  // through channel 0's eighth only, and E(0) alone carries the residual gain of channels 1 and
-  // 7 into every error. Its four terms are summed at once, so the update takes one carry chain.
-  logic [29:0] e_first;
+  // BAND OF THE INPUT
+  // From the previous block's snapshot: low when T < 8 C(0), high when 256 C(0) + T < 0. A
+  // low band weighs each channel's neighbours into its energy (s = 1), a high band takes them
+  // out (s = -1), and the middle band leaves the energy alone (s = 0).
+  logic signed [27:0] c_first_snap;
+  logic               band_low;
+  logic               band_high;
 
-  assign e_first = block_e[29:0];
+  assign c_first_snap = snap_c[27:0];
+  assign band_low = $signed({2'b00, snap_t}) < $signed({{4{c_first_snap[27]}}, c_first_snap, 3'd0});
+  assign band_high = $signed({{2{c_first_snap[27]}}, c_first_snap, 8'd0}) + $signed({5'd0, snap_t}) < 0;
+
+  // BANDWIDTH ERRORS
+  // F(k) = 4 E(k) + s (E(k-1) + E(k+1)), channels counted round the frame, and the error of
+  // channel k is 12 F(k) - (F(0) + ... + F(7)) - 4 F(0). The sum below is half of it:
+  // 8 P(k) + 2 s (P(k-1) + P(k+1)) - R, with P(j) = 3 E(j) and the shared
+  // R = 2 T + 8 E(0) + s (T + 2 E(7) + 2 E(1)). A negative s takes the one's complement and
+  // adds the ones back as a carry.
+  logic [31:0] triple [8];
+
+  for (genvar j = 0; j < 8; j++) begin : g_triple
+    assign triple[j] = {1'b0, block_e[j*30 +: 30], 1'b0} + {2'b00, block_e[j*30 +: 30]};
+  end
+
+  logic        [35:0]        band_sum;
+  logic        [37:0]        band_term;
+  logic signed [37:0]        reference;
+
+  assign band_sum = {3'd0, block_t} + {5'd0, block_e[7*30 +: 30], 1'b0} + {5'd0, block_e[1*30 +: 30], 1'b0};
+  assign band_term = ({38{band_low | band_high}} & {2'b00, band_sum}) ^ {38{band_high}};
+  assign reference = $signed({4'd0, block_t, 1'b0}) + $signed({5'd0, block_e[29:0], 3'd0})
+                   + $signed(band_term) + $signed({37'd0, band_high});
 
   for (genvar k = 1; k < 8; k++) begin : g_error
     logic signed [27:0] c_this;
     logic signed [27:0] c_before;
-    logic [29:0]        e_this;
-    logic signed [36:0] bw_error;
+    logic        [32:0] neighbours;
+    logic        [37:0] side;
+    logic signed [37:0] bw_error;
 
     assign c_this = sum_c[k*28 +: 28];
     assign c_before = sum_c[(k-1)*28 +: 28];
     assign skew_rise[k] = c_this > c_before;
     assign skew_fall[k] = c_this < c_before;
 
-    assign e_this = block_e[k*30 +: 30];
-    assign bw_error = $signed({4'd0, e_this, 3'd0}) + $signed({5'd0, e_this, 2'd0})
-                    - $signed({4'd0, block_t}) - $signed({5'd0, e_first, 2'd0});
-    assign bw_rise[k] = !bw_error[36] & (bw_error != '0);
-    assign bw_fall[k] = bw_error[36];
+    assign neighbours = {1'b0, triple[k-1]} + {1'b0, triple[(k+1)%8]};
+    assign side = ({38{band_low | band_high}} & {4'd0, neighbours, 1'b0}) ^ {38{band_high}};
+    assign bw_error = $signed({3'd0, triple[k], 3'd0}) + $signed(side) - reference
+                    + $signed({37'd0, band_high});
+    assign bw_rise[k] = !bw_error[37] & (bw_error != '0);
+    assign bw_fall[k] = bw_error[37];
   end
 
   // NEXT ESTIMATES
