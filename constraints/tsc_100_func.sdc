@@ -94,3 +94,19 @@ set_max_delay 8.0 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_cloc
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 # No fixed phase in this direction either, so its hold check is dropped too.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+
+# LMS UPDATE
+# The update reads the snapshot two cycles after block end, and the snapshot loads only at block
+# end, at least 4,096 cycles apart, so its paths into the estimates have two cycles (the bench
+# asserts that no snapshot load comes in the cycle before an update). The layout's flat netlist
+# names the cells with dots, synthesis by the unit's path.
+set snapshot_cells [get_cells -quiet u_correlator.snap_*]
+set estimate_cells [get_cells -quiet {u_lms.skew_est* u_lms.bw_est*}]
+if {[llength $snapshot_cells] == 0} {
+    set snapshot_cells [get_cells u_correlator/snap_*]
+    set estimate_cells [get_cells {u_lms/skew_est* u_lms/bw_est*}]
+}
+# Two cycles from a snapshot load to the estimate load.
+set_multicycle_path -setup 2 -from $snapshot_cells -to $estimate_cells
+# The hold check stays at the launching edge.
+set_multicycle_path -hold 1 -from $snapshot_cells -to $estimate_cells

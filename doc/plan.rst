@@ -234,7 +234,8 @@ derivative, products and squares, and the add). In the block-end cycle:
   them until the next block end;
 - the sums and the frame counter clear, so the next counted frame starts a new
   block;
-- the LMS unit computes the update (next section);
+- if the loop is enabled, the LMS unit updates the estimates from the
+  snapshot two cycles later (next section);
 - if the loop is enabled, the correlator starts *waiting*: it counts no frame
   until a frame with a new tap epoch arrives, so the next block counts only
   frames corrected with the new taps.
@@ -247,14 +248,14 @@ Estimates and update
 --------------------
 
 The LMS unit keeps eight skew estimates and eight bandwidth estimates, 16-bit
-unsigned, each reset to 0x8000. In the block-end cycle, if the loop is enabled:
+unsigned, each reset to 0x8000. If the loop is enabled at block end, the unit
+updates them at the end of the second cycle after block end, from the sums in
+the snapshot:
 
 - skew error of channel k = C(k) - C(k-1), k = 1..7;
-- the *band* of the input is read from the snapshot, that is from the sums of
-  the previous block: *low* when T < 8 C(0), *high* when 256 C(0) + T < 0,
-  and *middle* otherwise, with s = 1, -1 and 0 in the three bands; the
-  snapshot holds 0 until the first block end, which gives the middle band;
-- bandwidth error of channel k = 12 F(k) - (F(0) + ... + F(7)) - 4 F(0),
+- the input is in the *low band* when T < 8 C(0), and s = 1 there and 0
+  otherwise;
+- bandwidth error of channel k = 16 F(k) - (F(0) + ... + F(7)) - 8 F(0),
   k = 1..7, with F(j) = 4 E(j) + s (E(j-1) + E(j+1)) and the channels counted
   round the frame (E(-1) is E(7) and E(8) is E(0));
 - channel 0 is the reference for both and is never stepped;
@@ -268,7 +269,7 @@ unsigned, each reset to 0x8000. In the block-end cycle, if the loop is enabled:
 ``BW_HOLD`` resets to 0 with the clk domain. The chip controller's start-up
 sequence sets it while the skew estimates converge and clears it afterwards.
 While it is 1 a configuration write to ``BW_EST[k]`` still takes effect, and the
-snapshots, the history burst of the 16 snapshots, the fetch at block end and the
+snapshots, the history burst of the 16 snapshots, the fetch after block end and the
 swap go on as before. With ``BW_HOLD`` at 0 the revisions behave exactly as
 ``tsc``.
 
@@ -276,31 +277,26 @@ A channel that samples late has C(k) > C(k-1), so its skew estimate rises. A
 channel with more high-frequency gain than the others has a positive bandwidth
 error, so its bandwidth estimate rises. The tables must therefore map a higher
 skew index to a correction for a later channel, and a higher bandwidth index to
-less high-frequency gain. Both stepped values are formed from the estimate
-registers ahead of block end, and the band from the snapshot, so the update
-cycle only sums, compares and selects. The new estimates hold from the cycle
-after block end.
+less high-frequency gain. The snapshot holds from the cycle after block end to
+the next block end, at least 4,096 cycles later, so the update's arithmetic has
+two cycles and switches once a block. The new estimates hold from the third
+cycle after block end.
 
 The skew error of channel 1 compares C(1) with C(0), so every skew estimate is
 tied, pair by pair, to channel 0. The bandwidth error compares each channel with
-a third of channel 0 and two thirds of the mean. Against the mean alone, an
-offset shared by channels 1 to 7 shows only through channel 0's eighth; against
-channel 0 alone, the residual gain of channels 1 and 7 enters every channel's
-error.
+half of channel 0 and half of the mean. Against the mean alone, an offset shared
+by channels 1 to 7 shows only through channel 0's eighth; against channel 0
+alone, the residual gain of channels 1 and 7 enters every channel's error.
 
 E(k) grows with the residual high-frequency gain of channels k-1 and k+1 as well
-as with channel k's own, because e(k) takes in a(k-1) and a(k+1): a neighbour's
-residual enters E(k) with the correlation of the second difference between
-neighbouring samples, cos 2 pi f for a tone at f, against twice that weight for
+as with channel k's own, because e(k) takes in a(k-1) and a(k+1). For a tone at
+f, a neighbour's residual enters E(k) with the weight cos 2 pi f, against 2 for
 the channel's own. Below about 0.15 of the sample rate the neighbours weigh
-almost as much as the channel, and the sign steps balance with a channel a row
-or two off while its neighbours sit off the other way; above about 0.28 the
-neighbours' share has the opposite sign. F(j) adds a quarter of the neighbours'
-energy in the low band and takes it away in the high band, which removes most of
-their share at either edge. For one tone at f, T / 8 C(0) is close to
-(2 - 2 cos 2 pi f)^2 / cos 2 pi f, so the low band is f below 0.150 and the high
-band f above 0.277; the sums of the previous block decide, so the band follows a
-change of the input one block late.
+almost as much as the channel, and the sign steps can balance with a channel a
+row or two off while its neighbours sit off the other way. F(j) adds a quarter
+of the neighbours' energy there, which removes most of their share. For one
+tone, T / 8 C(0) is close to (2 - 2 cos 2 pi f)^2 / cos 2 pi f, so the low band
+is f below 0.150.
 
 Settling
 --------
@@ -373,23 +369,25 @@ other bits. With block end in cycle b and the loop enabled:
    * - Cycle
      - Event
    * - b
+     - block end; the snapshot loads at the end of the cycle
+   * - b+2
      - LMS update; estimates load at the end of the cycle
-   * - b+1
+   * - b+3
      - the fetch starts: the SRAM input registers of all eight tables load the
        read of the new addresses at the end of the cycle
-   * - b+2
+   * - b+4
      - the SRAMs capture the reads at the end of the cycle
-   * - b+3
+   * - b+5
      - read data after the falling edge; the shadow taps load at the end of
        the cycle
-   * - b+4
+   * - b+6
      - the active taps of all eight lanes load from the shadow taps at the end
        of the cycle, and the tap epoch toggles
-   * - b+5
+   * - b+7
      - the new taps are in effect for the frame in LA
 
 The tap update latency, from block end to the first cycle with the new taps in
-effect, is therefore 5 cycles, inside the limit of 8. A fetch command runs the
+effect, is therefore 7 cycles, inside the limit of 8. A fetch command runs the
 same sequence from the cycle in which the engine issues it, and a request that
 meets a running fetch waits for its end.
 

@@ -103,9 +103,6 @@ module tsc #(
   logic [7:0]      x1_a7_prev;
   logic [79:0]     x1_e;
   logic            block_end;
-  logic [8*28-1:0] sum_c;
-  logic [8*30-1:0] sum_e;
-  logic [32:0]     sum_t;
   logic [8*28-1:0] snap_c;
   logic [8*30-1:0] snap_e;
   logic [32:0]     snap_t;
@@ -146,9 +143,6 @@ module tsc #(
     .x1_a7_prev      (x1_a7_prev),
     .x1_e            (x1_e),
     .block_end       (block_end),
-    .sum_c           (sum_c),
-    .sum_e           (sum_e),
-    .sum_t           (sum_t),
     .snap_c          (snap_c),
     .snap_e          (snap_e),
     .snap_t          (snap_t)
@@ -172,9 +166,6 @@ module tsc #(
     .scan_en       (scan_en),
     .block_end     (block_end),
     .loop_enable   (loop_enable),
-    .sum_c         (sum_c),
-    .sum_e         (sum_e),
-    .sum_t         (sum_t),
     .snap_c        (snap_c),
     .snap_e        (snap_e),
     .snap_t        (snap_t),

@@ -10,9 +10,6 @@ module tsc_correlator (
   input  logic [7:0]      x1_a7_prev,
   input  logic [79:0]     x1_e,
   output logic            block_end,
-  output logic [8*28-1:0] sum_c,
-  output logic [8*30-1:0] sum_e,
-  output logic [32:0]     sum_t,
   output logic [8*28-1:0] snap_c,
   output logic [8*30-1:0] snap_e,
   output logic [32:0]     snap_t
@@ -200,6 +197,10 @@ module tsc_correlator (
   end
 
   // BLOCK SUMS
+  logic [8*28-1:0] sum_c;
+  logic [8*30-1:0] sum_e;
+  logic [32:0]     sum_t;
+
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       sum_c <= '0;

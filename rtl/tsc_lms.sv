@@ -5,9 +5,6 @@ module tsc_lms (
   input  logic            scan_en,
   input  logic            block_end,
   input  logic            loop_enable,
-  input  logic [8*28-1:0] sum_c,
-  input  logic [8*30-1:0] sum_e,
-  input  logic [32:0]     sum_t,
   input  logic [8*28-1:0] snap_c,
   input  logic [8*30-1:0] snap_e,
   input  logic [32:0]     snap_t,
@@ -33,15 +30,22 @@ module tsc_lms (
   input  logic [31:0]     hist_dout
 );
 
-  // OPERAND ISOLATION
-  // The energy sums change in every cycle but are compared only at block end, so the bandwidth
-  // errors and the E_MIN compare see them in that cycle alone and 0 otherwise, and do not
-  // switch in the other 4,095.
-  logic [8*30-1:0] block_e;
-  logic [32:0]     block_t;
+  // UPDATE CYCLE
+  // The update reads the snapshot, which loads at block end and then holds for at least 4,096
+  // cycles, and comes two cycles after block end. Its arithmetic is therefore a two-cycle path
+  // (constraints, clk group), and the comparisons switch once a block.
+  logic update_due;
+  logic update;
 
-  assign block_e = sum_e & {8*30{block_end}};
-  assign block_t = sum_t & {33{block_end}};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update_due <= 1'b0;
+      update <= 1'b0;
+    end else begin
+      update_due <= block_end & loop_enable;
+      update <= update_due;
+    end
+  end
 
   // ERROR SIGNS
   logic       hold_all;
@@ -52,60 +56,49 @@ module tsc_lms (
   (* keep *) logic [7:1] bw_rise;
   (* keep *) logic [7:1] bw_fall;
 
-  assign hold_all = block_t[32:1] < e_min;
-  assign step = block_end & loop_enable & !hold_all;
+  assign hold_all = snap_t[32:1] < e_min;
+  assign step = update & !hold_all;
 
   // BAND OF THE INPUT
-  // From the previous block's snapshot: low when T < 8 C(0), high when 256 C(0) + T < 0. A
-  // low band weighs each channel's neighbours into its energy (s = 1), a high band takes them
-  // out (s = -1), and the middle band leaves the energy alone (s = 0).
-  logic signed [27:0] c_first_snap;
+  logic signed [27:0] c_first;
   logic               band_low;
-  logic               band_high;
 
-  assign c_first_snap = snap_c[27:0];
-  assign band_low = $signed({2'b00, snap_t}) < $signed({{4{c_first_snap[27]}}, c_first_snap, 3'd0});
-  assign band_high = $signed({{2{c_first_snap[27]}}, c_first_snap, 8'd0}) + $signed({5'd0, snap_t}) < 0;
+  assign c_first = snap_c[27:0];
+  assign band_low = $signed({2'b00, snap_t}) < $signed({{4{c_first[27]}}, c_first, 3'd0});
 
   // BANDWIDTH ERRORS
-  // F(k) = 4 E(k) + s (E(k-1) + E(k+1)), channels counted round the frame, and the error of
-  // channel k is 12 F(k) - (F(0) + ... + F(7)) - 4 F(0). The sum below is half of it:
-  // 8 P(k) + 2 s (P(k-1) + P(k+1)) - R, with P(j) = 3 E(j) and the shared
-  // R = 2 T + 8 E(0) + s (T + 2 E(7) + 2 E(1)). A negative s takes the one's complement and
-  // adds the ones back as a carry.
-  logic [31:0] triple [8];
+  // F(j) = 4 E(j) + s (E(j-1) + E(j+1)), channels counted round the frame, with s = 1 in the
+  // low band and 0 otherwise. The error of channel k is 16 F(k) - R, where
+  // R = F(0) + ... + F(7) + 8 F(0) = (4 + 2 s) T + 32 E(0) + 8 s (E(7) + E(1)) is shared.
+  logic [29:0]        e_first;
+  logic [38:0]        reference_band;
+  logic signed [38:0] reference;
 
-  for (genvar j = 0; j < 8; j++) begin : g_triple
-    assign triple[j] = {1'b0, block_e[j*30 +: 30], 1'b0} + {2'b00, block_e[j*30 +: 30]};
-  end
-
-  logic        [35:0]        band_sum;
-  logic        [37:0]        band_term;
-  logic signed [37:0]        reference;
-
-  assign band_sum = {3'd0, block_t} + {5'd0, block_e[7*30 +: 30], 1'b0} + {5'd0, block_e[1*30 +: 30], 1'b0};
-  assign band_term = ({38{band_low | band_high}} & {2'b00, band_sum}) ^ {38{band_high}};
-  assign reference = $signed({4'd0, block_t, 1'b0}) + $signed({5'd0, block_e[29:0], 3'd0})
-                   + $signed(band_term) + $signed({37'd0, band_high});
+  assign e_first = snap_e[29:0];
+  assign reference_band = {39{band_low}} & ({6'd0, snap_e[7*30 +: 30], 3'd0} + {6'd0, snap_e[1*30 +: 30], 3'd0}
+                                            + {5'd0, snap_t, 1'b0});
+  assign reference = $signed({4'd0, snap_t, 2'd0}) + $signed({4'd0, e_first, 5'd0}) + $signed(reference_band);
 
   for (genvar k = 1; k < 8; k++) begin : g_error
     logic signed [27:0] c_this;
     logic signed [27:0] c_before;
-    logic        [32:0] neighbours;
-    logic        [37:0] side;
-    logic signed [37:0] bw_error;
+    logic [29:0]        e_this;
+    logic [33:0]        side_before;
+    logic [33:0]        side_after;
+    logic signed [38:0] bw_error;
 
-    assign c_this = sum_c[k*28 +: 28];
-    assign c_before = sum_c[(k-1)*28 +: 28];
+    assign c_this = snap_c[k*28 +: 28];
+    assign c_before = snap_c[(k-1)*28 +: 28];
     assign skew_rise[k] = c_this > c_before;
     assign skew_fall[k] = c_this < c_before;
 
-    assign neighbours = {1'b0, triple[k-1]} + {1'b0, triple[(k+1)%8]};
-    assign side = ({38{band_low | band_high}} & {4'd0, neighbours, 1'b0}) ^ {38{band_high}};
-    assign bw_error = $signed({3'd0, triple[k], 3'd0}) + $signed(side) - reference
-                    + $signed({37'd0, band_high});
-    assign bw_rise[k] = !bw_error[37] & (bw_error != '0);
-    assign bw_fall[k] = bw_error[37];
+    assign e_this = snap_e[k*30 +: 30];
+    assign side_before = {34{band_low}} & {snap_e[(k-1)*30 +: 30], 4'd0};
+    assign side_after = {34{band_low}} & {snap_e[((k+1)%8)*30 +: 30], 4'd0};
+    assign bw_error = $signed({3'd0, e_this, 6'd0}) + $signed({5'd0, side_before}) + $signed({5'd0, side_after})
+                    - reference;
+    assign bw_rise[k] = !bw_error[38] & (bw_error != '0);
+    assign bw_fall[k] = bw_error[38];
   end
 
   // NEXT ESTIMATES
@@ -149,7 +142,7 @@ module tsc_lms (
       assign bw_up = bw_sum[16] ? 16'hFFFF : bw_sum[15:0];
       assign bw_down = bw_difference[16] ? 16'h0000 : bw_difference[15:0];
 
-      // block-end select
+      // update select
       always_comb begin
         if (skew_write)
           skew_select = est_wr_data;
@@ -181,7 +174,7 @@ module tsc_lms (
   logic estimate_load;
   logic estimate_clk;
 
-  assign estimate_load = (block_end & loop_enable) | est_wr_en | rst;
+  assign estimate_load = update | est_wr_en | rst;
 
   tsc_clock_gate u_estimate_gate (
     .clk     (clk),
@@ -206,7 +199,7 @@ module tsc_lms (
       fetch_req <= 1'b0;
       block_count <= '0;
     end else begin
-      fetch_req <= block_end & loop_enable;
+      fetch_req <= update;
       if (block_end)
         block_count <= block_count + 16'd1;
     end
