@@ -1,6 +1,6 @@
 --- a/rtl/tsc.sv
 +++ b/rtl/tsc.sv
-@@ -110,6 +110,7 @@
+@@ -107,6 +107,7 @@
    logic [8*30-1:0] snap_e;
    logic [32:0]     snap_t;
    logic            loop_enable;
@@ -8,15 +8,15 @@
    logic [15:0]     mu_skew;
    logic [15:0]     mu_bw;
    logic [31:0]     e_min;
-@@ -172,6 +173,7 @@
+@@ -166,6 +167,7 @@
      .scan_en       (scan_en),
      .block_end     (block_end),
      .loop_enable   (loop_enable),
 +    .bw_hold       (bw_hold),
-     .sum_c         (sum_c),
-     .sum_e         (sum_e),
-     .sum_t         (sum_t),
-@@ -367,6 +369,7 @@
+     .snap_c        (snap_c),
+     .snap_e        (snap_e),
+     .snap_t        (snap_t),
+@@ -358,6 +360,7 @@
      .clk_reset_pending (clk_reset_pending),
      .flush_ack         (flush_ack),
      .loop_enable       (loop_enable),
@@ -67,17 +67,17 @@
    input  logic            block_end,
    input  logic            loop_enable,
 +  input  logic            bw_hold,
-   input  logic [8*28-1:0] sum_c,
-   input  logic [8*30-1:0] sum_e,
-   input  logic [32:0]     sum_t,
-@@ -104,8 +105,8 @@
-     assign side = ({38{band_low | band_high}} & {4'd0, neighbours, 1'b0}) ^ {38{band_high}};
-     assign bw_error = $signed({3'd0, triple[k], 3'd0}) + $signed(side) - reference
-                     + $signed({37'd0, band_high});
--    assign bw_rise[k] = !bw_error[37] & (bw_error != '0);
--    assign bw_fall[k] = bw_error[37];
-+    assign bw_rise[k] = !bw_error[37] & (bw_error != '0) & !bw_hold;
-+    assign bw_fall[k] = bw_error[37] & !bw_hold;
+   input  logic [8*28-1:0] snap_c,
+   input  logic [8*30-1:0] snap_e,
+   input  logic [32:0]     snap_t,
+@@ -97,8 +98,8 @@
+     assign side_after = {34{band_low}} & {snap_e[((k+1)%8)*30 +: 30], 4'd0};
+     assign bw_error = $signed({3'd0, e_this, 6'd0}) + $signed({5'd0, side_before}) + $signed({5'd0, side_after})
+                     - reference;
+-    assign bw_rise[k] = !bw_error[38] & (bw_error != '0);
+-    assign bw_fall[k] = bw_error[38];
++    assign bw_rise[k] = !bw_error[38] & (bw_error != '0) & !bw_hold;
++    assign bw_fall[k] = bw_error[38] & !bw_hold;
    end
  
    // NEXT ESTIMATES
