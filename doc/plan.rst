@@ -227,8 +227,9 @@ channel 0 is always present.
 
 A block is 4,096 counted frames. *Block end* is the cycle in which the sums
 include the block's 4,096th counted frame. The terms of a frame presented in
-cycle c are in the sums from cycle c+9 (M3 in c+5, then three stages of
-derivative, products and squares, and the add). In the block-end cycle:
+cycle c are in the sums from cycle c+8 (M3 in c+5, then the derivative, the
+products and squares, and the add; T adds the squares' carry-save sum in the
+same cycle). In the block-end cycle:
 
 - the 16 sums C(0..7), E(0..7) and T are copied into the snapshot, which holds
   them until the next block end;

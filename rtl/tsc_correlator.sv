@@ -82,6 +82,7 @@ module tsc_correlator (
   logic [19:0] level4_sum;
   logic [19:0] level4_carry;
   logic [20:0] square_sum;
+  logic [20:0] square_carry;
 
   tsc_carry_save #(.WIDTH(18)) u_level1_first (
     .a     (x2_square[0]),
@@ -131,37 +132,9 @@ module tsc_correlator (
     .carry (level4_carry)
   );
 
-  assign square_sum = {level3_carry[19], level4_sum} + {level4_carry, 1'b0};
-
-  // X3
-  logic        x3_count;
-  logic        x3_epoch_change;
-  logic [15:0] x3_c [8];
-  logic [16:0] x3_q [8];
-  logic [17:0] x3_square [8];
-  logic [20:0] x3_qsum;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      x3_count <= 1'b0;
-      x3_epoch_change <= 1'b0;
-    end else begin
-      x3_count <= x2_count;
-      x3_epoch_change <= x2_epoch_change;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      x3_c[k] <= x2_c[k];
-      x3_q[k] <= x2_q[k];
-    end
-    x3_qsum <= square_sum;
-  end
-
-  for (genvar k = 0; k < 8; k++) begin : g_x3_square
-    assign x3_square[k] = {x3_q[k][16:1], 1'b0, x3_q[k][0]};
-  end
+  // The square sum stays in carry-save form up to the T accumulator, which adds both vectors.
+  assign square_sum = {level3_carry[19], level4_sum};
+  assign square_carry = {level4_carry, 1'b0};
 
   // BLOCK CONTROL
   // The count never passes 4096, so bit 12 alone marks block end.
@@ -172,9 +145,9 @@ module tsc_correlator (
   logic        accumulate;
 
   assign block_end = frame_count[12];
-  assign restart = block_end & ~loop_enable & x3_count;
-  assign clear = block_end ? ~restart : x3_epoch_change;
-  assign accumulate = x3_count & ~waiting;
+  assign restart = block_end & ~loop_enable & x2_count;
+  assign clear = block_end ? ~restart : x2_epoch_change;
+  assign accumulate = x2_count & ~waiting;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -191,7 +164,7 @@ module tsc_correlator (
       waiting <= 1'b0;
     end else if (block_end) begin
       waiting <= loop_enable;
-    end else if (x3_epoch_change) begin
+    end else if (x2_epoch_change) begin
       waiting <= 1'b0;
     end
   end
@@ -208,16 +181,16 @@ module tsc_correlator (
       sum_t <= '0;
     end else if (restart) begin
       for (int k = 0; k < 8; k++) begin
-        sum_c[k*28 +: 28] <= {{12{x3_c[k][15]}}, x3_c[k]};
-        sum_e[k*30 +: 30] <= {12'b0, x3_square[k]};
+        sum_c[k*28 +: 28] <= {{12{x2_c[k][15]}}, x2_c[k]};
+        sum_e[k*30 +: 30] <= {12'b0, x2_square[k]};
       end
-      sum_t <= {12'b0, x3_qsum};
+      sum_t <= {12'b0, square_sum} + {12'b0, square_carry};
     end else if (accumulate) begin
       for (int k = 0; k < 8; k++) begin
-        sum_c[k*28 +: 28] <= sum_c[k*28 +: 28] + {{12{x3_c[k][15]}}, x3_c[k]};
-        sum_e[k*30 +: 30] <= sum_e[k*30 +: 30] + {12'b0, x3_square[k]};
+        sum_c[k*28 +: 28] <= sum_c[k*28 +: 28] + {{12{x2_c[k][15]}}, x2_c[k]};
+        sum_e[k*30 +: 30] <= sum_e[k*30 +: 30] + {12'b0, x2_square[k]};
       end
-      sum_t <= sum_t + {12'b0, x3_qsum};
+      sum_t <= sum_t + {12'b0, square_sum} + {12'b0, square_carry};
     end
   end
 
