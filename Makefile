@@ -172,7 +172,7 @@ $(BUILD)/cts.def: $(STAMPS)/cts.sha
 
 $(STAMPS)/route.sha: $(BUILD)/cts.def $(GRADE_ROUTE_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/cts.def flow/route.mk flow/global_route.tcl flow/global_route_post.tcl \
-	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl $(GRADE_ROUTE_INPUTS),,$(BUILD)/route.def)
+	  flow/clock_prebalance.tcl flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl $(GRADE_ROUTE_INPUTS),,$(BUILD)/route.def)
 
 # The router's own result is 5_3_fillcell.odb; the post-route repair stage writes 5_route.odb
 # from it.

@@ -208,13 +208,47 @@ foreach group [clusters $registers $leaf_limit $span] {
 set pin_x [um [[[lindex [$clock_port getBPins] 0] getBBox] xMin]]
 set trunk_nets {}
 
+# ROOT
+# Where a configuration names CLOCK_ROOT_CELL, a root buffer beside the pin drives the channel
+# up to the trunk buffers, so that the port's driver sees only a short net: with the trunk
+# buffers on the port net, their inputs read 0.70 ns of slew at ss.
+set trunk_feed $clock_net
+if {[info exists ::env(CLOCK_ROOT_CELL)] && $::env(CLOCK_ROOT_CELL) ne ""} {
+  set pin_y [um [[[lindex [$clock_port getBPins] 0] getBBox] yMax]]
+  set core_y [um [[$block getCoreArea] yMin]]
+  set trunk_feed [add_buffer [$db findMaster $::env(CLOCK_ROOT_CELL)] clk_root $pin_x \
+    [expr {max($pin_y, $core_y) + 5}] $clock_net]
+}
+
 # SPINE
 # The leaves and gates form compact groups of like load, each on a spine buffer at its
 # centre. The spine buffers are grouped again in compact groups, each on a driver at its
 # centre, so that no driver net runs both north and south of the history SRAM.
+# Loads beyond CLOCK_TRUNK_REACH of the pin, west or east, hang on the latest branches, so
+# their spine buffers and drivers take fewer loads where a configuration sets the far limits.
+proc far_limit {name} {
+  expr {[info exists ::env(CLOCK_FAR_$name)] ? $::env(CLOCK_FAR_$name) : $::env(CLOCK_$name)}
+}
+proc far_split {points pin_x} {
+  set near {}
+  set far {}
+  foreach point $points {
+    if {abs([lindex $point 1] - $pin_x) > $::env(CLOCK_TRUNK_REACH)} {
+      lappend far $point
+    } else {
+      lappend near $point
+    }
+  }
+  list $near $far
+}
 set spine_nets {}
 set taps {}
-foreach group [clusters $spine_loads $::env(CLOCK_SPINE_LOADS) $::env(CLOCK_SPINE_SPAN)] {
+lassign [far_split $spine_loads $pin_x] near_loads far_loads
+set spine_groups [clusters $near_loads $::env(CLOCK_SPINE_LOADS) $::env(CLOCK_SPINE_SPAN)]
+if {[llength $far_loads]} {
+  lappend spine_groups {*}[clusters $far_loads [far_limit SPINE_LOADS] $::env(CLOCK_SPINE_SPAN)]
+}
+foreach group $spine_groups {
   lassign [centre $group] x y
   set name clk_spine_[llength $spine_nets]
   set inst [odb::dbInst_create $block [sized_cell [llength $group] $::env(CLOCK_SPINE_SIZES)] $name]
@@ -248,7 +282,12 @@ set trunk_loads [dict create]
 # buffer stand side by side and its net stays short: two far drivers 670 um apart on one
 # trunk gave 0.77 ns of slew at ss.
 set driver_groups {}
-foreach group [clusters [concat $taps $feeds] $::env(CLOCK_SPINE_RUN) $::env(CLOCK_DRIVER_SPAN)] {
+lassign [far_split [concat $taps $feeds] $pin_x] near_taps far_taps
+set groups [clusters $near_taps $::env(CLOCK_SPINE_RUN) $::env(CLOCK_DRIVER_SPAN)]
+if {[llength $far_taps]} {
+  lappend groups {*}[clusters $far_taps [far_limit SPINE_RUN] $::env(CLOCK_DRIVER_SPAN)]
+}
+foreach group $groups {
   lassign [centre $group] x y
   lappend driver_groups [list [expr {atan2($y - $south_top, $x - $pin_x)}] $group]
 }
@@ -267,7 +306,7 @@ foreach entry [lsort -real -index 0 $driver_groups] {
   append trunk_name _[expr {([dict get $trunk_loads $trunk_name] - 1) / $trunk_limit}]
   if {![dict exists $trunk_nets $trunk_name]} {
     dict set trunk_nets $trunk_name \
-      [add_buffer $trunk_cell $trunk_name $pin_x [expr {$south_top + 10}] $clock_net]
+      [add_buffer $trunk_cell $trunk_name $pin_x [expr {$south_top + 10}] $trunk_feed]
   }
   set trunk_net [dict get $trunk_nets $trunk_name]
   set driver_cell [sized_cell [llength $group] $::env(CLOCK_DRIVER_SIZES)]
@@ -314,6 +353,6 @@ utl::info FLW 907 "Clock: [llength $registers] registers on $leaf leaves, [lleng
 # The trunk and the spine drivers' nets get double spacing. Double width as well added so much
 # capacitance that the drivers' input slew rose over the 0.75 ns limit at ss.
 create_ndr -name clock_trunk -spacing *2
-foreach net [list $clock_net {*}[dict values $trunk_nets] {*}$driver_nets] {
+foreach net [lsort -unique [list $clock_net $trunk_feed {*}[dict values $trunk_nets] {*}$driver_nets]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

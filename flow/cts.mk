@@ -14,13 +14,20 @@ export CLOCK_TRUNK_CELL = sky130_fd_sc_hd__clkbuf_16
 # Spine drivers farther than this from the clock pin, west or east, hang on a trunk buffer of
 # their own.
 export CLOCK_TRUNK_REACH = 900
-# A trunk buffer drives at most six spine drivers, and one to far drivers at most two. With
-# the drivers at their groups' centres, trunk nets of five to eight drivers gave 0.76 to
-# 0.81 ns of slew at ss, over the 0.75 ns limit. The far drivers set the latest sink, so
-# lighter far trunks also shorten the delay that the balance adds; lighter near trunks only
-# make their branches earlier and lengthen it (record Power recovery).
+# A trunk buffer drives at most six spine drivers, and one to a far driver only that driver.
+# With the drivers at their groups' centres, trunk nets of five to eight drivers gave 0.76 to
+# 0.81 ns of slew at ss, over the 0.75 ns limit. The far drivers set the latest sink, so their
+# branches are kept light at every level: one driver a far trunk, at most three spine buffers
+# a far driver and eight leaves or gates a far spine buffer. With the root buffer below, that
+# took the latest clk sink at ss from 3.71 to 3.42 ns (own clock check) and the balance's
+# delay cells from 1,817 to 1,372, on one netlist.
 export CLOCK_TRUNK_LOADS = 6
-export CLOCK_FAR_TRUNK_LOADS = 2
+export CLOCK_FAR_TRUNK_LOADS = 1
+export CLOCK_FAR_SPINE_RUN = 3
+export CLOCK_FAR_SPINE_LOADS = 8
+# The trunk buffers hang on a root buffer beside the pin rather than on the port: with nine
+# trunk buffers on the port's 430 um net, their inputs read 0.70 ns of slew at ss.
+export CLOCK_ROOT_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_SRAM_CELL = sky130_fd_sc_hd__clkbuf_8
 # Feed of a gate copy at a table's port-1 clock pin, about 400 um from the band.
 export CLOCK_FEED_CELL = sky130_fd_sc_hd__clkbuf_16

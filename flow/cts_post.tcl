@@ -28,7 +28,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design_helper
 set_case_analysis 0 [get_ports scan_en]
-repair_timing_helper
+# The tool's make include may add options of its own repair (TSC_REPAIR_TIMING_ARGS).
+set repair_args [expr {[info exists ::env(TSC_REPAIR_TIMING_ARGS)] ? $::env(TSC_REPAIR_TIMING_ARGS) : {}}]
+repair_timing_helper {*}$repair_args
 source $::env(TSC_FLOW_DIR)/padding.tcl
 detailed_placement
 check_placement -verbose

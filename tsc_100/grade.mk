@@ -24,7 +24,7 @@ $(SYNTH_CONSTRAINTS): $(SDC) tsc_100/grade.mk
 OUTLINE_FROM := $(BASE_BUILD)/outline.mk
 GRADE_FLOORPLAN_INPUTS := $(FLOW_CONFIG)
 GRADE_PLACE_INPUTS := $(BUILD)/base_pins.txt tsc_100/flow/pins.tcl
-GRADE_ROUTE_INPUTS := tsc_100/flow/global_route_post.tcl tsc_100/flow/clock_prebalance.tcl
+GRADE_ROUTE_INPUTS :=
 
 $(BASE_BUILD)/outline.mk $(BASE_BUILD)/place.def: FORCE
 	$(MAKE) --no-print-directory CONFIG=tsc $@

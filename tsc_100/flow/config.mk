@@ -18,11 +18,3 @@ export SPARE_COVER_CHANNELS = 1
 # congestion at its north edge, gave both a slew of 0.815 ns at ss. One driver a far trunk
 # put 11 trunk buffers on the clk port, at 0.741 ns of slew (run 68).
 export CLOCK_FAR_TRUNK_SIDES = 1
-
-# CLK BALANCE
-# Before the base's leaf balance, each spine driver's branch that is early as a whole gets one
-# delay chain of its own (clock_prebalance.tcl). On the second routed trial the leaf balance
-# placed 1,287 delay cells, which took 7.8 mW of its 98.1 mW, because the branches of the
-# near trunks arrived 0.3 ns before the far ones and each of their leaves got a chain.
-export TSC_GRADE_DIR = $(GRADE_DIR)
-export POST_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/global_route_post.tcl
