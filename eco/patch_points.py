@@ -188,6 +188,19 @@ def tcl_value(value):
     return "{" + text.replace("\\", "\\\\").replace("{", "\\{").replace("}", "\\}") + "}"
 
 
+# BANDWIDTH RULE
+# The specification's error, 16 F(k) - (F(0) + ... + F(7)) - 8 F(0) with
+# F(j) = 4 E(j) + s (E(j-1) + E(j+1)), as 64 E(k) + 16 s (E(k-1) + E(k+1)) against R.
+def band_low(total, correlations):
+    first = correlations & ((1 << 28) - 1)
+    first -= (1 << 28) if first >> 27 else 0
+    return total < 8 * first
+
+
+def reference_of(total, words, low):
+    return (6 if low else 4) * total + 32 * words[0] + (8 * (words[7] + words[1]) if low else 0)
+
+
 def main():
     netlist, liberty, out = sys.argv[1:4]
     random.seed(20261224)
@@ -225,23 +238,34 @@ def main():
             values[net] = vector
         sample_words[register] = words
 
+    # The snapshot's T and C(0) put half of the samples in the low band, and in half of the
+    # samples each channel's E is set where its error changes sign.
     total = [random.getrandbits(33) for _ in range(SAMPLES)]
-    set_word("u_correlator.sum_t", 33, total)
+    set_word("u_correlator.snap_t", 33, total)
+    correlations = []
+    for sample in range(SAMPLES):
+        first_c = (total[sample] >> 3) + random.choice([-1, 1]) * random.getrandbits(random.choice([2, 10, 27]))
+        first_c = max(min(first_c, (1 << 27) - 1), -(1 << 27))
+        word = first_c & ((1 << 28) - 1)
+        for channel in range(1, 8):
+            word |= random.getrandbits(28) << (channel * 28)
+        correlations.append(word)
+    set_word("u_correlator.snap_c", 224, correlations)
     energies = []
     for sample in range(SAMPLES):
-        first = random.getrandbits(30)
-        reference = min((total[sample] + 4 * first) // 12, (1 << 30) - 1)
-        word = first
+        low = band_low(total[sample], correlations[sample])
+        words = [random.getrandbits(30) for _ in range(8)]
         for channel in range(1, 8):
             if random.random() < 0.5:
-                energy = random.getrandbits(30)
-            else:
-                energy = reference
-                cut = random.randrange(0, 31)
-                energy ^= random.getrandbits(30) & ((1 << cut) - 1)
-            word |= energy << (channel * 30)
-        energies.append(word)
-    set_word("u_correlator.sum_e", 240, energies)
+                continue
+            # 64 E(k) = R - 16 s (E(k-1) + E(k+1)), with the neighbours as drawn so far
+            before, after = words[channel - 1], words[(channel + 1) % 8]
+            target = reference_of(total[sample], words, low) - (16 * (before + after) if low else 0)
+            energy = min(max(target // 64, 0), (1 << 30) - 1)
+            cut = random.randrange(0, 31)
+            words[channel] = energy ^ (random.getrandbits(30) & ((1 << cut) - 1))
+        energies.append(sum(word << (channel * 30) for channel, word in enumerate(words)))
+    set_word("u_correlator.snap_e", 240, energies)
 
     def biased(count, width, choices=None, ones=0.5):
         words = []
@@ -270,8 +294,8 @@ def main():
     set_word("u_cfg_engine.history_wait", 1, history_wait)
     loop_enable = biased(SAMPLES, 1, ones=0.7)
     set_word("u_cfg_engine.loop_enable", 1, loop_enable)
-    frames = [random.getrandbits(13) | (random.random() < 0.6) << 12 for _ in range(SAMPLES)]
-    set_word("u_correlator.frame_count", 13, frames)
+    update = biased(SAMPLES, 1, ones=0.6)
+    set_word("u_lms.update", 1, update)
     e_min = [random.getrandbits(random.choice([4, 20, 32, 33])) & 0xFFFFFFFF for _ in range(SAMPLES)]
     set_word("u_cfg_engine.e_min", 32, e_min)
 
@@ -346,7 +370,7 @@ def main():
         return vector
 
     def step(sample):
-        return ((frames[sample] >> 12) & 1) and loop_enable[sample] and not ((total[sample] >> 1) < e_min[sample])
+        return update[sample] and not ((total[sample] >> 1) < e_min[sample])
 
     def register_write(sample):
         return execute[sample] and not unknown[sample] and not bad[sample] and (command[sample] & 7) == 1
@@ -358,8 +382,11 @@ def main():
         return register_write(sample) and ((addresses[sample] >> 4) & 0xF) == 1 and (addresses[sample] & 0xF) == select
 
     def compare(sample, channel):
-        energy = 12 * ((energies[sample] >> (channel * 30)) & ((1 << 30) - 1))
-        reference = total[sample] + 4 * (energies[sample] & ((1 << 30) - 1))
+        words = [(energies[sample] >> (j * 30)) & ((1 << 30) - 1) for j in range(8)]
+        low = band_low(total[sample], correlations[sample])
+        neighbours = words[channel - 1] + words[(channel + 1) % 8]
+        energy = 64 * words[channel] + (16 * neighbours if low else 0)
+        reference = reference_of(total[sample], words, low)
         return (energy > reference) - (energy < reference)
 
     references["step"] = vector_of(step)
@@ -384,8 +411,7 @@ def main():
         rise = 0
         fall = 0
         for sample in range(SAMPLES):
-            # The comparisons see the sums only at block end, and 0 otherwise.
-            sign = compare(sample, channel) if (frames[sample] >> 12) & 1 else 0
+            sign = compare(sample, channel)
             if sign > 0:
                 rise |= 1 << sample
             elif sign < 0:
@@ -567,7 +593,7 @@ def main():
             cone.add(net)
             entry = driver_entry[net]
             stack.extend(entry[2][pin] for pin in entry[4])
-        energy = set(net for bit, net in register_nets.get("u_correlator.sum_e", {}).items()
+        energy = set(net for bit, net in register_nets.get("u_correlator.snap_e", {}).items()
                      if channel * 30 <= bit < channel * 30 + 30)
         downstream = set(reevaluate({net: MASK ^ values[net] for net in energy}).keys())
         region = (cone & downstream) - set(bits) - set(net for net, label, polarity in candidates)
