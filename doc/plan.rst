@@ -152,10 +152,11 @@ cycle c appears on ``cor_out_data``, with ``cor_out_valid`` high, in cycle c+6
      - none
    * - LA
      - frame n, channel 7 of frame n-1, gap flags of n-1, n, n+1, tap epoch
-     - neighbour selection, partial products, reduction to carry-save form
+     - neighbour selection, partial products, reduction to carry-save form,
+       one carry-save row over the three products' sums and over their carries
    * - M1
-     - sum and carry vectors of each product
-     - compression of all products, one carry-propagate add
+     - four vectors: that row's sums and carries
+     - compression of the four vectors, one carry-propagate add
    * - M2
      - the 24-bit sum of products
      - rounding and saturation

@@ -24,17 +24,8 @@ module tsc_fir_lane #(
   end
 
   // M1
-  logic [20:0] m1_sum [TAPS];
-  logic [20:4] m1_carry [TAPS];
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < TAPS; i++) begin
-      m1_sum[i] <= product_sum[i];
-      m1_carry[i] <= product_carry[i];
-    end
-  end
-
-  // COMPRESSION
+  // With three taps, the first row of the compression (the three sums and the three carries)
+  // comes before M1, so that M1 holds four vectors rather than six.
   logic [21:0] total_sum;
   logic [22:0] total_carry;
 
@@ -43,6 +34,10 @@ module tsc_fir_lane #(
     logic [20:0] sums_carry;
     logic [20:4] carries_sum;
     logic [20:4] carries_carry;
+    logic [20:0] m1_sums_sum;
+    logic [20:0] m1_sums_carry;
+    logic [20:4] m1_carries_sum;
+    logic [20:4] m1_carries_carry;
     logic [20:1] middle_sum;
     logic [20:1] middle_carry;
     logic [21:0] middle_row;
@@ -50,35 +45,43 @@ module tsc_fir_lane #(
     logic [21:2] final_carry;
 
     tsc_carry_save #(.WIDTH(21)) u_sums (
-      .a     (m1_sum[0]),
-      .b     (m1_sum[1]),
-      .c     (m1_sum[2]),
+      .a     (product_sum[0]),
+      .b     (product_sum[1]),
+      .c     (product_sum[2]),
       .sum   (sums_sum),
       .carry (sums_carry)
     );
 
     tsc_carry_save #(.WIDTH(17)) u_carries (
-      .a     (m1_carry[0]),
-      .b     (m1_carry[1]),
-      .c     (m1_carry[2]),
+      .a     (product_carry[0]),
+      .b     (product_carry[1]),
+      .c     (product_carry[2]),
       .sum   (carries_sum),
       .carry (carries_carry)
     );
 
+    always_ff @(posedge clk) begin
+      m1_sums_sum <= sums_sum;
+      m1_sums_carry <= sums_carry;
+      m1_carries_sum <= carries_sum;
+      m1_carries_carry <= carries_carry;
+    end
+
+    // COMPRESSION
     tsc_carry_save #(.WIDTH(20)) u_middle (
-      .a     (sums_sum[20:1]),
-      .b     (sums_carry[19:0]),
-      .c     ({carries_sum, 3'b000}),
+      .a     (m1_sums_sum[20:1]),
+      .b     (m1_sums_carry[19:0]),
+      .c     ({m1_carries_sum, 3'b000}),
       .sum   (middle_sum),
       .carry (middle_carry)
     );
 
-    assign middle_row = {sums_carry[20], middle_sum, sums_sum[0]};
+    assign middle_row = {m1_sums_carry[20], middle_sum, m1_sums_sum[0]};
 
     tsc_carry_save #(.WIDTH(20)) u_final (
       .a     (middle_row[21:2]),
       .b     (middle_carry),
-      .c     ({carries_carry, 3'b000}),
+      .c     ({m1_carries_carry, 3'b000}),
       .sum   (final_sum),
       .carry (final_carry)
     );
@@ -86,11 +89,21 @@ module tsc_fir_lane #(
     assign total_sum = {final_sum, middle_row[1:0]};
     assign total_carry = {final_carry, 3'b000};
   end else if (TAPS == 2) begin : g_two
+    logic [20:0] m1_sum [2];
+    logic [20:4] m1_carry [2];
     logic [20:0] first_sum;
     logic [20:0] first_carry;
     logic [20:1] final_sum;
     logic [20:1] final_carry;
 
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 2; i++) begin
+        m1_sum[i] <= product_sum[i];
+        m1_carry[i] <= product_carry[i];
+      end
+    end
+
+    // COMPRESSION
     tsc_carry_save #(.WIDTH(21)) u_first (
       .a     (m1_sum[0]),
       .b     (m1_sum[1]),
