@@ -255,8 +255,9 @@ updates them at the end of the second cycle after block end, from the sums in
 the snapshot:
 
 - skew error of channel k = C(k) - C(k-1), k = 1..7;
-- the input is in the *low band* when T < 8 C(0), and s = 1 there and 0
-  otherwise;
+- the input is in the *low band* when T < 8 C(0) and in the *high band* when
+  256 C(0) + T < 0, and s = 1 in the low band, -1 in the high band and 0
+  between;
 - bandwidth error of channel k = 16 F(k) - (F(0) + ... + F(7)) - 8 F(0),
   k = 1..7, with F(j) = 4 E(j) + s (E(j-1) + E(j+1)) and the channels counted
   round the frame (E(-1) is E(7) and E(8) is E(0));
@@ -295,10 +296,12 @@ as with channel k's own, because e(k) takes in a(k-1) and a(k+1). For a tone at
 f, a neighbour's residual enters E(k) with the weight cos 2 pi f, against 2 for
 the channel's own. Below about 0.15 of the sample rate the neighbours weigh
 almost as much as the channel, and the sign steps can balance with a channel a
-row or two off while its neighbours sit off the other way. F(j) adds a quarter
-of the neighbours' energy there, which removes most of their share. For one
-tone, T / 8 C(0) is close to (2 - 2 cos 2 pi f)^2 / cos 2 pi f, so the low band
-is f below 0.150.
+row or two off while its neighbours sit off the other way; near 0.37 their
+share is large again, with the opposite sign. F(j) adds a quarter of the
+neighbours' energy in the low band and takes it away in the high band, which
+removes most of their share at either edge. For one tone, T / 8 C(0) is close
+to (2 - 2 cos 2 pi f)^2 / cos 2 pi f, so the low band is f below 0.150 and the
+high band f above 0.277.
 
 Settling
 --------

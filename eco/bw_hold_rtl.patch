@@ -70,10 +70,10 @@
    input  logic [8*28-1:0] snap_c,
    input  logic [8*30-1:0] snap_e,
    input  logic [32:0]     snap_t,
-@@ -97,8 +98,8 @@
-     assign side_after = {34{band_low}} & {snap_e[((k+1)%8)*30 +: 30], 4'd0};
-     assign bw_error = $signed({3'd0, e_this, 6'd0}) + $signed({5'd0, side_before}) + $signed({5'd0, side_after})
-                     - reference;
+@@ -103,8 +104,8 @@
+     assign side_after = ({39{band_on}} & {5'd0, snap_e[((k+1)%8)*30 +: 30], 4'd0}) ^ {39{band_high}};
+     assign bw_error = $signed({3'd0, e_this, 6'd0}) + $signed(side_before) + $signed(side_after)
+                     + $signed({37'd0, band_high, 1'b0}) - reference;
 -    assign bw_rise[k] = !bw_error[38] & (bw_error != '0);
 -    assign bw_fall[k] = bw_error[38];
 +    assign bw_rise[k] = !bw_error[38] & (bw_error != '0) & !bw_hold;

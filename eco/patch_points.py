@@ -190,15 +190,16 @@ def tcl_value(value):
 
 # BANDWIDTH RULE
 # The specification's error, 16 F(k) - (F(0) + ... + F(7)) - 8 F(0) with
-# F(j) = 4 E(j) + s (E(j-1) + E(j+1)), as 64 E(k) + 16 s (E(k-1) + E(k+1)) against R.
-def band_low(total, correlations):
+# F(j) = 4 E(j) + s (E(j-1) + E(j+1)), as 64 E(k) + 16 s (E(k-1) + E(k+1)) against R, and s
+# the band (1 low, -1 high, 0 between).
+def band(total, correlations):
     first = correlations & ((1 << 28) - 1)
     first -= (1 << 28) if first >> 27 else 0
-    return total < 8 * first
+    return 1 if total < 8 * first else -1 if 256 * first + total < 0 else 0
 
 
-def reference_of(total, words, low):
-    return (6 if low else 4) * total + 32 * words[0] + (8 * (words[7] + words[1]) if low else 0)
+def reference_of(total, words, band_sign):
+    return 4 * total + 32 * words[0] + band_sign * (2 * total + 8 * (words[7] + words[1]))
 
 
 def main():
@@ -238,13 +239,14 @@ def main():
             values[net] = vector
         sample_words[register] = words
 
-    # The snapshot's T and C(0) put half of the samples in the low band, and in half of the
+    # The snapshot's T and C(0) put the samples near both band edges, and in half of the
     # samples each channel's E is set where its error changes sign.
     total = [random.getrandbits(33) for _ in range(SAMPLES)]
     set_word("u_correlator.snap_t", 33, total)
     correlations = []
     for sample in range(SAMPLES):
-        first_c = (total[sample] >> 3) + random.choice([-1, 1]) * random.getrandbits(random.choice([2, 10, 27]))
+        edge = (total[sample] >> 3) if random.random() < 0.5 else -(total[sample] >> 8)
+        first_c = edge + random.choice([-1, 1]) * random.getrandbits(random.choice([2, 10, 27]))
         first_c = max(min(first_c, (1 << 27) - 1), -(1 << 27))
         word = first_c & ((1 << 28) - 1)
         for channel in range(1, 8):
@@ -253,14 +255,14 @@ def main():
     set_word("u_correlator.snap_c", 224, correlations)
     energies = []
     for sample in range(SAMPLES):
-        low = band_low(total[sample], correlations[sample])
+        sign = band(total[sample], correlations[sample])
         words = [random.getrandbits(30) for _ in range(8)]
         for channel in range(1, 8):
             if random.random() < 0.5:
                 continue
             # 64 E(k) = R - 16 s (E(k-1) + E(k+1)), with the neighbours as drawn so far
             before, after = words[channel - 1], words[(channel + 1) % 8]
-            target = reference_of(total[sample], words, low) - (16 * (before + after) if low else 0)
+            target = reference_of(total[sample], words, sign) - 16 * sign * (before + after)
             energy = min(max(target // 64, 0), (1 << 30) - 1)
             cut = random.randrange(0, 31)
             words[channel] = energy ^ (random.getrandbits(30) & ((1 << cut) - 1))
@@ -383,10 +385,10 @@ def main():
 
     def compare(sample, channel):
         words = [(energies[sample] >> (j * 30)) & ((1 << 30) - 1) for j in range(8)]
-        low = band_low(total[sample], correlations[sample])
+        sign = band(total[sample], correlations[sample])
         neighbours = words[channel - 1] + words[(channel + 1) % 8]
-        energy = 64 * words[channel] + (16 * neighbours if low else 0)
-        reference = reference_of(total[sample], words, low)
+        energy = 64 * words[channel] + 16 * sign * neighbours
+        reference = reference_of(total[sample], words, sign)
         return (energy > reference) - (energy < reference)
 
     references["step"] = vector_of(step)

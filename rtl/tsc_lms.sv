@@ -62,29 +62,35 @@ module tsc_lms (
   // BAND OF THE INPUT
   logic signed [27:0] c_first;
   logic               band_low;
+  logic               band_high;
+  logic               band_on;
 
   assign c_first = snap_c[27:0];
   assign band_low = $signed({2'b00, snap_t}) < $signed({{4{c_first[27]}}, c_first, 3'd0});
+  assign band_high = $signed({{2{c_first[27]}}, c_first, 8'd0}) + $signed({5'd0, snap_t}) < 0;
+  assign band_on = band_low | band_high;
 
   // BANDWIDTH ERRORS
   // F(j) = 4 E(j) + s (E(j-1) + E(j+1)), channels counted round the frame, with s = 1 in the
-  // low band and 0 otherwise. The error of channel k is 16 F(k) - R, where
-  // R = F(0) + ... + F(7) + 8 F(0) = (4 + 2 s) T + 32 E(0) + 8 s (E(7) + E(1)) is shared.
+  // low band, -1 in the high band and 0 between. The error of channel k is 16 F(k) - R, where
+  // R = F(0) + ... + F(7) + 8 F(0) = 4 T + 32 E(0) + s (2 T + 8 E(7) + 8 E(1)) is shared. A
+  // negative s takes the one's complement of a term and adds the one back as a carry.
   logic [29:0]        e_first;
   logic [38:0]        reference_band;
   logic signed [38:0] reference;
 
   assign e_first = snap_e[29:0];
-  assign reference_band = {39{band_low}} & ({6'd0, snap_e[7*30 +: 30], 3'd0} + {6'd0, snap_e[1*30 +: 30], 3'd0}
-                                            + {5'd0, snap_t, 1'b0});
-  assign reference = $signed({4'd0, snap_t, 2'd0}) + $signed({4'd0, e_first, 5'd0}) + $signed(reference_band);
+  assign reference_band = ({39{band_on}} & ({6'd0, snap_e[7*30 +: 30], 3'd0} + {6'd0, snap_e[1*30 +: 30], 3'd0}
+                                            + {5'd0, snap_t, 1'b0})) ^ {39{band_high}};
+  assign reference = $signed({4'd0, snap_t, 2'd0}) + $signed({4'd0, e_first, 5'd0}) + $signed(reference_band)
+                   + $signed({38'd0, band_high});
 
   for (genvar k = 1; k < 8; k++) begin : g_error
     logic signed [27:0] c_this;
     logic signed [27:0] c_before;
     logic [29:0]        e_this;
-    logic [33:0]        side_before;
-    logic [33:0]        side_after;
+    logic [38:0]        side_before;
+    logic [38:0]        side_after;
     logic signed [38:0] bw_error;
 
     assign c_this = snap_c[k*28 +: 28];
@@ -93,10 +99,10 @@ module tsc_lms (
     assign skew_fall[k] = c_this < c_before;
 
     assign e_this = snap_e[k*30 +: 30];
-    assign side_before = {34{band_low}} & {snap_e[(k-1)*30 +: 30], 4'd0};
-    assign side_after = {34{band_low}} & {snap_e[((k+1)%8)*30 +: 30], 4'd0};
-    assign bw_error = $signed({3'd0, e_this, 6'd0}) + $signed({5'd0, side_before}) + $signed({5'd0, side_after})
-                    - reference;
+    assign side_before = ({39{band_on}} & {5'd0, snap_e[(k-1)*30 +: 30], 4'd0}) ^ {39{band_high}};
+    assign side_after = ({39{band_on}} & {5'd0, snap_e[((k+1)%8)*30 +: 30], 4'd0}) ^ {39{band_high}};
+    assign bw_error = $signed({3'd0, e_this, 6'd0}) + $signed(side_before) + $signed(side_after)
+                    + $signed({37'd0, band_high, 1'b0}) - reference;
     assign bw_rise[k] = !bw_error[38] & (bw_error != '0);
     assign bw_fall[k] = bw_error[38];
   end
