@@ -20,6 +20,11 @@ export SPARE_ROW_SPAN = 40
 # The cover pass on the final global placement aims at 85% of each reach (128 um and 255 um),
 # for the cells that legalization, the tree and repair add or move afterwards.
 export SPARE_COVER_MARGIN = 0.85
+# The cover pass measures a cell that global placement left over a macro at the macro's edge,
+# covers each macro channel at its centre with a group of buffers and inverters, and keeps the
+# other groups out of the channels. The timing repair after the pass puts buffers of the
+# macros' pins in the channels: a table's read-data buffer stood 390 um from the nearest group.
+export SPARE_COVER_CHANNELS = 1
 # The CONTROL.BW_HOLD patch cuts the rise and fall conditions by the select logic of the
 # bandwidth estimates, and joins the engine's write enable, read decode, request data and
 # response bit. Its groups, with three more AND2, two more OR2 and two more buffers, stand by
@@ -49,4 +54,4 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 
 # LEGALIZATION
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place_pre.tcl

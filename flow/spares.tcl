@@ -38,6 +38,10 @@ proc um {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
+proc dbu {value} {
+  expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
 # CELLS AND REGISTERS
 # Positions come from the first global placement. A register's clock is followed back
 # through clock gates to its port.
@@ -122,6 +126,19 @@ foreach inst [$block getInsts] {
     if {[regexp {^u_(lms|tap_fetch|cfg_engine)\.} [$inst getName] - unit]} {
       lappend control_registers [list $x $y $unit]
     }
+  }
+}
+
+# A configuration that sets SPARE_COVER_CHANNELS also has each macro channel covered at its
+# centre: the timing repair after the cover pass puts buffers of the macros' pins there (a
+# table's read-data buffer stood 390 um from the nearest group).
+if {$cover_channels} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] || [$box yMin] <= [[$block getCoreArea] yMin] || [$box yMax] >= [[$block getCoreArea] yMax]} {
+      continue
+    }
+    lappend cells [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
   }
 }
 
@@ -353,7 +370,7 @@ foreach row [$block getRows] {
 
 # Cells go into one row from the centre eastward until the row's span is used, then into the
 # next nearest row. A tie cell keeps a free site on each side.
-proc place_group {name members centre} {
+proc place_group {name members centre {closed {}}} {
   upvar 1 rows rows obstacles obstacles row_span row_span
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -376,7 +393,7 @@ proc place_group {name members centre} {
     if {[$row_box xMin] > $cx + round($row_span * $dbu / 2) || [$row_box xMax] < $cx - round($row_span * $dbu / 2)} {
       continue
     }
-    set spans [row_obstacles $row $obstacles]
+    set spans [row_obstacles $row [concat $obstacles $closed]]
     set start [expr {max([$row_box xMin], $cx - round($row_span * $dbu / 2))}]
     set x [expr {$row_x + int(ceil(($start - $row_x) / double($site_width))) * $site_width}]
     set limit [expr {min([$row_box xMax], $start + round($row_span * $dbu))}]
@@ -470,7 +487,12 @@ foreach centre $centres {
   for {set flop 0} {$flop < $flops} {incr flop} {
     lappend members [list ${name}_flop$flop $prefix$flop_cell]
   }
-  set placed [place_group $name $members $centre]
+  # Only a channel group stands in a macro channel; the others keep out of them.
+  set closed {}
+  if {$kind ne "channel"} {
+    set closed [lmap box $channel_boxes {lmap value $box {dbu $value}}]
+  }
+  set placed [place_group $name $members $centre $closed]
 
   set tie [$block findInst ${name}_tie]
   set low [odb::dbNet_create $block ${name}_low]
