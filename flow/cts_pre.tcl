@@ -1,23 +1,5 @@
 source $::env(TSC_FLOW_DIR)/padding.tcl
 
-# BUFFER STRIP
-# The hard copy of the buffer strip under the history SRAM, made for the legalization after
-# global placement, goes, so that repair can place its buffers there again.
-set block [ord::get_db_block]
-set soft_boxes {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $soft_boxes} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # SRAM CLOCK PINS
 # An SRAM clock pin that hangs straight on clk is taken off before the tree is built and joined
 # to the register tree afterwards, so that it is not balanced on a separate, earlier tree. A pin
