@@ -144,7 +144,7 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.sha: $(BUILD)/floorplan.def $(GRADE_PLACE_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/floorplan.def flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
-	  flow/padding.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl flow/global_place_post.tcl \
+	  flow/padding.tcl flow/detail_place_pre.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl flow/global_place_post.tcl \
 	  flow/scan_splice.tcl $(GRADE_PLACE_INPUTS),,$(BUILD)/place.def)
 
 $(BUILD)/place.def: $(STAMPS)/place.sha
