@@ -1,16 +1,5 @@
 source $::env(TSC_FLOW_DIR)/padding.tcl
 
-# BUFFER STRIP
-# The exclusive region of the strip under the history SRAM held only for the legalization after
-# global placement (detail_place_pre.tcl); repair may place buffers there again.
-set region [[ord::get_db_block] findRegion buffer_strip]
-if {$region ne "NULL"} {
-  foreach group [$region getGroups] {
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
-
 # SRAM CLOCK PINS
 # An SRAM clock pin that hangs straight on clk is taken off before the tree is built and joined
 # to the register tree afterwards, so that it is not balanced on a separate, earlier tree. A pin

@@ -2,10 +2,9 @@ source $::env(TSC_FLOW_DIR)/padding.tcl
 
 # BUFFER STRIP
 # The soft strip along the tables' top edges under the history SRAM is kept for the buffers
-# that repair adds at the read-data pins. The legalization after global placement pulled two
-# a22oi_4 of the response FIFO's read select into it, so for this legalization the strip is an
-# exclusive region of the buffers, inverters, tie cells and fixed cells that stand in it; the
-# clock tree stage removes the region again (cts_pre.tcl).
+# that repair adds at the read-data pins. Global placement left two a22oi_4 of the response
+# FIFO's read select at it, where legalization put them, so any cell in the channel other
+# than a buffer, inverter, tie cell or fixed cell is first moved past the strip's nearer end.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set history ""
@@ -25,21 +24,27 @@ foreach blockage [$block getBlockages] {
 if {$strip eq ""} {
   error "detailed placement: no buffer strip under the history SRAM"
 }
-set region [odb::dbRegion_create $block buffer_strip]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]
-set group [odb::dbGroup_create $region buffer_strip]
-set members 0
+# Cells anywhere in the channel from the tables' halo up to the history SRAM count, since
+# legalization takes a cell in the hard parts to the nearest row of the strip.
+set channel_bottom [expr {[$strip yMin] - 20 * [$block getDbUnitsPerMicron]}]
+set moved 0
 foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$box xMax] <= [$strip xMin] || [$box xMin] >= [$strip xMax] || [$box yMax] <= [$strip yMin] || [$box yMin] >= [$strip yMax]} {
+  set master [$inst getMaster]
+  if {[$inst getPlacementStatus] in {FIRM LOCKED} || [$master getType] ne "CORE"
+      || [regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate\w+|dlymetal\w+|clkdlybuf\w+|conb|tapvpwrvgnd|decap|fill)_\d+$} [$master getName]]} {
     continue
   }
-  set master [[$inst getMaster] getName]
-  if {[regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|clkinvlp|dlygate\w+|dlymetal\w+|clkdlybuf\w+|conb|tapvpwrvgnd|decap|fill)_\d+$} $master]
-      || [$inst getPlacementStatus] in {FIRM LOCKED}} {
-    $group addInst $inst
-    incr members
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x <= [$strip xMin] || $x >= [$strip xMax] || $y <= $channel_bottom || $y >= [$history yMin]} {
+    continue
   }
+  if {$x - [$strip xMin] < [$strip xMax] - $x} {
+    $inst setLocation [expr {[$strip xMin] - [$master getWidth]}] [$box yMin]
+  } else {
+    $inst setLocation [$strip xMax] [$box yMin]
+  }
+  incr moved
 }
-utl::info FLW 914 "Buffer strip: an exclusive region of $members cells for the legalization."
+utl::info FLW 914 "Buffer strip: $moved cells moved out before legalization."
