@@ -4,16 +4,15 @@ source [file join $::env(TSC_FLOW_DIR) clock_delay.tcl]
 set balance_drivers [leaf_drivers]
 
 # WINDOW
-# The window ends CLOCK_BALANCE_ABOVE after the latest sink, so that a driver close to the top
-# that must move gets at least one cell, where the chains' delays lie close together. It is
-# 0.5 ns wide, which leaves 0.1 ns of the 0.6 ns skew limit for the difference between the
-# global routes and the extracted wires.
+# The window ends CLOCK_BALANCE_ABOVE after the latest sink and is CLOCK_BALANCE_WIDTH wide,
+# which leaves the rest of the 0.6 ns skew limit for the chains that come out slower once
+# placed and for the difference between the global routes and the extracted wires.
 set latest 0
 foreach inst $balance_drivers {
   set latest [expr {max($latest, [lindex [sink_range $inst] 1])}]
 }
 set window_top [expr {$latest + $::env(CLOCK_BALANCE_ABOVE)}]
-set window_bottom [expr {$window_top - 0.5}]
+set window_bottom [expr {$window_top - $::env(CLOCK_BALANCE_WIDTH)}]
 utl::info FLW 908 [format "Clock balance: %d leaf drivers, window %.3f to %.3f ns." \
   [llength $balance_drivers] $window_bottom $window_top]
 

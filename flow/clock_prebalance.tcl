@@ -34,7 +34,7 @@ foreach inst [leaf_drivers] {
 
 # The leaf balance's window, as flow/clock_balance.tcl sets it.
 set window_top [expr {$latest + $::env(CLOCK_BALANCE_ABOVE)}]
-set window_bottom [expr {$window_top - 0.5}]
+set window_bottom [expr {$window_top - $::env(CLOCK_BALANCE_WIDTH)}]
 
 # DELAYS
 # A branch is delayed so that its latest sink stays 0.1 ns under the window's top and its
