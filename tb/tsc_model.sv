@@ -499,6 +499,21 @@ package tsc_model_pkg;
       return value;
     endfunction
 
+    // BAND OF THE INPUT
+    function int band_sign();
+      if (snap_t < 8 * snap_c[0]) begin
+        return 1;
+      end
+      if (256 * snap_c[0] + snap_t < 0) begin
+        return -1;
+      end
+      return 0;
+    endfunction
+
+    function longint weighted_energy(int j, int sign);
+      return 4 * sum_e[j] + sign * (sum_e[(j + CHANNELS - 1) % CHANNELS] + sum_e[(j + 1) % CHANNELS]);
+    endfunction
+
     // SENSITIVE POINTS OF THIS CYCLE
     function bit in_reset_next();
       return !sync_second;
@@ -532,6 +547,8 @@ package tsc_model_pkg;
       bit hold_all;
       bit hold_zero;
       longint error;
+      int band;
+      longint weighted_total;
       int slot;
       word_t entry;
 
@@ -653,6 +670,9 @@ package tsc_model_pkg;
         end
         burst_slot = slot;
         burst_end = cycle + 16;
+
+        // The band comes from the previous block, so it is taken before the snapshot changes.
+        band = band_sign();
         snap_c = sum_c;
         snap_e = sum_e;
         snap_t = sum_t;
@@ -666,13 +686,17 @@ package tsc_model_pkg;
             held_by_e_min++;
           end
           else begin
+            weighted_total = 0;
+            for (int j = 0; j < CHANNELS; j++) begin
+              weighted_total += weighted_energy(j, band);
+            end
             for (int k = 1; k < CHANNELS; k++) begin
               error = sum_c[k] - sum_c[k - 1];
               if (error != 0) begin
                 hold_zero = 0;
               end
               skew_est[k] = step_estimate(skew_est[k], mu_skew, error);
-              error = 12 * sum_e[k] - sum_t - 4 * sum_e[0];
+              error = 12 * weighted_energy(k, band) - weighted_total - 4 * weighted_energy(0, band);
               if (error != 0) begin
                 hold_zero = 0;
               end
