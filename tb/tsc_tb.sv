@@ -1809,17 +1809,31 @@ module tsc_tb;
       wait_clk(4);
     endtask
 
+    // +settling_case takes one case, or several separated by commas, which run in turn from power-up.
     task run_settling_cases();
-      case (settling_case)
-        "single_tone": settling_case_run(0);
-        "twelve_tones": settling_case_run(1);
-        "both": begin
-          settling_case_run(0);
-          power_up_again();
-          settling_case_run(1);
+      string names [$];
+      int first;
+      first = 0;
+      for (int i = 0; i <= settling_case.len(); i++) begin
+        if (i == settling_case.len() || settling_case[i] == ",") begin
+          names.push_back(settling_case.substr(first, i - 1));
+          first = i + 1;
         end
-        default: fail($sformatf("unknown settling case %s", settling_case));
-      endcase
+      end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          power_up_again();
+        end
+        case (names[i])
+          "single_tone", "twelve_tones", "low_tone_a", "low_tone_b": settling_case_run(names[i]);
+          "both": begin
+            settling_case_run("single_tone");
+            power_up_again();
+            settling_case_run("twelve_tones");
+          end
+          default: fail($sformatf("unknown settling case %s", names[i]));
+        endcase
+      end
     endtask
 
     task test_settling();
@@ -1829,11 +1843,13 @@ module tsc_tb;
 
     // Single tone: channel 1 is two rows high from the start. Twelve tones: every channel starts
     // at row 4, and one channel steps by case_step_rows once case_step_frame frames of block
-    // case_step_block have been counted. Blocks are counted from 0, block 0 being the one in
-    // progress at the enable, and the step sizes are halved once STATUS shows eight block ends
-    // since the enable. The blocks after the step's block and before its first checked block are
-    // not checked, because they hold the step's own settling.
-    task settling_case_run(int which);
+    // case_step_block have been counted. Low tones A and B: one tone near 0.083 of the sample
+    // rate, with several channels off row 4 from the start, where a channel's neighbours weigh
+    // almost as much as the channel in its energy sum. Blocks are counted from 0, block 0 being
+    // the one in progress at the enable, and the step sizes are halved once STATUS shows eight
+    // block ends since the enable. The blocks after the step's block and before its first
+    // checked block are not checked, because they hold the step's own settling.
+    task settling_case_run(string name);
       localparam longint ENABLE_FRAME = 10 * BLOCK_FRAMES;
       real start_rows [8];
       real final_rows [8];
@@ -1850,38 +1866,59 @@ module tsc_tb;
       int exits [8];
       bit halved;
       bit in_band;
-      string name;
+      bit stepped;
+      int blocks;
       string line;
       string settled;
       string after_step;
-      name = which == 0 ? "single_tone" : "twelve_tones";
+      stepped = name == "twelve_tones";
+      blocks = settling_blocks;
+
+      // A low tone is read to block 40, so that a channel that leaves its band late is seen.
+      if ((name == "low_tone_a" || name == "low_tone_b") && blocks < 41) begin
+        blocks = 41;
+      end
 
       // Read here rather than with the other plusargs, so that nothing is used ahead of its
       // declaration and the simulator's messages of the other runs stay as they were.
       void'($value$plusargs("case_step_block=%d", case_step_block));
       void'($value$plusargs("case_settle_after=%d", case_settle_after));
-      step_at = which == 1 ? case_step_block : 0;
-      check_from = which == 1 && case_step_block + case_settle_after > settle_bound ? case_step_block + case_settle_after : settle_bound;
-      if (which == 1 && (case_step_block < 0 || case_settle_after < 0)) begin
+      step_at = stepped ? case_step_block : 0;
+      check_from = stepped && case_step_block + case_settle_after > settle_bound ? case_step_block + case_settle_after : settle_bound;
+      if (stepped && (case_step_block < 0 || case_settle_after < 0)) begin
         fail($sformatf("step block %0d and first checked block %0d after it must not be negative", case_step_block, case_settle_after));
       end
-      if (which == 1 && settling_blocks < case_step_block + 15) begin
-        settling_blocks = case_step_block + 15;
-        $display("%s: %0d blocks read, to block %0d after the step's block", name, settling_blocks, settling_blocks - 1 - case_step_block);
+      if (stepped && blocks < case_step_block + 15) begin
+        blocks = case_step_block + 15;
+        $display("%s: %0d blocks read, to block %0d after the step's block", name, blocks, blocks - 1 - case_step_block);
       end
-      watchdog_ns = $realtime + 1.0e6 + 1.2 * real'(settling_blocks * BLOCK_FRAMES) * period_ns;
-      if (settling_blocks <= check_from) begin
-        fail($sformatf("settling bound %0d checks no block of the %0d in the case", check_from, settling_blocks));
+      watchdog_ns = $realtime + 1.0e6 + 1.2 * real'(blocks * BLOCK_FRAMES) * period_ns;
+      if (blocks <= check_from) begin
+        fail($sformatf("settling bound %0d checks no block of the %0d in the case", check_from, blocks));
       end
 
       // STIMULUS
       start_rows = '{8{0.0}};
-      if (which == 0) begin
+      if (!stepped) begin
         case_tone_count = 1;
-        case_freq[0] = 0.30;
-        case_amp[0] = 1500.0;
-        case_phase[0] = 0.3;
-        start_rows[1] = 2.0;
+        if (name == "single_tone") begin
+          case_freq[0] = 0.30;
+          case_amp[0] = 1500.0;
+          case_phase[0] = 0.3;
+          start_rows[1] = 2.0;
+        end
+        else if (name == "low_tone_a") begin
+          case_freq[0] = 0.082750;
+          case_amp[0] = 873.266;
+          case_phase[0] = 2.698490;
+          start_rows = '{0.0, -1.0, 0.0, 2.0, 1.0, 0.0, -2.0, -1.0};
+        end
+        else begin
+          case_freq[0] = 0.083639;
+          case_amp[0] = 1158.108;
+          case_phase[0] = 0.190833;
+          start_rows = '{0.0, 0.0, -2.0, 0.0, 2.0, 0.0, 2.0, -1.0};
+        end
         final_rows = start_rows;
       end
       else begin
@@ -1929,7 +1966,7 @@ module tsc_tb;
         fail("the reference did not see the loop enable");
       end
       $display("%s: loop enabled in block %0d after %0d of its frames, frame %0d of the stream", name, enable_status, reference.lead().count, frame_index);
-      if (which == 1) begin
+      if (stepped) begin
         step_gain = final_rows;
         step_block = enable_blocks_seen + case_step_block;
         step_count = case_step_frame;
@@ -1943,7 +1980,7 @@ module tsc_tb;
       halved = 0;
 
       // BLOCK ENDS
-      for (int block = 0; block < settling_blocks; block++) begin
+      for (int block = 0; block < blocks; block++) begin
         while (reference.lead().blocks_seen < enable_blocks_seen + block + 1) begin
           wait_blocks(1);
         end
@@ -1989,7 +2026,7 @@ module tsc_tb;
         end
         $display("%s block %0d bandwidth estimates%s", name, block, line);
       end
-      if (which == 1 && !step_landed) begin
+      if (stepped && !step_landed) begin
         fail("the step of the twelve-tone case never landed");
       end
       foreach (final_rows[k]) begin
@@ -1999,9 +2036,9 @@ module tsc_tb;
       end
       if (settle_report) begin
         for (int k = 0; k < 8; k++) begin
-          settled = last_out[k] == settling_blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1);
-          after_step = which == 0 || last_out[k] == settling_blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1 > step_at ? last_out[k] + 1 - step_at : 0);
-          $display("SETTLE case=%s period_ns=%0.2f step_channel=%0d step_rows=%0d step_frame=%s step_block=%s channel=%0d expected_row=%0d blocks=%0d settled_from=%s after_step=%s first_in=%s exits=%0d pre_out=%0d", name, period_ns, which == 1 ? case_step_channel : 1, which == 1 ? case_step_rows : 2, which == 1 ? $sformatf("%0d", case_step_frame) : "none", which == 1 ? $sformatf("%0d", case_step_block) : "none", k, want[k], settling_blocks, settled, after_step, first_in[k] >= 0 ? $sformatf("%0d", first_in[k]) : "none", exits[k], pre_out[k]);
+          settled = last_out[k] == blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1);
+          after_step = !stepped || last_out[k] == blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1 > step_at ? last_out[k] + 1 - step_at : 0);
+          $display("SETTLE case=%s period_ns=%0.2f step_channel=%s step_rows=%s step_frame=%s step_block=%s channel=%0d expected_row=%0d blocks=%0d settled_from=%s after_step=%s first_in=%s exits=%0d pre_out=%0d", name, period_ns, stepped ? $sformatf("%0d", case_step_channel) : name == "single_tone" ? "1" : "none", stepped ? $sformatf("%0d", case_step_rows) : name == "single_tone" ? "2" : "none", stepped ? $sformatf("%0d", case_step_frame) : "none", stepped ? $sformatf("%0d", case_step_block) : "none", k, want[k], blocks, settled, after_step, first_in[k] >= 0 ? $sformatf("%0d", first_in[k]) : "none", exits[k], pre_out[k]);
         end
       end
     endtask
