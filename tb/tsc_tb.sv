@@ -2123,7 +2123,7 @@ module tsc_tb;
       end
     endtask
 
-    // TEST: SATURATION AND HOLD
+    // TEST: SATURATION, HOLD AND BAND OF THE INPUT
     task test_limits();
       int rows [9];
       int back_rows [4];
@@ -2248,6 +2248,57 @@ module tsc_tb;
       end
       if (!moved) begin
         fail("estimates held with T equal to E_MIN");
+      end
+
+      // BAND FROM THE PREVIOUS BLOCK
+      // The snapshot is zero after a clk reset, so the first update takes the middle band, and a
+      // switch from a low to a high tone reaches the band one block late. With this tone and
+      // these rows, both updates step some bandwidth estimates the other way from what the band
+      // of the block's own sums would give.
+      reg_write(REG_CONTROL, 0);
+      load_tables(STYLE_SECOND_DIFFERENCE, 16, 16, 0, 7);
+      case_tone_count = 1;
+      case_freq[0] = 0.082750;
+      case_amp[0] = 873.266;
+      case_phase[0] = 2.698490;
+      skew_rows = '{8{0.0}};
+      gain_rows = '{0.0, -1.0, 0.0, 2.0, 1.0, 0.0, -2.0, -1.0};
+      signal_kind = SIGNAL_ROWS;
+      pulse_clk_reset();
+      wait_flush_seen();
+      reg_write(REG_MU_BW, 32'h800);
+      reg_write(REG_CONTROL, 1);
+      expect_register(REG_STATUS, 0, "loop enabled after rst_n");
+      wait_blocks(1);
+      read_estimates(skew, bw);
+      expect_band(1, "first block of the low tone");
+      wait_blocks(1);
+      case_freq[0] = 0.30;
+      case_amp[0] = 1500.0;
+      case_phase[0] = 0.3;
+      read_estimates(skew, bw);
+      expect_band(1, "last block of the low tone");
+      wait_blocks(1);
+      read_estimates(skew, bw);
+      expect_band(-1, "first block of the high tone");
+      wait_blocks(1);
+      read_estimates(skew, bw);
+    endtask
+
+    // Band of the snapshot: 1 low, -1 high, 0 middle. T_SNAP holds T without its lowest bit.
+    task expect_band(int band, string what);
+      logic [31:0] c_first;
+      logic [31:0] t_half;
+      longint c;
+      longint t;
+      int seen;
+      reg_read(REG_C_SNAP, c_first);
+      reg_read(REG_T_SNAP, t_half);
+      c = longint'($signed(c_first));
+      t = 2 * longint'(t_half);
+      seen = t < 8 * c ? 1 : 256 * c + t < 0 ? -1 : 0;
+      if (seen != band) begin
+        fail($sformatf("%s: band %0d from C(0) %0d and T %0d, expected %0d", what, seen, c, t, band));
       end
     endtask
 
