@@ -63,7 +63,7 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=reset_memory",
-      "+test=bandwidth +step_frame=616 +settling_case=both",
+      "+test=bandwidth +step_frame=616 +settling_case=both,low_tone_a,low_tone_b",
       "+test=meetings",
       "+test=limits",
       "+test=epoch",
