@@ -41,7 +41,7 @@
        end
        if (addr == REG_MU_SKEW) begin
          return {16'b0, mu_skew};
-@@ -676,7 +680,12 @@
+@@ -700,7 +704,12 @@
                if (error != 0) begin
                  hold_zero = 0;
                end
@@ -55,7 +55,7 @@
              end
              if (hold_zero) begin
                held_by_zero++;
-@@ -771,6 +780,7 @@
+@@ -795,6 +804,7 @@
        end
        if (addr == REG_CONTROL) begin
          loop_enable = landing.data[0];
@@ -63,7 +63,7 @@
        end
        else if (addr == REG_MU_SKEW) begin
          mu_skew = landing.data[15:0];
-@@ -924,7 +934,7 @@
+@@ -948,7 +958,7 @@
        if (count != other.count || waiting != other.waiting) return 0;
        if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t) return 0;
        if (skew_est != other.skew_est || bw_est != other.bw_est || block_count != other.block_count) return 0;
@@ -83,7 +83,7 @@
        expect_register(REG_CONTROL, 0, "reserved control bits");
        reg_write(REG_CONTROL, 32'h0000_0000);
        reg_write(REG_MU_SKEW, 32'hABCD_1234);
-@@ -2305,6 +2307,159 @@
+@@ -2393,6 +2395,159 @@
        end
      endtask
  
@@ -243,7 +243,7 @@
      // TEST: BLOCK COUNT PAST 1,024 BLOCKS
      // 1,026 blocks take 4.2 million cycles, too many for the reference model. It is left behind after
      // power-up: one frame is repeated and checked at the output in every cycle, and the count, the
-@@ -2417,6 +2572,7 @@
+@@ -2505,6 +2660,7 @@
        "meetings": tests.test_meetings();
        "limits": tests.test_limits();
        "epoch": tests.test_epoch();
