@@ -139,11 +139,12 @@ bench-settling: $(SWEEP_FILES)
 
 # SETTLING CASES AGAINST THE STEP
 # The twelve-tone case with the step on each channel, up and down, at several frames of block 2,
-# the same with the step in later blocks (STEP_LATE_BLOCKS), and both cases at several enable
-# cycles and halving delays. A run meets its bound when all eight channels stay within one row of
-# their mismatch row from block STEP_BOUND on, and from STEP_AFTER blocks after the step's block
-# if that is later, and no channel leaves the band of row 4 from block STEP_BOUND up to the step's
-# block. A run without its 8 SETTLE lines, or with one that does not parse, fails.
+# the same with the step in later blocks (STEP_LATE_BLOCKS), and every case of STEP_CASES at
+# several enable cycles and halving delays. A run meets its bound when all eight channels stay
+# within one row of their mismatch row from block STEP_BOUND on, and from STEP_AFTER blocks after
+# the step's block if that is later, and no channel leaves the band of row 4 from block
+# STEP_BOUND up to the step's block. A run without its 8 SETTLE lines, or with one that does not
+# parse, fails.
 STEP_PERIODS ?= 10.0 13.33
 STEP_CHANNELS ?= 1 2 3 4 5 6 7
 STEP_ROWS ?= 2 -2
@@ -153,6 +154,7 @@ STEP_LATE_CHANNELS ?= 1 4 7
 STEP_LATE_FRAMES ?= 0 2189
 STEP_ENABLE_DELAYS ?= 0 1 2 3 257 1031 2053 3079
 STEP_HALVING_DELAYS ?= 0 211 1500
+STEP_CASES ?= single_tone twelve_tones low_tone_a low_tone_b
 STEP_BLOCKS ?= 26
 STEP_BOUND ?= 14
 STEP_AFTER ?= 10
@@ -166,7 +168,7 @@ bench-steps: $(SWEEP_FILES)
 	  for channel in $(STEP_CHANNELS); do for rows in $(STEP_ROWS); do for frame in $(STEP_FRAMES); do \
 	    step_run $$period 2 $$channel $$rows $$frame; \
 	  done; done; done; \
-	  for case in single_tone twelve_tones; do for enable in $(STEP_ENABLE_DELAYS); do for halving in $(STEP_HALVING_DELAYS); do \
+	  for case in $(STEP_CASES); do for enable in $(STEP_ENABLE_DELAYS); do for halving in $(STEP_HALVING_DELAYS); do \
 	    echo "$$period@$$case,e$$enable,h$$halving $(STEP_OPTIONS) +settling_case=$$case +enable_delay=$$enable +halving_delay=$$halving +period_ns=$$period"; \
 	  done; done; done; \
 	  for block in $(STEP_LATE_BLOCKS); do for channel in $(STEP_LATE_CHANNELS); do for rows in $(STEP_ROWS); do for frame in $(STEP_LATE_FRAMES); do \
@@ -180,7 +182,7 @@ bench-steps: $(SWEEP_FILES)
 	  function rank(block) { return block == "none" ? 1000 : block + 0 } \
 	  BEGIN { while ((getline line < results) > 0) { split(line, field, " "); outcome[field[1]] = field[2] } } \
 	  { split("", value); for (i = 1; i <= NF; i++) { split($$i, pair, "="); value[pair[1]] = pair[2] } \
-	    if (!(value["case"] ~ /^(single_tone|twelve_tones)$$/ && value["channel"] ~ /^[0-7]$$/ && value["settled_from"] ~ /^([0-9]+|none)$$/ && \
+	    if (!(value["case"] ~ /^(single_tone|twelve_tones|low_tone_a|low_tone_b)$$/ && value["channel"] ~ /^[0-7]$$/ && value["settled_from"] ~ /^([0-9]+|none)$$/ && \
 	      value["expected_row"] ~ /^[0-7]$$/ && value["exits"] ~ /^[0-9]+$$/ && value["step_block"] ~ /^([0-9]+|none)$$/ && \
 	      value["after_step"] ~ /^([0-9]+|none)$$/ && value["pre_out"] ~ /^[0-9]+$$/)) { print "unparsed: " $$0; bad++; next } \
 	    run = value["run"]; lines[run]++; kind[run] = value["case"]; block[run] = value["step_block"]; early[run] += value["pre_out"]; \
@@ -211,7 +213,8 @@ bench-steps: $(SWEEP_FILES)
 # FAULT CASES
 # A step frame outside the block must fail bench-periods, measuring runs without their SETTLE
 # lines must fail bench-settling and bench-steps, and bench-steps must fail runs that settle
-# after a bound of block 2, and a step in block 16 that settles after block 18. The bench's own
+# after a bound of block 2 (the two low tones among them, which settle from block 3), and a step
+# in block 16 that settles after block 18. The bench's own
 # check of a step in block 16 must fail from 2 blocks after the step and pass from 10.
 bench-sweep-fault:
 	@mkdir -p $(SWEEP)/fault
@@ -233,7 +236,9 @@ bench-sweep-fault:
 	  bench-steps > $(SWEEP)/fault/steps.txt 2>&1; \
 	  then cat $(SWEEP)/fault/steps.txt; echo "FAIL bench-steps passed runs that settle after its bound"; exit 1; fi
 	@cat $(SWEEP)/fault/steps.txt
-	@grep -q "twelve_tones, step in block 2: 2 runs, .*: 2 runs missed it" $(SWEEP)/fault/steps.txt || \
+	@grep -q "twelve_tones, step in block 2: 2 runs, .*: 2 runs missed it" $(SWEEP)/fault/steps.txt && \
+	  grep -q "low_tone_a: 1 runs, .*bound block 2: 1 runs missed it" $(SWEEP)/fault/steps.txt && \
+	  grep -q "low_tone_b: 1 runs, .*bound block 2: 1 runs missed it" $(SWEEP)/fault/steps.txt || \
 	  { echo "FAIL bench-steps did not report the runs that settle after block 2"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/steps_silent STEP_PERIODS=13.33 \
 	  STEP_CHANNELS=1 STEP_ROWS=2 STEP_FRAMES=1024 STEP_ENABLE_DELAYS= STEP_HALVING_DELAYS= STEP_LATE_BLOCKS= STEP_REPORT= \
