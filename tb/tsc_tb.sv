@@ -2133,6 +2133,9 @@ module tsc_tb;
       logic [15:0] skew [8];
       logic [15:0] bw [8];
       logic [31:0] total;
+      longint c_first;
+      longint total_energy;
+      int held;
       watchdog_ns = 4.0e6;
       power_up();
       start_tones('{0.0, 6.0, 0.0, -6.0, 0.0, 5.0, 0.0, 0.0}, '{0.0, 0.0, 3.0, 0.0, 0.0, 0.0, -3.0, 0.0});
@@ -2251,10 +2254,10 @@ module tsc_tb;
       end
 
       // BAND FROM THE PREVIOUS BLOCK
-      // The snapshot is zero after a clk reset, so the first update takes the middle band, and a
-      // switch from a low to a high tone reaches the band one block late. With this tone and
-      // these rows, both updates step some bandwidth estimates the other way from what the band
-      // of the block's own sums would give.
+      // The snapshot is zero after a clk reset, so the first update takes the middle band, and
+      // each change of tone, made right after a block end, reaches the band one block late. With
+      // these tones and rows the updates step some bandwidth estimates the other way from what
+      // the band of the block's own sums, or a band decided a little off its limits, would give.
       reg_write(REG_CONTROL, 0);
       load_tables(STYLE_SECOND_DIFFERENCE, 16, 16, 0, 7);
       case_tone_count = 1;
@@ -2271,30 +2274,83 @@ module tsc_tb;
       expect_register(REG_STATUS, 0, "loop enabled after rst_n");
       wait_blocks(1);
       read_estimates(skew, bw);
-      expect_band(1, "first block of the low tone");
+      expect_band(1, "first block of the low tone", c_first, total_energy);
       wait_blocks(1);
       case_freq[0] = 0.30;
       case_amp[0] = 1500.0;
       case_phase[0] = 0.3;
       read_estimates(skew, bw);
-      expect_band(1, "last block of the low tone");
+      expect_band(1, "last block of the low tone", c_first, total_energy);
+      wait_blocks(1);
+      case_freq[0] = 0.26;
+      case_amp[0] = 1200.0;
+      case_phase[0] = 1.1;
+      read_estimates(skew, bw);
+      expect_band(-1, "block of the high tone", c_first, total_energy);
+
+      // MIDDLE BAND WITH C(0) BELOW ZERO, THEN LOW BAND WITH T ABOVE 4 C(0)
+      // Both blocks of the tone at 0.135 start from the reset estimates, with channel 3 a row up
+      // between two channels two rows up. The middle band then steps channel 3 down and the low
+      // band steps it up.
+      wait_blocks(1);
+      case_freq[0] = 0.135;
+      gain_rows = '{0.0, -2.0, 2.0, 1.0, 2.0, -2.0, -2.0, -2.0};
+      read_estimates(skew, bw);
+      reset_bandwidth_estimates();
+      expect_band(0, "block of the tone at 0.26", c_first, total_energy);
+      if (c_first >= 0) begin
+        fail($sformatf("tone at 0.26: C(0) %0d, expected below zero", c_first));
+      end
       wait_blocks(1);
       read_estimates(skew, bw);
-      expect_band(-1, "first block of the high tone");
+      reset_bandwidth_estimates();
+      expect_band(1, "block of the tone at 0.135", c_first, total_energy);
+      if (total_energy < 4 * c_first) begin
+        fail($sformatf("tone at 0.135: T %0d below 4 C(0) %0d", total_energy, 4 * c_first));
+      end
       wait_blocks(1);
       read_estimates(skew, bw);
+
+      // EQUAL ENERGIES IN THE HIGH BAND HOLD EVERY ESTIMATE
+      // The toggling input gives every channel the same energy, so every error is zero in any band.
+      signal_kind = SIGNAL_TOGGLE;
+      reg_write(REG_MU_BW, 32'h100);
+      reset_bandwidth_estimates();
+      held = reference.lead().held_by_zero;
+      for (int block = 0; block < 2; block++) begin
+        wait_blocks(1);
+        read_estimates(skew, bw);
+        foreach (bw[k]) begin
+          if (bw[k] != 16'h8000) begin
+            fail($sformatf("toggling input, block %0d: channel %0d bandwidth estimate %04h, expected 8000", block, k, bw[k]));
+          end
+        end
+        if (block == 0) begin
+          expect_band(-1, "block of the toggling input", c_first, total_energy);
+        end
+      end
+      if (reference.lead().held_by_zero - held != 2) begin
+        fail($sformatf("toggling input gave zero errors at %0d of 2 block ends", reference.lead().held_by_zero - held));
+      end
+    endtask
+
+    // Every bandwidth estimate back to 0x8000, and a fetch of its taps, which restarts the block.
+    task reset_bandwidth_estimates();
+      for (int k = 0; k < 8; k++) begin
+        void'(make_request(CMD_REG_WRITE, REG_BW_EST + k, 32'h8000));
+      end
+      wait_idle();
+      reg_write(REG_FETCH, 1);
     endtask
 
     // Band of the snapshot: 1 low, -1 high, 0 middle. T_SNAP holds T without its lowest bit.
-    task expect_band(int band, string what);
-      logic [31:0] c_first;
+    task expect_band(int band, string what, output longint c, output longint t);
+      logic [31:0] c_read;
       logic [31:0] t_half;
-      longint c;
-      longint t;
       int seen;
-      reg_read(REG_C_SNAP, c_first);
+      reg_read(REG_C_SNAP, c_read);
       reg_read(REG_T_SNAP, t_half);
-      c = longint'($signed(c_first));
+      c = longint'($signed(c_read));
       t = 2 * longint'(t_half);
       seen = t < 8 * c ? 1 : 256 * c + t < 0 ? -1 : 0;
       if (seen != band) begin
