@@ -83,7 +83,7 @@
        expect_register(REG_CONTROL, 0, "reserved control bits");
        reg_write(REG_CONTROL, 32'h0000_0000);
        reg_write(REG_MU_SKEW, 32'hABCD_1234);
-@@ -2393,6 +2395,159 @@
+@@ -2449,6 +2451,159 @@
        end
      endtask
  
@@ -243,7 +243,7 @@
      // TEST: BLOCK COUNT PAST 1,024 BLOCKS
      // 1,026 blocks take 4.2 million cycles, too many for the reference model. It is left behind after
      // power-up: one frame is repeated and checked at the output in every cycle, and the count, the
-@@ -2505,6 +2660,7 @@
+@@ -2561,6 +2716,7 @@
        "meetings": tests.test_meetings();
        "limits": tests.test_limits();
        "epoch": tests.test_epoch();
