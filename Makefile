@@ -144,7 +144,7 @@ $(BUILD)/floorplan.def: $(STAMPS)/floorplan.sha
 
 $(STAMPS)/place.sha: $(BUILD)/floorplan.def $(GRADE_PLACE_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/floorplan.def flow/place.mk flow/pins.tcl flow/scan_stitch.tcl \
-	  flow/padding.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl flow/global_place_post.tcl \
+	  flow/padding.tcl flow/detail_place_pre.tcl flow/spares.tcl flow/global_place_skip_io_post.tcl flow/global_place_post.tcl \
 	  flow/scan_splice.tcl $(GRADE_PLACE_INPUTS),,$(BUILD)/place.def)
 
 $(BUILD)/place.def: $(STAMPS)/place.sha
@@ -172,7 +172,7 @@ $(BUILD)/cts.def: $(STAMPS)/cts.sha
 
 $(STAMPS)/route.sha: $(BUILD)/cts.def $(GRADE_ROUTE_INPUTS) FORCE
 	$(call stamp,$(COMMON) $(BUILD)/cts.def flow/route.mk flow/global_route.tcl flow/global_route_post.tcl \
-	  flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl $(GRADE_ROUTE_INPUTS),,$(BUILD)/route.def)
+	  flow/clock_prebalance.tcl flow/clock_balance.tcl flow/clock_delay.tcl flow/antennas.tcl $(GRADE_ROUTE_INPUTS),,$(BUILD)/route.def)
 
 # The router's own result is 5_3_fillcell.odb; the post-route repair stage writes 5_route.odb
 # from it.
