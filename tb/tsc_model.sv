@@ -176,9 +176,9 @@ package tsc_model_pkg;
     bit          taps_unknown;
 
     // CORRELATOR
-    bit          x_valid [3];
-    bit          x_epoch [3];
-    logic signed [7:0] x_a [3][CHANNELS];
+    bit          x_valid [2];
+    bit          x_epoch [2];
+    logic signed [7:0] x_a [2][CHANNELS];
     bit          prev_valid;
     bit          prev_epoch;
     logic signed [7:0] prev_a [CHANNELS];
@@ -192,6 +192,8 @@ package tsc_model_pkg;
     longint      snap_c [CHANNELS];
     longint      snap_e [CHANNELS];
     longint      snap_t;
+    bit          update_due;       // block end with the loop enabled, one cycle ago
+    bit          update_now;       // two cycles ago: the estimates load at the end of this cycle
     logic [15:0] skew_est [CHANNELS];
     logic [15:0] bw_est [CHANNELS];
     logic [15:0] block_count;
@@ -299,6 +301,8 @@ package tsc_model_pkg;
         m_data[i] = '0;
         m_block[i] = '0;
         m_epoch[i] = 0;
+      end
+      for (int i = 0; i < 2; i++) begin
         x_valid[i] = 0;
         x_epoch[i] = 0;
         for (int k = 0; k < CHANNELS; k++) begin
@@ -336,6 +340,8 @@ package tsc_model_pkg;
       count = 0;
       waiting = 0;
       snap_t = 0;
+      update_due = 0;
+      update_now = 0;
       block_count = '0;
       loop_enable = 0;
       mu_skew = '0;
@@ -511,7 +517,7 @@ package tsc_model_pkg;
     endfunction
 
     function longint weighted_energy(int j, int sign);
-      return 4 * sum_e[j] + sign * (sum_e[(j + CHANNELS - 1) % CHANNELS] + sum_e[(j + 1) % CHANNELS]);
+      return 4 * snap_e[j] + sign * (snap_e[(j + CHANNELS - 1) % CHANNELS] + snap_e[(j + 1) % CHANNELS]);
     endfunction
 
     // SENSITIVE POINTS OF THIS CYCLE
@@ -521,6 +527,10 @@ package tsc_model_pkg;
 
     function bit block_end_pending();
       return sync_second && count == BLOCK_FRAMES;
+    endfunction
+
+    function bit update_pending();
+      return sync_second && update_now;
     endfunction
 
     function bit fetch_start_pending();
@@ -595,7 +605,7 @@ package tsc_model_pkg;
 
       // CORRELATOR ADD STAGE
       for (int k = 0; k < CHANNELS; k++) begin
-        a[k] = x_a[2][k];
+        a[k] = x_a[1][k];
         a_prev[k] = prev_a[k];
       end
       term_t = 0;
@@ -617,8 +627,8 @@ package tsc_model_pkg;
       for (int k = 0; k < CHANNELS; k++) begin
         term_t += term_e[k];
       end
-      counted = x_valid[2] && prev_valid && (x_epoch[2] == prev_epoch) && !waiting;
-      epoch_change = x_epoch[2] != prev_epoch;
+      counted = x_valid[1] && prev_valid && (x_epoch[1] == prev_epoch) && !waiting;
+      epoch_change = x_epoch[1] != prev_epoch;
       block_end = count == BLOCK_FRAMES;
 
       // FETCH SEQUENCE
@@ -654,6 +664,41 @@ package tsc_model_pkg;
         fetch_held = 0;
       end
 
+      // UPDATE, TWO CYCLES AFTER A LOOP BLOCK END
+      // It reads the snapshot, which loaded at that block end and holds until the next one.
+      if (update_now) begin
+        hold_all = snap_t[32:1] < e_min;
+        hold_zero = 1;
+        if (hold_all) begin
+          held_by_e_min++;
+        end
+        else begin
+          band = band_sign();
+          weighted_total = 0;
+          for (int j = 0; j < CHANNELS; j++) begin
+            weighted_total += weighted_energy(j, band);
+          end
+          for (int k = 1; k < CHANNELS; k++) begin
+            error = snap_c[k] - snap_c[k - 1];
+            if (error != 0) begin
+              hold_zero = 0;
+            end
+            skew_est[k] = step_estimate(skew_est[k], mu_skew, error);
+            error = 16 * weighted_energy(k, band) - weighted_total - 8 * weighted_energy(0, band);
+            if (error != 0) begin
+              hold_zero = 0;
+            end
+            bw_est[k] = step_estimate(bw_est[k], mu_bw, error);
+          end
+          if (hold_zero) begin
+            held_by_zero++;
+          end
+        end
+        loop_request = 1;
+      end
+      update_now = update_due;
+      update_due = block_end && loop_enable;
+
       // BLOCK END
       if (block_end) begin
         block_end_now = 1;
@@ -670,9 +715,6 @@ package tsc_model_pkg;
         end
         burst_slot = slot;
         burst_end = cycle + 16;
-
-        // The band comes from the previous block, so it is taken before the snapshot changes.
-        band = band_sign();
         snap_c = sum_c;
         snap_e = sum_e;
         snap_t = sum_t;
@@ -680,33 +722,6 @@ package tsc_model_pkg;
         if (loop_enable) begin
           last_loop_block_end = cycle;
           block_taps = taps;
-          hold_all = sum_t[32:1] < e_min;
-          hold_zero = 1;
-          if (hold_all) begin
-            held_by_e_min++;
-          end
-          else begin
-            weighted_total = 0;
-            for (int j = 0; j < CHANNELS; j++) begin
-              weighted_total += weighted_energy(j, band);
-            end
-            for (int k = 1; k < CHANNELS; k++) begin
-              error = sum_c[k] - sum_c[k - 1];
-              if (error != 0) begin
-                hold_zero = 0;
-              end
-              skew_est[k] = step_estimate(skew_est[k], mu_skew, error);
-              error = 12 * weighted_energy(k, band) - weighted_total - 4 * weighted_energy(0, band);
-              if (error != 0) begin
-                hold_zero = 0;
-              end
-              bw_est[k] = step_estimate(bw_est[k], mu_bw, error);
-            end
-            if (hold_zero) begin
-              held_by_zero++;
-            end
-          end
-          loop_request = 1;
         end
       end
 
@@ -741,14 +756,12 @@ package tsc_model_pkg;
       end
 
       // CORRELATOR PIPELINE
-      prev_valid = x_valid[2];
-      prev_epoch = x_epoch[2];
-      prev_a = x_a[2];
-      for (int i = 2; i > 0; i--) begin
-        x_valid[i] = x_valid[i - 1];
-        x_epoch[i] = x_epoch[i - 1];
-        x_a[i] = x_a[i - 1];
-      end
+      prev_valid = x_valid[1];
+      prev_epoch = x_epoch[1];
+      prev_a = x_a[1];
+      x_valid[1] = x_valid[0];
+      x_epoch[1] = x_epoch[0];
+      x_a[1] = x_a[0];
       x_valid[0] = m_valid[2];
       x_epoch[0] = m_epoch[2];
       for (int k = 0; k < CHANNELS; k++) begin
@@ -899,11 +912,13 @@ package tsc_model_pkg;
       return addr >= REG_SKEW_EST && addr < REG_C_SNAP;
     endfunction
 
-    // Does this cycle's block end or fetch start see whether the write has landed?
+    // Does this cycle's block end, update or fetch start see whether the write has landed?
     function bit sensitive(access_t access);
       bit block_end;
+      bit update;
       bit starting;
       block_end = block_end_pending();
+      update = update_pending();
       starting = fetch_start_pending();
       if (access.kind == ACCESS_TABLE_WRITE) begin
         if (!starting) begin
@@ -915,10 +930,13 @@ package tsc_model_pkg;
         return 0;
       end
       if (is_estimate(access.addr)) begin
-        return block_end || starting;
+        return update || starting;
       end
-      if (access.addr >= REG_CONTROL && access.addr <= REG_E_MIN) begin
+      if (access.addr == REG_CONTROL) begin
         return block_end;
+      end
+      if (access.addr >= REG_MU_SKEW && access.addr <= REG_E_MIN) begin
+        return update;
       end
       return 0;
     endfunction
@@ -941,12 +959,15 @@ package tsc_model_pkg;
       // Only changes of the epoch are seen, so two candidates may differ in all epoch bits at once.
       for (int i = 0; i < 3; i++) begin
         if ((m_epoch[i] ^ epoch) != (other.m_epoch[i] ^ other.epoch)) return 0;
+      end
+      for (int i = 0; i < 2; i++) begin
         if ((x_epoch[i] ^ epoch) != (other.x_epoch[i] ^ other.epoch)) return 0;
       end
       if ((prev_epoch ^ epoch) != (other.prev_epoch ^ other.epoch)) return 0;
       if (sum_c != other.sum_c || sum_e != other.sum_e || sum_t != other.sum_t) return 0;
       if (count != other.count || waiting != other.waiting) return 0;
       if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t) return 0;
+      if (update_due != other.update_due || update_now != other.update_now) return 0;
       if (skew_est != other.skew_est || bw_est != other.bw_est || block_count != other.block_count) return 0;
       if (loop_enable != other.loop_enable || mu_skew != other.mu_skew || mu_bw != other.mu_bw || e_min != other.e_min) return 0;
       if (burst_end != other.burst_end) return 0;
@@ -1174,7 +1195,7 @@ package tsc_model_pkg;
       return 1;
     endfunction
 
-    // Split a candidate where a write still in flight meets a block end or a fetch start.
+    // Split a candidate where a write still in flight meets a block end, an update or a fetch start.
     function void split_write(tsc_model candidate, int j, ref tsc_model next [$]);
       tsc_model at_cycle;
       tsc_model after_cycle;
@@ -1194,7 +1215,7 @@ package tsc_model_pkg;
       at_cycle.undo_write(access);
       at_cycle.apply_now(access);
       at_cycle.accesses[j] = access;
-      if (candidate.is_estimate(access.addr) && candidate.block_end_pending()) begin
+      if (candidate.is_estimate(access.addr) && candidate.update_pending()) begin
         // The update changes the estimate, so a later write is a third outcome.
         after_cycle = fork_of(candidate);
         after_cycle.undo_write(access);
