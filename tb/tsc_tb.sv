@@ -2253,11 +2253,11 @@ module tsc_tb;
         fail("estimates held with T equal to E_MIN");
       end
 
-      // BAND FROM THE PREVIOUS BLOCK
-      // The snapshot is zero after a clk reset, so the first update takes the middle band, and
-      // each change of tone, made right after a block end, reaches the band one block late. With
-      // these tones and rows the updates step some bandwidth estimates the other way from what
-      // the band of the block's own sums, or a band decided a little off its limits, would give.
+      // BAND FROM THE BLOCK'S OWN SUMS
+      // Each update takes the band of the snapshot that loaded two cycles before it. The first
+      // update after a clk reset follows a zeroed snapshot, and each tone changes right after a
+      // block end. With these tones and rows the band of the block before, or a band decided a
+      // little off its limits, would step some bandwidth estimates the other way.
       reg_write(REG_CONTROL, 0);
       load_tables(STYLE_SECOND_DIFFERENCE, 16, 16, 0, 7);
       case_tone_count = 1;
