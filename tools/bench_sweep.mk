@@ -1,8 +1,10 @@
-.PHONY: bench-resets bench-settling bench-periods bench-steps bench-sweep-fault
+.PHONY: bench-resets bench-settling bench-periods bench-steps bench-sweep-fault bench-snapshot-fault
 
 # BENCH AT OTHER CLOCK RATIOS
 # Outside make ci. A run passes only when poppy exits 0, the log has no BENCH FAIL and its last
-# BENCH line is BENCH PASS, so a time-out or a crash fails it.
+# BENCH line is BENCH PASS, so a time-out or a crash fails it. Every run also carries the
+# assertion of tb/tsc_snapshot_check.sv, which sign-off's bench can't hold because it reaches
+# inside the design.
 SWEEP ?= build/bench_sweep
 SWEEP_JOBS ?= 4
 SWEEP_TIMEOUT ?= 600
@@ -32,10 +34,12 @@ rm -rf $(2)/logs && mkdir -p $(2)/logs && \
   test $$(wc -l < $(2)/results.txt) -eq $$(wc -l < $(1)) || { echo "FAIL $(2): $$(wc -l < $(2)/results.txt) results for $$(wc -l < $(1)) runs"; exit 1; }
 endef
 
+SWEEP_BENCH = tb/tsc_model.sv tb/tsc_tb.sv tb/tsc_snapshot_check.sv
+
 $(SWEEP_FILES): FORCE
-	$(call need,$(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) tb/tsc_model.sv tb/tsc_tb.sv)
+	$(call need,$(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) $(SWEEP_BENCH))
 	@mkdir -p $(@D)
-	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) tb/tsc_model.sv tb/tsc_tb.sv > $@
+	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) $(SWEEP_BENCH) > $@
 
 # TABLE OF RUNS
 # $(1) file of runs, $(2) results: a row by the part of a run's name before @, a column by the
@@ -264,3 +268,21 @@ bench-sweep-fault:
 	  $(SWEEP)/fault/case_late/periods/results.txt || \
 	  { echo "FAIL the bench did not fail the step in block 16 at block 18 alone"; exit 1; }
 	@echo "PASS the sweeps fail on a failing run and on a run without its results"
+
+# SNAPSHOT ASSERTION
+# The assertion on the two-cycle path from the snapshot to the estimates must stay silent on
+# test=limits and report the extra snapshot load that +snapshot_fault forces in the cycle before
+# the first update.
+SNAPSHOT_FAULT_LOG = $(SWEEP)/fault/snapshot/periods/logs/test=limits,snapshot_fault@13.33.log
+
+bench-snapshot-fault:
+	@mkdir -p $(SWEEP)/fault
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/snapshot SWEEP_PERIODS=13.33 \
+	  SWEEP_BLOCKS_PERIOD= SWEEP_PLUSARGS="+test=limits;+test=limits +snapshot_fault" bench-periods > $(SWEEP)/fault/snapshot.txt 2>&1; \
+	  then cat $(SWEEP)/fault/snapshot.txt; echo "FAIL bench-periods passed the extra snapshot load"; exit 1; fi
+	@cat $(SWEEP)/fault/snapshot.txt
+	@grep -q "^test=limits@13.33 PASS" $(SWEEP)/fault/snapshot/periods/results.txt && \
+	  grep -q "^test=limits,snapshot_fault@13.33 FAIL" $(SWEEP)/fault/snapshot/periods/results.txt && \
+	  grep -q "snapshot loaded in the cycle before an update" "$(SNAPSHOT_FAULT_LOG)" || \
+	  { echo "FAIL the snapshot assertion did not report the extra snapshot load"; exit 1; }
+	@echo "PASS $$(grep -m 1 -o "snapshot loaded in the cycle before an update" "$(SNAPSHOT_FAULT_LOG)")"

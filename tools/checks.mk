@@ -229,7 +229,8 @@ GATE_MODEL ?= tests/models/sdlclkp.sv
 check-two-state:
 	$(call need,$(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v))
 	@mkdir -p $(CHECKS)/two_state
-	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) tb/tsc_model.sv tb/tsc_tb.sv > $(CHECKS)/two_state/files.f
+	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) tb/tsc_model.sv tb/tsc_tb.sv tb/tsc_snapshot_check.sv \
+	  > $(CHECKS)/two_state/files.f
 	@passed=0; failed=0; for test in $(TWO_STATE_TESTS); do \
 	  log=$(CHECKS)/two_state/$$test.log; \
 	  $(SIM) -f $(CHECKS)/two_state/files.f --top tsc_tb --seed 7 --two-state=random:$(TWO_STATE_SEED) \
@@ -285,7 +286,7 @@ check-blocks:
 	$(call need,$(GATE_MODEL) $(BLOCKS_LMS) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v))
 	@mkdir -p $(CHECKS)/blocks
 	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(filter-out rtl/tsc_lms.sv,$(RTL)) $(BLOCKS_LMS) \
-	  tb/tsc_model.sv tb/tsc_tb.sv > $(CHECKS)/blocks/files.f
+	  tb/tsc_model.sv tb/tsc_tb.sv tb/tsc_snapshot_check.sv > $(CHECKS)/blocks/files.f
 	@log=$(CHECKS)/blocks/blocks.log; \
 	  $(SIM) -f $(CHECKS)/blocks/files.f --top tsc_tb --seed 7 +test=blocks +period_ns=$(CHECK_PERIOD_NS) > $$log 2>&1; status=$$?; \
 	  grep -v " Reading \| Writing \|warning" $$log | grep -m 4 "long run\|BENCH FAIL\|expected\|cycles"; \
