@@ -1,6 +1,6 @@
 --- a/tb/tsc_model.sv
 +++ b/tb/tsc_model.sv
-@@ -198,6 +198,7 @@
+@@ -200,6 +200,7 @@
  
      // REGISTERS
      bit          loop_enable;
@@ -8,7 +8,7 @@
      logic [15:0] mu_skew;
      logic [15:0] mu_bw;
      logic [31:0] e_min;
-@@ -227,6 +228,7 @@
+@@ -229,6 +230,7 @@
      int          estimate_low;
      int          held_by_e_min;
      int          held_by_zero;
@@ -16,7 +16,7 @@
  
      function new();
        memory = new();
-@@ -244,6 +246,7 @@
+@@ -246,6 +248,7 @@
        estimate_low = 0;
        held_by_e_min = 0;
        held_by_zero = 0;
@@ -24,15 +24,15 @@
        track_block_taps = 0;
        reset_state();
      endfunction
-@@ -338,6 +341,7 @@
-       snap_t = 0;
+@@ -344,6 +347,7 @@
+       update_now = 0;
        block_count = '0;
        loop_enable = 0;
 +      bw_hold = 0;
        mu_skew = '0;
        mu_bw = '0;
        e_min = '0;
-@@ -349,7 +353,7 @@
+@@ -355,7 +359,7 @@
          return ID_VALUE;
        end
        if (addr == REG_CONTROL) begin
@@ -41,21 +41,21 @@
        end
        if (addr == REG_MU_SKEW) begin
          return {16'b0, mu_skew};
-@@ -700,7 +704,12 @@
-               if (error != 0) begin
-                 hold_zero = 0;
-               end
--              bw_est[k] = step_estimate(bw_est[k], mu_bw, error);
-+              if (!bw_hold) begin
-+                bw_est[k] = step_estimate(bw_est[k], mu_bw, error);
-+              end
-+              else if (error != 0 && mu_bw != 0) begin
-+                held_by_bw_hold++;
-+              end
+@@ -688,7 +692,12 @@
+             if (error != 0) begin
+               hold_zero = 0;
              end
-             if (hold_zero) begin
-               held_by_zero++;
-@@ -795,6 +804,7 @@
+-            bw_est[k] = step_estimate(bw_est[k], mu_bw, error);
++            if (!bw_hold) begin
++              bw_est[k] = step_estimate(bw_est[k], mu_bw, error);
++            end
++            else if (error != 0 && mu_bw != 0) begin
++              held_by_bw_hold++;
++            end
+           end
+           if (hold_zero) begin
+             held_by_zero++;
+@@ -808,6 +817,7 @@
        end
        if (addr == REG_CONTROL) begin
          loop_enable = landing.data[0];
@@ -63,9 +63,18 @@
        end
        else if (addr == REG_MU_SKEW) begin
          mu_skew = landing.data[15:0];
-@@ -948,7 +958,7 @@
-       if (count != other.count || waiting != other.waiting) return 0;
+@@ -933,7 +943,7 @@
+         return update || starting;
+       end
+       if (access.addr == REG_CONTROL) begin
+-        return block_end;
++        return block_end || update;
+       end
+       if (access.addr >= REG_MU_SKEW && access.addr <= REG_E_MIN) begin
+         return update;
+@@ -969,7 +979,7 @@
        if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t) return 0;
+       if (update_due != other.update_due || update_now != other.update_now) return 0;
        if (skew_est != other.skew_est || bw_est != other.bw_est || block_count != other.block_count) return 0;
 -      if (loop_enable != other.loop_enable || mu_skew != other.mu_skew || mu_bw != other.mu_bw || e_min != other.e_min) return 0;
 +      if (loop_enable != other.loop_enable || bw_hold != other.bw_hold || mu_skew != other.mu_skew || mu_bw != other.mu_bw || e_min != other.e_min) return 0;
@@ -149,7 +158,7 @@
 +      expect_one_step(skew_before, skew, SKEW_STEP, "skew step with the hold off");
 +      expect_one_step(bw_before, bw, BW_STEP, "bandwidth step with the hold off");
 +
-+      // HOLD SET ACROSS A BLOCK END
++      // HOLD SET ACROSS A BLOCK END AND ITS UPDATE
 +      register_meetings = reference.split_register;
 +      wait_near_block_end(12);
 +      reg_write(REG_CONTROL, 32'h3);
@@ -178,7 +187,7 @@
 +        fail($sformatf("the hold kept back %0d bandwidth steps over three block ends, expected 21", reference.lead().held_by_bw_hold - kept_back));
 +      end
 +
-+      // ESTIMATE WRITES UNDER THE HOLD: ONE IN MID-BLOCK, ONE ACROSS A BLOCK END
++      // ESTIMATE WRITES UNDER THE HOLD: ONE IN MID-BLOCK, ONE ACROSS AN UPDATE
 +      estimate_meetings = reference.split_estimate;
 +      reg_write(REG_BW_EST + 3, 32'h0000_C000);
 +      held[3] = 16'hC000;
@@ -191,16 +200,16 @@
 +      wait_blocks(1);
 +      expect_bandwidth(held, "written estimates a block end later");
 +      if (reference.split_estimate == estimate_meetings) begin
-+        fail("no bandwidth estimate write met a block end under the hold");
++        fail("no bandwidth estimate write met an update under the hold");
 +      end
 +
-+      // HOLD CLEARED ACROSS A BLOCK END: BANDWIDTH STEPS AGAIN FROM THE HELD VALUES
++      // HOLD CLEARED ACROSS A BLOCK END AND ITS UPDATE: BANDWIDTH STEPS AGAIN FROM THE HELD VALUES
 +      wait_near_block_end(12);
 +      reg_write(REG_CONTROL, 32'h1);
 +      wait_blocks(1);
 +      expect_register(REG_CONTROL, 32'h1, "hold cleared");
 +      if (reference.split_register - register_meetings < 2) begin
-+        fail($sformatf("only %0d of the two hold writes met a block end", reference.split_register - register_meetings));
++        fail($sformatf("only %0d of the two hold writes met a block end or an update", reference.split_register - register_meetings));
 +      end
 +      read_estimates(skew_before, bw_before);
 +      kept_back = reference.lead().held_by_bw_hold;
@@ -237,7 +246,7 @@
 +      read_estimates(skew, bw);
 +      expect_one_step(bw_before, bw, BW_STEP, "bandwidth step after rst_n");
 +      expect_one_step(skew_before, skew, SKEW_STEP, "skew step after rst_n");
-+      $display("bandwidth hold: %0d bandwidth steps kept back, writes met a block end: control %0d, estimate %0d", reference.lead().held_by_bw_hold, reference.split_register - register_meetings, reference.split_estimate - estimate_meetings);
++      $display("bandwidth hold: %0d bandwidth steps kept back, writes met a block end or an update: control %0d, estimate %0d", reference.lead().held_by_bw_hold, reference.split_register - register_meetings, reference.split_estimate - estimate_meetings);
 +    endtask
 +
      // TEST: BLOCK COUNT PAST 1,024 BLOCKS
