@@ -1809,17 +1809,31 @@ module tsc_tb;
       wait_clk(4);
     endtask
 
+    // +settling_case takes one case, or several separated by commas, which run in turn from power-up.
     task run_settling_cases();
-      case (settling_case)
-        "single_tone": settling_case_run(0);
-        "twelve_tones": settling_case_run(1);
-        "both": begin
-          settling_case_run(0);
-          power_up_again();
-          settling_case_run(1);
+      string names [$];
+      int first;
+      first = 0;
+      for (int i = 0; i <= settling_case.len(); i++) begin
+        if (i == settling_case.len() || settling_case[i] == ",") begin
+          names.push_back(settling_case.substr(first, i - 1));
+          first = i + 1;
         end
-        default: fail($sformatf("unknown settling case %s", settling_case));
-      endcase
+      end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          power_up_again();
+        end
+        case (names[i])
+          "single_tone", "twelve_tones", "low_tone_a", "low_tone_b": settling_case_run(names[i]);
+          "both": begin
+            settling_case_run("single_tone");
+            power_up_again();
+            settling_case_run("twelve_tones");
+          end
+          default: fail($sformatf("unknown settling case %s", names[i]));
+        endcase
+      end
     endtask
 
     task test_settling();
@@ -1829,11 +1843,13 @@ module tsc_tb;
 
     // Single tone: channel 1 is two rows high from the start. Twelve tones: every channel starts
     // at row 4, and one channel steps by case_step_rows once case_step_frame frames of block
-    // case_step_block have been counted. Blocks are counted from 0, block 0 being the one in
-    // progress at the enable, and the step sizes are halved once STATUS shows eight block ends
-    // since the enable. The blocks after the step's block and before its first checked block are
-    // not checked, because they hold the step's own settling.
-    task settling_case_run(int which);
+    // case_step_block have been counted. Low tones A and B: one tone near 0.083 of the sample
+    // rate, with several channels off row 4 from the start, where a channel's neighbours weigh
+    // almost as much as the channel in its energy sum. Blocks are counted from 0, block 0 being
+    // the one in progress at the enable, and the step sizes are halved once STATUS shows eight
+    // block ends since the enable. The blocks after the step's block and before its first
+    // checked block are not checked, because they hold the step's own settling.
+    task settling_case_run(string name);
       localparam longint ENABLE_FRAME = 10 * BLOCK_FRAMES;
       real start_rows [8];
       real final_rows [8];
@@ -1850,38 +1866,59 @@ module tsc_tb;
       int exits [8];
       bit halved;
       bit in_band;
-      string name;
+      bit stepped;
+      int blocks;
       string line;
       string settled;
       string after_step;
-      name = which == 0 ? "single_tone" : "twelve_tones";
+      stepped = name == "twelve_tones";
+      blocks = settling_blocks;
+
+      // A low tone is read to block 40, so that a channel that leaves its band late is seen.
+      if ((name == "low_tone_a" || name == "low_tone_b") && blocks < 41) begin
+        blocks = 41;
+      end
 
       // Read here rather than with the other plusargs, so that nothing is used ahead of its
       // declaration and the simulator's messages of the other runs stay as they were.
       void'($value$plusargs("case_step_block=%d", case_step_block));
       void'($value$plusargs("case_settle_after=%d", case_settle_after));
-      step_at = which == 1 ? case_step_block : 0;
-      check_from = which == 1 && case_step_block + case_settle_after > settle_bound ? case_step_block + case_settle_after : settle_bound;
-      if (which == 1 && (case_step_block < 0 || case_settle_after < 0)) begin
+      step_at = stepped ? case_step_block : 0;
+      check_from = stepped && case_step_block + case_settle_after > settle_bound ? case_step_block + case_settle_after : settle_bound;
+      if (stepped && (case_step_block < 0 || case_settle_after < 0)) begin
         fail($sformatf("step block %0d and first checked block %0d after it must not be negative", case_step_block, case_settle_after));
       end
-      if (which == 1 && settling_blocks < case_step_block + 15) begin
-        settling_blocks = case_step_block + 15;
-        $display("%s: %0d blocks read, to block %0d after the step's block", name, settling_blocks, settling_blocks - 1 - case_step_block);
+      if (stepped && blocks < case_step_block + 15) begin
+        blocks = case_step_block + 15;
+        $display("%s: %0d blocks read, to block %0d after the step's block", name, blocks, blocks - 1 - case_step_block);
       end
-      watchdog_ns = $realtime + 1.0e6 + 1.2 * real'(settling_blocks * BLOCK_FRAMES) * period_ns;
-      if (settling_blocks <= check_from) begin
-        fail($sformatf("settling bound %0d checks no block of the %0d in the case", check_from, settling_blocks));
+      watchdog_ns = $realtime + 1.0e6 + 1.2 * real'(blocks * BLOCK_FRAMES) * period_ns;
+      if (blocks <= check_from) begin
+        fail($sformatf("settling bound %0d checks no block of the %0d in the case", check_from, blocks));
       end
 
       // STIMULUS
       start_rows = '{8{0.0}};
-      if (which == 0) begin
+      if (!stepped) begin
         case_tone_count = 1;
-        case_freq[0] = 0.30;
-        case_amp[0] = 1500.0;
-        case_phase[0] = 0.3;
-        start_rows[1] = 2.0;
+        if (name == "single_tone") begin
+          case_freq[0] = 0.30;
+          case_amp[0] = 1500.0;
+          case_phase[0] = 0.3;
+          start_rows[1] = 2.0;
+        end
+        else if (name == "low_tone_a") begin
+          case_freq[0] = 0.082750;
+          case_amp[0] = 873.266;
+          case_phase[0] = 2.698490;
+          start_rows = '{0.0, -1.0, 0.0, 2.0, 1.0, 0.0, -2.0, -1.0};
+        end
+        else begin
+          case_freq[0] = 0.083639;
+          case_amp[0] = 1158.108;
+          case_phase[0] = 0.190833;
+          start_rows = '{0.0, 0.0, -2.0, 0.0, 2.0, 0.0, 2.0, -1.0};
+        end
         final_rows = start_rows;
       end
       else begin
@@ -1929,7 +1966,7 @@ module tsc_tb;
         fail("the reference did not see the loop enable");
       end
       $display("%s: loop enabled in block %0d after %0d of its frames, frame %0d of the stream", name, enable_status, reference.lead().count, frame_index);
-      if (which == 1) begin
+      if (stepped) begin
         step_gain = final_rows;
         step_block = enable_blocks_seen + case_step_block;
         step_count = case_step_frame;
@@ -1943,7 +1980,7 @@ module tsc_tb;
       halved = 0;
 
       // BLOCK ENDS
-      for (int block = 0; block < settling_blocks; block++) begin
+      for (int block = 0; block < blocks; block++) begin
         while (reference.lead().blocks_seen < enable_blocks_seen + block + 1) begin
           wait_blocks(1);
         end
@@ -1989,7 +2026,7 @@ module tsc_tb;
         end
         $display("%s block %0d bandwidth estimates%s", name, block, line);
       end
-      if (which == 1 && !step_landed) begin
+      if (stepped && !step_landed) begin
         fail("the step of the twelve-tone case never landed");
       end
       foreach (final_rows[k]) begin
@@ -1999,9 +2036,9 @@ module tsc_tb;
       end
       if (settle_report) begin
         for (int k = 0; k < 8; k++) begin
-          settled = last_out[k] == settling_blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1);
-          after_step = which == 0 || last_out[k] == settling_blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1 > step_at ? last_out[k] + 1 - step_at : 0);
-          $display("SETTLE case=%s period_ns=%0.2f step_channel=%0d step_rows=%0d step_frame=%s step_block=%s channel=%0d expected_row=%0d blocks=%0d settled_from=%s after_step=%s first_in=%s exits=%0d pre_out=%0d", name, period_ns, which == 1 ? case_step_channel : 1, which == 1 ? case_step_rows : 2, which == 1 ? $sformatf("%0d", case_step_frame) : "none", which == 1 ? $sformatf("%0d", case_step_block) : "none", k, want[k], settling_blocks, settled, after_step, first_in[k] >= 0 ? $sformatf("%0d", first_in[k]) : "none", exits[k], pre_out[k]);
+          settled = last_out[k] == blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1);
+          after_step = !stepped || last_out[k] == blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1 > step_at ? last_out[k] + 1 - step_at : 0);
+          $display("SETTLE case=%s period_ns=%0.2f step_channel=%s step_rows=%s step_frame=%s step_block=%s channel=%0d expected_row=%0d blocks=%0d settled_from=%s after_step=%s first_in=%s exits=%0d pre_out=%0d", name, period_ns, stepped ? $sformatf("%0d", case_step_channel) : name == "single_tone" ? "1" : "none", stepped ? $sformatf("%0d", case_step_rows) : name == "single_tone" ? "2" : "none", stepped ? $sformatf("%0d", case_step_frame) : "none", stepped ? $sformatf("%0d", case_step_block) : "none", k, want[k], blocks, settled, after_step, first_in[k] >= 0 ? $sformatf("%0d", first_in[k]) : "none", exits[k], pre_out[k]);
         end
       end
     endtask
@@ -2086,7 +2123,7 @@ module tsc_tb;
       end
     endtask
 
-    // TEST: SATURATION AND HOLD
+    // TEST: SATURATION, HOLD AND BAND OF THE INPUT
     task test_limits();
       int rows [9];
       int back_rows [4];
@@ -2096,6 +2133,9 @@ module tsc_tb;
       logic [15:0] skew [8];
       logic [15:0] bw [8];
       logic [31:0] total;
+      longint c_first;
+      longint total_energy;
+      int held;
       watchdog_ns = 4.0e6;
       power_up();
       start_tones('{0.0, 6.0, 0.0, -6.0, 0.0, 5.0, 0.0, 0.0}, '{0.0, 0.0, 3.0, 0.0, 0.0, 0.0, -3.0, 0.0});
@@ -2211,6 +2251,110 @@ module tsc_tb;
       end
       if (!moved) begin
         fail("estimates held with T equal to E_MIN");
+      end
+
+      // BAND FROM THE BLOCK'S OWN SUMS
+      // Each update takes the band of the snapshot that loaded two cycles before it. The first
+      // update after a clk reset follows a zeroed snapshot, and each tone changes right after a
+      // block end. With these tones and rows the band of the block before, or a band decided a
+      // little off its limits, would step some bandwidth estimates the other way.
+      reg_write(REG_CONTROL, 0);
+      load_tables(STYLE_SECOND_DIFFERENCE, 16, 16, 0, 7);
+      case_tone_count = 1;
+      case_freq[0] = 0.082750;
+      case_amp[0] = 873.266;
+      case_phase[0] = 2.698490;
+      skew_rows = '{8{0.0}};
+      gain_rows = '{0.0, -1.0, 0.0, 2.0, 1.0, 0.0, -2.0, -1.0};
+      signal_kind = SIGNAL_ROWS;
+      pulse_clk_reset();
+      wait_flush_seen();
+      reg_write(REG_MU_BW, 32'h800);
+      reg_write(REG_CONTROL, 1);
+      expect_register(REG_STATUS, 0, "loop enabled after rst_n");
+      wait_blocks(1);
+      read_estimates(skew, bw);
+      expect_band(1, "first block of the low tone", c_first, total_energy);
+      wait_blocks(1);
+      case_freq[0] = 0.30;
+      case_amp[0] = 1500.0;
+      case_phase[0] = 0.3;
+      read_estimates(skew, bw);
+      expect_band(1, "last block of the low tone", c_first, total_energy);
+      wait_blocks(1);
+      case_freq[0] = 0.26;
+      case_amp[0] = 1200.0;
+      case_phase[0] = 1.1;
+      read_estimates(skew, bw);
+      expect_band(-1, "block of the high tone", c_first, total_energy);
+
+      // MIDDLE BAND WITH C(0) BELOW ZERO, THEN LOW BAND WITH T ABOVE 4 C(0)
+      // Both blocks of the tone at 0.135 start from the reset estimates, with channel 3 a row up
+      // between two channels two rows up. The middle band then steps channel 3 down and the low
+      // band steps it up.
+      wait_blocks(1);
+      case_freq[0] = 0.135;
+      gain_rows = '{0.0, -2.0, 2.0, 1.0, 2.0, -2.0, -2.0, -2.0};
+      read_estimates(skew, bw);
+      reset_bandwidth_estimates();
+      expect_band(0, "block of the tone at 0.26", c_first, total_energy);
+      if (c_first >= 0) begin
+        fail($sformatf("tone at 0.26: C(0) %0d, expected below zero", c_first));
+      end
+      wait_blocks(1);
+      read_estimates(skew, bw);
+      reset_bandwidth_estimates();
+      expect_band(1, "block of the tone at 0.135", c_first, total_energy);
+      if (total_energy < 4 * c_first) begin
+        fail($sformatf("tone at 0.135: T %0d below 4 C(0) %0d", total_energy, 4 * c_first));
+      end
+      wait_blocks(1);
+      read_estimates(skew, bw);
+
+      // EQUAL ENERGIES IN THE HIGH BAND HOLD EVERY ESTIMATE
+      // The toggling input gives every channel the same energy, so every error is zero in any band.
+      signal_kind = SIGNAL_TOGGLE;
+      reg_write(REG_MU_BW, 32'h100);
+      reset_bandwidth_estimates();
+      held = reference.lead().held_by_zero;
+      for (int block = 0; block < 2; block++) begin
+        wait_blocks(1);
+        read_estimates(skew, bw);
+        foreach (bw[k]) begin
+          if (bw[k] != 16'h8000) begin
+            fail($sformatf("toggling input, block %0d: channel %0d bandwidth estimate %04h, expected 8000", block, k, bw[k]));
+          end
+        end
+        if (block == 0) begin
+          expect_band(-1, "block of the toggling input", c_first, total_energy);
+        end
+      end
+      if (reference.lead().held_by_zero - held != 2) begin
+        fail($sformatf("toggling input gave zero errors at %0d of 2 block ends", reference.lead().held_by_zero - held));
+      end
+    endtask
+
+    // Every bandwidth estimate back to 0x8000, and a fetch of its taps, which restarts the block.
+    task reset_bandwidth_estimates();
+      for (int k = 0; k < 8; k++) begin
+        void'(make_request(CMD_REG_WRITE, REG_BW_EST + k, 32'h8000));
+      end
+      wait_idle();
+      reg_write(REG_FETCH, 1);
+    endtask
+
+    // Band of the snapshot: 1 low, -1 high, 0 middle. T_SNAP holds T without its lowest bit.
+    task expect_band(int band, string what, output longint c, output longint t);
+      logic [31:0] c_read;
+      logic [31:0] t_half;
+      int seen;
+      reg_read(REG_C_SNAP, c_read);
+      reg_read(REG_T_SNAP, t_half);
+      c = longint'($signed(c_read));
+      t = 2 * longint'(t_half);
+      seen = t < 8 * c ? 1 : 256 * c + t < 0 ? -1 : 0;
+      if (seen != band) begin
+        fail($sformatf("%s: band %0d from C(0) %0d and T %0d, expected %0d", what, seen, c, t, band));
       end
     endtask
 

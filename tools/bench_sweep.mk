@@ -1,8 +1,10 @@
-.PHONY: bench-resets bench-settling bench-periods bench-steps bench-sweep-fault
+.PHONY: bench-resets bench-settling bench-periods bench-steps bench-sweep-fault bench-snapshot-fault
 
 # BENCH AT OTHER CLOCK RATIOS
 # Outside make ci. A run passes only when poppy exits 0, the log has no BENCH FAIL and its last
-# BENCH line is BENCH PASS, so a time-out or a crash fails it.
+# BENCH line is BENCH PASS, so a time-out or a crash fails it. Every run also carries the
+# assertion of tb/tsc_snapshot_check.sv, which sign-off's bench can't hold because it reaches
+# inside the design.
 SWEEP ?= build/bench_sweep
 SWEEP_JOBS ?= 4
 SWEEP_TIMEOUT ?= 600
@@ -32,10 +34,12 @@ rm -rf $(2)/logs && mkdir -p $(2)/logs && \
   test $$(wc -l < $(2)/results.txt) -eq $$(wc -l < $(1)) || { echo "FAIL $(2): $$(wc -l < $(2)/results.txt) results for $$(wc -l < $(1)) runs"; exit 1; }
 endef
 
+SWEEP_BENCH = tb/tsc_model.sv tb/tsc_tb.sv tb/tsc_snapshot_check.sv
+
 $(SWEEP_FILES): FORCE
-	$(call need,$(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) tb/tsc_model.sv tb/tsc_tb.sv)
+	$(call need,$(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) $(SWEEP_BENCH))
 	@mkdir -p $(@D)
-	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) tb/tsc_model.sv tb/tsc_tb.sv > $@
+	@printf '%s\n' $(GATE_MODEL) $(SRAMS:%=$(SRAM_KIT)/verilog/%.v) $(RTL) $(SWEEP_BENCH) > $@
 
 # TABLE OF RUNS
 # $(1) file of runs, $(2) results: a row by the part of a run's name before @, a column by the
@@ -139,11 +143,12 @@ bench-settling: $(SWEEP_FILES)
 
 # SETTLING CASES AGAINST THE STEP
 # The twelve-tone case with the step on each channel, up and down, at several frames of block 2,
-# the same with the step in later blocks (STEP_LATE_BLOCKS), and both cases at several enable
-# cycles and halving delays. A run meets its bound when all eight channels stay within one row of
-# their mismatch row from block STEP_BOUND on, and from STEP_AFTER blocks after the step's block
-# if that is later, and no channel leaves the band of row 4 from block STEP_BOUND up to the step's
-# block. A run without its 8 SETTLE lines, or with one that does not parse, fails.
+# the same with the step in later blocks (STEP_LATE_BLOCKS), and every case of STEP_CASES at
+# several enable cycles and halving delays. A run meets its bound when all eight channels stay
+# within one row of their mismatch row from block STEP_BOUND on, and from STEP_AFTER blocks after
+# the step's block if that is later, and no channel leaves the band of row 4 from block
+# STEP_BOUND up to the step's block. A run without its 8 SETTLE lines, or with one that does not
+# parse, fails.
 STEP_PERIODS ?= 10.0 13.33
 STEP_CHANNELS ?= 1 2 3 4 5 6 7
 STEP_ROWS ?= 2 -2
@@ -153,6 +158,7 @@ STEP_LATE_CHANNELS ?= 1 4 7
 STEP_LATE_FRAMES ?= 0 2189
 STEP_ENABLE_DELAYS ?= 0 1 2 3 257 1031 2053 3079
 STEP_HALVING_DELAYS ?= 0 211 1500
+STEP_CASES ?= single_tone twelve_tones low_tone_a low_tone_b
 STEP_BLOCKS ?= 26
 STEP_BOUND ?= 14
 STEP_AFTER ?= 10
@@ -166,7 +172,7 @@ bench-steps: $(SWEEP_FILES)
 	  for channel in $(STEP_CHANNELS); do for rows in $(STEP_ROWS); do for frame in $(STEP_FRAMES); do \
 	    step_run $$period 2 $$channel $$rows $$frame; \
 	  done; done; done; \
-	  for case in single_tone twelve_tones; do for enable in $(STEP_ENABLE_DELAYS); do for halving in $(STEP_HALVING_DELAYS); do \
+	  for case in $(STEP_CASES); do for enable in $(STEP_ENABLE_DELAYS); do for halving in $(STEP_HALVING_DELAYS); do \
 	    echo "$$period@$$case,e$$enable,h$$halving $(STEP_OPTIONS) +settling_case=$$case +enable_delay=$$enable +halving_delay=$$halving +period_ns=$$period"; \
 	  done; done; done; \
 	  for block in $(STEP_LATE_BLOCKS); do for channel in $(STEP_LATE_CHANNELS); do for rows in $(STEP_ROWS); do for frame in $(STEP_LATE_FRAMES); do \
@@ -180,7 +186,7 @@ bench-steps: $(SWEEP_FILES)
 	  function rank(block) { return block == "none" ? 1000 : block + 0 } \
 	  BEGIN { while ((getline line < results) > 0) { split(line, field, " "); outcome[field[1]] = field[2] } } \
 	  { split("", value); for (i = 1; i <= NF; i++) { split($$i, pair, "="); value[pair[1]] = pair[2] } \
-	    if (!(value["case"] ~ /^(single_tone|twelve_tones)$$/ && value["channel"] ~ /^[0-7]$$/ && value["settled_from"] ~ /^([0-9]+|none)$$/ && \
+	    if (!(value["case"] ~ /^(single_tone|twelve_tones|low_tone_a|low_tone_b)$$/ && value["channel"] ~ /^[0-7]$$/ && value["settled_from"] ~ /^([0-9]+|none)$$/ && \
 	      value["expected_row"] ~ /^[0-7]$$/ && value["exits"] ~ /^[0-9]+$$/ && value["step_block"] ~ /^([0-9]+|none)$$/ && \
 	      value["after_step"] ~ /^([0-9]+|none)$$/ && value["pre_out"] ~ /^[0-9]+$$/)) { print "unparsed: " $$0; bad++; next } \
 	    run = value["run"]; lines[run]++; kind[run] = value["case"]; block[run] = value["step_block"]; early[run] += value["pre_out"]; \
@@ -211,7 +217,8 @@ bench-steps: $(SWEEP_FILES)
 # FAULT CASES
 # A step frame outside the block must fail bench-periods, measuring runs without their SETTLE
 # lines must fail bench-settling and bench-steps, and bench-steps must fail runs that settle
-# after a bound of block 2, and a step in block 16 that settles after block 18. The bench's own
+# after a bound of block 2 (the two low tones among them, which settle from block 3), and a step
+# in block 16 that settles after block 18. The bench's own
 # check of a step in block 16 must fail from 2 blocks after the step and pass from 10.
 bench-sweep-fault:
 	@mkdir -p $(SWEEP)/fault
@@ -233,7 +240,9 @@ bench-sweep-fault:
 	  bench-steps > $(SWEEP)/fault/steps.txt 2>&1; \
 	  then cat $(SWEEP)/fault/steps.txt; echo "FAIL bench-steps passed runs that settle after its bound"; exit 1; fi
 	@cat $(SWEEP)/fault/steps.txt
-	@grep -q "twelve_tones, step in block 2: 2 runs, .*: 2 runs missed it" $(SWEEP)/fault/steps.txt || \
+	@grep -q "twelve_tones, step in block 2: 2 runs, .*: 2 runs missed it" $(SWEEP)/fault/steps.txt && \
+	  grep -q "low_tone_a: 1 runs, .*bound block 2: 1 runs missed it" $(SWEEP)/fault/steps.txt && \
+	  grep -q "low_tone_b: 1 runs, .*bound block 2: 1 runs missed it" $(SWEEP)/fault/steps.txt || \
 	  { echo "FAIL bench-steps did not report the runs that settle after block 2"; exit 1; }
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/steps_silent STEP_PERIODS=13.33 \
 	  STEP_CHANNELS=1 STEP_ROWS=2 STEP_FRAMES=1024 STEP_ENABLE_DELAYS= STEP_HALVING_DELAYS= STEP_LATE_BLOCKS= STEP_REPORT= \
@@ -259,3 +268,21 @@ bench-sweep-fault:
 	  $(SWEEP)/fault/case_late/periods/results.txt || \
 	  { echo "FAIL the bench did not fail the step in block 16 at block 18 alone"; exit 1; }
 	@echo "PASS the sweeps fail on a failing run and on a run without its results"
+
+# SNAPSHOT ASSERTION
+# The assertion on the two-cycle path from the snapshot to the estimates must stay silent on
+# test=limits and report the extra snapshot load that +snapshot_fault forces in the cycle before
+# the first update.
+SNAPSHOT_FAULT_LOG = $(SWEEP)/fault/snapshot/periods/logs/test=limits,snapshot_fault@13.33.log
+
+bench-snapshot-fault:
+	@mkdir -p $(SWEEP)/fault
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) SWEEP=$(SWEEP)/fault/snapshot SWEEP_PERIODS=13.33 \
+	  SWEEP_BLOCKS_PERIOD= SWEEP_PLUSARGS="+test=limits;+test=limits +snapshot_fault" bench-periods > $(SWEEP)/fault/snapshot.txt 2>&1; \
+	  then cat $(SWEEP)/fault/snapshot.txt; echo "FAIL bench-periods passed the extra snapshot load"; exit 1; fi
+	@cat $(SWEEP)/fault/snapshot.txt
+	@grep -q "^test=limits@13.33 PASS" $(SWEEP)/fault/snapshot/periods/results.txt && \
+	  grep -q "^test=limits,snapshot_fault@13.33 FAIL" $(SWEEP)/fault/snapshot/periods/results.txt && \
+	  grep -q "snapshot loaded in the cycle before an update" "$(SNAPSHOT_FAULT_LOG)" || \
+	  { echo "FAIL the snapshot assertion did not report the extra snapshot load"; exit 1; }
+	@echo "PASS $$(grep -m 1 -o "snapshot loaded in the cycle before an update" "$(SNAPSHOT_FAULT_LOG)")"
