@@ -255,9 +255,10 @@ updates them at the end of the second cycle after block end, from the sums in
 the snapshot:
 
 - skew error of channel k = C(k) - C(k-1), k = 1..7;
-- the input is in the *low band* when T < 8 C(0) and in the *high band* when
-  256 C(0) + T < 0, and s = 1 in the low band, -1 in the high band and 0
-  between;
+- while ``MU_BW`` is below 0x800, the input is in the *low band* when
+  T < 8 C(0) and in the *high band* when 256 C(0) + T < 0; s = 1 in the low
+  band, -1 in the high band, and 0 between and whenever ``MU_BW`` is 0x800 or
+  more;
 - bandwidth error of channel k = 16 F(k) - (F(0) + ... + F(7)) - 8 F(0),
   k = 1..7, with F(j) = 4 E(j) + s (E(j-1) + E(j+1)) and the channels counted
   round the frame (E(-1) is E(7) and E(8) is E(0));
@@ -301,7 +302,12 @@ share is large again, with the opposite sign. F(j) adds a quarter of the
 neighbours' energy in the low band and takes it away in the high band, which
 removes most of their share at either edge. For one tone, T / 8 C(0) is close
 to (2 - 2 cos 2 pi f)^2 / cos 2 pi f, so the low band is f below 0.150 and the
-high band f above 0.277.
+high band f above 0.277. The locks that the bands break come with the halved
+step sizes. With the start-up step of a quarter row, the neighbours' share
+also carries the skew loop's first transients into the bandwidth errors: on
+the bench's workload, whose low tones (0.031 and 0.067) put it in the low band,
+the bandwidth estimate of a channel between two late-settling neighbours fell
+two rows and took a neighbour's skew estimate out of its band.
 
 Settling
 --------
@@ -313,16 +319,18 @@ row is the bandwidth row whose table word cancels the channel's bandwidth
 mismatch, with channel 0 matched (row 4). With mismatches of up to two rows on
 any or all of channels 1 to 7 at once, every channel's bandwidth estimate must
 lie within one row of its mismatch row from block 14 after the enable (the
-15th block end, counted from 0), and from block b + 10 when a mismatch appears
-in block b, whichever is later. The frame in which a mismatch appears does not
-matter.
+15th block end, counted from 0), and from block b + 10 when the mismatches of
+one or several channels change by up to two rows in block b, whichever is
+later. The frame in which a mismatch changes does not matter.
 
 The bound holds for an input that is a sum of tones with:
 
 - at least four fifths of the energy of the second difference
   2x(k) - x(k-1) - x(k+1) in tones between 0.08 and 0.37 of the sample rate;
-- amplitudes that add up to between 800 and 1,600 LSB, so that the corrected
-  samples keep their top bits and the mismatched samples do not clip;
+- amplitudes of the tones between 0.08 and 0.37 that add up to at least
+  800 LSB, and of all tones to at most 1,600 LSB, so that the second
+  difference spans several steps of the top 8 bits, the corrected samples keep
+  their top bits and the mismatched samples do not clip;
 - twice each tone's frequency, and the sum and difference of each pair, at
   least 0.001 of the sample rate from every multiple of 1/8. Otherwise a
   channel sees a constant or an alternating sample over much of a block, and

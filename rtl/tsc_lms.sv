@@ -60,14 +60,18 @@ module tsc_lms (
   assign step = update & !hold_all;
 
   // BAND OF THE INPUT
+  // Only with steps below 0x800 (a quarter row): at the start-up step the neighbours' weight
+  // carried the skew loop's first transients into the bandwidth estimates (test=workload).
+  logic               fine_steps;
   logic signed [27:0] c_first;
   logic               band_low;
   logic               band_high;
   logic               band_on;
 
   assign c_first = snap_c[27:0];
-  assign band_low = $signed({2'b00, snap_t}) < $signed({{4{c_first[27]}}, c_first, 3'd0});
-  assign band_high = $signed({{2{c_first[27]}}, c_first, 8'd0}) + $signed({5'd0, snap_t}) < 0;
+  assign fine_steps = mu_bw < 16'h0800;
+  assign band_low = fine_steps & ($signed({2'b00, snap_t}) < $signed({{4{c_first[27]}}, c_first, 3'd0}));
+  assign band_high = fine_steps & ($signed({{2{c_first[27]}}, c_first, 8'd0}) + $signed({5'd0, snap_t}) < 0);
   assign band_on = band_low | band_high;
 
   // BANDWIDTH ERRORS

@@ -507,6 +507,9 @@ package tsc_model_pkg;
 
     // BAND OF THE INPUT
     function int band_sign();
+      if (mu_bw >= 16'h800) begin
+        return 0;
+      end
       if (snap_t < 8 * snap_c[0]) begin
         return 1;
       end
