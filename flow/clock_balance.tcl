@@ -30,6 +30,14 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [sink_range $inst] early late
     set need [expr {$window_bottom - $early}]
     set room [expr {$window_top - $late}]
+    # A clock gate whose own pin arrives more than the window's width, less 0.1 ns, before its
+    # registers (0.45 ns where its input slew is high) cannot have both in the window. Its
+    # registers go up to CLOCK_BALANCE_GATE_ABOVE past the top instead, where the chains of
+    # the other drivers end once placed, so that its own pin stays near the window's bottom.
+    if {[regexp {dlclkp} [[$inst getMaster] getName]] && $late - $early > $::env(CLOCK_BALANCE_WIDTH) - 0.1 && $need > -0.03} {
+      set room [expr {$room + $::env(CLOCK_BALANCE_GATE_ABOVE)}]
+      set need [expr {max($need, $room - 0.12)}]
+    }
     if {$need <= -0.03 || $room < 0.17} {
       continue
     }

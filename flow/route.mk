@@ -13,3 +13,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # 3.5), so the window ends 50 ps above the latest sink and is 0.4 ns wide.
 export CLOCK_BALANCE_ABOVE = 0.05
 export CLOCK_BALANCE_WIDTH = 0.4
+# A clock gate whose own pin comes too early before its registers for both to lie in the
+# window has its registers balanced up to this far past the window's top: on one placement
+# such a gate (0.447 ns from its pin to its registers) was left with its pin at 2.561 ns and
+# the skew at 0.700 ns, the registers' own skew being 0.539 ns.
+export CLOCK_BALANCE_GATE_ABOVE = 0.12
