@@ -96,14 +96,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # LMS UPDATE
-# The update reads the snapshot two cycles after block end, and the snapshot loads only at block
-# end, at least 4,096 cycles apart, so its paths into the estimates have two cycles (the bench
+# The update reads the snapshot, and the step size taken with it, two cycles after block end, and
+# both load only at block end, at least 4,096 cycles apart, so their paths into the estimates
+# have two cycles (the bench
 # asserts that no snapshot load comes in the cycle before an update). The layout's flat netlist
 # names the cells with dots, synthesis by the unit's path.
-set snapshot_cells [get_cells -quiet u_correlator.snap_*]
+set snapshot_cells [get_cells -quiet {u_correlator.snap_* u_lms.fine_steps*}]
 set estimate_cells [get_cells -quiet {u_lms.skew_est* u_lms.bw_est*}]
 if {[llength $snapshot_cells] == 0} {
-    set snapshot_cells [get_cells u_correlator/snap_*]
+    set snapshot_cells [get_cells {u_correlator/snap_* u_lms/fine_steps*}]
     set estimate_cells [get_cells {u_lms/skew_est* u_lms/bw_est*}]
 }
 # Two cycles from a snapshot load to the estimate load.

@@ -47,12 +47,24 @@ The bandwidth loop after a step
 With the start-up step sizes of the specification (section *Settling*),
 every revision and the speed grade bring each bandwidth estimate within one
 row of its mismatch row from block 14 after the enable, and from 10 blocks
-after the block in which a mismatch appears, on inputs of the class that the
-section states. On the bench's inputs at 10 and 13.33 ns the estimates were
-in their bands from block 3 (one tone, and four tones with a step in block 2)
-and from block 7 at the latest (twelve tones, a step of any channel by two
-rows in block 2). A controller that acts on the estimates should wait for
-block 14 after the enable, and for 10 blocks after a change of the mismatch.
+after the block in which the mismatches of one or several channels change by
+up to two rows, on inputs of the class that the section states. On the
+bench's inputs the estimates were in their bands from block 3 (one tone at
+0.30, and four tones with a step in block 2), from block 7 (one tone at
+0.0828 or 0.0836 with rows such as 4 3 4 6 5 4 2 3 from the start) and from
+block 7 at the latest with twelve tones and a step of any channel by two rows
+in block 2. A controller that acts on the estimates should wait for block 14
+after the enable, and for 10 blocks after a change of the mismatch, whether
+one channel changes or several.
+
+The bandwidth error weighs each channel's neighbours into its energy when the
+input is in the low or high band, and only while ``MU_BW`` is below 0x800
+(specification, section *Estimates and update*). A controller that keeps the
+start-up step of 0x800 for good keeps the error of the middle band, which
+locks on low tones. Inputs with strong tones below 0.08 of the sample rate
+(a spectrum that falls off in frequency, as the bench's workload does) are
+read as low-band inputs; the bound is not stated for them unless they belong
+to the class.
 
 What differs between the revisions
 ==================================

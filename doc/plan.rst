@@ -255,10 +255,10 @@ updates them at the end of the second cycle after block end, from the sums in
 the snapshot:
 
 - skew error of channel k = C(k) - C(k-1), k = 1..7;
-- while ``MU_BW`` is below 0x800, the input is in the *low band* when
-  T < 8 C(0) and in the *high band* when 256 C(0) + T < 0; s = 1 in the low
-  band, -1 in the high band, and 0 between and whenever ``MU_BW`` is 0x800 or
-  more;
+- while ``MU_BW``, as it stood at block end, is below 0x800, the input is in
+  the *low band* when T < 8 C(0) and in the *high band* when
+  256 C(0) + T < 0; s = 1 in the low band, -1 in the high band, and 0 between
+  and whenever ``MU_BW`` was 0x800 or more;
 - bandwidth error of channel k = 16 F(k) - (F(0) + ... + F(7)) - 8 F(0),
   k = 1..7, with F(j) = 4 E(j) + s (E(j-1) + E(j+1)) and the channels counted
   round the frame (E(-1) is E(7) and E(8) is E(0));

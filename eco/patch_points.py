@@ -191,9 +191,9 @@ def tcl_value(value):
 # BANDWIDTH RULE
 # The specification's error, 16 F(k) - (F(0) + ... + F(7)) - 8 F(0) with
 # F(j) = 4 E(j) + s (E(j-1) + E(j+1)), as 64 E(k) + 16 s (E(k-1) + E(k+1)) against R, and s
-# the band (1 low, -1 high, 0 between, and 0 with a step size of 0x800 or more).
-def band(total, correlations, step):
-    if step >= 0x800:
+# the band (1 low, -1 high, 0 between, and 0 when the step size taken at block end was 0x800 or more).
+def band(total, correlations, fine):
+    if not fine:
         return 0
     first = correlations & ((1 << 28) - 1)
     first -= (1 << 28) if first >> 27 else 0
@@ -245,8 +245,8 @@ def main():
     # samples each channel's E is set where its error changes sign.
     total = [random.getrandbits(33) for _ in range(SAMPLES)]
     set_word("u_correlator.snap_t", 33, total)
-    steps = [random.choice([0x400, 0x200, 0x800, 0x7FF, random.getrandbits(16)]) for _ in range(SAMPLES)]
-    set_word("u_cfg_engine.mu_bw", 16, steps)
+    fine = [1 if random.random() < 0.75 else 0 for _ in range(SAMPLES)]
+    set_word("u_lms.fine_steps", 1, fine)
     correlations = []
     for sample in range(SAMPLES):
         edge = (total[sample] >> 3) if random.random() < 0.5 else -(total[sample] >> 8)
@@ -259,7 +259,7 @@ def main():
     set_word("u_correlator.snap_c", 224, correlations)
     energies = []
     for sample in range(SAMPLES):
-        sign = band(total[sample], correlations[sample], steps[sample])
+        sign = band(total[sample], correlations[sample], fine[sample])
         words = [random.getrandbits(30) for _ in range(8)]
         for channel in range(1, 8):
             if random.random() < 0.5:
@@ -389,7 +389,7 @@ def main():
 
     def compare(sample, channel):
         words = [(energies[sample] >> (j * 30)) & ((1 << 30) - 1) for j in range(8)]
-        sign = band(total[sample], correlations[sample], steps[sample])
+        sign = band(total[sample], correlations[sample], fine[sample])
         neighbours = words[channel - 1] + words[(channel + 1) % 8]
         energy = 64 * words[channel] + 16 * sign * neighbours
         reference = reference_of(total[sample], words, sign)

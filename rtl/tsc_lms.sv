@@ -62,14 +62,23 @@ module tsc_lms (
   // BAND OF THE INPUT
   // Only with steps below 0x800 (a quarter row): at the start-up step the neighbours' weight
   // carried the skew loop's first transients into the bandwidth estimates (test=workload).
+  // The step size is taken at block end with the snapshot, so that the band is a two-cycle
+  // path like the sums.
   logic               fine_steps;
   logic signed [27:0] c_first;
   logic               band_low;
   logic               band_high;
   logic               band_on;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fine_steps <= 1'b0;
+    end else if (block_end) begin
+      fine_steps <= mu_bw < 16'h0800;
+    end
+  end
+
   assign c_first = snap_c[27:0];
-  assign fine_steps = mu_bw < 16'h0800;
   assign band_low = fine_steps & ($signed({2'b00, snap_t}) < $signed({{4{c_first[27]}}, c_first, 3'd0}));
   assign band_high = fine_steps & ($signed({{2{c_first[27]}}, c_first, 8'd0}) + $signed({5'd0, snap_t}) < 0);
   assign band_on = band_low | band_high;

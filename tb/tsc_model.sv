@@ -192,6 +192,7 @@ package tsc_model_pkg;
     longint      snap_c [CHANNELS];
     longint      snap_e [CHANNELS];
     longint      snap_t;
+    bit          snap_fine;
     bit          update_due;       // block end with the loop enabled, one cycle ago
     bit          update_now;       // two cycles ago: the estimates load at the end of this cycle
     logic [15:0] skew_est [CHANNELS];
@@ -340,6 +341,7 @@ package tsc_model_pkg;
       count = 0;
       waiting = 0;
       snap_t = 0;
+      snap_fine = 0;
       update_due = 0;
       update_now = 0;
       block_count = '0;
@@ -507,7 +509,7 @@ package tsc_model_pkg;
 
     // BAND OF THE INPUT
     function int band_sign();
-      if (mu_bw >= 16'h800) begin
+      if (!snap_fine) begin
         return 0;
       end
       if (snap_t < 8 * snap_c[0]) begin
@@ -721,6 +723,7 @@ package tsc_model_pkg;
         snap_c = sum_c;
         snap_e = sum_e;
         snap_t = sum_t;
+        snap_fine = mu_bw < 16'h800;
         block_count = block_count + 16'd1;
         if (loop_enable) begin
           last_loop_block_end = cycle;
@@ -969,7 +972,7 @@ package tsc_model_pkg;
       if ((prev_epoch ^ epoch) != (other.prev_epoch ^ other.epoch)) return 0;
       if (sum_c != other.sum_c || sum_e != other.sum_e || sum_t != other.sum_t) return 0;
       if (count != other.count || waiting != other.waiting) return 0;
-      if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t) return 0;
+      if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t || snap_fine != other.snap_fine) return 0;
       if (update_due != other.update_due || update_now != other.update_now) return 0;
       if (skew_est != other.skew_est || bw_est != other.bw_est || block_count != other.block_count) return 0;
       if (loop_enable != other.loop_enable || mu_skew != other.mu_skew || mu_bw != other.mu_bw || e_min != other.e_min) return 0;
