@@ -257,8 +257,16 @@ foreach polarity {true inverted} {
 # carries it, two spare gates make it from the nets that do: bits 7 to 4 all zero (inverted),
 # bit 3, and bits 2 to 0 equal to 1.
 if {[dict size $sources] == 0} {
+  # NOR2 of bits 7 to 4 not all zero and bit 3, or, where only the true form of the first
+  # part has a net, AND2 of it and bit 3 inverted.
   set upper [strongest [dict get $points select_upper matches] inverted]
   set bit3 [strongest [dict get $points address_bit3 matches] true]
+  set group_cell nor2_1
+  if {$upper eq "" || $bit3 eq ""} {
+    set upper [strongest [dict get $points select_upper matches] true]
+    set bit3 [strongest [dict get $points address_bit3 matches] inverted]
+    set group_cell and2_1
+  }
   set low [strongest [dict get $points select_low matches] true]
   set select [strongest [dict get $points read_select matches] true]
   if {$upper eq "" || $bit3 eq "" || $low eq "" || $select eq ""} {
@@ -266,14 +274,14 @@ if {[dict size $sources] == 0} {
   }
   set low_net [find_net [dict get $low net]]
   lassign [driver_xy $low_net] lx ly
-  set group_gate [take_spare nor2_1 $lx $ly "CONTROL address bits 7 to 3"]
+  set group_gate [take_spare $group_cell $lx $ly "CONTROL address bits 7 to 3"]
   lassign [inst_xy $group_gate] gx gy
   set decode_gate [take_spare and2_1 $gx $gy "CONTROL address decode"]
   set group_net [new_net m1_control_group]
   set decode_net [new_net m1_control_decode]
   join_pin $group_gate A [find_net [dict get $upper net]]
   join_pin $group_gate B [find_net [dict get $bit3 net]]
-  [$group_gate findITerm Y] connect $group_net
+  [$group_gate findITerm [expr {$group_cell eq "and2_1" ? "X" : "Y"}]] connect $group_net
   join_pin $decode_gate A $group_net
   join_pin $decode_gate B $low_net
   [$decode_gate findITerm X] connect $decode_net
