@@ -1,20 +1,29 @@
 source $::env(TSC_FLOW_DIR)/padding.tcl
 
 # BUFFER STRIP
-# The hard copy of the buffer strip under the history SRAM, made for the legalization after
-# global placement, goes, so that repair can place its buffers there again.
+# The hard blockages that closed the strip under the history SRAM for the legalization after
+# global placement (detail_place_pre.tcl) go, so that repair can buffer the read-data pins
+# there: the hard blockages of one row's height that lie inside the soft strip.
 set block [ord::get_db_block]
-set soft_boxes {}
+set strips {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     set box [$blockage getBBox]
-    lappend soft_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {![$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] in $soft_boxes} {
-    odb::dbBlockage_destroy $blockage
+  if {[$blockage isSoft] || [$box yMax] - [$box yMin] != $row_height} {
+    continue
+  }
+  foreach strip $strips {
+    lassign $strip x1 y1 x2 y2
+    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
+      odb::dbBlockage_destroy $blockage
+      break
+    }
   }
 }
 
