@@ -2254,10 +2254,11 @@ module tsc_tb;
       end
 
       // BAND FROM THE BLOCK'S OWN SUMS
-      // Each update takes the band of the snapshot that loaded two cycles before it. The first
-      // update after a clk reset follows a zeroed snapshot, and each tone changes right after a
-      // block end. With these tones and rows the band of the block before, or a band decided a
-      // little off its limits, would step some bandwidth estimates the other way.
+      // The bands apply only while MU_BW is below 0x800, so this part steps by 0x7FF. Each update
+      // takes the band of the snapshot that loaded two cycles before it. The first update after a
+      // clk reset follows a zeroed snapshot, and each tone changes right after a block end. With
+      // these tones and rows the band of the block before, or a band decided a little off its
+      // limits, would step some bandwidth estimates the other way.
       reg_write(REG_CONTROL, 0);
       load_tables(STYLE_SECOND_DIFFERENCE, 16, 16, 0, 7);
       case_tone_count = 1;
@@ -2269,7 +2270,7 @@ module tsc_tb;
       signal_kind = SIGNAL_ROWS;
       pulse_clk_reset();
       wait_flush_seen();
-      reg_write(REG_MU_BW, 32'h800);
+      reg_write(REG_MU_BW, 32'h7FF);
       reg_write(REG_CONTROL, 1);
       expect_register(REG_STATUS, 0, "loop enabled after rst_n");
       wait_blocks(1);
@@ -2282,34 +2283,48 @@ module tsc_tb;
       read_estimates(skew, bw);
       expect_band(1, "last block of the low tone", c_first, total_energy);
       wait_blocks(1);
-      case_freq[0] = 0.26;
-      case_amp[0] = 1200.0;
-      case_phase[0] = 1.1;
       read_estimates(skew, bw);
       expect_band(-1, "block of the high tone", c_first, total_energy);
 
-      // MIDDLE BAND WITH C(0) BELOW ZERO, THEN LOW BAND WITH T ABOVE 4 C(0)
-      // Both blocks of the tone at 0.135 start from the reset estimates, with channel 3 a row up
-      // between two channels two rows up. The middle band then steps channel 3 down and the low
-      // band steps it up.
-      wait_blocks(1);
-      case_freq[0] = 0.135;
+      // MIDDLE BAND WITH C(0) BELOW ZERO, LOW BAND WITH T ABOVE 4 C(0), MIDDLE BAND WITH T BELOW 16 C(0)
+      // Each block starts from the reset estimates, with channel 3 a row up between two channels
+      // two rows up.
+      case_freq[0] = 0.26;
+      case_amp[0] = 1200.0;
+      case_phase[0] = 1.1;
       gain_rows = '{0.0, -2.0, 2.0, 1.0, 2.0, -2.0, -2.0, -2.0};
-      read_estimates(skew, bw);
       reset_bandwidth_estimates();
+      wait_blocks(1);
+      read_estimates(skew, bw);
       expect_band(0, "block of the tone at 0.26", c_first, total_energy);
       if (c_first >= 0) begin
         fail($sformatf("tone at 0.26: C(0) %0d, expected below zero", c_first));
       end
+      case_freq[0] = 0.135;
+      reset_bandwidth_estimates();
       wait_blocks(1);
       read_estimates(skew, bw);
-      reset_bandwidth_estimates();
       expect_band(1, "block of the tone at 0.135", c_first, total_energy);
       if (total_energy < 4 * c_first) begin
         fail($sformatf("tone at 0.135: T %0d below 4 C(0) %0d", total_energy, 4 * c_first));
       end
+      case_freq[0] = 0.158;
+      reset_bandwidth_estimates();
       wait_blocks(1);
       read_estimates(skew, bw);
+      expect_band(0, "block of the tone at 0.158", c_first, total_energy);
+      if (total_energy >= 16 * c_first) begin
+        fail($sformatf("tone at 0.158: T %0d not below 16 C(0) %0d", total_energy, 16 * c_first));
+      end
+      case_freq[0] = 0.135;
+
+      // MIDDLE BAND'S ERROR FROM MU_BW 0x800 ON
+      // The same tone and rows, again from the reset estimates, in the low band.
+      reg_write(REG_MU_BW, 32'h800);
+      reset_bandwidth_estimates();
+      wait_blocks(1);
+      read_estimates(skew, bw);
+      expect_band(1, "block of the tone at 0.135 with MU_BW at 0x800", c_first, total_energy);
 
       // EQUAL ENERGIES IN THE HIGH BAND HOLD EVERY ESTIMATE
       // The toggling input gives every channel the same energy, so every error is zero in any band.
