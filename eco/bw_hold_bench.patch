@@ -41,7 +41,7 @@
        end
        if (addr == REG_MU_SKEW) begin
          return {16'b0, mu_skew};
-@@ -688,7 +692,12 @@
+@@ -691,7 +695,12 @@
              if (error != 0) begin
                hold_zero = 0;
              end
@@ -55,7 +55,7 @@
            end
            if (hold_zero) begin
              held_by_zero++;
-@@ -808,6 +817,7 @@
+@@ -811,6 +820,7 @@
        end
        if (addr == REG_CONTROL) begin
          loop_enable = landing.data[0];
@@ -63,7 +63,7 @@
        end
        else if (addr == REG_MU_SKEW) begin
          mu_skew = landing.data[15:0];
-@@ -933,7 +943,7 @@
+@@ -936,7 +946,7 @@
          return update || starting;
        end
        if (access.addr == REG_CONTROL) begin
@@ -72,7 +72,7 @@
        end
        if (access.addr >= REG_MU_SKEW && access.addr <= REG_E_MIN) begin
          return update;
-@@ -969,7 +979,7 @@
+@@ -972,7 +982,7 @@
        if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t) return 0;
        if (update_due != other.update_due || update_now != other.update_now) return 0;
        if (skew_est != other.skew_est || bw_est != other.bw_est || block_count != other.block_count) return 0;
@@ -92,7 +92,7 @@
        expect_register(REG_CONTROL, 0, "reserved control bits");
        reg_write(REG_CONTROL, 32'h0000_0000);
        reg_write(REG_MU_SKEW, 32'hABCD_1234);
-@@ -2449,6 +2451,159 @@
+@@ -2464,6 +2466,159 @@
        end
      endtask
  
@@ -252,7 +252,7 @@
      // TEST: BLOCK COUNT PAST 1,024 BLOCKS
      // 1,026 blocks take 4.2 million cycles, too many for the reference model. It is left behind after
      // power-up: one frame is repeated and checked at the output in every cycle, and the count, the
-@@ -2561,6 +2716,7 @@
+@@ -2576,6 +2731,7 @@
        "meetings": tests.test_meetings();
        "limits": tests.test_limits();
        "epoch": tests.test_epoch();
