@@ -656,6 +656,114 @@ rebuilt runs 30 and 31 and gave the same figures.
      - not read
      - 0
      - see the README
+   * - 87
+     - the bandwidth error weighs the neighbours by the band (first form: 12 F, band from the previous block, errors in the block-end cycle)
+     - GDS; floorplan check 46.72% of the core; 1,499 delay cells
+     - +0.815 (repair)
+     - 0
+     - +0.065 (repair)
+     - not read
+     - 0
+     - not read
+   * - 88
+     - the update reads the snapshot two cycles after block end (two-cycle constraint), 16/8 weights, low band alone
+     - GDS; own clock check 3.707 ns of insertion at ss; sign-off ``--only slack,electrical,power,clocks`` (power did not run: the bench's model was not yet changed)
+     - +1.246
+     - 0
+     - +0.081
+     - not read
+     - 0
+     - not read
+   * - 89
+     - trial: a root buffer beside the clk pin, far trunks of one driver, far spine drivers of three spine buffers and far spine buffers of eight loads (not kept as a build)
+     - GDS; own clock check 3.424 / 0.533 ns at ss; 1,372 delay cells
+     - +0.887 (repair)
+     - 0
+     - +0.050 (repair)
+     - not read
+     - 0
+     - not read
+   * - 90
+     - the correlator's X3 stage gone, the tree of run 89, the spine-driver pre-balance in the base
+     - GDS; own clock check 3.507 / 0.569 ns; floorplan check 45.91%; 889 delay cells
+     - +0.891 (repair)
+     - 0
+     - +0.077 (repair)
+     - not read
+     - 0
+     - not read
+   * - 91
+     - trial: the tool's own option that sizes cells of failing paths alone in the CTS and global-route repairs (not kept)
+     - GDS
+     - +0.172 (repair)
+     - 0
+     - +0.081 (repair)
+     - not read
+     - 0
+     - not read
+   * - 92
+     - the first carry-save row of the FIR lanes before M1
+     - GDS; floorplan check 45.69%; own clock check 3.441 / 0.528 ns; spare reach 390.5 um
+     - +1.118 (repair)
+     - 0
+     - +0.080 (repair)
+     - not read
+     - 0
+     - not read
+   * - 93
+     - the spare cover pass covers the macro channels
+     - GDS; spare reach 229.9 um; floorplan check fails on two a22oi_4 in the strip under the history SRAM
+     - not read
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+   * - 94
+     - the high band again; cells moved out of the strip before the first legalization
+     - GDS; own clock check 3.532 / 0.663 ns (fails)
+     - +0.970 (repair)
+     - 0
+     - +0.078 (repair)
+     - not read
+     - 0
+     - not read
+   * - 95
+     - the balance window 0.4 ns wide and 50 ps above the latest sink, on the placement of run 94
+     - GDS; own clock check 3.455 / 0.541 ns
+     - +0.692 (repair)
+     - 0
+     - +0.052 (repair)
+     - not read
+     - 0
+     - not read
+   * - 96
+     - the strip under the history SRAM closed for the first legalization; the bands only with MU_BW below 0x800
+     - GDS; own clock check 3.262 / 0.700 ns (a gate's pin 0.447 ns before its registers)
+     - +1.107 (repair)
+     - 0
+     - +0.034 (repair)
+     - not read
+     - 0
+     - not read
+   * - 97
+     - wide gates balanced with their registers up to 0.12 ns past the window's top
+     - GDS; own clock check 3.331 / 0.534 ns
+     - +0.986 (repair)
+     - 0
+     - +0.050 (repair)
+     - not read
+     - 0
+     - not read
+   * - 98
+     - MU_BW taken at block end for the bands; the layouts of the README (all four, ``tsc_m1`` and ``tsc_eco`` on this ``tsc``)
+     - GDS; own clock checks 3.429 / 0.564 ns (``tsc``) and 3.402 / 0.564 ns (``tsc_100``); floorplan checks 45.77% and 45.88%; spare reach 334.9 um (fails); ``tsc_m1`` patch paths +0.155 ns, 6 pins over the slew limit
+     - +1.085 (repair); +0.037 (``tsc_100``, repair)
+     - 0
+     - +0.020 (repair)
+     - not read
+     - 0
+     - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS
@@ -692,3 +800,10 @@ Runs 74 to 86 belong to the record *The bandwidth rule and power-up reset*.
 Figures marked "repair" come from the post-route repair stage's report, the
 others from the sign-off runs named. Run 86 is the build that the README's
 figures come from.
+
+Runs 87 to 98 belong to the record *The bandwidth loop on low tones, and the
+new layout*. Figures marked "repair" come from the post-route repair stage's
+report, the others from the sign-off runs and own checks named. Runs 89 and 91
+were built in folders of their own and not kept. Run 98 is the build that the
+README's figures come from, and the clean-checkout run of ``make signoff``
+named there rebuilt it.
