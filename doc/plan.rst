@@ -336,23 +336,23 @@ The bound holds for an input that is a sum of tones with:
   channel sees a constant or an alternating sample over much of a block, and
   its E sum depends on the tone's phase rather than on its gain.
 
-Against this bound the loop measures as follows on the RTL, at clk 10 and
-13.33 ns:
+Against this bound the loop measures as follows on the RTL (the sign-off
+bench, at clk 13.33 ns in ``tsc`` and 10 ns in ``tsc_100``, with the same
+estimates):
 
 .. list-table::
    :header-rows: 1
 
    * - Input and mismatch
      - First block from which every channel stays in its band
-   * - Four tones from 0.031 to 0.171, channel 1 two rows up, or rows
-       (0, 2, -1, 0, 1, 0, -2, 1), at 34 frames of block 2
-     - 3
    * - One tone at 0.30, channel 1 two rows up from the start
      - 3
-   * - Twelve tones from 0.12 to 0.345, any of channels 1 to 7 two rows up
-       or down at 9 frames of block 2, and with 8 enable delays and 3 halving
-       delays
+   * - One tone at 0.0828 with rows 4 3 4 6 5 4 2 3, or at 0.0836 with rows
+       4 4 2 4 6 4 6 3, from the start
      - 7
+   * - Twelve tones from 0.12 to 0.345, channel 1 two rows up at 2,189
+       frames of block 2
+     - 5
 
 Loop enable and fetch
 ---------------------
