@@ -350,7 +350,7 @@ estimates):
    * - One tone at 0.0828 with rows 4 3 4 6 5 4 2 3, or at 0.0836 with rows
        4 4 2 4 6 4 6 3, from the start
      - 7
-   * - Twelve tones from 0.12 to 0.345, channel 1 two rows up at 2,189
+   * - Twelve tones from 0.12 to 0.345, channel 1 two rows up at 1,024
        frames of block 2
      - 5
 
