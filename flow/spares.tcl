@@ -129,16 +129,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# A configuration that sets SPARE_COVER_CHANNELS also has each macro channel covered at its
-# centre: the timing repair after the cover pass puts buffers of the macros' pins there (a
-# table's read-data buffer stood 390 um from the nearest group).
+# A configuration that sets SPARE_COVER_CHANNELS also has each macro channel covered: the
+# timing repair after the cover pass puts buffers of the macros' pins there (a table's
+# read-data buffer stood 390 um from the nearest group).
 if {$cover_channels} {
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {![$blockage isSoft] || [$box yMin] <= [[$block getCoreArea] yMin] || [$box yMax] >= [[$block getCoreArea] yMax]} {
       continue
     }
-    lappend cells [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    # Points every 100 um along the channel, since one at its centre left a read-data buffer
+    # 334.9 um from the nearest group in the 690 um strip under the history SRAM.
+    set length [um [expr {max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin])}]]
+    set steps [expr {max(1, int(ceil($length / 100.0)))}]
+    for {set step 0} {$step < $steps} {incr step} {
+      set fraction [expr {($step + 0.5) / $steps}]
+      if {[$box xMax] - [$box xMin] >= [$box yMax] - [$box yMin]} {
+        lappend cells [list [um [expr {[$box xMin] + $fraction * ([$box xMax] - [$box xMin])}]] \
+          [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      } else {
+        lappend cells [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [um [expr {[$box yMin] + $fraction * ([$box yMax] - [$box yMin])}]]]
+      }
+    }
   }
 }
 
@@ -467,11 +480,12 @@ foreach centre $centres {
   if {$clk_gap <= $flop_reach} {
     set flops 2
   }
-  # A macro channel holds buffers and inverters only, so a group in one holds only those.
+  # A macro channel holds buffers and inverters only, so a group in one, or centred within
+  # 30 um of one where the hard parts of a channel border its soft strip, holds only those.
   foreach box $channel_boxes {
     lassign $box x1 y1 x2 y2
     lassign $centre x y
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 - 5 && $y <= $y2 + 5} {
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 - 30 && $y <= $y2 + 30} {
       set contents $channel_cells
       set kind channel
       set flops 0
