@@ -401,12 +401,12 @@ comes first, so a testbench accepts either outcome, and never a third.
        waits. A read of the slot being written returns the whole old word if it
        took the SRAM before block end and the whole new word otherwise. Order
        free.
-   * - Estimate write against the update at block end
-     - In the block-end cycle a configuration write of an estimate wins over
-       the LMS step of that estimate, and the other estimates step as usual.
-       The fetch that follows uses the written value. Order free against block
-       end.
-   * - Estimate or snapshot read across block end
+   * - Estimate write against the update two cycles after block end
+     - In the update cycle a configuration write of an estimate wins over the
+       LMS step of that estimate, and the other estimates step as usual. The
+       fetch that follows uses the written value. Order free against the
+       update.
+   * - Estimate or snapshot read across block end or the update
      - Returns the whole old value or the whole new value. Order free.
    * - ``FETCH`` write while a fetch runs
      - The request is held and its fetch starts right after the running one,
@@ -415,10 +415,14 @@ comes first, so a testbench accepts either outcome, and never a third.
    * - Write of ``CONTROL.LOOP_ENABLE`` across block end
      - The value in the block-end cycle decides whether that block end steps
        the estimates and fetches. Order free.
-   * - Write of ``CONTROL.BW_HOLD`` across block end (``tsc_m1``,
+   * - Write of ``CONTROL.BW_HOLD`` across the update (``tsc_m1``,
        ``tsc_eco``)
-     - The value in the block-end cycle decides whether that block end steps
-       the bandwidth estimates. Order free.
+     - The value in the update cycle decides whether that update steps the
+       bandwidth estimates. Order free.
+   * - Write of ``MU_BW`` across block end
+     - The value in the block-end cycle decides whether the update of that
+       block end uses the bands (below 0x800) and, with the value in the
+       update cycle, by how much the bandwidth estimates step. Order free.
 
 Resets at the ports
 ===================
