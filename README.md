@@ -15,33 +15,33 @@ TSC is delivered as three revisions of the same module and a speed grade:
 
 - `tsc`, the base, with the corrected samples (`cor_out_*`) due 5.3 ns and the
   pass-through output (`pt_out_data`) due 6.0 ns on the east edge. It holds
-  1,247 spare cells for metal-only changes, and has no
+  1,297 spare cells for metal-only changes, and has no
   `CONTROL.BW_HOLD`.
 - `tsc_m1`, the metal-only revision: `CONTROL` bit 1, `BW_HOLD`, holds the
   bandwidth estimates while the skew estimates converge. The scripts in
-  `eco/` build it on the routed database of `tsc` from 52 of its
-  spares and 89 nets routed again; no cell is added, removed, moved or
+  `eco/` build it on the routed database of `tsc` from 51 of its
+  spares and 88 nets routed again; no cell is added, removed, moved or
   resized, and only the masks of met1 to met4 and of mcon, via, via2 and via3
   change.
 - `tsc_eco`, the late change for the top level's next floorplan, made by the
   scripts in `eco/` on the routed database of `tsc_m1`: `cor_out_*` due
   6.9 ns, and the 128 `pt_out_data` pins moved to the north edge above the
-  north-east region, due 6.7 ns, with the clock tree frozen (11 buffers added, 109 drivers resized and 16 of them moved: 136 cells of the 1,300 that the 3% limit allows).
+  north-east region, due 6.7 ns, with the clock tree frozen (16 buffers added, 107 drivers resized and 16 of them moved: 139 cells of the 1,233 that the 3% limit allows).
 - `tsc_100`, the 100 MHz speed grade for the 800 MS/s model: the RTL of `tsc`
   built again for clk at 10.0 ns at ss (`make CONFIG=tsc_100`, settings in
   `tsc_100/`), in the die of `tsc` with the same pins, port budgets and SRAMs,
   so that it replaces `tsc` in the top level's present floorplan. It has no
-  `BW_HOLD`, and holds 1,219 spare cells.
+  `BW_HOLD`, and holds 1,359 spare cells.
 
 `doc/integration.rst` says which one to integrate when.
 
 ![Placed and routed tsc: table SRAMs in the north and south rows, history SRAM in the middle band](doc/tsc_layout.png)
 
 The picture (`make picture`, macros and cells without pins or wires) is of
-`tsc` on run 86; `tsc_m1` has the same cells and places, and `tsc_eco`
+`tsc` on run 98; `tsc_m1` has the same cells and places, and `tsc_eco`
 differs in 128 pins on the north edge and the late change's buffers.
 `runs/tsc_100_layout.png` (`make CONFIG=tsc_100 picture`) is the speed grade
-on run 86, with the same SRAMs in the same places. `runs/spare_map.png`
+on run 98, with the same SRAMs in the same places. `runs/spare_map.png`
 (`make spare-map`) maps the spare groups and the spares that `tsc_m1` joins.
 
 ## State of main
