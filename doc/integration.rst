@@ -70,12 +70,12 @@ What differs between the revisions
 ==================================
 
 ``tsc_m1`` has the cells, places, pins, outline and clock tree of ``tsc``. It
-joins 52 of the base's spare cells with new wires and routes 89 nets again,
+joins 51 of the base's spare cells with new wires and routes 88 nets again,
 and changes only the masks of met1 to met4 and of the vias from li1 up to via3
 (mcon, via, via2, via3); via4, met5 and every base layer are those of ``tsc``
-(``make check-masks`` reads them from the two GDS streams). On the layout of
-run 86 the patch does not close: 20 pins over the slew limit and -0.308 ns
-of setup at ss through it (README).
+(``make check-masks`` reads them from the two GDS streams). The paths through
+the patch keep 0.365 ns of setup at ss and 0.173 ns of hold at ff, but 8 pins
+on its new wires are over the slew limit at ss (README).
 
 ``tsc_eco`` differs from ``tsc_m1`` in the pass-through output pins and two
 output budgets. Every other pin, every SRAM, the outline (2737.02 by
@@ -83,33 +83,35 @@ output budgets. Every other pin, every SRAM, the outline (2737.02 by
 are the same. In ``tsc_eco`` the 128 ``pt_out_data`` pins stand on met2 along
 the north edge, two tracks (0.92 um) apart, in bit order from bit 0 at
 x = 2132.79 um to bit 127 at x = 2249.63 um. To drive the new wires the change
-added 11 buffers and resized 109 drivers on those nets, 16 of which the repair
-moved: 136 in sign-off's count of added, resized and moved cells, of a limit of
-1,300. No register was added, and the
+added 16 buffers and resized 107 drivers on those nets, 16 of which the repair
+moved: 139 added, resized and moved cells, of a limit of 1,233 (3% of the
+base's 41,119 standard cells). No register was added, and the
 netlist is proved equal to the patched RTL of ``tsc_m1``.
 
 Spare cells
 ===========
 
-``tsc`` holds 1,247 spare cells in 75 groups (``spare_gNN_*``), 9,648 um2,
+``tsc`` holds 1,297 spare cells in 81 groups (``spare_gNN_*``), 9,829 um2,
 placed on fixed sites where the logic is: every group has a mux2, NAND2, NOR2,
 AND2, OR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer of drive 4, a
 delay cell (dlygate4sd3_1), an antenna diode and a tie cell whose low output
 ties every input, and groups within 120 um of a clk register have two scan
-flops (sdfxtp_1) on the clk tree and in the scan chains (112 in all). The
+flops (sdfxtp_1) on the clk tree and in the scan chains (106 in all). The
 groups by the bandwidth estimate registers and the configuration engine hold
-more AND2, OR2 and buffers. On run 86 every register of the LMS unit, the tap
-fetch and the configuration engine is within 123 um of a group's centre, and
-every other cell within 300 um but one repair buffer at 313.8 um (``make
-check-spares``). ``runs/spare_map.png`` maps them. ``tsc_m1`` joins 52 of
-them; ``tsc_eco`` takes none.
+more AND2, OR2 and buffers, and each macro channel has a group of buffers
+and inverters. On run 98 every register of the LMS unit, the tap fetch and
+the configuration engine is within 131 um of a group's centre, and every other
+cell within 239 um; one group's flops stand 147.2 um from the nearest clk
+register, over the 120 um that the flops should keep (``make check-spares``).
+``runs/spare_map.png`` maps them. ``tsc_m1`` joins 51 of them; ``tsc_eco``
+takes none.
 
 A spare is usable when the router can reach every pin of it on the routed
 layout; ``make check-spares`` probes this and lists the pins that it cannot
-reach: six on run 86 (``spare_g17_12_dlygate4sd3_1/X``,
-``spare_g17_4_and2_1/X``, ``spare_g25_2_nand2_1/Y``, ``spare_g25_8_a21oi_1/Y``,
-``spare_g26_10_xor2_1/X`` and ``spare_g26_7_inv_1/Y``). ``tsc_100`` holds
-1,219 spare cells in 73 groups, all of whose pins the router reaches. Usable
+reach: two on run 98 (``spare_g28_12_dlygate4sd3_1/X`` and
+``spare_g28_13_diode_2/DIODE``). ``tsc_100`` holds 1,359 spare cells in 84
+groups, two of whose pins the router cannot reach
+(``spare_g28_12_dlygate4sd3_1/X`` and ``spare_g30_12_dlygate4sd3_1/X``). Usable
 spare gates and flops by cell, the tie cells left out:
 
 .. list-table::
@@ -120,61 +122,61 @@ spare gates and flops by cell, the tie cells left out:
      - Usable in ``tsc``
      - Usable in ``tsc_100``
    * - a21oi_1
-     - 75
-     - 74
-     - 72
+     - 77
+     - 77
+     - 80
    * - and2_1
-     - 105
-     - 104
-     - 105
-   * - buf_4
-     - 98
-     - 98
-     - 100
-   * - diode_2
-     - 75
-     - 75
-     - 72
-   * - dlygate4sd3_1
-     - 75
-     - 74
-     - 73
-   * - inv_1
-     - 150
-     - 149
-     - 146
-   * - mux2_1
-     - 84
-     - 84
-     - 84
-   * - nand2_1
-     - 75
-     - 74
-     - 72
-   * - nor2_1
-     - 75
-     - 75
-     - 72
-   * - o21ai_1
-     - 75
-     - 75
-     - 72
-   * - or2_1
-     - 98
-     - 98
-     - 98
-   * - sdfxtp_1
-     - 112
-     - 112
      - 108
+     - 108
+     - 114
+   * - buf_4
+     - 109
+     - 109
+     - 115
+   * - diode_2
+     - 77
+     - 76
+     - 80
+   * - dlygate4sd3_1
+     - 81
+     - 80
+     - 82
+   * - inv_1
+     - 162
+     - 162
+     - 168
+   * - mux2_1
+     - 87
+     - 87
+     - 93
+   * - nand2_1
+     - 77
+     - 77
+     - 80
+   * - nor2_1
+     - 77
+     - 77
+     - 80
+   * - o21ai_1
+     - 77
+     - 77
+     - 80
+   * - or2_1
+     - 101
+     - 101
+     - 107
+   * - sdfxtp_1
+     - 106
+     - 106
+     - 114
    * - xor2_1
-     - 75
-     - 74
-     - 72
+     - 77
+     - 77
+     - 80
    * - All
-     - 1,172
-     - 1,166
-     - 1,146
+     - 1,216
+     - 1,214
+     - 1,273
 
 Views
 =====
