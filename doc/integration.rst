@@ -383,13 +383,9 @@ Clocks
   figures below include them.
 
 The insertion delay and skew of clk are those of the own clock check on the
-routed ``tsc`` of run 86, late arrivals with the SDC's derates and parasitics
+routed ``tsc`` of run 98, late arrivals with the SDC's derates and parasitics
 extracted at each corner, over every register, clock gate and SRAM clock pin.
-``tsc_m1`` and ``tsc_eco`` share its tree. At ss the latest sink is 77 ps over
-the 3.5 ns that the top level's budgets assume; the repeaters of the far
-trunks, which hold the clock slew limit, add about 0.14 ns there (record *The
-bandwidth rule and power-up reset*). The top level must allow for 3.577 ns
-until a layout meets the target.
+``tsc_m1`` and ``tsc_eco`` share its tree.
 
 .. list-table::
    :header-rows: 1
@@ -399,20 +395,20 @@ until a layout meets the target.
      - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 3.028 to 3.577
-     - 0.548
+     - 2.747 to 3.283
+     - 0.536
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.641 to 1.963
-     - 0.322
+     - 1.542 to 1.826
+     - 0.284
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 1.075 to 1.276
-     - 0.201
+     - 1.026 to 1.206
+     - 0.180
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.430 to 3.562 ns (port 0) and 3.432 to
-3.538 ns (port 1) at ss. cfg_clk reaches its registers in 1.050 to 1.063 ns
+The SRAM clock pins arrive at 3.111 to 3.228 ns (port 0) and 3.107 to
+3.231 ns (port 1) at ss. cfg_clk reaches its registers in 1.212 to 1.227 ns
 at ss.
 
 Resets
@@ -476,16 +472,15 @@ What differs from ``tsc``:
 - Every path between clk and cfg_clk, and from each reset pin to its
   synchronizer, is bounded at 8.0 ns in both modes (10 ns in ``tsc``).
 - There is no ``BW_HOLD``. The grade holds spare cells as the base does,
-  1,219 in 73 groups (every pin reachable). The control units' registers are
-  within 124.2 um of a group and every other cell within 285.2 um. Through
+  1,359 in 84 groups. The control units' registers are within 125.0 um of a
+  group and every other cell within 257.7 um. Through
   the nets that the metal-only ``BW_HOLD`` patch would cut or extend, the
   grade keeps 0.700 ns of setup slack at ss (``make CONFIG=tsc_100
   check-patch-points``). No trial of the patch was made on this layout.
 
 The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
-86, over every register, clock gate, spare flop and SRAM clock pin). At ss the
-latest sink is 0.236 ns over the 3.5 ns target, from the repeaters of the far
-trunks that the grade takes from the base's tree:
+98, over every register, clock gate, spare flop and SRAM clock pin). At ss the
+latest sink is 3 ps under the 3.5 ns target:
 
 .. list-table::
    :header-rows: 1
@@ -495,20 +490,20 @@ trunks that the grade takes from the base's tree:
      - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 3.191 to 3.736
-     - 0.545
+     - 2.936 to 3.497
+     - 0.562
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.732 to 2.042
-     - 0.310
+     - 1.622 to 1.964
+     - 0.341
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 1.125 to 1.335
-     - 0.210
+     - 1.082 to 1.293
+     - 0.211
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.571 to 3.721 ns at ss, and cfg_clk reaches
-its registers in 1.410 to 1.432 ns.
+The SRAM clock pins arrive at 3.267 to 3.447 ns at ss, and cfg_clk reaches
+its registers in 1.097 to 1.127 ns.
 
 The grade's power goal on the workload at tt is 97.7 mW (the SRAMs' 27 mW
 and the base's other 53 mW at the same energy per frame), and the README's
