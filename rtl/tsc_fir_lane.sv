@@ -30,11 +30,13 @@ module tsc_fir_lane #(
   logic [22:0] total_carry;
 
   if (TAPS == 3) begin : g_three
-    logic [20:0] sums_sum;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [20:0] sums_sum;  // bit 0 reaches only bit 0 of the total, which the rounding drops
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [20:0] sums_carry;
     logic [20:4] carries_sum;
     logic [20:4] carries_carry;
-    logic [20:0] m1_sums_sum;
+    logic [20:1] m1_sums_sum;
     logic [20:0] m1_sums_carry;
     logic [20:4] m1_carries_sum;
     logic [20:4] m1_carries_carry;
@@ -61,7 +63,7 @@ module tsc_fir_lane #(
     );
 
     always_ff @(posedge clk) begin
-      m1_sums_sum <= sums_sum;
+      m1_sums_sum <= sums_sum[20:1];
       m1_sums_carry <= sums_carry;
       m1_carries_sum <= carries_sum;
       m1_carries_carry <= carries_carry;
@@ -76,7 +78,7 @@ module tsc_fir_lane #(
       .carry (middle_carry)
     );
 
-    assign middle_row = {m1_sums_carry[20], middle_sum, m1_sums_sum[0]};
+    assign middle_row = {m1_sums_carry[20], middle_sum, 1'b0};
 
     tsc_carry_save #(.WIDTH(20)) u_final (
       .a     (middle_row[21:2]),
