@@ -29,6 +29,8 @@ set least_cells $::env(SPARE_LEAST_CELLS)
 set control_reach $::env(SPARE_CONTROL_REACH)
 set cell_reach $::env(SPARE_CELL_REACH)
 set flop_reach $::env(SPARE_FLOP_REACH)
+set flop_margin $::env(SPARE_FLOP_MARGIN)
+set flop_neighbours $::env(SPARE_FLOP_NEIGHBOURS)
 set row_span $::env(SPARE_ROW_SPAN)
 set patch_channels $::env(SPARE_PATCH_CHANNELS)
 set patch_instances $::env(SPARE_PATCH_INSTANCES)
@@ -107,9 +109,6 @@ foreach inst [$block getInsts] {
   set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   set plain [string map {\\ {}} [$inst getName]]
-  if {[regexp {^u_lms\.bw_est\[(\d+)\]} $plain - bit]} {
-    dict lappend channel_points [expr {$bit / 16}] [list $x $y]
-  }
   foreach pattern $patch_instances {
     if {[string match $pattern $plain]} {
       dict lappend instance_points $pattern [list $x $y]
@@ -125,6 +124,24 @@ foreach inst [$block getInsts] {
     }
     if {[regexp {^u_(lms|tap_fetch|cfg_engine)\.} [$inst getName] - unit]} {
       lappend control_registers [list $x $y $unit]
+    }
+  }
+}
+
+# The gates that drive each channel's bandwidth rise and fall conditions (the nets
+# u_lms.bw_rise[k] and u_lms.bw_fall[k] that synthesis keeps), where the CONTROL.BW_HOLD patch
+# cuts them. On run 98 they stood in a column 60 to 200 um east of their channels' estimate
+# registers, and the patch's gates, at groups by those registers, gave their drive-1 gates
+# 107 to 142 um of new wire and up to 1.10 ns of slew at ss.
+foreach net [$block getNets] {
+  if {![regexp {^u_lms\.bw_(rise|fall)\[(\d+)\]$} [string map {\\ {}} [$net getName]] - - channel]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      dict lappend channel_points $channel [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
 }
@@ -167,6 +184,16 @@ proc nearest {point centres} {
   return $best
 }
 
+proc near_count {point points reach} {
+  set count 0
+  foreach other $points {
+    if {[distance $point $other] <= $reach} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc centroid {points} {
   set x 0.0
   set y 0.0
@@ -178,9 +205,9 @@ proc centroid {points} {
 }
 
 # GROUP CENTRES
-# Groups stand first at the points that the CONTROL.BW_HOLD patch reaches: by the bandwidth
-# estimate registers of each set of channels in SPARE_PATCH_CHANNELS, whose select logic reads
-# the rise and fall conditions, and by the registers and cells that each pattern of
+# Groups stand first at the points that the CONTROL.BW_HOLD patch reaches: by the gates that
+# drive the bandwidth rise and fall conditions of each set of channels in SPARE_PATCH_CHANNELS,
+# and by the registers and cells that each pattern of
 # SPARE_PATCH_INSTANCES names in the configuration engine and the response FIFO. A group
 # fills its rows from 20 um west of its site, so a site stands 20 um east of the centroid.
 # Elsewhere a group stands at the centroid of the cells in each square of a grid that holds
@@ -194,7 +221,7 @@ if {!$cover_pass} {
     set points {}
     foreach channel $channels {
       if {![dict exists $channel_points $channel]} {
-        error "spares: no bandwidth estimate register of channel $channel"
+        error "spares: no driver of a bandwidth rise or fall condition of channel $channel"
       }
       lappend points {*}[dict get $channel_points $channel]
     }
@@ -307,8 +334,23 @@ if {$cover_pass} {
   }
   set placed_centres [lmap group [lsort [dict keys $placed_groups]] {centroid [dict get $placed_groups $group]}]
   set margin $::env(SPARE_COVER_MARGIN)
-  set centres [cover_from_placed $control_registers [expr {$control_reach * $margin}] $placed_centres]
-  set control_groups [llength $centres]
+  # The conditions' gates move in the final global placement (by up to 100 um on run 99), so
+  # the pass adds a patch group wherever one of them stands farther than SPARE_PATCH_REACH
+  # from every group.
+  set driver_points {}
+  foreach channels $patch_channels {
+    foreach channel $channels {
+      if {![dict exists $channel_points $channel]} {
+        error "spares: no driver of a bandwidth rise or fall condition of channel $channel"
+      }
+      lappend driver_points {*}[dict get $channel_points $channel]
+    }
+  }
+  set centres [cover_from_placed $driver_points $::env(SPARE_PATCH_REACH) $placed_centres]
+  set patch_groups [llength $centres]
+  set centres [concat $centres [cover_from_placed $control_registers [expr {$control_reach * $margin}] \
+    [concat $placed_centres $centres]]]
+  set control_groups [expr {[llength $centres] - $patch_groups}]
   set centres [concat $centres [cover_from_placed $cells [expr {$cell_reach * $margin}] \
     [concat $placed_centres $centres]]]
   set grid_groups 0
@@ -329,8 +371,12 @@ if {$cover_pass} {
 set core [$block getCoreArea]
 set obstacles {}
 set channel_boxes {}
+set hard_boxes {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
+  if {![$blockage isSoft]} {
+    lappend hard_boxes [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
   set edge_strip [expr {[$box yMin] <= [$core yMin] || [$box yMax] >= [$core yMax]}]
   if {$cover_pass && [$blockage isSoft] && ($cover_channels || $edge_strip)} {
     set over_macro 0
@@ -461,7 +507,7 @@ foreach centre $centres {
   set control_gap [nearest $centre $control_registers]
   set contents $common_cells
   set kind logic
-  set patch [expr {$index < $patch_groups}]
+  set patch [expr {$index - $first_index < $patch_groups}]
   set near_engine 0
   foreach register $control_registers {
     if {[lindex $register 2] eq "cfg_engine" && [distance $centre $register] <= $engine_reach} {
@@ -477,15 +523,25 @@ foreach centre $centres {
     append kind "+engine"
   }
   set flops 0
-  if {$clk_gap <= $flop_reach} {
+  if {[near_count $centre $clk_registers [expr {$flop_reach * $flop_margin}]] >= $flop_neighbours} {
     set flops 2
   }
   # A macro channel holds buffers and inverters only, so a group in one, or centred within
-  # 30 um of one where the hard parts of a channel border its soft strip, holds only those.
+  # 30 um of one or on a hard blockage that borders one, holds only those. Under the history
+  # SRAM the hard parts of the channel stand 68 um above its buffer rows: a group centred
+  # there as a logic group was placed 450 um away, beyond the SRAM (run 99).
+  lassign $centre x y
   foreach box $channel_boxes {
     lassign $box x1 y1 x2 y2
-    lassign $centre x y
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 - 30 && $y <= $y2 + 30} {
+    set bordering 0
+    foreach hard $hard_boxes {
+      lassign $hard hx1 hy1 hx2 hy2
+      if {$x >= $hx1 && $x <= $hx2 && $y >= $hy1 && $y <= $hy2 &&
+          $hx1 < $x2 && $hx2 > $x1 && ($hy1 == $y2 || $hy2 == $y1)} {
+        set bordering 1
+      }
+    }
+    if {$x >= $x1 && $x <= $x2 && (($y >= $y1 - 30 && $y <= $y2 + 30) || $bordering)} {
       set contents $channel_cells
       set kind channel
       set flops 0
