@@ -543,7 +543,8 @@ note "nets buffered: $buffered"
 # REPEATERS
 # A configuration whose patch spans the die sets M1_CHAIN_LENGTH. A changed net whose new
 # readers stand farther than that from its driver then gets a spare buffer nearest the middle
-# of the way to them, which takes over those readers, and the new net is judged again. A
+# of the way to them, within three quarters of the way from either end, which takes over
+# those readers, and the new net is judged again. A
 # net of the base keeps its own readers.
 if {[info exists ::env(M1_CHAIN_LENGTH)] && $::env(M1_CHAIN_LENGTH) ne ""} {
   set chain_length [expr {$::env(M1_CHAIN_LENGTH) * $dbu}]
@@ -596,7 +597,7 @@ if {[info exists ::env(M1_CHAIN_LENGTH)] && $::env(M1_CHAIN_LENGTH) ne ""} {
       set span [expr {abs($fx - $dx) + abs($fy - $dy)}]
       set repeater [take_spare buf_4 [expr {($dx + $fx) / 2}] [expr {($dy + $fy) / 2}] "repeater of [$net getName]"]
       lassign [inst_xy $repeater] rx ry
-      if {abs($fx - $rx) + abs($fy - $ry) > 0.75 * $span} {
+      if {abs($fx - $rx) + abs($fy - $ry) > 0.75 * $span || abs($dx - $rx) + abs($dy - $ry) > 0.75 * $span} {
         set ::used [lrange $::used 0 end-1]
         set ::uses [lrange $::uses 0 end-1]
         $repeater setDoNotTouch 1
@@ -624,6 +625,12 @@ if {[info exists ::env(M1_CHAIN_LENGTH)] && $::env(M1_CHAIN_LENGTH) ne ""} {
       }
       incr repeaters
       lappend pending [$next getName]
+      # A repeater farther than the chain length from the driver is itself a far reader, and
+      # the net is judged again: a buf_4 that drove 776 um to a repeater by the far readers,
+      # with no spare buffer nearer the middle, reached 0.78 ns of slew at ss.
+      if {abs($rx - $dx) + abs($ry - $dy) > $chain_length && [lsearch -exact $pending [$net getName]] < 0} {
+        lappend pending [$net getName]
+      }
     }
   }
   note "repeaters: $repeaters"
