@@ -27,14 +27,14 @@ except = ["pt_out_data*"]
 reason = "the top level's next floorplan takes the pass-through outputs on the north edge above the north-east region"
 
 # LATE CHANGE GOALS
-# At most 3% of the start's 43,344 standard cells other than fill, decap and tap cells are
+# At most 3% of the start's 42,040 standard cells other than fill, decap and tap cells are
 # added, resized or moved, and no register is added to its 5,003 (the base's 5,002 and
 # BW_HOLD; sign-off counts no unused spare flop). The count is the late change stage's, on
 # tsc_m1.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1300
+max = 1261
 
 [[goal]]
 figure = "registers"
