@@ -70,12 +70,13 @@ What differs between the revisions
 ==================================
 
 ``tsc_m1`` has the cells, places, pins, outline and clock tree of ``tsc``. It
-joins 51 of the base's spare cells with new wires and routes 88 nets again,
+joins 48 of the base's spare cells with new wires and routes 88 nets again,
 and changes only the masks of met1 to met4 and of the vias from li1 up to via3
 (mcon, via, via2, via3); via4, met5 and every base layer are those of ``tsc``
 (``make check-masks`` reads them from the two GDS streams). The paths through
-the patch keep 0.365 ns of setup at ss and 0.173 ns of hold at ff, but 8 pins
-on its new wires are over the slew limit at ss (README).
+the patch keep 0.485 ns of setup at ss and 0.209 ns of hold at ff, and no pin
+on its new wires is over its slew or capacitance limit at ss (run 99,
+``make m1-paths``).
 
 ``tsc_eco`` differs from ``tsc_m1`` in the pass-through output pins and two
 output budgets. Every other pin, every SRAM, the outline (2737.02 by
@@ -83,35 +84,35 @@ output budgets. Every other pin, every SRAM, the outline (2737.02 by
 are the same. In ``tsc_eco`` the 128 ``pt_out_data`` pins stand on met2 along
 the north edge, two tracks (0.92 um) apart, in bit order from bit 0 at
 x = 2132.79 um to bit 127 at x = 2249.63 um. To drive the new wires the change
-added 16 buffers and resized 107 drivers on those nets, 16 of which the repair
-moved: 139 added, resized and moved cells, of a limit of 1,233 (3% of the
-base's 41,119 standard cells). No register was added, and the
+added 29 buffers and resized 96 drivers on those nets, 12 of which the repair
+moved: 137 added, resized and moved cells, of a limit of 1,261 (3% of the
+base's 42,040 standard cells, run 99). No register was added, and the
 netlist is proved equal to the patched RTL of ``tsc_m1``.
 
 Spare cells
 ===========
 
-``tsc`` holds 1,297 spare cells in 81 groups (``spare_gNN_*``), 9,829 um2,
+``tsc`` holds 1,364 spare cells in 84 groups (``spare_gNN_*``), 10,187 um2,
 placed on fixed sites where the logic is: every group has a mux2, NAND2, NOR2,
 AND2, OR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer of drive 4, a
 delay cell (dlygate4sd3_1), an antenna diode and a tie cell whose low output
-ties every input, and groups within 120 um of a clk register have two scan
-flops (sdfxtp_1) on the clk tree and in the scan chains (106 in all). The
-groups by the bandwidth estimate registers and the configuration engine hold
-more AND2, OR2 and buffers, and each macro channel has a group of buffers
-and inverters. On run 98 every register of the LMS unit, the tap fetch and
-the configuration engine is within 131 um of a group's centre, and every other
-cell within 239 um; one group's flops stand 147.2 um from the nearest clk
-register, over the 120 um that the flops should keep (``make check-spares``).
-``runs/spare_map.png`` maps them. ``tsc_m1`` joins 51 of them; ``tsc_eco``
-takes none.
+ties every input, and groups with four clk registers within 102 um have two
+scan flops (sdfxtp_1) on the clk tree and in the scan chains (102 in all). The
+groups by the gates of the bandwidth conditions and by the configuration
+engine hold more AND2, OR2 and buffers, and each macro channel has a group of
+buffers and inverters. On run 99 every register of the LMS unit, the tap
+fetch and the configuration engine is within 121 um of a group's centre, every
+other cell within 250 um, and every spare flop within 83 um of a clk register
+(``make check-spares``). ``runs/spare_map.png`` maps them. ``tsc_m1`` joins
+48 of them; ``tsc_eco`` takes none.
 
 A spare is usable when the router can reach every pin of it on the routed
 layout; ``make check-spares`` probes this and lists the pins that it cannot
-reach: two on run 98 (``spare_g28_12_dlygate4sd3_1/X`` and
-``spare_g28_13_diode_2/DIODE``). ``tsc_100`` holds 1,359 spare cells in 84
-groups, two of whose pins the router cannot reach
-(``spare_g28_12_dlygate4sd3_1/X`` and ``spare_g30_12_dlygate4sd3_1/X``). Usable
+reach: two on run 99 (``spare_g13_1_mux2_1/X`` and
+``spare_g45_1_mux2_1/X``). ``tsc_100`` holds 1,490 spare cells in 90 groups,
+four of whose pins the router cannot reach (``spare_g25_8_a21oi_1/Y``,
+``spare_g28_1_mux2_1/X``, ``spare_g28_8_a21oi_1/Y`` and
+``spare_g38_1_mux2_1/X``). Usable
 spare gates and flops by cell, the tie cells left out:
 
 .. list-table::
@@ -122,61 +123,61 @@ spare gates and flops by cell, the tie cells left out:
      - Usable in ``tsc``
      - Usable in ``tsc_100``
    * - a21oi_1
-     - 77
-     - 77
-     - 80
+     - 79
+     - 79
+     - 83
    * - and2_1
-     - 108
-     - 108
-     - 114
+     - 123
+     - 123
+     - 139
    * - buf_4
-     - 109
-     - 109
-     - 115
+     - 123
+     - 123
+     - 137
    * - diode_2
-     - 77
-     - 76
-     - 80
+     - 79
+     - 79
+     - 85
    * - dlygate4sd3_1
-     - 81
-     - 80
-     - 82
+     - 84
+     - 84
+     - 90
    * - inv_1
-     - 162
-     - 162
      - 168
+     - 168
+     - 180
    * - mux2_1
-     - 87
-     - 87
      - 93
+     - 91
+     - 101
    * - nand2_1
-     - 77
-     - 77
-     - 80
+     - 79
+     - 79
+     - 85
    * - nor2_1
-     - 77
-     - 77
-     - 80
+     - 79
+     - 79
+     - 85
    * - o21ai_1
-     - 77
-     - 77
-     - 80
+     - 79
+     - 79
+     - 85
    * - or2_1
-     - 101
-     - 101
-     - 107
+     - 113
+     - 113
+     - 127
    * - sdfxtp_1
-     - 106
-     - 106
+     - 102
+     - 102
      - 114
    * - xor2_1
-     - 77
-     - 77
-     - 80
+     - 79
+     - 79
+     - 85
    * - All
-     - 1,216
-     - 1,214
-     - 1,273
+     - 1,280
+     - 1,278
+     - 1,396
 
 Views
 =====
@@ -383,7 +384,7 @@ Clocks
   figures below include them.
 
 The insertion delay and skew of clk are those of the own clock check on the
-routed ``tsc`` of run 98, late arrivals with the SDC's derates and parasitics
+routed ``tsc`` of run 99, late arrivals with the SDC's derates and parasitics
 extracted at each corner, over every register, clock gate and SRAM clock pin.
 ``tsc_m1`` and ``tsc_eco`` share its tree.
 
@@ -395,20 +396,20 @@ extracted at each corner, over every register, clock gate and SRAM clock pin.
      - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 2.747 to 3.283
-     - 0.536
+     - 2.930 to 3.471
+     - 0.541
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.542 to 1.826
-     - 0.284
+     - 1.625 to 1.913
+     - 0.288
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 1.026 to 1.206
-     - 0.180
+     - 1.080 to 1.262
+     - 0.182
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.111 to 3.228 ns (port 0) and 3.107 to
-3.231 ns (port 1) at ss. cfg_clk reaches its registers in 1.212 to 1.227 ns
+The SRAM clock pins arrive at 3.247 to 3.435 ns (port 0) and 3.270 to
+3.382 ns (port 1) at ss. cfg_clk reaches its registers in 1.303 to 1.320 ns
 at ss.
 
 Resets
@@ -479,8 +480,7 @@ What differs from ``tsc``:
   check-patch-points``). No trial of the patch was made on this layout.
 
 The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
-98, over every register, clock gate, spare flop and SRAM clock pin). At ss the
-latest sink is 3 ps under the 3.5 ns target:
+99, over every register, clock gate, spare flop and SRAM clock pin):
 
 .. list-table::
    :header-rows: 1
@@ -490,20 +490,20 @@ latest sink is 3 ps under the 3.5 ns target:
      - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 2.936 to 3.497
-     - 0.562
+     - 2.781 to 3.323
+     - 0.542
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.622 to 1.964
-     - 0.341
+     - 1.554 to 1.847
+     - 0.293
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 1.082 to 1.293
-     - 0.211
+     - 1.036 to 1.222
+     - 0.186
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.267 to 3.447 ns at ss, and cfg_clk reaches
-its registers in 1.097 to 1.127 ns.
+The SRAM clock pins arrive at 3.143 to 3.277 ns at ss, and cfg_clk reaches
+its registers in 0.996 to 1.016 ns.
 
 The grade's power goal on the workload at tt is 97.7 mW (the SRAMs' 27 mW
 and the base's other 53 mW at the same energy per frame), and the README's

@@ -716,10 +716,9 @@ is, in two passes. The first runs after the first global placement, ahead of
 the scan stitch:
 
 - groups by the points that the ``BW_HOLD`` patch reaches, found in the
-  placement: the bandwidth estimate registers of channels 1 and 2, 3 to 5 and
-  6 and 7, whose select logic reads the rise and fall conditions, and the
-  configuration engine's write enable gate, request address and data and the
-  response FIFO's bit 1;
+  placement: the gates that drive the bandwidth rise and fall conditions of
+  channels 1 and 2, 3 to 5 and 6 and 7, and the configuration engine's write
+  enable gate, request address and data and the response FIFO's bit 1;
 - one group in each 280 um square of the die that holds 40 cells or more, at
   the centroid of those cells, and further groups until every register of the
   LMS unit, the tap fetch and the configuration engine is within 150 um of a
@@ -729,10 +728,12 @@ The final global placement, with the pins placed and the timing weighed, pulls
 logic away from the first one: east of the history SRAM, and into the soft
 strips along the core edge under the table rows, where each table's clock
 gate, its delay cells, the tables' tie cells and the south port buffers stand.
-The cover pass runs after it and adds groups wherever a control register is
-farther than 128 um (85% of 150) or another cell farther than 255 um (85% of
-300) from every group, each at the cell nearest the mean of the cells that it
-serves; it may use the soft strips, never a hard blockage. The margin is for
+The cover pass runs after it and adds groups wherever a gate of a bandwidth
+condition is farther than 40 um, a control register farther than 128 um (85%
+of 150) or another cell farther than 255 um (85% of 300) from every group,
+each at the cell nearest the mean of the cells that it serves; it may use the
+soft strips, never a hard blockage, and a group centred on the hard part of a
+macro channel stands in the channel's buffer rows as a channel group. The margin is for
 the cells that legalization, the tree and repair add or move later. Its flops
 are spliced into the chains, each ahead of the nearest clk scan flop, so that
 no chain's last flop changes. The groups hold:
@@ -744,8 +745,10 @@ no chain's last flop changes. The groups hold:
   within 100 um of a configuration engine register, a mux2, AND2, OR2 and
   buffer more, sized from the trial of the ``BW_HOLD`` patch on the placed
   base (record *Spare cells and the metal-only revision*);
-- two scan flops of the design's type (sdfxtp_1) only in groups within 120 um
-  (a leaf's span) of a clk register. They are clk sinks on the register tree
+- two scan flops of the design's type (sdfxtp_1) only in groups with four clk
+  registers within 102 um (85% of a leaf's span of 120 um), so that the flops
+  stay within 120 um of a clk register when the port registers move to their
+  pins after the first pass. They are clk sinks on the register tree
   and sit in the scan chains, so a used one is clocked and testable without a
   change to the tree or the chains. Groups farther out, near the port
   buffers at the die's edges, hold no flop, so that no spare flop becomes the
@@ -754,10 +757,10 @@ no chain's last flop changes. The groups hold:
 The spares are named ``spare_gNN_...``, fixed, and their logic cells and tie
 nets are dont_touch, so detailed placement, the tree script, repair and the late
 change leave them where they stand. Outputs are left open. The layout of
-run 86 has 75 groups (50 of the first pass, 25 of the cover pass) and 1,247
-spare cells, 112 of them flops: 2.9% of the 43,344 standard
-cells, above the 2% first planned, since the cover pass serves the edge
-strips and the east side with groups of their own.
+run 99 has 84 groups (49 of the first pass, 35 of the cover pass) and 1,364
+spare cells, 102 of them flops: 3.2% of the 42,040 standard cells, above the
+2% first planned, since the cover pass serves the edge strips, the east side
+and the moved condition gates with groups of their own.
 
 Scan
 ----
