@@ -28,9 +28,9 @@ reason = "the top level's next floorplan takes the pass-through outputs on the n
 
 # LATE CHANGE GOALS
 # At most 3% of the start's 42,040 standard cells other than fill, decap and tap cells are
-# added, resized or moved, and no register is added to its 5,003 (the base's 5,002 and
-# BW_HOLD; sign-off counts no unused spare flop). The count is the late change stage's, on
-# tsc_m1.
+# added, resized or moved, and no register is added to the 4,408 that sign-off counts in
+# tsc_m1 on run 99 (BW_HOLD included; no unused spare flop counts). The cell count is the
+# late change stage's, on tsc_m1.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
@@ -38,4 +38,4 @@ max = 1261
 
 [[goal]]
 figure = "registers"
-max = 5003
+max = 4408
