@@ -273,7 +273,16 @@ SDCs hold it by case analysis, and the resets have no hold check. ``make
 check-views-fault`` damages a copy of one model and must see the check fail on
 the damaged pin.
 
-The views of run 86's layouts were not written or checked. On the build of
+On run 99 (the clean-checkout ``make signoff`` of commit ccf3d75) every
+figure of ``tsc_100`` agrees within 10 ps at every corner and in both modes
+(largest 9.9 ps, ``cor_out_data[39]`` setup at ss), and so does every figure
+of ``tsc``, ``tsc_m1`` and ``tsc_eco`` at tt and ff (largest 4.8 ps). At ss
+one figure of each of the three misses: the setup of ``cor_out_data[51]``
+reads 10.9 ps less slack in the model than in flat timing (2.2005 against
+2.2114 ns in ``tsc``). The model is pessimistic there; the 251 outputs'
+setup figures at ss read 2.1 ps pessimistic on average, 34 of them by more
+than 5 ps. The cause was not traced, and the check fails (README, open
+items). On the build of
 release 1.2 (run 57, the clean-checkout ``make signoff`` of
 commit 7bec09d), every figure of ``tsc``, ``tsc_m1`` and ``tsc_eco`` agrees
 within 10 ps at every corner and in both modes; the largest difference is
@@ -476,7 +485,7 @@ What differs from ``tsc``:
   1,359 in 84 groups. The control units' registers are within 125.0 um of a
   group and every other cell within 257.7 um. Through
   the nets that the metal-only ``BW_HOLD`` patch would cut or extend, the
-  grade keeps 0.700 ns of setup slack at ss (``make CONFIG=tsc_100
+  grade keeps 0.696 ns of setup slack at ss (``make CONFIG=tsc_100
   check-patch-points``). No trial of the patch was made on this layout.
 
 The insertion delay and skew of clk on ``tsc_100`` (own clock check on run

@@ -764,6 +764,42 @@ rebuilt runs 30 and 31 and gave the same figures.
      - not read
      - 0
      - not read
+   * - 98b
+     - each macro channel covered at points 100 um apart, and a group within 30 um of a channel's soft strip a channel group (commit 576759d); the layouts of commit c556f97, rebuilt by its clean checkout
+     - GDS; own clock checks 3.283 / 0.536 ns (``tsc``) and 3.497 / 0.562 ns (``tsc_100``); spare cells within 238.4 um, a group's flops 147.2 um from a clk register (fails); ``tsc_m1`` patch paths +0.365 ns, 8 pins over the slew limit; routed equivalence INCONCLUSIVE (8 dead M1 registers of the FIR lanes); sign-off of ``tsc``, stopped after 27 checks: 4 pins over the slew limit (``input390/X`` 0.798 ns)
+     - +0.989 (repair)
+     - 0
+     - +0.089 (repair)
+     - not read
+     - 0
+     - not read
+   * - 99a
+     - patch groups by the gates of the bandwidth conditions; flops only with four clk registers within 102 um; a far repeater judged again
+     - GDS; own clock check 3.329 / 0.547 ns; a read-data inverter 333.8 um from every group (fails); spare flops within 83.3 um; ``tsc_m1`` patch paths +0.330 ns, 4 pins over the slew limit (a repeater 1,020 um from its buffer, and channel 1's fall condition 0.84 ns)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 99b
+     - the cover pass adds patch groups within 40 um of the conditions' gates; a repeater within three quarters of the way from either end
+     - GDS; ``tsc_m1`` patch paths +0.237 ns, no pin over the slew limit
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - 99
+     - a group centred on a channel's hard part a channel group; the FIR lanes' dead M1 bit taken out of the RTL (the netlist is unchanged); the layouts of the README, all four
+     - GDS; own clock checks 3.471 / 0.541 ns (``tsc``) and 3.323 / 0.542 ns (``tsc_100``); floorplan checks 45.77% and 45.88%; spare cells within 249.3 um and 257.7 um, spare flops within 82.5 and 81.1 um; ``tsc_m1`` patch paths +0.485 ns, hold +0.209 ns, no pin over the slew limit; late change 137 cells of 1,261; routed equivalence of ``tsc`` EQUIVALENT
+     - +1.023 (repair); +0.140 (``tsc_100``, repair)
+     - 0
+     - +0.059 (repair); +0.013 (``tsc_100``, repair)
+     - 28 tracks (first route)
+     - 0
+     - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS
@@ -807,3 +843,9 @@ report, the others from the sign-off runs and own checks named. Runs 89 and 91
 were built in folders of their own and not kept. Run 98 is the build that the
 README's figures come from, and the clean-checkout run of ``make signoff``
 named there rebuilt it.
+
+Runs 98b to 99 belong to the record *Spare cells by the bandwidth conditions,
+and the layout signed off*. Figures marked "repair" come from the post-route
+repair stage's report, the others from the sign-off runs and own checks named.
+Runs 99a and 99b were built in the main build folder and overwritten. Run 99
+is the build that the README's figures come from.

@@ -15,134 +15,143 @@ TSC is delivered as three revisions of the same module and a speed grade:
 
 - `tsc`, the base, with the corrected samples (`cor_out_*`) due 5.3 ns and the
   pass-through output (`pt_out_data`) due 6.0 ns on the east edge. It holds
-  1,297 spare cells for metal-only changes, and has no
+  1,364 spare cells for metal-only changes, and has no
   `CONTROL.BW_HOLD`.
 - `tsc_m1`, the metal-only revision: `CONTROL` bit 1, `BW_HOLD`, holds the
   bandwidth estimates while the skew estimates converge. The scripts in
-  `eco/` build it on the routed database of `tsc` from 51 of its
+  `eco/` build it on the routed database of `tsc` from 48 of its
   spares and 88 nets routed again; no cell is added, removed, moved or
   resized, and only the masks of met1 to met4 and of mcon, via, via2 and via3
   change.
 - `tsc_eco`, the late change for the top level's next floorplan, made by the
   scripts in `eco/` on the routed database of `tsc_m1`: `cor_out_*` due
   6.9 ns, and the 128 `pt_out_data` pins moved to the north edge above the
-  north-east region, due 6.7 ns, with the clock tree frozen (16 buffers added, 107 drivers resized and 16 of them moved: 139 cells of the 1,233 that the 3% limit allows).
+  north-east region, due 6.7 ns, with the clock tree frozen (29 buffers added, 96 drivers resized and 12 of them moved: 137 cells of
+  the 1,261 that the 3% limit allows).
 - `tsc_100`, the 100 MHz speed grade for the 800 MS/s model: the RTL of `tsc`
   built again for clk at 10.0 ns at ss (`make CONFIG=tsc_100`, settings in
   `tsc_100/`), in the die of `tsc` with the same pins, port budgets and SRAMs,
   so that it replaces `tsc` in the top level's present floorplan. It has no
-  `BW_HOLD`, and holds 1,359 spare cells.
+  `BW_HOLD`, and holds 1,490 spare cells.
 
 `doc/integration.rst` says which one to integrate when.
 
 ![Placed and routed tsc: table SRAMs in the north and south rows, history SRAM in the middle band](doc/tsc_layout.png)
 
 The picture (`make picture`, macros and cells without pins or wires) is of
-`tsc` on run 98; `tsc_m1` has the same cells and places, and `tsc_eco`
+`tsc` on run 99; `tsc_m1` has the same cells and places, and `tsc_eco`
 differs in 128 pins on the north edge and the late change's buffers.
 `runs/tsc_100_layout.png` (`make CONFIG=tsc_100 picture`) is the speed grade
-on run 98, with the same SRAMs in the same places. `runs/spare_map.png`
+on run 99, with the same SRAMs in the same places. `runs/spare_map.png`
 (`make spare-map`) maps the spare groups and the spares that `tsc_m1` joins.
 
 ## State of main
 
-The RTL changed after release 1.3 in one place, the bandwidth error of the
-LMS unit, and every configuration was laid out again (specification, section
-*Estimates and update*; record *The bandwidth rule and power-up reset*):
+The RTL changed after release 1.3 in the LMS unit, the correlator and the FIR
+lanes, and every configuration was laid out again (specification, sections
+*Pipeline*, *Frame mask, blocks and block end*, *Estimates and update* and
+*Settling*; record *The bandwidth loop on low tones, and the new layout*):
 
-- The error of channel k is now 12 E(k) - T - 4 E(0), in place of
-  8 E(k) - T. Against the mean alone, one tone at 0.30 of the sample rate or
-  twelve tones with a two-row step on channel 1 left the estimates in a
-  two-block cycle two rows short of the settling bound at 10 and 13.33 ns.
-  The bench now runs both cases in every configuration, fails them on the
-  old rule and passes them on the new one. The specification states the
-  bound from block 14 and from 10 blocks after the block of a mismatch, and
-  the class of inputs for which it holds (section *Settling*).
-- At power-up both resets are held 4 periods of the slower clock (section
-  *Resets*); 3 periods of each own clock left the link's outputs unknown in
-  four-state simulation. The four-state check now runs at each
-  configuration's clk period over 240 phases of the two clocks.
-- The documents close the gaps that a reader of the interface had to guess
-  (flush and response bounds, byte timing, clock freedom, table bits 31:30,
-  the frames around a reset).
+- The bandwidth error is 16 F(k) - (F(0)+...+F(7)) - 8 F(0), with
+  F(j) = 4 E(j) + s (E(j-1) + E(j+1)): a quarter of the neighbours' energy is
+  added in the low band (T < 8 C(0)) and taken away in the high band
+  (256 C(0) + T < 0), while `MU_BW` at block end is below 0x800. Near 0.08 of
+  the sample rate a neighbour's residual weighs almost as much as the
+  channel's own, and the old error locked a channel two rows off (the bench's
+  cases `low_tone_a` and `low_tone_b`, which fail on the old RTL and pass,
+  in their bands from block 7, on the new one at 10 and 13.33 ns).
+- The update reads the snapshot two cycles after block end, a two-cycle path
+  in the constraints; the tap update latency is 7 cycles (limit 8). The
+  correlator's X3 stage is gone (the sums take a frame's terms from c+8), and
+  the first carry-save row of each FIR lane stands before M1 (which holds no
+  copy of the row's dead bit 0). These keep the cells at 45.77% of the core
+  at the floorplan (`tsc_100` 45.88%).
+- The specification states the settling bound from block 14 and from 10 blocks
+  after a change of one or several channels, and the input class with at
+  least 800 LSB in the tones between 0.08 and 0.37 of the sample rate.
 
-The figures below come from run 86: the layouts of the flow of commit cc6008f (sign-off configurations of commit 92a8b39)
-(`runs/layouts.txt`), built in the working tree from an empty build folder
-and signed off with `signoff run --record` on each configuration, up to three
-runs side by side. The first runs of `tsc` and `tsc_m1` were stopped with the
-process group of a grade run that was restarted; `tsc` was run again, and
-`tsc_m1` was not. No clean-checkout `make signoff SIGNOFF_FLAGS=--release`
-run was made this round.
+The flow changed in the clock tree (a root buffer beside the pin, light far
+branches, the spine-driver pre-balance in the base, a balance window of 0.4 ns
+ending 50 ps above the latest sink), in the first legalization (the strip
+under the history SRAM) and in the spares: the `BW_HOLD` patch groups stand by
+the gates of the bandwidth conditions, spare flops only among several clk
+registers, and a group in each macro channel, the buffer rows under the
+history SRAM included. The metal-only patch then leaves no pin over the slew
+limit (record *Spare cells by the bandwidth conditions, and the layout signed
+off*).
+
+The figures below come from run 99: the clean-checkout `make signoff
+SIGNOFF_FLAGS=--record` of commit ccf3d75 (a clone of main with an empty build
+folder; commit 0e41fda's goal of at most 1,261 changed cells was pulled in
+before the sign-off runs started, and no build input changed). It rebuilt the
+four layouts, which have the digests of `runs/layouts.txt` (the main build
+and a second clean clone of commit 41169e5 gave the same), ran `signoff` on
+all four, two at a time, and the own checks beside them, and wrote
+`runs/signoff.csv`. Later commits change documents, the record file and the
+register goal of `tsc_eco` (at most 4,408, the count that run reads), not
+the build.
 
 | Figure | `tsc` | `tsc_m1` | `tsc_eco` | `tsc_100` | Limit |
 |---|---|---|---|---|---|
 | clk period at ss | 13.33 ns | 13.33 ns | 13.33 ns | 10.0 ns | |
-| Verdict (`--record`) | SIGNOFF FAIL: 28 pass; goals fail | FAIL: electrical (20 pins over the slew limit) and slack (-0.308 ns); 13 checks passed before the run was stopped with its process group, and the layout checks did not run | SIGNOFF FAIL: 27 pass; slack, electrical, goals fail | SIGNOFF PASS (30) | |
-| Power, workload at tt | 83.17 mW | not read | 83.85 mW | 95.81 mW | 80 mW; 97.7 mW for `tsc_100` |
-| Setup slack at ss, func | +1.025 ns | not read | -0.309 ns | +0.109 ns | 0 |
-| Hold slack at ff | +0.085 ns | not read | +0.085 ns | +0.096 ns | 0 |
-| IR drop | 0.185% | not read | 0.185% | 0.216% | 3% |
-| clk insertion / skew at ss (own check) | 3.577 / 0.548 ns (fails) | same tree | same tree | 3.736 / 0.545 ns (fails) | 3.5 / 0.6 ns |
-| Cells changed (sign-off's count) | | 0 (89 nets routed again) | 136 of 1,300 | new layout; pins and outline of `tsc` | 0; 3% |
-| Coverage (lines, branches); mutants (all / control) | 100%, 100%; 96.7% / 100% | not read | 100%, 100%; 96.7% / 100% | 100%, 100%; 96.7% / 100% | 90%; 85% / 70% |
-| Utilization at the floorplan (own check) | 46.00% | same cells | same cells | 46.24% (fails) | 45% within 1 point |
-| Setup at ss through the `BW_HOLD` patch points (own check) | | | | 0.700 ns | 0.6 ns |
+| Verdict | SIGNOFF PASS (29) | SIGNOFF PASS (30) | SIGNOFF PASS (30) | SIGNOFF PASS (30) | |
+| Power, workload at tt | 76.09 mW | 76.11 mW | 76.95 mW | 93.18 mW | 80 mW; 97.7 mW for `tsc_100` |
+| Setup slack at ss, func | +1.132 ns | +0.564 ns | +0.564 ns | +0.203 ns | 0 |
+| Hold slack at ff | +0.083 ns | +0.083 ns | +0.083 ns | +0.061 ns | 0 |
+| Pins over the slew limit | 0 | 0 | 0 | 0 | 0 |
+| IR drop | 0.148% | 0.149% | 0.149% | 0.191% | 3% |
+| clk insertion / skew at ss (own check) | 3.471 / 0.541 ns | same tree | same tree | 3.323 / 0.542 ns | 3.5 / 0.6 ns |
+| Cells changed (sign-off's count) | | 0 (88 nets routed again) | 137 of 1,261 | new layout; pins and outline of `tsc` | 0; 3% |
+| Coverage (lines, branches); mutants (all / control) | 100%, 100%; 90% / 100% | 100%, 100%; 90% / 100% | 100%, 100%; 90% / 100% | 100%, 100%; 90% / 100% | 90%; 85% / 70% |
+| Utilization at the floorplan (own check) | 45.77% | same cells | same cells | 45.88% | 45% within 1 point |
+| Farthest cell / spare flop from a spare group or clk register (own check) | 249.3 / 82.5 um | same spares | same spares | 257.7 / 81.1 um | 300 / 120 um |
+| Setup at ss through the `BW_HOLD` patch (own check) | | +0.485 ns, hold +0.209 ns | | 0.696 ns at the patch points | 0; 0.6 ns |
 
-Own checks on run 86 (`make checks check-floorplan-fault check-spares` on
-`tsc`, and the same with `check-spares-fault`, `check-patch-points` and its
-fault case on `CONFIG=tsc_100`), every fault case failing as it must:
+Own checks of the same run (`make checks check-floorplan-fault check-spares
+check-spares-fault checks-m1 checks-eco check-views check-views-fault
+check-released check-released-fault`, and on `CONFIG=tsc_100` `checks
+check-floorplan-fault check-spares check-spares-fault check-patch-points
+check-patch-points-fault`), every fault case failing as it must:
 
-| Check | `tsc` | `tsc_100` |
-|---|---|---|
-| Scan shift through every chain | 16 chains pass | 16 chains pass |
-| Four-state reset at the power-up minimum, 243 phase runs | pass at 13.33 ns | pass at 10 ns |
-| Equivalence of the routed netlist | EQUIVALENT | EQUIVALENT |
-| Random two-state start, 1,026-block run | pass | pass |
-| Floorplan and scan targets | pass (utilization 46.00%) | fails: utilization 46.24% |
-| clk insertion / skew at ss | fails: 3.577 / 0.548 ns | fails: 3.736 / 0.545 ns |
-| Spare reach (control registers; any cell) | 122.8 um; fails: 313.8 um | 124.2 um; 285.2 um |
-| Setup at ss through the `BW_HOLD` patch points | | 0.700 ns |
+| Check | `tsc` | `tsc_m1` | `tsc_eco` | `tsc_100` |
+|---|---|---|---|---|
+| clk insertion and skew, three corners | pass | pass | pass | pass |
+| Scan shift through every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
+| Four-state reset at the power-up minimum, 243 phase runs | pass at 13.33 ns | pass | pass | pass at 10 ns |
+| Equivalence of the routed netlist | EQUIVALENT | EQUIVALENT | EQUIVALENT | EQUIVALENT |
+| Random two-state start, 1,026-block run | pass | | | pass |
+| Floorplan and scan targets | pass | | pass (pins on the north edge) | pass |
+| Spares at their sites, reaches | pass | pass | pass | pass |
+| Masks changed against `tsc` | | mcon, met1, via, met2, via2, met3, via3, met4 | | |
+| Hand-off views against flat timing | **fails at ss**: `cor_out_data[51]` setup 10.9 ps | **fails at ss**, same port | **fails at ss**, same port | pass (9.9 ps) |
+| Layouts equal to `runs/layouts.txt` | pass | pass | pass | |
 
-`make check-masks` finds mcon, met1, via, met2, via2, met3, via3 and met4
-changed between `tsc` and `tsc_m1`, and no other layer. Not run this round:
-the rest of `checks-m1`, `checks-eco`, `make views` with `check-views`, and
-`check-spares-fault` on `tsc` (make stopped at the failing spare check). `check-released` passes against `runs/layouts.txt`, which was
-written from this same build.
+Against run 86, the last layouts before these, run 99 meets again the
+targets that those missed: clk insertion at ss 3.471 ns on `tsc` and 3.323 ns
+on `tsc_100` (3.577 and 3.736 before, target 3.5 ns); power on the workload
+76.09 mW on `tsc` and 76.95 mW on `tsc_eco` (83.17 and 83.85, goal 80 mW);
+setup at ss +0.564 ns on `tsc_m1` and `tsc_eco` (-0.308 and -0.309) with no
+pin over the slew limit (20 before); utilization of `tsc_100` at the
+floorplan 45.88% (46.24%); and the farthest cell of `tsc` 249.3 um from a
+spare group (313.8 um, reach 300 um).
+
+The design is not signed off by the project's own bar: every sign-off run
+passes, but the views check fails, so no `--release` run was made. It stands
+in `signoff/pending`.
 
 Open on main:
 
-- **Power of `tsc` is 83.17 mW on the workload at tt, over the 80 mW goal**,
-  and sign-off fails `tsc` on that goal alone (28 checks pass). Run 80's
-  layout, with the skew comparisons isolated and without the far trunk
-  repeaters, read 78.53 mW; which of the two changes (or the new placement)
-  took the 4.6 mW was not traced. `tsc_eco` reads 83.85 mW.
-- **`tsc_m1` and `tsc_eco` do not close.** On the layout of run 86 the
-  metal-only patch of `BW_HOLD` leaves 20 pins over the slew limit and
-  -0.308 ns of setup at ss (from `u_correlator.sum_e[4]` through a gated
-  condition to `u_lms.bw_est[76]`), and sign-off fails both revisions on
-  `electrical` and `slack`; `tsc_eco` inherits them, and its sign-off also
-  fails the power goal at 83.85 mW against 80. The LMS unit's
-  conditions now lie over 400 um, and the BW_HOLD bit, the `CONTROL` decode
-  and the cut conditions compete for the few spare buffers by the engine and
-  the estimate registers: trials that served one of them first moved the
-  misses to the others (record *The bandwidth rule and power-up reset*).
-  Closing them needs more spare buffers in the patch groups, so a new layout
-  of `tsc`, or a buffer tree for the hold bit in the patch script.
-- **clk insertion at ss is 3.577 ns on `tsc`** (own clock check), over the
-  3.5 ns target. Without the repeaters of the far trunks the latest sink was
-  3.375 ns in the post-route repair's report, but the far trunk's drivers read 0.80 ns of slew against 0.75 ns in
-  sign-off (runs 83 and 84); one driver a far trunk broke the port net's slew
-  (run 85). The grade, which takes the base's tree script, reads 3.736 ns.
-- **A cell of `tsc` stands 313.8 um from the nearest spare group**
-  (`rebuffer6118`, placed by repair after the cover pass), over the 300 um
-  reach (`make check-spares`).
-- **The floorplan's utilization is 46.00% on `tsc`**, at the edge of the
-  target's 45% within one point, and **46.24% on `tsc_100`**, over it: the
-  outline is frozen, and the bandwidth error's logic and isolation grew the
-  cells by about 3% (the grade's synthesis for 10 ns adds more).
-- **No clean-checkout release run** of this state was made; release 1.3 stays
-  the last one, and its layouts no longer rebuild from main.
-
+- **The hand-off views of `tsc`, `tsc_m1` and `tsc_eco` miss the 10 ps
+  agreement with flat timing at ss on one port**: the setup slack of
+  `cor_out_data[51]` reads 10.9 ps less in the model than in flat timing
+  (2.2005 against 2.2114 ns in `tsc`). The model errs on the safe side
+  there; the 251 outputs' setup figures at ss read 2.1 ps pessimistic on
+  average, 34 of them by more than 5 ps. The port is driven by an inv_1 20 um
+  from the pin, but the outputs' differences show no relation with their
+  drivers' strength (inv_4 drivers 4.3 ps on average, buf_1 drivers 1.2 ps).
+  The cause was not traced (integration notes, *Views*).
+- clk insertion of `tsc` at ss is 3.471 ns, 29 ps under the 3.5 ns target;
+  the spare groups' new places moved it up by 188 ps from run 98b.
 
 ## Release 1.3
 
@@ -167,10 +176,24 @@ commit e8dd321 and release 1.0 commit e10a23d.
   `test=meetings` at 9.0 ns (record *The bench at other clock ratios*). The
   model was changed this round for the bandwidth error only.
 - The settling bound is held by the bench on its own four tones, one tone at
-  0.30 and twelve tones from 0.12 to 0.345 of the sample rate. The edges of the
-  input class (0.08 and 0.37 of the sample rate, 800 and 1,600 LSB, the
-  distances from multiples of 1/8) rest on a block-level model of the loop,
-  not on bench runs (design review LR-2, LR-3).
+  0.30, twelve tones from 0.12 to 0.345 and the two low tones at 0.0828 and
+  0.0836 of the sample rate. The rest of the input class (0.08 to 0.37 of the
+  sample rate, the amplitudes, changes of several channels at once) rests on
+  a block-level model of the loop outside the project, not on bench runs
+  (record *The bandwidth loop on low tones, and the new layout*).
+- The assertion that the snapshot is stable in the cycle before each update,
+  which the two-cycle constraint needs, runs in the simulator runs of the
+  bench sweeps, `check-two-state` and `check-blocks` (`tb/tsc_snapshot_check.sv`,
+  with `make bench-snapshot-fault`), not in sign-off's bench, which refuses a
+  bench that names the design's inner signals.
+- The bench does not pin the order of a configuration write (an estimate,
+  `MU_BW`, `E_MIN`, `BW_HOLD`) against the update in the same cycle: the link
+  makes those writes order-free, and two variants of the model passed every
+  run but `test=workload`.
+- Three mutants survive the sign-off draw (27 of 30): the M3 epoch copy's
+  reset value, bit 10 of the block counter (caught by `make check-blocks`
+  outside sign-off) and the correlator's `waiting` never set; the first and
+  last are judged unobservable by reading the RTL, not by a proof.
 - The four-state reset check runs with the cell models' unit delay; its
   failing window is that delay, not a real clock-to-output time.
 - From a random start the design writes the SRAMs in the cycles before its
@@ -178,6 +201,14 @@ commit e8dd321 and release 1.0 commit e10a23d.
   against the power-up rules.
 - SRAM timing is typical-only; sign-off notes the paths through them as
   estimates.
+- The post-route repair's own slew reading can miss sign-off's: on run 98b it
+  left no data pin over its 0.72 ns target, and sign-off read 0.798 ns at a
+  port buffer (`input390/X`, 537 um of wire to its register). Run 99 has no
+  pin over the limit in sign-off; the difference was not traced.
+- The spare groups by the bandwidth conditions serve the `BW_HOLD` patch as
+  it stands. A patch elsewhere in the LMS unit, the tap fetch or the
+  configuration engine finds the groups of the 120 um and 300 um reaches,
+  whose drive-1 gates may again need a spare buffer by their drivers.
 - The equivalence of the routed `tsc_m1` and `tsc_eco` against the patched
   RTL is proved register by register, but a changed gate of the candidate
   ends INCONCLUSIVE there; the second fault case, a changed gate of the
