@@ -281,8 +281,10 @@ one figure of each of the three misses: the setup of ``cor_out_data[51]``
 reads 10.9 ps less slack in the model than in flat timing (2.2005 against
 2.2114 ns in ``tsc``). The model is pessimistic there; the 251 outputs'
 setup figures at ss read 2.1 ps pessimistic on average, 34 of them by more
-than 5 ps. The cause was not traced, and the check fails (README, open
-items). On the build of
+than 5 ps. The model holds two clk arcs for most outputs, up to 9.9 ps
+apart, and the top's timer takes the larger; flat timing's path equals the
+smaller. Why the model writer emits the second arc was not found, and the
+check fails (README, open items). On the build of
 release 1.2 (run 57, the clean-checkout ``make signoff`` of
 commit 7bec09d), every figure of ``tsc``, ``tsc_m1`` and ``tsc_eco`` agrees
 within 10 ps at every corner and in both modes; the largest difference is

@@ -120,6 +120,14 @@ The model is pessimistic at that port, which an inv_1 drives from 20 um
 inside the pin; over the 251 outputs at ss the setup figures read 2.1 ps
 pessimistic on average, 34 of them by more than 5 ps, with no relation to
 the drivers' strength (14 outputs on inv_4 read 4.3 ps on average, 27 on
-buf_1 1.2 ps, 25 on inv_1 3.7 ps). ``tsc_100`` passes
-(largest 9.9 ps). The cause was not traced; the check stands in
-``signoff/pending``, and no ``--release`` run was made.
+buf_1 1.2 ps, 25 on inv_1 3.7 ps). The model's Liberty
+(``tsc_ss_100C_1v60.lib``) holds two ``rising_edge`` arcs from clk for 240 of
+the 251 outputs, one with ``sdf_cond : "1'b1"`` and one without, up to 9.9 ps
+apart; ``cor_out_data[51]`` has the widest spread (5.0857 against 5.0956 ns
+at 14 fF), then ``cor_out_data[27]`` and ``cor_out_data[14]``, the order of
+the check's misses. The model's top takes the larger arc (5.4295 ns with the
+1.05 derate), and flat timing's path (5.4186 ns) equals the smaller. The
+library's sdfxtp_1 has a single CLK to Q arc, so the second arc does not come
+from the cell. Why the writer emits it was not found. ``tsc_100`` passes
+(largest 9.9 ps). The check stands in ``signoff/pending``, and no
+``--release`` run was made.

@@ -146,10 +146,12 @@ Open on main:
   `cor_out_data[51]` reads 10.9 ps less in the model than in flat timing
   (2.2005 against 2.2114 ns in `tsc`). The model errs on the safe side
   there; the 251 outputs' setup figures at ss read 2.1 ps pessimistic on
-  average, 34 of them by more than 5 ps. The port is driven by an inv_1 20 um
-  from the pin, but the outputs' differences show no relation with their
-  drivers' strength (inv_4 drivers 4.3 ps on average, buf_1 drivers 1.2 ps).
-  The cause was not traced (integration notes, *Views*).
+  average, 34 of them by more than 5 ps. The model's Liberty holds two clk
+  arcs for 240 of the 251 outputs, up to 9.9 ps apart (`cor_out_data[51]`
+  has the widest spread, `cor_out_data[27]` and `[14]` the next, as in the
+  check); the top's timer takes the larger, and flat timing's path equals the
+  smaller. Why the model writer emits the second arc was not found (record
+  *Spare cells by the bandwidth conditions, and the layout signed off*).
 - clk insertion of `tsc` at ss is 3.471 ns, 29 ps under the 3.5 ns target;
   the spare groups' new places moved it up by 188 ps from run 98b.
 
@@ -175,7 +177,7 @@ commit e8dd321 and release 1.0 commit e10a23d.
   sweeps outside sign-off's periods: `test=reset_clk` at 15.0 ns and
   `test=meetings` at 9.0 ns (record *The bench at other clock ratios*). The
   model was changed this round for the bandwidth error only.
-- The settling bound is held by the bench on its own four tones, one tone at
+- The settling bound is held by the bench on its own tones: one tone at
   0.30, twelve tones from 0.12 to 0.345 and the two low tones at 0.0828 and
   0.0836 of the sample rate. The rest of the input class (0.08 to 0.37 of the
   sample rate, the amplitudes, changes of several channels at once) rests on
@@ -207,7 +209,7 @@ commit e8dd321 and release 1.0 commit e10a23d.
   pin over the limit in sign-off; the difference was not traced.
 - The spare groups by the bandwidth conditions serve the `BW_HOLD` patch as
   it stands. A patch elsewhere in the LMS unit, the tap fetch or the
-  configuration engine finds the groups of the 120 um and 300 um reaches,
+  configuration engine finds the groups of the 150 um and 300 um reaches,
   whose drive-1 gates may again need a spare buffer by their drivers.
 - The equivalence of the routed `tsc_m1` and `tsc_eco` against the patched
   RTL is proved register by register, but a changed gate of the candidate
