@@ -136,8 +136,9 @@ floorplan 45.88% (46.24%); and the farthest cell of `tsc` 249.3 um from a
 spare group (313.8 um, reach 300 um).
 
 The design is not signed off by the project's own bar: every sign-off run
-passes, but the views check fails, so no `--release` run was made. It stands
-in `signoff/pending`.
+passes, but the views check fails, so no `--release` run was made and no
+release was cut from this state; release 1.3 (below) stays the last one. The
+miss stands in `signoff/pending`.
 
 Open on main:
 
