@@ -85,10 +85,11 @@ groups; the latest sink, ``u_correlator.snap_c[192]``, is 29 ps under the
 The clean-checkout run
 ======================
 
-``make signoff SIGNOFF_FLAGS=--record`` in a clone of commit ccf3d75 with an
-empty build folder (commit 0e41fda, the goal of at most 1,261 changed cells
-of ``tsc_eco``, was pulled in before the sign-off runs started; no build
-input changed). The layouts have the digests of ``runs/layouts.txt``, as the
+``make signoff SIGNOFF_FLAGS=--record`` at commit ccf3d75 in a clone of main
+made at commit 95245a3 with an empty build folder, where the layouts were
+built first; commits 0e41fda (the goal of at most 1,261 changed cells of
+``tsc_eco``), 9c6ce4f (layout digests) and ccf3d75 (pictures) were pulled in
+before ``make signoff`` started, and none changes a build input. The layouts have the digests of ``runs/layouts.txt``, as the
 main build's and those of a second clean clone of commit 41169e5 do; the
 grade's DEF and GDS digests agree too. The last lines of the four runs::
 

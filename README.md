@@ -81,10 +81,12 @@ limit (record *Spare cells by the bandwidth conditions, and the layout signed
 off*).
 
 The figures below come from run 99: the clean-checkout `make signoff
-SIGNOFF_FLAGS=--record` of commit ccf3d75 (a clone of main with an empty build
-folder; commit 0e41fda's goal of at most 1,261 changed cells was pulled in
-before the sign-off runs started, and no build input changed). It rebuilt the
-four layouts, which have the digests of `runs/layouts.txt` (the main build
+SIGNOFF_FLAGS=--record` of commit ccf3d75. The clone of main was made at
+commit 95245a3 with an empty build folder, its layouts were built there, and
+commits 0e41fda (the goal of at most 1,261 changed cells), 9c6ce4f (the
+layout digests) and ccf3d75 (pictures) were pulled in before `make signoff`
+started; none of them changes a build input, and make rebuilt nothing for
+them. It rebuilt the four layouts, which have the digests of `runs/layouts.txt` (the main build
 and a second clean clone of commit 41169e5 gave the same), ran `signoff` on
 all four, two at a time, and the own checks beside them, and wrote
 `runs/signoff.csv`. Later commits change documents, the record file and the
