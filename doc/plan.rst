@@ -213,6 +213,10 @@ For each counted frame n the correlator adds:
    * - T
      - sum over k of the eight E terms of the frame
      - 33 bits, unsigned
+   * - P
+     - e(0)[9:2] e(1)[9:2], both of frame n (the slope differences without
+       their two low bits, signed)
+     - 28 bits, signed
 
 Every term of frame n uses frames n-1 and n only. The sums cannot overflow in
 a block of 4,096 frames.
@@ -223,7 +227,7 @@ Frame mask, blocks and block end
 Each frame carries the *tap epoch*, a bit that toggles at every tap swap, from
 LA to the correlator. Frame n is *counted* when frame n and frame n-1 are both
 valid, both carry the same epoch, and the correlator is not waiting (below).
-All 17 sums therefore cover the same frames, and the pair across channel 7 and
+All 18 sums therefore cover the same frames, and the pair across channel 7 and
 channel 0 is always present.
 
 A block is 4,096 counted frames. *Block end* is the cycle in which the sums
@@ -232,7 +236,7 @@ cycle c are in the sums from cycle c+8 (M3 in c+5, then the derivative, the
 products and squares, and the add; T adds the squares' carry-save sum in the
 same cycle). In the block-end cycle:
 
-- the 16 sums C(0..7), E(0..7) and T are copied into the snapshot, which holds
+- the 18 sums C(0..7), E(0..7), T and P are copied into the snapshot, which holds
   them until the next block end;
 - the sums and the frame counter clear, so the next counted frame starts a new
   block;
@@ -256,9 +260,9 @@ the snapshot:
 
 - skew error of channel k = C(k) - C(k-1), k = 1..7;
 - while ``MU_BW``, as it stood at block end, is below 0x800, the input is in
-  the *low band* when T < 8 C(0) and in the *high band* when
-  256 C(0) + T < 0; s = 1 in the low band, -1 in the high band, and 0 between
-  and whenever ``MU_BW`` was 0x800 or more;
+  the *low band* when 512 P > T and in the *high band* when 512 P + T < 0;
+  s = 1 in the low band, -1 in the high band, and 0 between and whenever
+  ``MU_BW`` was 0x800 or more;
 - bandwidth error of channel k = 16 F(k) - (F(0) + ... + F(7)) - 8 F(0),
   k = 1..7, with F(j) = 4 E(j) + s (E(j-1) + E(j+1)) and the channels counted
   round the frame (E(-1) is E(7) and E(8) is E(0));
@@ -293,16 +297,23 @@ by channels 1 to 7 shows only through channel 0's eighth; against channel 0
 alone, the residual gain of channels 1 and 7 enters every channel's error.
 
 E(k) grows with the residual high-frequency gain of channels k-1 and k+1 as well
-as with channel k's own, because e(k) takes in a(k-1) and a(k+1). For a tone at
-f, a neighbour's residual enters E(k) with the weight cos 2 pi f, against 2 for
-the channel's own. Below about 0.15 of the sample rate the neighbours weigh
-almost as much as the channel, and the sign steps can balance with a channel a
-row or two off while its neighbours sit off the other way; near 0.37 their
-share is large again, with the opposite sign. F(j) adds a quarter of the
-neighbours' energy in the low band and takes it away in the high band, which
-removes most of their share at either edge. For one tone, T / 8 C(0) is close
-to (2 - 2 cos 2 pi f)^2 / cos 2 pi f, so the low band is f below 0.150 and the
-high band f above 0.277. The locks that the bands break come with the halved
+as with channel k's own, because e(k) takes in a(k-1) and a(k+1). A neighbour's
+residual enters E(k) with the weight r, against 2 for the channel's own, where
+r is the correlation of adjacent slope differences, e(k) e(k+1) over e(k)^2:
+cos 2 pi f for one tone at f, and for a sum of tones the mean of their
+cos 2 pi f weighted by their second-difference energies. Where r is near 1 or
+-1 the neighbours weigh almost as much as the channel, and the sign steps can
+balance with a channel a row or two off while its neighbours sit off the other
+way. In F(j), a channel's error weighs its own residual with 8 - 2 s r, each
+neighbour's with 2 s - 4 r and each second neighbour's with -s r, so adding a
+quarter of the neighbours' energy (s = 1) removes most of their share where r
+is high and taking it away (s = -1) where r is low. 128 P / T estimates r
+(P is one pair of the eight, on a quarter of each slope difference), so the
+low band is r above 1/4 and the high band r below -1/4: for one tone, f below
+0.210 and f above 0.290 of the sample rate. The band follows the tones that
+carry the slope energy: a strong low tone with a weaker tone near 0.36, whose
+second difference is most of E, is in the high band, although its C(0) comes
+mostly from the low tone. The locks that the bands break come with the halved
 step sizes. With the start-up step of a quarter row, the neighbours' share
 also carries the skew loop's first transients into the bandwidth errors: on
 the bench's workload, whose low tones (0.031 and 0.067) put it in the low band,
@@ -318,10 +329,15 @@ the eighth block end after the enable, before the ninth. A channel's mismatch
 row is the bandwidth row whose table word cancels the channel's bandwidth
 mismatch, with channel 0 matched (row 4). With mismatches of up to two rows on
 any or all of channels 1 to 7 at once, every channel's bandwidth estimate must
-lie within one row of its mismatch row from block 14 after the enable (the
-15th block end, counted from 0), and from block b + 10 when the mismatches of
+lie within one row of its mismatch row from block 16 after the enable (the
+17th block end, counted from 0), and from block b + 16 when the mismatches of
 one or several channels change by up to two rows in block b, whichever is
 later. The frame in which a mismatch changes does not matter.
+
+Most inputs settle far sooner. The bound is set by low tones near 0.08 of the
+sample rate. At the start-up step, which uses no band, channels inside a run
+of adjacent channels two rows off can move two rows the wrong way by block 7,
+and after the halving they come back by an eighth of a row a block.
 
 The bound holds for an input that is a sum of tones with:
 
@@ -353,6 +369,16 @@ estimates):
    * - Twelve tones from 0.12 to 0.345, channel 1 two rows up at 1,024
        frames of block 2
      - 5
+   * - A tone at 0.0895 (730 LSB) and one at 0.3644 (171 LSB), rows
+       4 4 6 6 6 5 4 2, changing to 4 5 4 6 4 5 5 3 at frame 132 of block 21
+     - 21
+   * - A tone at 0.0903 (681 LSB) and one at 0.3539 (160 LSB), rows
+       4 6 5 6 4 3 4 3, changing to 4 6 4 6 4 5 4 5 at frame 4 of block 16
+     - 23
+   * - A tone at 0.0971 (568 LSB) and one at 0.3695 (346 LSB), rows
+       4 2 3 3 2 3 4 5, channels 1 and 6 changing to rows 4 and 2 at frame
+       2,033 of block 16
+     - 23
 
 Loop enable and fetch
 ---------------------

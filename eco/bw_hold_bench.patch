@@ -1,6 +1,6 @@
 --- a/tb/tsc_model.sv
 +++ b/tb/tsc_model.sv
-@@ -200,6 +200,7 @@
+@@ -203,6 +203,7 @@
  
      // REGISTERS
      bit          loop_enable;
@@ -8,7 +8,7 @@
      logic [15:0] mu_skew;
      logic [15:0] mu_bw;
      logic [31:0] e_min;
-@@ -229,6 +230,7 @@
+@@ -232,6 +233,7 @@
      int          estimate_low;
      int          held_by_e_min;
      int          held_by_zero;
@@ -16,7 +16,7 @@
  
      function new();
        memory = new();
-@@ -246,6 +248,7 @@
+@@ -249,6 +251,7 @@
        estimate_low = 0;
        held_by_e_min = 0;
        held_by_zero = 0;
@@ -24,7 +24,7 @@
        track_block_taps = 0;
        reset_state();
      endfunction
-@@ -344,6 +347,7 @@
+@@ -350,6 +353,7 @@
        update_now = 0;
        block_count = '0;
        loop_enable = 0;
@@ -32,7 +32,7 @@
        mu_skew = '0;
        mu_bw = '0;
        e_min = '0;
-@@ -355,7 +359,7 @@
+@@ -361,7 +365,7 @@
          return ID_VALUE;
        end
        if (addr == REG_CONTROL) begin
@@ -41,7 +41,7 @@
        end
        if (addr == REG_MU_SKEW) begin
          return {16'b0, mu_skew};
-@@ -691,7 +695,12 @@
+@@ -705,7 +709,12 @@
              if (error != 0) begin
                hold_zero = 0;
              end
@@ -55,7 +55,7 @@
            end
            if (hold_zero) begin
              held_by_zero++;
-@@ -811,6 +820,7 @@
+@@ -830,6 +839,7 @@
        end
        if (addr == REG_CONTROL) begin
          loop_enable = landing.data[0];
@@ -63,7 +63,7 @@
        end
        else if (addr == REG_MU_SKEW) begin
          mu_skew = landing.data[15:0];
-@@ -936,7 +946,7 @@
+@@ -955,7 +965,7 @@
          return update || starting;
        end
        if (access.addr == REG_CONTROL) begin
@@ -72,8 +72,8 @@
        end
        if (access.addr >= REG_MU_SKEW && access.addr <= REG_E_MIN) begin
          return update;
-@@ -972,7 +982,7 @@
-       if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t) return 0;
+@@ -991,7 +1001,7 @@
+       if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t || snap_p != other.snap_p || snap_fine != other.snap_fine) return 0;
        if (update_due != other.update_due || update_now != other.update_now) return 0;
        if (skew_est != other.skew_est || bw_est != other.bw_est || block_count != other.block_count) return 0;
 -      if (loop_enable != other.loop_enable || mu_skew != other.mu_skew || mu_bw != other.mu_bw || e_min != other.e_min) return 0;
@@ -92,7 +92,7 @@
        expect_register(REG_CONTROL, 0, "reserved control bits");
        reg_write(REG_CONTROL, 32'h0000_0000);
        reg_write(REG_MU_SKEW, 32'hABCD_1234);
-@@ -2464,6 +2466,159 @@
+@@ -2592,6 +2594,159 @@
        end
      endtask
  
@@ -252,7 +252,7 @@
      // TEST: BLOCK COUNT PAST 1,024 BLOCKS
      // 1,026 blocks take 4.2 million cycles, too many for the reference model. It is left behind after
      // power-up: one frame is repeated and checked at the output in every cycle, and the count, the
-@@ -2576,6 +2731,7 @@
+@@ -2704,6 +2859,7 @@
        "meetings": tests.test_meetings();
        "limits": tests.test_limits();
        "epoch": tests.test_epoch();

@@ -1,14 +1,14 @@
 --- a/rtl/tsc.sv
 +++ b/rtl/tsc.sv
-@@ -107,6 +107,7 @@
-   logic [8*30-1:0] snap_e;
+@@ -108,6 +108,7 @@
    logic [32:0]     snap_t;
+   logic [27:0]     snap_p;
    logic            loop_enable;
 +  logic            bw_hold;
    logic [15:0]     mu_skew;
    logic [15:0]     mu_bw;
    logic [31:0]     e_min;
-@@ -166,6 +167,7 @@
+@@ -168,6 +169,7 @@
      .scan_en       (scan_en),
      .block_end     (block_end),
      .loop_enable   (loop_enable),
@@ -16,7 +16,7 @@
      .snap_c        (snap_c),
      .snap_e        (snap_e),
      .snap_t        (snap_t),
-@@ -358,6 +360,7 @@
+@@ -361,6 +363,7 @@
      .clk_reset_pending (clk_reset_pending),
      .flush_ack         (flush_ack),
      .loop_enable       (loop_enable),
@@ -70,7 +70,7 @@
    input  logic [8*28-1:0] snap_c,
    input  logic [8*30-1:0] snap_e,
    input  logic [32:0]     snap_t,
-@@ -103,8 +104,8 @@
+@@ -118,8 +119,8 @@
      assign side_after = ({39{band_on}} & {5'd0, snap_e[((k+1)%8)*30 +: 30], 4'd0}) ^ {39{band_high}};
      assign bw_error = $signed({3'd0, e_this, 6'd0}) + $signed(side_before) + $signed(side_after)
                      + $signed({37'd0, band_high, 1'b0}) - reference;

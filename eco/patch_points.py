@@ -192,12 +192,11 @@ def tcl_value(value):
 # The specification's error, 16 F(k) - (F(0) + ... + F(7)) - 8 F(0) with
 # F(j) = 4 E(j) + s (E(j-1) + E(j+1)), as 64 E(k) + 16 s (E(k-1) + E(k+1)) against R, and s
 # the band (1 low, -1 high, 0 between, and 0 when the step size taken at block end was 0x800 or more).
-def band(total, correlations, fine):
+def band(total, product, fine):
     if not fine:
         return 0
-    first = correlations & ((1 << 28) - 1)
-    first -= (1 << 28) if first >> 27 else 0
-    return 1 if total < 8 * first else -1 if 256 * first + total < 0 else 0
+    product -= (1 << 28) if product >> 27 else 0
+    return 1 if 512 * product > total else -1 if 512 * product + total < 0 else 0
 
 
 def reference_of(total, words, band_sign):
@@ -241,25 +240,24 @@ def main():
             values[net] = vector
         sample_words[register] = words
 
-    # The snapshot's T and C(0) put the samples near both band edges, and in half of the
+    # The snapshot's T and P put the samples near both band edges, and in half of the
     # samples each channel's E is set where its error changes sign.
     total = [random.getrandbits(33) for _ in range(SAMPLES)]
     set_word("u_correlator.snap_t", 33, total)
     fine = [1 if random.random() < 0.75 else 0 for _ in range(SAMPLES)]
     set_word("u_lms.fine_steps", 1, fine)
-    correlations = []
-    for sample in range(SAMPLES):
-        edge = (total[sample] >> 3) if random.random() < 0.5 else -(total[sample] >> 8)
-        first_c = edge + random.choice([-1, 1]) * random.getrandbits(random.choice([2, 10, 27]))
-        first_c = max(min(first_c, (1 << 27) - 1), -(1 << 27))
-        word = first_c & ((1 << 28) - 1)
-        for channel in range(1, 8):
-            word |= random.getrandbits(28) << (channel * 28)
-        correlations.append(word)
+    correlations = [random.getrandbits(224) for _ in range(SAMPLES)]
     set_word("u_correlator.snap_c", 224, correlations)
+    products = []
+    for sample in range(SAMPLES):
+        edge = (total[sample] >> 9) if random.random() < 0.5 else -(total[sample] >> 9)
+        product = edge + random.choice([-1, 1]) * random.getrandbits(random.choice([2, 10, 27]))
+        product = max(min(product, (1 << 27) - 1), -(1 << 27))
+        products.append(product & ((1 << 28) - 1))
+    set_word("u_correlator.snap_p", 28, products)
     energies = []
     for sample in range(SAMPLES):
-        sign = band(total[sample], correlations[sample], fine[sample])
+        sign = band(total[sample], products[sample], fine[sample])
         words = [random.getrandbits(30) for _ in range(8)]
         for channel in range(1, 8):
             if random.random() < 0.5:
@@ -389,7 +387,7 @@ def main():
 
     def compare(sample, channel):
         words = [(energies[sample] >> (j * 30)) & ((1 << 30) - 1) for j in range(8)]
-        sign = band(total[sample], correlations[sample], fine[sample])
+        sign = band(total[sample], products[sample], fine[sample])
         neighbours = words[channel - 1] + words[(channel + 1) % 8]
         energy = 64 * words[channel] + 16 * sign * neighbours
         reference = reference_of(total[sample], words, sign)

@@ -106,6 +106,7 @@ module tsc #(
   logic [8*28-1:0] snap_c;
   logic [8*30-1:0] snap_e;
   logic [32:0]     snap_t;
+  logic [27:0]     snap_p;
   logic            loop_enable;
   logic [15:0]     mu_skew;
   logic [15:0]     mu_bw;
@@ -145,7 +146,8 @@ module tsc #(
     .block_end       (block_end),
     .snap_c          (snap_c),
     .snap_e          (snap_e),
-    .snap_t          (snap_t)
+    .snap_t          (snap_t),
+    .snap_p          (snap_p)
   );
 
   // HISTORY SRAM
@@ -169,6 +171,7 @@ module tsc #(
     .snap_c        (snap_c),
     .snap_e        (snap_e),
     .snap_t        (snap_t),
+    .snap_p        (snap_p),
     .mu_skew       (mu_skew),
     .mu_bw         (mu_bw),
     .e_min         (e_min),

@@ -12,7 +12,8 @@ module tsc_correlator (
   output logic            block_end,
   output logic [8*28-1:0] snap_c,
   output logic [8*30-1:0] snap_e,
-  output logic [32:0]     snap_t
+  output logic [32:0]     snap_t,
+  output logic [27:0]     snap_p
 );
 
   // PRODUCTS AND SQUARES
@@ -40,12 +41,18 @@ module tsc_correlator (
     assign square[k] = signed'(difference) * signed'(difference);
   end
 
+  // Adjacent slope differences without their two low bits, for the band of the input.
+  logic [15:0] slope_product;
+
+  assign slope_product = signed'(x1_e[9:2]) * signed'(x1_e[19:12]);
+
   // X2
   logic        x2_count;
   logic        x2_epoch_change;
   logic [15:0] x2_c [8];
   logic [16:0] x2_q [8];
   logic [17:0] x2_square [8];
+  logic [15:0] x2_p;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -62,6 +69,7 @@ module tsc_correlator (
       x2_c[k] <= product[k];
       x2_q[k] <= {square[k][17:2], square[k][0]};
     end
+    x2_p <= slope_product;
   end
 
   // SQUARE SUM
@@ -173,24 +181,28 @@ module tsc_correlator (
   logic [8*28-1:0] sum_c;
   logic [8*30-1:0] sum_e;
   logic [32:0]     sum_t;
+  logic [27:0]     sum_p;
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       sum_c <= '0;
       sum_e <= '0;
       sum_t <= '0;
+      sum_p <= '0;
     end else if (restart) begin
       for (int k = 0; k < 8; k++) begin
         sum_c[k*28 +: 28] <= {{12{x2_c[k][15]}}, x2_c[k]};
         sum_e[k*30 +: 30] <= {12'b0, x2_square[k]};
       end
       sum_t <= {12'b0, square_sum} + {12'b0, square_carry};
+      sum_p <= {{12{x2_p[15]}}, x2_p};
     end else if (accumulate) begin
       for (int k = 0; k < 8; k++) begin
         sum_c[k*28 +: 28] <= sum_c[k*28 +: 28] + {{12{x2_c[k][15]}}, x2_c[k]};
         sum_e[k*30 +: 30] <= sum_e[k*30 +: 30] + {12'b0, x2_square[k]};
       end
       sum_t <= sum_t + {12'b0, square_sum} + {12'b0, square_carry};
+      sum_p <= sum_p + {{12{x2_p[15]}}, x2_p};
     end
   end
 
@@ -212,10 +224,12 @@ module tsc_correlator (
       snap_c <= '0;
       snap_e <= '0;
       snap_t <= '0;
+      snap_p <= '0;
     end else begin
       snap_c <= sum_c;
       snap_e <= sum_e;
       snap_t <= sum_t;
+      snap_p <= sum_p;
     end
   end
 

@@ -8,6 +8,7 @@ module tsc_lms (
   input  logic [8*28-1:0] snap_c,
   input  logic [8*30-1:0] snap_e,
   input  logic [32:0]     snap_t,
+  input  logic [27:0]     snap_p,
   input  logic [15:0]     mu_skew,
   input  logic [15:0]     mu_bw,
   input  logic [31:0]     e_min,
@@ -65,7 +66,7 @@ module tsc_lms (
   // The step size is taken at block end with the snapshot, so that the band is a two-cycle
   // path like the sums.
   logic               fine_steps;
-  logic signed [27:0] c_first;
+  logic signed [37:0] p_scaled;
   logic               band_low;
   logic               band_high;
   logic               band_on;
@@ -78,9 +79,10 @@ module tsc_lms (
     end
   end
 
-  assign c_first = snap_c[27:0];
-  assign band_low = fine_steps & ($signed({2'b00, snap_t}) < $signed({{4{c_first[27]}}, c_first, 3'd0}));
-  assign band_high = fine_steps & ($signed({{2{c_first[27]}}, c_first, 8'd0}) + $signed({5'd0, snap_t}) < 0);
+  // 512 P against T: the correlation of adjacent slope differences against 1/4.
+  assign p_scaled = {snap_p[27], snap_p, 9'd0};
+  assign band_low = fine_steps & (p_scaled > $signed({5'd0, snap_t}));
+  assign band_high = fine_steps & (p_scaled + $signed({5'd0, snap_t}) < 0);
   assign band_on = band_low | band_high;
 
   // BANDWIDTH ERRORS

@@ -185,6 +185,7 @@ package tsc_model_pkg;
     longint      sum_c [CHANNELS];
     longint      sum_e [CHANNELS];
     longint      sum_t;
+    longint      sum_p;
     int          count;
     bit          waiting;
 
@@ -192,6 +193,7 @@ package tsc_model_pkg;
     longint      snap_c [CHANNELS];
     longint      snap_e [CHANNELS];
     longint      snap_t;
+    longint      snap_p;
     bit          snap_fine;
     bit          update_due;       // block end with the loop enabled, one cycle ago
     bit          update_now;       // two cycles ago: the estimates load at the end of this cycle
@@ -338,9 +340,11 @@ package tsc_model_pkg;
       prev_valid = 0;
       prev_epoch = 0;
       sum_t = 0;
+      sum_p = 0;
       count = 0;
       waiting = 0;
       snap_t = 0;
+      snap_p = 0;
       snap_fine = 0;
       update_due = 0;
       update_now = 0;
@@ -512,10 +516,10 @@ package tsc_model_pkg;
       if (!snap_fine) begin
         return 0;
       end
-      if (snap_t < 8 * snap_c[0]) begin
+      if (512 * snap_p > snap_t) begin
         return 1;
       end
-      if (256 * snap_c[0] + snap_t < 0) begin
+      if (512 * snap_p + snap_t < 0) begin
         return -1;
       end
       return 0;
@@ -553,7 +557,9 @@ package tsc_model_pkg;
       longint term_c [CHANNELS];
       longint term_e [CHANNELS];
       longint term_t;
+      longint term_p;
       longint difference;
+      longint slope_difference [2];
       bit counted;
       bit epoch_change;
       bit block_end;
@@ -626,12 +632,18 @@ package tsc_model_pkg;
           difference = 2 * longint'(a[k]) - longint'(a[k - 1]) - longint'(a[k + 1]);
         end
         term_e[k] = difference * difference;
+        if (k < 2) begin
+          slope_difference[k] = difference;
+        end
       end
       difference = 2 * longint'(a_prev[7]) - longint'(a_prev[6]) - longint'(a[0]);
       term_e[7] = difference * difference;
       for (int k = 0; k < CHANNELS; k++) begin
         term_t += term_e[k];
       end
+
+      // Bits [9:2] of a slope difference are the difference divided by 4, rounded down.
+      term_p = (slope_difference[0] >>> 2) * (slope_difference[1] >>> 2);
       counted = x_valid[1] && prev_valid && (x_epoch[1] == prev_epoch) && !waiting;
       epoch_change = x_epoch[1] != prev_epoch;
       block_end = count == BLOCK_FRAMES;
@@ -723,6 +735,7 @@ package tsc_model_pkg;
         snap_c = sum_c;
         snap_e = sum_e;
         snap_t = sum_t;
+        snap_p = sum_p;
         snap_fine = mu_bw < 16'h800;
         block_count = block_count + 16'd1;
         if (loop_enable) begin
@@ -738,6 +751,7 @@ package tsc_model_pkg;
           sum_e[k] = 0;
         end
         sum_t = 0;
+        sum_p = 0;
         count = 0;
         waiting = 0;
       end
@@ -747,6 +761,7 @@ package tsc_model_pkg;
           sum_e[k] = counted ? term_e[k] : 0;
         end
         sum_t = counted ? term_t : 0;
+        sum_p = counted ? term_p : 0;
         count = counted ? 1 : 0;
       end
       else if (counted) begin
@@ -755,6 +770,7 @@ package tsc_model_pkg;
           sum_e[k] += term_e[k];
         end
         sum_t += term_t;
+        sum_p += term_p;
         count++;
       end
       if (block_end && loop_enable) begin
@@ -970,9 +986,9 @@ package tsc_model_pkg;
         if ((x_epoch[i] ^ epoch) != (other.x_epoch[i] ^ other.epoch)) return 0;
       end
       if ((prev_epoch ^ epoch) != (other.prev_epoch ^ other.epoch)) return 0;
-      if (sum_c != other.sum_c || sum_e != other.sum_e || sum_t != other.sum_t) return 0;
+      if (sum_c != other.sum_c || sum_e != other.sum_e || sum_t != other.sum_t || sum_p != other.sum_p) return 0;
       if (count != other.count || waiting != other.waiting) return 0;
-      if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t || snap_fine != other.snap_fine) return 0;
+      if (snap_c != other.snap_c || snap_e != other.snap_e || snap_t != other.snap_t || snap_p != other.snap_p || snap_fine != other.snap_fine) return 0;
       if (update_due != other.update_due || update_now != other.update_now) return 0;
       if (skew_est != other.skew_est || bw_est != other.bw_est || block_count != other.block_count) return 0;
       if (loop_enable != other.loop_enable || mu_skew != other.mu_skew || mu_bw != other.mu_bw || e_min != other.e_min) return 0;
