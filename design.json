@@ -63,8 +63,8 @@
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=reset_memory",
-      "+test=bandwidth +step_frame=616 +settling_case=single_tone,low_tone_a",
-      "+test=bandwidth +step_frame=2189 +settling_case=twelve_tones,low_tone_b",
+      "+test=bandwidth +step_frame=616 +settling_case=single_tone,low_tone_a,two_tones_a",
+      "+test=bandwidth +step_frame=2189 +settling_case=twelve_tones,low_tone_b,two_tones_b,two_tones_c",
       "+test=meetings",
       "+test=limits",
       "+test=epoch"

@@ -1825,7 +1825,7 @@ module tsc_tb;
           power_up_again();
         end
         case (names[i])
-          "single_tone", "twelve_tones", "low_tone_a", "low_tone_b": settling_case_run(names[i]);
+          "single_tone", "twelve_tones", "low_tone_a", "low_tone_b", "two_tones_a", "two_tones_b", "two_tones_c": settling_case_run(names[i]);
           "both": begin
             settling_case_run("single_tone");
             power_up_again();
@@ -1845,10 +1845,12 @@ module tsc_tb;
     // at row 4, and one channel steps by case_step_rows once case_step_frame frames of block
     // case_step_block have been counted. Low tones A and B: one tone near 0.083 of the sample
     // rate, with several channels off row 4 from the start, where a channel's neighbours weigh
-    // almost as much as the channel in its energy sum. Blocks are counted from 0, block 0 being
-    // the one in progress at the enable, and the step sizes are halved once STATUS shows eight
-    // block ends since the enable. The blocks after the step's block and before its first
-    // checked block are not checked, because they hold the step's own settling.
+    // almost as much as the channel in its energy sum. Two tones A, B and C: a strong tone near
+    // 0.09 with a weaker one near 0.36, which carries most of the slope energy, and several
+    // channels that change rows at once at a fixed frame of a later block. Blocks are counted
+    // from 0, block 0 being the one in progress at the enable, and the step sizes are halved once
+    // STATUS shows eight block ends since the enable. The blocks after the step's block and
+    // before its first checked block are not checked, because they hold the step's own settling.
     task settling_case_run(string name);
       localparam longint ENABLE_FRAME = 10 * BLOCK_FRAMES;
       real start_rows [8];
@@ -1860,6 +1862,9 @@ module tsc_tb;
       int want_before [8];
       int pre_out [8];                  // reads out of the band before the step, from settle_from
       int step_at;
+      int change_block;                 // block and counted frames of the step, from the enable
+      int change_frame;
+      int least_blocks;
       int check_from;
       int last_out [8];
       int first_in [8];
@@ -1871,7 +1876,11 @@ module tsc_tb;
       string line;
       string settled;
       string after_step;
-      stepped = name == "twelve_tones";
+      string step_channels;
+      string step_rows;
+      bit two_tones;
+      two_tones = name == "two_tones_a" || name == "two_tones_b" || name == "two_tones_c";
+      stepped = name == "twelve_tones" || two_tones;
       blocks = settling_blocks;
 
       // A low tone is read to block 40, so that a channel that leaves its band late is seen.
@@ -1883,14 +1892,30 @@ module tsc_tb;
       // declaration and the simulator's messages of the other runs stay as they were.
       void'($value$plusargs("case_step_block=%d", case_step_block));
       void'($value$plusargs("case_settle_after=%d", case_settle_after));
-      step_at = stepped ? case_step_block : 0;
-      check_from = stepped && case_step_block + case_settle_after > settle_bound ? case_step_block + case_settle_after : settle_bound;
-      if (stepped && (case_step_block < 0 || case_settle_after < 0)) begin
-        fail($sformatf("step block %0d and first checked block %0d after it must not be negative", case_step_block, case_settle_after));
+      change_block = case_step_block;
+      change_frame = case_step_frame;
+      least_blocks = case_step_block + 15;
+
+      // The two-tone cases carry their own step, and are read until the estimates repeat every
+      // two blocks: two_tones_a to block 45, the others to block 40.
+      if (name == "two_tones_a") begin
+        change_block = 21;
+        change_frame = 132;
+        least_blocks = 46;
       end
-      if (stepped && blocks < case_step_block + 15) begin
-        blocks = case_step_block + 15;
-        $display("%s: %0d blocks read, to block %0d after the step's block", name, blocks, blocks - 1 - case_step_block);
+      if (name == "two_tones_b" || name == "two_tones_c") begin
+        change_block = 16;
+        change_frame = name == "two_tones_b" ? 4 : 2033;
+        least_blocks = 41;
+      end
+      step_at = stepped ? change_block : 0;
+      check_from = stepped && change_block + case_settle_after > settle_bound ? change_block + case_settle_after : settle_bound;
+      if (stepped && (change_block < 0 || case_settle_after < 0)) begin
+        fail($sformatf("step block %0d and first checked block %0d after it must not be negative", change_block, case_settle_after));
+      end
+      if (stepped && blocks < least_blocks) begin
+        blocks = least_blocks;
+        $display("%s: %0d blocks read, to block %0d after the step's block", name, blocks, blocks - 1 - change_block);
       end
       watchdog_ns = $realtime + 1.0e6 + 1.2 * real'(blocks * BLOCK_FRAMES) * period_ns;
       if (blocks <= check_from) begin
@@ -1920,6 +1945,39 @@ module tsc_tb;
           start_rows = '{0.0, 0.0, -2.0, 0.0, 2.0, 0.0, 2.0, -1.0};
         end
         final_rows = start_rows;
+      end
+      else if (two_tones) begin
+        case_tone_count = 2;
+        if (name == "two_tones_a") begin
+          case_freq[0] = 0.089516;
+          case_freq[1] = 0.364366;
+          case_amp[0] = 729.615;
+          case_amp[1] = 171.209;
+          case_phase[0] = 4.478622;
+          case_phase[1] = 2.568112;
+          start_rows = '{0.0, 0.0, 2.0, 2.0, 2.0, 1.0, 0.0, -2.0};
+          final_rows = '{0.0, 1.0, 0.0, 2.0, 0.0, 1.0, 1.0, -1.0};
+        end
+        else if (name == "two_tones_b") begin
+          case_freq[0] = 0.090320;
+          case_freq[1] = 0.353858;
+          case_amp[0] = 681.382;
+          case_amp[1] = 159.741;
+          case_phase[0] = 4.966750;
+          case_phase[1] = 1.223333;
+          start_rows = '{0.0, 2.0, 1.0, 2.0, 0.0, -1.0, 0.0, -1.0};
+          final_rows = '{0.0, 2.0, 0.0, 2.0, 0.0, 1.0, 0.0, 1.0};
+        end
+        else begin
+          case_freq[0] = 0.097129;
+          case_freq[1] = 0.369520;
+          case_amp[0] = 568.439;
+          case_amp[1] = 345.967;
+          case_phase[0] = 3.699472;
+          case_phase[1] = 4.506387;
+          start_rows = '{0.0, -2.0, -1.0, -1.0, -2.0, -1.0, 0.0, 1.0};
+          final_rows = '{0.0, 0.0, -1.0, -1.0, -2.0, -1.0, -2.0, 1.0};
+        end
       end
       else begin
         if (case_step_channel < 1 || case_step_channel > 7 || case_step_rows < -4 || case_step_rows > 3 || case_step_rows == 0) begin
@@ -1968,10 +2026,10 @@ module tsc_tb;
       $display("%s: loop enabled in block %0d after %0d of its frames, frame %0d of the stream", name, enable_status, reference.lead().count, frame_index);
       if (stepped) begin
         step_gain = final_rows;
-        step_block = enable_blocks_seen + case_step_block;
-        step_count = case_step_frame;
+        step_block = enable_blocks_seen + change_block;
+        step_count = change_frame;
         if (reference.lead().blocks_seen == step_block && reference.lead().count > step_count) begin
-          fail($sformatf("step frame %0d of block %0d passed before the enable", case_step_frame, case_step_block));
+          fail($sformatf("step frame %0d of block %0d passed before the enable", change_frame, change_block));
         end
         step_cycle = -1;
         step_landed = 0;
@@ -2027,7 +2085,7 @@ module tsc_tb;
         $display("%s block %0d bandwidth estimates%s", name, block, line);
       end
       if (stepped && !step_landed) begin
-        fail("the step of the twelve-tone case never landed");
+        fail($sformatf("the step of case %s never landed", name));
       end
       foreach (final_rows[k]) begin
         if (gain_rows[k] != final_rows[k]) begin
@@ -2035,10 +2093,28 @@ module tsc_tb;
         end
       end
       if (settle_report) begin
+        step_channels = name == "single_tone" ? "1" : "none";
+        step_rows = name == "single_tone" ? "2" : "none";
+        if (name == "twelve_tones") begin
+          step_channels = $sformatf("%0d", case_step_channel);
+          step_rows = $sformatf("%0d", case_step_rows);
+        end
+
+        // Every channel that the step moves, with its rows from the start, comma separated.
+        if (two_tones) begin
+          step_channels = "";
+          step_rows = "";
+          for (int k = 0; k < 8; k++) begin
+            if (final_rows[k] != start_rows[k]) begin
+              step_channels = {step_channels, step_channels == "" ? "" : ",", $sformatf("%0d", k)};
+              step_rows = {step_rows, step_rows == "" ? "" : ",", $sformatf("%0d", $rtoi(final_rows[k] - start_rows[k]))};
+            end
+          end
+        end
         for (int k = 0; k < 8; k++) begin
           settled = last_out[k] == blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1);
           after_step = !stepped || last_out[k] == blocks - 1 ? "none" : $sformatf("%0d", last_out[k] + 1 > step_at ? last_out[k] + 1 - step_at : 0);
-          $display("SETTLE case=%s period_ns=%0.2f step_channel=%s step_rows=%s step_frame=%s step_block=%s channel=%0d expected_row=%0d blocks=%0d settled_from=%s after_step=%s first_in=%s exits=%0d pre_out=%0d", name, period_ns, stepped ? $sformatf("%0d", case_step_channel) : name == "single_tone" ? "1" : "none", stepped ? $sformatf("%0d", case_step_rows) : name == "single_tone" ? "2" : "none", stepped ? $sformatf("%0d", case_step_frame) : "none", stepped ? $sformatf("%0d", case_step_block) : "none", k, want[k], blocks, settled, after_step, first_in[k] >= 0 ? $sformatf("%0d", first_in[k]) : "none", exits[k], pre_out[k]);
+          $display("SETTLE case=%s period_ns=%0.2f step_channel=%s step_rows=%s step_frame=%s step_block=%s channel=%0d expected_row=%0d blocks=%0d settled_from=%s after_step=%s first_in=%s exits=%0d pre_out=%0d", name, period_ns, step_channels, step_rows, stepped ? $sformatf("%0d", change_frame) : "none", stepped ? $sformatf("%0d", change_block) : "none", k, want[k], blocks, settled, after_step, first_in[k] >= 0 ? $sformatf("%0d", first_in[k]) : "none", exits[k], pre_out[k]);
         end
       end
     endtask
@@ -2256,9 +2332,9 @@ module tsc_tb;
       // BAND FROM THE BLOCK'S OWN SUMS
       // The bands apply only while MU_BW is below 0x800, so this part steps by 0x7FF. Each update
       // takes the band of the snapshot that loaded two cycles before it. The first update after a
-      // clk reset follows a zeroed snapshot, and each tone changes right after a block end. With
-      // these tones and rows the band of the block before, or a band decided a little off its
-      // limits, would step some bandwidth estimates the other way.
+      // clk reset follows a zeroed snapshot, in the middle band, and each tone changes right after
+      // a block end. With these rows the band of the block before would step some bandwidth
+      // estimates the other way.
       reg_write(REG_CONTROL, 0);
       load_tables(STYLE_SECOND_DIFFERENCE, 16, 16, 0, 7);
       case_tone_count = 1;
@@ -2275,56 +2351,48 @@ module tsc_tb;
       expect_register(REG_STATUS, 0, "loop enabled after rst_n");
       wait_blocks(1);
       read_estimates(skew, bw);
-      expect_band(1, "first block of the low tone", c_first, total_energy);
+      expect_band(1, 0, "first block of the low tone", c_first, total_energy);
       wait_blocks(1);
       case_freq[0] = 0.30;
       case_amp[0] = 1500.0;
       case_phase[0] = 0.3;
       read_estimates(skew, bw);
-      expect_band(1, "last block of the low tone", c_first, total_energy);
+      expect_band(1, 1, "last block of the low tone", c_first, total_energy);
       wait_blocks(1);
       read_estimates(skew, bw);
-      expect_band(-1, "block of the high tone", c_first, total_energy);
+      expect_band(-1, 1, "block of the high tone", c_first, total_energy);
 
-      // MIDDLE BAND WITH C(0) BELOW ZERO, LOW BAND WITH T ABOVE 4 C(0), MIDDLE BAND WITH T BELOW 16 C(0)
-      // Each block starts from the reset estimates, with channel 3 a row up between two channels
-      // two rows up.
-      case_freq[0] = 0.26;
+      // TONES AT THE LIMITS OF 128 P / T
+      // One tone just inside and one just outside each limit, each block from the reset
+      // estimates. Channels 7, 0, 1 and 2, which P sees, are matched, so 128 P / T stays close to
+      // cos 2 pi f. With these rows the band across the limit would step some bandwidth estimates
+      // the other way.
+      gain_rows = '{0.0, 0.0, 0.0, 2.0, 1.0, -2.0, -1.0, 0.0};
       case_amp[0] = 1200.0;
       case_phase[0] = 1.1;
-      gain_rows = '{0.0, -2.0, 2.0, 1.0, 2.0, -2.0, -2.0, -2.0};
-      reset_bandwidth_estimates();
-      wait_blocks(1);
-      read_estimates(skew, bw);
-      expect_band(0, "block of the tone at 0.26", c_first, total_energy);
-      if (c_first >= 0) begin
-        fail($sformatf("tone at 0.26: C(0) %0d, expected below zero", c_first));
-      end
-      case_freq[0] = 0.135;
-      reset_bandwidth_estimates();
-      wait_blocks(1);
-      read_estimates(skew, bw);
-      expect_band(1, "block of the tone at 0.135", c_first, total_energy);
-      if (total_energy < 4 * c_first) begin
-        fail($sformatf("tone at 0.135: T %0d below 4 C(0) %0d", total_energy, 4 * c_first));
-      end
-      case_freq[0] = 0.158;
-      reset_bandwidth_estimates();
-      wait_blocks(1);
-      read_estimates(skew, bw);
-      expect_band(0, "block of the tone at 0.158", c_first, total_energy);
-      if (total_energy >= 16 * c_first) begin
-        fail($sformatf("tone at 0.158: T %0d not below 16 C(0) %0d", total_energy, 16 * c_first));
-      end
-      case_freq[0] = 0.135;
+      band_block(0.2085, 1, 0, "tone at 0.2085", c_first, total_energy);
+      band_block(0.2105, 0, 1, "tone at 0.2105", c_first, total_energy);
+      band_block(0.2895, 0, -1, "tone at 0.2895", c_first, total_energy);
+      band_block(0.2915, -1, 0, "tone at 0.2915", c_first, total_energy);
 
-      // MIDDLE BAND'S ERROR FROM MU_BW 0x800 ON
-      // The same tone and rows, again from the reset estimates, in the low band.
+      // HIGH BAND WITH C(0) FROM A STRONG LOW TONE
+      // The weaker tone near 0.36 carries most of E, and the low one most of C(0).
+      case_tone_count = 2;
+      case_amp[0] = 900.0;
+      case_freq[1] = 0.3605;
+      case_amp[1] = 180.0;
+      case_phase[1] = 2.0;
+      band_block(0.0905, -1, 1, "tones at 0.0905 and 0.3605", c_first, total_energy);
+      if (8 * c_first <= total_energy) begin
+        fail($sformatf("tones at 0.0905 and 0.3605: C(0) %0d not above T / 8, T %0d", c_first, total_energy));
+      end
+
+      // NO BAND FROM MU_BW 0x800 ON
+      // The tone just inside the low band again, where the low band would step another way.
+      case_tone_count = 1;
+      case_amp[0] = 1200.0;
       reg_write(REG_MU_BW, 32'h800);
-      reset_bandwidth_estimates();
-      wait_blocks(1);
-      read_estimates(skew, bw);
-      expect_band(1, "block of the tone at 0.135 with MU_BW at 0x800", c_first, total_energy);
+      band_block(0.2085, 1, 0, "tone at 0.2085 with MU_BW at 0x800", c_first, total_energy);
 
       // EQUAL ENERGIES IN THE HIGH BAND HOLD EVERY ESTIMATE
       // The toggling input gives every channel the same energy, so every error is zero in any band.
@@ -2341,7 +2409,7 @@ module tsc_tb;
           end
         end
         if (block == 0) begin
-          expect_band(-1, "block of the toggling input", c_first, total_energy);
+          expect_band(-1, -1, "block of the toggling input", c_first, total_energy);
         end
       end
       if (reference.lead().held_by_zero - held != 2) begin
@@ -2358,19 +2426,79 @@ module tsc_tb;
       reg_write(REG_FETCH, 1);
     endtask
 
-    // Band of the snapshot: 1 low, -1 high, 0 middle. T_SNAP holds T without its lowest bit.
-    task expect_band(int band, string what, output longint c, output longint t);
+    // Band of the snapshot: 1 low, -1 high, 0 middle. P can't be read over the configuration
+    // interface, so it comes from the reference model's snapshot, the one whose T[32:1] T_SNAP
+    // returns. 512 P is even, so T[32:1] decides both comparisons as T would. Where other differs
+    // from band, the snapshot's E sums must give some channel a bandwidth error of another sign
+    // in band other, or a wrong band would go unseen.
+    task expect_band(int band, int other, string what, output longint c, output longint t);
       logic [31:0] c_read;
       logic [31:0] t_half;
+      longint energy [8];
+      longint p;
+      int blocks;
+      int ids [8];
       int seen;
+      blocks = reference.lead().blocks_seen;
       reg_read(REG_C_SNAP, c_read);
       reg_read(REG_T_SNAP, t_half);
+      for (int k = 0; k < 8; k++) begin
+        ids[k] = make_request(CMD_REG_READ, REG_E_SNAP + k, 0);
+      end
+      for (int k = 0; k < 8; k++) begin
+        wait_done(ids[k]);
+        energy[k] = longint'(host.requests[ids[k]].got);
+      end
+      p = reference.lead().snap_p;
+      if (reference.lead().blocks_seen != blocks || reference.lead().snap_t >>> 1 != longint'(t_half)) begin
+        fail($sformatf("%s: the snapshot changed while it was read, T_SNAP %0d against the model's T[32:1] %0d", what, t_half, reference.lead().snap_t >>> 1));
+      end
       c = longint'($signed(c_read));
       t = 2 * longint'(t_half);
-      seen = t < 8 * c ? 1 : 256 * c + t < 0 ? -1 : 0;
+      seen = 512 * p > t ? 1 : 512 * p + t < 0 ? -1 : 0;
+      $display("%s: C(0) %0d, P %0d, T %0d, 128 P / T %0.4f, band %0d", what, c, p, t, t > 0 ? 128.0 * real'(p) / real'(t) : 0.0, seen);
       if (seen != band) begin
-        fail($sformatf("%s: band %0d from C(0) %0d and T %0d, expected %0d", what, seen, c, t, band));
+        fail($sformatf("%s: band %0d from P %0d and T %0d, expected %0d", what, seen, p, t, band));
       end
+      if (other != band && !bands_apart(energy, band, other)) begin
+        fail($sformatf("%s: bands %0d and %0d step every bandwidth estimate the same way", what, band, other));
+      end
+    endtask
+
+    // Whether some channel's bandwidth error has another sign with s = band than with s = other.
+    function automatic bit bands_apart(longint energy [8], int band, int other);
+      int s [2];
+      longint weighted [2][8];
+      longint total [2];
+      longint error [2];
+      s = '{band, other};
+      for (int i = 0; i < 2; i++) begin
+        total[i] = 0;
+        for (int j = 0; j < 8; j++) begin
+          weighted[i][j] = 4 * energy[j] + s[i] * (energy[(j + 7) % 8] + energy[(j + 1) % 8]);
+          total[i] += weighted[i][j];
+        end
+      end
+      for (int k = 1; k < 8; k++) begin
+        for (int i = 0; i < 2; i++) begin
+          error[i] = 16 * weighted[i][k] - total[i] - 8 * weighted[i][0];
+        end
+        if ((error[0] > 0) != (error[1] > 0) || (error[0] < 0) != (error[1] < 0)) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    // One block of a tone at freq from the reset estimates, then its band as expect_band checks it.
+    task band_block(real freq, int band, int other, string what, output longint c, output longint t);
+      logic [15:0] skew [8];
+      logic [15:0] bw [8];
+      case_freq[0] = freq;
+      reset_bandwidth_estimates();
+      wait_blocks(1);
+      read_estimates(skew, bw);
+      expect_band(band, other, what, c, t);
     endtask
 
     // TEST: TAP EPOCH AROUND TAP SWAPS
