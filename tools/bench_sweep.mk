@@ -158,7 +158,7 @@ STEP_LATE_CHANNELS ?= 1 4 7
 STEP_LATE_FRAMES ?= 0 2189
 STEP_ENABLE_DELAYS ?= 0 1 2 3 257 1031 2053 3079
 STEP_HALVING_DELAYS ?= 0 211 1500
-STEP_CASES ?= single_tone twelve_tones low_tone_a low_tone_b
+STEP_CASES ?= single_tone twelve_tones low_tone_a low_tone_b two_tones_a two_tones_b two_tones_c
 STEP_BLOCKS ?= 26
 STEP_BOUND ?= 14
 STEP_AFTER ?= 10
@@ -186,7 +186,7 @@ bench-steps: $(SWEEP_FILES)
 	  function rank(block) { return block == "none" ? 1000 : block + 0 } \
 	  BEGIN { while ((getline line < results) > 0) { split(line, field, " "); outcome[field[1]] = field[2] } } \
 	  { split("", value); for (i = 1; i <= NF; i++) { split($$i, pair, "="); value[pair[1]] = pair[2] } \
-	    if (!(value["case"] ~ /^(single_tone|twelve_tones|low_tone_a|low_tone_b)$$/ && value["channel"] ~ /^[0-7]$$/ && value["settled_from"] ~ /^([0-9]+|none)$$/ && \
+	    if (!(value["case"] ~ /^(single_tone|twelve_tones|low_tone_a|low_tone_b|two_tones_a|two_tones_b|two_tones_c)$$/ && value["channel"] ~ /^[0-7]$$/ && value["settled_from"] ~ /^([0-9]+|none)$$/ && \
 	      value["expected_row"] ~ /^[0-7]$$/ && value["exits"] ~ /^[0-9]+$$/ && value["step_block"] ~ /^([0-9]+|none)$$/ && \
 	      value["after_step"] ~ /^([0-9]+|none)$$/ && value["pre_out"] ~ /^[0-9]+$$/)) { print "unparsed: " $$0; bad++; next } \
 	    run = value["run"]; lines[run]++; kind[run] = value["case"]; block[run] = value["step_block"]; early[run] += value["pre_out"]; \
