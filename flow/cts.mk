@@ -44,6 +44,7 @@ export CLOCK_GATE_SINKS = 2
 export CLOCK_SPINE_LOADS = 16
 export CLOCK_SPINE_SPAN = 350
 export CLOCK_DRIVER_SPAN = 700
+export CLOCK_DRIVER_SLEW = 0.35
 export CLOCK_SPINE_RUN = 6
 
 # Timing is repaired in the hook, after the constraints are read again against the tree.

@@ -172,6 +172,43 @@ note "before: [join [worst] {; }]"
 # Taken out, so that resized and new cells find room; laid again at the end.
 remove_fillers
 
+# OUTPUT PORT DRIVERS
+# Every output port is driven by a cell of at least drive strength 2. The hand-off model keeps
+# few load points in its tables, and past a drive-1 inverter at the port's load it read
+# 10.9 ps above flat timing (cor_out_data[51] at ss); the same port behind an inv_2 read 6.6 ps.
+set port_driver_steps {
+  sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__inv_2
+  sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2
+  sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2
+}
+set before [cell_masters]
+global_route -start_incremental
+set port_drivers 0
+foreach port [get_ports -filter "direction == output" *] {
+  set driver ""
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+    set driver [$block findInst [get_full_name [get_property $pin instance]]]
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set from [[$driver getMaster] getName]
+  if {![dict exists $port_driver_steps $from]} {
+    continue
+  }
+  set touch [$driver isDoNotTouch]
+  $driver setDoNotTouch 0
+  replace_cell $driver [dict get $port_driver_steps $from]
+  $driver setDoNotTouch $touch
+  incr port_drivers
+  note "  [get_full_name $port]: [$driver getName] $from -> [dict get $port_driver_steps $from]"
+}
+note "output ports: $port_drivers drivers of drive strength 1 resized"
+place_changed_cells $before
+global_route -end_incremental
+detailed_route -verbose 0
+
 # CLOCK PINS
 # The driver of each clock pin over the target at the typical corner gets the next larger
 # cell of its kind. Up to three rounds: each resizes the drivers of the pins still over the target, places the
