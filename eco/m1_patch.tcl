@@ -798,21 +798,29 @@ note "routing violations after the patch: $violations"
 # SHORTS AT ABUTTING SPARES
 # Two spares that abut can have pins so close that the router cannot reach both without a
 # short on met1. The spare that the patch took last among those whose outline touches a
-# short is named, and the make rule makes the patch again without it.
+# short is named, and the make rule makes the patch again without it. A short between a
+# spare group's tie net and a patched net, over spares that the patch left on the tie net,
+# names the spare that the patch took last on that net instead.
 proc shorted_spares {report_file} {
-  set boxes {}
+  set shorts {}
   set kind ""
+  set nets {}
   foreach line [split [read [open $report_file]] "\n"] {
     if {[regexp {^violation type: (.*)$} $line - kind]} {
+      set nets {}
+      continue
+    }
+    if {[regexp {^\s*srcs: (.*)$} $line - sources]} {
+      set nets [lmap source $sources {regsub {^net:} $source {}}]
       continue
     }
     if {$kind eq "Short" && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line - x1 y1 x2 y2]} {
-      lappend boxes [list $x1 $y1 $x2 $y2]
+      lappend shorts [list $x1 $y1 $x2 $y2 $nets]
     }
   }
   set found {}
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
+  foreach short $shorts {
+    lassign $short x1 y1 x2 y2 nets
     set last ""
     foreach entry $::uses {
       set inst [lindex $entry 0]
@@ -820,6 +828,16 @@ proc shorted_spares {report_file} {
       if {[um [$outline xMin]] <= $x2 && [um [$outline xMax]] >= $x1 &&
           [um [$outline yMin]] <= $y2 && [um [$outline yMax]] >= $y1} {
         set last $inst
+      }
+    }
+    if {$last eq "" && [llength [lsearch -all -regexp $nets {^spare_g\d+_(low|high)$}]] == 1} {
+      set patched [lsearch -inline -not -regexp $nets {^spare_g\d+_(low|high)$}]
+      set net [[ord::get_db_block] findNet $patched]
+      foreach entry $::uses {
+        set inst [lindex $entry 0]
+        if {$net ne "NULL" && [lsearch -exact [lmap iterm [$net getITerms] {$iterm getInst}] $inst] >= 0} {
+          set last $inst
+        }
       }
     }
     if {$last ne ""} {
@@ -832,7 +850,7 @@ proc shorted_spares {report_file} {
 if {$violations > 0} {
   foreach entry [shorted_spares [env_value M1_DRC_REPORT]] {
     lassign $entry name place
-    note "short at $place um on the pins of spare $name and an abutting spare: pass over $name"
+    note "short at $place um by spare $name: pass over $name"
   }
   error "m1: $violations routing violations, see [env_value M1_DRC_REPORT]"
 }
