@@ -23,19 +23,20 @@ ORFS_TOOL_VARS = OPENROAD_EXE=$(PNR_EXE)
 # METAL-ONLY PATCH
 # $(1) is the environment of the patch script, $(2) its log. A spare whose pin the base's
 # wiring has left without an access point stops the router with DRT-0073 ("No access point
-# for INST/PIN"), and a spare whose pin shorts with an abutting spare's is named by the patch
-# script's query of the route's violations (FLW-0941 "... pass over INST"). The patch is
-# then made again from the routed base with that spare in M1_PASS_OVER, up to five times.
+# for INST/PIN"), and a spare at a short, with an abutting spare's pin or with its group's
+# tie net, is named by the patch script's query of the route's violations (FLW-0941 "... pass
+# over INST"). The patch is then made again from the routed base with that spare in
+# M1_PASS_OVER, up to seven times.
 define run_m1_patch
-pass_over=""; for attempt in 1 2 3 4 5 6; do \
+pass_over=""; for attempt in 1 2 3 4 5 6 7 8; do \
   M1_PASS_OVER="$$pass_over" $(1) $(PNR_RUN) -log $(2) eco/m1_patch.tcl > /dev/null && break; \
   shut=$$(sed -n 's/.*DRT-0073.* No access point for \(spare_[^/ ]*\)\/.*/\1/p' $(2) | head -1); \
   reason="has a pin without an access point"; \
   if [ -z "$$shut" ]; then \
-    shut=$$(sed -n 's/.*FLW-0941.*an abutting spare: pass over \(spare_[^ ]*\)$$/\1/p' $(2) | head -1); \
-    reason="has a pin that shorts with an abutting spare's"; \
+    shut=$$(sed -n 's/.*FLW-0941.* by spare spare_[^ ]*: pass over \(spare_[^ ]*\)$$/\1/p' $(2) | head -1); \
+    reason="stands at a short of the patch's route"; \
   fi; \
-  if [ -z "$$shut" ] || [ $$attempt = 6 ]; then tail -20 $(2); exit 1; fi; \
+  if [ -z "$$shut" ] || [ $$attempt = 8 ]; then tail -20 $(2); exit 1; fi; \
   echo "m1 patch: $$shut $$reason, patching again without it"; \
   pass_over="$$pass_over $$shut"; \
 done
