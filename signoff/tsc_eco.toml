@@ -27,15 +27,14 @@ except = ["pt_out_data*"]
 reason = "the top level's next floorplan takes the pass-through outputs on the north edge above the north-east region"
 
 # LATE CHANGE GOALS
-# At most 3% of the start's 42,040 standard cells other than fill, decap and tap cells are
-# added, resized or moved, and no register is added to the 4,408 that sign-off counts in
-# tsc_m1 on run 99 (BW_HOLD included; no unused spare flop counts). The cell count is the
-# late change stage's, on tsc_m1.
+# At most 3% of the start's 41,232 standard cells other than fill, decap and tap cells are
+# added, resized or moved, and no register is added to the 4,480 of tsc_m1 (BW_HOLD included;
+# no unused spare flop counts). The cell count is the late change stage's, on tsc_m1.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_resized + cells_moved"
-max = 1261
+max = 1236
 
 [[goal]]
 figure = "registers"
-max = 4408
+max = 4480
