@@ -422,10 +422,10 @@ each test is in the README.
        the amplitudes (800 to 1,600 LSB in all).
      - none in the bench; the class is stated, not tested at its edges
    * - LR-4
-     - A mismatch that appears at block 14 or later cannot meet a bound
-       fixed at block 14, since estimates change only at block ends.
+     - A mismatch that appears at block 16 or later cannot meet a bound
+       fixed at block 16, since estimates change only at block ends.
      - medium
-     - The bound counts from block 14 and from 10 blocks after the block in
+     - The bound counts from block 16 and from 16 blocks after the block in
        which the mismatch appears.
      - ``make bench-steps`` with steps at later blocks
    * - LR-5

@@ -35,8 +35,8 @@ Which revision to integrate
   speed grade*). It has no ``BW_HOLD``.
 
 ``BW_HOLD`` is bit 1 of ``CONTROL`` (0x01), read-write and reset to 0 by the
-clk-domain reset. While it is 1 no bandwidth estimate steps at block end; a
-configuration write to ``BW_EST[k]`` still takes effect, and the skew
+clk-domain reset. While it is 1 no bandwidth estimate steps in the update
+after block end; a configuration write to ``BW_EST[k]`` still takes effect, and the skew
 estimates, snapshots, history burst, tap fetch and swap go on as before. In
 ``tsc`` the bit reads 0 and ignores writes, so software that leaves it at 0
 sees the same block in every revision.
@@ -46,25 +46,28 @@ The bandwidth loop after a step
 
 With the start-up step sizes of the specification (section *Settling*),
 every revision and the speed grade bring each bandwidth estimate within one
-row of its mismatch row from block 14 after the enable, and from 10 blocks
+row of its mismatch row from block 16 after the enable, and from 16 blocks
 after the block in which the mismatches of one or several channels change by
 up to two rows, on inputs of the class that the section states. On the
 bench's inputs the estimates were in their bands from block 3 (one tone at
 0.30, and four tones with a step in block 2), from block 7 (one tone at
-0.0828 or 0.0836 with rows such as 4 3 4 6 5 4 2 3 from the start) and from
+0.0828 or 0.0836 with rows such as 4 3 4 6 5 4 2 3 from the start), from
 block 7 at the latest with twelve tones and a step of any channel by two rows
-in block 2. A controller that acts on the estimates should wait for block 14
-after the enable, and for 10 blocks after a change of the mismatch, whether
-one channel changes or several.
+in block 2, and from 0 to 7 blocks after a change of several channels under a
+low tone with a weaker tone near 0.36. A controller that acts on the
+estimates should wait for block 16 after the enable, and for 16 blocks after
+a change of the mismatch, whether one channel changes or several.
 
 The bandwidth error weighs each channel's neighbours into its energy when the
 input is in the low or high band, and only while ``MU_BW`` is below 0x800
-(specification, section *Estimates and update*). A controller that keeps the
-start-up step of 0x800 for good keeps the error of the middle band, which
-locks on low tones. Inputs with strong tones below 0.08 of the sample rate
-(a spectrum that falls off in frequency, as the bench's workload does) are
-read as low-band inputs; the bound is not stated for them unless they belong
-to the class.
+(specification, section *Estimates and update*). The band follows the
+correlation of adjacent slope differences, so it is set by the tones that
+carry the second-difference energy rather than by the strongest tone. A
+controller that keeps the start-up step of 0x800 for good keeps the error of
+the middle band, which locks on low tones. Inputs with strong tones below 0.08
+of the sample rate (a spectrum that falls off in frequency, as the bench's
+workload does) are read as low-band inputs; the bound is not stated for them
+unless they belong to the class.
 
 What differs between the revisions
 ==================================

@@ -364,7 +364,7 @@ and ignore writes.
 
 In ``tsc`` bit 1 of ``CONTROL`` is not implemented. In ``tsc_m1`` and
 ``tsc_eco`` it is ``BW_HOLD``, read-write, reset to 0 by the clk-domain reset.
-While ``BW_HOLD`` is 1, no bandwidth estimate steps at block end, and a
+While ``BW_HOLD`` is 1, no bandwidth estimate steps in the update after block end, and a
 configuration write to ``BW_EST[k]`` still takes effect. The skew estimates
 step as before (with ``LOOP_ENABLE`` at 1 and T[32:1] not below ``E_MIN``), and
 the snapshots, the history burst of the 16 snapshots, the tap fetch and the swap
