@@ -95,19 +95,20 @@ netlist is proved equal to the patched RTL of ``tsc_m1``.
 Spare cells
 ===========
 
-``tsc`` holds 1,364 spare cells in 84 groups (``spare_gNN_*``), 10,187 um2,
+``tsc`` holds 1,420 spare cells in 86 groups (``spare_gNN_*``), 10,810 um2,
 placed on fixed sites where the logic is: every group has a mux2, NAND2, NOR2,
 AND2, OR2, two inverters, an AOI21, an OAI21, an XOR2, a buffer of drive 4, a
 delay cell (dlygate4sd3_1), an antenna diode and a tie cell whose low output
 ties every input, and groups with four clk registers within 102 um have two
-scan flops (sdfxtp_1) on the clk tree and in the scan chains (102 in all). The
+scan flops (sdfxtp_1) on the clk tree and in the scan chains (116 in all). The
 groups by the gates of the bandwidth conditions and by the configuration
 engine hold more AND2, OR2 and buffers, and each macro channel has a group of
-buffers and inverters. On run 99 every register of the LMS unit, the tap
-fetch and the configuration engine is within 121 um of a group's centre, every
-other cell within 250 um, and every spare flop within 83 um of a clk register
-(``make check-spares``). ``runs/spare_map.png`` maps them. ``tsc_m1`` joins
-48 of them; ``tsc_eco`` takes none.
+buffers and inverters. On run 100 every register of the LMS unit and the
+configuration engine is within 122 um of a group's centre and every register
+of the tap fetch within 129 um, every other cell within 233 um, and every
+spare flop within 64 um of a clk register (``make check-spares``).
+``runs/spare_map.png`` maps them. ``tsc_m1`` joins 45 of them; ``tsc_eco``
+takes none.
 
 A spare is usable when the router can reach every pin of it on the routed
 layout; ``make check-spares`` probes this and lists the pins that it cannot

@@ -783,8 +783,8 @@ no chain's last flop changes. The groups hold:
 The spares are named ``spare_gNN_...``, fixed, and their logic cells and tie
 nets are dont_touch, so detailed placement, the tree script, repair and the late
 change leave them where they stand. Outputs are left open. The layout of
-run 99 has 84 groups (49 of the first pass, 35 of the cover pass) and 1,364
-spare cells, 102 of them flops: 3.2% of the 42,040 standard cells, above the
+run 100 has 86 groups (50 of the first pass, 36 of the cover pass) and 1,420
+spare cells, 116 of them flops: 3.4% of the 41,232 standard cells, above the
 2% first planned, since the cover pass serves the edge strips, the east side
 and the moved condition gates with groups of their own.
 

@@ -30,8 +30,8 @@ figure = "cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 0
 
-# Only the patch's own 89 nets are routed again: the nets of the 52 spares that it joins, the
+# Only the patch's own 81 nets are routed again: the nets of the 45 spares that it joins, the
 # nets whose readers moved to a gate or buffer, and the tie nets that lost a reader.
 [[goal]]
 figure = "nets_rerouted"
-max = 89
+max = 81
