@@ -73,12 +73,12 @@ What differs between the revisions
 ==================================
 
 ``tsc_m1`` has the cells, places, pins, outline and clock tree of ``tsc``. It
-joins 48 of the base's spare cells with new wires and routes 88 nets again,
+joins 45 of the base's spare cells with new wires and routes 81 nets again,
 and changes only the masks of met1 to met4 and of the vias from li1 up to via3
 (mcon, via, via2, via3); via4, met5 and every base layer are those of ``tsc``
 (``make check-masks`` reads them from the two GDS streams). The paths through
-the patch keep 0.485 ns of setup at ss and 0.209 ns of hold at ff, and no pin
-on its new wires is over its slew or capacitance limit at ss (run 99,
+the patch keep 0.976 ns of setup at ss and 0.250 ns of hold at ff, and no pin
+on its new wires is over its slew or capacitance limit at ss (run 100,
 ``make m1-paths``).
 
 ``tsc_eco`` differs from ``tsc_m1`` in the pass-through output pins and two
@@ -87,9 +87,9 @@ output budgets. Every other pin, every SRAM, the outline (2737.02 by
 are the same. In ``tsc_eco`` the 128 ``pt_out_data`` pins stand on met2 along
 the north edge, two tracks (0.92 um) apart, in bit order from bit 0 at
 x = 2132.79 um to bit 127 at x = 2249.63 um. To drive the new wires the change
-added 29 buffers and resized 96 drivers on those nets, 12 of which the repair
-moved: 137 added, resized and moved cells, of a limit of 1,261 (3% of the
-base's 42,040 standard cells, run 99). No register was added, and the
+added 18 buffers and resized 103 drivers on those nets, 20 of which the repair
+moved: 141 added, resized and moved cells, of a limit of 1,236 (3% of the
+base's 41,232 standard cells, run 100). No register was added, and the
 netlist is proved equal to the patched RTL of ``tsc_m1``.
 
 Spare cells
@@ -112,11 +112,11 @@ takes none.
 
 A spare is usable when the router can reach every pin of it on the routed
 layout; ``make check-spares`` probes this and lists the pins that it cannot
-reach: two on run 99 (``spare_g13_1_mux2_1/X`` and
-``spare_g45_1_mux2_1/X``). ``tsc_100`` holds 1,490 spare cells in 90 groups,
-four of whose pins the router cannot reach (``spare_g25_8_a21oi_1/Y``,
-``spare_g28_1_mux2_1/X``, ``spare_g28_8_a21oi_1/Y`` and
-``spare_g38_1_mux2_1/X``). Usable
+reach: three on run 100 (``spare_g03_4_and2_1/X``,
+``spare_g29_12_dlygate4sd3_1/X`` and ``spare_g43_5_or2_1/X``). ``tsc_100``
+holds 1,479 spare cells in 90 groups, four of whose pins the router cannot
+reach (``spare_g02_15_and2_1/X``, ``spare_g25_6_inv_1/Y``,
+``spare_g47_12_dlygate4sd3_1/X`` and ``spare_g47_13_diode_2/DIODE``). Usable
 spare gates and flops by cell, the tie cells left out:
 
 .. list-table::
@@ -127,61 +127,61 @@ spare gates and flops by cell, the tie cells left out:
      - Usable in ``tsc``
      - Usable in ``tsc_100``
    * - a21oi_1
-     - 79
-     - 79
-     - 83
+     - 81
+     - 81
+     - 86
    * - and2_1
-     - 123
-     - 123
-     - 139
+     - 131
+     - 130
+     - 131
    * - buf_4
-     - 123
-     - 123
-     - 137
+     - 129
+     - 129
+     - 129
    * - diode_2
-     - 79
-     - 79
+     - 81
+     - 81
      - 85
    * - dlygate4sd3_1
-     - 84
-     - 84
-     - 90
+     - 86
+     - 85
+     - 89
    * - inv_1
-     - 168
-     - 168
-     - 180
+     - 172
+     - 172
+     - 179
    * - mux2_1
-     - 93
-     - 91
-     - 101
+     - 95
+     - 95
+     - 99
    * - nand2_1
-     - 79
-     - 79
-     - 85
+     - 81
+     - 81
+     - 86
    * - nor2_1
-     - 79
-     - 79
-     - 85
+     - 81
+     - 81
+     - 86
    * - o21ai_1
-     - 79
-     - 79
-     - 85
+     - 81
+     - 81
+     - 86
    * - or2_1
-     - 113
-     - 113
-     - 127
+     - 119
+     - 118
+     - 121
    * - sdfxtp_1
-     - 102
-     - 102
-     - 114
+     - 116
+     - 116
+     - 122
    * - xor2_1
-     - 79
-     - 79
-     - 85
+     - 81
+     - 81
+     - 86
    * - All
-     - 1,280
-     - 1,278
-     - 1,396
+     - 1,334
+     - 1,331
+     - 1,385
 
 Views
 =====
@@ -277,18 +277,18 @@ SDCs hold it by case analysis, and the resets have no hold check. ``make
 check-views-fault`` damages a copy of one model and must see the check fail on
 the damaged pin.
 
-On run 99 (the clean-checkout ``make signoff`` of commit ccf3d75) every
+On run 100 (``make signoff`` in the main build of commit 6fa1ab0) every
 figure of ``tsc_100`` agrees within 10 ps at every corner and in both modes
-(largest 9.9 ps, ``cor_out_data[39]`` setup at ss), and so does every figure
-of ``tsc``, ``tsc_m1`` and ``tsc_eco`` at tt and ff (largest 4.8 ps). At ss
-one figure of each of the three misses: the setup of ``cor_out_data[51]``
-reads 10.9 ps less slack in the model than in flat timing (2.2005 against
-2.2114 ns in ``tsc``). The model is pessimistic there; the 251 outputs'
-setup figures at ss read 2.1 ps pessimistic on average, 34 of them by more
-than 5 ps. The model holds two clk arcs for most outputs, up to 9.9 ps
-apart, and the top's timer takes the larger; flat timing's path equals the
-smaller. Why the model writer emits the second arc was not found, and the
-check fails (README, open items). On the build of
+(largest 9.8 ps, ``cor_out_data[1]`` setup at ss), and so does every figure
+of ``tsc``, ``tsc_m1`` and ``tsc_eco`` at tt and ff (largest 4.3 ps). At ss
+one figure of each of the three misses: the setup of ``scan_out[1]`` reads
+10.3 ps less slack in the model than in flat timing (1.7800 against
+1.7903 ns in ``tsc``; 10.4 ps in ``tsc_m1``). The model is pessimistic
+there; 10 of the 504 setup figures at ss read 7 ps or more pessimistic, and
+the mean is 0.6 ps. The model holds two clk arcs for most outputs, one of
+them equal to flat timing and the other up to 10.3 ps above it, and the top's
+timer takes the larger. Why the model writer emits the second arc was not
+found, and the check fails (README, open items). On the build of
 release 1.2 (run 57, the clean-checkout ``make signoff`` of
 commit 7bec09d), every figure of ``tsc``, ``tsc_m1`` and ``tsc_eco`` agrees
 within 10 ps at every corner and in both modes; the largest difference is
@@ -399,7 +399,7 @@ Clocks
   figures below include them.
 
 The insertion delay and skew of clk are those of the own clock check on the
-routed ``tsc`` of run 99, late arrivals with the SDC's derates and parasitics
+routed ``tsc`` of run 100, late arrivals with the SDC's derates and parasitics
 extracted at each corner, over every register, clock gate and SRAM clock pin.
 ``tsc_m1`` and ``tsc_eco`` share its tree.
 
@@ -411,20 +411,20 @@ extracted at each corner, over every register, clock gate and SRAM clock pin.
      - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 2.930 to 3.471
+     - 2.893 to 3.434
      - 0.541
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.625 to 1.913
-     - 0.288
+     - 1.601 to 1.918
+     - 0.316
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 1.080 to 1.262
-     - 0.182
+     - 1.069 to 1.267
+     - 0.198
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.247 to 3.435 ns (port 0) and 3.270 to
-3.382 ns (port 1) at ss. cfg_clk reaches its registers in 1.303 to 1.320 ns
+The SRAM clock pins arrive at 3.255 to 3.396 ns (port 0) and 3.268 to
+3.409 ns (port 1) at ss. cfg_clk reaches its registers in 1.100 to 1.117 ns
 at ss.
 
 Resets
@@ -488,14 +488,14 @@ What differs from ``tsc``:
 - Every path between clk and cfg_clk, and from each reset pin to its
   synchronizer, is bounded at 8.0 ns in both modes (10 ns in ``tsc``).
 - There is no ``BW_HOLD``. The grade holds spare cells as the base does,
-  1,359 in 84 groups. The control units' registers are within 125.0 um of a
-  group and every other cell within 257.7 um. Through
-  the nets that the metal-only ``BW_HOLD`` patch would cut or extend, the
-  grade keeps 0.696 ns of setup slack at ss (``make CONFIG=tsc_100
-  check-patch-points``). No trial of the patch was made on this layout.
+  1,479 in 90 groups. The control units' registers are within 130.6 um of a
+  group and every other cell within 269.2 um. Through the nets that the
+  metal-only ``BW_HOLD`` patch would cut or extend, the grade keeps 0.625 ns
+  of setup slack at ss (``make CONFIG=tsc_100 check-patch-points``). No trial
+  of the patch was made on this layout.
 
 The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
-99, over every register, clock gate, spare flop and SRAM clock pin):
+100, over every register, clock gate, spare flop and SRAM clock pin):
 
 .. list-table::
    :header-rows: 1
@@ -505,20 +505,20 @@ The insertion delay and skew of clk on ``tsc_100`` (own clock check on run
      - Skew (ns)
      - Limit
    * - ss 1.60 V 100 C
-     - 2.781 to 3.323
-     - 0.542
+     - 2.804 to 3.333
+     - 0.529
      - 3.5 ns, skew 0.6 ns
    * - tt 1.80 V 25 C
-     - 1.554 to 1.847
-     - 0.293
+     - 1.577 to 1.863
+     - 0.285
      - 3.5 ns, skew 0.6 ns
    * - ff 1.95 V -40 C
-     - 1.036 to 1.222
-     - 0.186
+     - 1.048 to 1.236
+     - 0.188
      - 3.5 ns, skew 0.6 ns
 
-The SRAM clock pins arrive at 3.143 to 3.277 ns at ss, and cfg_clk reaches
-its registers in 0.996 to 1.016 ns.
+The SRAM clock pins arrive at 3.175 to 3.333 ns at ss, and cfg_clk reaches
+its registers in 1.115 to 1.129 ns.
 
 The grade's power goal on the workload at tt is 97.7 mW (the SRAMs' 27 mW
 and the base's other 53 mW at the same energy per frame), and the README's

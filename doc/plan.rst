@@ -654,8 +654,8 @@ holds the synthesized cells and the macros at 45% utilization, counted as
 1.3's netlist: 256,836 um2 of synthesized cells and 1,810,239 um2 of macros
 give a die of 2737.02 by 1710.64 um (4.682 mm2), held by a goal on die area of
 4,677,000 to 4,686,500 um2. Every revision and the speed grade keep this
-outline, so a later change of the RTL fills the die a little more: 45.1% of
-the core with the synthesized cells of the RTL now, and 45.8% at the
+outline, so a later change of the RTL fills the die a little more: 45.2% of
+the core with the synthesized cells of the RTL now, and 45.9% at the
 floorplan with the scan flops (the floorplan check).
 
 Macros
