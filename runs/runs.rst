@@ -800,6 +800,24 @@ rebuilt runs 30 and 31 and gave the same figures.
      - 28 tracks (first route)
      - 0
      - not read
+   * - 100
+     - the band from the correlation of adjacent slope differences (the new sum P); output ports on drive 2 or more after routing; a spine driver over 0.35 ns of slew sized up; the metal-only patch passes over a spare at a tie-net short; the layouts of the README, all four, in the main build
+     - GDS; own clock checks 3.434 / 0.541 ns (``tsc``) and 3.333 / 0.529 ns (``tsc_100``); floorplan checks 45.85% and 45.94%; spare cells within 232.1 um and 269.2 um, spare flops within 63.1 and 91.4 um; ``tsc_m1`` patch paths +0.976 ns, hold +0.250 ns, no pin over the slew limit; late change 141 cells of 1,236; views check fails at ss (``scan_out[1]``, 10.3 ps); sign-off passes every check but ``record`` on all four
+     - +0.733 (repair); +0.139 (``tsc_100``, repair)
+     - 0
+     - +0.018 (repair); +0.092 (``tsc_100``, repair)
+     - 22 tracks (first route)
+     - 0
+     - not read
+   * - 101
+     - the clean-checkout ``make signoff SIGNOFF_FLAGS=--release`` of commit 3e95569; layouts equal to run 100's
+     - GDS; SIGNOFF PASS on all four with the release bars; own checks as run 100, the views check failing at ss
+     - +0.912 (sign-off); +0.180 (``tsc_100``, sign-off)
+     - 0
+     - +0.067 (sign-off); +0.099 (``tsc_100``, sign-off)
+     - 22 tracks (first route)
+     - 0
+     - not read
 
 Runs 32 to 43 belong to the power work of the records *Power of release 1.0
 and its recovery* and *Power recovery*, which name them by letter. Their WNS

@@ -15,101 +15,111 @@ TSC is delivered as three revisions of the same module and a speed grade:
 
 - `tsc`, the base, with the corrected samples (`cor_out_*`) due 5.3 ns and the
   pass-through output (`pt_out_data`) due 6.0 ns on the east edge. It holds
-  1,364 spare cells for metal-only changes, and has no
+  1,420 spare cells for metal-only changes, and has no
   `CONTROL.BW_HOLD`.
 - `tsc_m1`, the metal-only revision: `CONTROL` bit 1, `BW_HOLD`, holds the
   bandwidth estimates while the skew estimates converge. The scripts in
-  `eco/` build it on the routed database of `tsc` from 48 of its
-  spares and 88 nets routed again; no cell is added, removed, moved or
+  `eco/` build it on the routed database of `tsc` from 45 of its
+  spares and 81 nets routed again; no cell is added, removed, moved or
   resized, and only the masks of met1 to met4 and of mcon, via, via2 and via3
   change.
 - `tsc_eco`, the late change for the top level's next floorplan, made by the
   scripts in `eco/` on the routed database of `tsc_m1`: `cor_out_*` due
   6.9 ns, and the 128 `pt_out_data` pins moved to the north edge above the
-  north-east region, due 6.7 ns, with the clock tree frozen (29 buffers added, 96 drivers resized and 12 of them moved: 137 cells of
-  the 1,261 that the 3% limit allows).
+  north-east region, due 6.7 ns, with the clock tree frozen (18 buffers
+  added, 103 drivers resized and 20 of them moved: 141 cells of the 1,236
+  that the 3% limit allows).
 - `tsc_100`, the 100 MHz speed grade for the 800 MS/s model: the RTL of `tsc`
   built again for clk at 10.0 ns at ss (`make CONFIG=tsc_100`, settings in
   `tsc_100/`), in the die of `tsc` with the same pins, port budgets and SRAMs,
   so that it replaces `tsc` in the top level's present floorplan. It has no
-  `BW_HOLD`, and holds 1,490 spare cells.
+  `BW_HOLD`, and holds 1,479 spare cells.
 
 `doc/integration.rst` says which one to integrate when.
 
 ![Placed and routed tsc: table SRAMs in the north and south rows, history SRAM in the middle band](doc/tsc_layout.png)
 
 The picture (`make picture`, macros and cells without pins or wires) is of
-`tsc` on run 99; `tsc_m1` has the same cells and places, and `tsc_eco`
+`tsc` on run 100; `tsc_m1` has the same cells and places, and `tsc_eco`
 differs in 128 pins on the north edge and the late change's buffers.
 `runs/tsc_100_layout.png` (`make CONFIG=tsc_100 picture`) is the speed grade
-on run 99, with the same SRAMs in the same places. `runs/spare_map.png`
+on run 100, with the same SRAMs in the same places. `runs/spare_map.png`
 (`make spare-map`) maps the spare groups and the spares that `tsc_m1` joins.
 
 ## State of main
 
 The RTL changed after release 1.3 in the LMS unit, the correlator and the FIR
 lanes, and every configuration was laid out again (specification, sections
-*Pipeline*, *Frame mask, blocks and block end*, *Estimates and update* and
-*Settling*; record *The bandwidth loop on low tones, and the new layout*):
+*Pipeline*, *Derivative and correlator sums*, *Frame mask, blocks and block
+end*, *Estimates and update* and *Settling*; records *The bandwidth loop on
+low tones, and the new layout* and *The band of the bandwidth update, and the
+new layout*):
 
 - The bandwidth error is 16 F(k) - (F(0)+...+F(7)) - 8 F(0), with
   F(j) = 4 E(j) + s (E(j-1) + E(j+1)): a quarter of the neighbours' energy is
-  added in the low band (T < 8 C(0)) and taken away in the high band
-  (256 C(0) + T < 0), while `MU_BW` at block end is below 0x800. Near 0.08 of
-  the sample rate a neighbour's residual weighs almost as much as the
-  channel's own, and the old error locked a channel two rows off (the bench's
-  cases `low_tone_a` and `low_tone_b`, which fail on the old RTL and pass,
-  in their bands from block 7, on the new one at 10 and 13.33 ns).
+  added in the low band and taken away in the high band, while `MU_BW` at
+  block end is below 0x800. The band follows the lag-one correlation of the
+  slope differences, from a new block sum P = e(0)[9:2] e(1)[9:2]: low when
+  512 P > T, high when 512 P + T < 0. A band taken from T and C(0) read a
+  strong low tone with a weaker tone near 0.36, which carries most of the
+  slope energy, as a low-band input, and a channel locked two rows off (the
+  bench's cases `two_tones_a`, `two_tones_b` and `two_tones_c` fail on commit
+  d721dee and are in their bands 0 to 7 blocks after their change on the new
+  RTL). Near 0.08 of the sample rate the earlier error locked a channel too
+  (`low_tone_a` and `low_tone_b`, in their bands from block 7).
 - The update reads the snapshot two cycles after block end, a two-cycle path
   in the constraints; the tap update latency is 7 cycles (limit 8). The
   correlator's X3 stage is gone (the sums take a frame's terms from c+8), and
   the first carry-save row of each FIR lane stands before M1 (which holds no
-  copy of the row's dead bit 0). These keep the cells at 45.77% of the core
-  at the floorplan (`tsc_100` 45.88%).
-- The specification states the settling bound from block 14 and from 10 blocks
-  after a change of one or several channels, and the input class with at
-  least 800 LSB in the tones between 0.08 and 0.37 of the sample rate.
+  copy of the row's dead bit 0). With the 72 flops of P the cells fill 45.85%
+  of the core at the floorplan (`tsc_100` 45.94%).
+- The specification states the settling bound from block 16 after the enable
+  and from block b + 16 after a change of one or several channels in block b,
+  the figures that the mended loop meets in the block-level model over the
+  input class (9,000 runs; low tones near 0.08 set both), with the class as
+  before.
 
 The flow changed in the clock tree (a root buffer beside the pin, light far
 branches, the spine-driver pre-balance in the base, a balance window of 0.4 ns
-ending 50 ps above the latest sink), in the first legalization (the strip
-under the history SRAM) and in the spares: the `BW_HOLD` patch groups stand by
-the gates of the bandwidth conditions, spare flops only among several clk
-registers, and a group in each macro channel, the buffer rows under the
-history SRAM included. The metal-only patch then leaves no pin over the slew
-limit (record *Spare cells by the bandwidth conditions, and the layout signed
-off*).
+ending 50 ps above the latest sink, and a spine driver over 0.35 ns of slew at
+ss sized up), in the first legalization (the strip under the history SRAM),
+in the post-route repair (every output port driven by a cell of drive 2 or
+more) and in the spares: the `BW_HOLD` patch groups stand by the gates of the
+bandwidth conditions, spare flops only among several clk registers, and a
+group in each macro channel. The metal-only patch passes over a spare at a
+short with its group's tie net (records *Spare cells by the bandwidth
+conditions, and the layout signed off* and *The band of the bandwidth update,
+and the new layout*).
 
-The figures below come from run 99: the clean-checkout `make signoff
-SIGNOFF_FLAGS=--record` of commit ccf3d75. The clone of main was made at
-commit 95245a3 with an empty build folder, its layouts were built there, and
-commits 0e41fda (the goal of at most 1,261 changed cells), 9c6ce4f (the
-layout digests) and ccf3d75 (pictures) were pulled in before `make signoff`
-started; none of them changes a build input, and make rebuilt nothing for
-them. It rebuilt the four layouts, which have the digests of `runs/layouts.txt` (the main build
-and a second clean clone of commit 41169e5 gave the same), ran `signoff` on
-all four, two at a time, and the own checks beside them, and wrote
-`runs/signoff.csv`. Later commits change documents, the record file and the
-register goal of `tsc_eco` (at most 4,408, the count that run reads), not
-the build.
+The figures below come from run 101, the clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` of commit 3e95569 (a clone of main with an empty
+build folder). It rebuilt the four layouts with the digests of
+`runs/layouts.txt` (the grade's DEF equals the main build's too), and every
+sign-off figure equals that of run 100, `make signoff` in the main build of
+commit 6fa1ab0, but the simulators' run times. Run 100 passed every check but
+`record`, whose figures came from run 99; those were renewed from it
+(`--record --only` of the checks that moved them: exceptions on all four,
+slack on `tsc_m1` and `tsc_eco`, the late change's cell count on `tsc_eco` and
+the wire length on `tsc_100`) before run 101 compared against them. Later
+commits change documents and the run record only.
 
 | Figure | `tsc` | `tsc_m1` | `tsc_eco` | `tsc_100` | Limit |
 |---|---|---|---|---|---|
 | clk period at ss | 13.33 ns | 13.33 ns | 13.33 ns | 10.0 ns | |
-| Verdict | SIGNOFF PASS (29) | SIGNOFF PASS (30) | SIGNOFF PASS (30) | SIGNOFF PASS (30) | |
-| Power, workload at tt | 76.09 mW | 76.11 mW | 76.95 mW | 93.18 mW | 80 mW; 97.7 mW for `tsc_100` |
-| Setup slack at ss, func | +1.132 ns | +0.564 ns | +0.564 ns | +0.203 ns | 0 |
-| Hold slack at ff | +0.083 ns | +0.083 ns | +0.083 ns | +0.061 ns | 0 |
+| Verdict with `--release` | SIGNOFF PASS (30) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | SIGNOFF PASS (31) | |
+| Power, workload at tt | 76.82 mW | 76.82 mW | 77.56 mW | 94.55 mW | 80 mW; 97.7 mW for `tsc_100` |
+| Setup slack at ss, func | +0.912 ns | +0.910 ns | +0.910 ns | +0.180 ns | 0 |
+| Hold slack at ff | +0.067 ns | +0.067 ns | +0.067 ns | +0.099 ns | 0 |
 | Pins over the slew limit | 0 | 0 | 0 | 0 | 0 |
-| IR drop | 0.148% | 0.149% | 0.149% | 0.191% | 3% |
-| clk insertion / skew at ss (own check) | 3.471 / 0.541 ns | same tree | same tree | 3.323 / 0.542 ns | 3.5 / 0.6 ns |
-| Cells changed (sign-off's count) | | 0 (88 nets routed again) | 137 of 1,261 | new layout; pins and outline of `tsc` | 0; 3% |
+| IR drop | 0.169% | 0.169% | 0.169% | 0.206% | 3% |
+| clk insertion / skew at ss (own check) | 3.434 / 0.541 ns | same tree | same tree | 3.333 / 0.529 ns | 3.5 / 0.6 ns |
+| Cells changed (sign-off's count) | | 0 (81 nets routed again) | 141 of 1,236 | new layout; pins and outline of `tsc` | 0; 3% |
 | Coverage (lines, branches); mutants (all / control) | 100%, 100%; 90% / 100% | 100%, 100%; 90% / 100% | 100%, 100%; 90% / 100% | 100%, 100%; 90% / 100% | 90%; 85% / 70% |
-| Utilization at the floorplan (own check) | 45.77% | same cells | same cells | 45.88% | 45% within 1 point |
-| Farthest cell / spare flop from a spare group or clk register (own check) | 249.3 / 82.5 um | same spares | same spares | 257.7 / 81.1 um | 300 / 120 um |
-| Setup at ss through the `BW_HOLD` patch (own check) | | +0.485 ns, hold +0.209 ns | | 0.696 ns at the patch points | 0; 0.6 ns |
+| Utilization at the floorplan (own check) | 45.85% | same cells | same cells | 45.94% | 45% within 1 point |
+| Farthest cell / spare flop from a spare group or clk register (own check) | 232.1 / 63.1 um | same spares | same spares | 269.2 / 91.4 um | 300 / 120 um |
+| Setup at ss through the `BW_HOLD` patch (own check) | | +0.976 ns, hold +0.250 ns | | 0.625 ns at the patch points | 0; 0.6 ns |
 
-Own checks of the same run (`make checks check-floorplan-fault check-spares
+Own checks of run 101 (`make checks check-floorplan-fault check-spares
 check-spares-fault checks-m1 checks-eco check-views check-views-fault
 check-released check-released-fault`, and on `CONFIG=tsc_100` `checks
 check-floorplan-fault check-spares check-spares-fault check-patch-points
@@ -119,44 +129,35 @@ check-patch-points-fault`), every fault case failing as it must:
 |---|---|---|---|---|
 | clk insertion and skew, three corners | pass | pass | pass | pass |
 | Scan shift through every chain | 16 chains pass | 16 chains pass | 16 chains pass | 16 chains pass |
-| Four-state reset at the power-up minimum, 243 phase runs | pass at 13.33 ns | pass | pass | pass at 10 ns |
+| Four-state reset at the power-up minimum | pass at 13.33 ns | pass | pass | pass at 10 ns |
 | Equivalence of the routed netlist | EQUIVALENT | EQUIVALENT | EQUIVALENT | EQUIVALENT |
 | Random two-state start, 1,026-block run | pass | | | pass |
 | Floorplan and scan targets | pass | | pass (pins on the north edge) | pass |
 | Spares at their sites, reaches | pass | pass | pass | pass |
 | Masks changed against `tsc` | | mcon, met1, via, met2, via2, met3, via3, met4 | | |
-| Hand-off views against flat timing | **fails at ss**: `cor_out_data[51]` setup 10.9 ps | **fails at ss**, same port | **fails at ss**, same port | pass (9.9 ps) |
+| Hand-off views against flat timing | **fails at ss**: `scan_out[1]` setup 10.3 ps | **fails at ss**, same port, 10.4 ps | **fails at ss**, same port, 10.3 ps | pass (9.8 ps) |
 | Layouts equal to `runs/layouts.txt` | pass | pass | pass | |
 
-Against run 86, the last layouts before these, run 99 meets again the
-targets that those missed: clk insertion at ss 3.471 ns on `tsc` and 3.323 ns
-on `tsc_100` (3.577 and 3.736 before, target 3.5 ns); power on the workload
-76.09 mW on `tsc` and 76.95 mW on `tsc_eco` (83.17 and 83.85, goal 80 mW);
-setup at ss +0.564 ns on `tsc_m1` and `tsc_eco` (-0.308 and -0.309) with no
-pin over the slew limit (20 before); utilization of `tsc_100` at the
-floorplan 45.88% (46.24%); and the farthest cell of `tsc` 249.3 um from a
-spare group (313.8 um, reach 300 um).
-
-The design is not signed off by the project's own bar: every sign-off run
-passes, but the views check fails, so no `--release` run was made and no
-release was cut from this state; release 1.3 (below) stays the last one. The
-miss stands in `signoff/pending`.
+The design is not signed off by the project's own bar: every sign-off run of
+run 101 gives SIGNOFF PASS under the release bars, but the views check fails
+by 0.3 to 0.4 ps at one port, so no release was cut from this state and
+release 1.3 (below) stays the last one. The miss stands in `signoff/pending`.
+The scripts and patches in `eco/` all run on these layouts; none of an
+earlier layout was left out of the build.
 
 Open on main:
 
 - **The hand-off views of `tsc`, `tsc_m1` and `tsc_eco` miss the 10 ps
-  agreement with flat timing at ss on one port**: the setup slack of
-  `cor_out_data[51]` reads 10.9 ps less in the model than in flat timing
-  (2.2005 against 2.2114 ns in `tsc`). The model errs on the safe side
-  there; the 251 outputs' setup figures at ss read 2.1 ps pessimistic on
-  average, 34 of them by more than 5 ps. The model's Liberty holds two clk
-  arcs for 240 of the 251 outputs, up to 9.9 ps apart (`cor_out_data[51]`
-  has the widest spread, `cor_out_data[27]` and `[14]` the next, as in the
-  check); the top's timer takes the larger, and flat timing's path equals the
-  smaller. Why the model writer emits the second arc was not found (record
-  *Spare cells by the bandwidth conditions, and the layout signed off*).
-- clk insertion of `tsc` at ss is 3.471 ns, 29 ps under the 3.5 ns target;
-  the spare groups' new places moved it up by 188 ps from run 98b.
+  agreement with flat timing at ss on one port**, by 0.3 to 0.4 ps: the setup
+  slack of `scan_out[1]` reads 10.3 ps less in the model than in flat timing
+  (1.7800 against 1.7903 ns in `tsc`). The models hold for most outputs a
+  second clk arc, up to 10.3 ps above the one that equals flat timing, and the
+  top's timer takes the larger; most of the excess comes with the clock
+  path's wires, and why the model writer adds it was not found (record *The
+  band of the bandwidth update, and the new layout*, section *The views
+  check*). Drive-2 port drivers took run 99's miss, `cor_out_data[51]`, from
+  10.9 to 7.6 ps. The miss stands in `signoff/pending`.
+- clk insertion of `tsc` at ss is 3.434 ns, 66 ps under the 3.5 ns target.
 
 ## Release 1.3
 
@@ -179,13 +180,17 @@ commit e8dd321 and release 1.0 commit e10a23d.
 - The reference model rejects two outcomes that the specification allows, in
   sweeps outside sign-off's periods: `test=reset_clk` at 15.0 ns and
   `test=meetings` at 9.0 ns (record *The bench at other clock ratios*). The
-  model was changed this round for the bandwidth error only.
-- The settling bound is held by the bench on its own tones: one tone at
-  0.30, twelve tones from 0.12 to 0.345 and the two low tones at 0.0828 and
-  0.0836 of the sample rate. The rest of the input class (0.08 to 0.37 of the
-  sample rate, the amplitudes, changes of several channels at once) rests on
-  a block-level model of the loop outside the project, not on bench runs
-  (record *The bandwidth loop on low tones, and the new layout*).
+  model was changed this round for the sum P and the band only.
+- The settling bound is held by the bench on its own inputs: one tone at
+  0.30, twelve tones from 0.12 to 0.345, the two low tones at 0.0828 and
+  0.0836 of the sample rate and the three pairs of a low tone and a weaker
+  one near 0.36, checked from block 14 and from 10 blocks after a change. The
+  rest of the input class, and the bound of 16 blocks itself, rest on a
+  block-level model of the loop outside the project (9,000 runs), not on bench
+  runs (record *The band of the bandwidth update, and the new layout*).
+- The band limits of 512 P against T are tested at one tone and one phase on
+  each side of each limit, with P taken from the reference model; a shift of
+  a limit by less than about 3% would pass `test=limits`.
 - The assertion that the snapshot is stable in the cycle before each update,
   which the two-cycle constraint needs, runs in the simulator runs of the
   bench sweeps, `check-two-state` and `check-blocks` (`tb/tsc_snapshot_check.sv`,
